@@ -1,0 +1,290 @@
+Violin-RC specification
+=======================
+
+Violin-RC is the rate controller and codestream builder of an HTJ2K constant-bit-rate broadcast encoder. It takes one record per 32x32 code-block from the HT block coders, keeps the newest 1,024 blocks in a sliding window, and every 16 blocks finds the distortion-per-byte threshold at which the window fits its byte budget. The 16 oldest blocks are then truncated at that threshold. Once a precinct is complete, its packet header is coded and spliced with the segments read back from the chip's segment buffer into a 64-bit codestream. The block is flat, in IHP SG13G2, with nine single-port SRAMs, and runs at 133 MHz.
+
+The ports, formats, registers and resets are in the interface note (Violin-RC interface). This document gives the function that decides the output, the schedule, the units and the physical plan.
+
+Rates
+-----
+
+The chip's one encoder runs 2160p60 4:2:2, 0.97 M blocks per second. At 133 MHz that is one block every 137 cycles, or 16 blocks in 2,190 cycles. Every unit below is sized against that rate.
+
+Truncation points
+-----------------
+
+Each record gives two candidate bit-planes, coarse and fine, each with a cleanup segment and a refinement segment (the HT SigProp and MagRef passes). The intake forms four truncation points in fixed order, each a cumulative length L and a cumulative distortion reduction D.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - content
+     - L
+     - D
+     - coding passes
+   * - 0
+     - coarse cleanup
+     - cc_length
+     - cc_distortion
+     - 1
+   * - 1
+     - coarse cleanup and refinement
+     - cc_length + cr_length
+     - cc_distortion + cr_distortion
+     - 3
+   * - 2
+     - fine cleanup
+     - fc_length
+     - fc_distortion
+     - 1
+   * - 3
+     - fine cleanup and refinement
+     - fc_length + fr_length
+     - fc_distortion + fr_distortion
+     - 3
+
+Slopes are kept in the log domain. For an integer x of 1 or more, with e the position of its leading one, lg(x) = 256 e + f, where f is the eight bits below the leading one, ``f = floor(x * 256 / 2^e) - 256``. This is the piecewise-linear log2 with eight fraction bits. The slope from a point (L_p, D_p) to a point (L_k, D_k) is ``lg(D_k - D_p) - lg(L_k - L_p) + 32768``, which for these widths lies between 28,672 and 39,168.
+
+The hull is built in point order, starting from the origin (0, 0).
+
+.. code-block:: text
+
+   hull = empty stack of (point, slope)
+   for k in 0, 1, 2, 3:
+       skip k if k = 1 and L0 = 0, or k = 3 and L2 = 0
+       repeat:
+           (Lp, Dp) = point on top of hull, or (0, 0) if hull is empty
+           if Lk <= Lp or Dk <= Dp: k is off the hull, stop
+           s = slope(Dk - Dp, Lk - Lp)
+           if hull is not empty and s >= slope on top of hull: pop, repeat
+           push (k, s), stop
+
+A point on the final hull keeps its slope. Every other point gets slope 0, and so do all four points of an empty block. The window stores the four raw cumulative lengths and these four slopes. Along the hull, lengths rise and slopes fall strictly.
+
+A point is kept at threshold t when its slope is at least max(t, 1). The selected point of a block is the highest-numbered kept point, and its selected length is that point's L, or 0 if no point is kept. Because slope 0 is never kept, only hull points are selected, and the selected length never rises with t. The window length L(t) is the sum of the selected lengths of all blocks in the window.
+
+Threshold search
+----------------
+
+The search finds c, the number of thresholds t in 0 to 65,535 with L(t) over the budget. Since L(t) never rises, c is the smallest t with L(t) within budget, and c = 65,536 means that even 65,535 leaves the window over budget. The search reports THRESHOLD = min(c, 65535) and OVER_BUDGET = (c = 65,536).
+
+A pass sums L at T thresholds at once, where T is the parameter THRESHOLDS (6 to 14). With B = T + 1 and P passes such that B^P is at least 65,537, the search keeps a start ``lo`` (0 at first) and a step ``s`` (B^(P-1) at first). Each pass sums L at the probes ``p_j = lo + j s - 1`` for j = 1 to T, where a probe above 65,535 keeps no point. With k the number of probes at which L is over the budget, the next pass has ``lo = lo + k s`` and ``s = s / B``. After the last pass, c = lo.
+
+.. list-table:: Passes
+   :header-rows: 1
+
+   * - T
+     - passes
+   * - 6 to 8
+     - 6
+   * - 9 to 14
+     - 5
+
+Budget balance
+--------------
+
+The budget of a search is a running balance, so that bytes committed from earlier windows are charged. The balance is a signed 27-bit count of bytes.
+
+- A core reset and the end of a flush set it to 0.
+- Each group of 16 blocks moved into the window adds 16 times ALLOWANCE, and the result is limited to BALANCE_CAP.
+- Each group committed subtracts the sum of the selected lengths of its 16 blocks at the commit's threshold. The result does not go below -2^26.
+
+The search's budget is the balance, or 0 when the balance is negative. A window is over budget when L at the probe exceeds that budget. Header bytes are not counted, so ALLOWANCE is set net of the expected header overhead.
+
+Window and update loop
+----------------------
+
+Block n (counted from the start of the stream) lives in lane n mod 4 at address (n / 4) mod 256. A group is 16 consecutive blocks starting at a multiple of 16, and occupies four addresses in every lane. New blocks are written to the staging area first. The staging area holds one group, block n in entry n mod 16.
+
+A staged block moves into the window when its slots are free, which is while the window holds fewer than 64 groups. A move writes one point a cycle with bit-masked writes to the block's field in the lane's length and slope SRAMs. A group counts as in the window when its 16th block has moved.
+
+An update starts when the window holds 64 groups. It runs the P passes of the search, then commits the oldest group: it reads the group's four addresses in every lane, selects each block's point at the new threshold, and writes two commit records per block to the commit store. The update ends when the 16th block's records are written. Moves of the next group then start, and once its 16th block has moved the next update starts.
+
+.. list-table:: Update cycles
+   :header-rows: 1
+
+   * - T
+     - passes
+     - search, P x 267
+     - update with commit
+     - loop with moves
+     - limit
+   * - 6 to 8
+     - 6
+     - 1,602
+     - 1,641
+     - 1,706
+     - 1,800
+   * - 9 to 14
+     - 5
+     - 1,335
+     - 1,374
+     - 1,439
+     - 1,800
+
+A pass reads addresses 0 to 255 of all four lanes, one a cycle, and has at most 11 cycles of turnaround. The loop must close within the 2,190 cycles in which 16 blocks arrive, or the staging area fills and ``rec_ready`` falls. T of 3 to 5 needs seven or eight passes and misses one of these limits, so THRESHOLDS is chosen from 6 to 14. UPDATE_CYCLES reports the longest update, from the cycle the update starts to the cycle the last record of its group is written.
+
+Commit
+------
+
+The committer receives, for each of the 16 blocks in block order, the selected point at the commit's threshold and the block's four cumulative lengths. It writes two 32-bit records per block into the commit store, a ring of 96 entries (block n in entry n mod 96). It writes a block only when its entry is free, which the packet builder signals once a packet is sent.
+
+.. list-table:: Commit record
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - A
+     - 15:0
+     - cleanup segment length of the selected candidate
+   * - A
+     - 31:16
+     - refinement segment length, 0 if the point has one pass
+   * - B
+     - 13:0
+     - word offset of the cleanup segment in the slot
+   * - B
+     - 15:14
+     - passes code: 0 not included, 1 one pass, 2 three passes
+   * - B
+     - 16
+     - coarse candidate selected
+   * - B
+     - 28:17
+     - slot number
+   * - B
+     - 29
+     - last block of a flush: ends band, precinct and tile-part
+   * - B
+     - 31:30
+     - reserved, 0
+
+For point 0 the cleanup length is L0 and the offset 1. For point 1 the cleanup length is L0, the refinement length L1 - L0 and the offset 1. For point 2 the cleanup length is L2 and the offset ``1 + ceil(L0/8) + ceil((L1 - L0)/8)``. For point 3 the refinement length is L3 - L2 and the offset as for point 2. The refinement segment starts ``ceil(cleanup length / 8)`` words after the cleanup segment. A block with no selected point has passes code 0 and zero lengths. The store holds words A and B of entry r at addresses 64 + 2r and 65 + 2r. Addresses 0 to 63 are the staging area, with point j of staging entry e at address 4e + j, length in bits 15:0 and slope in bits 31:16.
+
+Packets
+-------
+
+The packet builder takes the commit records in block order and reads each block's descriptor. A precinct is complete when its last block (descriptor flag, or the flush flag in the record) has both. The packet of a precinct has one quality layer and follows the packet syntax of the JPEG 2000 core coding system (ISO/IEC 15444-1, Annex B.10), with the HT coding passes of Part 15.
+
+Bands are separated by the band-end flag. A band's code-block grid is W x H, where W and H are one more than the largest x and y position among its blocks. A position with no block counts as not included, with 31 zero bit-planes.
+
+Header bits are written most significant first. After a byte of 0xFF, the next byte carries only seven bits, and its most significant bit is 0. At the end, a partial byte is padded with 0 bits, and if the last byte is 0xFF a byte 0x00 follows.
+
+The header is:
+
+1. One bit, 1 if any block of the precinct is included, else 0, which ends the header.
+2. For each band in order, for each of its blocks in arrival order:
+
+   a. Inclusion: the inclusion tag tree, coded for the block's leaf with threshold 1. A leaf is 0 when the block is included and 1 when it is not.
+   b. For an included block, the zero bit-planes: the zero bit-plane tag tree, coded for the leaf with no threshold (until the value is known). The leaf is the descriptor's zero bit-planes for the fine candidate, and one more for the coarse. A block that is not included takes the descriptor's value.
+   c. The number of passes: ``0`` for one pass and ``1100`` for three.
+   d. Lblock, which starts at 3: with one pass, Lblock = max(3, bits(cleanup length)); with three, Lblock = max(3, bits(cleanup length), bits(refinement length) - 1), where bits(x) is the bit length of x. It is sent as Lblock - 3 ones and a zero.
+   e. The cleanup length in Lblock bits, and with three passes the refinement length in Lblock + 1 bits.
+
+A tag tree has levels of ceil(W / 2^l) x ceil(H / 2^l) nodes, up to a 1 x 1 root, and each node's value is the minimum of the leaves below it. Every node keeps a lower bound ``low`` (0 at the start of the band) and a flag ``known``. Coding a leaf with threshold t walks from the root to the leaf:
+
+.. code-block:: text
+
+   low = 0
+   for node from root to leaf:
+       if low > node.low: node.low = low
+       else: low = node.low
+       while low < t:
+           if low >= node.value:
+               if not node.known: write 1, node.known = true
+               stop
+           write 0
+           low = low + 1
+       node.low = low
+
+The zero bit-plane tree is coded with t larger than any value. The body follows the header: for each included block in header order, its cleanup segment bytes and then its refinement segment bytes, read from its slot. The precinct's commit store entries are freed once its body has been requested.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - intake
+     - intake
+     - port registers, framing, points, log2, hull and slopes; writes staging
+   * - lane (x4)
+     - lane
+     - read registers at the SRAM pins, T x 4 slope compares, one-hot length select, T accumulators of 24 bits, commit select
+   * - search controller
+     - search_controller
+     - update schedule, passes and addresses, cross-lane sums, budget compare, next probes, balance
+   * - committer
+     - committer
+     - commit records, moves from staging, flush sequence
+   * - store
+     - store
+     - the staging and commit SRAM and its port arbiter
+   * - packet builder
+     - packet_builder
+     - descriptors, tag trees, pass counts, Lblock and lengths, bit stuffing, segment order
+   * - segment fetch
+     - segment_fetch
+     - request arbitration, slot addressing, return buffer, post-reset drain
+   * - splicer
+     - splicer
+     - byte-aligned merge of header and segment bytes through a two-stage 64-bit byte rotator
+   * - register file
+     - register_file
+     - four-phase port, configuration, status, crossings
+
+The top, ``violin_rc``, holds the reset synchronizers and four groups of units: ``window`` (lanes and search controller), ``block_path`` (intake, committer and store), ``packet_path`` (packet builder, segment fetch and splicer) and ``register_file``.
+
+Unit interfaces
+---------------
+
+Between the groups every transfer is a valid/ready pair or a one-cycle pulse, all on ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - meaning
+   * - move_valid, move_ready, move_lane, move_address, move_point, move_length, move_slope
+     - committer, window
+     - write one point of a staged block into its lane; ready is low during an update or a flush commit
+   * - group_moved
+     - committer, window
+     - pulse: a group is in the window
+   * - flush_start
+     - committer, window
+     - pulse: the intake has stopped; finish any update, then commit every group held, oldest first, at the last threshold, without searching
+   * - flush_end
+     - committer, window
+     - pulse: every staged block has been moved
+   * - flush_done
+     - window, committer
+     - pulse: after flush_end, the window holds no group; the balance is 0
+   * - commit_valid, commit_ready, commit_point, commit_lengths
+     - window, committer
+     - one block per transfer, 16 per group in block order: selected point 0 to 3, or 4 for none, and the four cumulative lengths (point i in bits 16i+15:16i)
+   * - group_recorded
+     - committer, window
+     - pulse: the last record of the group being committed is written
+   * - record_read_valid, record_read_ready, record_read_address
+     - packet builder, store
+     - read one word of the commit store
+   * - record_read_return, record_read_data
+     - store, packet builder
+     - the word, in request order
+   * - record_written
+     - committer, packet builder
+     - pulse: both words of the next record are written
+   * - record_freed
+     - packet builder, committer
+     - pulse: the oldest ring entry is free again
+
+In a flush that ends on a partial group, the window still commits 16 blocks of that group, and the committer writes records only for the blocks that arrived.
+
+Configuration reaches the units as ``cfg_*`` signals from the register file, which change only at a LOAD or a core reset. ``flush_request`` is a one-cycle pulse.
