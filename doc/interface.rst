@@ -179,7 +179,7 @@ A record is three beats, and ``rec_last`` is high on the third. Lengths are in b
 
 A record is misframed when ``rec_last`` comes on its first or second beat, or does not come on its third. In the second case the beats after the third are dropped up to and including the next beat with ``rec_last``. A record whose cc_length plus cr_length, or fc_length plus fr_length, exceeds 65,535 is malformed. A misframed or malformed record still takes its place in the window as an empty block, whose four truncation points have zero length and are never kept, so block numbering, slots and precinct positions stay aligned. Each one adds 1 to MISFRAMED.COUNT.
 
-The slot number and the first-block flag are read only while the block waits for a tile-part to start, which it does after a core reset and after a flush. In that state every record without the flag is discarded and adds 1 to MISFRAMED.DISCARDED, and a misframed record is discarded too. The first record with the flag starts the stream. Its slot number is the slot of that block, and each later block takes the next slot, modulo SLOT_COUNT.
+The slot number and the first-block flag are read only while the block waits for a tile-part to start, which it does after a core reset and after a flush. In that state every record without the flag is discarded and adds 1 to MISFRAMED.DISCARDED, and a misframed record is discarded too. The first record with the flag starts the stream, even if it is malformed, in which case the stream starts with an empty block. Its slot number is the slot of that block, and each later block takes the next slot, modulo SLOT_COUNT.
 
 Segment buffer
 --------------
@@ -386,7 +386,7 @@ Where an access meets a reset, the outcome is one of these.
 Flush
 -----
 
-A FLUSH command commits every block left in the window and in the staging area, 16 at a time, at the threshold of the last search, or with every point kept if no search has run since the reset. A record in progress is completed first. ``rec_ready`` stays low while the flush runs and CORE_STATUS.FLUSH_BUSY is high. The last block committed by the flush ends its band, precinct and tile-part, so its packet ends with ``cs_last``. When the flush ends, the block is empty and waits for a record that starts a tile-part, as after a core reset. FLUSH_BUSY falls when the last commit record is written, and the packet output may still be draining.
+A FLUSH command commits every block left in the window and in the staging area, 16 at a time, at the threshold of the last search, or at threshold 0 (every hull point kept) if no search has run since the reset. A record in progress is completed first. A complete group of 16 blocks that is in the staging area when the flush starts, or that the completed record fills, moves in and takes its own update first, as it would without the flush. Only then do the commits without a search begin, so the result does not depend on when the command reaches the core. ``rec_ready`` stays low while the flush runs and CORE_STATUS.FLUSH_BUSY is high. The last block committed by the flush ends its band, precinct and tile-part, so its packet ends with ``cs_last``. When the flush ends, the block is empty and waits for a record that starts a tile-part, as after a core reset. FLUSH_BUSY falls when the last commit record is written, and the packet output may still be draining.
 
 Shared resources
 ----------------

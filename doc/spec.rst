@@ -44,7 +44,7 @@ Each record gives two candidate bit-planes, coarse and fine, each with a cleanup
      - fc_distortion + fr_distortion
      - 3
 
-Slopes are kept in the log domain. For an integer x of 1 or more, with e the position of its leading one, lg(x) = 256 e + f, where f is the eight bits below the leading one, ``f = floor(x * 256 / 2^e) - 256``. This is the piecewise-linear log2 with eight fraction bits. The slope from a point (L_p, D_p) to a point (L_k, D_k) is ``lg(D_k - D_p) - lg(L_k - L_p) + 32768``, which for these widths lies between 28,672 and 39,168.
+Slopes are kept in the log domain. For an integer x of 1 or more, with e the position of its leading one, lg(x) = 256 e + f, where f is the eight bits below the leading one, ``f = floor(x * 256 / 2^e) - 256``. This is the piecewise-linear log2 with eight fraction bits. The slope from a point (L_p, D_p) to a point (L_k, D_k) is ``min(lg(D_k - D_p) - lg(L_k - L_p) + 59392, 65535)``. It lies between 55,297 and 65,535. The offset puts the steepest point that a single segment can give (one byte that removes a distortion of 0xFFFFFF) at exactly 65,535, so the over-budget outcome of the search can occur. Only a difference of two summed distortions can go beyond that, and it is limited to 65,535.
 
 The hull is built in point order, starting from the origin (0, 0).
 
@@ -68,6 +68,8 @@ Threshold search
 ----------------
 
 The search finds c, the number of thresholds t in 0 to 65,535 with L(t) over the budget. Since L(t) never rises, c is the smallest t with L(t) within budget, and c = 65,536 means that even 65,535 leaves the window over budget. The search reports THRESHOLD = min(c, 65535) and OVER_BUDGET = (c = 65,536).
+
+In practice L(t) is the full window below 55,297, so the first passes of a search settle the top of the range. OVER_BUDGET is set only when the points of slope 65,535 alone exceed the budget.
 
 A pass sums L at T thresholds at once, where T is the parameter THRESHOLDS (6 to 14). With B = T + 1 and P passes such that B^P is at least 65,537, the search keeps a start ``lo`` (0 at first) and a step ``s`` (B^(P-1) at first). Each pass sums L at the probes ``p_j = lo + j s - 1`` for j = 1 to T, where a probe above 65,535 keeps no point. With k the number of probes at which L is over the budget, the next pass has ``lo = lo + k s`` and ``s = s / B``. After the last pass, c = lo.
 
