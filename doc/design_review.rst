@@ -73,10 +73,10 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The wrappers tie A_DLY high and name only the macros' own pins.
      - synthesis and the sign-off check macros (model and LEF pins agree)
    * - S1
-     - The budget covers only the blocks in the window. With 1,024 detailed blocks alternating with 1,024 black ones, every window fits, yet the output runs 18% over its allowance.
+     - The budget covers only the blocks in the window. With 1,024 detailed blocks alternating with 1,024 black ones, every window fits, yet the output runs over its allowance (the reference model gives 15% over in each steady 2,048-block period).
      - high
      - The search budget is a running balance: each group adds 16 times ALLOWANCE, each commit subtracts its selected bytes, capped by BALANCE_CAP.
-     - reference model's self-test (alternating pattern), bench ``workload``
+     - reference model's self-test (alternating pattern, committed bytes held to ALLOWANCE times the blocks plus BALANCE_CAP), bench ``workload``
    * - S2
      - Descriptors waiting for the committer block the segments that would free it, and the block hangs while ``cs_ready`` is low.
      - high

@@ -386,7 +386,7 @@ Where an access meets a reset, the outcome is one of these.
 Flush
 -----
 
-A FLUSH command commits every block left in the window and in the staging area, 16 at a time, at the threshold of the last search, or at threshold 0 (every hull point kept) if no search has run since the reset. A record in progress is completed first. A complete group of 16 blocks that is in the staging area when the flush starts, or that the completed record fills, moves in and takes its own update first, as it would without the flush. Only then do the commits without a search begin, so the result does not depend on when the command reaches the core. ``rec_ready`` stays low while the flush runs and CORE_STATUS.FLUSH_BUSY is high. The last block committed by the flush ends its band, precinct and tile-part, so its packet ends with ``cs_last``. When the flush ends, the block is empty and waits for a record that starts a tile-part, as after a core reset. FLUSH_BUSY falls when the last commit record is written, and the packet output may still be draining.
+A FLUSH command commits every block left in the window and in the staging area, 16 at a time, at the threshold of the last search, or at threshold 0 (every hull point kept) if no search has run since the reset. Every beat taken before the flush starts belongs to the stream, so a record in progress is completed and staged first. A complete group of 16 blocks that is in the staging area when the flush starts, or that the completed record fills, moves in and takes its own update first, as it would without the flush. Only then do the commits without a search begin, so the result does not depend on when the command reaches the core. ``rec_ready`` stays low while the flush runs and CORE_STATUS.FLUSH_BUSY is high. The last block committed by the flush ends its band, precinct and tile-part, so its packet ends with ``cs_last``. When the flush ends, the block is empty and waits for a record that starts a tile-part, as after a core reset. FLUSH_BUSY falls when the last commit record is written, and the packet output may still be draining.
 
 Shared resources
 ----------------

@@ -261,7 +261,7 @@ Between the groups every transfer is a valid/ready pair or a one-cycle pulse, al
      - pulse: a group is in the window
    * - flush_start
      - committer, window
-     - pulse: the intake has stopped; finish any update, then commit every group held, oldest first, at the last threshold, without searching
+     - pulse: the intake has stopped and no complete group is staged; finish any update, then commit every group held, oldest first, at the last threshold, without searching
    * - flush_end
      - committer, window
      - pulse: every staged block has been moved
