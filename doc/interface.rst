@@ -352,7 +352,7 @@ Resets
 
 Each reset is asserted asynchronously and released on its own clock, two edges after the pin rises. Both resets may be applied together or alone, at any time.
 
-A core reset alone empties the window, the staging area, the commit store, the packet builder and the return buffer, and clears the core's copy of the configuration to the reset values above. ``rec_ready``, ``seg_req_valid`` and ``cs_valid`` are low during the reset and for at least one cycle after it. A word that was on the codestream output and not taken is lost, and so is the rest of its tile-part. The register port keeps working. Once the core reset has ended, the register side loads the configuration into the core again on its own, with no command. For DRAIN_CYCLES core cycles after the reset ends, the block makes no segment request and discards every returned word, because the segment buffer may still return words requested before the reset. The default of 512 cycles suits a buffer whose longest return latency is under 512 core cycles. Afterwards the block waits for a record that starts a tile-part.
+A core reset alone empties the window, the staging area, the commit store, the packet builder and the return buffer, and clears the core's copy of the configuration to the reset values above. ``rec_ready``, ``seg_req_valid`` and ``cs_valid`` are low during the reset and for at least one cycle after it. A word that was on the codestream output and not taken is lost, and so is the rest of its tile-part. The register port keeps working. Once the core reset has ended, the register side loads the configuration into the core again on its own, with no command. Until that load arrives, about 25 core cycles after the reset, the core runs with ENABLE at 0 and DRAIN_CYCLES at 512. For DRAIN_CYCLES core cycles after the reset ends, the block makes no segment request and discards every returned word, because the segment buffer may still return words requested before the reset. The default of 512 cycles suits a buffer whose longest return latency is under 512 core cycles. Afterwards the block waits for a record that starts a tile-part.
 
 A register reset alone returns the configuration registers to their reset values and holds ``reg_ack`` low. The core keeps running on its own copy of the configuration until the next LOAD.
 
@@ -364,9 +364,9 @@ Where an access meets a reset, the outcome is one of these.
    * - access
      - meets
      - outcome
-   * - status read from the core
+   * - status read, LOAD or FLUSH
      - core reset before the core answered
-     - completes with ``reg_rdata`` 0 and sets PORT_STATUS.ABORTED
+     - completes at once, also while the core is held in reset, with ``reg_rdata`` 0, and sets PORT_STATUS.ABORTED; a lost FLUSH goes with the contents that the reset clears
    * - status read from the core
      - core reset after the core answered
      - completes with the value read
@@ -379,9 +379,15 @@ Where an access meets a reset, the outcome is one of these.
    * - LOAD
      - register reset
      - the core either takes the complete configuration as it stood before the reset, or keeps its old copy; never a mixture
+   * - core access started while the core is in reset
+     -
+     - waits until the core has left reset and taken the automatic load
+   * - host holding ``reg_req`` high through a register reset
+     -
+     - taken as a new access once the reset ends
    * - first access after either reset ends
-     - 
-     - served as usual; a core access waits until the core has left reset and answered the automatic load
+     -
+     - served as usual
 
 Flush
 -----

@@ -130,7 +130,7 @@ A pass reads addresses 0 to 255 of all four lanes, one a cycle, and has at most 
 Commit
 ------
 
-The committer receives, for each of the 16 blocks in block order, the selected point at the commit's threshold and the block's four cumulative lengths. It writes two 32-bit records per block into the commit store, a ring of 96 entries (block n in entry n mod 96). It writes a block only when its entry is free, which the packet builder signals once a packet is sent.
+The committer receives, for each of the 16 blocks in block order, the selected point at the commit's threshold and the block's four cumulative lengths. It writes two 32-bit records per block into the commit store, a ring of 96 entries filled in block order. The ring position is kept across a flush, and only a core reset returns it to entry 0. It writes a block only when its entry is free, which the packet builder signals once a packet is sent.
 
 .. list-table:: Commit record
    :header-rows: 1
@@ -290,3 +290,12 @@ Between the groups every transfer is a valid/ready pair or a one-cycle pulse, al
 In a flush that ends on a partial group, the window still commits 16 blocks of that group, and the committer writes records only for the blocks that arrived.
 
 Configuration reaches the units as ``cfg_*`` signals from the register file, which change only at a LOAD or a core reset. ``flush_request`` is a one-cycle pulse.
+
+Clock-domain crossings
+----------------------
+
+The register file carries every access to the core over one four-phase channel. The register side raises a request, and the core side answers either with an acknowledge, once it has served the access, or with a refusal, for a request that it saw before or during its own reset. Each of these three signals, the core reset seen from ``clk_reg`` and the need for an automatic load cross through two-flop synchronizers.
+
+The data that crosses sits in holding registers: the opcode, the address and a snapshot of the 109 configuration bits on the register side, and the read data on the core side. A holding register changes only when a new access starts, after both answers are seen low, so it is stable whenever the other side samples it. These holding registers have no reset. A register reset that cleared the snapshot while the core copies it would give the core a mixture, and a core reset that cleared the read data between the answer and its capture would turn an answered read into 0 without ABORTED.
+
+A transfer in flight when the register side sees the core in reset ends at once as refused, so a core held in reset never leaves the port waiting. The outcome of every meeting of an access with a reset is in the interface note (Violin-RC interface, section Resets).

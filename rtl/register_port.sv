@@ -258,7 +258,9 @@ module register_port (
   // previous one. It launches for one cycle while the configuration snapshot is
   // taken and requests until an answer. The automatic load after a core reset
   // goes ahead of a host transfer. No transfer starts while the core is seen in
-  // reset, because the core would refuse it.
+  // reset, because the core would refuse it. A transfer in flight when the core
+  // is seen in reset ends at once as refused, so a core held in reset never
+  // leaves the port waiting.
   logic channel_launch;
   logic channel_host;
   logic channel_open;
@@ -274,7 +276,7 @@ module register_port (
   assign start_auto    = channel_open & load_needed_synced;
   assign start_host    = channel_open & ~load_needed_synced & host_pending;
   assign start         = start_auto | start_host;
-  assign answer        = channel_request & (acknowledge_synced | refused_synced);
+  assign answer        = channel_request & (acknowledge_synced | refused_synced | ~core_running_synced);
   assign host_answer   = answer & channel_host;
 
   always_ff @(posedge clk or negedge rst_n) begin
