@@ -1077,10 +1077,11 @@ module violin_rc_tb;
 
   // MAIN
   initial begin
-    // Both resets fall after time 0, so that flops behind a stopped clock gate see the edge
+    // Both resets fall only after the synchronizers have clocked in a high, so that
+    // flops behind a stopped clock gate see a falling reset edge
     rst_core_n         = 1'b1;
     rst_reg_n          = 1'b1;
-    #1;
+    #100;
     rst_core_n         = 1'b0;
     rst_reg_n          = 1'b0;
     rec_valid          = 1'b0;
