@@ -1,4 +1,4 @@
-// One window lane: length and slope SRAMs, probe compares, length select and sums.
+// One window lane with its point SRAMs, probe compares, length select and sums.
 module lane #(
   parameter int THRESHOLDS  = 7,
   parameter int FIELDS      = 4,
@@ -20,17 +20,13 @@ module lane #(
   // PROBES AND SUMS
   input  logic                      probe_shift,
   input  logic [PROBE_WIDTH*17-1:0] probe_value,
-  input  logic                      accumulate,
+  input  logic                      compare_valid,
   input  logic                      accumulate_clear,
 
   // READOUT
-  input  logic [1:0]                readout_select,
+  input  logic [2:0]                readout_select,     // one-hot: commit block, high sums, low sums
   output logic [FIELDS*24-1:0]      readout
 );
-
-  localparam logic [1:0] READOUT_LOW    = 2'd1;
-  localparam logic [1:0] READOUT_HIGH   = 2'd2;
-  localparam logic [1:0] READOUT_COMMIT = 2'd3;
 
   // LANE CLOCK
   logic lane_clk;
@@ -47,10 +43,8 @@ module lane #(
   logic [63:0] length_word;
   logic [63:0] slope_word;
 
-  always_comb begin
-    for (int point = 0; point < 4; point++) begin
-      write_mask[16*point +: 16] = {16{write_point == 2'(point)}};
-    end
+  for (genvar point = 0; point < 4; point++) begin : g_mask
+    assign write_mask[16*point +: 16] = {16{write_point == 2'(point)}};
   end
 
   sram_256x64 u_length_sram (
@@ -76,7 +70,8 @@ module lane #(
   );
 
   // READ REGISTERS
-  // The macro holds its output until the next read, so these load on every lane clock.
+  // These load on every lane clock with no logic in front, which is safe because the
+  // macro holds its output until its next read.
   logic [63:0] read_lengths;
   logic [63:0] read_slopes;
 
@@ -91,7 +86,8 @@ module lane #(
   end
 
   // PROBE CHAIN
-  // New probes enter at the top, PROBE_WIDTH a beat, so probe[j] ends up holding p(j+1).
+  // New probes enter at the top, PROBE_WIDTH per beat, and probe[j] ends up holding
+  // probe j + 1 of the pass.
   logic [16:0] probe [THRESHOLDS];
 
   for (genvar row = 0; row < THRESHOLDS; row++) begin : g_probe
@@ -121,24 +117,21 @@ module lane #(
     logic [3:0]  chosen;
     logic [15:0] length;
 
-    always_comb begin
-      for (int point = 0; point < 4; point++) begin
-        kept[point] = !probe[row][16] && read_slopes[16*point +: 16] >= probe[row][15:0];
-      end
+    for (genvar point = 0; point < 4; point++) begin : g_point
+      assign kept[point] = !probe[row][16] && read_slopes[16*point +: 16] >= probe[row][15:0];
     end
 
     // Highest kept point, one-hot
-    assign chosen[3] = kept[3];
-    assign chosen[2] = kept[2] & ~kept[3];
-    assign chosen[1] = kept[1] & ~kept[2] & ~kept[3];
-    assign chosen[0] = kept[0] & ~kept[1] & ~kept[2] & ~kept[3];
+    // Nothing is chosen between reads, which leaves the sums unchanged.
+    assign chosen[3] = compare_valid & kept[3];
+    assign chosen[2] = compare_valid & kept[2] & ~kept[3];
+    assign chosen[1] = compare_valid & kept[1] & ~kept[2] & ~kept[3];
+    assign chosen[0] = compare_valid & kept[0] & ~kept[1] & ~kept[2] & ~kept[3];
 
-    always_comb begin
-      length = '0;
-      for (int point = 0; point < 4; point++) begin
-        length = length | (read_lengths[16*point +: 16] & {16{chosen[point]}});
-      end
-    end
+    assign length = (read_lengths[15:0] & {16{chosen[0]}})
+                  | (read_lengths[31:16] & {16{chosen[1]}})
+                  | (read_lengths[47:32] & {16{chosen[2]}})
+                  | (read_lengths[63:48] & {16{chosen[3]}});
 
     always_ff @(posedge lane_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -152,19 +145,11 @@ module lane #(
     if (row == 0) begin : g_commit_point
       logic [2:0] point_code;
 
-      always_comb begin
-        if (kept[3]) begin
-          point_code = 3'd3;
-        end else if (kept[2]) begin
-          point_code = 3'd2;
-        end else if (kept[1]) begin
-          point_code = 3'd1;
-        end else if (kept[0]) begin
-          point_code = 3'd0;
-        end else begin
-          point_code = 3'd4;
-        end
-      end
+      assign point_code = kept[3] ? 3'd3
+                        : kept[2] ? 3'd2
+                        : kept[1] ? 3'd1
+                        : kept[0] ? 3'd0
+                        : 3'd4;
 
       always_ff @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -179,22 +164,26 @@ module lane #(
   // SUMS
   logic [23:0] length_sum [THRESHOLDS];
 
+  // Clear selects after the adder to keep its wide fanout off the carry path
   for (genvar row = 0; row < THRESHOLDS; row++) begin : g_sum
-    logic [23:0] start;
+    logic [23:0] next_sum;
 
-    assign start = accumulate_clear ? 24'd0 : length_sum[row];
+    assign next_sum = length_sum[row] + 24'(selected_length[row]);
 
     always_ff @(posedge lane_clk or negedge rst_n) begin
       if (!rst_n) begin
         length_sum[row] <= '0;
-      end else if (accumulate) begin
-        length_sum[row] <= start + 24'(selected_length[row]);
+      end else if (accumulate_clear) begin
+        length_sum[row] <= 24'(selected_length[row]);
+      end else begin
+        length_sum[row] <= next_sum;
       end
     end
   end
 
   // READOUT
-  // Sums leave in two beats; a commit block (lengths, then the point code) uses the same fields.
+  // The sums leave in two beats. A commit block uses the same fields, with the four
+  // lengths first and the point code above them.
   logic [FIELDS*24-1:0] commit_block;
 
   assign commit_block = (FIELDS*24)'({commit_point, read_lengths});
@@ -211,14 +200,9 @@ module lane #(
       assign high_sum = '0;
     end
 
-    always_comb begin
-      case (readout_select)
-        READOUT_LOW:    readout[24*field +: 24] = low_sum;
-        READOUT_HIGH:   readout[24*field +: 24] = high_sum;
-        READOUT_COMMIT: readout[24*field +: 24] = commit_block[24*field +: 24];
-        default:        readout[24*field +: 24] = '0;
-      endcase
-    end
+    assign readout[24*field +: 24] = (low_sum & {24{readout_select[0]}})
+                                   | (high_sum & {24{readout_select[1]}})
+                                   | (commit_block[24*field +: 24] & {24{readout_select[2]}});
   end
 
 endmodule

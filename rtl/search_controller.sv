@@ -1,4 +1,4 @@
-// Search controller: update schedule, threshold passes, probes, budget balance and commit sequence.
+// Search controller for the window's updates, threshold passes, budget balance and commits.
 module search_controller #(
   parameter  int THRESHOLDS  = 7,
   localparam int FIELDS      = (THRESHOLDS + 1) / 2,
@@ -49,11 +49,14 @@ module search_controller #(
   output logic [15:0]               write_slope,
   output logic                      probe_shift,
   output logic [PROBE_WIDTH*17-1:0] probe_value,
-  output logic                      accumulate,
+  output logic                      compare_valid,
   output logic                      accumulate_clear,
-  output logic [7:0]                readout_select,     // two bits per lane
-  input  logic [FIELDS*25-1:0]      lower_pair_sum,     // lanes 0 and 1
-  input  logic [FIELDS*25-1:0]      upper_pair_sum      // lanes 2 and 3
+  output logic [11:0]               readout_select,     // one-hot, three bits per lane
+
+  // SPINE
+  output logic                      datapath_clk,
+  input  logic [FIELDS*25-1:0]      lower_pair_sum,     // lanes 0 and 1, registered
+  input  logic [FIELDS*25-1:0]      upper_pair_sum      // lanes 2 and 3, registered
 );
 
   // SEARCH GEOMETRY
@@ -91,15 +94,15 @@ module search_controller #(
     return size;
   endfunction
 
-  localparam logic [1:0] READOUT_NONE   = 2'd0;
-  localparam logic [1:0] READOUT_LOW    = 2'd1;
-  localparam logic [1:0] READOUT_HIGH   = 2'd2;
-  localparam logic [1:0] READOUT_COMMIT = 2'd3;
+  localparam logic [2:0] READOUT_NONE   = 3'b000;
+  localparam logic [2:0] READOUT_LOW    = 3'b001;
+  localparam logic [2:0] READOUT_HIGH   = 3'b010;
+  localparam logic [2:0] READOUT_COMMIT = 3'b100;
 
-  function automatic logic [7:0] commit_readout(logic [1:0] lane);
-    logic [7:0] select;
+  function automatic logic [11:0] commit_readout(logic [1:0] lane);
+    logic [11:0] select;
     select = '0;
-    select[2*lane +: 2] = READOUT_COMMIT;
+    select[3*lane +: 3] = READOUT_COMMIT;
     return select;
   endfunction
 
@@ -127,7 +130,6 @@ module search_controller #(
 
   // DATAPATH CLOCK
   logic datapath_clock_enable;
-  logic datapath_clk;
 
   clock_gate u_clock_gate (
     .clk       (clk),
@@ -154,7 +156,7 @@ module search_controller #(
   logic [1:0]   commit_lane;
   logic [1:0]   commit_lane_next;
   logic         commit_valid_next;
-  logic [7:0]   readout_next;
+  logic [11:0]  readout_next;
   logic         commit_read;
   logic         subtract_request;
   logic         finish;
@@ -308,11 +310,15 @@ module search_controller #(
             end
           end
 
-          default: begin
+          COMMIT_RECORD: begin
             if (recorded_seen && balance_op == BALANCE_IDLE) begin
               finish     = 1'b1;
               state_next = IDLE;
             end
+          end
+
+          default: begin
+            commit_step_next = COMMIT_RECORD;
           end
         endcase
       end
@@ -409,21 +415,24 @@ module search_controller #(
   end
 
   // SUM CONTROL
-  // A read's selected lengths reach the sums three cycles after its address.
-  logic [1:0] read_delay;
-  logic [1:0] first_delay;
+  // A read is compared two cycles after its address and summed in the third.
+  logic read_delay;
+  logic first_delay;
+  logic first_compare;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_delay       <= '0;
-      first_delay      <= '0;
-      accumulate       <= 1'b0;
+      read_delay       <= 1'b0;
+      first_delay      <= 1'b0;
+      compare_valid    <= 1'b0;
+      first_compare    <= 1'b0;
       accumulate_clear <= 1'b0;
     end else begin
-      read_delay       <= {read_delay[0], pin_read};
-      first_delay      <= {first_delay[0], pin_read && pin_first};
-      accumulate       <= read_delay[1];
-      accumulate_clear <= first_delay[1];
+      read_delay       <= pin_read;
+      first_delay      <= pin_read && pin_first;
+      compare_valid    <= read_delay;
+      first_compare    <= first_delay;
+      accumulate_clear <= first_compare;
     end
   end
 
@@ -456,8 +465,6 @@ module search_controller #(
   end
 
   // CROSS-LANE SUMS AND BUDGET COMPARE
-  logic [24:0]                    lower_pair [FIELDS];
-  logic [24:0]                    upper_pair [FIELDS];
   logic [25:0]                    window_length [FIELDS];
   logic [FIELDS-1:0]              over_now;
   logic [FIELDS-1:0]              over_low;
@@ -474,13 +481,9 @@ module search_controller #(
 
     always_ff @(posedge datapath_clk or negedge rst_n) begin
       if (!rst_n) begin
-        lower_pair[field]    <= '0;
-        upper_pair[field]    <= '0;
         window_length[field] <= '0;
       end else begin
-        lower_pair[field]    <= lower_pair_sum[25*field +: 25];
-        upper_pair[field]    <= upper_pair_sum[25*field +: 25];
-        window_length[field] <= 26'(lower_pair[field]) + 26'(upper_pair[field]);
+        window_length[field] <= 26'(lower_pair_sum[25*field +: 25]) + 26'(upper_pair_sum[25*field +: 25]);
       end
     end
   end
@@ -500,13 +503,13 @@ module search_controller #(
 
   assign over = {over_high, over_low};
 
-  // Commit blocks pass through one lane alone, so the cross-lane sum is the block itself.
+  // During a commit only one lane drives its readout, and the cross-lane sum is its block.
   assign commit_lengths = {window_length[2][15:0], window_length[1][23:0], window_length[0][23:0]};
   assign commit_point   = window_length[2][18:16];
 
   // NEXT INTERVAL
-  // L never rises with the threshold, so the over flags form a run of ones from
-  // probe 1 up to probe k, and the next pass starts just after probe k.
+  // L never rises with the threshold. The over flags therefore form a run of ones
+  // from probe 1 to probe k, and the next interval starts one above probe k.
   logic signed [17:0] base;                   // interval start minus one
   logic [THRESHOLDS:0] over_end;
   logic signed [17:0] selected;
@@ -515,16 +518,16 @@ module search_controller #(
   logic        [16:0] probe_copy [THRESHOLDS];
   logic signed [17:0] commit_base;
 
-  assign over_end = {1'b0, over};
+  logic        [17:0] select_chain [THRESHOLDS+1];
 
-  always_comb begin
-    selected = over[0] ? 18'sd0 : base;
-    for (int row = 0; row < THRESHOLDS; row++) begin
-      if (over_end[row] && !over_end[row+1]) begin
-        selected = selected | 18'(probe_copy[row]);
-      end
-    end
+  assign over_end        = {1'b0, over};
+  assign select_chain[0] = base & {18{!over[0]}};
+
+  for (genvar row = 0; row < THRESHOLDS; row++) begin : g_next
+    assign select_chain[row+1] = select_chain[row] | (18'(probe_copy[row]) & {18{over_end[row] && !over_end[row+1]}});
   end
+
+  assign selected = select_chain[THRESHOLDS];
 
   assign commit_value = (selected == 18'sd65535) ? 18'sd65534 : selected;
 
@@ -539,8 +542,8 @@ module search_controller #(
   end
 
   // PROBE GENERATION
-  // Each beat forms PROBE_WIDTH probes from a running start. The first beat is shifted
-  // down by PAD steps, so the chain length stays THRESHOLDS and the extra values fall off.
+  // Each beat forms PROBE_WIDTH probes from a running start. The first beat starts
+  // PAD steps low, and its extra values drop off the bottom of the probe chains.
   logic signed [19:0] run;
   logic signed [19:0] run_next;
   logic signed [19:0] probe_raw [PROBE_WIDTH];
@@ -558,7 +561,7 @@ module search_controller #(
     assign offset            = first_beat ? first_offset[step_index] : later_offset[step_index];
     assign probe_raw[column] = run + offset;
 
-    // Probes live in 1 to 0x10000, where 0x10000 keeps no point
+    // Probes are clamped to 1 to 0x10000, and 0x10000 keeps no point
     always_ff @(posedge datapath_clk or negedge rst_n) begin
       if (!rst_n) begin
         probe_value[17*column +: 17] <= '0;
@@ -631,9 +634,11 @@ module search_controller #(
   localparam logic signed [27:0] BALANCE_FLOOR = -28'sd67108864;
 
   logic signed [27:0] balance_sum;
+  logic signed [27:0] balance_operand;
   logic               add_start;
 
-  assign add_start = balance_op == BALANCE_IDLE && moved_pending;
+  assign add_start       = balance_op == BALANCE_IDLE && moved_pending;
+  assign balance_operand = add_start ? {8'd0, cfg_allowance, 4'd0} : ~{2'b00, window_length[0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -652,10 +657,10 @@ module search_controller #(
         balance    <= (balance_sum < BALANCE_FLOOR) ? BALANCE_FLOOR[26:0] : balance_sum[26:0];
         balance_op <= BALANCE_IDLE;
       end else if (add_start) begin
-        balance_sum <= 28'(signed'(balance)) + signed'({8'd0, cfg_allowance, 4'd0});
+        balance_sum <= 28'(signed'(balance)) + balance_operand;
         balance_op  <= BALANCE_ADD;
       end else if (subtract_request) begin
-        balance_sum <= 28'(signed'(balance)) - signed'({2'b00, window_length[0]});
+        balance_sum <= 28'(signed'(balance)) + balance_operand + 28'sd1;
         balance_op  <= BALANCE_SUBTRACT;
       end
     end

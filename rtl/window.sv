@@ -1,4 +1,4 @@
-// Window of 1,024 blocks: four lanes, the spine pair adders and the search controller.
+// Window of 1,024 blocks, with four lanes, the spine pair adders and the search controller.
 module window #(
   parameter int THRESHOLDS = 7
 ) (
@@ -55,10 +55,11 @@ module window #(
   logic [15:0]               write_slope;
   logic                      probe_shift;
   logic [PROBE_WIDTH*17-1:0] probe_value;
-  logic                      accumulate;
+  logic                      compare_valid;
   logic                      accumulate_clear;
-  logic [7:0]                readout_select;
+  logic [11:0]               readout_select;
   logic [FIELDS*24-1:0]      readout [4];
+  logic                      datapath_clk;
   logic [FIELDS*25-1:0]      lower_pair_sum;
   logic [FIELDS*25-1:0]      upper_pair_sum;
 
@@ -100,9 +101,10 @@ module window #(
     .write_slope       (write_slope),
     .probe_shift       (probe_shift),
     .probe_value       (probe_value),
-    .accumulate        (accumulate),
+    .compare_valid     (compare_valid),
     .accumulate_clear  (accumulate_clear),
     .readout_select    (readout_select),
+    .datapath_clk      (datapath_clk),
     .lower_pair_sum    (lower_pair_sum),
     .upper_pair_sum    (upper_pair_sum)
   );
@@ -126,9 +128,9 @@ module window #(
       .write_slope      (write_slope),
       .probe_shift      (probe_shift),
       .probe_value      (probe_value),
-      .accumulate       (accumulate),
+      .compare_valid    (compare_valid),
       .accumulate_clear (accumulate_clear),
-      .readout_select   (readout_select[2*index +: 2]),
+      .readout_select   (readout_select[3*index +: 3]),
       .readout          (readout[index])
     );
   end
@@ -137,6 +139,8 @@ module window #(
   pair_adder #(
     .FIELDS (FIELDS)
   ) u_lower_pair_adder (
+    .clk            (datapath_clk),
+    .rst_n          (rst_n),
     .first_readout  (readout[0]),
     .second_readout (readout[1]),
     .sum            (lower_pair_sum)
@@ -145,6 +149,8 @@ module window #(
   pair_adder #(
     .FIELDS (FIELDS)
   ) u_upper_pair_adder (
+    .clk            (datapath_clk),
+    .rst_n          (rst_n),
     .first_readout  (readout[2]),
     .second_readout (readout[3]),
     .sum            (upper_pair_sum)
