@@ -97,3 +97,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - The descriptor has a last-of-tile-part flag, and ``cs_last`` marks the last word of each tile-part. FLUSH is kept for the end of a stream.
      - bench ``precincts`` and ``workload``
+   * - R13
+     - (architecture change, reviewed like the plan) The plan has every lane form its own T probes from a broadcast start and step. Once the next start is known, about four cycles of the 11-cycle turnaround remain, so each lane would need T adders of 17 bits, 4T in all.
+     - medium
+     - The controller forms the probes once and shifts them to the lanes, two per beat (17 ceil(T/2) wires, about as many as start and step). Because the over-budget flags always run 1 to 0, the next start is the probe at the change, taken from the controller's own copy, and no multiply of the step by k is needed.
+     - bench ``budget_edge`` and ``workload`` (thresholds checked against the model at every update), update cycles in ``workload``

@@ -99,11 +99,10 @@ module search_controller #(
   localparam logic [2:0] READOUT_HIGH   = 3'b010;
   localparam logic [2:0] READOUT_COMMIT = 3'b100;
 
+  // Shift rather than write a variable part-select. Yosys writes the latter back out as
+  // a part-select that starts below bit 0, which Verilator reads as zero for lanes 1 to 3.
   function automatic logic [11:0] commit_readout(logic [1:0] lane);
-    logic [11:0] select;
-    select = '0;
-    select[3*lane +: 3] = READOUT_COMMIT;
-    return select;
+    return 12'(READOUT_COMMIT) << (3 * lane);
   endfunction
 
   typedef enum logic [1:0] {
