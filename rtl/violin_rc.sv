@@ -1,6 +1,6 @@
 // Violin-RC: rate controller and codestream builder of the HTJ2K encoder.
 module violin_rc #(
-  parameter int THRESHOLDS = 7
+  parameter int THRESHOLDS = 6
 ) (
   // CLOCKS AND RESETS
   input  logic        clk_core,
