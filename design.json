@@ -77,7 +77,8 @@
       "+test=budget_edge",
       "+test=budget_zero",
       "+test=precincts",
-      "+test=short_flush"
+      "+test=short_flush",
+      "+test=budget_probes"
     ]
   },
   "spec": "doc/spec.rst",

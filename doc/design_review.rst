@@ -21,7 +21,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Eight requests outstanding at a 12-cycle latency and a two-cycle core reset. The old untagged returns arrive after the restart and are spliced as new data.
      - high
      - After a core reset the segment fetch makes no request and discards every return for DRAIN_CYCLES (default 512) core cycles.
-     - bench ``core_reset`` (reset with requests outstanding at a long latency, the buffer still returning old words)
+     - bench ``core_reset`` (reset with all eight return credits claimed at a long latency, two requests held in the block by ``seg_req_ready`` low, the buffer still returning old words)
    * - R3
      - A record with ``rec_last`` on its second beat either stalls the block numbering or leaves a stale entry in a precinct.
      - high

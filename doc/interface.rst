@@ -338,7 +338,7 @@ Registers are 32 bits wide at word-aligned byte addresses. Unlisted addresses re
      - R
      - 11:0
      - 0
-     - longest update since the core reset, in core cycles, from the core
+     - longest update since the core reset, in core cycles, saturating at 4,095, from the core
 
 A write to COMMAND with both bits set performs the load first. A FLUSH written while a flush runs is ignored. THRESHOLD and OVER_BUDGET are those of the last search. WINDOW_FULL is high while the window holds 1,024 blocks.
 

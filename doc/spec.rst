@@ -125,7 +125,7 @@ An update starts when the window holds 64 groups. It runs the P passes of the se
      - 1,439
      - 1,800
 
-A pass reads addresses 0 to 255 of all four lanes, one a cycle, and has at most 11 cycles of turnaround. The turnaround is 7 cycles plus the beats that carry the probes to the lanes, ceil(T / 2), so 11 at T = 7 and 10 at T = 6. The reads of the next pass start before its probes arrive, because only the compare stage needs them. The table gives the plan's estimate. The longest update measured in the testbench's sustained workload is 1,688 cycles at T = 7 (bench run ``workload``), where the commit sends one block every three cycles, matching the committer's two writes per block. The loop must close within the 2,190 cycles in which 16 blocks arrive, or the staging area fills and ``rec_ready`` falls. T of 3 to 5 needs seven or eight passes and misses one of these limits, so THRESHOLDS is chosen from 6 to 14. UPDATE_CYCLES reports the longest update, from the cycle the update starts to the cycle the last record of its group is written.
+A pass reads addresses 0 to 255 of all four lanes, one a cycle, and has at most 11 cycles of turnaround. The turnaround is 7 cycles plus the beats that carry the probes to the lanes, ceil(T / 2), so 11 at T = 7 and 10 at T = 6. The reads of the next pass start before its probes arrive, because only the compare stage needs them. The table gives the plan's estimate. The longest update measured in the testbench's sustained workload is 1,688 cycles at T = 7 (bench run ``workload``), where the commit sends one block every three cycles, matching the committer's two writes per block. The loop must close within the 2,190 cycles in which 16 blocks arrive, or the staging area fills and ``rec_ready`` falls. T of 3 to 5 needs seven or eight passes and misses one of these limits, so THRESHOLDS is chosen from 6 to 14. UPDATE_CYCLES reports the longest update, from the cycle the update starts to the cycle the last record of its group is written. The limits hold while the codestream output and the segment buffer keep up. When the output stalls, the commit waits for free commit store entries, and the update grows with the stall.
 
 Commit
 ------

@@ -583,6 +583,95 @@ def case_budget_edge():
     return result
 
 
+def distortion_for(target_slope, length):
+    # The smallest distortion whose slope over length bytes is exactly target_slope
+    value = target_slope - model.SLOPE_OFFSET + model.lg(length)
+    e, f = divmod(value, 256)
+    if e < 8 or e > 23:
+        raise ValueError("slope %d of %d bytes out of reach" % (target_slope, length))
+    distortion = (1 << e) + (f << (e - 8))
+    if model.slope(distortion, length) != target_slope:
+        raise AssertionError("slope %d of %d bytes" % (target_slope, length))
+    return distortion
+
+
+def case_budget_probes():
+    # Every search ends on an edge one or two bytes over the budget below its
+    # threshold, and equal or one byte under at it. Over the updates the edge falls
+    # on every probe of the last pass at THRESHOLDS 6 (threshold mod 7) and 7
+    # (threshold mod 8). Filler blocks at slopes above every threshold hold the
+    # budget less two bytes and stay in the window to the end, so the committed
+    # groups hold background alone and the run ends without a flush.
+    rng = random.Random(11)
+    case = Case("budget_probes")
+    case.spacing = 137
+    case.status_reads = True
+    case.flush = False
+    updates = 24
+    groups = 64 + updates - 1
+
+    thresholds = []
+    low = 63520
+    for k in range(updates):
+        residue7 = 1 + k % 6
+        residue8 = 1 + (k + k // 7) % 7
+        t = low
+        while t % 7 != residue7 or t % 8 != residue8:
+            t += 1
+        thresholds.append(t)
+        low = t + 3
+    over = [1 + (k // 12) % 2 for k in range(updates)]
+    under = [(k // 6) % 2 for k in range(updates)]
+
+    # filler in groups 24 to 62, in every window and never committed
+    filler = {}
+    for g in range(updates, 63):
+        for entry in rng.sample(range(16), rng.randint(4, 12)):
+            length = rng.randint(1, 7)
+            filler[16 * g + entry] = Content(length, 0, 0, 0, DISTORTION_MAX, 0, 0, 0)
+    cap = sum(c.segments[0] for c in filler.values()) + 2
+
+    # The newest group of update k brings 2 - under bytes at the threshold and
+    # over + under bytes one below it.
+    specials = dict(filler)
+    for k, t in enumerate(thresholds):
+        g = 63 + k
+        kinds = [t] * (2 - under[k]) + [t - 1] * (over[k] + under[k])
+        for entry, level in zip(rng.sample(range(16), len(kinds)), kinds):
+            specials[16 * g + entry] = Content(1, 0, 0, 0, distortion_for(level, 1), 0, 0, 0)
+
+    places = mark_tile_part_starts(positions(SUBBANDS, 1, 30))[:groups * 16 + 9]
+    stream = Stream(1440, 0, rng)
+    for i, place in enumerate(places):
+        a = scene(place["precinct"], place["band"], place["x"], place["y"], 10.0)
+        value = descriptor(zero_planes_for(rng, a), rng.randint(2, 12), place["precinct"],
+                           place["x"], place["y"], place["band_end"], place["precinct_end"],
+                           place["tile_part_end"])
+        stream.block(specials.get(i) or texture(rng, a, 0.35), value, place["new_tile_part"])
+    case.set("ALLOWANCE", 0xFFFF)
+    case.set("BALANCE_CAP", cap)
+    case.set("SLOT_COUNT", 1440)
+    case.set("SLOT_STRIDE", stride_for(stream))
+    case.set("SEG_BASE", 0x500000)
+    result = case.write(stream)
+
+    blocks = [model.Block(record, 0) for record in model.frame(stream.beats)[0]]
+    background = max(s for i, b in enumerate(blocks) if i not in specials for s in b.slopes)
+    if background >= thresholds[0] - 1:
+        raise AssertionError("budget_probes: background slope %d reaches the edges" % background)
+    for k, t in enumerate(thresholds):
+        window = model.Window(blocks[16 * k:16 * k + 1024])
+        got = result.updates[k] if k < len(result.updates) else None
+        if (got != (t, 0) or window.length(t - 1) != cap + over[k]
+                or window.length(t) != cap - under[k]):
+            raise AssertionError("budget_probes update %d: %s, L(%d) %d, L(%d) %d, budget %d"
+                                 % (k, got, t - 1, window.length(t - 1), t,
+                                    window.length(t), cap))
+    if len(result.updates) != updates:
+        raise AssertionError("budget_probes: %d updates" % len(result.updates))
+    return result
+
+
 def case_budget_zero():
     rng = random.Random(7)
     case = Case("budget_zero")
@@ -704,6 +793,7 @@ CASE_LIST = [
     ("misframe", case_misframe),
     ("budget_edge", case_budget_edge),
     ("budget_zero", case_budget_zero),
+    ("budget_probes", case_budget_probes),
     ("precincts", case_precincts),
     ("core_reset", case_core_reset),
     ("reg_reset", case_reg_reset),

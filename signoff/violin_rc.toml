@@ -17,12 +17,41 @@ name = "shift"
 sdc = ["constraints/violin_rc.sdc"]
 vars = { MODE = "shift" }
 
+# SHIFT-MODE PORTS
+# The functional ports keep their budgets in scan shift, where the SDC times them against the 40 ns clock.
+[[timing.port]]
+name = "rec_*"
+modes = ["shift"]
+input_ns = [0.0, 2.8]
+output_ns = [0.0, 2.8]
+
+[[timing.port]]
+name = "seg_*"
+modes = ["shift"]
+input_ns = [0.0, 4.1]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "cs_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+
 # MACROS
+# The kit's own Liberty views; the platform's copy of the 256x64 view gives A_DOUT a maximum capacitance that no net meets.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # POWER
 [power]

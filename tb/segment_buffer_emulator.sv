@@ -14,6 +14,7 @@ module segment_buffer_emulator #(
 
   // PROFILE
   input  logic        ready_toggle,   // ready alternates every cycle, with random stalls
+  input  logic        ready_hold,     // ready low while set
   input  logic        idle_noise,     // random data while no word is returned
   input  int          latency_min,
   input  int          latency_max,
@@ -105,7 +106,9 @@ module segment_buffer_emulator #(
                    - ((outstanding > 0 && due_queue[head] <= cycle) ? 1 : 0);
 
     // READY PATTERN
-    if (!ready_toggle) begin
+    if (ready_hold) begin
+      seg_req_ready <= 1'b0;
+    end else if (!ready_toggle) begin
       seg_req_ready <= 1'b1;
     end else if (stall_left > 0) begin
       seg_req_ready <= 1'b0;

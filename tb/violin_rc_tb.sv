@@ -16,6 +16,10 @@ module violin_rc_tb;
   localparam int SETTLE_CYCLES    = 2000;
   localparam int FLUSH_DELAY      = 256;    // last record into the staging area
   localparam int RESET_ACCESS_LIMIT = 40;   // clk_reg cycles for an access that meets a core reset
+  localparam int REQUEST_HOLD     = 32;     // core cycles of seg_req_ready low before the core reset
+  localparam real ANSWER_RESET_NS = 235.0;  // reg_req rise to a core reset between the core's answer and its capture
+  localparam int UPDATE_MIN       = 5 * 256 + 32;  // five passes of 256 reads and 32 record writes
+  localparam int UPDATE_MAX       = 1800;
   localparam int FULL_WINDOW      = 1024;
   localparam int GROUP            = 16;
   localparam real REG_PERIOD_NS   = 40.0;
@@ -121,6 +125,7 @@ module violin_rc_tb;
 
   // SEGMENT BUFFER
   logic        ready_toggle;
+  logic        ready_hold;
   logic        idle_noise;
   int          latency_min;
   int          latency_max;
@@ -137,6 +142,7 @@ module violin_rc_tb;
     .seg_ret_valid  (seg_ret_valid),
     .seg_ret_data   (seg_ret_data),
     .ready_toggle   (ready_toggle),
+    .ready_hold     (ready_hold),
     .idle_noise     (idle_noise),
     .latency_min    (latency_min),
     .latency_max    (latency_max),
@@ -215,6 +221,7 @@ module violin_rc_tb;
   logic [15:0] last_misframed;
   int     outstanding_peak;
   int     access_count;
+  bit     update_limit_on = 1'b1;
 
   // REPORTING
   task automatic fail(input string message);
@@ -831,6 +838,7 @@ module violin_rc_tb;
     @(posedge clk_core);
     #(period_ns * 0.37);
     rst_core_n = 1'b1;
+    ready_hold = 1'b0;
     returns_at_release = seg_returns;
     drain_left = drain_check;
     quiet_release = 2;
@@ -944,14 +952,18 @@ module violin_rc_tb;
     logic [31:0] aborted_value;
     logic [31:0] port_status;
     logic [31:0] committed;
+    logic [31:0] update_cycles;
     longint waited;
 
     acquire_port();
     poll_on = 1'b0;
 
-    // Every return credit outstanding, if the traffic allows
+    // Return credits in use, if the traffic allows. Once five words are outstanding at the
+    // segment buffer, seg_req_ready is held low until the reset ends. The emulator registers
+    // ready, so one more request may still be taken, and the next two fill the block's
+    // two-entry request buffer before the reset arrives.
     waited = 0;
-    while (outstanding < RETURN_CREDITS && waited < 30000) begin
+    while (outstanding < RETURN_CREDITS - 3 && waited < 30000) begin
       @(posedge clk_core);
       waited++;
     end
@@ -960,7 +972,12 @@ module violin_rc_tb;
       release_port();
       return;
     end
-    $display("CORE RESET with %0d segment requests outstanding, t=%0.1f ns", outstanding, $realtime);
+    ready_hold = 1'b1;
+    repeat (REQUEST_HOLD) @(posedge clk_core);
+    if (!seg_req_valid)
+      fail("core_reset: no segment request waiting under seg_req_ready low when the core reset was due");
+    $display("CORE RESET with %0d segment requests outstanding and one or more waiting, t=%0.1f ns",
+             outstanding, $realtime);
 
     // A status read from the core meets the reset
     reset_read_done  = 1'b0;
@@ -996,6 +1013,9 @@ module violin_rc_tb;
     read_register_raw(PORT_STATUS, port_status);
     if (port_status[0] || (port_status[1] && !(released_early && aborted_value == 32'd0)))
       fail($sformatf("PORT_STATUS %08h after the core reset, must be 0", port_status));
+    read_register_raw(UPDATE_CYCLES, update_cycles);
+    if (update_cycles != 32'd0)
+      fail($sformatf("UPDATE_CYCLES %08h after the core reset, must be 0", update_cycles));
     last_committed = 32'd0;
     last_misframed = 16'd0;
     release_port();
@@ -1012,6 +1032,81 @@ module violin_rc_tb;
     if (returns_at_drain_end < requests_at_reset)
       fail($sformatf("core_reset: %0d old segment words still outstanding at the end of the %0d-cycle drain",
                      requests_at_reset - returns_at_drain_end, drain_check));
+  endtask
+
+  // A status read that the core has answered meets a core reset before the register
+  // side has taken the answer. It completes with the value read, or, where the reset
+  // won the race, as aborted with data 0.
+  task automatic answered_read_reset();
+    logic [31:0] value;
+    logic [31:0] expected_committed;
+    logic [31:0] port_status;
+    logic [31:0] after;
+    bit known;
+
+    known = 1'b0;
+    for (int i = 0; i < status_count; i++)
+      if (status_lines[i][39:32] == COMMITTED) begin
+        expected_committed = status_lines[i][31:0];
+        known = 1'b1;
+      end
+    if (!known) begin
+      fail("answered read: expected_status.hex has no COMMITTED");
+      return;
+    end
+
+    acquire_port();
+    fork
+      read_register_raw(COMMITTED, value);
+      begin
+        @(posedge reg_req);
+        #(ANSWER_RESET_NS);
+        assert_core_reset();
+      end
+    join
+
+    read_register_raw(PORT_STATUS, port_status);
+    if (!port_status[0])
+      fail($sformatf("PORT_STATUS %08h during the second core reset: CORE_RESET must be 1", port_status));
+    if (port_status[1]) begin
+      $display("SECOND CORE RESET: COMMITTED read aborted, data %08h", value);
+      if (value != 32'd0)
+        fail($sformatf("COMMITTED read met the core reset: ABORTED set but read data %08h, must be 0", value));
+    end else begin
+      $display("SECOND CORE RESET: COMMITTED read answered before the reset, data %08h", value);
+      if (value != expected_committed)
+        fail($sformatf("COMMITTED read answered before the core reset: data %08h, expected %08h",
+                       value, expected_committed));
+    end
+
+    repeat (16) @(posedge clk_core);
+    release_core_reset();
+    read_register_raw(COMMITTED, after);
+    if (after != 32'd0)
+      fail($sformatf("first access after the second core reset: COMMITTED %08h, must be 0", after));
+    read_register_raw(UPDATE_CYCLES, after);
+    if (after != 32'd0)
+      fail($sformatf("UPDATE_CYCLES %08h after the second core reset, must be 0", after));
+    read_register_raw(PORT_STATUS, after);
+    if (after != 32'd0)
+      fail($sformatf("PORT_STATUS %08h after the second core reset, must be 0", after));
+    release_port();
+  endtask
+
+  // Longest update against the update limit, in runs where the output and the segment
+  // buffer keep up. Elsewhere a commit may wait for ring entries for longer than the
+  // 12-bit field holds, so the value is only printed. Runs without an update compare
+  // UPDATE_CYCLES with 0 in expected_status.hex.
+  task automatic check_update_cycles();
+    logic [31:0] cycles;
+    for (int i = 0; i < status_count; i++)
+      if (status_lines[i][39:32] == UPDATE_CYCLES)
+        return;
+    read_register(UPDATE_CYCLES, cycles);
+    $display("UPDATE_CYCLES %0d", cycles);
+    if (update_limit_on && (cycles < UPDATE_MIN || cycles > UPDATE_MAX))
+      fail($sformatf("UPDATE_CYCLES %0d after a run with updates, must lie in %0d to %0d",
+                     cycles, UPDATE_MIN, UPDATE_MAX));
   endtask
 
   task automatic idle_period();
@@ -1059,8 +1154,6 @@ module violin_rc_tb;
     real rate;
     read_register(UPDATE_CYCLES, cycles);
     $display("FIGURE update_cycles %0d", cycles[11:0]);
-    if (block_count >= FULL_WINDOW + GROUP && cycles[11:0] == 12'd0)
-      fail("UPDATE_CYCLES is 0 after a full window");
     if (records_taken > 1 && last_record_cycle > first_record_cycle) begin
       rate = real'(records_taken - 1) / (real'(last_record_cycle - first_record_cycle) * period_ns * 1.0e-9);
       $display("RATE %0d records in %0d cycles, %0.4f M blocks/s, longest rec_ready stall %0d cycles",
@@ -1096,6 +1189,7 @@ module violin_rc_tb;
     scan_en            = 1'b0;
     scan_in            = 8'd0;
     ready_toggle       = 1'b0;
+    ready_hold         = 1'b0;
     idle_noise         = 1'b0;
     latency_min        = 4;
     latency_max        = 16;
@@ -1126,6 +1220,7 @@ module violin_rc_tb;
     last_misframed     = 16'd0;
     outstanding_peak   = 0;
     access_count       = 0;
+    update_limit_on    = 1'b1;
     credit_errors      = 0;
     returns_at_release = 0;
     requests_at_reset  = 0;
@@ -1152,10 +1247,11 @@ module violin_rc_tb;
     // Segment buffer and codestream profile of the run
     case (test_name)
       "workload":     begin latency_min = 8;   latency_max = 20;  end
-      "backpressure": begin latency_min = 2;   latency_max = 12;  ready_toggle = 1'b1; cs_toggle = 1'b1; idle_noise = 1'b1; end
-      "latency":      begin latency_min = 8;   latency_max = 200; end
+      // The update limit holds only while the output and the segment buffer keep up
+      "backpressure": begin latency_min = 2;   latency_max = 12;  ready_toggle = 1'b1; cs_toggle = 1'b1; idle_noise = 1'b1; update_limit_on = 1'b0; end
+      "latency":      begin latency_min = 8;   latency_max = 200; update_limit_on = 1'b0; end
       // Old returns outlast the core reset but end inside the drain
-      "core_reset":   begin latency_min = 180; latency_max = 240; compare_on = 1'b0; end
+      "core_reset":   begin latency_min = 180; latency_max = 240; compare_on = 1'b0; update_limit_on = 1'b0; end
       "idle":         output_forbidden = 1'b1;
       default: ;
     endcase
@@ -1187,7 +1283,14 @@ module violin_rc_tb;
 
     if (ends_with_flush) begin
       repeat (FLUSH_DELAY) @(posedge clk_core);
-      write_register(COMMAND, FLUSH);
+
+      // Both bits: a load of the unchanged configuration goes first, then the flush
+      if (test_name == "precincts") begin
+        write_register(COMMAND, LOAD | FLUSH);
+        wait_load_done();
+      end else begin
+        write_register(COMMAND, FLUSH);
+      end
     end
 
     if (test_name == "idle")
@@ -1197,11 +1300,13 @@ module violin_rc_tb;
     settle();
     poll_on = 1'b0;
     check_status();
+    check_update_cycles();
     if (test_name == "workload")
       report_workload();
     if (test_name == "core_reset") begin
       check_old_returns();
       $display("CORE RESET: %0d words before the reset, not compared", words_before_reset);
+      answered_read_reset();
     end
     finish_run();
   end

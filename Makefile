@@ -1,0 +1,134 @@
+THREADS ?= 8
+THRESHOLDS ?= 6
+
+FLOW_BUILD := build/flow
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+SETTINGS := flow/settings.tcl flow/common.tcl
+SDC := constraints/violin_rc.sdc /opt/signoff/sdc.tcl
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+DESIGN := violin_rc
+
+export FLOW_BUILD THREADS THRESHOLDS
+export RTL_FILES := $(RTL_FILES)
+
+.DELETE_ON_ERROR:
+.PHONY: synth scan floorplan global_place place cts route finish images check_floorplan early bench ci clean_flow FORCE
+
+# STAGE STAMPS
+# A stage runs again only when the hash of its inputs' contents changes. The stamp keeps its old date while the hash
+# is equal, so a touched but unchanged file, or an upstream stage that wrote the same output, starts nothing.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+define run_openroad
+	@mkdir -p $(FLOW_BUILD)/$(1)
+	$(OPENROAD) flow/$(1).tcl > $(FLOW_BUILD)/$(1)/$(1).log 2>&1 || { tail -40 $(FLOW_BUILD)/$(1)/$(1).log; exit 1; }
+	@grep -h "^Macros:\|^Supplies:\|^Constraints:\|^Scan flops:\|^ABC buffers\|^worst slack\|^wns\|^tns" \
+	  $(FLOW_BUILD)/$(1)/$(1).log $(FLOW_BUILD)/$(1)/timing.txt 2>/dev/null || true
+endef
+
+# SYNTHESIS
+$(FLOW_BUILD)/synth/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/settings.tcl,THRESHOLDS=$(THRESHOLDS) $(shell yosys -V))
+
+$(FLOW_BUILD)/synth/$(DESIGN).v: $(FLOW_BUILD)/synth/inputs.sha
+	yosys -q -l $(FLOW_BUILD)/synth/synth.log -c flow/synth.tcl > /dev/null || { tail -40 $(FLOW_BUILD)/synth/synth.log; exit 1; }
+	@cat $(FLOW_BUILD)/synth/cells.txt
+
+synth: $(FLOW_BUILD)/synth/$(DESIGN).v
+
+# SCAN
+$(FLOW_BUILD)/scan/inputs.sha: $(FLOW_BUILD)/synth/$(DESIGN).v FORCE
+	$(call stamp,$(FLOW_BUILD)/synth/$(DESIGN).v flow/scan.tcl $(SETTINGS) $(SDC),$(shell openroad -version))
+
+$(FLOW_BUILD)/scan/$(DESIGN).odb: $(FLOW_BUILD)/scan/inputs.sha
+	$(call run_openroad,scan)
+
+scan: $(FLOW_BUILD)/scan/$(DESIGN).odb
+
+# FLOORPLAN, PINS, POWER GRID
+$(FLOW_BUILD)/floorplan/inputs.sha: $(FLOW_BUILD)/scan/$(DESIGN).odb FORCE
+	$(call stamp,$(FLOW_BUILD)/scan/$(DESIGN).odb flow/floorplan.tcl $(SETTINGS) $(SDC))
+
+$(FLOW_BUILD)/floorplan/$(DESIGN).odb: $(FLOW_BUILD)/floorplan/inputs.sha
+	$(call run_openroad,floorplan)
+
+floorplan: $(FLOW_BUILD)/floorplan/$(DESIGN).odb
+
+# GLOBAL PLACEMENT AND SCAN CHAINS
+$(FLOW_BUILD)/global_place/inputs.sha: $(FLOW_BUILD)/floorplan/$(DESIGN).odb FORCE
+	$(call stamp,$(FLOW_BUILD)/floorplan/$(DESIGN).odb flow/global_place.tcl flow/scan_chains.tcl flow/checks.tcl flow/check_constraints.tcl $(SETTINGS) $(SDC))
+
+$(FLOW_BUILD)/global_place/$(DESIGN).odb: $(FLOW_BUILD)/global_place/inputs.sha
+	$(call run_openroad,global_place)
+
+global_place: $(FLOW_BUILD)/global_place/$(DESIGN).odb
+
+# DETAILED PLACEMENT
+$(FLOW_BUILD)/place/inputs.sha: $(FLOW_BUILD)/global_place/$(DESIGN).odb FORCE
+	$(call stamp,$(FLOW_BUILD)/global_place/$(DESIGN).odb flow/place.tcl flow/checks.tcl $(SETTINGS) $(SDC))
+
+$(FLOW_BUILD)/place/$(DESIGN).odb: $(FLOW_BUILD)/place/inputs.sha
+	$(call run_openroad,place)
+
+place: $(FLOW_BUILD)/place/$(DESIGN).odb
+
+# CLOCK TREE
+$(FLOW_BUILD)/cts/inputs.sha: $(FLOW_BUILD)/place/$(DESIGN).odb FORCE
+	$(call stamp,$(FLOW_BUILD)/place/$(DESIGN).odb flow/cts.tcl $(SETTINGS) $(SDC))
+
+$(FLOW_BUILD)/cts/$(DESIGN).odb: $(FLOW_BUILD)/cts/inputs.sha
+	$(call run_openroad,cts)
+
+cts: $(FLOW_BUILD)/cts/$(DESIGN).odb
+
+# ROUTING
+$(FLOW_BUILD)/route/inputs.sha: $(FLOW_BUILD)/cts/$(DESIGN).odb FORCE
+	$(call stamp,$(FLOW_BUILD)/cts/$(DESIGN).odb flow/route.tcl $(SETTINGS) $(SDC))
+
+$(FLOW_BUILD)/route/$(DESIGN).odb: $(FLOW_BUILD)/route/inputs.sha
+	$(call run_openroad,route)
+
+route: $(FLOW_BUILD)/route/$(DESIGN).odb
+
+# FINISH
+$(FLOW_BUILD)/finish/inputs.sha: $(FLOW_BUILD)/route/$(DESIGN).odb FORCE
+	$(call stamp,$(FLOW_BUILD)/route/$(DESIGN).odb flow/finish.tcl $(SETTINGS) $(SDC))
+
+$(FLOW_BUILD)/finish/$(DESIGN).odb: $(FLOW_BUILD)/finish/inputs.sha
+	$(call run_openroad,finish)
+
+finish: $(FLOW_BUILD)/finish/$(DESIGN).odb
+
+# CHECKS AND PICTURES
+check_floorplan: $(FLOW_BUILD)/global_place/$(DESIGN).odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+early: $(FLOW_BUILD)/global_place/$(DESIGN).odb
+	signoff run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/global_place/$(DESIGN).odb --out build/signoff/early
+
+# FUNCTION
+bench:
+	scripts/bench.sh
+
+model:
+	python3 model/cases.py
+
+function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/function
+
+ci: function check_floorplan early
+
+images: $(FLOW_BUILD)/place/$(DESIGN).odb
+	@mkdir -p $(FLOW_BUILD)/images
+	for image in floorplan placement congestion; do \
+	  IMAGE=$$image xvfb-run -a openroad -no_init -no_splash -threads $(THREADS) -exit flow/images.tcl \
+	    > $(FLOW_BUILD)/images/$$image.log 2>&1 || { tail -20 $(FLOW_BUILD)/images/$$image.log; exit 1; }; \
+	  test -s $(FLOW_BUILD)/images/$$image.png || { echo "no picture $$image.png"; exit 1; }; \
+	done
+
+clean_flow:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,322 @@
+Violin-RC physical design
+=========================
+
+Violin-RC is built flat in IHP SG13G2. The nine SRAMs stand in two columns against the west and east edges of the core, the four lanes as sandwiches of a slope and a length SRAM, and the logic fills the lane channels, the spine between the columns and three horizontal bands. The flow is our own Yosys and OpenROAD Tcl in ``flow/``, one script per stage, run by the Makefile, and ``scripts/check_floorplan.tcl`` holds the placed design to the rules below.
+
+Outline
+-------
+
+We size the core from synthesis, mapped for delay at 7.5 ns with the slow library. The first synthesis of the complete RTL at the planned THRESHOLDS = 7 came to 44,195 logic cells, and THRESHOLDS was then set to 6, the allowed value nearest the planned 31,000 cells. The outline is derived from the synthesis at 6.
+
+.. list-table:: Synthesis
+   :header-rows: 1
+
+   * - item
+     - THRESHOLDS = 7
+     - THRESHOLDS = 6
+   * - logic cells (without ABC buffers and ties)
+     - 44,195
+     - 41,049
+   * - standard-cell area without ABC buffers
+     - 658,295 um2
+     - 615,474 um2
+   * - ABC buffers
+     -
+     - 12,644 (106,280 um2)
+   * - flops
+     -
+     - 6,485
+   * - SRAM area (eight 256x64, one 256x32)
+     - 794,932 um2
+     - 794,932 um2
+
+The ABC buffers are left out of the area, because the scan stage removes them all and the resizer buffers the netlist again from its placement. Utilization is the synthesized cell area over the core area outside the SRAMs, so at 46% the cells need 1,337,987 um2 of core and the core 2,132,919 um2. At an aspect of 3:2 that is 1,788.7 x 1,192.4 um. On whole sites (0.48 um) and rows (3.78 um) the core is 1,788.96 x 1,190.70 um, 3,727 sites by 315 rows, with an aspect of 1.502 and a utilization of 46.1%. The die adds 10.08 um at the west and east edges and 11.34 um at the north and south edges for the pins, and measures 1,809.12 x 1,213.38 um.
+
+``check_floorplan`` recomputes the utilization from the latest synthesis and fails outside 45% to 47%, and the outline is then derived again by these rules. Scan flops, port buffers and the resizer's buffers come on top of the synthesized area, and the placed cells fill 60% of the core outside the SRAMs.
+
+Macros
+------
+
+The SRAMs are found by master (``RM_IHPSG13_1P_256x64*`` and ``RM_IHPSG13_1P_256x32*``) and told apart by instance name. A lane SRAM must lie under ``u_window`` and name its lane and its role (slope or length), and the store SRAM must lie under ``u_block_path``. The floorplan stops on any SRAM that it cannot place by these rules.
+
+.. list-table:: SRAM placement, lower-left corners in core coordinates
+   :header-rows: 1
+
+   * - SRAM
+     - orientation
+     - x (um)
+     - y (um)
+   * - lane 0 length
+     - MX
+     - 0
+     - 64.26
+   * - lane 0 slope
+     - R0
+     - 0
+     - 309.96
+   * - lane 1 length
+     - MX
+     - 1,004.16
+     - 64.26
+   * - lane 1 slope
+     - R0
+     - 1,004.16
+     - 309.96
+   * - store (staging and commit)
+     - R0
+     - 367.68
+     - 498.96
+   * - lane 2 length
+     - MX
+     - 0
+     - 638.82
+   * - lane 2 slope
+     - R0
+     - 0
+     - 884.52
+   * - lane 3 length
+     - MX
+     - 1,004.16
+     - 638.82
+   * - lane 3 slope
+     - R0
+     - 1,004.16
+     - 884.52
+
+The SRAM pins are on the lower edge of the LEF view. A slope SRAM is therefore placed R0 and the length SRAM below it MX, and both face the lane channel between them. The store SRAM ends where the west column ends, beside the search controller at the foot of the spine, and faces down toward the committer and the controller. Every SRAM lies on the site and row grid and is fixed. Rows are cut 10.48 um around each SRAM in x and 10 um in y, because the SRAM widths are off the site grid, and a placement blockage over the same area keeps the global placer out of the halo.
+
+We set the SRAMs by their origin and orientation rather than with ``place_macro``. That command moves a macro by up to a track to align a few of its pins, which pushed the east column out of the core.
+
+Corridors
+---------
+
+.. code-block:: text
+
+                          north: seg_*
+    +----------------------------------------------------------+
+    |  north band 187.4 um: packet builder, segment fetch,     | east:
+    |  splicer                                                  | cs_*
+    |  [lane 2 slope R0 ]   spine 219.7 um   [lane 3 slope R0 ]|
+    |   lane channel 126.9 um                                   |
+    |  [lane 2 length MX]        |           [lane 3 length MX]|
+    |  intake  [store R0]  controller  committer, 210.1 um      |
+    |  [lane 0 slope R0 ]        |           [lane 1 slope R0 ]|
+    |   lane channel 126.9 um                                   |
+    |  [lane 0 length MX]        |           [lane 1 length MX]|
+    |  south band 64.3 um: register file, reset and test       |
+    +----------------------------------------------------------+
+    west: rec_*             south: reg_*, clocks, resets, test
+
+.. list-table:: Corridors
+   :header-rows: 1
+
+   * - corridor
+     - size
+     - rule
+   * - spine
+     - 219.68 um wide
+     - at least 120 um, all the width that the columns leave
+   * - lane channels
+     - 126.92 um between pin edges
+     - 100 to 150 um
+   * - center band
+     - 210.08 um high
+     - store SRAM with both halos, and its read registers below
+   * - south band
+     - 64.26 um high
+     - register file
+   * - north band
+     - 187.40 um high
+     - packet builder, segment fetch and splicer
+
+The columns touch the core edges, with no west or east strip. Rows in a strip narrower than the TopMetal1 pitch would cross no stripe of their own net, and all the free width then goes to the spine, where every vertical wire has to pass anyway.
+
+Wires across the SRAM rows
+--------------------------
+
+The SRAMs block Metal1 to Metal4, so a wire that joins logic above an SRAM row to logic below it runs through the spine on Metal2 or Metal4. The spine carries 457 tracks of each at the 0.48 um pitch, 915 in all, and the crossing wires must stay under 60% of them. ``check_floorplan`` counts, for each row, the signal nets with pins both below and above it on the placed design.
+
+.. list-table:: Wires across each SRAM row, detailed placement at THRESHOLDS = 6
+   :header-rows: 1
+
+   * - row
+     - wires across
+     - share of 915 tracks
+   * - lane 0 and 1 length
+     - 346
+     - 38%
+   * - lane 0 and 1 slope
+     - 355
+     - 39%
+   * - lane 2 and 3 length
+     - 326
+     - 36%
+   * - lane 2 and 3 slope
+     - 86
+     - 9%
+
+Pins
+----
+
+Pins are placed by edge inside the span of the unit that they serve, each interface as one group in bit order, at least two tracks apart.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - count
+     - layers
+     - span
+   * - west
+     - rec_*
+     - 67
+     - Metal3, Metal5
+     - the center band, beside the intake
+   * - north
+     - seg_*
+     - 91
+     - Metal2, Metal4
+     - west core edge to the spine's center line
+   * - east
+     - cs_*
+     - 75
+     - Metal3, Metal5
+     - the north band, beside the splicer
+   * - south
+     - reg_*
+     - 75
+     - Metal2, Metal4
+     - 420 um to 60 um west of the spine's center line
+   * - south
+     - clk_reg, rst_core_n, rst_reg_n, test_mode, scan_en
+     - 5
+     - Metal2, Metal4
+     - 60 um to 5 um west of the spine's center line
+   * - south
+     - clk_core
+     - 1
+     - Metal2, Metal4
+     - within 5 um of the spine's center line, under the clock trunk
+   * - south
+     - scan_in*, scan_out*
+     - 16
+     - Metal2, Metal4
+     - 5 um to 80 um east of the spine's center line
+
+The supply pins are the TopMetal1 stripes of the grid.
+
+Power grid
+----------
+
+.. list-table:: Grid
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch
+     - use
+   * - Metal1
+     - horizontal
+     - 0.44 um
+     - every row
+     - cell rails
+   * - Metal5
+     - horizontal
+     - 2.2 um
+     - 50.4 um, VDD and VSS 25.2 um apart
+     - over each SRAM, with vias down to its Metal4 supply pins
+   * - TopMetal1
+     - vertical
+     - 4.0 um
+     - 75.6 um, VDD and VSS 37.8 um apart
+     - block supply pins, via stacks down to the rails
+
+The SRAMs' supply pins (VDD!, VDDARRAY! and VSS!) stand upright on Metal4 over the full height of the macro, VDDARRAY! from 45.5 um up. Stripes 50.4 um apart put at least two VDD and two VSS stripes across every 118.78 um high SRAM, and at least one VDD stripe across the VDDARRAY! pins. The Metal5 stripes join the TopMetal1 stripes at every crossing.
+
+Over the standard cells Metal5 carries no stripes. Stripes there would run parallel to the rails and could not feed them, and pdngen could not close the channels that they left between the rails (PDN-0179). The rails take via stacks straight up to TopMetal1, and Metal5 stays free for horizontal signals. One VDD and one VSS stripe straddle the spine's center line, 18.9 um to either side, so that the short rows in the spine are fed.
+
+The pitch is set by the routing and by the spine rather than by the drop. A vectorless estimate of the placed design at the slow corner (input activity 0.1, ideal clocks) gives 117 mW, and ``analyze_power_grid`` with that power reads a worst static drop of 7.7 mV on VDD (0.71%) and 7.9 mV on VSS (0.73%), against the limit of 2.5%. These are estimates. The drop at the workload's power, fed where the chip feeds the block, is measured at sign-off.
+
+Scan
+----
+
+Every flop becomes ``sg13g2_sdfrbp_1`` in the scan stage, before the power grid. Until the chains are stitched, each scan data input is tied to its own flop's output and each scan enable to ``scan_en``. After global placement the flops are ordered along bands ten rows high, alternately west to east and east to west. Chains 0 to 6 take the clk_core flops in seven equal stretches of that order, and chain 7 all the clk_reg flops. A chain that would end on a synchronizer's first stage ends on the flop before it instead.
+
+Each ``scan_in`` and ``scan_out`` port passes through an AND gate with ``scan_en``. The scan data pins of ``sg13g2_sdfrbp_1`` have setup and hold checks with no condition, so in functional mode the gates keep the 18 ns shift budget of the scan ports off the 7.5 ns clock, and the scan outputs hold still.
+
+.. list-table:: Chains at THRESHOLDS = 6
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+   * - 0 to 6
+     - clk_core
+     - 882 or 883
+   * - 7
+     - clk_reg
+     - 309
+
+Constraints
+-----------
+
+``constraints/violin_rc.sdc`` serves both modes, selected by the Tcl or environment variable ``MODE`` (``func`` or ``shift``). Port budgets count from the mean clock arrival at the port registers, as the sign-off command's ``at_mean_arrival`` gives it, so after the clock tree the flow sets ``clock_tree_built`` and reads the SDC again. The functional interfaces keep their budgets in shift mode too, and the scan ports have theirs in shift mode only. The flow repairs with ``test_mode`` and ``scan_en`` free, so that their nets get buffer trees and the shift paths are timed on the functional clock. Hold in shift mode is repaired in shift mode after the tree.
+
+Flow
+----
+
+.. list-table:: Stages
+   :header-rows: 1
+
+   * - make target
+     - script
+     - work
+   * - synth
+     - flow/synth.tcl
+     - read_slang, flat synthesis, register names kept, ABC mapping for delay, cell count
+   * - scan
+     - flow/scan.tcl
+     - ABC buffers removed, tie cells spread, scan flops swapped in
+   * - floorplan
+     - flow/floorplan.tcl
+     - outline, tracks, SRAMs, halos, pins, power grid
+   * - global_place
+     - flow/global_place.tcl
+     - port buffers, global placement, scan chains, checks
+   * - place
+     - flow/place.tcl
+     - electrical and setup repair, legalization, reports
+   * - cts
+     - flow/cts.tcl
+     - clock tree, constraints read again, setup and hold repair
+   * - route
+     - flow/route.tcl
+     - global route, antennas, detailed route
+   * - finish
+     - flow/finish.tcl
+     - fill, netlist, DEF, GDS
+   * - check_floorplan
+     - scripts/check_floorplan.tcl
+     - floorplan and scan targets on the globally placed design
+   * - images
+     - flow/images.tcl
+     - floorplan, placement and congestion pictures in build/flow/images
+
+Every stage reads the previous stage's database from ``build/flow/STAGE/violin_rc.odb`` and writes its own there. A stage runs again only when the hash of its inputs' contents changes, kept in ``inputs.sha`` beside its database: the scripts, the settings, the SDC, the tool version and the previous stage's output. A touched but unchanged file starts nothing, nor does a stage that writes the same output again. ``THREADS`` (default 8) sets the thread count of every tool, and ``THRESHOLDS`` (default 6) the parameter of the top.
+
+The global placement stage stops the flow, and make deletes its database, on any of these:
+
+- an SRAM that is not fixed, lies outside the core or off the grid, overlaps another or has a row in its halo,
+- a supply pin that is not on VDD or VSS, or a supply grid that is not connected,
+- in either mode, read in a session of its own, a name in the SDC that matches nothing, an unconstrained endpoint, an output without a delay, or an input without a delay that reaches an endpoint.
+
+Status
+------
+
+Placement and the checks above have run on the complete RTL at THRESHOLDS = 6. At the slow corner in functional mode, with ideal clocks and placement parasitics, the worst setup slack after detailed placement is +0.47 ns, and no endpoint fails.
+
+Global routing of that placement, with the adjustments in the settings (0.3 on Metal2 and Metal3, 0.15 above), leaves overflow in 1,215 global-route cells (1,472 tracks in all), most of them vertical, in the spine and under the store SRAM. Lower adjustments (0.15 on Metal2 and Metal3, 0.1 above) leave 582 cells, with Metal4 only 10% used, and the detailed router's run time with them is still to be seen. At THRESHOLDS = 7, on an earlier RTL and with a 268 um spine, the settings' adjustments left 244 cells, and 0.65 on Metal2 left 2,135. The wire count across each SRAM row is under 60% of the spine's tracks, but the spine also holds the controller and the pair adders, whose own wiring the count leaves out. The spine and the lane channels are therefore not final.
+
+The clock tree, routing and finish scripts have run only as far as the clock tree, on the placement at THRESHOLDS = 7, and its setup and clock gate timing are not closed there.

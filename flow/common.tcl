@@ -1,0 +1,67 @@
+source flow/settings.tcl
+set_thread_count $threads
+
+# LIBRARIES
+proc read_libraries {} {
+  define_corners slow fast
+  foreach role {slow fast} {
+    read_liberty -corner $role [cell_lib $role]
+    foreach master $::macro_masters {
+      read_liberty -corner $role [macro_lib $master $role]
+    }
+  }
+}
+
+proc read_physical {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach master $::macro_masters {
+    read_lef [macro_view $master .lef]
+  }
+}
+
+# Reads the previous stage's database with its timing views and parasitic settings.
+proc open_stage {stage} {
+  read_libraries
+  read_db $::build_dir/$stage/$::design.odb
+  source $::platform_dir/setRC.tcl
+}
+
+# CONSTRAINTS
+# Reads the SDC in one mode and stops on any name that matches nothing, since OpenSTA only warns about those.
+proc read_constraints {{mode func}} {
+  set ::MODE $mode
+  utl::teeStringBegin
+  read_sdc $::sdc_file
+  set log [utl::teeStringEnd]
+  set missing [regexp -all -line -inline {^.*(?:not found|matches nothing|no objects matched).*$} $log]
+  if {[llength $missing]} {
+    error "$::sdc_file ($mode): a constraint matches nothing:\n[join $missing \n]"
+  }
+}
+
+# Both modes hold test_mode and scan_en constant, which hides their nets from the resizer. The flow repairs with them
+# free, so that both nets get buffer trees and the shift paths are timed on the functional clock.
+proc free_test_pins {} {
+  unset_case_analysis [get_ports {test_mode scan_en}]
+}
+
+# OUTPUT
+proc stage_dir {stage} {
+  set folder $::build_dir/$stage
+  file mkdir $folder
+  return $folder
+}
+
+proc write_stage {stage} {
+  set folder [stage_dir $stage]
+  write_db $folder/$::design.odb.tmp
+  file rename -force $folder/$::design.odb.tmp $folder/$::design.odb
+}
+
+proc report_to {file script} {
+  utl::redirectFileBegin $file
+  set failed [catch {uplevel 1 $script} message]
+  utl::redirectFileEnd
+  if {$failed} { error $message }
+}
