@@ -12,7 +12,7 @@ export FLOW_BUILD THREADS THRESHOLDS
 export RTL_FILES := $(RTL_FILES)
 
 .DELETE_ON_ERROR:
-.PHONY: synth scan floorplan global_place place cts route finish images check_floorplan early bench ci clean_flow FORCE
+.PHONY: synth scan floorplan global_place place cts route finish images doc_images check_floorplan early bench model function ci clean_flow FORCE
 
 # STAGE STAMPS
 # A stage runs again only when the hash of its inputs' contents changes. The stamp keeps its old date while the hash
@@ -129,6 +129,12 @@ images: $(FLOW_BUILD)/place/$(DESIGN).odb
 	    > $(FLOW_BUILD)/images/$$image.log 2>&1 || { tail -20 $(FLOW_BUILD)/images/$$image.log; exit 1; }; \
 	  test -s $(FLOW_BUILD)/images/$$image.png || { echo "no picture $$image.png"; exit 1; }; \
 	done
+
+# The committed pictures in doc/images are these, reduced in size
+doc_images: images
+	convert $(FLOW_BUILD)/images/floorplan.png -resize 900x -colors 64 doc/images/floorplan.png
+	convert $(FLOW_BUILD)/images/placement.png -resize 900x -colors 64 doc/images/placement.png
+	convert $(FLOW_BUILD)/images/congestion.png -resize 1100x -colors 128 doc/images/congestion_place.png
 
 clean_flow:
 	rm -rf $(FLOW_BUILD)
