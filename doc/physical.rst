@@ -1,7 +1,7 @@
 Violin-RC physical design
 =========================
 
-Violin-RC is built flat in IHP SG13G2. The nine SRAMs stand in two columns against the west and east edges of the core, the four lanes as sandwiches of a slope and a length SRAM, and the logic fills the lane channels, the spine between the columns and three horizontal bands. The flow is our own Yosys and OpenROAD Tcl in ``flow/``, one script per stage, run by the Makefile, and ``scripts/check_floorplan.tcl`` holds the placed design to the rules below.
+Violin-RC is built flat in IHP SG13G2. The nine SRAMs stand in two columns against the west and east edges of the core, the four lanes as sandwiches of a slope and a length SRAM, and the logic fills the lane channels, the spine between the columns and two horizontal bands. The flow is our own Yosys and OpenROAD Tcl in ``flow/``, one script per stage, run by the Makefile, and ``scripts/check_floorplan.tcl`` holds the placed design to the rules below.
 
 Outline
 -------
@@ -30,7 +30,9 @@ We size the core from synthesis, mapped for delay at 7.5 ns with the slow librar
      - 794,932 um2
      - 794,932 um2
 
-The ABC buffers are left out of the area, because the scan stage removes them all and the resizer buffers the netlist again from its placement. Utilization is the synthesized cell area over the core area outside the SRAMs, so at 46% the cells need 1,337,987 um2 of core and the core 2,132,919 um2. At an aspect of 3:2 that is 1,788.7 x 1,192.4 um. On whole sites (0.48 um) and rows (3.78 um) the core is 1,788.96 x 1,190.70 um, 3,727 sites by 315 rows, with an aspect of 1.502 and a utilization of 46.1%. The die adds 10.08 um at the west and east edges and 11.34 um at the north and south edges for the pins, and measures 1,809.12 x 1,213.38 um.
+The ABC buffers are left out of the area, because the scan stage removes them all and the resizer buffers the netlist again from its placement. Utilization is the synthesized cell area over the core area outside the SRAMs, so at 46% the cells need 1,337,987 um2 of core and the core 2,132,919 um2.
+
+The aspect sets the spine, because the two SRAM columns are each one SRAM wide (784.48 um) and every um of core width beyond them goes to the spine. At 3:2 the core would be 1,788.7 x 1,192.4 um with a spine of 220 um, which overflowed at global route (see Status). We draw the outline at an aspect of 1.6 instead, which is still within 10% of 3:2: 1,847.4 x 1,154.6 um at the same area. On whole sites (0.48 um) and rows (3.78 um) the core is 1,849.92 x 1,152.90 um, 3,854 sites by 305 rows, with an aspect of 1.605, a spine of 280.64 um and a utilization of 46.0%. The die adds 10.08 um at the west and east edges and 11.34 um at the north and south edges for the pins, and measures 1,870.08 x 1,175.58 um.
 
 ``check_floorplan`` recomputes the utilization from the latest synthesis and fails outside 45% to 47%, and the outline is then derived again by these rules. Scan flops, port buffers and the resizer's buffers come on top of the synthesized area, and the placed cells fill 60% of the core outside the SRAMs.
 
@@ -49,39 +51,39 @@ The SRAMs are found by master (``RM_IHPSG13_1P_256x64*`` and ``RM_IHPSG13_1P_256
    * - lane 0 length
      - MX
      - 0
-     - 64.26
+     - 0
    * - lane 0 slope
      - R0
      - 0
-     - 309.96
+     - 268.38
    * - lane 1 length
      - MX
-     - 1,004.16
-     - 64.26
+     - 1,065.12
+     - 0
    * - lane 1 slope
      - R0
-     - 1,004.16
-     - 309.96
+     - 1,065.12
+     - 268.38
    * - store (staging and commit)
      - R0
      - 367.68
-     - 498.96
+     - 457.38
    * - lane 2 length
      - MX
      - 0
-     - 638.82
+     - 597.24
    * - lane 2 slope
      - R0
      - 0
-     - 884.52
+     - 865.62
    * - lane 3 length
      - MX
-     - 1,004.16
-     - 638.82
+     - 1,065.12
+     - 597.24
    * - lane 3 slope
      - R0
-     - 1,004.16
-     - 884.52
+     - 1,065.12
+     - 865.62
 
 The SRAM pins are on the lower edge of the LEF view. A slope SRAM is therefore placed R0 and the length SRAM below it MX, and both face the lane channel between them. The store SRAM ends where the west column ends, beside the search controller at the foot of the spine, and faces down toward the committer and the controller. Every SRAM lies on the site and row grid and is fixed. Rows are cut 10.48 um around each SRAM in x and 10 um in y, because the SRAM widths are off the site grid, and a placement blockage over the same area keeps the global placer out of the halo.
 
@@ -94,18 +96,17 @@ Corridors
 
                           north: seg_*
     +----------------------------------------------------------+
-    |  north band 187.4 um: packet builder, segment fetch,     | east:
+    |  north band 168.5 um: packet builder, segment fetch,     | east:
     |  splicer                                                  | cs_*
-    |  [lane 2 slope R0 ]   spine 219.7 um   [lane 3 slope R0 ]|
-    |   lane channel 126.9 um                                   |
+    |  [lane 2 slope R0 ]   spine 280.6 um   [lane 3 slope R0 ]|
+    |   lane channel 149.6 um                                   |
     |  [lane 2 length MX]        |           [lane 3 length MX]|
     |  intake  [store R0]  controller  committer, 210.1 um      |
     |  [lane 0 slope R0 ]        |           [lane 1 slope R0 ]|
-    |   lane channel 126.9 um                                   |
-    |  [lane 0 length MX]        |           [lane 1 length MX]|
-    |  south band 64.3 um: register file, reset and test       |
+    |   lane channel 149.6 um                                   |
+    |  [lane 0 length MX]  register file    [lane 1 length MX]|
     +----------------------------------------------------------+
-    west: rec_*             south: reg_*, clocks, resets, test
+    west: rec_*     south: reg_*, clocks, resets, test (spine)
 
 .. list-table:: Corridors
    :header-rows: 1
@@ -114,46 +115,47 @@ Corridors
      - size
      - rule
    * - spine
-     - 219.68 um wide
+     - 280.64 um wide
      - at least 120 um, all the width that the columns leave
    * - lane channels
-     - 126.92 um between pin edges
+     - 149.60 um between pin edges
      - 100 to 150 um
    * - center band
      - 210.08 um high
      - store SRAM with both halos, and its read registers below
-   * - south band
-     - 64.26 um high
-     - register file
    * - north band
-     - 187.40 um high
+     - 168.50 um high
      - packet builder, segment fetch and splicer
 
-The columns touch the core edges, with no west or east strip. Rows in a strip narrower than the TopMetal1 pitch would cross no stripe of their own net, and all the free width then goes to the spine, where every vertical wire has to pass anyway.
+The columns touch the core edges on three sides, with no west, east or south strip. Rows in a strip narrower than the TopMetal1 pitch would cross no stripe of their own net, and all the free width then goes to the spine, where every vertical wire has to pass anyway. The lower length SRAMs stand on the south edge for a different reason. A south band under them filled up with lane 0 and lane 1 logic, since the placer spreads cells evenly over all free rows, and the global router then took those nets straight across the length SRAM, where Metal2 to Metal4 have no tracks. The register file, the reset synchronizers and the test control sit at the foot of the spine, above their pins.
+
+The lane channels are at the top of their range, because the logic of a lane does not fit a 127 um channel at the placement density and spills into the spine and the center band.
 
 Wires across the SRAM rows
 --------------------------
 
-The SRAMs block Metal1 to Metal4, so a wire that joins logic above an SRAM row to logic below it runs through the spine on Metal2 or Metal4. The spine carries 457 tracks of each at the 0.48 um pitch, 915 in all, and the crossing wires must stay under 60% of them. ``check_floorplan`` counts, for each row, the signal nets with pins both below and above it on the placed design.
+The SRAMs block Metal1 to Metal4, so a wire that joins logic above an SRAM row to logic below it runs through the spine on Metal2 or Metal4. The spine carries 584 tracks of each at the 0.48 um pitch, 1,169 in all, and the crossing wires must stay under 60% of them. ``check_floorplan`` counts, for each row, the signal nets with pins both below and above it on the placed design.
 
 .. list-table:: Wires across each SRAM row, detailed placement at THRESHOLDS = 6
    :header-rows: 1
 
    * - row
      - wires across
-     - share of 915 tracks
+     - share of 1,169 tracks
    * - lane 0 and 1 length
-     - 346
-     - 38%
+     - 2
+     - 0%
    * - lane 0 and 1 slope
-     - 355
-     - 39%
+     - 369
+     - 32%
    * - lane 2 and 3 length
-     - 326
-     - 36%
+     - 343
+     - 29%
    * - lane 2 and 3 slope
-     - 86
-     - 9%
+     - 67
+     - 6%
+
+The count leaves out the local wiring of the cells placed in the spine itself, so it is a necessary rule and not a sufficient one. The global route of the placed design is the real test (see Status).
 
 Pins
 ----
@@ -187,12 +189,12 @@ Pins are placed by edge inside the span of the unit that they serve, each interf
      - reg_*
      - 75
      - Metal2, Metal4
-     - 420 um to 60 um west of the spine's center line
+     - from 10 um inside the spine's west edge to 30 um west of its center line
    * - south
      - clk_reg, rst_core_n, rst_reg_n, test_mode, scan_en
      - 5
      - Metal2, Metal4
-     - 60 um to 5 um west of the spine's center line
+     - 30 um to 5 um west of the spine's center line
    * - south
      - clk_core
      - 1
@@ -237,7 +239,7 @@ The SRAMs' supply pins (VDD!, VDDARRAY! and VSS!) stand upright on Metal4 over t
 
 Over the standard cells Metal5 carries no stripes. Stripes there would run parallel to the rails and could not feed them, and pdngen could not close the channels that they left between the rails (PDN-0179). The rails take via stacks straight up to TopMetal1, and Metal5 stays free for horizontal signals. One VDD and one VSS stripe straddle the spine's center line, 18.9 um to either side, so that the short rows in the spine are fed.
 
-The pitch is set by the routing and by the spine rather than by the drop. A vectorless estimate of the placed design at the slow corner (input activity 0.1, ideal clocks) gives 117 mW, and ``analyze_power_grid`` with that power reads a worst static drop of 7.7 mV on VDD (0.71%) and 7.9 mV on VSS (0.73%), against the limit of 2.5%. These are estimates. The drop at the workload's power, fed where the chip feeds the block, is measured at sign-off.
+The pitch is set by the routing and by the spine rather than by the drop. A vectorless estimate of the placed design on the first outline, at the slow corner (input activity 0.1, ideal clocks) gives 117 mW, and ``analyze_power_grid`` with that power reads a worst static drop of 7.7 mV on VDD (0.71%) and 7.9 mV on VSS (0.73%), against the limit of 2.5%. These are estimates. The drop at the workload's power, fed where the chip feeds the block, is measured at sign-off.
 
 Scan
 ----
@@ -315,8 +317,8 @@ The global placement stage stops the flow, and make deletes its database, on any
 Status
 ------
 
-Placement and the checks above have run on the complete RTL at THRESHOLDS = 6. At the slow corner in functional mode, with ideal clocks and placement parasitics, the worst setup slack after detailed placement is +0.47 ns, and no endpoint fails.
+Placement and the checks above have run on the complete RTL at THRESHOLDS = 6. At the slow corner in functional mode, with ideal clocks and placement parasitics, the worst setup slack after detailed placement is +0.20 ns, and no endpoint fails. The worst path runs from lane 0's readout select to the pair sum of lanes 0 and 1.
 
-Global routing of that placement, with the adjustments in the settings (0.3 on Metal2 and Metal3, 0.15 above), leaves overflow in 1,215 global-route cells (1,472 tracks in all), most of them vertical, in the spine and under the store SRAM. Lower adjustments (0.15 on Metal2 and Metal3, 0.1 above) leave 582 cells, with Metal4 only 10% used, and the detailed router's run time with them is still to be seen. At THRESHOLDS = 7, on an earlier RTL and with a 268 um spine, the settings' adjustments left 244 cells, and 0.65 on Metal2 left 2,135. The wire count across each SRAM row is under 60% of the spine's tracks, but the spine also holds the controller and the pair adders, whose own wiring the count leaves out. The spine and the lane channels are therefore not final.
+Global routing of that placement on Metal2 to Metal5, with the kit's tracks and the adjustments in the settings (0.3 on Metal2 and Metal3, 0.15 above), leaves one global-route cell over capacity by one track, in the center band just east of the spine. The first outline, at an aspect of 1.5 with a 64 um south band and 127 um lane channels, overflowed in 1,215 cells, almost all of them over the lane 0 length SRAM (runs/congestion.rst).
 
 The clock tree, routing and finish scripts have run only as far as the clock tree, on the placement at THRESHOLDS = 7, and its setup and clock gate timing are not closed there.

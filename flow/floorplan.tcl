@@ -73,14 +73,15 @@ set store_width [expr {[[$store_sram getMaster] getWidth] / 1000.0}]
 # Two columns against the core's west and east edges, lanes 0 and 2 west of the spine, 1 and 3 east. In each lane the
 # slope SRAM (R0, pins on its lower edge) sits above the length SRAM (MX, pins on its upper edge), so that both face
 # the lane's channel. All the width that the columns leave goes to the spine, because rows narrower than the
-# TopMetal1 pitch would get no supply.
+# TopMetal1 pitch would get no supply. The lower length SRAMs stand on the south edge too. Rows under them were
+# filled with lane logic, whose nets the router took straight across the SRAM, where Metal2 to Metal4 have no tracks.
 set column_x [list 0 [snap [expr {$core_width - $sram_width}] $site_width]]
 if {[lindex $column_x 1] + $sram_width > $core_width} {
   set column_x [list 0 [expr {[lindex $column_x 1] - $site_width}]]
 }
 set spine_x0 [expr {$core_x0 + $sram_width}]
 set spine_x1 [expr {$core_x0 + [lindex $column_x 1]}]
-set lower_length_y [snap $south_band $row_height]
+set lower_length_y 0.0
 set lower_slope_y [snap [expr {$lower_length_y + $sram_height + $lane_channel}] $row_height]
 set upper_length_y [snap [expr {$lower_slope_y + $sram_height + $center_band}] $row_height]
 set upper_slope_y [snap [expr {$upper_length_y + $sram_height + $lane_channel}] $row_height]
@@ -162,10 +163,10 @@ pin_region top $core_x0 $spine_center \
 pin_region right [expr {$north_band_bottom + $macro_halo}] [expr {$core_y0 + $core_height}] \
   [ports cs_valid cs_ready cs_last cs_keep* cs_data*]
 
-# Register port, clocks, resets and test at the foot of the spine, where the clock trunk starts.
-pin_region bottom [expr {$spine_center - 420}] [expr {$spine_center - 60}] \
+# Register port, clocks, resets and test at the foot of the spine, where the register file and the clock trunk start.
+pin_region bottom [expr {$spine_x0 + $macro_halo}] [expr {$spine_center - 30}] \
   [ports reg_req reg_ack reg_write reg_addr* reg_wdata* reg_rdata*]
-pin_region bottom [expr {$spine_center - 60}] [expr {$spine_center - 5}] [ports clk_reg rst_reg_n rst_core_n test_mode scan_en]
+pin_region bottom [expr {$spine_center - 30}] [expr {$spine_center - 5}] [ports clk_reg rst_reg_n rst_core_n test_mode scan_en]
 pin_region bottom [expr {$spine_center - 5}] [expr {$spine_center + 5}] [ports clk_core]
 pin_region bottom [expr {$spine_center + 5}] [expr {$spine_center + 80}] [ports scan_in* scan_out*]
 

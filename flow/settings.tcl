@@ -61,16 +61,15 @@ set scan_reg_chain 7                         ;# the one chain on clk_reg
 set scan_out_gate sg13g2_and2_1
 
 # FLOORPLAN
-set core_width 1788.96                       ;# 3727 sites
-set core_height 1190.70                      ;# 315 rows
+set core_width 1849.92                       ;# 3854 sites
+set core_height 1152.90                      ;# 305 rows
 set core_margin_x 10.08                      ;# die edge to core, 21 sites
 set core_margin_y 11.34                      ;# die edge to core, 3 rows
 set macro_halo 10.0
-set lane_channel 128.52                      ;# between a lane's slope and length SRAMs
-set south_band 64.26                         ;# register file, reset and test control
+set lane_channel 149.60                      ;# between a lane's slope and length SRAMs
 set center_band 211.68                       ;# intake, staging and commit SRAM, search controller, committer
 set target_utilization 46.0
-set target_aspect 1.5
+set target_aspect 1.5                        ;# the outline is drawn at 1.6 for a wider spine
 
 # PINS
 set pin_layers_west_east {Metal3 Metal5}
@@ -87,7 +86,7 @@ set stripe_tm1_pitch 75.6
 # ROUTING
 set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
-set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}   ;# 0.65 on Metal2 overflowed in the spine
+set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 
 # PLACEMENT
 set place_density 0.62

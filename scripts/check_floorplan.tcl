@@ -174,11 +174,11 @@ set pin_rules {
   rec_*    west  {Metal3 Metal5} center
   seg_*    north {Metal2 Metal4} west_half
   cs_*     east  {Metal3 Metal5} north
-  reg_*    south {Metal2 Metal4} any
-  clk_*    south {Metal2 Metal4} any
-  rst_*    south {Metal2 Metal4} any
-  test_*   south {Metal2 Metal4} any
-  scan_*   south {Metal2 Metal4} any
+  reg_*    south {Metal2 Metal4} spine
+  clk_*    south {Metal2 Metal4} spine
+  rst_*    south {Metal2 Metal4} spine
+  test_*   south {Metal2 Metal4} spine
+  scan_*   south {Metal2 Metal4} spine
 }
 set misplaced {}
 set signal_pins 0
@@ -214,6 +214,7 @@ foreach bterm [$block getBTerms] {
     center { expr {$position >= $center_low && $position <= $center_high} }
     north { expr {$position >= $north_low} }
     west_half { expr {$position <= $east_edge} }
+    spine { expr {$position >= $west_edge && $position <= $east_edge} }
     default { expr 1 }
   }]
   if {!$inside} {
