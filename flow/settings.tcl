@@ -86,7 +86,9 @@ set stripe_tm1_pitch 75.6
 # ROUTING
 set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
-set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+# At 0.3 on Metal2 and Metal3 one gcell east of the spine stayed over capacity; at these values the
+# global route of the same placement has no overflow, with Metal4 and Metal5 still under 30% used.
+set route_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.05 Metal5 0.05}
 
 # PLACEMENT
 set place_density 0.62

@@ -1,10 +1,13 @@
 include = "signoff/violin_rc.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/violin_rc.v"
-odb = "build/flow/finish/violin_rc.odb"
-gds = "build/flow/finish/violin_rc.gds"
+synth = "$flow/synth/violin_rc.v"
+odb = "$flow/finish/violin_rc.odb"
+gds = "$flow/finish/violin_rc.gds"
 
 # MODES
 [[mode]]
