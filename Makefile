@@ -12,7 +12,7 @@ export FLOW_BUILD THREADS THRESHOLDS
 export RTL_FILES := $(RTL_FILES)
 
 .DELETE_ON_ERROR:
-.PHONY: synth scan floorplan global_place place cts route finish images doc_images check_floorplan early bench model function ci clean_flow FORCE
+.PHONY: synth scan floorplan global_place place cts route finish views signoff images doc_images check_floorplan early bench model function ci clean_flow FORCE
 
 # STAGE STAMPS
 # A stage runs again only when the hash of its inputs' contents changes. The stamp keeps its old date while the hash
@@ -109,6 +109,19 @@ check_floorplan: $(FLOW_BUILD)/global_place/$(DESIGN).odb
 
 early: $(FLOW_BUILD)/global_place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/global_place/$(DESIGN).odb --out build/signoff/early
+
+# HAND-OFF VIEWS
+views: $(FLOW_BUILD)/finish/$(DESIGN).odb
+	@mkdir -p $(FLOW_BUILD)/views
+	$(OPENROAD) flow/views.tcl > $(FLOW_BUILD)/views/views.log 2>&1 || { tail -20 $(FLOW_BUILD)/views/views.log; exit 1; }
+
+# SIGN-OFF
+# The whole flow to GDS, the views, the sign-off command on every check and the project's own scripts
+signoff: views
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/full
+	scripts/xcheck_reset.sh
+	$(OPENROAD) scripts/check_floorplan.tcl
+	CLOCK_STAGE=finish $(OPENROAD) scripts/clock_report.tcl
 
 # FUNCTION
 bench:

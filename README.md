@@ -8,7 +8,27 @@ The design is not signed off. The open items are listed in `signoff/pending` and
 
 ## Targets
 
-STATUS_TABLE
+Figures name the run that made them (runs/runs.csv; `make function` for the bench figures). The block is **not signed off**: the full `signoff run` has not been made on a routed database yet, and the items below marked open are listed in `signoff/pending`.
+
+| target | limit | measured | run | state |
+|---|---|---|---|---|
+| core clock | 133 MHz (7.5 ns), slow corner, 0.23 ns setup uncertainty, 5% OCV | WNS +0.20 ns after detailed placement; -0.196 ns after the clock tree; -7.76 ns at global route | place, cts_outline16, groute_outline16 | open |
+| hold | 0.05 ns uncertainty, fast corner | +0.036 ns after the clock tree | cts_outline16 | open until routed |
+| register port and scan shift | 25 MHz, asynchronous to the core clock | constrained and excepted as specified (early sign-off) | `make early` | met before routing |
+| port budgets | records 2.8 ns, segments 4.1 in / 3.8 out, codestream 3.0, register port 18 | in the SDC from the mean clock arrival, sdc and constrained pass | `make early` | met before routing |
+| update cycles | 1,800 at most | 1,680 (THRESHOLDS 6) | bench `workload` | met |
+| block rate | 0.97 M blocks/s | 0.973 M blocks/s, no stall of `rec_ready` | bench `workload` | met |
+| size | about 31,000 cells (ceiling 62,000) | 41,049 logic cells at THRESHOLDS 6, 44,195 at 7 | synth_t6, synth_t7 | over the plan, under the ceiling |
+| macros | 794,900 um2 of SRAM | nine SRAMs, 794,932 um2 | floorplan | met |
+| utilization, shape | 46% at start, about 3:2 | 46.0%, aspect 1.605 (1,849.9 x 1,152.9 um core) | place_t6_outline16 | met |
+| edges and layers | records west, segments north, codestream east, register port and scan south; signals Metal2 to Metal5, grid on Metal5 and TopMetal1 | all 330 pins on their edges and layers; nothing on TopMetal2 | `make check_floorplan` | met |
+| global route | no overflow | 0 | groute_outline16 | met |
+| static IR drop | 2.5% per rail | 0.73% (vectorless estimate, first outline, not the workload) | placement | estimate only |
+| idle power | at most 15% of full load | not measured | | open |
+| DRC, LVS, antennas | clean | not run | | open |
+| ECO A and ECO B | both revisions meet every target | not started | | open |
+
+RTL freeze is declared at commit 2aff5b9 (the RTL has not changed since, apart from the THRESHOLDS default set to 6 in 8c6a71d). From here on an RTL change needs a reason from a report, a review finding or a failing test.
 
 ## Layout of the repository
 
