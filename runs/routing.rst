@@ -41,6 +41,37 @@ Timing with global-route parasitics is far worse than after the tree:
 
 The worst path starts at ``u_block_path.u_intake.skid_valid``, which placement put in the spine at (822, 548) um, 770 um east of the intake logic that it feeds at the west edge. Its buffer chain ends in ``sg13g2_buf_1`` cells and ``nand2_1`` gates driving 0.17 to 0.36 pF, which the placement estimate (0.173 fF/um, straight wires) counted much lower. The flow has no repair after global routing, so nothing corrected those drivers before detailed routing.
 
+Repair at global route
+----------------------
+
+To test the first of the changes below, the same tree database was routed globally again and repaired with global-route parasitics (repair_design, then setup repair with a 0.05 ns margin and hold repair with 0.03 ns, legalization and an incremental global route), in a scratch session:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 117 slew violations.
+   [INFO RSZ-0036] Found 49 capacitance violations.
+   [INFO RSZ-0038] Inserted 160 buffers in 147 nets.
+   [INFO RSZ-0094] Found 263 endpoints with setup violations.
+   [INFO RSZ-0032] Inserted 34 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - func, global-route parasitics
+     - before repair
+     - after repair
+   * - setup WNS, slow
+     - -7.76 ns
+     - -0.18 ns
+   * - setup TNS, slow
+     - -635.4 ns
+     - -1.33 ns
+   * - hold WNS
+     - -0.320 ns
+     - +0.03 ns
+
+So a few long nets on weak drivers caused nearly all of the loss. The route stage now has this repair, followed by a check that the incremental global route leaves no overflow. The overflow after the repair was not reported in this scratch session, so the next run of the stage must show it.
+
 Next run
 --------
 
@@ -48,4 +79,4 @@ Next run
 - Find why timing-driven placement leaves intake flops in the spine (the intake's clock gate and its enable register are pulled to the spine tap by the tree script, and its neighbours may be pulled with them at placement) and keep each gate and its enable register inside its unit, with the tap wire going to them instead.
 - Judge the result at global route before starting detailed routing again.
 
-Detailed routing was started on this database to measure its run time and marker count; it was not expected to meet timing. A record of the routed result is added to the runs table when it ends.
+Detailed routing was started on the unrepaired database to measure its run time and marker count. It was stopped after its second iteration (about 40 minutes, 28,156 markers left at 40% of that iteration), since it could not meet timing and was not converging fast. No detailed route, GDS or full sign-off run exists yet.
