@@ -19,7 +19,7 @@ Hold is -0.42 ns before the clock tree, which the tree stage repairs. The placed
 Congestion
 ----------
 
-A trial global route of this placement overflows in 1,215 gcells (1,472 tracks), mostly vertical, in the spine and under the staging and commit SRAM. The picture (doc/images/congestion_place.png) shows the spine at 80 to 100% from the south edge to the lane 2/3 row, and the lane 1 channel near the spine.
+A trial global route of this placement overflows in 1,215 gcells (1,472 tracks). The picture of that run (doc/images/congestion_first_outline.png, kept from the first outline) shows the spine at 80 to 100% from the south edge to the lane 2/3 row, and the lane 1 channel near the spine.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ A trial global route of this placement overflows in 1,215 gcells (1,472 tracks),
    * - 0.15, 0.15, 0.1
      - 582, with Metal4 only 10% used
 
-An earlier placement at THRESHOLDS 7, whose outline gave a 268 um spine, overflowed in only 244 gcells with the same adjustments. The count of wires across each SRAM row (at most 39% of the spine's Metal2 and Metal4 tracks) stays under the 60% rule, yet the spine still overflows, because the rule counts only wires that cross a row and not the local traffic of the cells placed in the spine. The next placement must lower the spine's demand or widen it without moving the utilization target. What was changed is in the routing record.
+An earlier placement at THRESHOLDS 7, whose outline gave a 268 um spine, overflowed in only 244 gcells with the same adjustments. The heat map suggested the spine. Sorting the congestion report by position later showed otherwise: 1,080 of the 1,215 gcells lie over the lane 0 length SRAM, where lane logic placed in the south band was wired straight across the macro, and only 13 in the spine. The fix and its result are in the congestion record (runs/congestion.rst).
 
 Checks
 ------
