@@ -319,6 +319,6 @@ Status
 
 Placement and the checks above have run on the complete RTL at THRESHOLDS = 6. At the slow corner in functional mode, with ideal clocks and placement parasitics, the worst setup slack after detailed placement is +0.20 ns, and no endpoint fails. The worst path runs from lane 0's readout select to the pair sum of lanes 0 and 1.
 
-Global routing of that placement on Metal2 to Metal5, with the kit's tracks, leaves one global-route cell over capacity by one track at adjustments of 0.3 on Metal2 and Metal3 and 0.15 above, and none at 0.15 and 0.05, which the settings now use. The first outline, at an aspect of 1.5 with a 64 um south band and 127 um lane channels, overflowed in 1,215 cells, almost all of them over the lane 0 length SRAM (runs/congestion.rst).
+Global routing of that placement on Metal2 to Metal5, with the kit's tracks, leaves one global-route cell over capacity by one track at adjustments of 0.3 on Metal2 and Metal3 and 0.15 above, and none at 0.15 and 0.05, which the settings now use. The first outline, at an aspect of 1.5 with a 64 um south band and 127 um lane channels, overflowed in 1,215 cells, almost all of them over the lane 0 length SRAM (run record Global-route overflow of the first placement).
 
-After the clock tree, the functional setup slack is -0.196 ns at the slow corner and the hold slack +0.036 ns at the fast corner. With global-route parasitics and a repair at that stage, setup is -0.18 ns and hold +0.03 ns (runs/routing.rst). Detailed routing, the GDS and the sign-off run are still to come.
+After the clock tree, the functional setup slack is -0.196 ns at the slow corner and the hold slack +0.036 ns at the fast corner. With global-route parasitics and a repair at that stage, setup is -0.18 ns and hold +0.03 ns (run record First clock tree and routing). Detailed routing, the GDS and the sign-off run are still to come.

@@ -1,7 +1,7 @@
 Global-route overflow of the first placement
 ============================================
 
-The first placement at THRESHOLDS 6 (runs/placement.rst) met timing but overflowed at a trial global route in 1,215 global-route cells. The heat map showed the spine at 80 to 100% from the south edge to the lane 2/3 row, so the spine was taken to be too narrow. The congestion report says otherwise.
+The first placement at THRESHOLDS 6 (run record First placement at full size) met timing but overflowed at a trial global route in 1,215 global-route cells. The heat map showed the spine at 80 to 100% from the south edge to the lane 2/3 row, so the spine was taken to be too narrow. The congestion report says otherwise.
 
 Cause
 -----
@@ -114,4 +114,4 @@ The flow was then run again from synthesis with the final scripts, and placement
 Not checked
 -----------
 
-The detailed route, and the timing after the clock tree, have not run on this placement. Timing with global-route parasitics read -4.25 ns in the same session, but that session routes the clock nets without a tree, so it says nothing about the routed design. The heat map of the new placement (``make images``) still shows the spine at 80 to 100% from the lane 0/1 slope row to the lane 2/3 length row, and the center band east of it just as full, so the detailed route there may be slow. The pictures in doc/images still show the first placement.
+The detailed route, and the timing after the clock tree, have not run on this placement. Timing with global-route parasitics read -4.25 ns in the same session, but that session routes the clock nets without a tree, so it says nothing about the routed design. The heat map of the new placement (``make images``) still shows the spine at 80 to 100% from the lane 0/1 slope row to the lane 2/3 length row, and the center band east of it just as full, so the detailed route there may be slow. The placement and congestion pictures of this placement are made by ``make doc_images``.

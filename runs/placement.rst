@@ -31,7 +31,7 @@ A trial global route of this placement overflows in 1,215 gcells (1,472 tracks).
    * - 0.15, 0.15, 0.1
      - 582, with Metal4 only 10% used
 
-An earlier placement at THRESHOLDS 7, whose outline gave a 268 um spine, overflowed in only 244 gcells with the same adjustments. The heat map suggested the spine. Sorting the congestion report by position later showed otherwise: 1,080 of the 1,215 gcells lie over the lane 0 length SRAM, where lane logic placed in the south band was wired straight across the macro, and only 13 in the spine. The fix and its result are in the congestion record (runs/congestion.rst).
+An earlier placement at THRESHOLDS 7, whose outline gave a 268 um spine, overflowed in only 244 gcells with the same adjustments. The heat map suggested the spine. Sorting the congestion report by position later showed otherwise: 1,080 of the 1,215 gcells lie over the lane 0 length SRAM, where lane logic placed in the south band was wired straight across the macro, and only 13 in the spine. The fix and its result are in the run record Global-route overflow of the first placement.
 
 Checks
 ------

@@ -1,7 +1,7 @@
 First clock tree and routing
 ============================
 
-The clock tree and the routing ran on the placement of the current outline (aspect 1.605, spine 280.6 um, runs/congestion.rst), with the flow's own tree: a trunk up the spine, a tap per band, and each clock gate hung on its tap together with the register that drives its enable, so that an enable is never launched later than its gate sees the clock.
+The clock tree and the routing ran on the placement of the current outline (aspect 1.605, spine 280.6 um, run record Global-route overflow of the first placement), with the flow's own tree: a trunk up the spine, a tap per band, and each clock gate hung on its tap together with the register that drives its enable, so that an enable is never launched later than its gate sees the clock.
 
 Clock tree
 ----------
