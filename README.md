@@ -12,8 +12,8 @@ Figures name the run that made them (runs/runs.csv; `make function` for the benc
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock | 133 MHz (7.5 ns), slow corner, 0.23 ns setup uncertainty, 5% OCV | WNS +0.20 ns after detailed placement; -0.196 ns after the clock tree; -7.76 ns at global route | place, cts_outline16, groute_outline16 | open |
-| hold | 0.05 ns uncertainty, fast corner | +0.036 ns after the clock tree | cts_outline16 | open until routed |
+| core clock | 133 MHz (7.5 ns), slow corner, 0.23 ns setup uncertainty, 5% OCV | WNS +0.20 ns after detailed placement; -0.196 ns after the clock tree; -0.18 ns at global route after repair (-7.76 ns before) | place_t6_outline16, cts_outline16, groute_repair_outline16 | open |
+| hold | 0.05 ns uncertainty, fast corner | +0.036 ns after the clock tree, +0.03 ns at global route after repair | cts_outline16, groute_repair_outline16 | open until routed |
 | register port and scan shift | 25 MHz, asynchronous to the core clock | constrained and excepted as specified (early sign-off) | `make early` | met before routing |
 | port budgets | records 2.8 ns, segments 4.1 in / 3.8 out, codestream 3.0, register port 18 | in the SDC from the mean clock arrival, sdc and constrained pass | `make early` | met before routing |
 | update cycles | 1,800 at most | 1,680 (THRESHOLDS 6) | bench `workload` | met |
