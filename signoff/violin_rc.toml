@@ -82,12 +82,12 @@ reason = "under test_mode the reset synchronizers are bypassed, so the tester dr
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_register_port.channel_request", "*u_core_access.acknowledge", "*u_core_access.refused", "*u_core_access.load_needed", "*u_core_reset_sync.second_stage"]
+from = ["u_register_file.channel_request", "u_register_file.core_acknowledge", "u_register_file.core_refused", "u_register_file.core_load_needed", "u_core_reset_sync.second_stage"]
 reason = "handshake bits of the register channel and the core reset seen from clk_reg, each through a sync_bit"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*u_register_port.hold_*", "*u_core_access.read_data*"]
+from = ["u_register_file.hold_*", "u_register_file.core_read_data"]
 reason = "holding registers that change only while both answers are low, so they are stable whenever the other side samples them"
 
 # STRUCTURE
