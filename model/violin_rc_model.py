@@ -16,6 +16,12 @@ BALANCE_BITS = 27
 MISSING_ZERO_PLANES = 31
 ADDRESS_MASK = (1 << 24) - 1
 
+# Revisions after the netlist freeze. ECO A keeps the first point of a short
+# block (CONTROL.KEEP_SHORT), ECO B counts windows over budget at 0x34.
+REVISIONS = ("base", "eco_a", "eco_b")
+SHORT_POINT = 16
+MISS_COUNT_MAX = 255
+
 REGISTERS = {
     "CONTROL": 0x00,
     "COMMAND": 0x04,
@@ -32,6 +38,7 @@ REGISTERS = {
     "BALANCE": 0x30,
     "RESERVED_34": 0x34,
     "UPDATE_CYCLES": 0x38,
+    "BUDGET_MISSES": 0x34,
 }
 
 CONFIG_FIELDS = {
@@ -47,6 +54,32 @@ CONFIG_FIELDS = {
 
 def default_config():
     return {name: reset for name, (mask, reset) in CONFIG_FIELDS.items()}
+
+
+def config_fields(revision="base"):
+    fields = dict(CONFIG_FIELDS)
+    if revision != "base":
+        fields["CONTROL"] = (0x00000003, 0)
+    return fields
+
+
+def keep_short_enabled(config, revision):
+    return revision != "base" and bool(config["CONTROL"] >> 1 & 1)
+
+
+def budget_misses(updates, reads):
+    # Value of BUDGET_MISSES at each read, taken after the update index given, and
+    # at the end. Every read clears the flag and the count.
+    values = []
+    count = 0
+    position = 0
+    for index in list(reads) + [len(updates) - 1]:
+        for threshold, over_budget in updates[position:index + 1]:
+            count += over_budget
+        position = max(position, index + 1)
+        values.append(min(count, MISS_COUNT_MAX) << 8 | int(count > 0))
+        count = 0
+    return values[:-1], values[-1]
 
 
 def slot_count(config):
@@ -159,36 +192,45 @@ class Block:
                        r.fc_distortion, r.fc_distortion + r.fr_distortion]
         self.slopes = hull_slopes(self.lengths, distortions)
 
-    def selected(self, threshold):
+    def short_first(self):
+        return self.slopes[0] != 0 and self.lengths[0] < SHORT_POINT
+
+    def selected(self, threshold, keep_short=False):
         floor = max(threshold, 1)
         for k in (3, 2, 1, 0):
             if self.slopes[k] >= floor:
                 return k
+        if keep_short and threshold <= THRESHOLD_MAX and self.short_first():
+            return 0
         return None
 
-    def selected_length(self, threshold):
-        k = self.selected(threshold)
+    def selected_length(self, threshold, keep_short=False):
+        k = self.selected(threshold, keep_short)
         return 0 if k is None else self.lengths[k]
 
 
 # THRESHOLD SEARCH
 
-def window_length(blocks, threshold):
+def window_length(blocks, threshold, keep_short=False):
     if threshold > THRESHOLD_MAX:
         return 0
-    return sum(block.selected_length(threshold) for block in blocks)
+    return sum(block.selected_length(threshold, keep_short) for block in blocks)
 
 
 class Window:
     # L(t) from the hull steps of every block, sorted by slope. Kept points form
     # a prefix of each hull, so L(t) is the sum of the steps of slope max(t, 1) or more.
-    def __init__(self, blocks):
+    # With keep_short, point 0 of a short block counts as kept at every threshold.
+    def __init__(self, blocks, keep_short=False):
         steps = []
         for block in blocks:
             previous = 0
             for k in range(4):
                 if block.slopes[k]:
-                    steps.append((block.slopes[k], block.lengths[k] - previous))
+                    s = block.slopes[k]
+                    if keep_short and k == 0 and block.short_first():
+                        s = THRESHOLD_MAX
+                    steps.append((s, block.lengths[k] - previous))
                     previous = block.lengths[k]
         steps.sort()
         self.slopes = [s for s, _ in steps]
@@ -241,7 +283,7 @@ class Update:
         self.balance = 0
 
 
-def updates(blocks, allowance, cap, thresholds, window_budget=None):
+def updates(blocks, allowance, cap, thresholds, window_budget=None, keep_short=False):
     # Every complete group moves in and, once the window is full, takes its own
     # update. With window_budget set, each search gets that constant budget
     # instead of the balance (the scheme the running balance replaced).
@@ -252,11 +294,11 @@ def updates(blocks, allowance, cap, thresholds, window_budget=None):
         if group < WINDOW_GROUPS - 1:
             continue
         first = (group - WINDOW_GROUPS + 1) * GROUP_BLOCKS
-        window = Window(blocks[first:(group + 1) * GROUP_BLOCKS])
+        window = Window(blocks[first:(group + 1) * GROUP_BLOCKS], keep_short)
         budget = max(balance, 0) if window_budget is None else window_budget
         update = Update(budget, search(window, budget, thresholds), window)
         for block in blocks[first:first + GROUP_BLOCKS]:
-            point = block.selected(update.threshold)
+            point = block.selected(update.threshold, keep_short)
             update.points.append((block, point))
             update.committed_bytes += 0 if point is None else block.lengths[point]
         balance = max(balance - update.committed_bytes, BALANCE_FLOOR)
@@ -531,14 +573,18 @@ def words_of(data, last):
 
 
 class Core:
-    def __init__(self, config, descriptors, thresholds=7):
+    def __init__(self, config, descriptors, thresholds=7, revision="base"):
         if not 6 <= thresholds <= 14:
             raise ValueError("THRESHOLDS must be 6 to 14")
+        if revision not in REVISIONS:
+            raise ValueError("unknown revision %s" % revision)
         self.config = dict(config)
         self.thresholds = thresholds
+        self.revision = revision
+        self.keep_short = keep_short_enabled(self.config, revision)
         self.memory = SegmentBuffer(self.config, descriptors)
 
-    def run(self, beats, flush):
+    def run(self, beats, flush, miss_reads=()):
         result = Result()
         config = self.config
         count = slot_count(config)
@@ -568,7 +614,8 @@ class Core:
         threshold = 0
         over_budget = 0
         balance = 0
-        schedule = updates(blocks, config["ALLOWANCE"], config["BALANCE_CAP"], self.thresholds)
+        schedule = updates(blocks, config["ALLOWANCE"], config["BALANCE_CAP"], self.thresholds,
+                           keep_short=self.keep_short)
         for update in schedule:
             threshold, over_budget, balance = update.threshold, update.over_budget, update.balance
             result.updates.append((update.threshold, update.over_budget))
@@ -583,7 +630,8 @@ class Core:
         if flush:
             rest = blocks[committed:]
             for i, block in enumerate(rest):
-                commit_points.append((block, block.selected(threshold), i == len(rest) - 1))
+                commit_points.append((block, block.selected(threshold, self.keep_short),
+                                      i == len(rest) - 1))
             committed = len(blocks)
             balance = 0
 
@@ -602,6 +650,10 @@ class Core:
             "COMMITTED": len(result.commits),
             "BALANCE": balance & ((1 << BALANCE_BITS) - 1),
         }
+        result.miss_reads = []
+        if self.revision == "eco_b":
+            result.miss_reads, result.status["BUDGET_MISSES"] = budget_misses(result.updates,
+                                                                              miss_reads)
         return result
 
     def build_codestream(self, result):
@@ -650,7 +702,7 @@ def read_hex(path):
     return values
 
 
-def read_case(directory):
+def read_case(directory, revision="base"):
     case = {}
     parameters = read_hex(os.path.join(directory, "case.hex"))
     case["blocks"], case["spacing"], case["flush"] = parameters[0:3]
@@ -662,10 +714,10 @@ def read_case(directory):
         address, data = line >> 32, line & 0xFFFFFFFF
         if address == 0xFF:
             break
-        for name, (mask, _) in CONFIG_FIELDS.items():
+        for name, (mask, _) in config_fields(revision).items():
             if REGISTERS[name] == address:
                 config[name] = data & mask
-    config["CONTROL"] = 1
+    config["CONTROL"] |= 1
     case["config"] = config
 
     def beats(name):
@@ -706,18 +758,48 @@ def read_case(directory):
                 break
             reads.append((line >> 32 & 0xFFFFFF, line & 0xFFFFFFFF))
         case["status_reads"] = reads
+
+    # Register reads during the stream, and after a closing core reset
+    case["register_reads"] = []
+    path = os.path.join(directory, "reads.hex")
+    if os.path.exists(path):
+        for line in read_hex(path):
+            if line >> 64 & 1:
+                break
+            case["register_reads"].append((line >> 40 & 0xFFFFFF, line >> 32 & 0xFF,
+                                           line & 0xFFFFFFFF))
+    case["after_reset"] = []
+    path = os.path.join(directory, "after_reset.hex")
+    if os.path.exists(path):
+        for line in read_hex(path):
+            if line >> 32 == 0xFF:
+                break
+            case["after_reset"].append((line >> 32, line & 0xFFFFFFFF))
     return case
 
 
-def check_case(directory, thresholds):
-    case = read_case(directory)
-    core = Core(case["config"], case["descriptors"], thresholds)
+def check_case(directory, thresholds, revision="base"):
+    case = read_case(directory, revision)
+    core = Core(case["config"], case["descriptors"], thresholds, revision)
     if case["records2"] is not None:
         beats = case["records2"]
     else:
         beats = case["records"]
-    result = core.run(beats, bool(case["flush"]))
     errors = []
+    miss_reads = []
+    for record, address, value in case["register_reads"]:
+        if address != REGISTERS["BUDGET_MISSES"] or (record - 1043) % 16 or record < 1043:
+            errors.append("reads.hex: no model of a read of %02x at record %d" % (address, record))
+        miss_reads.append((record - 1043) // 16)
+    result = core.run(beats, bool(case["flush"]), miss_reads)
+    if case["register_reads"] and [v for _, _, v in case["register_reads"]] != result.miss_reads:
+        errors.append("reads.hex differs from the model's BUDGET_MISSES")
+    for address, value in case["after_reset"]:
+        if address in (REGISTERS[name] for name in CONFIG_FIELDS):
+            continue
+        if value != 0:
+            errors.append("after_reset.hex: %02x is %08x after a core reset, expected 0"
+                          % (address, value))
     if len(result.words) != len(case["expected"]):
         errors.append("%d words, expected %d" % (len(result.words), len(case["expected"])))
     for i, (got, want) in enumerate(zip(result.words, case["expected"])):
@@ -732,10 +814,16 @@ def check_case(directory, thresholds):
                  for k, (threshold, over_budget) in enumerate(result.updates[:-1])]
         if case["status_reads"] != reads:
             errors.append("updates.hex differs from the updates")
+    # A read of BUDGET_MISSES clears it, so a second read in the list expects 0.
+    cleared = set()
     for address, value in case["expected_status"]:
         for name, field in result.status.items():
+            if name == "BUDGET_MISSES" and address in cleared:
+                field = 0
             if REGISTERS[name] == address and field != value:
                 errors.append("%s %08x, expected %08x" % (name, field, value))
+        if revision == "eco_b" and address == REGISTERS["BUDGET_MISSES"]:
+            cleared.add(address)
     return errors
 
 
@@ -884,6 +972,7 @@ def selftest():
     expect("passes", [pass_count(t) for t in range(6, 15)], [6, 6, 6, 5, 5, 5, 5, 5, 5])
 
     failures += balance_check()
+    failures += eco_check()
 
     for line in failures:
         print("FAIL " + line)
@@ -960,11 +1049,44 @@ def balance_check():
     return failures
 
 
+def eco_check():
+    # KEEP_SHORT against every threshold and a brute-force search, then the miss count
+    failures = []
+    rng = random.Random(13)
+    blocks = [make_block(1, 0, 0, 0, 0xFFFFFF, 0, 0, 0), make_block(15, 4, 40, 8, 120, 16, 178, 8),
+              make_block(16, 4, 40, 8, 128, 16, 184, 8), make_block(10, 6, 30, 4, 0, 200, 600, 20)]
+    for _ in range(30):
+        cc = rng.randint(1, 40)
+        blocks.append(make_block(cc, rng.randint(0, 30), cc + rng.randint(0, 90), rng.randint(0, 60),
+                                 rng.randint(1, 1 << 16), rng.randint(0, 1 << 14),
+                                 rng.randint(1, 1 << 18), rng.randint(0, 1 << 12)))
+    if [b.short_first() for b in blocks[1:4]] != [True, False, False]:
+        failures.append("eco: short blocks %r" % [b.short_first() for b in blocks[1:4]])
+    table = [window_length(blocks, t, True) for t in range(THRESHOLD_MAX + 1)]
+    window = Window(blocks, True)
+    if [window.length(t) for t in range(THRESHOLD_MAX + 2)] != table + [0]:
+        failures.append("eco: window profile with KEEP_SHORT")
+    if any(a < b for a, b in zip(table, table[1:])):
+        failures.append("eco: L(t) rises with KEEP_SHORT")
+    for budget in sorted(set([0, 1, table[-1] - 1, table[-1], table[0]] + rng.sample(range(table[0]), 6))):
+        brute = next((t for t, length in enumerate(table) if length <= budget), 65536)
+        for thresholds in (6, 7, 14):
+            if search(window, budget, thresholds) != brute:
+                failures.append("eco: search T=%d budget %d" % (thresholds, budget))
+
+    updates_seen = [(0xFFFF, 1)] * 3 + [(100, 0)] * 2 + [(0xFFFF, 1)] * 300
+    reads, last = budget_misses(updates_seen, [1, 3, 4])
+    if (reads, last) != ([0x201, 0x101, 0x000], 0xFF01):
+        failures.append("eco: budget misses %r %x" % (reads, last))
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("--check", nargs="*", default=[], metavar="CASE")
     parser.add_argument("--thresholds", type=int, default=7)
+    parser.add_argument("--revision", choices=REVISIONS, default="base")
     arguments = parser.parse_args()
     ok = True
     if arguments.selftest:
@@ -974,7 +1096,7 @@ def main():
             print("%s: no case.hex" % directory)
             ok = False
             continue
-        errors = check_case(directory, arguments.thresholds)
+        errors = check_case(directory, arguments.thresholds, arguments.revision)
         for error in errors:
             print("%s: %s" % (directory, error))
         print("%s: %s" % (directory, "matches" if not errors else "differs"))
