@@ -12,7 +12,7 @@ export FLOW_BUILD THREADS THRESHOLDS
 export RTL_FILES := $(RTL_FILES)
 
 .DELETE_ON_ERROR:
-.PHONY: synth scan floorplan global_place place cts route finish views signoff images doc_images check_floorplan early bench model function ci clean_flow FORCE
+.PHONY: synth scan floorplan global_place place cts global_route route route_repair finish views signoff images doc_images check_floorplan early bench model function ci clean_flow FORCE
 
 # STAGE STAMPS
 # A stage runs again only when the hash of its inputs' contents changes. The stamp keeps its old date while the hash
@@ -85,18 +85,38 @@ $(FLOW_BUILD)/cts/$(DESIGN).odb: $(FLOW_BUILD)/cts/inputs.sha
 
 cts: $(FLOW_BUILD)/cts/$(DESIGN).odb
 
-# ROUTING
-$(FLOW_BUILD)/route/inputs.sha: $(FLOW_BUILD)/cts/$(DESIGN).odb FORCE
-	$(call stamp,$(FLOW_BUILD)/cts/$(DESIGN).odb flow/route.tcl $(SETTINGS) $(SDC))
+# GLOBAL ROUTE, REPAIR AND ANTENNAS
+$(FLOW_BUILD)/global_route/inputs.sha: $(FLOW_BUILD)/cts/$(DESIGN).odb FORCE
+	$(call stamp,$(FLOW_BUILD)/cts/$(DESIGN).odb flow/global_route.tcl $(SETTINGS) $(SDC))
+
+$(FLOW_BUILD)/global_route/$(DESIGN).odb: $(FLOW_BUILD)/global_route/inputs.sha
+	$(call run_openroad,global_route)
+	@cat $(FLOW_BUILD)/global_route/repaired_timing.txt
+
+global_route: $(FLOW_BUILD)/global_route/$(DESIGN).odb
+
+# DETAILED ROUTE
+$(FLOW_BUILD)/route/inputs.sha: $(FLOW_BUILD)/global_route/$(DESIGN).odb FORCE
+	$(call stamp,$(FLOW_BUILD)/global_route/$(DESIGN).odb flow/route.tcl $(SETTINGS) $(SDC))
 
 $(FLOW_BUILD)/route/$(DESIGN).odb: $(FLOW_BUILD)/route/inputs.sha
 	$(call run_openroad,route)
 
 route: $(FLOW_BUILD)/route/$(DESIGN).odb
 
+# TIMING REPAIR ON THE ROUTED DATABASE
+$(FLOW_BUILD)/route_repair/inputs.sha: $(FLOW_BUILD)/route/$(DESIGN).odb FORCE
+	$(call stamp,$(FLOW_BUILD)/route/$(DESIGN).odb flow/route_repair.tcl $(SETTINGS) $(SDC))
+
+$(FLOW_BUILD)/route_repair/$(DESIGN).odb: $(FLOW_BUILD)/route_repair/inputs.sha
+	$(call run_openroad,route_repair)
+	@cat $(FLOW_BUILD)/route_repair/timing.txt
+
+route_repair: $(FLOW_BUILD)/route_repair/$(DESIGN).odb
+
 # FINISH
-$(FLOW_BUILD)/finish/inputs.sha: $(FLOW_BUILD)/route/$(DESIGN).odb FORCE
-	$(call stamp,$(FLOW_BUILD)/route/$(DESIGN).odb flow/finish.tcl $(SETTINGS) $(SDC))
+$(FLOW_BUILD)/finish/inputs.sha: $(FLOW_BUILD)/route_repair/$(DESIGN).odb FORCE
+	$(call stamp,$(FLOW_BUILD)/route_repair/$(DESIGN).odb flow/finish.tcl $(SETTINGS) $(SDC))
 
 $(FLOW_BUILD)/finish/$(DESIGN).odb: $(FLOW_BUILD)/finish/inputs.sha
 	$(call run_openroad,finish)

@@ -46,6 +46,32 @@ proc free_test_pins {} {
   unset_case_analysis [get_ports {test_mode scan_en}]
 }
 
+# TIMING SUMMARY
+# A mode is read outside the report redirection, which read_constraints uses itself.
+proc report_modes {folder name {modes {func shift}}} {
+  set summary {}
+  foreach mode $modes {
+    read_constraints $mode
+    foreach {corner check} {slow max fast min slow min} {
+      set scene [sta::find_scene $corner]
+      lappend summary [format "%-5s %-4s %-5s worst %7.3f ns, total %9.3f ns" $mode $corner \
+        [dict get {max setup min hold} $check] [expr {1e9 * [sta::worst_slack_scene $scene $check]}] \
+        [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene $check]}]]
+    }
+    report_to $folder/${name}_$mode.txt {
+      report_checks -path_delay max -scenes slow -group_path_count 10 -format end
+      report_checks -path_delay min -scenes fast -group_path_count 10 -format end
+      report_checks -path_delay max -scenes slow -group_path_count 2 -fields {fanout capacitance slew}
+      report_checks -path_delay min -scenes fast -group_path_count 1
+      report_check_types -max_slew -max_capacitance -max_fanout -violators
+    }
+  }
+  report_to $folder/$name.txt {
+    puts [join $summary \n]
+  }
+  read_constraints func
+}
+
 # OUTPUT
 proc stage_dir {stage} {
   set folder $::build_dir/$stage

@@ -24,7 +24,7 @@ set tree_buffer_distance 200
 set delay_buffer sg13g2_buf_4
 set split_buffer sg13g2_buf_8
 set delay_step 0.15                          ;# first guess of one delay buffer, late at the slow corner, in ns
-set delay_step_range_min 0.1                  ;# bounds on the learned delay of one buffer
+set delay_step_range_min 0.1                 ;# bounds on the learned delay of one buffer
 set delay_step_range_max 0.3
 set first_share 0.7                          ;# of the missing delay added in the first round
 set balance_rounds 6
@@ -185,12 +185,13 @@ proc restore_manual_locations {} {
   }
 }
 
-# An enable register is moved beside its gate, so that both hang on the same short stretch of the tap's wire.
-proc move_beside {register gate} {
+# A clock gate is moved beside the register that drives its enable, so that both hang on the same short stretch of
+# the tap's wire. The register stays among the logic that it feeds.
+proc move_beside {gate register} {
   set register [sta::sta_to_db_inst $register]
   set gate [sta::sta_to_db_inst $gate]
-  lassign [$gate getLocation] x y
-  $register setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
+  lassign [$register getLocation] x y
+  $gate setLocation [expr {$x + [[$register getMaster] getWidth]}] $y
 }
 
 proc plain_name {object} {
@@ -249,7 +250,7 @@ proc build_trunk {port} {
     if {$enable_clock eq "" || [net_name $enable_clock] ne [get_full_name $root_net]} {
       error "cts: the enable of [get_full_name $gate] does not come from a register on $port"
     }
-    move_beside [$enable_driver instance] $gate
+    move_beside $gate [$enable_driver instance]
     set unit [list [pin_of $gate CLK] $enable_clock]
     set gated [get_full_name [output_net $gate]]
     foreach pin $loads {
@@ -491,12 +492,15 @@ report_to $out/tree_timing.txt {
 write_db $out/tree.odb
 
 # TIMING REPAIR
-# Setup is repaired at the slow corner and hold at both, with the test pins free in functional mode, and setup once
-# more where the hold buffers took from it. Shift mode gets a hold repair of its own last, because reading its SDC
-# leaves the scan port budgets in place for any later functional repair.
+# Setup is repaired at the slow corner and hold at both, with the test pins free in functional mode. Legalizing the
+# hold buffers moves their neighbours, so setup is repaired once more on the legal placement. Shift mode gets a hold
+# repair of its own last, because reading its SDC leaves the scan port budgets in place for any later functional
+# repair.
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 read_constraints shift
 repair_timing -hold -hold_margin $cts_hold_margin
@@ -506,31 +510,8 @@ global_connect
 write_stage cts
 
 # REPORTS
-# A mode is read outside the report redirection, which read_constraints uses itself.
-proc report_modes {folder} {
-  set summary {}
-  foreach mode {func shift} {
-    read_constraints $mode
-    foreach {corner check} {slow max fast min slow min} {
-      set scene [sta::find_scene $corner]
-      lappend summary [format "%-5s %-4s %-5s worst %7.3f ns, total %9.3f ns" $mode $corner \
-        [dict get {max setup min hold} $check] [expr {1e9 * [sta::worst_slack_scene $scene $check]}] \
-        [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene $check]}]]
-    }
-    report_to $folder/timing_$mode.txt {
-      report_checks -path_delay max -scenes slow -group_path_count 10 -format end
-      report_checks -path_delay min -scenes fast -group_path_count 10 -format end
-      report_checks -path_delay max -scenes slow -group_path_count 2 -fields {fanout capacitance slew}
-      report_checks -path_delay min -scenes fast -group_path_count 1
-      report_check_types -max_slew -max_capacitance -max_fanout -violators
-    }
-  }
-  report_to $folder/timing.txt {
-    puts [join $summary \n]
-  }
-}
 estimate_parasitics -placement
-report_modes $out
+report_modes $out timing
 report_to $out/area.txt {
   report_design_area
   report_cell_usage

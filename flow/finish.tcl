@@ -1,6 +1,6 @@
 source flow/common.tcl
 set out [stage_dir finish]
-open_stage route
+open_stage route_repair
 set ::clock_tree_built 1
 read_constraints func
 
@@ -69,7 +69,7 @@ for cell in result.each_cell():
 text = open(definition).read()
 via_names = set(re.findall(r"^\s*-\s+(\S+)", text[text.find("\nVIAS "):text.find("\nEND VIAS")], re.M))
 for lef in lefs:
-    via_names.update(re.findall(r"^VIA\s+(\S+)", open(lef).read(), re.M))
+    via_names.update(re.findall(r"^VIA\s+(\S+)", open(lef).read(), re.M | re.I))
 wiring = text[text.find("\nSPECIALNETS "):text.find("\nEND SPECIALNETS")]
 wiring += text[text.find("\nNETS "):text.find("\nEND NETS")]
 named = sum(1 for token in re.findall(r"\)\s+(\S+)", wiring) if token in via_names)

@@ -61,7 +61,9 @@ set nominal [open $out/$design.spef]
 set text [read $nominal]
 close $nominal
 foreach corner $view_corners {
-  set scaled [regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $capacitance_scale $corner] PF"]
+  if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $capacitance_scale $corner] PF" scaled]} {
+    error "views: no capacitance unit in $out/$design.spef"
+  }
   set channel [open $out/${design}_$corner.spef w]
   puts -nonewline $channel $scaled
   close $channel

@@ -32,9 +32,14 @@ if {[info exists ::env(CLOCK_CORNER)]} {
   }
   read_db $database
   source $platform_dir/setRC.tcl
-  if {$stage in {route finish}} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  # Routed stages take their own extraction for the corner, the finished one the repaired route's, earlier ones
+  # the placement estimate.
+  if {$stage in {route route_repair finish}} {
+    set spef $build_dir/[expr {$stage eq "finish" ? "route_repair" : $stage}]/${design}_$corner.spef
+    if {![file exists $spef]} {
+      error "clock_report: no parasitics $spef"
+    }
+    read_spef -corner $corner $spef
   } else {
     estimate_parasitics -placement
   }
@@ -50,8 +55,8 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     set enables {}
     set enable_names {}
     foreach gate [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*"] {
-      set enable [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == GATE"]] \
-        -filter "direction == output"]
+      set enable_net [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == GATE"]]
+      set enable [get_pins -of_objects $enable_net -filter "direction == output"]
       while {[string match sg13g2_buf_* [get_property [$enable instance] ref_name]]} {
         set enable [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects [$enable instance] \
           -filter "lib_pin_name == A"]] -filter "direction == output"]
@@ -195,7 +200,8 @@ if {[llength $arrivals] != 2 * [llength $clock_ports] * [llength $report_corners
   error "clock_report: the corner sessions reported [llength $arrivals] clock arrivals"
 }
 
-puts "\nInsertion delay and skew at the registers (ns, mean of early and late arrival, SRAMs and enable registers apart)"
+puts "\nInsertion delay and skew at the registers (ns, mean of early and late arrival)"
+puts "SRAMs and the registers that drive clock gate enables are left out here."
 puts [format "%-9s %-6s %-5s %9s %9s %9s %9s %7s" clock mode corner registers earliest insertion latest skew]
 foreach line [lsort -index 1 $arrivals] {
   puts [format "%-9s %-6s %-5s %9d %9.3f %9.3f %9.3f %7.3f" {*}$line]
