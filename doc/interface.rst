@@ -417,3 +417,56 @@ These are the places where requests meet on one resource, with the order the blo
    * - register port
      - register access, register reset, core reset
      - as in section Resets
+
+Engineering changes
+-------------------
+
+Two revisions follow the netlist freeze: eco_a adds ECO A to the base, and eco_b adds ECO B to eco_a. Their function is in the specification (section Engineering changes). Everything else in this note holds for all three revisions. In the base revision, CONTROL bit 1 and address 0x34 stay reserved and read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+     - reset
+     - revision
+     - description
+   * - 0x00
+     - CONTROL
+     - RW
+     - 1: KEEP_SHORT
+     - 0
+     - eco_a, eco_b
+     - never cut a block to zero length whose point 0 is on its hull and under 16 bytes
+   * - 0x34
+     - BUDGET_MISSES
+     - R
+     - 0: MISSED, 15:8: COUNT
+     - 0
+     - eco_b
+     - searches over budget at threshold 0xFFFF since the last read or core reset, COUNT saturating at 255, from the core (cleared by this read)
+
+KEEP_SHORT is copied into the core by a LOAD, like the other configuration bits, and comes back with the automatic load after a core reset.
+
+BUDGET_MISSES clears on read, because a host that polls it wants the count since its last look, and a read that also clears cannot lose a miss that falls between a read and a separate clear. PORT_STATUS.ABORTED already behaves this way. A core reset also clears it, and a register reset does not. Writes to 0x34 are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - meets
+     - outcome
+   * - read of BUDGET_MISSES
+     - a search that ends over budget in the core cycle in which the read is served
+     - the read returns the value before that search, and the new miss is counted after the clear
+   * - read of BUDGET_MISSES
+     - core reset before the core answered
+     - completes with ``reg_rdata`` 0 and PORT_STATUS.ABORTED set, and the reset clears the count
+   * - read of BUDGET_MISSES
+     - register reset after the core answered
+     - the access is dropped, and the count has been cleared, so its value is lost
+   * - LOAD that changes KEEP_SHORT
+     - an update in progress
+     - each pass and the commit of that update may use either setting, so its threshold and commits can match neither. Later updates use the new setting, and the codestream stays well formed. To avoid this, KEEP_SHORT is changed only while the window is empty (after a flush or a core reset, before the next record).

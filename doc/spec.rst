@@ -299,3 +299,30 @@ The register file carries every access to the core over one four-phase channel. 
 The data that crosses sits in holding registers: the opcode, the address and a snapshot of the 109 configuration bits on the register side, and the read data on the core side. A holding register changes only when a new access starts, after both answers are seen low, so it is stable whenever the other side samples it. These holding registers have no reset. A register reset that cleared the snapshot while the core copies it would give the core a mixture, and a core reset that cleared the read data between the answer and its capture would turn an answered read into 0 without ABORTED.
 
 A transfer in flight when the register side sees the core in reset ends at once as refused, so a core held in reset never leaves the port waiting. The outcome of every meeting of an access with a reset is in the interface note (Violin-RC interface, section Resets).
+
+Engineering changes
+-------------------
+
+Two functional changes follow the netlist freeze, each as a patch on the frozen RTL. The revisions are base, eco_a (base with ECO A) and eco_b (eco_a with ECO B). Their registers are in the interface note (Violin-RC interface, section Engineering changes).
+
+ECO A, short first points
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With CONTROL.KEEP_SHORT set, a block whose point 0 is on its hull and shorter than 16 bytes is never cut to zero length. A short block is one with a nonzero slope at point 0 and L0 below 16. At a threshold t of 0 to 65,535 the selected point of a block becomes:
+
+- the highest-numbered point with a slope of at least max(t, 1), as before, or else
+- point 0, if KEEP_SHORT is set and the block is short, or else
+- none.
+
+The rule holds for the search sums, the commit, the balance and the flush commits alike. Point 0 is the first point of a hull and has its highest slope, so a short block's selected length still never rises with t, and the search needs no change. A probe above 65,535 still selects nothing, so that the search cannot find a window over budget beyond the top of the range. The over-budget outcome now occurs when the points of slope 65,535 and the short points together exceed the budget.
+
+A block whose point 0 is off the hull is not covered, even when its first hull point is shorter than 16 bytes. Point 0 is off the hull when the block has no coarse cleanup, when its coarse cleanup removes no distortion, or when a later point is steeper from the origin. Covering the first hull point instead would need a priority select over the four slopes and a length compare per point in every lane, three to four times the cells of the change, and the change may add at most 300 cells.
+
+The commit takes its point from row 0 of the lane compare at the commit threshold, so the change lies in the lanes alone and the committer is unchanged. In each lane, one test per read (L0 below 16 and a nonzero point 0 slope) feeds the point 0 term of the one-hot select and of the commit point code in every row. KEEP_SHORT crosses with the other configuration bits at a LOAD (110 bits instead of 109) and reaches the lanes as ``cfg_keep_short``.
+
+ECO B, budget misses
+~~~~~~~~~~~~~~~~~~~~
+
+A search whose outcome is over budget, so that even the most restrictive threshold 0xFFFF leaves the window over its budget, is a budget miss. It is the search that sets CORE_STATUS.OVER_BUDGET. The core keeps a sticky flag and an 8-bit count of misses that saturates at 255 (BUDGET_MISSES at 0x34). Flush commits run no search and are never counted.
+
+The search controller raises ``budget_miss`` for one cycle when it loads an over-budget result, and the flag and the count sit beside the status read in the core end of the register channel. A read of BUDGET_MISSES captures and clears both at the same core clock edge. A miss at that edge is counted after the clear, so no miss is lost. A core reset clears both, and a register reset leaves them.
