@@ -42,15 +42,18 @@ case "${1:-}" in
 esac
 
 # SELF-TEST
-# Each fault is put into a copy of the netlist, and the check must fail on every copy. A cut or swapped scan data
-# link is found by the trace, a scan enable tied low only by the simulation.
+# Each fault is put into a copy of the netlist, and the check must fail on every copy, for that fault. A cut or
+# swapped scan data link is found by the trace, a scan enable tied low only by the simulation.
 if [ "${1:-}" = "--selftest" ]; then
   faults=("cut 3" "swap 2 5" "enable 7")
+  expected=("chain 3: the trace from scan_out.3. meets fault_scan_data_tie" "chain 2: scan_out.2. is reached from scan_in.5." \
+    "^CHAIN 7 .* FAIL$")
   root=$out/selftest
   rm -rf "$root"
   mkdir -p "$root"
   caught=0
-  for fault in "${faults[@]}"; do
+  for index in "${!faults[@]}"; do
+    fault=${faults[$index]}
     name=${fault// /_}
     mkdir -p "$root/$name"
     SCAN_OUT=$root/$name SCAN_NETLIST=$netlist SCAN_FAULT="$fault" SCAN_FAULT_NETLIST=$root/$name/violin_rc.v \
@@ -59,12 +62,12 @@ if [ "${1:-}" = "--selftest" ]; then
     [ -f "$root/$name/violin_rc.v" ] || fail "no netlist with fault $fault, see $root/$name/fault.log"
     status=0
     SCAN_DIR=$root/$name/run SCAN_NETLIST=$root/$name/violin_rc.v "$0" > "$root/$name/run.log" 2>&1 || status=$?
-    reason=$(grep -h "^Error: \|^CHAIN .* FAIL$\|^scan_shift:" "$root/$name/run.log" | head -1)
-    if [ $status -ne 0 ]; then
+    reason=$(grep -h "${expected[$index]}" "$root/$name/run.log" | head -1 || true)
+    if [ $status -ne 0 ] && [ -n "$reason" ]; then
       echo "fault $fault: check failed as it must ($reason)"
       caught=$((caught + 1))
     else
-      echo "fault $fault: check passed, see $root/$name/run.log"
+      echo "fault $fault: check did not fail for the fault, see $root/$name/run.log"
     fi
   done
   if [ $caught -eq ${#faults[@]} ]; then

@@ -46,7 +46,7 @@ proc source_port {net} {
     lassign [driver_of $net] kind driver
     if {$kind eq "port"} { return $driver }
     set inst [$driver getInst]
-    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} { return "" }
+    if {![regexp {^sg13g2_(buf_|inv_|dlygate)} [[$inst getMaster] getName]]} { return "" }
     set net [input_net $inst A]
   }
 }
@@ -116,7 +116,7 @@ proc trace_chain {chain} {
       lappend flops $inst
       if {$pin eq "Q_N"} { set inverted [expr {!$inverted}] }
       set net [input_net $inst SCD]
-    } elseif {[regexp {^sg13g2_buf_} $master]} {
+    } elseif {[regexp {^sg13g2_(buf_|dlygate)} $master]} {
       set net [input_net $inst A]
     } elseif {[regexp {^sg13g2_inv_} $master]} {
       set inverted [expr {!$inverted}]

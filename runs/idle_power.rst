@@ -1,0 +1,78 @@
+Idle power against full load
+============================
+
+The specification allows idle standard-cell power (no records, both clocks running) of at most 15% of the power at full load. ``scripts/idle_power.sh`` measures it on a netlist written from the database. The bench runs ``idle`` and ``workload`` on that netlist in Verilator, with cell models written from the typical Liberty. A second run of each dumps a VCD of its window, the bench's own idle window (``idle_from_ns`` to ``idle_to_ns``) and the sustained load (``load_from_ns`` to ``load_to_ns``), in which the window is full and every group of 16 records starts an update. OpenROAD then reads the typical corner, the parasitics and the dump, and splits power into standard cells and the nine SRAMs. The run fails below 95% annotated pins.
+
+No routed database existed yet, so every figure here uses placement parasitics and is an estimate. The record run needs the views stage's SPEF.
+
+First runs
+----------
+
+The first dump annotated 34.9% of the pins. Yosys names most cells with a leading underscore (``_46859_``), and Verilator leaves such names out of a VCD unless it is built with ``--trace-underscore``. The script now builds with it, and every later dump annotated all 179,055 pins.
+
+On the global-placement database the ratio came out at 0.75 (87.2 mW idle, 115.9 mW at load). That database has no clock tree, so every ungated flop sees a clock slew of 26 to 30 ns, and the Liberty's internal power at that slew is far outside its tables. Figures from before the clock tree mean nothing here.
+
+Clock-tree database
+-------------------
+
+On ``build/flow/cts/violin_rc.odb`` (typical corner, placement parasitics):
+
+.. code-block:: text
+
+   run       window_ns             cells_mw    srams_mw  annotated
+   idle      18635-142194            17.341       0.042     1.0000
+   workload  1073441-1195729         54.849      30.558     1.0000
+   idle over full load, standard cells: ratio 0.3162, limit 0.15
+   IDLE_POWER FAIL
+
+Idle power is 9.4 mW in flops and 7.9 mW in the clock tree. Of 6,485 flops, 1,792 are clocked while idle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - clocked in idle
+     - idle mW
+   * - segment fetch
+     - 663
+     - 663
+     - 3.82
+   * - intake
+     - 635
+     - 320
+     - 1.84
+   * - search controller
+     - 353
+     - 121
+     - 0.70
+   * - splicer
+     - 233
+     - 75
+     - 0.43
+   * - register port
+     - 158
+     - 154
+     - 0.17
+   * - lanes (four)
+     - 1,984
+     - 58
+     - 0.33
+   * - top level and the rest
+     - 2,459
+     - 401
+     - 2.1
+
+The segment fetch has no clock gate, so all of its flops are clocked in every cycle, 448 of them in the return ring (``ring_data``). The clock tree's share (7.9 mW, 14% of the load figure) is the trunk and the branches to ungated flops, so gating flops also removes the tree below their gates. The RTL is frozen, and no fix has been made. The ratio will be measured again on the finished database with extracted parasitics.
+
+Self-test
+---------
+
+``scripts/idle_power.sh --selftest`` takes the dumps of a finished run. It failed, as it must, on a missing SPEF and on a copy of the idle dump in which the scopes of the cells that Yosys named were renamed (36.7% of pins annotated, 95% needed).
+
+Not checked
+-----------
+
+- No run with extracted parasitics yet.
+- The activity comes from a zero-delay simulation, so glitches are not counted.
+- The workload window is the bench's sustained load. The sign-off configuration's power table names no window, so the sign-off's own power figure is averaged over the whole run, including the first millisecond in which the window fills.
