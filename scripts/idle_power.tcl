@@ -25,7 +25,7 @@ read_constraints func
 # result then says so.
 if {$::env(POWER_SPEF) ne ""} {
   read_spef $::env(POWER_SPEF)
-  set parasitics "extracted [file tail $::env(POWER_SPEF)]"
+  set parasitics "from [file tail $::env(POWER_SPEF)]"
 } else {
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement
