@@ -54,19 +54,41 @@ estimate_parasitics -global_routing
 report_modes $out global_route_timing func
 
 # REPAIR AT GLOBAL ROUTE
-# Nets that the placer split across an SRAM row are routed round it through the spine, a millimetre and more, so
-# slew and capacitance are repaired again on the global routes and the repaired nets routed again incrementally.
-# Setup and hold are not repaired here: on this placement the buffers and the legalization after them took the
-# spine from no overflow to 721, and the detours that followed cost more than the repair gained.
+# Repair runs in rounds of resizing and buffering, legalization and an incremental route, until the legal, routed
+# database meets setup. Legalization here pads no cell, because with the placement's padding a resized cell found its
+# nearest room across an SRAM row, up to 212 um away, and the reroute round the row undid the repair.
+set repair_rounds 4
+set repair_setup_margin 0.05
+set_placement_padding -global -left 0 -right 0
 read_constraints func
 free_test_pins
-repair_design
+for {set round 1} {$round <= $repair_rounds} {incr round} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
+  detailed_placement
+  set overflow [routed_overflow {
+    global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repair.rpt -verbose
+  }]
+  estimate_parasitics -global_routing
+  set slack [sta::worst_slack -max]
+  puts [format "Repair round %d: setup worst %.3f ns, overflow %d" $round $slack $overflow]
+  if {$overflow > 0 || $slack >= 0} break
+}
+
+# Hold is repaired once setup holds, in both modes, with the test pins free in functional mode.
+set repair_hold_margin 0.03
 global_route -start_incremental
+repair_timing -hold -hold_margin $repair_hold_margin
+read_constraints shift
+repair_timing -hold -hold_margin $repair_hold_margin
+read_constraints func
+free_test_pins
 detailed_placement
-set overflow [routed_overflow {
+incr overflow [routed_overflow {
   global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repair.rpt -verbose
 }]
-puts "Global route overflow after repair: $overflow"
+puts "Global route overflow after hold repair: $overflow"
 read_constraints func
 estimate_parasitics -global_routing
 report_modes $out repaired_timing

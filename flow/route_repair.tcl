@@ -49,7 +49,8 @@ repair_timing -hold -hold_margin $repair_hold_margin
 read_constraints func
 
 # LEGALIZATION
-# Cells that the repair left alone are locked, so that legalization moves only new and resized ones.
+# Cells that the repair left alone are locked, so that legalization moves only new and resized ones. No cell is
+# padded, as at global route, so that each finds room beside its old place.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -59,7 +60,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-set_placement_padding -global -left $place_pad -right $place_pad
+set_placement_padding -global -left 0 -right 0
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

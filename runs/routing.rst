@@ -72,11 +72,58 @@ To test the first of the changes below, the same tree database was routed global
 
 So a few long nets on weak drivers caused nearly all of the loss. The route stage now has this repair, followed by a check that the incremental global route leaves no overflow. The overflow after the repair was not reported in this scratch session, so the next run of the stage must show it.
 
-Next run
---------
+Clock gates beside their enable registers
+-----------------------------------------
 
-- Repair design and timing after global route, with global-route parasitics, ahead of detailed routing.
-- Find why timing-driven placement leaves intake flops in the spine (the intake's clock gate and its enable register are pulled to the spine tap by the tree script, and its neighbours may be pulled with them at placement) and keep each gate and its enable register inside its unit, with the tap wire going to them instead.
-- Judge the result at global route before starting detailed routing again.
+The tree stage pulled each enable register to its clock gate. It now moves the gate beside its register instead, so the register stays among the logic that it feeds, and it repairs setup once more after legalizing the hold buffers. After the tree:
 
-Detailed routing was started on the unrepaired database to measure its run time and marker count. It was stopped after its second iteration (about 40 minutes, 28,156 markers left at 40% of that iteration), since it could not meet timing and was not converging fast. No detailed route, GDS or full sign-off run exists yet.
+.. code-block:: text
+
+   func  slow setup worst   0.018 ns, total     0.000 ns
+   func  fast hold  worst   0.041 ns, total     0.000 ns
+   shift slow setup worst   0.134 ns, total     0.000 ns
+
+The global route of this tree has no overflow at the same adjustments, and setup reads -3.37 ns before repair. A trial at 0.4, 0.3, 0.1 and 0.1 left overflow after 47 of its 50 extra iterations, so the adjustments stay.
+
+Repair at global route
+----------------------
+
+The worst paths at global route are nets on weak drivers whose routes run round an SRAM row through the spine, for example the intake's ``skid_valid`` fan-out tree of ``sg13g2_buf_1`` cells driving 0.38 pF. Setup repair with global-route parasitics met its 0.05 ns margin each time, but the legal, rerouted database did not:
+
+.. code-block:: text
+
+   Repair round 1: setup worst -7.300 ns, overflow 0
+   Repair round 2: setup worst -6.639 ns, overflow 0
+   Repair round 3: setup worst -3.886 ns, overflow 0
+   Repair round 4: setup worst -5.871 ns, overflow 11
+
+Sizing alone, without new buffers, gave the same loss (-0.18 ns repaired, -5.33 ns legal), so the buffers were not the cause. Comparing places before and after legalization showed resized cells moved up to 212 um, from the intake's corner at the west edge to the lane 0 channel below the slope SRAM, and from the spine's foot up to the next band. The placement legalizes with one site of padding on each side of every cell, so a resized cell found no room beside its neighbours and took the nearest free site, often across an SRAM row. Its nets then ran round the row.
+
+Legalization after a repair now pads no cell. The largest move fell to 20 um, and two rounds met setup:
+
+.. list-table::
+   :header-rows: 1
+
+   * - func, global-route parasitics
+     - padded legalization
+     - unpadded legalization
+   * - largest move
+     - 212 um
+     - 20 um
+   * - setup WNS after round 1
+     - -7.30 ns
+     - -0.03 ns
+   * - setup WNS after round 2
+     - -6.64 ns
+     - +0.07 ns
+   * - setup TNS after round 2
+     - not recorded
+     - 0
+
+Hold repair in both modes on that database then took 59 buffers and left one scan-data endpoint (``g_readout[2].low_sum[21]`` of lane 1, fed straight from ``last_threshold[5]``) at -0.184 ns, with setup unchanged. The route stage takes both repairs. The first detailed route of the unrepaired database was stopped, as before.
+
+Weaknesses
+----------
+
+- Local utilization reaches 90 to 100% in 40 um bins along the spine and at the records' pins, against 64% for the core outside the SRAMs after the tree, because the tree's delay buffers and the placement's repair buffers stack there.
+- Nets from one band to another on the same side of the spine must run through the spine, since the SRAMs block Metal1 to Metal4 and Metal5 runs horizontally. The placement does not see this, and the repair at global route corrects it only where timing fails.

@@ -8,3 +8,12 @@ cts_outline16,6a7d9b8,6,clock tree,-0.196,-0.637,0.036,,,,41049,trunk in the spi
 groute_outline16,6a7d9b8,6,global route,-7.756,-635.411,-0.320,0,,,41049,adjustments 0.15/0.15/0.05/0.05; no repair after global route; long nets on weak drivers from intake flops placed in the spine
 groute_repair_outline16,0a08123,6,global route,-0.18,-1.33,0.03,not reported,,,41049,same tree database; repair_design and repair_timing with global-route parasitics in a scratch session; overflow after the incremental route not reported
 droute_outline16,0a08123,6,detailed route (stopped),,,,0,28156 markers,,41049,unrepaired global route; stopped in the second iteration
+cts_gate_moved,d341d1f,6,clock tree,0.018,0.000,0.041,,,,41049,clock gates moved beside their enable registers; setup repaired again after legalizing the hold buffers; func slow setup and fast hold
+groute_gate_moved,d341d1f,6,global route,-3.368,-390.755,-0.335,0,,,41049,adjustments 0.15/0.15/0.05/0.05; before repair
+groute_gate_moved_repair_design,d341d1f,6,global route,-4.288,-300.417,-0.335,0,,,41049,repair_design with global-route parasitics then legalization (largest move 212 um) and incremental route
+groute_gate_moved_adjust_04,d341d1f,6,global route,,,,not converged,,,41049,trial at adjustments 0.4/0.3/0.1/0.1 on the same tree database; overflow left after 47 of 50 extra iterations; stopped
+groute_gate_moved_rounds3,d341d1f,6,global route,-2.204,-24.750,-0.335,0,,,41049,scratch session: three rounds of setup repair (+0.05 ns each time on the resizer's estimate) then legalization and incremental route
+groute_rounds_padded,d341d1f,6,global route (stopped),-5.871,,,11,,,41049,four rounds of repair then legalization with the placement's padding and incremental route: -7.300 -6.639 -3.886 -5.871 ns; the stage stopped on the overflow
+groute_sizing_padded,d341d1f,6,global route,-5.330,-107.454,,0,,,41049,scratch session: repair_design and sizing only (no new buffers) still moved cells up to 188 um in legalization
+groute_rounds_unpadded,d341d1f,6,global route,0.068,0.000,-0.335,0,,,41049,scratch session: legalization without padding; largest move 20 um; round 1 -0.032 ns then round 2 +0.068 ns
+groute_hold_unpadded,d341d1f,6,global route,0.068,0.000,-0.184,0,,,41049,scratch session: then hold repair in both modes (59 buffers); one scan-data endpoint left at -0.184 ns

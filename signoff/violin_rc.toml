@@ -1,5 +1,6 @@
 include = "signoff/violin_rc.limits.toml"
 design = "design.json"
+patience = 3                 # 51,000 cells and nine SRAMs: the default time-outs are for small blocks
 
 [vars]
 flow = "build/flow"
@@ -59,6 +60,8 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x
 # POWER
 [power]
 workload = "test=workload"
+from_ns = "load_from_ns"       # the sustained part of the workload, as the run reports it
+to_ns = "load_to_ns"
 
 # SCAN
 [[inserted]]
