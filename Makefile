@@ -137,11 +137,18 @@ views: $(FLOW_BUILD)/finish/$(DESIGN).odb
 
 # SIGN-OFF
 # The whole flow to GDS, the views, the sign-off command on every check and the project's own scripts
+# Every part runs even when an earlier one fails, and the target fails if any did.
 signoff: views
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/full
-	scripts/xcheck_reset.sh
-	$(OPENROAD) scripts/check_floorplan.tcl
-	CLOCK_STAGE=finish $(OPENROAD) scripts/clock_report.tcl
+	@mkdir -p build/signoff
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/full || status=1; \
+	scripts/xcheck_reset.sh || status=1; \
+	$(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	CLOCK_STAGE=finish $(OPENROAD) scripts/clock_report.tcl > build/signoff/clock_report.txt 2>&1 || status=1; \
+	tail -30 build/signoff/clock_report.txt; \
+	scripts/scan_shift.sh || status=1; \
+	scripts/idle_power.sh || status=1; \
+	exit $$status
 
 # FUNCTION
 bench:
