@@ -342,11 +342,9 @@ def revision_copies():
         for name, _ in base.CASE_LIST:
             source = os.path.join(base.CASES, name)
             case = model.read_case(source, revision)
-            beats = case["records2"] if case["records2"] is not None else case["records"]
             results = {}
             for rev in ("base", revision):
-                core = model.Core(case["config"], case["descriptors"], 7, rev)
-                results[rev] = core.run(beats, bool(case["flush"]))
+                results[rev] = model.run_case(case, 7, rev)
             if comparable(results["base"]) != comparable(results[revision]):
                 raise AssertionError("%s: %s changes more than its own register" % (name, revision))
 

@@ -690,6 +690,50 @@ class Core:
         result.unpacked_blocks = len(precinct)
 
 
+# STREAM AFTER A FLUSH
+# The end of a flush leaves the core empty and waiting for a tile-part start, as a
+# core reset does, but the counts go on and the next flush uses the threshold of the
+# last search. That threshold is not carried here, so the first stream must run none.
+
+def after_flush(first, second):
+    if first.updates:
+        raise ValueError("a stream after a flush that follows a search is not modelled")
+    result = Result()
+    result.updates = second.updates
+    result.searches = second.searches
+    result.commits = first.commits + second.commits
+    result.words = first.words + second.words
+    result.pending = second.pending
+    result.unpacked_blocks = second.unpacked_blocks
+    result.blocks = first.blocks + second.blocks
+    result.miss_reads = second.miss_reads
+    for name in result.statistics:
+        result.statistics[name] = first.statistics[name] + second.statistics[name]
+    result.statistics["max_lblock"] = max(first.statistics["max_lblock"],
+                                          second.statistics["max_lblock"])
+
+    result.status = dict(second.status)
+    misframed = [min((first.status["MISFRAMED"] >> shift & 0xFFFF)
+                     + (second.status["MISFRAMED"] >> shift & 0xFFFF), 0xFFFF)
+                 for shift in (0, 16)]
+    result.status["MISFRAMED"] = misframed[1] << 16 | misframed[0]
+    result.status["COMMITTED"] = len(result.commits)
+    return result
+
+
+def run_case(case, thresholds, revision="base", miss_reads=()):
+    # records2.hex follows the flush of records.hex in a case that ends with a
+    # flush, and a core reset in one that does not (core_reset)
+    core = Core(case["config"], case["descriptors"], thresholds, revision)
+    if case["records2"] is None:
+        return core.run(case["records"], bool(case["flush"]), miss_reads)
+    if not case["flush"]:
+        return core.run(case["records2"], False, miss_reads)
+    if miss_reads:
+        raise ValueError("register reads in a stream after a flush are not modelled")
+    return after_flush(core.run(case["records"], True), core.run(case["records2"], True))
+
+
 # CASE FILES
 
 def read_hex(path):
@@ -780,18 +824,13 @@ def read_case(directory, revision="base"):
 
 def check_case(directory, thresholds, revision="base"):
     case = read_case(directory, revision)
-    core = Core(case["config"], case["descriptors"], thresholds, revision)
-    if case["records2"] is not None:
-        beats = case["records2"]
-    else:
-        beats = case["records"]
     errors = []
     miss_reads = []
     for record, address, value in case["register_reads"]:
         if address != REGISTERS["BUDGET_MISSES"] or (record - 1043) % 16 or record < 1043:
             errors.append("reads.hex: no model of a read of %02x at record %d" % (address, record))
         miss_reads.append((record - 1043) // 16)
-    result = core.run(beats, bool(case["flush"]), miss_reads)
+    result = run_case(case, thresholds, revision, miss_reads)
     if case["register_reads"] and [v for _, _, v in case["register_reads"]] != result.miss_reads:
         errors.append("reads.hex differs from the model's BUDGET_MISSES")
     for address, value in case["after_reset"]:
