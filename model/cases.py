@@ -232,20 +232,32 @@ class Case:
             registers = self.core_config()
         return [(model.REGISTERS[name], registers[name]) for name in model.CONFIG_FIELDS]
 
-    def write(self, stream, before=None):
+    def write(self, stream, before=None, after=None):
         config = self.core_config()
         count = model.slot_count(config)
         if count != stream.slots:
             raise ValueError("%s: stream built for %d slots" % (self.name, stream.slots))
-        if stream.words > config["SLOT_STRIDE"]:
-            raise ValueError("%s: segments need %d words" % (self.name, stream.words))
+        if max(s.words for s in (stream, after) if s) > config["SLOT_STRIDE"]:
+            raise ValueError("%s: segments need more than %d words"
+                             % (self.name, config["SLOT_STRIDE"]))
         if count * config["SLOT_STRIDE"] > 1 << 24:
             raise ValueError("%s: slots overlap" % self.name)
+        if after is not None and (self.core_reset or not self.flush):
+            raise ValueError("%s: a second stream follows a flush" % self.name)
+
+        # the streams use disjoint slots
+        descriptors = list(stream.descriptors)
+        for other in (before, after):
+            if other is not None:
+                descriptors = [a | b for a, b in zip(descriptors, other.descriptors)]
 
         results = {}
         for thresholds in range(6, 15):
-            core = model.Core(config, stream.descriptors, thresholds)
+            core = model.Core(config, descriptors, thresholds)
             results[thresholds] = core.run(stream.beats, self.flush)
+            if after is not None:
+                results[thresholds] = model.after_flush(results[thresholds],
+                                                        core.run(after.beats, True))
         result = results[7]
         for budget, length, length_below in result.searches:
             if length > budget or length_below is not None and length_below <= budget:
@@ -270,10 +282,10 @@ class Case:
         if self.core_reset:
             write_lines(os.path.join(directory, "records.hex"), beat_lines(before.beats))
             write_lines(os.path.join(directory, "records2.hex"), beat_lines(stream.beats))
-            descriptors = [a | b for a, b in zip(before.descriptors, stream.descriptors)]
         else:
             write_lines(os.path.join(directory, "records.hex"), beat_lines(stream.beats))
-            descriptors = stream.descriptors
+            if after is not None:
+                write_lines(os.path.join(directory, "records2.hex"), beat_lines(after.beats))
         write_lines(os.path.join(directory, "descriptors.hex"), ["%016x" % d for d in descriptors])
 
         lines = ["%019x" % (last << 72 | keep << 64 | data) for data, keep, last in result.words]
@@ -293,7 +305,7 @@ class Case:
         if self.status_reads:
             write_lines(os.path.join(directory, "updates.hex"), self.status_read_lines(stream, result))
 
-        blocks = stream.blocks + (before.blocks if before else 0)
+        blocks = sum(s.blocks for s in (before, stream, after) if s)
         parameters = [blocks, self.spacing, int(self.flush), count, config["SLOT_STRIDE"],
                       config["SEG_BASE"], self.register_reset_record]
         write_lines(os.path.join(directory, "case.hex"), ["%08x" % p for p in parameters])
@@ -411,11 +423,20 @@ def case_short_flush():
                            place["precinct"], place["x"], place["y"], place["band_end"],
                            place["precinct_end"], place["tile_part_end"])
         stream.block(special.get(i) or texture(rng, a, 0.6), value, place["new_tile_part"])
+
+    # Second stream, sent after the flush with no register access in between. It
+    # opens with a record that starts no tile-part, and its slots wrap past 255.
+    after = Stream(256, stream.slot, rng, used=stream.used)
+    after.discarded(texture(rng, 0.5, 0.6), rng.getrandbits(12))
+    places = mark_tile_part_starts(positions([(2, 2), (2, 2), (2, 2)], 2, 4))[:40]
+    standard_stream(after, rng, places,
+                    lambda p: scene(p["precinct"], p["band"], p["x"], p["y"], 5.0), 0.6)
+
     case.set("ALLOWANCE", 120)
     case.set("SLOT_COUNT", 256)
     case.set("SLOT_STRIDE", stride_for(stream))
     case.set("SEG_BASE", 0x123456)
-    return case.write(stream)
+    return case.write(stream, after=after)
 
 
 def case_idle():
