@@ -222,6 +222,7 @@ module violin_rc_tb;
   int     outstanding_peak;
   int     access_count;
   bit     update_limit_on = 1'b1;
+  bit     second_stream = 1'b0;
 
   // REPORTING
   task automatic fail(input string message);
@@ -363,7 +364,7 @@ module violin_rc_tb;
 
     load_beats("records.hex", beat_count, 1'b0);
     beat_after_count = 0;
-    if (test_name == "core_reset")
+    if (test_name == "core_reset" || file_exists({case_dir, "/records2.hex"}))
       load_beats("records2.hex", beat_after_count, 1'b1);
 
     require_file("expected.hex");
@@ -715,6 +716,18 @@ module violin_rc_tb;
         stall_run <= 0;
       end
     end
+  end
+
+  // The first beat of a second stream waits for the flush before it. After that beat
+  // only the stream itself may hold rec_ready low.
+  bit second_taken = 1'b0;
+  int second_stall_longest = 0;
+
+  always @(posedge clk_core) begin
+    if (second_stream && rec_valid && rec_ready)
+      second_taken <= 1'b1;
+    if (second_taken && stall_run > second_stall_longest)
+      second_stall_longest <= stall_run;
   end
 
   // CODESTREAM
@@ -1093,6 +1106,22 @@ module violin_rc_tb;
     release_port();
   endtask
 
+  // The second stream is offered as soon as the FLUSH is written and waits under
+  // rec_ready low until the flush ends. No register access comes between the two
+  // flushes, so the poller is stopped before the first one.
+  task automatic stream_after_flush();
+    poll_on = 1'b0;
+    write_register(COMMAND, FLUSH);
+    second_stream = 1'b1;
+    send_records(1'b1);
+    $display("SECOND STREAM: longest rec_ready stall after its first beat %0d cycles", second_stall_longest);
+    if (second_stall_longest > STALL_LIMIT)
+      fail($sformatf("rec_ready was low for %0d cycles in the stream after the flush, limit %0d",
+                     second_stall_longest, STALL_LIMIT));
+    repeat (FLUSH_DELAY) @(posedge clk_core);
+    write_register(COMMAND, FLUSH);
+  endtask
+
   // Longest update against the update limit, in runs where the output and the segment
   // buffer keep up. Elsewhere a commit may wait for ring entries for longer than the
   // 12-bit field holds, so the value is only printed. Runs without an update compare
@@ -1221,6 +1250,7 @@ module violin_rc_tb;
     outstanding_peak   = 0;
     access_count       = 0;
     update_limit_on    = 1'b1;
+    second_stream      = 1'b0;
     credit_errors      = 0;
     returns_at_release = 0;
     requests_at_reset  = 0;
@@ -1288,6 +1318,8 @@ module violin_rc_tb;
       if (test_name == "precincts") begin
         write_register(COMMAND, LOAD | FLUSH);
         wait_load_done();
+      end else if (beat_after_count > 0) begin
+        stream_after_flush();
       end else begin
         write_register(COMMAND, FLUSH);
       end
