@@ -36,4 +36,31 @@ The check then passed its bars with eight survivors. Each was answered as follow
      - nothing; the readout switches two cycles early, before anything reads it
      - not catchable
 
-A later draw found one more survivor, ``core_access.sv`` line 95, where ``start`` ignores the request and the link state. The core then answers on its own, repeating its last command, which shows at the ports only when no register access follows a FLUSH. Catching it needs a second stream after a flush with the status poller stopped. That test is not written yet, and the weakness is listed here until it is.
+A later draw found one more survivor, ``core_access.sv`` line 95, where the term ``link_up & request_synced & ~decode_step`` of ``start`` is stuck at 1. The core then starts transfers on its own and repeats the command left in the holding registers. This shows at the ports only when no register access follows a FLUSH, because the next access replaces the command.
+
+Run ``short_flush`` now sends a second stream after its flush (commit 43b6f45 and later). The status poller is stopped before the FLUSH, and the 40 blocks of the second stream are offered as soon as the command has been written, so they wait under ``rec_ready`` low until the flush ends. The stream opens with a record that starts no tile-part, and its own FLUSH follows 256 cycles after its last beat. Its codestream and the final status of both streams come from the reference model. After the first beat of the second stream, ``rec_ready`` may be low for at most 32 cycles at a time (20 on the RTL). With the mutant, the repeated FLUSH commits the second stream early, and the run fails on the stall and again at the first word of that stream:
+
+.. code-block:: text
+
+   ERROR test=short_flush t=238902.2 ns cycle=31841: rec_ready was low for 108 cycles in the stream after the flush, limit 32
+   ERROR test=short_flush t=250571.2 ns cycle=33396: word 9787 (byte 78296): expected last=0 keep=ff data=84ef7374e2ec73e1, seen last=0 keep=ff data=160e5fc089b3cfc1
+
+We ran the bench on a copy of the RTL whose line 95 reads ``assign start = 1'b1 & ~execute_step & ~acknowledge;``, and the mutant check again on the new bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - RTL
+     - RTL with the mutant
+     - mutant check
+   * - before, commit 1bc0e1c
+     - all twelve runs pass
+     - ``short_flush`` passes
+     - survivor
+   * - after
+     - all twelve runs pass, FIGURE lines unchanged
+     - ``short_flush`` fails, the other eleven runs pass
+     - caught by ``short_flush`` (mutant 30)
+
+The mutant check now catches 28 of 30 mutants drawn over all modules and 16 of 20 in control logic. Its six survivors are those of the table above (``update_timing``, ``~closing_ff``, ``skid_valid``, ``op_flush``, ``core_busy`` and ``delay == 0``). The reference model follows a second stream only after a first stream that ran no search, because it does not carry the last threshold into the next flush. A second stream after a searched one is therefore not tested.
