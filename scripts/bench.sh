@@ -3,7 +3,7 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 
-runs=(workload idle backpressure latency core_reset reg_reset misframe budget_edge budget_zero precincts short_flush)
+runs=(workload idle backpressure latency core_reset reg_reset misframe budget_edge budget_zero precincts short_flush budget_probes)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi

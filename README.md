@@ -35,7 +35,7 @@ RTL freeze is declared at commit 2aff5b9 (the RTL has not changed since, apart f
 | folder | content |
 |---|---|
 | rtl/ | SystemVerilog, one module per file, top `violin_rc` |
-| tb/ | self-checking top-level testbench, eleven runs |
+| tb/ | self-checking top-level testbench, twelve runs |
 | model/ | reference model and the generator of the test cases |
 | tests/cases/ | test cases written by the generator |
 | constraints/ | SDC for the modes `func` and `shift` |
