@@ -26,10 +26,10 @@ foreach {layer adjustment} $route_adjustments {
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/route/${design}_$corner.spef
 }
-report_modes $out before
+report_modes $out before func
 
 # REPAIR
-# The routed cells are recorded first, so that only new, resized and moved cells are legalized and rerouted.
+# The routed cells are recorded first, so that the nets of new, resized and moved cells can be found afterwards.
 proc placed_cells {} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -49,22 +49,10 @@ repair_timing -hold -hold_margin $repair_hold_margin
 read_constraints func
 
 # LEGALIZATION
-# Cells that the repair left alone are locked, so that legalization moves only new and resized ones. No cell is
-# padded, as at global route, so that each finds room beside its old place.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $routed $name] && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+# No cell is padded, as at global route, so that each new or resized cell finds room beside its old place. Locking
+# the unchanged cells instead sent some of them 170 um away.
 set_placement_padding -global -left 0 -right 0
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 check_placement -verbose
 
 # REROUTE
