@@ -162,9 +162,9 @@ function:
 
 ci: function check_floorplan early
 
-images: $(FLOW_BUILD)/place/$(DESIGN).odb
+images: $(FLOW_BUILD)/finish/$(DESIGN).odb
 	@mkdir -p $(FLOW_BUILD)/images
-	for image in floorplan placement congestion; do \
+	for image in floorplan placement congestion route_congestion layout; do \
 	  IMAGE=$$image xvfb-run -a openroad -no_init -no_splash -threads $(THREADS) -exit flow/images.tcl \
 	    > $(FLOW_BUILD)/images/$$image.log 2>&1 || { tail -20 $(FLOW_BUILD)/images/$$image.log; exit 1; }; \
 	  test -s $(FLOW_BUILD)/images/$$image.png || { echo "no picture $$image.png"; exit 1; }; \
@@ -175,6 +175,8 @@ doc_images: images
 	convert $(FLOW_BUILD)/images/floorplan.png -resize 900x -colors 64 doc/images/floorplan.png
 	convert $(FLOW_BUILD)/images/placement.png -resize 900x -colors 64 doc/images/placement.png
 	convert $(FLOW_BUILD)/images/congestion.png -resize 1100x -colors 128 doc/images/congestion_place.png
+	convert $(FLOW_BUILD)/images/route_congestion.png -resize 1100x -colors 128 doc/images/congestion_route.png
+	convert $(FLOW_BUILD)/images/layout.png -resize 900x -colors 128 doc/images/layout.png
 
 clean_flow:
 	rm -rf $(FLOW_BUILD)

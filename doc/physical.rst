@@ -321,4 +321,4 @@ Placement and the checks above have run on the complete RTL at THRESHOLDS = 6. A
 
 Global routing of that placement on Metal2 to Metal5, with the kit's tracks, leaves one global-route cell over capacity by one track at adjustments of 0.3 on Metal2 and Metal3 and 0.15 above, and none at 0.15 and 0.05, which the settings now use. The first outline, at an aspect of 1.5 with a 64 um south band and 127 um lane channels, overflowed in 1,215 cells, almost all of them over the lane 0 length SRAM (run record Global-route overflow of the first placement).
 
-After the clock tree, the functional setup slack is -0.196 ns at the slow corner and the hold slack +0.036 ns at the fast corner. With global-route parasitics and a repair at that stage, setup is -0.18 ns and hold +0.03 ns (run record First clock tree and routing). Detailed routing, the GDS and the sign-off run are still to come.
+After the clock tree, with each clock gate moved beside its enable register, the functional setup slack is +0.018 ns at the slow corner and the hold slack +0.041 ns at the fast corner. Global routing of that tree has no overflow, and one round of repair with global-route parasitics, legalized without cell padding, gives +0.025 ns setup and, after hold repair in both modes, -0.001 ns hold. The route stage takes that database to 0 router markers and 0 antenna nets, and the repair on the routed database to -2.497 ns functional setup and +0.025 ns hold with extracted parasitics. The loss between global route and extraction comes mostly from detours of the detailed router in the crowded spine (run record First clock tree and routing). The finished database streams to GDS, and the sign-off results stand in the README.

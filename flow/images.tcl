@@ -1,7 +1,7 @@
 source flow/common.tcl
 set image $::env(IMAGE)
 set folder [stage_dir images]
-set stage [dict get {floorplan floorplan placement place congestion place} $image]
+set stage [dict get {floorplan floorplan placement place congestion place layout finish route_congestion cts} $image]
 open_stage $stage
 
 set view {
@@ -31,7 +31,15 @@ switch $image {
       gui::set_display_controls "Layers/Metal5" visible false
     }
   }
-  congestion {
+  layout {
+    append view {
+      gui::set_display_controls "Nets/*" visible true
+      gui::set_display_controls "Layers/TopMetal1" visible false
+      gui::set_display_controls "Layers/TopMetal2" visible false
+    }
+  }
+  congestion -
+  route_congestion {
     read_constraints func
     set_routing_layers -signal $signal_layers -clock $clock_layers
     foreach {layer adjustment} $route_adjustments {

@@ -65,6 +65,22 @@ Idle power is 9.4 mW in flops and 7.9 mW in the clock tree. Of 6,485 flops, 1,79
 
 The segment fetch has no clock gate, so all of its flops are clocked in every cycle, 448 of them in the return ring (``ring_data``). The clock tree's share (7.9 mW, 14% of the load figure) is the trunk and the branches to ungated flops, so gating flops also removes the tree below their gates. The RTL is frozen, and no fix has been made. The ratio will be measured again on the finished database with extracted parasitics.
 
+Finished database
+-----------------
+
+On ``build/flow/finish/violin_rc.odb`` of commit 4312809, with the views stage's typical SPEF (extracted):
+
+.. code-block:: text
+
+   corner typ, parasitics from violin_rc_typ.spef
+   run       window_ns             cells_mw    srams_mw  annotated
+   idle      18635-142194            17.560       0.042     1.0000
+   workload  1073441-1195729         57.312      30.558     1.0000
+   idle over full load, standard cells: ratio 0.3064, limit 0.15
+   IDLE_POWER FAIL
+
+The extracted figures stand within 2% of the estimate on the clock-tree database for idle, and the ratio misses the target for the same reason.
+
 Self-test
 ---------
 

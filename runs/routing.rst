@@ -122,6 +122,57 @@ Legalization after a repair now pads no cell. The largest move fell to 20 um, an
 
 Hold repair in both modes on that database then took 59 buffers and left one scan-data endpoint (``g_readout[2].low_sum[21]`` of lane 1, fed straight from ``last_threshold[5]``) at -0.184 ns, with setup unchanged. The route stage takes both repairs. The first detailed route of the unrepaired database was stopped, as before.
 
+First detailed route
+--------------------
+
+The route stage took the repaired global route to 0 markers in eight iterations (32,019, 14,481, 14,215, 668, 44, 2, 2, 0), then cleared 38 antenna violations and one more in two rounds of diodes and rerouting, in 100 minutes at 8 threads. Metal2 carried nearly all markers of the first three iterations (7,379 shorts and 4,928 spacing faults of 14,215).
+
+With extracted parasitics timing is far worse than the global route promised:
+
+.. code-block:: text
+
+   func  slow setup worst  -3.222 ns, total  -516.322 ns
+   func  fast hold  worst  -0.107 ns, total    -1.510 ns
+   shift slow setup worst  -0.159 ns, total    -1.463 ns
+
+The worst paths are again weak drivers on long nets, from the lanes to the pair adders and the search controller. On one of them (``_49556_``, a ``nand2_1``, net ``_07401_``) the load is 0.03 pF with the placement estimate, 0.18 pF with global-route parasitics and 0.36 pF extracted at the slow corner. Its routed length in the DEF is 1,644 um, about 1.6 times the length that 0.18 pF gives at the platform's 0.17 to 0.18 fF/um. The extracted capacitance per um (0.195 fF/um at nominal) is close to the platform's, and the slow corner adds its 12% on top, which no estimate before extraction applies. So most of the gap is the detailed router's detours in the crowded spine and channels, and the rest is the corner scaling.
+
+Repair on the routed database
+-----------------------------
+
+The route_repair stage reads the extracted SPEF of each corner and repairs setup and then hold in both modes. The resizer has no estimate for nets that it changes (EST-0027), so it used wire-load models and inserted no setup buffer. It resized 447 cells and swapped pins on 205, and hold repair inserted 134 buffers. Legalization without padding moved no cell more than 34 um, and the 1,868 nets of the 1,014 changed cells were rerouted to 0 markers and 0 antenna nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - extracted, slow setup and fast hold
+     - route
+     - route_repair
+   * - func setup WNS
+     - -3.222 ns
+     - -2.497 ns
+   * - func setup TNS
+     - -516.3 ns
+     - -197.1 ns
+   * - func hold WNS
+     - -0.107 ns
+     - +0.025 ns
+   * - shift setup WNS
+     - -0.159 ns
+     - -0.716 ns
+   * - markers, antenna nets
+     - 0, 0
+     - 0, 0
+
+The shift-mode miss is the raw ``rst_core_n`` reaching every register through the test bypass, against its 7.5 ns bound, and the repair did not work on shift setup.
+
+Next run
+--------
+
+- Give the estimates before extraction the slow corner's 12% of extra capacitance, and repair at global route with a setup margin that covers the detours (about 1.6 times the global route's length on the worst nets), or lower the crowding of the spine so that the detours shrink.
+- Repair shift setup on the reset bypass tree, or buffer that tree by hand from the pin.
+- A second repair round on the routed database, with buffering allowed on global-route parasitics of the changed nets.
+
 Weaknesses
 ----------
 

@@ -26,6 +26,11 @@ Both runs wrote the netlist from the database. The chain lengths equal the flow'
      - 309
      - pass
      - 3 min 30 s
+   * - finished (netlist of the finish stage, commit 4312809)
+     - 882, 882, 882, 883, 882, 882, 883
+     - 309
+     - pass
+     - about 4 min
 
 Most of the time is the Verilator build. The shift itself takes 91 us of simulated time and under a second.
 
