@@ -66,6 +66,7 @@ module intake (
   logic        record_take;
   logic        engine_take;
   logic        engine_enable;
+  logic        engine_clk;
   logic        blocked;
   logic        consume;
 
@@ -80,14 +81,19 @@ module intake (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_valid <= 1'b0;
-      skid_last  <= 1'b0;
-      skid_data  <= 64'd0;
     end else begin
       skid_valid <= source_valid & blocked;
-      if (beat_valid & blocked & ~skid_valid) begin
-        skid_last <= port_last;
-        skid_data <= port_data;
-      end
+    end
+  end
+
+  // The engine clock runs whenever the record register is full, so it also loads the skid entry
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_last <= 1'b0;
+      skid_data <= 64'd0;
+    end else if (beat_valid & blocked & ~skid_valid) begin
+      skid_last <= port_last;
+      skid_data <= port_data;
     end
   end
 
@@ -147,10 +153,31 @@ module intake (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_count               <= 2'd0;
-      dropping                 <= 1'b0;
-      resync                   <= 1'b1;
-      record_full              <= 1'b0;
+      beat_count  <= 2'd0;
+      dropping    <= 1'b0;
+      resync      <= 1'b1;
+      record_full <= 1'b0;
+    end else begin
+      beat_count <= beat_count_next;
+      dropping   <= dropping_next;
+
+      if (accept) begin
+        record_full <= 1'b1;
+      end else if (record_take) begin
+        record_full <= 1'b0;
+      end
+
+      if (restart) begin
+        resync <= 1'b1;
+      end else if (accept) begin
+        resync <= 1'b0;
+      end
+    end
+  end
+
+  // Record fields change only with a beat consumed, in a cycle that the engine clock covers
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
       record_misframed         <= 1'b0;
       record_stream_first      <= 1'b0;
       record_lengths           <= 64'd0;
@@ -160,9 +187,6 @@ module intake (
       record_first             <= 1'b0;
       discarded_count          <= 16'd0;
     end else begin
-      beat_count <= beat_count_next;
-      dropping   <= dropping_next;
-
       if (consume & ~dropping) begin
         case (beat_count)
           2'd0: begin
@@ -180,17 +204,8 @@ module intake (
       end
 
       if (accept) begin
-        record_full         <= 1'b1;
         record_misframed    <= misframed;
         record_stream_first <= resync;
-      end else if (record_take) begin
-        record_full <= 1'b0;
-      end
-
-      if (restart) begin
-        resync <= 1'b1;
-      end else if (accept) begin
-        resync <= 1'b0;
       end
 
       if (discard & (discarded_count != 16'hFFFF)) begin
@@ -227,14 +242,15 @@ module intake (
   end
 
   // HULL ENGINE CLOCK
-  logic engine_clk;
+  // A beat taken at the port opens the gate for the cycle in which the framing stage consumes it. The engine is
+  // idle with no record in those extra cycles, so they change nothing in it.
   logic engine_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_enable <= 1'b0;
     end else begin
-      engine_enable <= record_full | record_full_next | engine_busy;
+      engine_enable <= record_full | record_full_next | engine_busy | (rec_valid & rec_ready);
     end
   end
 

@@ -38,7 +38,9 @@ module packet_builder (
   output logic [7:0]  header_byte,
   output logic        header_end,
   output logic        header_body_follows,
-  output logic        header_tile_last
+  output logic        header_tile_last,
+
+  output logic        wanted              // clocked in the next cycle
 );
 
   localparam int MAX_BLOCKS = 48;
@@ -105,7 +107,6 @@ module packet_builder (
   // CLOCK GATE
   logic       gated_clk;
   logic       enable;
-  logic       wanted;
   logic [6:0] records_available;
   logic       record_taken;
 

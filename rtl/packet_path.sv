@@ -56,6 +56,7 @@ module packet_path (
   logic        header_end;
   logic        header_body_follows;
   logic        header_tile_last;
+  logic        builder_wanted;
 
   packet_builder u_packet_builder (
     .clk                 (clk),
@@ -87,13 +88,16 @@ module packet_path (
     .header_byte         (header_byte),
     .header_end          (header_end),
     .header_body_follows (header_body_follows),
-    .header_tile_last    (header_tile_last)
+    .header_tile_last    (header_tile_last),
+    .wanted              (builder_wanted)
   );
 
   segment_fetch u_segment_fetch (
     .clk                (clk),
     .rst_n              (rst_n),
+    .test_mode          (test_mode),
     .cfg_drain_cycles   (cfg_drain_cycles),
+    .builder_wanted     (builder_wanted),
     .desc_req_valid     (desc_req_valid),
     .desc_req_ready     (desc_req_ready),
     .desc_req_address   (desc_req_address),

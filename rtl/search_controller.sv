@@ -608,9 +608,10 @@ module search_controller #(
   end
 
   // SEARCH RESULT
+  // Every change falls inside a frame, where the datapath clock runs
   logic threshold_load;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       over_budget    <= 1'b0;
       commit_base    <= -18'sd1;

@@ -2,8 +2,10 @@
 module segment_fetch (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic [15:0] cfg_drain_cycles,
+  input  logic        builder_wanted,     // packet builder clocked in the next cycle
 
   // DESCRIPTOR REQUESTS
   input  logic        desc_req_valid,
@@ -39,15 +41,40 @@ module segment_fetch (
   input  logic [63:0] seg_ret_data
 );
 
+  // CLOCK GATE
+  // Requests are only offered while the packet builder is clocked, so the builder's next enable opens this gate in
+  // time for the first one.
+  logic       gated_clk;
+  logic       enable;
+  logic       wanted;
+  logic       issue;
+  logic       drain_over;
+  logic [3:0] credits;
+
+  assign wanted = builder_wanted | issue | ~drain_over | (credits != 4'd8);
+
+  // No reset, because a flop that resets high maps to an inverted flop and an inverter in this kit, and the tree
+  // needs the enable straight from a register. The drain holds wanted high through a reset, so the gate is open in
+  // the first cycle after the release.
+  always_ff @(posedge clk) begin
+    enable <= wanted;
+  end
+
+  clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .test_mode (test_mode),
+    .gated_clk (gated_clk)
+  );
+
   // DRAIN AFTER RESET
   // The count stops once the drain is over, so a later LOAD never reopens it.
   logic [15:0] drain_count;
-  logic        drain_over;
   logic        drain_done;
 
   assign drain_done = drain_over | (drain_count >= cfg_drain_cycles);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_count <= 16'd0;
       drain_over  <= 1'b0;
@@ -64,7 +91,7 @@ module segment_fetch (
   logic [63:0] return_data;
   logic        return_open;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       return_valid <= 1'b0;
       return_data  <= 64'd0;
@@ -82,7 +109,6 @@ module segment_fetch (
   // request order at issue, and a credit is a word of room not yet claimed.
   logic [2:0] claim_pointer;
   logic [2:0] tag_pointer;
-  logic [3:0] credits;
   logic [3:0] in_flight;
   logic [2:0] ring_write_pointer;
   logic [2:0] ring_read_pointer;
@@ -112,7 +138,6 @@ module segment_fetch (
 
   // ARBITRATION
   logic        request_ready;
-  logic        issue;
   logic        issue_desc;
   logic [23:0] issue_address;
 
@@ -127,7 +152,7 @@ module segment_fetch (
   output_buffer #(
     .WIDTH (24)
   ) u_request_buffer (
-    .clk       (clk),
+    .clk       (gated_clk),
     .rst_n     (rst_n),
     .in_valid  (issue),
     .in_ready  (request_ready),
@@ -144,7 +169,7 @@ module segment_fetch (
   logic [7:0]  tag_tile_last;
   logic [63:0] ring_data [7];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_desc      <= 8'd0;
       tag_end       <= 8'd0;
@@ -160,7 +185,7 @@ module segment_fetch (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 7; i++) begin
         ring_data[i] <= 64'd0;
@@ -170,7 +195,7 @@ module segment_fetch (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       claim_pointer      <= 3'd0;
       tag_pointer        <= 3'd0;
@@ -218,7 +243,7 @@ module segment_fetch (
   logic        head_end;
   logic        head_tile_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid     <= 1'b0;
       head_data      <= 64'd0;

@@ -29,8 +29,11 @@ module splicer (
 );
 
   // CLOCK GATE
+  // The gate also stays open while the output buffer holds a word, which cs_ready can take in any cycle. The merge
+  // stage is empty whenever enable is low, so these extra edges leave it unchanged.
   logic       gated_clk;
   logic       enable;
+  logic       clock_enable;
   logic       body_mode;
   logic       stage_valid;
   logic       tail_pending;
@@ -40,15 +43,17 @@ module splicer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      enable <= 1'b0;
+      enable       <= 1'b0;
+      clock_enable <= 1'b0;
     end else begin
-      enable <= wanted;
+      enable       <= wanted;
+      clock_enable <= wanted | cs_valid;
     end
   end
 
   clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (enable),
+    .enable    (clock_enable),
     .test_mode (test_mode),
     .gated_clk (gated_clk)
   );
@@ -63,7 +68,7 @@ module splicer (
   output_buffer #(
     .WIDTH (73)
   ) u_output_buffer (
-    .clk       (clk),
+    .clk       (gated_clk),
     .rst_n     (rst_n),
     .in_valid  (out_push),
     .in_ready  (out_room),

@@ -81,6 +81,37 @@ On ``build/flow/finish/violin_rc.odb`` of commit 4312809, with the views stage's
 
 The extracted figures stand within 2% of the estimate on the clock-tree database for idle, and the ratio misses the target for the same reason.
 
+RTL change for idle
+-------------------
+
+The report line ``idle over full load, standard cells: ratio 0.3064, limit 0.15`` on the finished database asks for an RTL change. We gate every unit that idles, keeping every register name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+     - flops off the free clock
+   * - segment fetch
+     - a clock gate of its own, enabled from the new register ``enable`` while the packet builder will be clocked, a request or a return is in flight, or the drain after reset runs
+     - 723
+   * - packet builder
+     - its gate enable one cycle early (``wanted``) goes to the segment fetch
+     - 0
+   * - splicer
+     - gate enable from the new register ``clock_enable`` (``wanted`` or ``cs_valid``), the output buffer on the gated clock
+     - 148
+   * - intake
+     - record fields, skid entry and ``discarded_count`` on the hull engine's gate, which a beat taken at the port also opens
+     - 256
+   * - search controller
+     - ``over_budget``, ``commit_base``, ``threshold_load`` and ``last_threshold`` on the datapath clock
+     - 36
+
+The fetch gate's enable register has no reset, because a flop that resets high maps to an inverted flop and an inverter here and the tree script needs the enable straight from a register. The drain holds the enable high through a reset.
+
+Before committing, the changed RTL ran all twelve bench runs (``FIGURE update_cycles 1680``), with port traces at every edge of both clocks identical to the frozen RTL's in every run, ``scripts/xcheck_reset.sh`` passed, and ``signoff run --only design,bench,mutants,coverage`` passed with the same six survivors as before. The flow through global placement with ``check_floorplan`` and the early sign-off passed too. Through the clock tree, with placement parasitics, the ratio came to 0.117 (6.00 mW idle, 51.08 mW at load), and 640 flops stay on the free-running clocks against 1,801 before. The routed flow has not been run on the changed RTL, so the 0.117 is an estimate, and functional setup after the tree read -0.015 ns there (from ``cfg_drain_cycles`` to ``drain_count`` behind the new gate) against +0.018 ns before.
+
 Self-test
 ---------
 
