@@ -2,33 +2,37 @@
 
 Violin-RC is the rate controller and codestream builder of an HTJ2K (JPEG 2000 Part 15) constant-bit-rate broadcast encoder. It takes one record per 32x32 code-block from the HT block coders, keeps the newest 1,024 blocks in a sliding window of eight SRAMs, and every 16 blocks searches the distortion-per-byte threshold at which the window fits a running byte budget. The 16 oldest blocks are then truncated at that threshold, and each complete precinct is coded as a packet (tag trees, pass counts, length codes, bit stuffing) and spliced with the segments read back from the chip's segment buffer into a 64-bit codestream. The block is flat, in IHP SG13G2, with nine single-port SRAMs, at 133 MHz.
 
-![placed layout](doc/images/placement.png)
+![finished layout](doc/images/layout.png)
 
-The design is not signed off. The open items are listed in `signoff/pending` and below.
+The design is not signed off. The first full pass reached GDS with a clean route, and the full `signoff run` on it ends SIGNOFF OPEN: every check that fails is listed in `signoff/pending` with its figure.
 
 ## Targets
 
-Figures name the run that made them (runs/runs.csv; `make function` for the bench figures). The block is **not signed off**: the full `signoff run` has not been made on a routed database yet, and the items below marked open are listed in `signoff/pending`.
+Figures come from the full sign-off run on the finished database of commit 4312809 (the commands of `make signoff`, run side by side; runs/runs.csv row signoff_4312809 and the run record First full sign-off run) unless the run column names another.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock | 133 MHz (7.5 ns), slow corner, 0.23 ns setup uncertainty, 5% OCV | WNS +0.20 ns after detailed placement; -0.196 ns after the clock tree; -0.18 ns at global route after repair (-7.76 ns before) | place_t6_outline16, cts_outline16, groute_repair_outline16 | open |
-| hold | 0.05 ns uncertainty, fast corner | +0.036 ns after the clock tree, +0.03 ns at global route after repair | cts_outline16, groute_repair_outline16 | open until routed |
-| register port and scan shift | 25 MHz, asynchronous to the core clock | constrained and excepted as specified (early sign-off) | `make early` | met before routing |
-| port budgets | records 2.8 ns, segments 4.1 in / 3.8 out, codestream 3.0, register port 18 | in the SDC from the mean clock arrival, sdc and constrained pass | `make early` | met before routing |
+| core clock, setup | 133 MHz (7.5 ns), slow corner, 0.23 ns uncertainty, 5% OCV | WNS -2.497 ns, 244 of 14,128 endpoints, TNS -195.5 ns (func) | sign-off slack | open |
+| recovery | same | -1.160 ns on 2 endpoints (func), -0.715 ns on 460 endpoints from `rst_core_n` under its 7.5 ns bound (shift) | sign-off slack | open |
+| hold | 0.05 ns uncertainty, fast corner | met in both modes (+0.025 ns in the flow's report) | sign-off slack | met |
+| clock pin slew | 150 ps at the typical corner | 381 ps on 2 of 6,485 pins (lane 3 `commit_block[47]`) | sign-off clocks | open |
+| register port and scan shift | 25 MHz, asynchronous to the core clock | constrained and excepted as specified | sign-off sdc, constrained, exceptions | met |
+| port budgets | records 2.8 ns, segments 4.1 in / 3.8 out, codestream 3.0, register port 18 | in the SDC from the mean clock arrival | sign-off sdc | met |
 | update cycles | 1,800 at most | 1,680 (THRESHOLDS 6) | bench `workload` | met |
 | block rate | 0.97 M blocks/s | 0.973 M blocks/s, no stall of `rec_ready` | bench `workload` | met |
 | size | about 31,000 cells (ceiling 62,000) | 41,049 logic cells at THRESHOLDS 6, 44,195 at 7 | synth_t6, synth_t7 | over the plan, under the ceiling |
-| macros | 794,900 um2 of SRAM | nine SRAMs, 794,932 um2 | floorplan | met |
-| utilization, shape | 46% at start, about 3:2 | 46.0%, aspect 1.605 (1,849.9 x 1,152.9 um core) | place_t6_outline16 | met |
-| edges and layers | records west, segments north, codestream east, register port and scan south; signals Metal2 to Metal5, grid on Metal5 and TopMetal1 | all 330 pins on their edges and layers; nothing on TopMetal2 | `make check_floorplan` | met |
-| global route | no overflow | 0 | groute_outline16 | met |
-| static IR drop | 2.5% per rail | 0.73% (vectorless estimate, first outline, not the workload) | placement | estimate only |
-| idle power | at most 15% of full load | not measured | | open |
-| DRC, LVS, antennas | clean | not run | | open |
-| ECO A and ECO B | both revisions meet every target | not started | | open |
+| macros | 794,900 um2 of SRAM | nine SRAMs, 794,932 um2 | sign-off macros | met |
+| utilization, shape | 46% at start, about 3:2 | 46.0%, aspect 1.605; core 1,849.92 x 1,152.90 um, die 1,870.08 x 1,175.58 um (2.198 mm2) | floorplan | met |
+| edges and layers | records west, segments north, codestream east, register port and scan south; signals Metal2 to Metal5, grid on Metal5 and TopMetal1 | all 330 pins on their edges and layers; nothing on TopMetal2 | `make check_floorplan`, sign-off routing | met |
+| routing | no marker, no antenna violation | 0 router markers, 0 antenna nets | sign-off routing, antenna | met |
+| static IR drop | 2.5% per rail | 0.14% on VDD, 0.08% on VSS at the workload's power, fed over the block's TopMetal1 straps | sign-off ir | met |
+| idle power | at most 15% of full load | 0.306 (17.56 mW idle, 57.31 mW at load, typical corner, extracted); 0.117 after the RTL change of a244a1e, on its clock-tree database with placement parasitics (estimate) | `scripts/idle_power.sh` | open |
+| scan | every chain shifts | eight chains (882 or 883 flops, 309 on clk_reg) pass | `scripts/scan_shift.sh` | met |
+| DRC, LVS | clean, no waiver | DRC 0 violations (SRAMs as the kit's black boxes, density not checked); LVS clean | sign-off drc, lvs | met |
+| power at the workload | reported | 88.85 mW, of which SRAMs 30.80 mW and clock network 23.86 mW | sign-off power | reported |
+| ECO A and ECO B | both revisions meet every target | RTL patches with bench runs; no layout yet | doc/eco.rst | open |
 
-RTL freeze is declared at commit 2aff5b9 (the RTL has not changed since, apart from the THRESHOLDS default set to 6 in 8c6a71d). From here on an RTL change needs a reason from a report, a review finding or a failing test.
+RTL freeze is declared at commit 2aff5b9. Since then the RTL has changed twice, each for a reason from a report: the THRESHOLDS default set to 6 (8c6a71d, synthesis size) and clock gating of the idle units (a244a1e, idle power 0.306 against 0.15 on the finished database). The routed figures above are from commit 4312809, before the second change, and the flow has not been rerun on it yet.
 
 ## Layout of the repository
 
@@ -47,7 +51,7 @@ RTL freeze is declared at commit 2aff5b9 (the RTL has not changed since, apart f
 
 ## Tools
 
-The flow needs Yosys (with read_slang), OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`. The sign-off is the installed `signoff` command, which is a required tool: only its verdict SIGNOFF PASS signs the design off.
+The flow needs Yosys (with read_slang), OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`, and the pictures need xvfb-run and ImageMagick. The sign-off is the installed `signoff` command, which is a required tool: only its verdict SIGNOFF PASS signs the design off.
 
 `build/` holds every result and is not part of the repository. Make it a link to a scratch folder before the first run, for example `ln -s /var/cache/violin_rc/build build`.
 
@@ -64,7 +68,8 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make bench` | the testbench runs on the RTL (scripts/bench.sh) |
-| `make synth`, `scan`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow up to that stage; a stage runs again only when the content of its inputs changes |
+| `make synth`, `scan`, `floorplan`, `global_place`, `place`, `cts`, `global_route`, `route`, `route_repair`, `finish` | the flow up to that stage; a stage runs again only when the content of its inputs changes |
+| `make images`, `doc_images` | pictures of the floorplan, placement, congestion and finished layout, and their reduced copies in doc/images |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC for hand-off |
 | `make signoff` | everything from a clean checkout to GDS, then the full sign-off and the project's own checks |
 | `make model` | regenerates the test cases from the reference model |
