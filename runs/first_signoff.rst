@@ -76,7 +76,7 @@ Causes
 ------
 
 - Setup and recovery: weak drivers on nets that the detailed router lengthened in the spine and the lane channels (run record First clock tree and routing). The reset bypass in shift mode reaches 6,338 reset pins from ``rst_core_n`` through one buffer tree, which its 7.5 ns bound does not allow everywhere.
-- Electrical: the repair on the routed database used wire-load models for the nets it changed and inserted no buffer, so nets that grew in routing kept their drivers. The tied bit-mask pins (``A_BM``) of the lane 3 length SRAM share a long tie net.
+- Electrical: the repair on the routed database used wire-load models for the nets it changed and inserted no buffer, so nets that grew in routing kept their drivers. The worst slew at the typical and fast corners is on the bit-mask pins (``A_BM``) of the lane 3 length SRAM (1.76 ns against 0.48 ns at typical), whose driving net was not examined yet.
 - Clocks: two flops of lane 3 sit on a leaf that the reroute lengthened.
 
 Own scripts on the same database
