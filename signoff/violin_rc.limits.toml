@@ -82,3 +82,7 @@ max = 1800
 [[goal]]
 figure = "macro_area_um2"      # eight 256x64 and one 256x32 single-port SRAMs
 min = 794900
+
+[[goal]]
+figure = "die_area_um2"        # outline at 46% starting utilization, aspect 1.6: 1,870.08 x 1,175.58 um
+max = 2198500
