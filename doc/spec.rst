@@ -1,7 +1,7 @@
 Violin-RC specification
 =======================
 
-Violin-RC is the rate controller and codestream builder of an HTJ2K constant-bit-rate broadcast encoder. It takes one record per 32x32 code-block from the HT block coders, keeps the newest 1,024 blocks in a sliding window, and every 16 blocks finds the distortion-per-byte threshold at which the window fits its byte budget. The 16 oldest blocks are then truncated at that threshold. Once a precinct is complete, its packet header is coded and spliced with the segments read back from the chip's segment buffer into a 64-bit codestream. The block is flat, in IHP SG13G2, with nine single-port SRAMs, and runs at 133 MHz.
+Violin-RC is the rate controller and codestream builder of an HTJ2K constant-bit-rate broadcast encoder. It takes one record per 32x32 code-block from the HT block coders, keeps the newest 1,024 blocks in a sliding window, and every 16 blocks finds the distortion-per-byte threshold at which the window fits its byte budget. The 16 oldest blocks are then truncated at that threshold. Once a precinct is complete, its packet header is coded and spliced with the segments read back from the chip's segment buffer into a 64-bit codestream. The block is flat, in IHP SG13G2, with 41,049 logic cells at THRESHOLDS = 6 and nine single-port SRAMs, and runs at 133 MHz.
 
 The ports, formats, registers and resets are in the interface note (Violin-RC interface). This document gives the function that decides the output, the schedule, the units and the physical plan.
 
@@ -241,6 +241,18 @@ Units
      - four-phase port, configuration, status, crossings
 
 The top, ``violin_rc``, holds the reset synchronizers and four groups of units: ``window`` (lanes and search controller), ``block_path`` (intake, committer and store), ``packet_path`` (packet builder, segment fetch and splicer) and ``register_file``.
+
+Size
+~~~~
+
+The requirements planned about 31,000 cells. Synthesis gives 41,049 logic cells at THRESHOLDS = 6 and 44,195 at 7 (run record First synthesis and the choice of THRESHOLDS), under the ceiling of 62,000. A threshold costs about 3,100 cells against the 1,650 first assumed, and the search controller, the packet builder and the segment fetch return buffer came out larger than estimated. Nothing was left out of the function and no logic was added for size.
+
+The size cannot be brought down by the parameter, because 6 is the smallest THRESHOLDS that meets the update limits in this architecture. The bench run ``workload`` measured a longest update of 1,680 cycles at T = 6 and 1,688 at T = 7, both with six passes. At T = 4 or 5 a search needs seven passes, and at T = 3 eight. Every added pass reads all 256 addresses again, and below T = 6 the turnaround is at most one cycle shorter per pass, so the update takes at least:
+
+- 1,680 + 256 - 7 = 1,929 cycles at T = 4 or 5, over the 1,800-cycle limit,
+- 1,680 + 512 - 8 = 2,184 cycles at T = 3, over the 2,150 allowed there.
+
+These are bounds from the measured figure, not measurements. No update was measured at T = 3 to 5. A ``workload`` run on the RTL built at THRESHOLDS 3, 4 and 5 would give those figures.
 
 Unit interfaces
 ---------------
