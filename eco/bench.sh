@@ -8,7 +8,7 @@ usage="usage: eco/bench.sh base|eco_a|eco_b [RUN...]"
 revision=${1:?$usage}
 shift
 
-eco_a_runs=(eco_a_short_off eco_a_short_on eco_a_zero_on)
+eco_a_runs=(eco_a_short_off eco_a_short_on eco_a_off_hull eco_a_zero_on)
 eco_b_runs=(eco_b_count eco_b_saturate)
 
 # Base runs as design.json lists them

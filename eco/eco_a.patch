@@ -44,20 +44,37 @@ diff -ruN base/rtl/lane.sv eco_a/rtl/lane.sv
  
    // SRAM PORT
    input  logic                      sram_enable,
-@@ -108,6 +109,12 @@
+@@ -108,6 +109,29 @@
      end
    end
  
 +  // SHORT FIRST POINT
-+  // Point 0 on the hull and under 16 bytes stands in wherever no point is kept
-+  logic short_first;
++  // A point 0 of 1 to 15 bytes is kept wherever the threshold keeps no point, on the hull
++  // or not. Points 2 and 3 shorter than it then read as point 0, because without that a
++  // hull that starts below L0 would make the block grow as the threshold rises.
++  logic        short_first;
++  logic [1:0]  below_first;           // point 2, point 3
++  logic [63:0] select_lengths;
 +
-+  assign short_first = keep_short & (read_lengths[15:4] == 12'd0) & (read_slopes[15:0] != 16'd0);
++  assign short_first = keep_short & (read_lengths[15:4] == 12'd0) & (read_lengths[3:0] != 4'd0);
++
++  for (genvar point = 2; point < 4; point++) begin : g_below
++    assign below_first[point-2] = short_first
++                                & (read_lengths[16*point+4 +: 12] == 12'd0)
++                                & (read_lengths[16*point +: 4] < read_lengths[3:0]);
++  end
++
++  // Only the low four bits differ, since both lengths are under 16 when a point is below
++  assign select_lengths[31:0]  = read_lengths[31:0];
++  assign select_lengths[47:36] = read_lengths[47:36];
++  assign select_lengths[35:32] = below_first[0] ? read_lengths[3:0] : read_lengths[35:32];
++  assign select_lengths[63:52] = read_lengths[63:52];
++  assign select_lengths[51:48] = below_first[1] ? read_lengths[3:0] : read_lengths[51:48];
 +
    // COMPARE AND SELECT
    logic [15:0] selected_length [THRESHOLDS];
    logic [2:0]  commit_point;
-@@ -116,17 +123,22 @@
+@@ -116,22 +140,27 @@
      logic [3:0]  kept;
      logic [3:0]  chosen;
      logic [15:0] length;
@@ -79,11 +96,25 @@ diff -ruN base/rtl/lane.sv eco_a/rtl/lane.sv
 -    assign chosen[0] = compare_valid & kept[0] & ~kept[1] & ~kept[2] & ~kept[3];
 +    assign chosen[0] = compare_valid & (kept[0] | rescued) & ~kept[1] & ~kept[2] & ~kept[3];
  
-     assign length = (read_lengths[15:0] & {16{chosen[0]}})
-                   | (read_lengths[31:16] & {16{chosen[1]}})
-@@ -148,7 +160,7 @@
-       assign point_code = kept[3] ? 3'd3
-                         : kept[2] ? 3'd2
+-    assign length = (read_lengths[15:0] & {16{chosen[0]}})
+-                  | (read_lengths[31:16] & {16{chosen[1]}})
+-                  | (read_lengths[47:32] & {16{chosen[2]}})
+-                  | (read_lengths[63:48] & {16{chosen[3]}});
++    assign length = (select_lengths[15:0] & {16{chosen[0]}})
++                  | (select_lengths[31:16] & {16{chosen[1]}})
++                  | (select_lengths[47:32] & {16{chosen[2]}})
++                  | (select_lengths[63:48] & {16{chosen[3]}});
+ 
+     always_ff @(posedge lane_clk or negedge rst_n) begin
+       if (!rst_n) begin
+@@ -145,10 +174,10 @@
+     if (row == 0) begin : g_commit_point
+       logic [2:0] point_code;
+ 
+-      assign point_code = kept[3] ? 3'd3
+-                        : kept[2] ? 3'd2
++      assign point_code = kept[3] ? (below_first[1] ? 3'd0 : 3'd3)
++                        : kept[2] ? (below_first[0] ? 3'd0 : 3'd2)
                          : kept[1] ? 3'd1
 -                        : kept[0] ? 3'd0
 +                        : (kept[0] | rescued) ? 3'd0
@@ -247,7 +278,7 @@ diff -ruN base/tb/violin_rc_tb.sv eco_a/tb/violin_rc_tb.sv
                                                              32'h3FFF, 32'hFF_FFFF, 32'hFFFF};
  
    // Read-only registers, all 0 before the first record
-@@ -563,10 +563,16 @@
+@@ -564,10 +564,16 @@
      end while (command[0]);
    endtask
  

@@ -78,7 +78,7 @@ diff -ruN eco_a/rtl/search_controller.sv eco_b/rtl/search_controller.sv
    output logic [15:0]               last_threshold,
    output logic [26:0]               balance,
    output logic [11:0]               update_cycles_max,
-@@ -628,6 +629,8 @@
+@@ -629,6 +630,8 @@
      end
    end
  
@@ -160,7 +160,7 @@ diff -ruN eco_a/tb/violin_rc_tb.sv eco_b/tb/violin_rc_tb.sv
    bit     reg_port_busy = 1'b0;
    bit     poll_on = 1'b0;
    logic [31:0] last_committed;
-@@ -419,6 +422,29 @@
+@@ -420,6 +423,29 @@
        end
      end
  
@@ -190,7 +190,7 @@ diff -ruN eco_a/tb/violin_rc_tb.sv eco_b/tb/violin_rc_tb.sv
      // Drain lasts at least the shorter of the default and the configured value
      drain_check = 512;
      for (int i = 0; i < config_count; i++)
-@@ -920,6 +946,32 @@
+@@ -933,6 +959,32 @@
      updates_done = 1'b1;
    end
  
@@ -223,7 +223,7 @@ diff -ruN eco_a/tb/violin_rc_tb.sv eco_b/tb/violin_rc_tb.sv
    // SEQUENCES
    task automatic register_reset_sequence();
      logic [31:0] ignored;
-@@ -1280,7 +1332,7 @@
+@@ -1310,7 +1362,7 @@
  
      records_started = 1'b1;
      send_records(1'b0);
@@ -232,7 +232,7 @@ diff -ruN eco_a/tb/violin_rc_tb.sv eco_b/tb/violin_rc_tb.sv
  
      if (test_name == "core_reset") begin
        core_reset_sequence();
-@@ -1307,6 +1359,8 @@
+@@ -1339,6 +1391,8 @@
      poll_on = 1'b0;
      check_status();
      check_update_cycles();

@@ -153,8 +153,8 @@ def short_content(rng):
     return base.Content(cc, cr, fc, fr, ccd, crd, fcd, frd)
 
 
-# Blocks next to the rule: 16 bytes is not short, a point 0 off the hull is not kept,
-# and neither is a block without a coarse cleanup.
+# Blocks next to the rule: 16 bytes is not short, a point 0 off the hull is kept as well,
+# and a block without a coarse cleanup has no short point.
 NEAR_SHORT = [
     base.Content(16, 4, 40, 8, 16 * 8, 4 * 4, 16 * 8 + 4 * 4 + 20 * 2, 8),
     base.Content(15, 4, 40, 8, 15 * 8, 4 * 4, 15 * 8 + 4 * 4 + 21 * 2, 8),
@@ -217,6 +217,82 @@ def case_eco_a_short():
         raise AssertionError("eco_a_short: the enable changes no codestream byte")
     print("%12s %d short blocks, %d cut to zero length with KEEP_SHORT off, none with it on"
           % ("", len(short), len(dropped[0])))
+
+
+def off_hull_content(rng, kind):
+    # A short point 0 off the hull, at slopes of about 59,900 to 61,200 like short_content.
+    # Point 0 either removes no distortion or is passed over by a steeper point 1, and in
+    # the last kind the hull starts at a fine cleanup shorter than point 0.
+    gain = rng.uniform(2.0, 7.0)
+    if kind == "flat":
+        cc = rng.randint(1, 15)
+        cr = rng.randint(1, 12)
+        fc = cc + cr + rng.randint(2, 30)
+        fr = rng.randint(0, 20)
+        crd = int((cc + cr) * 2 ** gain) + 1
+        fcd = crd + int((fc - cc - cr) * 2 ** (gain - 1.5))
+        return base.Content(cc, cr, fc, fr, 0, crd, fcd, int(fr * 2 ** (gain - 2.5)))
+    if kind == "passed":
+        cc = rng.randint(1, 15)
+        cr = rng.randint(2, 12)
+        fc = cc + cr + rng.randint(2, 30)
+        fr = rng.randint(0, 20)
+        ccd = int(cc * 2 ** (gain - 1.0)) + 1
+        crd = int(cr * 2 ** (gain + 1.0))
+        fcd = ccd + crd + int((fc - cc - cr) * 2 ** (gain - 1.5))
+        return base.Content(cc, cr, fc, fr, ccd, crd, fcd, int(fr * 2 ** (gain - 2.5)))
+    # Slopes of about 61,100 to 61,400 put the fine cleanup near the thresholds
+    gain = rng.uniform(6.8, 8.0)
+    cc = rng.randint(4, 15)
+    fc = rng.randint(1, cc - 1)
+    fr = rng.randint(0, 24)
+    return base.Content(cc, rng.randint(0, 4), fc, fr, 0, 0, int(fc * 2 ** gain) + 1,
+                        int(fr * 2 ** (gain - 1.0)))
+
+
+def case_eco_a_off_hull():
+    # KEEP_SHORT on, with the short blocks' point 0 off the hull
+    rng = random.Random(25)
+    case = EcoCase("eco_a_off_hull", "eco_a")
+    case.spacing = 137
+    case.status_reads = True
+    count = 1024 + 12 * 16 + 7
+    stream = base.Stream(count + 16, 0, rng)
+    places = base.mark_tile_part_starts(base.positions(base.SUBBANDS, 4, count // 48 + 1))[:count]
+    kinds = ("flat", "passed", "below")
+    for place in places:
+        a = base.scene(place["precinct"], place["band"], place["x"], place["y"], 4.5)
+        value = place_descriptor(rng, place, a)
+        if rng.random() < 0.24:
+            content = off_hull_content(rng, rng.choice(kinds))
+        else:
+            content = base.texture(rng, a, 0.45)
+        stream.block(content, value, place["new_tile_part"])
+    case.set("CONTROL", 2)
+    case.set("ALLOWANCE", 95)
+    case.set("SLOT_COUNT", stream.slots)
+    case.set("SLOT_STRIDE", base.stride_for(stream))
+    case.set("SEG_BASE", 0x490000)
+    result = case.write(stream)
+
+    # Commit threshold of each block, the flush ones at the last threshold
+    blocks = [model.Block(record, 0) for record in model.frame(stream.beats)[0]]
+    commits = committed_points(result)
+    last = result.updates[-1][0]
+    thresholds = [result.updates[i // 16][0] if i // 16 < len(result.updates) else last
+                  for i in range(len(blocks))]
+    off_hull = [i for i, block in enumerate(blocks) if block.short_first() and not block.slopes[0]]
+    cut = [i for i in off_hull if commits[i]["passes"] == 0]
+    rescued = [i for i in off_hull if blocks[i].selected(thresholds[i]) is None]
+    below = [i for i in off_hull if blocks[i].selected(thresholds[i]) in (2, 3)
+             and blocks[i].selected(thresholds[i], True) == 0]
+    if cut:
+        raise AssertionError("eco_a_off_hull: %d short blocks cut to zero length" % len(cut))
+    if len(rescued) < 50 or len(below) < 10:
+        raise AssertionError("eco_a_off_hull: %d blocks kept at point 0 against no hull point, "
+                             "%d against a shorter one" % (len(rescued), len(below)))
+    print("%12s %d short blocks off the hull, %d kept at point 0 where the hull keeps nothing, "
+          "%d where it keeps a shorter point" % ("", len(off_hull), len(rescued), len(below)))
 
 
 def case_eco_a_zero_on():
@@ -375,6 +451,7 @@ def revision_copies():
 
 CASE_LIST = [
     ("eco_a_short", case_eco_a_short),
+    ("eco_a_off_hull", case_eco_a_off_hull),
     ("eco_a_zero_on", case_eco_a_zero_on),
     ("eco_b_count", case_eco_b_count),
     ("eco_b_saturate", case_eco_b_saturate),

@@ -193,16 +193,17 @@ class Block:
         self.slopes = hull_slopes(self.lengths, distortions)
 
     def short_first(self):
-        return self.slopes[0] != 0 and self.lengths[0] < SHORT_POINT
+        return 0 < self.lengths[0] < SHORT_POINT
 
     def selected(self, threshold, keep_short=False):
+        # With KEEP_SHORT a short point 0 replaces no point and any kept point shorter than
+        # itself, whether or not it is on the hull
         floor = max(threshold, 1)
-        for k in (3, 2, 1, 0):
-            if self.slopes[k] >= floor:
-                return k
+        point = next((k for k in (3, 2, 1, 0) if self.slopes[k] >= floor), None)
         if keep_short and threshold <= THRESHOLD_MAX and self.short_first():
-            return 0
-        return None
+            if point is None or self.lengths[point] < self.lengths[0]:
+                return 0
+        return point
 
     def selected_length(self, threshold, keep_short=False):
         k = self.selected(threshold, keep_short)
@@ -220,17 +221,18 @@ def window_length(blocks, threshold, keep_short=False):
 class Window:
     # L(t) from the hull steps of every block, sorted by slope. Kept points form
     # a prefix of each hull, so L(t) is the sum of the steps of slope max(t, 1) or more.
-    # With keep_short, point 0 of a short block counts as kept at every threshold.
+    # With keep_short, a short block starts with a step of L0 at 65,535, and hull points
+    # no longer than L0 add nothing.
     def __init__(self, blocks, keep_short=False):
         steps = []
         for block in blocks:
             previous = 0
+            if keep_short and block.short_first():
+                previous = block.lengths[0]
+                steps.append((THRESHOLD_MAX, previous))
             for k in range(4):
-                if block.slopes[k]:
-                    s = block.slopes[k]
-                    if keep_short and k == 0 and block.short_first():
-                        s = THRESHOLD_MAX
-                    steps.append((s, block.lengths[k] - previous))
+                if block.slopes[k] and block.lengths[k] > previous:
+                    steps.append((block.slopes[k], block.lengths[k] - previous))
                     previous = block.lengths[k]
         steps.sort()
         self.slopes = [s for s, _ in steps]
@@ -1093,14 +1095,30 @@ def eco_check():
     failures = []
     rng = random.Random(13)
     blocks = [make_block(1, 0, 0, 0, 0xFFFFFF, 0, 0, 0), make_block(15, 4, 40, 8, 120, 16, 178, 8),
-              make_block(16, 4, 40, 8, 128, 16, 184, 8), make_block(10, 6, 30, 4, 0, 200, 600, 20)]
+              make_block(16, 4, 40, 8, 128, 16, 184, 8), make_block(10, 6, 30, 4, 0, 200, 600, 20),
+              make_block(0, 0, 9, 5, 0, 0, 300, 40), make_block(12, 2, 5, 3, 0, 0, 300, 40),
+              make_block(12, 2, 5, 20, 0, 0, 300, 100)]
     for _ in range(30):
         cc = rng.randint(1, 40)
         blocks.append(make_block(cc, rng.randint(0, 30), cc + rng.randint(0, 90), rng.randint(0, 60),
                                  rng.randint(1, 1 << 16), rng.randint(0, 1 << 14),
                                  rng.randint(1, 1 << 18), rng.randint(0, 1 << 12)))
-    if [b.short_first() for b in blocks[1:4]] != [True, False, False]:
-        failures.append("eco: short blocks %r" % [b.short_first() for b in blocks[1:4]])
+    # Point 0 without distortion, so off the hull, and a fine cleanup that may be shorter
+    for _ in range(12):
+        blocks.append(make_block(rng.randint(1, 15), rng.randint(0, 4), rng.randint(1, 30),
+                                 rng.randint(0, 20), 0, rng.randint(0, 1 << 10),
+                                 rng.randint(1, 1 << 18), rng.randint(0, 1 << 12)))
+    if [b.short_first() for b in blocks[1:7]] != [True, False, True, False, True, True]:
+        failures.append("eco: short blocks %r" % [b.short_first() for b in blocks[1:7]])
+    points = [blocks[5].selected(t, True) for t in (1, blocks[5].slopes[2], THRESHOLD_MAX)]
+    points += [blocks[6].selected(t, True) for t in (1, blocks[6].slopes[2], THRESHOLD_MAX)]
+    if points != [0, 0, 0, 3, 0, 0]:
+        failures.append("eco: points below L0 %r" % points)
+    for block in blocks:
+        if block.short_first():
+            for t in sorted(set(block.slopes + [s + 1 for s in block.slopes] + [1, THRESHOLD_MAX])):
+                if t <= THRESHOLD_MAX and block.selected_length(t, True) < block.lengths[0]:
+                    failures.append("eco: short block cut below L0 at %d" % t)
     table = [window_length(blocks, t, True) for t in range(THRESHOLD_MAX + 1)]
     window = Window(blocks, True)
     if [window.length(t) for t in range(THRESHOLD_MAX + 2)] != table + [0]:
