@@ -7,6 +7,11 @@ set fanout_limit [expr {[info exists ::env(FANOUT_LIMIT)] ? $::env(FANOUT_LIMIT)
 set clock_ports {clk_core clk_reg}
 set report_corners {slow fast}
 set tree_cells {sg13g2_buf_* sg13g2_inv_* sg13g2_slgcp_* sg13g2_lgcp_*}
+set path_count 20
+set spread_override [expr {[info exists ::env(SPREAD_TARGET)] ? $::env(SPREAD_TARGET) : ""}]
+if {$spread_override ne "" && ![string is double -strict $spread_override]} {
+  error "clock_report: SPREAD_TARGET '$spread_override' is not a number"
+}
 
 # Regions by instance name, first match wins. The pair adders in u_window run on the controller's gated clock and
 # count as the controller.
@@ -49,43 +54,107 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
   }
 
-  foreach mode {func shift} {
-    read_constraints $mode
-    set gates {}
-    set enables {}
-    set enable_names {}
-    foreach gate [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*"] {
-      set enable_net [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == GATE"]]
-      set enable [get_pins -of_objects $enable_net -filter "direction == output"]
-      while {[string match sg13g2_buf_* [get_property [$enable instance] ref_name]]} {
-        set enable [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects [$enable instance] \
-          -filter "lib_pin_name == A"]] -filter "direction == output"]
-      }
-      lappend gates $gate
-      lappend enables [$enable instance]
-      lappend enable_names [get_full_name [$enable instance]]
+  # Linear between the two nearest ranks of a sorted list
+  proc percentile {values share} {
+    set position [expr {$share * ([llength $values] - 1)}]
+    set below [expr {int(floor($position))}]
+    set above [expr {min($below + 1, [llength $values] - 1)}]
+    set fraction [expr {$position - $below}]
+    return [expr {[lindex $values $below] + $fraction * ([lindex $values $above] - [lindex $values $below])}]
+  }
+
+  # The tree is the same in both modes, since test_mode only holds the gates open, so it is measured in func.
+  read_constraints func
+
+  # CLOCK GATES AND THEIR ENABLE REGISTERS
+  set gates {}
+  set enables {}
+  set enable_names {}
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*"] {
+    set enable_net [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == GATE"]]
+    set enable [get_pins -of_objects $enable_net -filter "direction == output"]
+    while {[string match sg13g2_buf_* [get_property [$enable instance] ref_name]]} {
+      set enable [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects [$enable instance] \
+        -filter "lib_pin_name == A"]] -filter "direction == output"]
     }
-    foreach clock $clock_ports {
-      set arrivals {}
-      foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-        if {[get_full_name [$pin instance]] in $enable_names} continue
-        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
-        lappend arrivals [list [mean_arrival $pin] [get_full_name $pin]]
-      }
-      if {![llength $arrivals]} {
-        error "clock_report: no registers on $clock in $mode"
-      }
-      set arrivals [lsort -real -index 0 $arrivals]
-      set values [lmap arrival $arrivals {lindex $arrival 0}]
-      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-      puts [format "ARRIVAL %-9s %-6s %-5s %6d %8.3f %8.3f %8.3f %7.3f" $clock $mode $corner [llength $values] \
-        [lindex $values 0] $mean [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
-      puts "EXTREME $clock $mode $corner [list [lindex $arrivals 0 1] [lindex $arrivals end 1]]"
+    lappend gates $gate
+    lappend enables [$enable instance]
+    lappend enable_names [get_full_name [$enable instance]]
+  }
+  foreach gate $gates enable $enables {
+    set gate_clock [mean_arrival [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]]
+    set enable_clock [mean_arrival [get_pins -of_objects $enable -filter "lib_pin_name == CLK"]]
+    puts [format "ENABLE %-5s %8.3f %8.3f %s" $corner $gate_clock $enable_clock [get_full_name $gate]]
+  }
+
+  # ARRIVALS AT THE REGISTERS
+  set clock_pins {}
+  set counted {}
+  foreach clock $clock_ports {
+    set arrivals {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+      dict set clock_pins [get_full_name [$pin instance]] $pin
+      if {[get_full_name [$pin instance]] in $enable_names} continue
+      if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+      dict set counted [get_full_name [$pin instance]] 1
+      lappend arrivals [list [mean_arrival $pin] [get_full_name $pin]]
     }
-    foreach gate $gates enable $enables {
-      set gate_clock [mean_arrival [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]]
-      set enable_clock [mean_arrival [get_pins -of_objects $enable -filter "lib_pin_name == CLK"]]
-      puts [format "ENABLE %-6s %-5s %8.3f %8.3f %s" $mode $corner $gate_clock $enable_clock [get_full_name $gate]]
+    if {[llength $arrivals] < 100} {
+      error "clock_report: [llength $arrivals] registers on $clock at $corner, too few for percentiles"
+    }
+    set arrivals [lsort -real -index 0 $arrivals]
+    set values [lmap arrival $arrivals {lindex $arrival 0}]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set period [get_property [get_clocks $clock] period]
+    puts [format "ARRIVAL %s %s %d %.4f %.4f %.4f %.4f %.4f %.4f" $clock $corner [llength $values] \
+      [lindex $values 0] [percentile $values 0.01] $mean [percentile $values 0.99] [lindex $values end] $period]
+    puts "EXTREME $clock $corner [list [lindex $arrivals 0 1] [lindex $arrivals end 1]]"
+  }
+
+  # TOOL SKEW
+  # report_clock_skew -clocks stops on an undefined variable in this OpenROAD, so every clock is reported at once and
+  # the figures are taken by name.
+  sta::redirect_string_begin
+  report_clock_skew -setup -digits 4
+  set text [sta::redirect_string_end]
+  set tool_skews {}
+  foreach line [split $text \n] {
+    regexp {^Clock (\S+)} $line -> clock
+    if {[regexp {^\s*(-?[0-9.]+) setup skew} $line -> skew]} {
+      dict set tool_skews $clock $skew
+    }
+  }
+  foreach clock $clock_ports {
+    if {![dict exists $tool_skews $clock]} {
+      error "clock_report: report_clock_skew gave no setup skew for $clock at $corner:\n$text"
+    }
+    puts "TOOL_SKEW $clock $corner [dict get $tool_skews $clock]"
+  }
+
+  # WORST SETUP PATHS
+  # Path ends are read before any pin arrival, because a new arrival query frees them.
+  if {$corner eq "slow"} {
+    set paths {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 500 -sort_by_slack] {
+      if {[$end check_role] ne "setup" || [$end target_clk] eq "NULL"} continue
+      lappend paths [list [get_property $end slack] [get_full_name [get_property $end startpoint]] \
+        [get_full_name [get_property $end endpoint]] [get_name [$end target_clk]] [expr {1e9 * [$end clk_skew]}]]
+    }
+    set count 0
+    foreach path $paths {
+      lassign $path slack start end clock tool_skew
+      set launch_instance [string range $start 0 [expr {[string last / $start] - 1}]]
+      set capture_instance [string range $end 0 [expr {[string last / $end] - 1}]]
+      if {![dict exists $clock_pins $launch_instance] || ![dict exists $clock_pins $capture_instance]} continue
+      set launch [mean_arrival [dict get $clock_pins $launch_instance]]
+      set capture [mean_arrival [dict get $clock_pins $capture_instance]]
+      set kind [expr {[dict exists $counted $launch_instance] && [dict exists $counted $capture_instance] ? \
+        "register" : "early"}]
+      puts [format "PATH %.4f %.4f %.4f %.4f %s %s %s %s" $slack $launch $capture $tool_skew $clock $kind $start $end]
+      if {[incr count] == $path_count} break
+    }
+    if {$count < $path_count} {
+      error "clock_report: only $count setup paths between clocked cells in func at $corner, $path_count wanted"
     }
   }
   exit
@@ -182,48 +251,91 @@ foreach region [concat $held_regions other] {
 
 # INSERTION DELAY AND SKEW
 set arrivals {}
-set enable_lines {}
 set extremes {}
+set enable_lines {}
+set tool_skews {}
+set paths {}
 foreach corner $report_corners {
   set ::env(CLOCK_CORNER) $corner
   if {[catch {exec openroad -no_init -no_splash -threads $threads -exit [info script] 2>@1} text]} {
     error "clock_report: the $corner session failed:\n$text"
   }
   foreach line [split $text \n] {
-    if {[string match "ARRIVAL *" $line]} { lappend arrivals [lrange $line 1 end] }
-    if {[string match "ENABLE *" $line]} { lappend enable_lines [lrange $line 1 end] }
-    if {[string match "EXTREME *" $line]} { lappend extremes [lrange $line 1 end] }
+    switch -glob -- $line {
+      "ARRIVAL *" { lappend arrivals [lrange $line 1 end] }
+      "EXTREME *" { lappend extremes [lrange $line 1 end] }
+      "ENABLE *" { lappend enable_lines [lrange $line 1 end] }
+      "TOOL_SKEW *" { dict set tool_skews [lindex $line 1],[lindex $line 2] [lindex $line 3] }
+      "PATH *" { lappend paths [lrange $line 1 end] }
+    }
   }
 }
 unset ::env(CLOCK_CORNER)
-if {[llength $arrivals] != 2 * [llength $clock_ports] * [llength $report_corners]} {
-  error "clock_report: the corner sessions reported [llength $arrivals] clock arrivals"
+set expected [expr {[llength $clock_ports] * [llength $report_corners]}]
+if {[llength $arrivals] != $expected || [dict size $tool_skews] != $expected || [llength $paths] != $path_count} {
+  error "clock_report: the corner sessions gave [llength $arrivals] arrival lines, [dict size $tool_skews] tool skews\
+    and [llength $paths] paths, expected $expected, $expected and $path_count"
 }
 
-puts "\nInsertion delay and skew at the registers (ns, mean of early and late arrival)"
-puts "SRAMs and the registers that drive clock gate enables are left out here."
-puts [format "%-9s %-6s %-5s %9s %9s %9s %9s %7s" clock mode corner registers earliest insertion latest skew]
-foreach line [lsort -index 1 $arrivals] {
-  puts [format "%-9s %-6s %-5s %9d %9.3f %9.3f %9.3f %7.3f" {*}$line]
+# Skew target. A path that fills the period after the setup uncertainty, derated 5% late, has (period - 0.23) / 1.05
+# of nominal delay, and the tree may take 5% of that as spread of the register arrivals.
+set setup_uncertainty 0.23
+set late_derate 1.05
+set tree_share 0.05
+set targets {}
+
+puts "\nInsertion delay and spread of the register clock arrivals (ns, mean of early and late arrival)"
+puts "SRAMs and the registers that drive clock gate enables are left out. The tool's report_clock_skew figure takes"
+puts "the worst pair of all clocked pins, adds the setup uncertainty and the 5% derates, and is not checked."
+puts [format "%-9s %-5s %9s %8s %8s %9s %8s %8s %8s %8s %10s %7s" clock corner registers earliest 1% insertion \
+  99% latest max-min 1%-99% "tool skew" target]
+foreach line $arrivals {
+  lassign $line clock corner count earliest low mean high latest period
+  set target [expr {$spread_override ne "" ? $spread_override \
+    : $tree_share * ($period - $setup_uncertainty) / $late_derate}]
+  dict set targets $clock $target
+  set spread [expr {$high - $low}]
+  set tool_skew [dict get $tool_skews $clock,$corner]
+  puts [format "%-9s %-5s %9d %8.3f %8.3f %9.3f %8.3f %8.3f %8.3f %8.3f %10.3f %7.3f" $clock $corner $count \
+    $earliest $low $mean $high $latest [expr {$latest - $earliest}] $spread $tool_skew $target]
+  if {$spread > $target} {
+    lappend failures [format "%s at %s: arrivals spread %.3f ns from the 1st to the 99th percentile, target %.3f ns" \
+      $clock $corner $spread $target]
+  }
 }
 
-puts "\nEarliest and latest register by clock, mode and corner"
+puts "\nEarliest and latest register by clock and corner"
 foreach line $extremes {
-  lassign $line clock mode corner earliest latest
-  puts [format "%-9s %-6s %-5s %s, %s" $clock $mode $corner $earliest $latest]
+  lassign $line clock corner earliest latest
+  puts [format "%-9s %-5s %s, %s" $clock $corner $earliest $latest]
+}
+
+# A path with an SRAM or an enable register at either end meets a tap that is early on purpose, so its skew is shown
+# but not held to the target.
+puts "\nClock skew on the $path_count worst setup paths, func at the slow corner (ns, launch minus capture arrival)"
+puts "The tool skew is the path's own, with uncertainty, derates and CRPR. Early marks an SRAM or an enable register."
+puts [format "%8s %8s %8s %8s %10s %-8s  %s" slack launch capture skew "tool skew" ends "start, end"]
+foreach path $paths {
+  lassign $path slack launch capture tool_skew clock kind start end
+  set skew [expr {$launch - $capture}]
+  puts [format "%8.3f %8.3f %8.3f %8.3f %10.3f %-8s  %s, %s" $slack $launch $capture $skew $tool_skew $kind $start \
+    $end]
+  if {$kind eq "register" && $skew > [dict get $targets $clock]} {
+    lappend failures [format "path to %s: skew %.3f ns, target %.3f ns" $end $skew [dict get $targets $clock]]
+  }
 }
 
 puts "\nClock gates against their enable registers (ns)"
-puts [format "%-6s %-5s %9s %9s %9s  %s" mode corner gate enable "enable-gate" gate]
+puts [format "%-5s %9s %9s %11s  %s" corner gate enable enable-gate gate]
 foreach line $enable_lines {
-  lassign $line mode corner gate_clock enable_clock name
-  puts [format "%-6s %-5s %9.3f %9.3f %9.3f  %s" $mode $corner $gate_clock $enable_clock \
+  lassign $line corner gate_clock enable_clock name
+  puts [format "%-5s %9.3f %9.3f %11.3f  %s" $corner $gate_clock $enable_clock \
     [expr {$enable_clock - $gate_clock}] $name]
 }
 
 if {[llength $failures]} {
   puts "\nClock tree check FAILED:"
   foreach failure $failures { puts "  $failure" }
-  error "clock_report: [llength $failures] clock nets over their limits"
+  error "clock_report: [llength $failures] clock figures over their limits or targets"
 }
 puts "\nClock tree check passed"
