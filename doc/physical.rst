@@ -261,6 +261,105 @@ Each ``scan_in`` and ``scan_out`` port passes through an AND gate with ``scan_en
      - clk_reg
      - 309
 
+Clock tree
+----------
+
+``clk_core`` enters at the south edge under the spine. A root buffer at the pin drives one trunk net up the spine, and each band has a tap buffer on it. A tap drives the clock gates of its band, each placed beside the register that drives its enable, together with those registers and the root of the band's ungated registers. An SRAM shares a branch buffer with the registers that capture its read data, and an SRAM whose read registers sit behind a gate is clocked from that gate's tap. The tree builder grows the rest below these roots, with leaves of at most six sinks in the lanes, the search controller, the committer and the register file, and at most eight on every clock net. The subtrees are then balanced to the latest mean arrival with delay buffers ahead of their roots. ``clk_reg`` is built the same way from its own pin.
+
+Skew target
+~~~~~~~~~~~
+
+We derive the target from the period. Setup uncertainty takes 0.23 ns of the 7.50 ns, and the 5% late derate leaves a path that fills the rest (7.50 - 0.23) / 1.05 = 6.92 ns of nominal delay. We give the tree 5% of that, the same share as the OCV, so the register clock arrivals must spread by no more than 0.35 ns (0.346 ns) from the 1st to the 99th percentile at each corner. The same rule gives ``clk_reg`` (40 ns) a target of 1.89 ns. A register-to-register path among the 20 worst setup paths may not have a skew (launch minus capture arrival) above the target either.
+
+The percentiles leave out about 60 registers at either end of ``clk_core``, so one late leaf does not set the figure. Clock gate enable registers and SRAMs are left out of the spread, because their taps are early on purpose. A worst path that ends at one of them is listed but not held to the target.
+
+Clock report
+~~~~~~~~~~~~
+
+``scripts/clock_report.tcl`` checks the tree on the database of ``CLOCK_STAGE`` (default ``finish``). Each corner is measured in an OpenROAD session of its own, in mode func, with the stage's extracted SPEF from the route stage on and the placement estimate before it. An arrival is the mean of the early and late arrival at the clock pin.
+
+.. list-table:: Clock report
+   :header-rows: 1
+
+   * - figure
+     - per
+     - checked
+   * - leaf fanout by region
+     - clock net
+     - ``LEAF_LIMIT`` (6) in the held regions, ``FANOUT_LIMIT`` (8) on every net
+   * - insertion delay, mean arrival at the registers
+     - clock and corner
+     - no
+   * - spread of register arrivals, max - min
+     - clock and corner
+     - no
+   * - spread of register arrivals, 1st to 99th percentile
+     - clock and corner
+     - against the target, or ``SPREAD_TARGET`` (ns) for every clock
+   * - ``report_clock_skew -setup``
+     - clock and corner
+     - no
+   * - skew on the 20 worst setup paths
+     - path, func at the slow corner
+     - against the target, register ends only
+   * - clock gate against its enable register
+     - gate and corner
+     - no
+
+The script stops with a nonzero exit and names the figure on any miss. It also stops when a figure cannot be computed, for example a missing database or SPEF, fewer than 100 registers on a clock, a clock without a ``setup skew`` line, fewer than 20 setup paths between clocked cells, or a ``SPREAD_TARGET`` that is not a number.
+
+The tool's ``report_clock_skew`` figure is printed beside ours and is not checked. It takes the worst pair of all clocked pins, early enable registers included, and adds the 0.23 ns uncertainty and the derates on both latencies. On the finished database it reads 2.276 ns at the slow corner, where the register arrivals spread by 1.078 ns.
+
+Results
+~~~~~~~
+
+.. list-table:: Clock figures in ns, ``clk_core`` / ``clk_reg``
+   :header-rows: 1
+
+   * - database
+     - corner
+     - insertion
+     - max - min
+     - 1st to 99th
+     - ``report_clock_skew``
+     - result
+   * - finished, commit 4312809, route_repair SPEF
+     - slow
+     - 2.229 / 1.290
+     - 1.078 / 0.153
+     - 0.826 / 0.152
+     - 2.276 / 1.383
+     - fail (``clk_core``)
+   * - finished, commit 4312809, route_repair SPEF
+     - fast
+     - 0.990 / 0.541
+     - 0.541 / 0.072
+     - 0.398 / 0.071
+     - 1.083 / 0.711
+     - fail (``clk_core``)
+   * - clock tree, commit 3008ccd with flow changes not yet committed, placement estimate
+     - slow
+     - 2.401 / 1.242
+     - 0.585 / 0.189
+     - 0.384 / 0.188
+     - 2.243 / 1.333
+     - fail (``clk_core``)
+   * - clock tree, same run
+     - fast
+     - 1.228 / 0.550
+     - 0.511 / 0.063
+     - 0.356 / 0.060
+     - 1.127 / 0.702
+     - fail (``clk_core``)
+
+Both databases miss the 0.346 ns target on ``clk_core`` at both corners, and ``clk_reg`` meets its 1.89 ns. The clock tree stage comes within 0.04 ns of the target, while the finished database spreads twice as far, with the latest registers in lane 3 (``selected_length[31]`` at 3.058 ns). We have not yet separated the share of the reroute after the routed repair from that of extraction.
+
+The skew does not cause the setup misses. On the finished database the register paths among the 20 worst have skews of -0.151 to +0.198 ns, and the worst path (-2.497 ns, lane 0 ``readout_select`` to ``lower_pair_sum``) sees -0.151 ns, which helps it. On the clock tree database two of the 20 worst paths end at an early tap: the store SRAM's ``A_DIN`` (skew +1.728 ns, slack +0.026 ns) and the search controller's ``datapath_clock_enable`` (+1.629 ns, +0.285 ns). Both close there, but they lose most of their cycle to the tree and will be the first to fail if the tree grows.
+
+We ran the script once with ``SPREAD_TARGET=0.01`` on the finished database. It failed with 15 misses, every clock and corner and 11 of the 20 worst paths, and exit code 1. ``SPREAD_TARGET=x`` stopped before any session with ``SPREAD_TARGET 'x' is not a number``. With ``SPREAD_TARGET=2.0`` the clock tree database passed with exit code 0.
+
+The global route database has not been measured yet. Stages before routing are measured with the platform's nominal wire values, so their figures are estimates.
+
 Constraints
 -----------
 
