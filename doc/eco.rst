@@ -38,11 +38,69 @@ Use
 ECO A
 -----
 
-In each lane, one test per read feeds every row of the compare: point 0 has a nonzero slope and its length is below 16 (``read_lengths[15:4]`` zero), ANDed with ``keep_short``. In each row the point 0 term of the one-hot select and of the commit point code becomes ``kept[0] | rescued``, where ``rescued`` is that test gated by the probe's bit 16. The commit takes its point from row 0 at the commit threshold, so the same gates cover the search, the commit and the balance, and the committer is unchanged.
+A block is short when its point 0 is 1 to 15 bytes long. In each lane one test per read feeds every row of the compare: ``short_first`` is ``keep_short`` ANDed with ``read_lengths[15:4]`` zero and ``read_lengths[3:0]`` nonzero. It does not look at the slope of point 0, so a short point 0 counts whether or not it is on the hull. In each row the point 0 term of the one-hot select and of the commit point code becomes ``kept[0] | rescued``, where ``rescued`` is ``short_first`` gated by the probe's bit 16. The commit takes its point from row 0 at the commit threshold, so the same gates cover the search, the commit and the balance, and the committer is unchanged.
 
-The enable follows the path of every configuration bit: ``control_keep_short`` in the register port, ``hold_keep_short`` in the snapshot and ``cfg_keep_short`` in the core copy, taken at a LOAD. That is three flops, because the bit has to cross from ``clk_reg`` like the other 109. The patch touches ``lane``, ``window``, ``violin_rc``, ``register_file``, ``register_port`` and ``core_access``.
+A point 0 off the hull brings one more case. When both coarse points remove no distortion, the hull can start at a fine point shorter than point 0. Keeping point 0 only where nothing is kept then makes that block grow as the threshold rises, the over flags of a pass are no longer a run of ones, and the search controller forms a wrong interval. Each lane therefore also tests points 2 and 3 against L0 (``below_first``, a 12-bit zero test and a 4-bit compare each, gated by ``short_first``). A point below L0 gets L0 in the low four bits of its length field (``select_lengths``), and row 0 gives it point code 0. A short block then selects point 0 or a kept point at least as long, and its length never rises with the threshold.
 
-The plan asks for a test that the first point is shorter than 16 bytes, and leaves open whether that is point 0 or the first point of the hull. We test point 0 and require it to be on the hull, because a test of the first hull point needs a priority select over four slopes and four length compares per lane. A block whose point 0 is off the hull is therefore not covered, even if its first hull point is short.
+The lane path from the read registers through the slope compare to the sum registers is the one that ECO A must not lengthen. The only gate that the change puts on it is the OR on ``kept[0]``. The ``below_first`` tests and the 4-bit multiplexers work on the length operand of the AND-OR select, which has no compare in front of it, so they add no level to the compare path. This has not been checked by timing analysis yet.
+
+The enable follows the path of every configuration bit: ``control_keep_short`` in the register port, ``hold_keep_short`` in the snapshot and ``cfg_keep_short`` in the core copy, taken at a LOAD. That is three flops, because the bit has to cross from ``clk_reg`` like the other 109, and the change to full coverage adds none. The patch touches ``lane``, ``window``, ``violin_rc``, ``register_file``, ``register_port`` and ``core_access``.
+
+Cost
+~~~~
+
+Full coverage costs about 140 cells more than the former patch, which tested the slope of point 0 and covered only blocks whose point 0 is on the hull. The per-read logic of one lane maps to 45 cells with ABC's area script (``dc2; dch -f; map -a; mfs2``) against 12 for the former test. We count the layout ECO as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - logic
+     - cells
+   * - per-read tests and multiplexers, 4 lanes of 45
+     - 180
+   * - rescue term in each of the 6 rows, 4 lanes
+     - 24 to 48
+   * - point code of row 0, 4 lanes
+     - 8
+   * - enable in the register file
+     - about 7
+   * - total
+     - about 220 to 245
+
+That leaves 55 to 80 cells of the 300 for buffering and resizing during the layout ECO. If that is not enough, the tests of points 2 and 3 can move to the hull engine, which stages every block once, by giving such a point slope 0 under KEEP_SHORT. That saves about 110 cells, but a change of KEEP_SHORT would then act on a block only when it is staged, so the outcome of a LOAD that changes it with blocks in the window would have to be restated.
+
+The flow's synthesis (as ``eco/synth.sh`` runs it, THRESHOLDS 6, flow scripts and RTL of 118de1e) gives the figures below. The whole-block deltas are mostly ABC mapping the netlist again, as the Synthesis section explains, and the lane alone shows the change more closely.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - logic cells
+     - flops
+     - area without ABC buffers (um2)
+     - lane alone, logic cells
+   * - base
+     - 41,154
+     - 6,487
+     - 616,125
+     - 4,382
+   * - eco_a, former patch
+     - 41,462 (+308)
+     - 6,490 (+3)
+     - 617,685
+     - 4,514 (+132)
+   * - eco_a
+     - 41,630 (+476)
+     - 6,490 (+3)
+     - 621,058
+     - 4,530 (+148)
+   * - eco_b
+     - 41,674
+     - 6,499 (+12)
+     - 620,217
+     -
+
+``eco/flop_names.sh`` reports exactly the three enable flops as new on eco_a, and every base flop keeps its name.
 
 ECO B
 -----
@@ -71,10 +129,13 @@ The cases are written by ``model/eco_cases.py``, which runs the model at every T
      - stream and checks
    * - eco_a_short_off
      - eco_a, eco_b
-     - 1,223 blocks at one per 137 cycles, ALLOWANCE 95, 404 short blocks with point 0 slopes of about 59,900 to 61,200, and near cases (L0 of 16, point 0 off the hull, no coarse cleanup). KEEP_SHORT off: 282 short blocks are cut to zero length, as in the base.
+     - 1,223 blocks at one per 137 cycles, ALLOWANCE 95, 430 short blocks, most with point 0 slopes of about 59,900 to 61,200, and near cases (L0 of 16, point 0 off the hull, no coarse cleanup). KEEP_SHORT off: 308 short blocks are cut to zero length, as in the base.
    * - eco_a_short_on
      - eco_a, eco_b
      - the same stream with KEEP_SHORT on. No short block is cut to zero length, the thresholds of all 13 updates rise, and the codestream differs from the off case.
+   * - eco_a_off_hull
+     - eco_a, eco_b
+     - 1,223 blocks at one per 137 cycles, ALLOWANCE 95, KEEP_SHORT on, with 299 short blocks whose point 0 is off the hull. They are of three kinds: a coarse cleanup that removes no distortion, a point 0 passed over by a steeper point 1, and coarse points without distortion under a fine cleanup that is shorter than point 0. No short block is cut to zero length. At their commit thresholds 223 of them keep point 0 where the hull keeps nothing, and 71 keep it in place of a shorter fine point.
    * - eco_a_zero_on
      - eco_a, eco_b
      - ALLOWANCE 0 with KEEP_SHORT on. The short blocks alone leave every window over budget, so all five updates give THRESHOLD 0xFFFF with OVER_BUDGET, and exactly the short blocks are committed. This case fails if a probe of 0x10000 selects a short point.
@@ -89,6 +150,50 @@ The cases are written by ``model/eco_cases.py``, which runs the model at every T
      - the budget_edge stream with the eco_b value at 0x34 (0x201, two windows over budget). The bench runs budget_edge from this folder on eco_b.
 
 The base cases are unchanged, and ``python3 model/cases.py`` rewrites them byte for byte. The generator also runs every base case at each revision and stops if anything other than 0x34 differs from the base. Only budget_edge differs, and only on eco_b.
+
+The model's selftest checks the ECO A rule on hand-made and random blocks, among them short blocks whose hull starts below L0, against a brute-force L(t) and the search at THRESHOLDS 6, 7 and 14. With point 0 kept only where no point is kept, the selftest reports L(t) rising and a wrong search result at all three THRESHOLDS.
+
+eco_a_off_hull fails on the former patch and passes on the new one (commit 118de1e):
+
+.. code-block:: text
+
+   git show 3008ccd:eco/eco_a.patch > build/eco_work/eco_a_former.patch
+   mkdir -p build/eco_work/former && cp -r rtl tb build/eco_work/former/
+   patch -s -d build/eco_work/former -p1 < build/eco_work/eco_a_former.patch
+   RTL_FROM=build/eco_work/former/rtl ECO_OUT=build/eco_work/former_bench \
+     eco/bench.sh eco_a eco_a_short_off eco_a_short_on eco_a_off_hull eco_a_zero_on
+
+   eco_a_short_off  eco_a_short_off          PASS       1.7
+   eco_a_short_on   eco_a_short_on           FAIL       1.2
+   eco_a_off_hull   eco_a_off_hull           FAIL       1.2
+   eco_a_zero_on    eco_a_zero_on            FAIL       1.5
+   ERROR test=eco_a_off_hull t=1076993.7 ns cycle=143586: update 0, CORE_STATUS read at record 1043:
+     expected THRESHOLD ef2c OVER_BUDGET 0, seen THRESHOLD ef22 OVER_BUDGET 0
+
+   ECO_OUT=build/eco_work/eco_a eco/bench.sh eco_a eco_a_short_off eco_a_short_on eco_a_off_hull eco_a_zero_on
+
+   eco_a_short_off  eco_a_short_off          PASS       2.5
+   eco_a_short_on   eco_a_short_on           PASS       1.8
+   eco_a_off_hull   eco_a_off_hull           PASS       2.5
+   eco_a_zero_on    eco_a_zero_on            PASS       2.1
+
+eco_a_short_on and eco_a_zero_on fail on the former patch as well, because their near cases include short blocks with point 0 off the hull, which the new rule keeps. The same four runs were made on copies of the new RTL with one fault in the lane each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault in the lane
+     - runs that fail
+   * - no test of points 2 and 3 against L0 (point 0 kept only where nothing is kept)
+     - eco_a_off_hull
+   * - short test on the slope of point 0, as in the former patch
+     - eco_a_short_on, eco_a_off_hull, eco_a_zero_on
+   * - probe 0x10000 not gated
+     - eco_a_zero_on
+   * - 32-byte limit instead of 16
+     - eco_a_zero_on
+   * - commit point code left as in the base
+     - eco_a_short_on, eco_a_off_hull, eco_a_zero_on
 
 Bench results
 -------------

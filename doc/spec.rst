@@ -320,17 +320,16 @@ Two functional changes follow the netlist freeze, each as a patch on the frozen 
 ECO A, short first points
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With CONTROL.KEEP_SHORT set, a block whose point 0 is on its hull and shorter than 16 bytes is never cut to zero length. A short block is one with a nonzero slope at point 0 and L0 below 16. At a threshold t of 0 to 65,535 the selected point of a block becomes:
+With CONTROL.KEEP_SHORT set, a short block is never cut to zero length. A block is short when its point 0 is 1 to 15 bytes long (0 < L0 < 16), whether or not point 0 is on the hull. A block without a coarse cleanup (L0 = 0) and an empty block are not short. At a threshold t of 0 to 65,535, let k be the highest-numbered point with a slope of at least max(t, 1), as before. The selected point of a block becomes:
 
-- the highest-numbered point with a slope of at least max(t, 1), as before, or else
-- point 0, if KEEP_SHORT is set and the block is short, or else
-- none.
+- point 0, if KEEP_SHORT is set, the block is short, and either no point is kept or L_k < L0
+- otherwise k, or none if no point is kept
 
-The rule holds for the search sums, the commit, the balance and the flush commits alike. Point 0 is the first point of a hull and has its highest slope, so a short block's selected length still never rises with t, and the search needs no change. A probe above 65,535 still selects nothing, so that the search cannot find a window over budget beyond the top of the range. The over-budget outcome now occurs when the points of slope 65,535 and the short points together exceed the budget.
+The rule holds for the search sums, the commit, the balance and the flush commits alike. A probe above 65,535 still selects nothing, so that the search cannot find a window over budget beyond the top of the range. The over-budget outcome now occurs when the points of slope 65,535 and the short points together exceed the budget.
 
-A block whose point 0 is off the hull is not covered, even when its first hull point is shorter than 16 bytes. Point 0 is off the hull when the block has no coarse cleanup, when its coarse cleanup removes no distortion, or when a later point is steeper from the origin. Covering the first hull point instead would need a priority select over the four slopes and a length compare per point in every lane, three to four times the cells of the change, and the change may add at most 300 cells.
+The second condition (L_k < L0) matters only when point 0 is off the hull. If point 0 ever enters the hull, every later hull point is longer than it. A hull point shorter than L0 therefore needs both coarse points to remove no distortion, and then the hull can start at a fine point shorter than point 0 (for example L0 = 12 and L2 = 5). Keeping point 0 only where nothing is kept would let that block grow from 5 to 12 bytes as t rises past the slope of point 2. L(t) could then rise, and the search relies on it never rising. With the rule above, a short block selects point 0 or a kept point at least as long, so its selected length is at least L0 and never rises with t, and the search needs no change.
 
-The commit takes its point from row 0 of the lane compare at the commit threshold, so the change lies in the lanes alone and the committer is unchanged. In each lane, one test per read (L0 below 16 and a nonzero point 0 slope) feeds the point 0 term of the one-hot select and of the commit point code in every row. KEEP_SHORT crosses with the other configuration bits at a LOAD (110 bits instead of 109) and reaches the lanes as ``cfg_keep_short``.
+The commit takes its point from row 0 of the lane compare at the commit threshold, so the change lies in the lanes alone and the committer is unchanged. In each lane the short test is made once per read and feeds every row. Point 0 of a short block counts as kept at every probe below 0x10000. Points 2 and 3 of a short block that are shorter than L0 have L0 placed in the low four bits of their length fields ahead of the select, and row 0 gives them point code 0. KEEP_SHORT crosses with the other configuration bits at a LOAD (110 bits instead of 109) and reaches the lanes as ``cfg_keep_short``.
 
 ECO B, budget misses
 ~~~~~~~~~~~~~~~~~~~~
