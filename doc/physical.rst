@@ -323,6 +323,20 @@ Results
      - 1st to 99th
      - ``report_clock_skew``
      - result
+   * - global route, commit a1b2c8b, placement estimate
+     - slow
+     - 2.341 / 1.255
+     - 0.399 / 0.166
+     - 0.361 / 0.165
+     - 2.212 / 1.339
+     - fail (``clk_core``)
+   * - global route, same run
+     - fast
+     - 1.226 / 0.557
+     - 0.462 / 0.077
+     - 0.443 / 0.077
+     - 1.101 / 0.706
+     - fail (``clk_core``)
    * - finished, commit 4312809, route_repair SPEF
      - slow
      - 2.229 / 1.290
@@ -352,13 +366,13 @@ Results
      - 1.127 / 0.702
      - fail (``clk_core``)
 
-Both databases miss the 0.346 ns target on ``clk_core`` at both corners, and ``clk_reg`` meets its 1.89 ns. The clock tree stage comes within 0.04 ns of the target, while the finished database spreads twice as far, with the latest registers in lane 3 (``selected_length[31]`` at 3.058 ns). We have not yet separated the share of the reroute after the routed repair from that of extraction.
+Every database misses the 0.346 ns target on ``clk_core`` at both corners, and ``clk_reg`` meets its 1.89 ns. With the placement estimate the spread stays within 0.1 ns of the target, while the finished database of the same placement spreads more than twice as far at the slow corner, with the latest registers in lane 3 (``selected_length[31]`` at 3.058 ns). We have not yet separated the share of the reroute after the routed repair from that of extraction.
 
 The skew does not cause the setup misses. On the finished database the register paths among the 20 worst have skews of -0.151 to +0.198 ns, and the worst path (-2.497 ns, lane 0 ``readout_select`` to ``lower_pair_sum``) sees -0.151 ns, which helps it. On the clock tree database two of the 20 worst paths end at an early tap: the store SRAM's ``A_DIN`` (skew +1.728 ns, slack +0.026 ns) and the search controller's ``datapath_clock_enable`` (+1.629 ns, +0.285 ns). Both close there, but they lose most of their cycle to the tree and will be the first to fail if the tree grows.
 
 We ran the script once with ``SPREAD_TARGET=0.01`` on the finished database. It failed with 15 misses, every clock and corner and 11 of the 20 worst paths, and exit code 1. ``SPREAD_TARGET=x`` stopped before any session with ``SPREAD_TARGET 'x' is not a number``. With ``SPREAD_TARGET=2.0`` the clock tree database passed with exit code 0.
 
-The global route database has not been measured yet. Stages before routing are measured with the platform's nominal wire values, so their figures are estimates.
+Stages before routing are measured with the platform's nominal wire values and not with the global route's own parasitics, so their figures are estimates. A global route of the current flow has not been measured yet.
 
 Constraints
 -----------
