@@ -269,14 +269,14 @@ Clock tree
 Skew target
 ~~~~~~~~~~~
 
-We derive the target from the period. Setup uncertainty takes 0.23 ns of the 7.50 ns, and the 5% late derate leaves a path that fills the rest (7.50 - 0.23) / 1.05 = 6.92 ns of nominal delay. We give the tree 5% of that, the same share as the OCV, so the register clock arrivals must spread by no more than 0.35 ns (0.346 ns) from the 1st to the 99th percentile at each corner. The same rule gives ``clk_reg`` (40 ns) a target of 1.89 ns. A register-to-register path among the 20 worst setup paths may not have a skew (launch minus capture arrival) above the target either.
+We derive the target from the period. Setup uncertainty takes 0.23 ns of the 7.50 ns period, and a path that fills the rest under the 5% late derate has (7.50 - 0.23) / 1.05 = 6.92 ns of nominal delay. We give the tree 5% of that, the same share as the OCV, so the register clock arrivals must spread by no more than 0.35 ns (0.346 ns) from the 1st to the 99th percentile at each corner. The same rule gives ``clk_reg`` (40 ns) a target of 1.89 ns. A register-to-register path among the 20 worst setup paths may not have a skew (launch minus capture arrival) above the target either.
 
 The percentiles leave out about 60 registers at either end of ``clk_core``, so one late leaf does not set the figure. Clock gate enable registers and SRAMs are left out of the spread, because their taps are early on purpose. A worst path that ends at one of them is listed but not held to the target.
 
 Clock report
 ~~~~~~~~~~~~
 
-``scripts/clock_report.tcl`` checks the tree on the database of ``CLOCK_STAGE`` (default ``finish``). Each corner is measured in an OpenROAD session of its own, in mode func, with the stage's extracted SPEF from the route stage on and the placement estimate before it. An arrival is the mean of the early and late arrival at the clock pin.
+``scripts/clock_report.tcl`` checks the tree on the database of ``CLOCK_STAGE`` (default ``finish``). Each corner is measured in an OpenROAD session of its own, in mode func, with the extracted SPEF on a routed database and the placement estimate on an earlier one. An arrival is the mean of the early and late arrival at the clock pin.
 
 .. list-table:: Clock report
    :header-rows: 1
