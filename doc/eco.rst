@@ -44,6 +44,8 @@ A point 0 off the hull brings one more case. When both coarse points remove no d
 
 The lane path from the read registers through the slope compare to the sum registers is the one that ECO A must not lengthen. The only gate that the change puts on it is the OR on ``kept[0]``. The ``below_first`` tests and the 4-bit multiplexers work on the length operand of the AND-OR select, which has no compare in front of it, so they add no level to the compare path. This has not been checked by timing analysis yet.
 
+With ``keep_short`` tied low, the eco_a lane is equivalent to the base lane. We checked this once by hand with Yosys (``equiv_make``, ``equiv_simple -seq 2``, ``equiv_induct``) at THRESHOLDS 6, with both SRAM read words as free inputs and the clock gate as a wire, and all 860 points were proven. The same run leaves 33 points unproven with ``keep_short`` tied high and 2 with a wrong point 1 code. The script is not kept in the repository.
+
 The enable follows the path of every configuration bit: ``control_keep_short`` in the register port, ``hold_keep_short`` in the snapshot and ``cfg_keep_short`` in the core copy, taken at a LOAD. That is three flops, because the bit has to cross from ``clk_reg`` like the other 109, and the change to full coverage adds none. The patch touches ``lane``, ``window``, ``violin_rc``, ``register_file``, ``register_port`` and ``core_access``.
 
 Cost
