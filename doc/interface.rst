@@ -439,7 +439,7 @@ Two revisions follow the netlist freeze: eco_a adds ECO A to the base, and eco_b
      - 1: KEEP_SHORT
      - 0
      - eco_a, eco_b
-     - never cut a block to zero length whose point 0 is on its hull and under 16 bytes
+     - select point 0 of a block whose point 0 is 1 to 15 bytes long, on the hull or not, wherever the threshold keeps no point or only a point shorter than point 0, so that the block is never cut to zero length
    * - 0x34
      - BUDGET_MISSES
      - R
