@@ -200,6 +200,8 @@ eco_a_short_on and eco_a_zero_on fail on the former patch as well, because their
 Bench results
 -------------
 
+The table gives ``eco/bench.sh`` on each revision at commit 288d69b, whose RTL, patches and cases are those of 118de1e.
+
 .. list-table::
    :header-rows: 1
 
@@ -215,7 +217,7 @@ Bench results
      - pass
      - pass
      - pass (eco_b expectations)
-   * - eco_a_short_off, eco_a_short_on, eco_a_zero_on
+   * - eco_a_short_off, eco_a_short_on, eco_a_off_hull, eco_a_zero_on
      -
      - pass
      - pass
@@ -224,14 +226,14 @@ Bench results
      -
      - pass
 
-The runs take 0.1 to 6 s each in Verilator. On eco_b the unpatched base testbench fails two runs, both on a register that the revision defines:
+The runs take 0.1 to 6.6 s each in Verilator. On eco_b the unpatched base testbench fails two runs at 288d69b, both on a register that the revision defines:
 
 .. code-block:: text
 
    ERROR test=idle ... writable bits: register 00 expected 00000001, seen 00000003
    ERROR test=budget_edge ... expected_status.hex: register 34 expected 00000000, seen 00000201
 
-Every new test was seen to fail on a bad input:
+Every new test was seen to fail on a bad input. The rows for the testbench and the lane were run again at 288d69b, each lane fault on a copy of the eco_a RTL with ``RTL_FROM``. The other rows are from the runs of f47d643 and were not repeated.
 
 .. list-table::
    :header-rows: 1
@@ -239,17 +241,19 @@ Every new test was seen to fail on a bad input:
    * - bad input
      - runs that fail
    * - frozen RTL under the eco_b testbench
-     - idle, budget_edge, eco_a_short_on, eco_a_zero_on, eco_b_count, eco_b_saturate (eco_a_short_off passes, as it should)
+     - idle, budget_edge, eco_a_short_on, eco_a_off_hull, eco_a_zero_on, eco_b_count, eco_b_saturate (eco_a_short_off passes, as it should)
    * - eco_a RTL under the eco_b testbench
      - budget_edge, eco_b_count, eco_b_saturate
+   * - lane: no test of points 2 and 3 against L0
+     - eco_a_off_hull (update 1 ends at THRESHOLD 0xEF2D in place of 0xEF2E)
+   * - lane: short test on the slope of point 0, as in the former patch
+     - eco_a_short_on, eco_a_off_hull, eco_a_zero_on
    * - lane: probe 0x10000 not gated
      - eco_a_zero_on
-   * - lane: no hull test on point 0
-     - eco_a_short_on, eco_a_zero_on
-   * - lane: 32-byte limit instead of 16
+   * - lane: short test on ``read_lengths[15:5]`` and ``read_lengths[4:0]``, a 32-byte limit
      - eco_a_short_on, eco_a_zero_on
    * - lane: commit point code left as in the base
-     - eco_a_short_on, eco_a_zero_on
+     - eco_a_short_on, eco_a_off_hull, eco_a_zero_on
    * - core_access: count wraps instead of saturating
      - eco_b_saturate (reads 0x00002C01)
    * - core_access: no clear on read
@@ -270,7 +274,7 @@ Every new test was seen to fail on a bad input:
 Synthesis
 ---------
 
-``eco/synth.sh`` runs the flow's synthesis script on the patched copy at THRESHOLDS 6, as make synth does on the base.
+``eco/synth.sh`` runs the flow's synthesis script on the patched copy at THRESHOLDS 6, as make synth does on the base. The figures below are from commit 288d69b, whose RTL, patches and flow scripts are those of 118de1e.
 
 .. list-table::
    :header-rows: 1
@@ -280,19 +284,19 @@ Synthesis
      - flops
      - area without ABC buffers (um2)
    * - base
-     - 41,049
-     - 6,485
-     - 615,474
+     - 41,154
+     - 6,487
+     - 616,125
    * - eco_a
-     - 41,345 (+296)
-     - 6,488 (+3)
-     - 618,631
+     - 41,630 (+476)
+     - 6,490 (+3)
+     - 621,058
    * - eco_b
-     - 41,607 (+262 over eco_a)
-     - 6,497 (+9 over eco_a)
-     - 618,605
+     - 41,674 (+44 over eco_a)
+     - 6,499 (+9 over eco_a)
+     - 620,217
 
-These deltas are mostly ABC mapping the whole netlist again, not the change itself. A rewrite of one select term in the base lane into an equivalent form gives 41,122 logic cells (+73) with the same flops, and eco_b comes out smaller in area than eco_a. Synthesized alone, the lane grows from 4,345 to 4,454 cells with ECO A, against 4,378 for the equivalent rewrite. A count by hand of the gates that the change needs gives about 23 cells per lane and 7 in the register file for ECO A (about 100 in all), and about 60 for ECO B including its nine flops. The layout ECO must therefore insert these gates at the existing select logic and not take the resynthesized lane, whose remapping alone would pass the 300-cell limit.
+These deltas are mostly ABC mapping the whole netlist again, not the change itself. eco_b comes out smaller in area than eco_a, and on the RTL of f47d643 a rewrite of one select term in the base lane into an equivalent form gave 41,122 logic cells against 41,049 with the same flops. The gates that ECO A needs are counted in section ECO A (about 220 to 245 cells), and a count by hand gives about 60 for ECO B including its nine flops. The layout ECO must therefore insert these gates at the existing select logic and not take the resynthesized lane, whose remapping alone would pass the 300-cell limit.
 
 Every base flop keeps its instance name in both netlists (``eco/flop_names.sh``). The new flops are:
 
@@ -327,4 +331,3 @@ Not done yet
 - Timing is not checked. ECO A adds one OR level between the slope compare and the length select of every row, and ECO B a path from the search controller to the register file.
 - The bench ran on RTL only, in Verilator. No gate-level, four-state or scan shift run has been made on an ECO netlist, and the sign-off mutants and coverage have not been run on the patched RTL.
 - Not tested at the ports: a LOAD that changes KEEP_SHORT while an update runs, a miss in the same core cycle as a read of 0x34, and a read of 0x34 dropped by a register reset. Their outcomes are stated in the interface note and rest on review of the RTL.
-- ECO A covers blocks whose point 0 is on the hull, as described above. This narrowing of the plan has not been through the design review.
