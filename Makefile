@@ -69,7 +69,7 @@ global_place: $(FLOW_BUILD)/global_place/$(DESIGN).odb
 
 # DETAILED PLACEMENT
 $(FLOW_BUILD)/place/inputs.sha: $(FLOW_BUILD)/global_place/$(DESIGN).odb FORCE
-	$(call stamp,$(FLOW_BUILD)/global_place/$(DESIGN).odb flow/place.tcl flow/checks.tcl $(SETTINGS) $(SDC))
+	$(call stamp,$(FLOW_BUILD)/global_place/$(DESIGN).odb flow/place.tcl flow/reset_tree.tcl flow/checks.tcl $(SETTINGS) $(SDC))
 
 $(FLOW_BUILD)/place/$(DESIGN).odb: $(FLOW_BUILD)/place/inputs.sha
 	$(call run_openroad,place)

@@ -24,7 +24,29 @@ proc read_physical {} {
 proc open_stage {stage} {
   read_libraries
   read_db $::build_dir/$stage/$::design.odb
+  read_rc_settings
+}
+
+# The platform's wire values are nominal. Each corner's estimate takes the capacitance scale of its extraction,
+# because with nominal estimates the repairs before routing missed up to 12% of every wire's load at the slow corner.
+proc read_rc_settings {} {
   source $::platform_dir/setRC.tcl
+  set channel [open $::platform_dir/setRC.tcl]
+  set lines [split [read $channel] \n]
+  close $channel
+  set scaled 0
+  dict for {corner scale} $::capacitance_scale {
+    foreach line $lines {
+      if {[regexp {^\s*(set_layer_rc -layer \S+ -resistance \S+|set_wire_rc -(?:signal|clock) -resistance \S+) -capacitance (\S+)\s*$} \
+        $line -> command capacitance]} {
+        {*}$command -capacitance [expr {$capacitance * $scale}] -corner $corner
+        incr scaled
+      }
+    }
+  }
+  if {$scaled != 7 * [dict size $::capacitance_scale]} {
+    error "read_rc_settings: $scaled wire settings scaled, the platform's setRC.tcl has changed"
+  }
 }
 
 # CONSTRAINTS

@@ -57,8 +57,10 @@ report_modes $out global_route_timing func
 # Repair runs in rounds of resizing and buffering, legalization and an incremental route, until the legal, routed
 # database meets setup. Legalization here pads no cell, because with the placement's padding a resized cell found its
 # nearest room across an SRAM row, up to 212 um away, and the reroute round the row undid the repair.
+# The setup margin is for the detailed router's detours. With 0.05 ns the first routed database lost 2.5 to 3.2 ns
+# against global route, partly in the slow corner's capacitance, which the estimates now carry.
 set repair_rounds 4
-set repair_setup_margin 0.05
+set repair_setup_margin 0.3
 set_placement_padding -global -left 0 -right 0
 read_constraints func
 free_test_pins

@@ -8,6 +8,10 @@ set_dont_use $synth_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
+# RESET TREE
+source flow/reset_tree.tcl
+build_reset_trees
+
 # ELECTRICAL REPAIR
 repair_design
 global_connect

@@ -13,7 +13,6 @@ set antenna_iterations 5
 set antenna_margin 10                        ;# percent below the rule, so that detailed routing keeps it clean
 set detail_iterations 64
 set extraction_rules $platform_dir/IHP_rcx_patterns.rules
-set capacitance_scale {slow 1.12 fast 0.88}
 unset_dont_use $antenna_diode
 
 # DETAILED ROUTE

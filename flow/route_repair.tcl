@@ -15,7 +15,6 @@ set antenna_iterations 5
 set antenna_margin 10
 set detail_iterations 64
 set extraction_rules $platform_dir/IHP_rcx_patterns.rules
-set capacitance_scale {slow 1.12 fast 0.88}
 set block [ord::get_db_block]
 
 foreach {layer adjustment} $route_adjustments {
@@ -51,8 +50,26 @@ read_constraints func
 # LEGALIZATION
 # No cell is padded, as at global route, so that each new or resized cell finds room beside its old place. Locking
 # the unchanged cells instead sent some of them 170 um away.
+# Cells on the clock tree keep their places, so that no clock net is routed again: in the first routed repair a
+# leaf that followed its moved registers came back with a clock slew of 381 ps.
 set_placement_padding -global -left 0 -right 0
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+      break
+    }
+  }
+}
+puts "Legalization: [llength $locked] cells on the clock tree locked"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # REROUTE

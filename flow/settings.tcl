@@ -83,6 +83,9 @@ set stripe_m5_pitch 50.4
 set stripe_tm1_width 4.0
 set stripe_tm1_pitch 75.6
 
+# PARASITICS
+set capacitance_scale {slow 1.12 fast 0.88}    ;# the kit's extraction corners about nominal
+
 # ROUTING
 set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5

@@ -15,9 +15,34 @@ read_slang -D SYNTHESIS --top $design -G THRESHOLDS=$thresholds --ignore-asserti
 hierarchy -check -top $design
 
 # GENERIC SYNTHESIS
-synth -top $design -flatten -run :fine
-synth -top $design -run fine:check -noabc
-opt -purge
+# The synth script's steps, with -keepdc on every optimization. Without it, registers that are equal in every lane
+# (each lane's readout select) were merged into lane 0, and the one copy drove the other lanes across the spine.
+synth -top $design -flatten -run begin:coarse
+yosys proc
+check
+flatten
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+fsm
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap
+opt -fast -keepdc
+hierarchy -check
+check
+opt -purge -keepdc
 
 # REGISTER NAMES
 # Registers are named after the nets that they drive, so that equivalence and both ECOs find them by name.
@@ -30,7 +55,7 @@ foreach cell $synth_dont_use {
   lappend dont_use -dont_use $cell
 }
 dfflibmap -liberty $cell_liberty {*}$dont_use
-opt
+opt -keepdc
 
 set constraints $out/abc.constr
 set channel [open $constraints w]
