@@ -36,7 +36,9 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     read_liberty -corner $corner [macro_lib $master $corner]
   }
   read_db $database
-  source $platform_dir/setRC.tcl
+  # The flow scales each corner's wire capacitance, and this session holds one corner only.
+  set capacitance_scale [dict filter $capacitance_scale key $corner]
+  read_rc_settings
   # Routed stages take their own extraction for the corner, the finished one the repaired route's, earlier ones
   # the placement estimate.
   if {$stage in {route route_repair finish}} {
