@@ -323,7 +323,7 @@ Results
      - 1st to 99th
      - ``report_clock_skew``
      - result
-   * - global route, commit a1b2c8b, placement estimate
+   * - global route, commit a1b2c8b, placement estimate with nominal wires
      - slow
      - 2.341 / 1.255
      - 0.399 / 0.166
@@ -351,28 +351,28 @@ Results
      - 0.398 / 0.071
      - 1.083 / 0.711
      - fail (``clk_core``)
-   * - clock tree, commit 3008ccd with flow changes not yet committed, placement estimate
+   * - clock tree, commit 28f4530, placement estimate scaled per corner
      - slow
-     - 2.401 / 1.242
-     - 0.585 / 0.189
-     - 0.384 / 0.188
-     - 2.243 / 1.333
+     - 2.429 / 1.305
+     - 0.640 / 0.141
+     - 0.367 / 0.137
+     - 2.331 / 1.369
      - fail (``clk_core``)
    * - clock tree, same run
      - fast
-     - 1.228 / 0.550
-     - 0.511 / 0.063
-     - 0.356 / 0.060
-     - 1.127 / 0.702
+     - 1.182 / 0.557
+     - 0.488 / 0.067
+     - 0.347 / 0.065
+     - 1.232 / 0.711
      - fail (``clk_core``)
 
-Every database misses the 0.346 ns target on ``clk_core`` at both corners, and ``clk_reg`` meets its 1.89 ns. With the placement estimate the spread stays within 0.1 ns of the target, while the finished database of the same placement spreads more than twice as far at the slow corner, with the latest registers in lane 3 (``selected_length[31]`` at 3.058 ns). We have not yet separated the share of the reroute after the routed repair from that of extraction.
+Every database misses the 0.346 ns target on ``clk_core`` at both corners, and ``clk_reg`` meets its 1.89 ns. With the placement estimate the spread stays within 0.1 ns of the target, and the clock tree of 28f4530 misses it by 0.021 ns at the slow corner and 0.001 ns at the fast one. The finished database of 4312809, routed from the global route of a1b2c8b, spreads more than twice as far at the slow corner as that global route, with the latest registers in lane 3 (``selected_length[31]`` at 3.058 ns). We have not yet separated the share of the reroute after the routed repair from that of extraction.
 
-The skew does not cause the setup misses. On the finished database the register paths among the 20 worst have skews of -0.151 to +0.198 ns, and the worst path (-2.497 ns, lane 0 ``readout_select`` to ``lower_pair_sum``) sees -0.151 ns, which helps it. On the clock tree database two of the 20 worst paths end at an early tap: the store SRAM's ``A_DIN`` (skew +1.728 ns, slack +0.026 ns) and the search controller's ``datapath_clock_enable`` (+1.629 ns, +0.285 ns). Both close there, but they lose most of their cycle to the tree and will be the first to fail if the tree grows.
+The skew does not cause the setup misses. On the finished database the register paths among the 20 worst have skews of -0.151 to +0.198 ns, and the worst path (-2.497 ns, lane 0 ``readout_select`` to ``lower_pair_sum``) sees -0.151 ns, which helps it. On the clock tree database of 28f4530 one of the 20 worst paths ends at an early tap, the store SRAM's ``A_DIN`` (skew +1.816 ns, slack +0.065 ns). An earlier tree put the search controller's ``datapath_clock_enable`` among them too (+1.629 ns, +0.285 ns). Such paths close at the tree stage, but they lose about a quarter of the cycle to the tree and will be the first to fail if it grows.
 
-We ran the script once with ``SPREAD_TARGET=0.01`` on the finished database. It failed with 15 misses, every clock and corner and 11 of the 20 worst paths, and exit code 1. ``SPREAD_TARGET=x`` stopped before any session with ``SPREAD_TARGET 'x' is not a number``. With ``SPREAD_TARGET=2.0`` the clock tree database passed with exit code 0.
+We ran the script once with ``SPREAD_TARGET=0.01`` on the finished database. It failed with 15 misses, every clock and corner and 11 of the 20 worst paths, and exit code 1. ``SPREAD_TARGET=x`` stopped before any session with ``SPREAD_TARGET 'x' is not a number``. With ``SPREAD_TARGET=2.0`` an earlier clock tree database passed with exit code 0.
 
-Stages before routing are measured with the platform's nominal wire values and not with the global route's own parasitics, so their figures are estimates. A global route of the current flow has not been measured yet.
+Stages before routing are measured with the placement estimate, scaled per corner as in the flow, and not with the global route's own parasitics, so their figures are estimates. A global route of the current flow has not been measured yet.
 
 Constraints
 -----------
