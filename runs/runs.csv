@@ -21,3 +21,6 @@ groute_unpadded,a1b2c8b,6,global route,0.025,0.000,-0.001,0,,,41049,one round of
 route_unpadded,a1b2c8b,6,detailed route,-3.222,-516.322,-0.107,0,0 markers,860831,41049,router 32019 14481 14215 668 44 2 2 0 markers by iteration; antenna repair 38 then 1 net then clean; 100 min at 8 threads; func slow setup and fast hold with extracted parasitics
 route_repair_unpadded,a1b2c8b,6,timing repair on the routed database,-2.497,-197.124,0.025,0,0 markers,864460,41049,resizer on extracted parasitics (wire-load estimate for changed nets; no buffer could be inserted) then unpadded legalization (largest move 34 um) and reroute of 1868 nets; shift setup -0.716 ns from rst_core_n to the registers under its 7.5 ns bound
 signoff_4312809,4312809,6,sign-off (finished database),-2.497,-195.5,0.025,0,0 (DRC and router),864460,41049,whole signoff run in func and shift; 244 setup endpoints and 462 recovery endpoints fail; electrical and clock-slew misses; LVS clean; IR 0.14%; power 88.85 mW; idle ratio 0.306 by scripts/idle_power.sh
+gr_trial_first,28f4530,6,global route,,,,1791,,,41517,scratch variant of 28f4530 with scaled wire estimates and repair_design -max_wire_length 500 from placement on; 740 long-wire buffers; 1629 of 1711 congested gcells over the west SRAMs (no capacity); stopped before repair
+gr_trial_v1,28f4530,6,global route,,,,529,,,41517,scratch variant of 28f4530 with nominal wire estimates with long-wire buffers; stopped before repair
+gr_trial_v3,28f4530,6,global route,-0.553,-16.337,0.019,0,,,41517,no long-wire buffers; repair rounds -1.048 -2.270 -0.553 -0.553 ns; shift setup +0.655 ns; same figures at 4 and 8 threads

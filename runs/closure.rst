@@ -1,0 +1,77 @@
+Timing closure, second routed pass
+==================================
+
+The first sign-off run (row signoff_4312809) missed setup by 2.497 ns in func at the slow corner, recovery in both modes and the electrical limits. We read its worst paths and the nets behind them on the finished database before changing the flow.
+
+What the first run showed
+-------------------------
+
+Recovery in shift is the raw ``rst_core_n`` through the test bypass. Timing-driven global placement had buffered the reset for fanout into chains of small buffers, one of which drove 275 fF with a 1.73 ns slew:
+
+.. code-block:: text
+
+     8  274.6551    1.7280    1.3205    5.4654 ^ fanout21286/X (sg13g2_buf_1)
+     7  106.9822    0.3561    0.7865    6.2520 ^ place16693/X (sg13g2_buf_2)
+     8   83.2819    0.5279    0.6011    6.8531 ^ place16692/X (sg13g2_buf_1)
+     8   68.3336    0.4372    0.5703    7.4233 ^ place16688/X (sg13g2_buf_1)
+     7   51.5277    0.3331    0.4645    7.8878 ^ place16687/X (sg13g2_buf_1)
+                                       -0.7148   slack (VIOLATED)
+
+The input delay counts from the mean clock arrival at the registers (2.34 ns), so the tree has about 5 ns. The two func recovery misses come from the reset synchronizer's output through the same tree.
+
+The worst setup path starts at lane 0's ``readout_select[1]``, which synthesis had merged with the equal registers of lanes 1 to 3, so one flop drove all four lanes through a chain of eight buffers. It ends on an ``xor2_1`` that drives 279 fF alone, a net of about 1,400 um into the search controller:
+
+.. code-block:: text
+
+     8  320.8920    0.2577    0.3238    3.1817 ^ place18514/X (sg13g2_buf_8)
+     4  184.0371    1.1602    0.8872    4.9684 ^ fanout21294/X (sg13g2_buf_1)
+     1  278.5457    3.5571    2.7025   11.0699 ^ _52489_/X (sg13g2_xor2_1)
+                                       -2.4966   slack (VIOLATED)
+
+Most slew misses are of the same kind: single gates on long nets, and the nets that the window broadcasts to the four lanes (``write_point``, ``sram_address``, the probe values), which reach the SRAM pins of the far lanes through one ``buf_1``. On the lane 3 length SRAM, ``A_BM[18]`` is driven by ``wire21304`` (``buf_1``, 9 loads, 350 fF, 2.97 ns at the slow corner).
+
+The routed repair could not buffer any net. Every rebuffering attempt stopped with ``RSZ-0075 makeBufferedNet failed``, since the nets had extracted parasitics and no placement estimate.
+
+Changes
+-------
+
+- A reset tree of our own (flow/reset_tree.tcl). At placement the reset buffers of global placement are removed and every reset net with more than 200 register pins gets a balanced tree by recursive bisection, at most eight loads a buffer (``buf_4`` at the leaves, ``buf_8`` above). The core reset gets 878 buffers in four levels for 6,143 pins.
+- Synthesis keeps equal registers apart (``-keepdc`` on every optimization), which gives each lane its own readout select. The netlist has 26 more flops and 363 more logic cells.
+- Each corner's wire estimate carries its extraction scale (1.12 at slow, 0.88 at fast).
+- The setup margin of the repair at global route is 0.3 ns, up from 0.05.
+- The routed repair locks every cell on the clock tree during legalization, so that no clock net is routed again.
+
+Global route trials
+-------------------
+
+The first trial also had ``repair_design -max_wire_length 500`` from placement on, so that no long net would stay on a weak driver. Its global route ended with an overflow of 1,791, and 1,629 of the 1,711 congested gcells had no capacity at all. They lie over the SRAMs of the west column, where Metal2 to Metal4 are blocked and Metal5 runs across, so a vertical route there means that the spine was full. The nets involved join the center band with the lane 0 channel below the lane 0 slope SRAM, mostly the intake's (``distortion_step``, ``record_fine_distortion`` and the intake's clock gate), and a few nets of the reset tree's second level.
+
+The placement stage had inserted 740 buffers in 564 nets for long wires. Legalization then added 8% to the wire length (2.32 to 2.51 m), because buffers that repair_design put on an SRAM moved to the nearest row, often on the other side of it. We ran the same database from global placement three ways (runs gr_trial_*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - wire estimates
+     - long-wire buffers
+     - overflow
+     - setup WNS after repair
+   * - first
+     - scaled per corner
+     - yes (500 um)
+     - 1,791
+     - not reached
+   * - v1
+     - nominal
+     - yes (500 um)
+     - 529
+     - not reached
+   * - v3
+     - scaled per corner
+     - no
+     - 0
+     - -0.553 ns
+
+The nets that join column cells in different bands (a rough count of nets that must run through the spine) were 595 after global placement, 750 after the tree without long-wire buffers and 820 with them. The long-wire buffers are therefore left out, and the reset tree's two lowest levels are grouped by band.
+
+In the v3 trial the repair rounds read -1.048, -2.270, -0.553 and -0.553 ns. The worst path left is inside lane 1, from ``read_slopes[48]`` (a ``sdfrbp_1`` driving 0.29 pF with a 1.51 ns slew, which cannot be upsized because every flop stays ``sdfrbp_1``) to ``selected_length[40]``, with the capture clock 0.4 ns earlier than the launch clock.
