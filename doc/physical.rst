@@ -337,6 +337,20 @@ Results
      - 0.443 / 0.077
      - 1.101 / 0.706
      - fail (``clk_core``)
+   * - global route, commit 28f4530, placement estimate scaled per corner
+     - slow
+     - 2.434 / 1.296
+     - 0.645 / 0.146
+     - 0.368 / 0.144
+     - 2.328 / 1.364
+     - fail (``clk_core``)
+   * - global route, same run
+     - fast
+     - 1.202 / 0.556
+     - 0.508 / 0.065
+     - 0.362 / 0.062
+     - 1.231 / 0.708
+     - fail (``clk_core``)
    * - finished, commit 4312809, route_repair SPEF
      - slow
      - 2.229 / 1.290
@@ -366,13 +380,13 @@ Results
      - 1.232 / 0.711
      - fail (``clk_core``)
 
-Every database misses the 0.346 ns target on ``clk_core`` at both corners, and ``clk_reg`` meets its 1.89 ns. With the placement estimate the spread stays within 0.1 ns of the target, and the clock tree of 28f4530 misses it by 0.021 ns at the slow corner and 0.001 ns at the fast one. The finished database of 4312809, routed from the global route of a1b2c8b, spreads more than twice as far at the slow corner as that global route, with the latest registers in lane 3 (``selected_length[31]`` at 3.058 ns). We have not yet separated the share of the reroute after the routed repair from that of extraction.
+Every database misses the 0.346 ns target on ``clk_core`` at both corners, and ``clk_reg`` meets its 1.89 ns. With the placement estimate the spread stays within 0.1 ns of the target, and the clock tree of 28f4530 misses it by 0.021 ns at the slow corner and 0.001 ns at the fast one. Its global route moves the spread little (0.368 and 0.362 ns). The finished database of 4312809, routed from the global route of a1b2c8b, spreads more than twice as far at the slow corner as that global route, with the latest registers in lane 3 (``selected_length[31]`` at 3.058 ns). We have not yet separated the share of the reroute after the routed repair from that of extraction.
 
-The skew does not cause the setup misses. On the finished database the register paths among the 20 worst have skews of -0.151 to +0.198 ns, and the worst path (-2.497 ns, lane 0 ``readout_select`` to ``lower_pair_sum``) sees -0.151 ns, which helps it. On the clock tree database of 28f4530 one of the 20 worst paths ends at an early tap, the store SRAM's ``A_DIN`` (skew +1.816 ns, slack +0.065 ns). An earlier tree put the search controller's ``datapath_clock_enable`` among them too (+1.629 ns, +0.285 ns). Such paths close at the tree stage, but they lose about a quarter of the cycle to the tree and will be the first to fail if it grows.
+The skew does not cause the setup misses. On the finished database the register paths among the 20 worst have skews of -0.151 to +0.198 ns, and the worst path (-2.497 ns, lane 0 ``readout_select`` to ``lower_pair_sum``) sees -0.151 ns, which helps it. On the clock tree database of 28f4530 one of the 20 worst paths ends at an early tap, the store SRAM's ``A_DIN`` (skew +1.816 ns, slack +0.065 ns). An earlier tree put the search controller's ``datapath_clock_enable`` among them too (+1.629 ns, +0.285 ns). Such paths close at the tree stage, but they lose about a quarter of the cycle to the tree and will be the first to fail if it grows. At the global route of 28f4530 the 20 worst paths run from lane 1's ``read_slopes`` to its ``selected_length`` registers, with slacks down to -0.673 ns on the placement estimate and skews of +0.103 to +0.131 ns, so the tree costs them about a fifth of their miss.
 
 We ran the script once with ``SPREAD_TARGET=0.01`` on the finished database. It failed with 15 misses, every clock and corner and 11 of the 20 worst paths, and exit code 1. ``SPREAD_TARGET=x`` stopped before any session with ``SPREAD_TARGET 'x' is not a number``. With ``SPREAD_TARGET=2.0`` an earlier clock tree database passed with exit code 0.
 
-Stages before routing are measured with the placement estimate, scaled per corner as in the flow, and not with the global route's own parasitics, so their figures are estimates. A global route of the current flow has not been measured yet.
+Stages before routing are measured with the placement estimate, scaled per corner as in the flow, and not with the global route's own parasitics, so their figures are estimates.
 
 Constraints
 -----------
