@@ -123,10 +123,10 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Clock gates for the segment fetch and the splicer's output, and the idle registers of the intake and search controller on their units' gates (RTL of a244a1e). The clock-tree database with placement parasitics gives 0.117 (estimate).
      - open, next sign-off run (``scripts/idle_power.sh`` on the routed database, run record Idle power against full load)
    * - L5
-     - THRESHOLDS at the allowed value nearest 31,000 cells (R8) is 6, and the design is still 41,049 logic cells. The planned size cannot be reached, because THRESHOLDS 3 to 5 need seven or eight passes and miss the update limits.
+     - THRESHOLDS at the allowed value nearest 31,000 cells (R8) is 6, and the design is still 41,049 logic cells (41,517 once equal lane registers are kept apart). The planned size cannot be reached, because THRESHOLDS 3 to 5 need seven or eight passes and miss the update limits.
      - medium
-     - The planned size is corrected to 41,049 logic cells at THRESHOLDS = 6, under the ceiling of 62,000, with nothing left out of the function (Violin-RC specification, section Size).
-     - runs table rows synth_t6 and synth_t7, bench ``workload`` (``FIGURE update_cycles`` 1,680 at THRESHOLDS = 6)
+     - The planned size is corrected to 41,517 logic cells at THRESHOLDS = 6, under the ceiling of 62,000, with nothing left out of the function (Violin-RC specification, section Size).
+     - runs table rows synth_t6, synth_t7 and synth_keepdc, bench ``workload`` (``FIGURE update_cycles`` 1,680 at THRESHOLDS = 6)
    * - E1
      - (ECO A, reviewed like the plan) The former patch kept point 0 only on the hull, so a short point 0 off the hull was still cut to zero length wherever the threshold kept no point. In bench ``eco_a_off_hull``, whose 299 short blocks all have point 0 off the hull, update 0 then ends at THRESHOLD 0xEF22 in place of 0xEF2C. Keeping point 0 wherever no point is kept is not enough either. When both coarse points remove no distortion, the hull can start at a fine point shorter than point 0 (L0 = 12, L2 = 5). That block takes 5 bytes at thresholds up to the slope of point 2 and 12 bytes above it. L(t) then rises with t, the over flags of a pass no longer run 1 to 0, and the next interval (R13) is wrong. With point 0 kept only where nothing is kept, update 1 of ``eco_a_off_hull`` ends at 0xEF2D in place of 0xEF2E.
      - high

@@ -6,7 +6,7 @@ Violin-RC is built flat in IHP SG13G2. The nine SRAMs stand in two columns again
 Outline
 -------
 
-We size the core from synthesis, mapped for delay at 7.5 ns with the slow library. The first synthesis of the complete RTL at the planned THRESHOLDS = 7 came to 44,195 logic cells, and THRESHOLDS was then set to 6, the allowed value nearest the planned 31,000 cells. The outline is derived from the synthesis at 6.
+We size the core from synthesis, mapped for delay at 7.5 ns with the slow library. The first synthesis of the complete RTL at the planned THRESHOLDS = 7 came to 44,195 logic cells, and THRESHOLDS was then set to 6, the allowed value nearest the planned 31,000 cells. The outline is derived from the synthesis at 6. The flow now keeps equal lane registers apart, which gives 41,517 logic cells (run synth_keepdc) inside the same outline.
 
 .. list-table:: Synthesis
    :header-rows: 1

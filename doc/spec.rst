@@ -245,7 +245,7 @@ The top, ``violin_rc``, holds the reset synchronizers and four groups of units: 
 Size
 ~~~~
 
-The requirements planned about 31,000 cells. Synthesis gives 41,049 logic cells at THRESHOLDS = 6 and 44,195 at 7 (run record First synthesis and the choice of THRESHOLDS), under the ceiling of 62,000. A threshold costs about 3,100 cells against the 1,650 first assumed, and the search controller, the packet builder and the segment fetch return buffer came out larger than estimated. Nothing was left out of the function and no logic was added for size.
+The requirements planned about 31,000 cells. Synthesis gives 41,049 logic cells at THRESHOLDS = 6 and 44,195 at 7 (run record First synthesis and the choice of THRESHOLDS), under the ceiling of 62,000. A threshold costs about 3,100 cells against the 1,650 first assumed, and the search controller, the packet builder and the segment fetch return buffer came out larger than estimated. Nothing was left out of the function and no logic was added for size. Since the flow keeps registers that are equal in every lane apart, instead of merging them into lane 0, the netlist has 41,517 logic cells and 6,513 flops (run synth_keepdc).
 
 The size cannot be brought down by the parameter, because 6 is the smallest THRESHOLDS that meets the update limits in this architecture. The bench run ``workload`` measured a longest update of 1,680 cycles at T = 6 and 1,688 at T = 7, both with six passes. At T = 4 or 5 a search needs seven passes, and at T = 3 eight. Every added pass reads all 256 addresses again, and below T = 6 the turnaround is at most one cycle shorter per pass, so the update takes at least:
 

@@ -24,3 +24,4 @@ signoff_4312809,4312809,6,sign-off (finished database),-2.497,-195.5,0.025,0,0 (
 gr_trial_first,28f4530,6,global route,,,,1791,,,41517,scratch variant of 28f4530 with scaled wire estimates and repair_design -max_wire_length 500 from placement on; 740 long-wire buffers; 1629 of 1711 congested gcells over the west SRAMs (no capacity); stopped before repair
 gr_trial_v1,28f4530,6,global route,,,,529,,,41517,scratch variant of 28f4530 with nominal wire estimates with long-wire buffers; stopped before repair
 gr_trial_v3,28f4530,6,global route,-0.553,-16.337,0.019,0,,,41517,no long-wire buffers; repair rounds -1.048 -2.270 -0.553 -0.553 ns; shift setup +0.655 ns; same figures at 4 and 8 threads
+synth_keepdc,28f4530,6,synthesis,,,,,,619977,41517,-keepdc on every optimization so that each lane keeps its own copy of registers equal across lanes (readout select); 6513 flops (+26)

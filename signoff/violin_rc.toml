@@ -1,6 +1,6 @@
 include = "signoff/violin_rc.limits.toml"
 design = "design.json"
-patience = 3                 # 41,049 logic cells and nine SRAMs: the default time-outs are for small blocks
+patience = 3                 # 41,517 logic cells and nine SRAMs: the default time-outs are for small blocks
 
 [vars]
 flow = "build/flow"

@@ -1,6 +1,6 @@
 # Violin-RC
 
-Violin-RC is the rate controller and codestream builder of an HTJ2K (JPEG 2000 Part 15) constant-bit-rate broadcast encoder. It takes one record per 32x32 code-block from the HT block coders, keeps the newest 1,024 blocks in a sliding window of eight SRAMs, and every 16 blocks searches the distortion-per-byte threshold at which the window fits a running byte budget. The 16 oldest blocks are then truncated at that threshold, and each complete precinct is coded as a packet (tag trees, pass counts, length codes, bit stuffing) and spliced with the segments read back from the chip's segment buffer into a 64-bit codestream. The block is flat, in IHP SG13G2, with 41,049 logic cells and nine single-port SRAMs, at 133 MHz.
+Violin-RC is the rate controller and codestream builder of an HTJ2K (JPEG 2000 Part 15) constant-bit-rate broadcast encoder. It takes one record per 32x32 code-block from the HT block coders, keeps the newest 1,024 blocks in a sliding window of eight SRAMs, and every 16 blocks searches the distortion-per-byte threshold at which the window fits a running byte budget. The 16 oldest blocks are then truncated at that threshold, and each complete precinct is coded as a packet (tag trees, pass counts, length codes, bit stuffing) and spliced with the segments read back from the chip's segment buffer into a 64-bit codestream. The block is flat, in IHP SG13G2, with 41,517 logic cells and nine single-port SRAMs, at 133 MHz.
 
 ![finished layout](doc/images/layout.png)
 
@@ -20,7 +20,7 @@ Figures come from the full sign-off run on the finished database of commit 43128
 | port budgets | records 2.8 ns, segments 4.1 in / 3.8 out, codestream 3.0, register port 18 | in the SDC from the mean clock arrival | sign-off sdc | met |
 | update cycles | 1,800 at most | 1,680 (THRESHOLDS 6) | bench `workload` | met |
 | block rate | 0.97 M blocks/s | 0.973 M blocks/s, no stall of `rec_ready` | bench `workload` | met |
-| size | 41,049 logic cells at THRESHOLDS 6 (planned about 31,000, ceiling 62,000) | 41,049 logic cells at THRESHOLDS 6, 44,195 at 7 | synth_t6, synth_t7 | under the ceiling |
+| size | 41,517 logic cells at THRESHOLDS 6 (planned about 31,000, ceiling 62,000) | 41,517 logic cells at THRESHOLDS 6 with lane registers kept apart, 41,049 before, 44,195 at 7 | synth_keepdc, synth_t6, synth_t7 | under the ceiling |
 | macros | 794,900 um2 of SRAM | nine SRAMs, 794,932 um2 | sign-off macros | met |
 | utilization, shape | 46% at start, about 3:2 | 46.0%, aspect 1.605; core 1,849.92 x 1,152.90 um, die 1,870.08 x 1,175.58 um (2.198 mm2) | floorplan | met |
 | edges and layers | records west, segments north, codestream east, register port and scan south; signals Metal2 to Metal5, grid on Metal5 and TopMetal1 | all 330 pins on their edges and layers; nothing on TopMetal2 | `make check_floorplan`, sign-off routing | met |
@@ -32,7 +32,7 @@ Figures come from the full sign-off run on the finished database of commit 43128
 | power at the workload | reported | 88.85 mW, of which SRAMs 30.80 mW and clock network 23.86 mW | sign-off power | reported |
 | ECO A and ECO B | both revisions meet every target | RTL patches with bench runs; no layout yet | doc/eco.rst | open |
 
-The size is 41,049 logic cells rather than the planned 31,000, because THRESHOLDS 6 is the smallest value that meets the update limits in this architecture. The bench measured 1,680 cycles at 6 and 1,688 at 7, both with six passes. At 4 and 5 a search takes seven passes and at 3 eight, and each pass beyond six adds at least 249 cycles to the measured 1,680, which puts the update over its limit (1,800 cycles, or 2,150 at 3). No update was measured at 3 to 5, which needs a `workload` run on the RTL built at those values (Violin-RC specification, section Size).
+The size is 41,517 logic cells rather than the planned 31,000, because THRESHOLDS 6 is the smallest value that meets the update limits in this architecture. The bench measured 1,680 cycles at 6 and 1,688 at 7, both with six passes. At 4 and 5 a search takes seven passes and at 3 eight, and each pass beyond six adds at least 249 cycles to the measured 1,680, which puts the update over its limit (1,800 cycles, or 2,150 at 3). No update was measured at 3 to 5, which needs a `workload` run on the RTL built at those values (Violin-RC specification, section Size).
 
 RTL freeze is declared at commit 2aff5b9. Since then the RTL has changed twice, each for a reason from a report: the THRESHOLDS default set to 6 (8c6a71d, synthesis size) and clock gating of the idle units (a244a1e, idle power 0.306 against 0.15 on the finished database). The routed figures above are from commit 4312809, before the second change, and the flow has not been rerun on it yet.
 
