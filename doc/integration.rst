@@ -1,15 +1,136 @@
 Violin-RC integration notes
 ===========================
 
-Violin-RC is delivered as a hard block with its own power grid, clock tree and scan chains. These notes give what the chip needs around it. Port timing, formats and registers are in the interface note (Violin-RC interface), and the outline, pins and grid in the physical design note (Violin-RC physical design).
+Violin-RC is delivered as a hard block with its own power grid, clock tree and scan chains. It is flat, in IHP SG13G2, with a die of 1,870.08 x 1,175.58 um, one supply pair and two asynchronous clocks. These notes give what the chip needs around it. Port timing, formats and registers are in the interface note (Violin-RC interface), and the outline, pins and grid in the physical design note (Violin-RC physical design).
 
-Clocks and resets
------------------
+Pins
+----
 
-- ``clk_core`` runs at 133 MHz (7.5 ns) and ``clk_reg`` at 25 MHz (40 ns). They are asynchronous, and the block keeps every crossing between them inside itself.
-- In scan shift both clock pins run at 25 MHz, with ``test_mode`` and ``scan_en`` high. ``test_mode`` also holds every clock gate open, bypasses both reset synchronizers and deselects the SRAMs.
-- ``rst_core_n`` and ``rst_reg_n`` are asserted asynchronously and released inside the block on their own clocks. Either can be applied alone. The core keeps ``clk_core`` in use during a register reset, because the register file relies on it to finish a load that is in flight.
-- Port budgets count from the mean clock arrival at the block's port registers, so the chip's clock tree must deliver each clock to the pin with the latency that the hand-off SDC assumes.
+Each interface enters on its own edge, as one group in bit order inside the span of the unit that it serves. Pins on the west and east edges are on Metal3 and Metal5, and pins on the north and south edges on Metal2 and Metal4. The block has no signal pin above Metal5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - interface
+     - ports
+     - pins
+   * - west
+     - records from the block coders
+     - ``rec_*``
+     - 67
+   * - north
+     - segment buffer
+     - ``seg_*``
+     - 91
+   * - east
+     - codestream
+     - ``cs_*``
+     - 75
+   * - south
+     - register port
+     - ``reg_*``
+     - 75
+   * - south
+     - clocks, resets and test mode
+     - ``clk_core``, ``clk_reg``, ``rst_core_n``, ``rst_reg_n``, ``test_mode``, ``scan_en``
+     - 6
+   * - south
+     - scan chains
+     - ``scan_in``, ``scan_out``
+     - 16
+
+Every south pin lies at the foot of the spine, near the middle of the south edge, with ``clk_core`` within 5 um of the spine's center line under the clock trunk. Directions, widths and clocks of the ports are in the interface note (Violin-RC interface, section Ports), and the span and layers of each group in the physical design note (Violin-RC physical design, section Pins). ``flow/floorplan.tcl`` places the pins, and the LEF abstract gives their exact shapes.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - period
+     - setup uncertainty
+     - hold uncertainty
+   * - ``clk_core``
+     - func
+     - 7.5 ns (133 MHz)
+     - 0.23 ns
+     - 0.05 ns
+   * - ``clk_core``
+     - shift
+     - 40 ns (25 MHz)
+     - 0.23 ns
+     - 0.05 ns
+   * - ``clk_reg``
+     - func and shift
+     - 40 ns (25 MHz)
+     - 0.23 ns
+     - 0.05 ns
+
+- The two clocks are asynchronous, and the block keeps every crossing between them inside itself.
+- Both modes derate cell and net delays by 0.95 early and 1.05 late.
+- Each clock has its own tree from its pin. The chip delivers the clock to the pin and nothing below it.
+
+On the finished database of commit 4312809 the mean insertion delay of ``clk_core`` is 2.229 ns at the slow corner and 0.990 ns at the fast corner, and that of ``clk_reg`` 1.290 ns and 0.541 ns (Violin-RC physical design, section Clock tree).
+
+Port budgets
+------------
+
+Each budget is the time that the chip takes outside the block, counted from the mean clock arrival at the block's registers. The hand-off SDC gives it with a reference pin, the clock pin of the register nearest that mean at every corner, so the budget starts at the block's insertion delay and not at the clock pin. The chip's registers at the far end of each interface must therefore be clocked at about that insertion delay, or the difference comes out of the chip's budget. Every minimum delay is 0 ns from the same point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - input delay (max)
+     - output delay (max)
+     - modes
+   * - records (``rec_*``)
+     - ``clk_core``
+     - 2.8 ns
+     - 2.8 ns
+     - func and shift
+   * - segment buffer (``seg_*``)
+     - ``clk_core``
+     - 4.1 ns
+     - 3.8 ns
+     - func and shift
+   * - codestream (``cs_*``)
+     - ``clk_core``
+     - 3.0 ns
+     - 3.0 ns
+     - func and shift
+   * - register port (``reg_*``)
+     - ``clk_reg``
+     - 18 ns
+     - 18 ns
+     - func and shift
+   * - scan chains 0 to 6
+     - ``clk_core``
+     - 18 ns
+     - 18 ns
+     - shift
+   * - scan chain 7
+     - ``clk_reg``
+     - 18 ns
+     - 18 ns
+     - shift
+
+The functional interfaces keep their budgets in shift mode, where they are timed against the 40 ns clock. Every input is timed as driven by ``sg13g2_buf_4`` (pin X), and every output with a load of 0.010 pF. A weaker driver or a larger load at the chip is not covered by the block's own sign-off and must be timed at the chip level.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_reg_n`` are active low. Each goes through a two-flop reset synchronizer on its own clock (``u_core_reset_sync`` on ``clk_core`` and ``u_reg_reset_sync`` on ``clk_reg``), which asserts the reset at once and releases it on the second clock edge after the pin rises. The chip can therefore drive either pin at any time with no relation to a clock, and either can be applied alone. The clock must run for a release to take effect.
+
+- ``clk_core`` must keep running through a register reset, because the register file relies on it to finish a load that is in flight.
+- The core reset seen from ``clk_reg`` passes a further two-stage synchronizer (``sync_bit``), like the handshake bits of the register channel.
+- The SDC gives both pins an input delay of 0 ns at the mean clock arrival of their own domain, bounds their delay from the pin to every register to 7.5 ns, and removes the hold check from them.
+
+What a reset does at the ports, and every outcome of a reset that meets a register access, is in the interface note (Violin-RC interface, section Resets).
 
 Segment buffer
 --------------
