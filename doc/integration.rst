@@ -151,8 +151,70 @@ A typical start:
 
 At the end of a stream, write COMMAND.FLUSH and poll CORE_STATUS.FLUSH_BUSY. ALLOWANCE is the number of bytes per block net of packet headers, since the budget counts segment bytes only. BALANCE_CAP limits how much unused budget the block can save up, and so how far a later burst can run over the channel rate. One window of allowance (1,024 times ALLOWANCE) is a reasonable cap for a decoder buffer of that size.
 
-Power and test
---------------
+Power
+-----
 
-- The supply nets are VDD and VSS, on TopMetal1 stripes that are the block's supply pins. TopMetal2 is left free for the chip's grid.
-- Scan chains 0 to 6 are on ``clk_core`` and chain 7 on ``clk_reg``, on ``scan_in[i]`` and ``scan_out[i]``.
+The block has one supply pair, VDD and VSS. The SRAMs' own supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) are joined to them inside the block, so the chip brings no separate array supply.
+
+- The supply pins are the TopMetal1 stripes of the block's grid. They run vertically over the full core height, 4.0 um wide at a pitch of 75.6 um, with VDD and VSS 37.8 um apart.
+- The block has no shape on TopMetal2. That layer is left to the chip's grid and its signals over the block.
+- The chip must feed both nets from its TopMetal2 grid, with vias down onto the TopMetal1 stripes across the whole block, so that every stripe of both nets is fed.
+
+.. list-table:: Power at the workload, finished database of 4312809 (run record First full sign-off run)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - total power at the sustained workload
+     - 88.85 mW
+   * - of which SRAMs
+     - 30.80 mW
+   * - of which clock network
+     - 23.86 mW
+   * - worst static drop on VDD
+     - 0.14%
+   * - worst static drop on VSS
+     - 0.08%
+
+The specification's limit is 2.5% static drop per rail. In the sign-off run every TopMetal1 stripe was fed as an ideal source over its whole length, because no bump or pad plan was given. A real feed reaches the stripes only where the chip's TopMetal2 straps cross them, so it may read higher. The drops of the chip's grid and of the block add, so the chip shares the 2.5% between the two levels.
+
+Only the static drop was analysed. The block holds no decap cells, because decaps placed after routing break the Metal1 spacing rule (M1.b), and the finish stage places fill cells only.
+
+Test
+----
+
+Two static pins select the mode. In functional mode ``test_mode`` and ``scan_en`` are both low, and in scan shift both are high, with both clock pins at 25 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - effect when high
+   * - ``test_mode``
+     - every clock gate is held open, both reset synchronizers are bypassed, and the SRAMs are deselected
+   * - ``scan_en``
+     - every flop takes its scan data input, and the AND gates at ``scan_in`` and ``scan_out`` pass the chains
+
+Each ``scan_in`` and ``scan_out`` port passes an AND gate with ``scan_en``, so ``scan_out`` reads 0 whenever ``scan_en`` is low.
+
+Under ``test_mode`` each reset pin reaches its registers directly, so the tester controls every reset and must hold both high while shifting. The sign-off configuration lists the reset pins as released through their synchronizers in mode func, and as driven directly by the tester in mode shift. In shift mode ``rst_core_n`` misses its 7.5 ns bound by 0.715 ns on 460 endpoints at the slow corner (run record First full sign-off run). The scan simulation pulses both resets with both clocks held low, and a tester should do the same until the bound is met.
+
+.. list-table:: Chains on the finished netlist of 4312809 (run record Scan shift through every chain)
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - ports
+     - flops
+   * - 0 to 6
+     - ``clk_core``
+     - ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to ``scan_out[6]``
+     - 882, 882, 882, 883, 882, 882, 883
+   * - 7
+     - ``clk_reg``
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 309
+
+Every flop is an ``sg13g2_sdfrbp_1``. The chains are stitched after global placement in a serpentine order along bands ten rows high, so their lengths follow each placement. Chains 0 to 6 split the ``clk_core`` flops into seven equal stretches, and chain 7 takes every ``clk_reg`` flop. No chain crosses a clock domain, and none ends on a synchronizer's first stage. The SRAMs are in no chain.
+
+``scripts/scan_shift.sh`` traces every chain in the netlist, checks the clock of each flop, and shifts a pseudo-random sequence through every chain in simulation, one clock at a time with the other held low. It passed on the final netlist of 4312809. Capture and a shift with both clocks running together are not simulated, and the repository generates no test patterns.
