@@ -218,3 +218,80 @@ Under ``test_mode`` each reset pin reaches its registers directly, so the tester
 Every flop is an ``sg13g2_sdfrbp_1``. The chains are stitched after global placement in a serpentine order along bands ten rows high, so their lengths follow each placement. Chains 0 to 6 split the ``clk_core`` flops into seven equal stretches, and chain 7 takes every ``clk_reg`` flop. No chain crosses a clock domain, and none ends on a synchronizer's first stage. The SRAMs are in no chain.
 
 ``scripts/scan_shift.sh`` traces every chain in the netlist, checks the clock of each flop, and shifts a pseudo-random sequence through every chain in simulation, one clock at a time with the other held low. It passed on the final netlist of 4312809. Capture and a shift with both clocks running together are not simulated, and the repository generates no test patterns.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the finished database (``build/flow/finish/violin_rc.odb``), and first runs every stage up to finish whose inputs have changed. The finish stage writes the GDS and the netlist beside its database, and ``flow/views.tcl`` writes the other views into ``build/flow/views``. None of the views is committed, and make rebuilds them from a checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - written by
+   * - GDS
+     - ``build/flow/finish/violin_rc.gds``
+     - finish stage, the routed DEF merged by KLayout with the kit's cell and SRAM layouts
+   * - netlist
+     - ``build/flow/finish/violin_rc.v``
+     - finish stage, without fill cells and without supply ports
+   * - LEF abstract
+     - ``build/flow/views/violin_rc.lef``
+     - ``write_abstract_lef``
+   * - Liberty timing models
+     - ``violin_rc_slow.lib``, ``violin_rc_typ.lib``, ``violin_rc_fast.lib``
+     - ``write_timing_model``, one OpenROAD session per corner
+   * - parasitics
+     - ``violin_rc_slow.spef``, ``violin_rc_typ.spef``, ``violin_rc_fast.spef``
+     - one extraction with the kit's rules, scaled per corner
+   * - constraints
+     - ``violin_rc_func.sdc``, ``violin_rc_shift.sdc``
+     - ``write_sdc`` in each mode, with the clock tree built
+   * - constraints of the models
+     - ``violin_rc_model.sdc``
+     - the func SDC without ``set_driving_cell``
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - corner
+     - standard cells
+     - SRAMs
+     - capacitance scale
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - 1.12
+   * - typ
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - 1.0
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - 0.88
+
+The GDS stream stops on a via of the DEF that it loses, on a cell without layout and on an orphan cell. The LEF abstract obstructs every layer that the block uses, Metal1 to TopMetal1, over the whole outline apart from the pins, so the chip routes over the block on TopMetal2 only.
+
+Each Liberty model is written in a session of its own, because with several corners loaded the model of one corner takes clock-to-output times from another. The models describe mode func. The model SDC leaves out ``set_driving_cell``, whose cell delay would otherwise be counted into every arc, so the chip times its own drivers into the model's inputs. Timing in shift mode at the chip level uses the netlist, the SPEF and the shift SDC.
+
+The kit's extraction rules hold the nominal model only. We extract once and scale the capacitance of the slow and fast files by the spread of the kit's extraction corners about nominal. Resistance stays nominal in all three files. The routed repair's functional setup figure (-2.497 ns) equals the sign-off command's own, so this extraction and scaling agree with the command's (run record First full sign-off run).
+
+The SDC files are written after the clock tree, so their clocks are propagated and every port delay refers to the register nearest the mean arrival (section Port budgets). That register changes with each layout, so an SDC belongs to the database that it was written from.
+
+Engineering changes
+-------------------
+
+The revisions eco_a and eco_b add ECO A and ECO B to the base (Violin-RC engineering changes). Each will be a script on the routed base database that leaves its macros, pins, grid and clock tree as they are, so everything above holds for them too, apart from figures measured on a layout. Their new flops will take existing clock leaves and scan chains, so the chain lengths of a revision will differ from the base. Once the layout of a revision exists, it gets the same set of views from its own finished database. So far both exist as RTL patches with bench runs, and neither has a layout or views.
+
+Status
+------
+
+The block is not signed off, and the figures in these notes are those of the finished database of commit 4312809 unless a section names another. For an integration these points are open:
+
+- Functional setup misses by 2.497 ns at the slow corner, recovery misses in both modes, and slew and capacitance exceed their limits on some pins (the targets table of the README). The models and SDC files of 4312809 describe that database, and their port arcs will move with the next routed pass.
+- Since 4312809 the RTL has gained clock gating of idle units (a244a1e), and synthesis keeps equal lane registers apart (6,513 flops, run synth_keepdc). Chain lengths, insertion delays and power figures will change with the next layout, and idle power is open at 0.306 of full load against 0.15 on 4312809.
+- The static drop was fed over the block's own TopMetal1 stripes (section Power). A drop with the chip's real feed has not been computed.
+- The DRC of the GDS took the SRAMs as the kit's black boxes and did not check density. The GDS holds no metal fill.
+- In the models of 4312809 the setup and hold checks at the inputs are single values with no input-slew index, so a slow input edge from the chip is not seen by the model. No run has compared the models with the timing of the netlist and SPEF.
