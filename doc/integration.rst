@@ -124,7 +124,7 @@ The functional interfaces keep their budgets in shift mode, where they are timed
 Resets
 ------
 
-``rst_core_n`` and ``rst_reg_n`` are active low. Each goes through a two-flop reset synchronizer on its own clock (``u_core_reset_sync`` on ``clk_core`` and ``u_reg_reset_sync`` on ``clk_reg``), which asserts the reset at once and releases it on the second clock edge after the pin rises. The chip can therefore drive either pin at any time with no relation to a clock, and either can be applied alone. The clock must run for a release to take effect.
+``rst_core_n`` and ``rst_reg_n`` are active low. Each goes through a two-flop reset synchronizer on its own clock (``u_core_reset_sync`` on ``clk_core`` and ``u_reg_reset_sync`` on ``clk_reg``), which asserts the reset at once and releases it on the second clock edge after the pin rises. In functional mode the chip can therefore drive either pin at any time with no relation to a clock, and either can be applied alone. The clock must run for a release to take effect.
 
 - ``clk_core`` must keep running through a register reset, because the register file relies on it to finish a load that is in flight.
 - The core reset seen from ``clk_reg`` passes a further two-stage synchronizer (``sync_bit``), like the handshake bits of the register channel.
@@ -272,7 +272,7 @@ Hand-off views
      - 1.32 V, -55 C
      - 0.88
 
-The GDS stream stops on a via of the DEF that it loses, on a cell without layout and on an orphan cell. The LEF abstract obstructs every layer that the block uses, Metal1 to TopMetal1, over the whole outline apart from the pins, so the chip routes over the block on TopMetal2 only.
+The stream to GDS fails if it loses any via of the DEF, or finds a cell without layout or an orphan cell. The LEF abstract obstructs every layer that the block uses, Metal1 to TopMetal1, over the whole outline apart from the pins, so the chip routes over the block on TopMetal2 only.
 
 Each Liberty model is written in a session of its own, because with several corners loaded the model of one corner takes clock-to-output times from another. The models describe mode func. The model SDC leaves out ``set_driving_cell``, whose cell delay would otherwise be counted into every arc, so the chip times its own drivers into the model's inputs. Timing in shift mode at the chip level uses the netlist, the SPEF and the shift SDC.
 
