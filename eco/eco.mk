@@ -1,0 +1,103 @@
+# LAYOUT ECOS
+# eco_a is made on the base's routed database and eco_b on eco_a's. ECO_BASE_STAGE picks the base database, finish
+# or route_repair (before fill).
+ECO_BASE_STAGE ?= finish
+ECO_THREADS ?= 4
+ECO_CELL_LIMIT ?= 300
+ECO_BUILD := build/eco
+ECO_OPENROAD := openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
+eco_sources := $(sort $(wildcard rtl/*.sv tb/*.sv)) flow/synth.tcl flow/settings.tcl eco/apply.sh eco/synth.sh
+eco_flow := flow/settings.tcl flow/common.tcl
+
+eco_base_db_eco_a := build/flow/$(ECO_BASE_STAGE)/violin_rc.odb
+eco_base_db_eco_b := $(ECO_BUILD)/eco_a/flow/finish/violin_rc.odb
+eco_patches_eco_a := eco/eco_a.patch
+eco_patches_eco_b := eco/eco_a.patch eco/eco_b.patch
+eco_runs_eco_a := eco_a_short_off eco_a_short_on eco_a_off_hull eco_a_zero_on
+eco_runs_eco_b := $(eco_runs_eco_a) eco_b_count eco_b_saturate
+
+.PHONY: eco_layout eco_a_layout eco_b_layout eco_signoff
+
+# One revision's rules: synthesis of the patched copy, the patch on the routed database, finish, timing, cell count,
+# scan shift and the design file that sign-off reads for the revision's bench.
+define eco_revision
+$(ECO_BUILD)/$(1)/flow/synth/violin_rc.v: $(eco_sources) $(eco_patches_$(1))
+	eco/synth.sh $(1)
+
+$(ECO_BUILD)/$(1)/flow/eco/synth.odb: $(ECO_BUILD)/$(1)/flow/synth/violin_rc.v eco/netlist.tcl
+	@mkdir -p $$(@D)
+	ECO_NETLIST=$$< ECO_NETLIST_DB=$$@ THREADS=$(ECO_THREADS) $(ECO_OPENROAD) eco/netlist.tcl > $$(@D)/netlist.log 2>&1 \
+	  || { tail -20 $$(@D)/netlist.log; exit 1; }
+
+$(ECO_BUILD)/$(1)/flow/route/violin_rc.odb: $(eco_base_db_$(1)) $(ECO_BUILD)/$(1)/flow/eco/synth.odb eco/patch.tcl $(eco_flow)
+	@mkdir -p $(ECO_BUILD)/$(1)/flow/eco
+	ECO_NAME=$(1) ECO_BASE=$(eco_base_db_$(1)) ECO_NETLIST_DB=$(ECO_BUILD)/$(1)/flow/eco/synth.odb \
+	  FLOW_BUILD=$(ECO_BUILD)/$(1)/flow THREADS=$(ECO_THREADS) \
+	  $(ECO_OPENROAD) eco/patch.tcl > $(ECO_BUILD)/$(1)/flow/eco/patch.log 2>&1 \
+	  || { tail -40 $(ECO_BUILD)/$(1)/flow/eco/patch.log; exit 1; }
+	@grep -h "^Endpoints\|^Changed\|^Built\|^Patch\|^Check\|^Clock\|^Scan" $(ECO_BUILD)/$(1)/flow/eco/patch.txt
+
+$(ECO_BUILD)/$(1)/flow/route_repair/violin_rc.odb: $(ECO_BUILD)/$(1)/flow/route/violin_rc.odb eco/antennas.tcl
+	@mkdir -p $$(@D)
+	FLOW_BUILD=$(ECO_BUILD)/$(1)/flow THREADS=$(ECO_THREADS) $(ECO_OPENROAD) eco/antennas.tcl > $$(@D)/antennas.log 2>&1 \
+	  || { tail -40 $$(@D)/antennas.log; exit 1; }
+	@grep -h "^Detailed route" $$(@D)/antennas.log
+
+$(ECO_BUILD)/$(1)/flow/finish/violin_rc.odb: $(ECO_BUILD)/$(1)/flow/route_repair/violin_rc.odb flow/finish.tcl
+	@mkdir -p $$(@D)
+	FLOW_BUILD=$(ECO_BUILD)/$(1)/flow THREADS=$(ECO_THREADS) $(ECO_OPENROAD) flow/finish.tcl > $$(@D)/finish.log 2>&1 \
+	  || { tail -40 $$(@D)/finish.log; exit 1; }
+
+$(ECO_BUILD)/$(1)/flow/timing/timing.txt: $(ECO_BUILD)/$(1)/flow/finish/violin_rc.odb eco/timing.tcl constraints/violin_rc.sdc
+	@mkdir -p $$(@D)
+	FLOW_BUILD=$(ECO_BUILD)/$(1)/flow THREADS=$(ECO_THREADS) $(ECO_OPENROAD) eco/timing.tcl > $$(@D)/timing.log 2>&1 \
+	  || { tail -40 $$(@D)/timing.log; exit 1; }
+	@cat $$@
+
+$(ECO_BUILD)/$(1)/cells.txt: $(eco_base_db_$(1)) $(ECO_BUILD)/$(1)/flow/finish/violin_rc.odb eco/count_cells.tcl
+	COUNT_BASE=$(eco_base_db_$(1)) COUNT_REVISION=$(ECO_BUILD)/$(1)/flow/finish/violin_rc.odb COUNT_REPORT=$$@.tmp \
+	  COUNT_LIMIT=$(ECO_CELL_LIMIT) $(ECO_OPENROAD) eco/count_cells.tcl > $(ECO_BUILD)/$(1)/count_cells.log 2>&1; \
+	  status=$$$$?; tail -2 $(ECO_BUILD)/$(1)/count_cells.log; test $$$$status -eq 0 && mv $$@.tmp $$@
+
+$(ECO_BUILD)/$(1)/scan/result.txt: $(ECO_BUILD)/$(1)/flow/finish/violin_rc.odb scripts/scan_shift.sh scripts/scan_shift.tcl
+	@mkdir -p $$(@D)
+	SCAN_NETLIST=$(ECO_BUILD)/$(1)/flow/finish/violin_rc.v SCAN_DIR=$(ECO_BUILD)/$(1)/scan THREADS=$(ECO_THREADS) \
+	  scripts/scan_shift.sh > $$@.tmp 2>&1 || { cat $$@.tmp; exit 1; }
+	@mv $$@.tmp $$@
+	@tail -1 $$@
+
+# The revision's bench: the patched sources, every base run and the revision's own runs, each with the revision's
+# case folder, where a case that the revision changes stands under the base run's name.
+$(ECO_BUILD)/$(1)/design.json: design.json eco/eco.mk $(ECO_BUILD)/$(1)/flow/synth/violin_rc.v
+	@rm -rf $(ECO_BUILD)/$(1)/cases
+	@mkdir -p $(ECO_BUILD)/$(1)/cases
+	@for run in $$$$(python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))') \
+	  $(eco_runs_$(1)); do \
+	  folder=tests/cases/$$$$run; \
+	  if [ -d tests/cases/$(1)_$$$$run ]; then folder=tests/cases/$(1)_$$$$run; fi; \
+	  test -d $$$$folder || { echo "no case folder $$$$folder"; exit 1; }; \
+	  ln -s $(CURDIR)/$$$$folder $(ECO_BUILD)/$(1)/cases/$$$$run; \
+	done
+	python3 -c 'import json, sys; \
+	  design = json.load(open("design.json")); folder = sys.argv[1]; cases = folder + "/cases"; \
+	  design["files"] = [folder + "/" + path for path in design["files"]]; \
+	  design["bench"]["files"] = [folder + "/" + path for path in design["bench"]["files"]]; \
+	  design["bench"]["data"] = [cases]; \
+	  design["bench"]["plusargs"] = [argument + " +cases=" + cases for argument in design["bench"]["plusargs"]]; \
+	  json.dump(design, open(folder + "/design.json", "w"), indent=2)' $(ECO_BUILD)/$(1)
+
+$(1)_layout: $(ECO_BUILD)/$(1)/flow/timing/timing.txt $(ECO_BUILD)/$(1)/cells.txt $(ECO_BUILD)/$(1)/scan/result.txt \
+  $(ECO_BUILD)/$(1)/design.json
+endef
+
+$(eval $(call eco_revision,eco_a))
+$(eval $(call eco_revision,eco_b))
+
+eco_layout: eco_a_layout eco_b_layout
+
+# Sign-off of both revisions, each in its own folder. Both run even when the first fails.
+eco_signoff: eco_layout
+	@status=0; \
+	signoff run signoff/violin_rc_eco_a.toml -j $(ECO_THREADS) --out build/signoff/eco_a || status=1; \
+	signoff run signoff/violin_rc_eco_b.toml -j $(ECO_THREADS) --out build/signoff/eco_b || status=1; \
+	exit $$status
