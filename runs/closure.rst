@@ -75,3 +75,47 @@ The placement stage had inserted 740 buffers in 564 nets for long wires. Legaliz
 The nets that join column cells in different bands (a rough count of nets that must run through the spine) were 595 after global placement, 750 after the tree without long-wire buffers and 820 with them. The long-wire buffers are therefore left out, and the reset tree's two lowest levels are grouped by band.
 
 In the v3 trial the repair rounds read -1.048, -2.270, -0.553 and -0.553 ns. The worst path left is inside lane 1, from ``read_slopes[48]`` (a ``sdfrbp_1`` driving 0.29 pF with a 1.51 ns slew, which cannot be upsized because every flop stays ``sdfrbp_1``) to ``selected_length[40]``, with the capture clock 0.4 ns earlier than the launch clock.
+
+Detailed route
+--------------
+
+The route stage took the repaired global route of 28f4530 to 0 markers and 0 antenna nets in 100 minutes at 8 threads. Markers by iteration were 36,583, 18,877, 17,699, 662, 71, 38, 38, 19, 3 and 0, then 33 antenna nets took a round of diodes and rerouting (1,706 markers down to 0), and one more net a second round. The wire length is 3.94 m.
+
+With extracted parasitics:
+
+.. code-block:: text
+
+   func  slow setup worst  -2.790 ns, total  -230.905 ns
+   func  fast hold  worst  -0.160 ns, total    -2.864 ns
+   shift slow setup worst   0.293 ns, total     0.000 ns
+   shift fast hold  worst  -0.160 ns, total    -2.844 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - extracted, before the routed repair
+     - first pass (a1b2c8b)
+     - second pass (28f4530)
+   * - func setup WNS
+     - -3.222 ns
+     - -2.790 ns
+   * - func setup TNS
+     - -516.3 ns
+     - -230.9 ns
+   * - shift setup WNS (the reset bypass)
+     - -0.159 ns
+     - +0.293 ns
+   * - fast hold WNS
+     - -0.107 ns
+     - -0.160 ns
+
+The reset tree closes recovery in both modes. Setup fell from -0.553 ns at global route to -2.790 ns, and the worst path is the one that global route showed, inside lane 1:
+
+.. code-block:: text
+
+     2    0.36    1.86    1.57    4.25 v u_window.g_lane[1].u_lane.read_slopes[16]$_DFF_PN0_/Q (sg13g2_sdfrbp_1)
+     1    0.34    3.11    2.35    7.79 v _65584_/Y (sg13g2_nand2_1)
+     1    0.03    1.13    1.76    9.55 ^ _65590_/Y (sg13g2_a221oi_1)
+                                 -2.79   slack (VIOLATED)
+
+``_65584_`` stands at (1,662.7, 430.9) um in the center band and ``_65590_`` at (1,669.9, 234.4) um in the lane 1 channel, with the lane 1 slope SRAM between them. The two gates are 196 um apart, but the net has to run through the spine, 590 um to the west, and back, so a ``nand2_1`` drives 0.34 pF. Placement split lane 1's compare logic across its SRAM row, because nothing in it knows that an SRAM row blocks Metal2 to Metal4. This is the cause that remains: every net from a lane channel to the center band, or between a far part of a band and its neighbour across an SRAM row, runs 1 to 1.5 mm through the spine. The fix is a register where such a signal leaves its channel, or a placement that keeps each lane's logic inside its channel.
