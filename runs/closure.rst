@@ -119,3 +119,17 @@ The reset tree closes recovery in both modes. Setup fell from -0.553 ns at globa
                                  -2.79   slack (VIOLATED)
 
 ``_65584_`` stands at (1,662.7, 430.9) um in the center band and ``_65590_`` at (1,669.9, 234.4) um in the lane 1 channel, with the lane 1 slope SRAM between them. The two gates are 196 um apart, but the net has to run through the spine, 590 um to the west, and back, so a ``nand2_1`` drives 0.34 pF. Placement split lane 1's compare logic across its SRAM row, because nothing in it knows that an SRAM row blocks Metal2 to Metal4. This is the cause that remains: every net from a lane channel to the center band, or between a far part of a band and its neighbour across an SRAM row, runs 1 to 1.5 mm through the spine. The fix is a register where such a signal leaves its channel, or a placement that keeps each lane's logic inside its channel.
+
+Repair on the routed database
+-----------------------------
+
+The route_repair stage read the extracted SPEF of each corner, fixed 114 slew and 105 capacitance violations with 33 buffers and 22 resized cells, resized 243 cells and swapped pins on 187 for setup, and inserted 187 hold buffers. Every rebuffering attempt for setup stopped again with ``RSZ-0075 makeBufferedNet failed`` (1,001 times), so setup was repaired by sizing alone. Legalization locked the 8,454 cells on the clock tree. The 1,925 nets of the 1,054 changed cells were routed again to 0 markers, but one antenna net (``u_window.g_lane[3].u_lane.commit_block[16]``, a cumulative ratio of 497 against 200) was left after two rounds of diodes.
+
+.. code-block:: text
+
+   func  slow setup worst  -2.718 ns, total  -165.459 ns
+   func  fast hold  worst   0.031 ns, total     0.000 ns
+   shift slow setup worst   0.209 ns, total     0.000 ns
+   shift fast hold  worst   0.031 ns, total     0.000 ns
+
+Sizing gained 0.07 ns on the worst path and 65 ns of TNS. The ``nand2_1`` that drives the 0.34 pF net across the lane 1 SRAM row needs a buffer in the spine, which the routed repair cannot insert.
