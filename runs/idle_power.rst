@@ -112,6 +112,21 @@ The fetch gate's enable register has no reset, because a flop that resets high m
 
 Before committing, the changed RTL ran all twelve bench runs (``FIGURE update_cycles 1680``), with port traces at every edge of both clocks identical to the frozen RTL's in every run, ``scripts/xcheck_reset.sh`` passed, and ``signoff run --only design,bench,mutants,coverage`` passed with the same six survivors as before. The flow through global placement with ``check_floorplan`` and the early sign-off passed too. Through the clock tree, with placement parasitics, the ratio came to 0.117 (6.00 mW idle, 51.08 mW at load), and 640 flops stay on the free-running clocks against 1,801 before. The routed flow has not been run on the changed RTL, so the 0.117 is an estimate, and functional setup after the tree read -0.015 ns there (from ``cfg_drain_cycles`` to ``drain_count`` behind the new gate) against +0.018 ns before.
 
+Routed database
+---------------
+
+On the finished database of 28f4530, which carries the RTL change, with the extracted SPEF at the typical corner, ``scripts/idle_power.sh`` passes:
+
+.. code-block:: text
+
+   run       window_ns             cells_mw    srams_mw  annotated
+   idle      18635-142194             6.634       0.042     1.0000
+   workload  1073441-1195729         54.657      30.558     1.0000
+   idle over full load, standard cells: ratio 0.1214, limit 0.15
+   IDLE_POWER PASS
+
+The ratio was 0.306 on the finished database of 4312809, before the change.
+
 Self-test
 ---------
 
@@ -120,6 +135,5 @@ Self-test
 Not checked
 -----------
 
-- No run with extracted parasitics yet.
 - The activity comes from a zero-delay simulation, so glitches are not counted.
 - The workload window is the bench's sustained load. The sign-off configuration's power table names no window, so the sign-off's own power figure is averaged over the whole run, including the first millisecond in which the window fills.
