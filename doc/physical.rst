@@ -379,8 +379,22 @@ Results
      - 0.347 / 0.065
      - 1.232 / 0.711
      - fail (``clk_core``)
+   * - finished, commit 28f4530, route_repair SPEF
+     - slow
+     - 2.287 / 1.350
+     - 1.268 / 0.165
+     - 1.090 / 0.162
+     - 2.278 / 1.429
+     - fail (``clk_core``)
+   * - finished, same run
+     - fast
+     - 1.014 / 0.564
+     - 0.573 / 0.067
+     - 0.507 / 0.065
+     - 1.072 / 0.723
+     - fail (``clk_core``)
 
-Every database misses the 0.346 ns target on ``clk_core`` at both corners, and ``clk_reg`` meets its 1.89 ns. With the placement estimate the spread stays within 0.1 ns of the target, and the clock tree of 28f4530 misses it by 0.021 ns at the slow corner and 0.001 ns at the fast one. Its global route moves the spread little (0.368 and 0.362 ns). The finished database of 4312809, routed from the global route of a1b2c8b, spreads more than twice as far at the slow corner as that global route, with the latest registers in lane 3 (``selected_length[31]`` at 3.058 ns). We have not yet separated the share of the reroute after the routed repair from that of extraction.
+Every database misses the 0.346 ns target on ``clk_core`` at both corners, and ``clk_reg`` meets its 1.89 ns. With the placement estimate the spread stays within 0.1 ns of the target, and the clock tree of 28f4530 misses it by 0.021 ns at the slow corner and 0.001 ns at the fast one. Its global route moves the spread little (0.368 and 0.362 ns). The finished database of 4312809, routed from the global route of a1b2c8b, spreads more than twice as far at the slow corner as that global route, with the latest registers in lane 3 (``selected_length[31]`` at 3.058 ns). We have not yet separated the share of the reroute after the routed repair from that of extraction. The finished database of 28f4530 repeats the pattern: 0.368 ns at its global route and 1.090 ns finished, with the latest register again in lane 3 (``selected_length[93]`` at 3.245 ns). Its routed repair locked every cell on the clock tree, so the growth comes from the detailed route of the clock leaves in the crowded spine and east center band, or from extraction, not from the repair.
 
 The skew does not cause the setup misses. On the finished database the register paths among the 20 worst have skews of -0.151 to +0.198 ns, and the worst path (-2.497 ns, lane 0 ``readout_select`` to ``lower_pair_sum``) sees -0.151 ns, which helps it. On the clock tree database of 28f4530 one of the 20 worst paths ends at an early tap, the store SRAM's ``A_DIN`` (skew +1.816 ns, slack +0.065 ns). An earlier tree put the search controller's ``datapath_clock_enable`` among them too (+1.629 ns, +0.285 ns). Such paths close at the tree stage, but they lose about a quarter of the cycle to the tree and will be the first to fail if it grows. At the global route of 28f4530 the 20 worst paths run from lane 1's ``read_slopes`` to its ``selected_length`` registers, with slacks down to -0.673 ns on the placement estimate and skews of +0.103 to +0.131 ns, so the tree costs them about a fifth of their miss.
 
