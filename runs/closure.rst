@@ -133,3 +133,62 @@ The route_repair stage read the extracted SPEF of each corner, fixed 114 slew an
    shift fast hold  worst   0.031 ns, total     0.000 ns
 
 Sizing gained 0.07 ns on the worst path and 65 ns of TNS. The ``nand2_1`` that drives the 0.34 pF net across the lane 1 SRAM row needs a buffer in the spine, which the routed repair cannot insert.
+
+Sign-off run
+------------
+
+The full ``signoff run --record`` on the finished database of 28f4530 ends SIGNOFF FAIL (runs/runs.csv row signoff_28f4530, runs/signoff.csv). Two checks failed outright: antenna, whose one net had no pending row when the run started, and record, whose pending row was stale once the run wrote runs/signoff.csv. Both rows are corrected, and ``signoff run --only antenna,record`` afterwards read the antenna check as OPEN (the record check cannot run without the other checks' figures). Every other miss is OPEN under its pending row. The project's own scripts ran on the same database beside it: the floorplan check, the four-state reset check, the scan shift through all eight chains and idle power pass, and the clock report fails its spread target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - first run (4312809)
+     - this run (28f4530)
+   * - func setup, slow
+     - -2.497 ns, 244 endpoints, TNS -195.5 ns
+     - -2.718 ns, 172 endpoints, TNS -165.5 ns
+   * - recovery
+     - func 2 endpoints (-1.160 ns), shift 460 (-0.715 ns)
+     - met in both modes
+   * - hold
+     - met
+     - met
+   * - slew over the limit (slow, typical, fast)
+     - 349, 35, 20 pins
+     - 261, 36, 14 pins
+   * - capacitance over the limit (slow, typical, fast)
+     - 116, 76, 39 pins
+     - 99, 71, 32 pins
+   * - clock pin slew at typical
+     - 2 pins, 381 ps
+     - 8 pins, 397 ps
+   * - port skew
+     - met
+     - one register (``engine_enable``), 1.78 ns from the mean
+   * - antenna nets
+     - 0
+     - 1
+   * - DRC, LVS
+     - 0, clean
+     - 0, clean
+   * - IR drop (VDD, VSS)
+     - 0.14%, 0.08%
+     - 0.08%, 0.12%
+   * - idle power ratio
+     - 0.306
+     - 0.1214
+   * - clock spread, ``clk_core`` 1st to 99th percentile (slow, fast)
+     - 0.826, 0.398 ns
+     - 1.090, 0.507 ns
+
+The port-skew miss is new. Since a244a1e the intake's ``engine_enable`` is set by ``rec_valid`` and ``rec_ready`` as well, so it is a port register, and as the enable register of the intake's clock gate the tree clocks it ahead of the gate, at 0.50 ns against a mean of 2.28 ns at the slow corner. Its clock pin needs about 1.7 ns of delay (the gate's enable path has more than 4 ns to spare), or the port term needs a register of its own.
+
+Local utilization in 40 um bins across the spine (x from 805 to 1,065 um, cells counted by their centers, fill left out) has a mean of 72.0%, a 90th percentile of 88.7% and a maximum of 101%, with 13 of 203 bins over 90%. The first run's finished database gives 71.0%, 87.1% and 99.5%, also with 13 bins over 90%.
+
+Not done
+--------
+
+- No RTL register where a lane signal leaves its channel, and no placement that keeps a lane's logic in its channel. Both are needed for setup.
+- The routed repair still cannot insert buffers on extracted parasitics. An engineering-change round that reads the SPEF and runs repair_design and repair_timing with an estimate of the changed nets was not tried.
+- The antenna net, the ``engine_enable`` clock delay and the clock leaf of lane 3 were not repaired on the routed database.

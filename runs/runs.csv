@@ -28,3 +28,4 @@ synth_keepdc,28f4530,6,synthesis,,,,,,619977,41517,-keepdc on every optimization
 route_28f4530,28f4530,6,detailed route,-2.790,-230.905,-0.160,0,0 markers,,41517,router 36583 18877 17699 662 71 38 38 19 3 0 markers by iteration; antenna repair 33 nets then 1 then clean; 100 min at 8 threads; shift setup +0.293 ns (recovery through the reset tree met); worst path splits lane 1 across its slope SRAM row
 route_repair_28f4530,28f4530,6,timing repair on the routed database,-2.718,-165.459,0.031,0,0 markers and 1 antenna net,,41517,33 buffers and 22 resized cells for slew and capacitance; 243 cells upsized and 187 pin swaps for setup; 187 hold buffers; 1001 rebuffering attempts failed (RSZ-0075); 8454 clock-tree cells locked; 1925 nets rerouted; shift setup +0.209 ns
 idle_power_28f4530,28f4530,6,idle power (finished database),,,,,,,41517,scripts/idle_power.sh with extracted typical SPEF: 6.634 mW idle and 54.657 mW at load in standard cells; ratio 0.1214 against 0.15; pass
+signoff_28f4530,28f4530,6,sign-off (finished database),-2.718,-165.5,0.031,0,0 (DRC and router),884135,41517,whole signoff run with --record in func and shift; SIGNOFF FAIL (antenna net without a pending row and a stale record row); 172 setup endpoints fail in func at slow; recovery met; 261 slew and 99 capacitance pins at slow; 8 clock pins over 150 ps; port skew of engine_enable; LVS clean; DRC 0; IR 0.12%; power 86.27 mW; idle ratio 0.1214 by scripts/idle_power.sh; clock spread 1.090 ns by scripts/clock_report.tcl

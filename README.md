@@ -4,18 +4,21 @@ Violin-RC is the rate controller and codestream builder of an HTJ2K (JPEG 2000 P
 
 ![finished layout](doc/images/layout.png)
 
-The design is not signed off. The first full pass reached GDS with a clean route, and the full `signoff run` on it ends SIGNOFF OPEN: every check that fails is listed in `signoff/pending` with its figure.
+The design is not signed off. The second full pass (commit 28f4530) reached GDS with a clean route, and the full `signoff run` on it ends SIGNOFF FAIL, only because the pending list it started with lacked a row for the one antenna net and still held a row for the record, which this run wrote. Both rows are corrected in `signoff/pending`, where the antenna check alone now reads OPEN; the full run was not repeated. Hold, recovery, idle power, IR drop, LVS, DRC and the function checks are met; setup in func at the slow corner, slew and capacitance, clock-pin slew, the port skew of one register, one antenna net and the clock tree's own spread target are not, and each stands in `signoff/pending` with its figure and cause.
 
 ## Targets
 
-Figures come from the full sign-off run on the finished database of commit 4312809 (the commands of `make signoff`, run side by side; runs/runs.csv row signoff_4312809 and the run record First full sign-off run) unless the run column names another.
+Figures come from the full sign-off run with `--record` on the finished database of commit 28f4530 and the project's own scripts on the same database (the commands of `make signoff`, run side by side; runs/runs.csv row signoff_28f4530, runs/signoff.csv, and the run record Timing closure, second routed pass) unless the run column names another.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup | 133 MHz (7.5 ns), slow corner, 0.23 ns uncertainty, 5% OCV | WNS -2.497 ns, 244 of 14,128 endpoints, TNS -195.5 ns (func) | sign-off slack | open |
-| recovery | same | -1.160 ns on 2 endpoints (func), -0.715 ns on 460 endpoints from `rst_core_n` under its 7.5 ns bound (shift) | sign-off slack | open |
-| hold | 0.05 ns uncertainty, fast corner | met in both modes (+0.025 ns in the flow's report) | sign-off slack | met |
-| clock pin slew | 150 ps at the typical corner | 381 ps on 2 of 6,485 pins (lane 3 `commit_block[47]`) | sign-off clocks | open |
+| core clock, setup | 133 MHz (7.5 ns), slow corner, 0.23 ns uncertainty, 5% OCV | WNS -2.718 ns, 172 of 14,185 endpoints, TNS -165.5 ns (func); shift met | sign-off slack | open |
+| recovery | same | met in both modes through the reset tree of flow/reset_tree.tcl (shift +0.209 ns in the flow's report) | sign-off slack | met |
+| hold | 0.05 ns uncertainty, fast corner | met in both modes (+0.031 ns in the flow's report) | sign-off slack | met |
+| clock pin slew | 150 ps at the typical corner | 397 ps on 8 of 6,513 pins (lane 3 `commit_block[47]` leaf) | sign-off clocks | open |
+| port skew | registers on port paths within 300 ps of the mean arrival | all but `u_block_path.u_intake.engine_enable`, the intake gate's enable register, at 0.50 ns against a mean of 2.28 ns (slow) | sign-off clocks | open |
+| clock spread | 0.346 ns, 1st to 99th percentile of `clk_core` arrivals (physical design note) | 1.090 ns slow, 0.507 ns fast; insertion 2.287 ns slow; `clk_reg` 0.162 ns | `scripts/clock_report.tcl` | open |
+| electrical | Liberty slew and capacitance, fanout 8 | slew over on 261, 36 and 14 pins (slow, typical, fast), capacitance over on 99, 71 and 32 | sign-off electrical | open |
 | register port and scan shift | 25 MHz, asynchronous to the core clock | constrained and excepted as specified | sign-off sdc, constrained, exceptions | met |
 | port budgets | records 2.8 ns, segments 4.1 in / 3.8 out, codestream 3.0, register port 18 | in the SDC from the mean clock arrival | sign-off sdc | met |
 | update cycles | 1,800 at most | 1,680 (THRESHOLDS 6) | bench `workload` | met |
@@ -24,17 +27,17 @@ Figures come from the full sign-off run on the finished database of commit 43128
 | macros | 794,900 um2 of SRAM | nine SRAMs, 794,932 um2 | sign-off macros | met |
 | utilization, shape | 46% at start, about 3:2 | 46.0%, aspect 1.605; core 1,849.92 x 1,152.90 um, die 1,870.08 x 1,175.58 um (2.198 mm2) | floorplan | met |
 | edges and layers | records west, segments north, codestream east, register port and scan south; signals Metal2 to Metal5, grid on Metal5 and TopMetal1 | all 330 pins on their edges and layers; nothing on TopMetal2 | `make check_floorplan`, sign-off routing | met |
-| routing | no marker, no antenna violation | 0 router markers, 0 antenna nets | sign-off routing, antenna | met |
-| static IR drop | 2.5% per rail | 0.14% on VDD, 0.08% on VSS at the workload's power, fed over the block's TopMetal1 straps | sign-off ir | met |
-| idle power | at most 15% of full load | 0.306 (17.56 mW idle, 57.31 mW at load, typical corner, extracted); 0.117 after the RTL change of a244a1e, on its clock-tree database with placement parasitics (estimate) | `scripts/idle_power.sh` | open |
-| scan | every chain shifts | eight chains (882 or 883 flops, 309 on clk_reg) pass | `scripts/scan_shift.sh` | met |
-| DRC, LVS | clean, no waiver | DRC 0 violations (SRAMs as the kit's black boxes, density not checked); LVS clean | sign-off drc, lvs | met |
-| power at the workload | reported | 88.85 mW, of which SRAMs 30.80 mW and clock network 23.86 mW | sign-off power | reported |
-| ECO A and ECO B | both revisions meet every target | RTL patches with bench runs; no layout yet | doc/eco.rst | open |
+| routing | no marker, no antenna violation | 0 router markers; 1 antenna net (lane 3 `commit_block[16]`, ratio 350 against 200) | sign-off routing, antenna | open |
+| static IR drop | 2.5% per rail | 0.08% on VDD, 0.12% on VSS at the workload's power, fed over the block's TopMetal1 straps | sign-off ir | met |
+| idle power | at most 15% of full load | 0.1214 (6.634 mW idle, 54.657 mW at load in standard cells, typical corner, extracted) | `scripts/idle_power.sh` | met |
+| scan | every chain shifts | eight chains (886 or 887 flops, 309 on clk_reg) pass on the final netlist | `scripts/scan_shift.sh` | met |
+| DRC, LVS | clean, no waiver | DRC 0 violations (SRAMs as the kit's black boxes, density not checked); LVS clean (SRAMs as the kit's black boxes) | sign-off drc, lvs | met |
+| power at the workload | reported | 86.27 mW, of which SRAMs 30.83 mW and clock network 22.83 mW | sign-off power | reported |
+| ECO A and ECO B | both revisions meet every target | RTL patches with bench runs on every revision; layout ECO scripts in eco/, not yet run on the database of 28f4530 | doc/eco.rst | open |
 
 The size is 41,517 logic cells rather than the planned 31,000, because THRESHOLDS 6 is the smallest value that meets the update limits in this architecture. The bench measured 1,680 cycles at 6 and 1,688 at 7, both with six passes. At 4 and 5 a search takes seven passes and at 3 eight, and each pass beyond six adds at least 249 cycles to the measured 1,680, which puts the update over its limit (1,800 cycles, or 2,150 at 3). No update was measured at 3 to 5, which needs a `workload` run on the RTL built at those values (Violin-RC specification, section Size).
 
-RTL freeze is declared at commit 2aff5b9. Since then the RTL has changed twice, each for a reason from a report: the THRESHOLDS default set to 6 (8c6a71d, synthesis size) and clock gating of the idle units (a244a1e, idle power 0.306 against 0.15 on the finished database). The routed figures above are from commit 4312809, before the second change, and the flow has not been rerun on it yet.
+RTL freeze is declared at commit 2aff5b9. Since then the RTL has changed twice, each for a reason from a report: the THRESHOLDS default set to 6 (8c6a71d, synthesis size) and clock gating of the idle units (a244a1e, idle power 0.306 against 0.15 on the finished database). The routed figures above are from commit 28f4530, which carries both changes.
 
 ## Layout of the repository
 
