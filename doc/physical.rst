@@ -463,3 +463,5 @@ Placement and the checks above have run on the complete RTL at THRESHOLDS = 6. A
 Global routing of that placement on Metal2 to Metal5, with the kit's tracks, leaves one global-route cell over capacity by one track at adjustments of 0.3 on Metal2 and Metal3 and 0.15 above, and none at 0.15 and 0.05, which the settings now use. The first outline, at an aspect of 1.5 with a 64 um south band and 127 um lane channels, overflowed in 1,215 cells, almost all of them over the lane 0 length SRAM (run record Global-route overflow of the first placement).
 
 After the clock tree, with each clock gate moved beside its enable register, the functional setup slack is +0.018 ns at the slow corner and the hold slack +0.041 ns at the fast corner. Global routing of that tree has no overflow, and one round of repair with global-route parasitics, legalized without cell padding, gives +0.025 ns setup and, after hold repair in both modes, -0.001 ns hold. The route stage takes that database to 0 router markers and 0 antenna nets, and the repair on the routed database to -2.497 ns functional setup and +0.025 ns hold with extracted parasitics. The loss between global route and extraction comes mostly from detours of the detailed router in the crowded spine (run record First clock tree and routing). The finished database streams to GDS, and the sign-off results stand in the README.
+
+The second pass (commit 28f4530) adds a balanced reset tree at placement, keeps equal lane registers apart in synthesis, scales each corner's wire estimate like its extraction and repairs at global route with a 0.3 ns setup margin. Global route has no overflow and reads -0.553 ns after repair. The detailed route has 0 markers, and with extracted parasitics after the routed repair functional setup is -2.718 ns, hold +0.031 ns, and recovery is met in both modes. The worst paths run between a lane channel and the center band, or between the far part of a band and its neighbour, across an SRAM row. Such nets run 1 to 1.5 mm through the spine, which placement does not foresee, so timing closure needs a register where a lane signal leaves its channel or a placement that keeps each lane inside its channel (run record Timing closure, second routed pass). A trial with long-wire buffers from placement on overflowed the spine, because legalization moved buffers placed on SRAMs across the rows.
