@@ -192,3 +192,11 @@ Not done
 - No RTL register where a lane signal leaves its channel, and no placement that keeps a lane's logic in its channel. Both are needed for setup.
 - The routed repair still cannot insert buffers on extracted parasitics. An engineering-change round that reads the SPEF and runs repair_design and repair_timing with an estimate of the changed nets was not tried.
 - The antenna net, the ``engine_enable`` clock delay and the clock leaf of lane 3 were not repaired on the routed database.
+
+Next run
+--------
+
+- Keep each lane's logic in its channel: either a register stage in the lane on every signal that leaves the channel (an RTL change after freeze, with turnaround and ``FIGURE update_cycles`` measured), or placement regions built from the lane's flops and their fan-in, judged by the count of nets that join column cells in different bands (595 after global placement here) and by setup at global route.
+- Delay the clock pin of ``engine_enable`` to the mean arrival after the tree, with an assertion or proof that the intake gate's enable still arrives in time.
+- Route the clock leaves before the signal nets, or with a non-default rule, and compare the spread at global route and after extraction.
+- Repair the last antenna net and the lane 3 leaf in a scripted stage on the routed database.
