@@ -7,6 +7,19 @@ read_constraints func
 set_dont_use $synth_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# BASE DIODES
+# The repair names its diodes ANTENNA_0, ANTENNA_1 and on in every session, and crashes when a name is taken
+# (signal 11 in RepairAntennas::setDiodeLoc). The base's diodes therefore carry other names while it runs, and the
+# new diodes take the revision's name afterwards.
+set block [ord::get_db_block]
+set held {}
+foreach inst [$block getInsts] {
+  if {[string match ANTENNA_* [$inst getName]]} {
+    lappend held $inst [$inst getName]
+    $inst rename held_[$inst getName]
+  }
+}
+
 # ANTENNAS
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
@@ -25,6 +38,18 @@ if {[file exists $out/drc.rpt]} {
   close $channel
 }
 puts "Detailed route: $markers markers, $antenna_nets antenna nets"
+
+set added 0
+foreach inst [$block getInsts] {
+  if {[string match ANTENNA_* [$inst getName]]} {
+    $inst rename $::env(ECO_NAME)_[string tolower [$inst getName]]
+    incr added
+  }
+}
+foreach {inst name} $held {
+  $inst rename $name
+}
+puts "Antenna diodes added: $added"
 
 # Written where flow/finish.tcl takes the routed, repaired database, so that the revision is finished as the base is.
 write_stage route_repair

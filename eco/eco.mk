@@ -39,7 +39,7 @@ $(ECO_BUILD)/$(1)/flow/route/violin_rc.odb: $(eco_base_db_$(1)) $(ECO_BUILD)/$(1
 
 $(ECO_BUILD)/$(1)/flow/route_repair/violin_rc.odb: $(ECO_BUILD)/$(1)/flow/route/violin_rc.odb eco/antennas.tcl
 	@mkdir -p $$(@D)
-	FLOW_BUILD=$(ECO_BUILD)/$(1)/flow THREADS=$(ECO_THREADS) $(ECO_OPENROAD) eco/antennas.tcl > $$(@D)/antennas.log 2>&1 \
+	ECO_NAME=$(1) FLOW_BUILD=$(ECO_BUILD)/$(1)/flow THREADS=$(ECO_THREADS) $(ECO_OPENROAD) eco/antennas.tcl > $$(@D)/antennas.log 2>&1 \
 	  || { tail -40 $$(@D)/antennas.log; exit 1; }
 	@grep -h "^Detailed route" $$(@D)/antennas.log
 
