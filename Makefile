@@ -180,3 +180,6 @@ doc_images: images
 
 clean_flow:
 	rm -rf $(FLOW_BUILD)
+
+# ENGINEERING CHANGES
+include eco/eco.mk

@@ -78,5 +78,6 @@ Other targets:
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC for hand-off |
 | `make signoff` | everything from a clean checkout to GDS, then the full sign-off and the project's own checks |
 | `make model` | regenerates the test cases from the reference model |
+| `make eco_layout`, `eco_signoff` | ECO A and ECO B on the routed base database (eco/eco.mk, doc/eco.rst) and their sign-off runs |
 
 `THREADS` (default 8) pins the thread count of every OpenROAD stage, so that runs repeat exactly.
