@@ -95,8 +95,10 @@ $(eval $(call eco_revision,eco_b))
 
 eco_layout: eco_a_layout eco_b_layout
 
-# Sign-off of both revisions, each in its own folder. Both run even when the first fails.
-eco_signoff: eco_layout
+# Sign-off of both revisions, each in its own folder. Both run even when the first fails, and whatever the cell count
+# gave.
+eco_signoff: $(ECO_BUILD)/eco_a/flow/finish/violin_rc.odb $(ECO_BUILD)/eco_b/flow/finish/violin_rc.odb \
+  $(ECO_BUILD)/eco_a/design.json $(ECO_BUILD)/eco_b/design.json
 	@status=0; \
 	signoff run signoff/violin_rc_eco_a.toml -j $(ECO_THREADS) --out build/signoff/eco_a || status=1; \
 	signoff run signoff/violin_rc_eco_b.toml -j $(ECO_THREADS) --out build/signoff/eco_b || status=1; \
