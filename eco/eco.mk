@@ -16,6 +16,11 @@ eco_patches_eco_b := eco/eco_a.patch eco/eco_b.patch
 eco_runs_eco_a := eco_a_short_off eco_a_short_on eco_a_off_hull eco_a_zero_on
 eco_runs_eco_b := $(eco_runs_eco_a) eco_b_count eco_b_saturate
 
+# A bench may have twelve runs, so sign-off's bench takes the revision's own runs and the base runs nearest the
+# change. The other base runs stand under [[extra_bench]] in the revision's configuration, and eco/bench.sh runs all.
+eco_bench_eco_a := $(eco_runs_eco_a) workload idle core_reset reg_reset budget_edge budget_zero budget_probes short_flush
+eco_bench_eco_b := $(eco_runs_eco_b) workload idle core_reset reg_reset budget_edge budget_zero
+
 .PHONY: eco_layout eco_a_layout eco_b_layout eco_signoff
 
 # One revision's rules: synthesis of the patched copy, the patch on the routed database, finish, timing, cell count,
@@ -66,8 +71,8 @@ $(ECO_BUILD)/$(1)/scan/result.txt: $(ECO_BUILD)/$(1)/flow/finish/violin_rc.odb s
 	@mv $$@.tmp $$@
 	@tail -1 $$@
 
-# The revision's bench: the patched sources, every base run and the revision's own runs, each with the revision's
-# case folder, where a case that the revision changes stands under the base run's name.
+# The revision's bench: the patched sources and the runs above, each with the revision's case folder, where a case
+# that the revision changes stands under the base run's name.
 $(ECO_BUILD)/$(1)/design.json: design.json eco/eco.mk $(ECO_BUILD)/$(1)/flow/synth/violin_rc.v
 	@rm -rf $(ECO_BUILD)/$(1)/cases
 	@mkdir -p $(ECO_BUILD)/$(1)/cases
@@ -83,8 +88,8 @@ $(ECO_BUILD)/$(1)/design.json: design.json eco/eco.mk $(ECO_BUILD)/$(1)/flow/syn
 	  design["files"] = [folder + "/" + path for path in design["files"]]; \
 	  design["bench"]["files"] = [folder + "/" + path for path in design["bench"]["files"]]; \
 	  design["bench"]["data"] = [cases]; \
-	  design["bench"]["plusargs"] = [argument + " +cases=" + cases for argument in design["bench"]["plusargs"]]; \
-	  json.dump(design, open(folder + "/design.json", "w"), indent=2)' $(ECO_BUILD)/$(1)
+	  design["bench"]["plusargs"] = ["+test=" + run + " +cases=" + cases for run in sys.argv[2:]]; \
+	  json.dump(design, open(folder + "/design.json", "w"), indent=2)' $(ECO_BUILD)/$(1) $(eco_bench_$(1))
 
 $(1)_layout: $(ECO_BUILD)/$(1)/flow/timing/timing.txt $(ECO_BUILD)/$(1)/cells.txt $(ECO_BUILD)/$(1)/scan/result.txt \
   $(ECO_BUILD)/$(1)/design.json
