@@ -99,13 +99,14 @@ what = "unread_input"
 names = ["reg_wdata[31]", "reg_wdata[30]", "reg_wdata[29]", "reg_wdata[28]", "reg_wdata[27]", "reg_wdata[26]"]
 reason = "no register has bits above 25"
 
-# ECO RUNS
-# The design file holds the twelve base runs, the most that one bench may have, so the revision's own runs stand here.
+# BASE RUNS BEYOND THE BENCH
+# A bench may have twelve runs. The revision's design file holds its own runs and the base runs nearest the change, and
+# these base runs stand here.
 [[extra_bench]]
 top = "violin_rc_tb"
 files = ["build/eco/eco_a/tb/segment_buffer_emulator.sv", "build/eco/eco_a/tb/violin_rc_tb.sv"]
-plusargs = ["+test=eco_a_short_off +cases=build/eco/eco_a/cases", "+test=eco_a_short_on +cases=build/eco/eco_a/cases",
-            "+test=eco_a_off_hull +cases=build/eco/eco_a/cases", "+test=eco_a_zero_on +cases=build/eco/eco_a/cases"]
+plusargs = ["+test=backpressure +cases=build/eco/eco_a/cases", "+test=latency +cases=build/eco/eco_a/cases",
+            "+test=misframe +cases=build/eco/eco_a/cases", "+test=precincts +cases=build/eco/eco_a/cases"]
 
 # FROZEN
 # Macros, pins and outline, the clock tree and the grid on TopMetal1 stay as in the base's routed database before

@@ -1,0 +1,145 @@
+include = "signoff/violin_rc.limits.toml"
+design = "build/eco/eco_b/design.json"
+patience = 3                 # 41,517 logic cells and nine SRAMs: the default time-outs are for small blocks
+
+[vars]
+flow = "build/eco/eco_b/flow"
+
+[files]
+synth = "$flow/synth/violin_rc.v"
+odb = "$flow/finish/violin_rc.odb"
+gds = "$flow/finish/violin_rc.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/violin_rc.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/violin_rc.sdc"]
+vars = { MODE = "shift" }
+
+# SHIFT-MODE PORTS
+# The functional ports keep their budgets in scan shift, where the SDC times them against the 40 ns clock.
+[[timing.port]]
+name = "rec_*"
+modes = ["shift"]
+input_ns = [0.0, 2.8]
+output_ns = [0.0, 2.8]
+
+[[timing.port]]
+name = "seg_*"
+modes = ["shift"]
+input_ns = [0.0, 4.1]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "cs_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+
+# MACROS
+# The kit's own Liberty views; the platform's copy of the 256x64 view gives A_DOUT a maximum capacitance that no net meets.
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+# POWER
+[power]
+workload = "test=workload"
+from_ns = "load_from_ns"       # the sustained part of the workload, as the run reports it
+to_ns = "load_to_ns"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are stitched after placement; functional mode holds the test inputs low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "each reset pin is released through its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "under test_mode the reset synchronizers are bypassed, so the tester drives every reset pin directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.channel_request", "u_register_file.core_acknowledge", "u_register_file.core_refused", "u_register_file.core_load_needed", "u_core_reset_sync.second_stage"]
+reason = "handshake bits of the register channel and the core reset seen from clk_reg, each through a sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.hold_*", "u_register_file.hold_keep_short", "u_register_file.core_read_data"]
+reason = "holding registers that change only while both answers are low, so they are stable whenever the other side samples them. ECO A's hold_keep_short reaches cfg_keep_short at a load in the same way"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[31]", "reg_wdata[30]", "reg_wdata[29]", "reg_wdata[28]", "reg_wdata[27]", "reg_wdata[26]"]
+reason = "no register has bits above 25"
+
+# BASE RUNS BEYOND THE BENCH
+# A bench may have twelve runs. The revision's design file holds its own runs and the base runs nearest the change, and
+# these base runs stand here.
+[[extra_bench]]
+top = "violin_rc_tb"
+files = ["build/eco/eco_b/tb/segment_buffer_emulator.sv", "build/eco/eco_b/tb/violin_rc_tb.sv"]
+plusargs = ["+test=backpressure +cases=build/eco/eco_b/cases", "+test=latency +cases=build/eco/eco_b/cases",
+            "+test=misframe +cases=build/eco/eco_b/cases", "+test=precincts +cases=build/eco/eco_b/cases",
+            "+test=short_flush +cases=build/eco/eco_b/cases", "+test=budget_probes +cases=build/eco/eco_b/cases"]
+
+# FROZEN
+# Macros, pins and outline, the clock tree and the grid on TopMetal1 stay as in eco_a's routed database before fill.
+# Metal5 also carries signal wires, so its stripes are not held here.
+[frozen]
+start = "build/eco/eco_a/flow/route_repair/violin_rc.odb"
+keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
+layers = ["TopMetal1", "TopVia1"]
+except = [
+  # new flops of ECO B, each on an existing clock leaf
+  "u_register_file.u_core_access.miss_count[0]$_DFFE_PN0P_",
+  "u_register_file.u_core_access.miss_count[1]$_DFFE_PN0P_",
+  "u_register_file.u_core_access.miss_count[2]$_DFFE_PN0P_",
+  "u_register_file.u_core_access.miss_count[3]$_DFFE_PN0P_",
+  "u_register_file.u_core_access.miss_count[4]$_DFFE_PN0P_",
+  "u_register_file.u_core_access.miss_count[5]$_DFFE_PN0P_",
+  "u_register_file.u_core_access.miss_count[6]$_DFFE_PN0P_",
+  "u_register_file.u_core_access.miss_count[7]$_DFFE_PN0P_", "u_register_file.u_core_access.miss_seen$_DFFE_PN0P_",
+  # gates that the patch left without loads, removed (run of 775f24f on eco_a's database)
+  "_48652_", "_48653_", "_61305_", "_61307_", "_62042_", "_62044_", "_62390_", "_62392_", "_62776_", "_62777_",
+  "_62851_", "_62852_", "_62853_", "_62854_", "_62855_", "_63232_", "_63234_", "_63961_", "_63963_", "_64680_",
+  "_64682_", "_64768_", "_64769_", "_64771_", "_65537_", "_65539_", "_66624_", "_66625_", "_72178_", "_72180_",
+  "_72181_", "_72184_", "_72186_", "_72188_", "_72191_", "_72193_", "_72194_", "_72197_", "_72199_", "_72200_",
+  "_72203_", "_72211_", "_72212_", "_72215_", "_72219_", "_72222_", "_72225_", "_72226_", "_72229_", "_72233_",
+  "_72294_", "_72295_", "_72299_", "eco_a_cell_347", "eco_a_cell_473", "place14313", "place17855",
+  # cells moved aside where a new flop found no free row space near a leaf, or beside new antenna diodes
+  "_71819_", "_71823_", "_71824_", "_71827_", "_71839_", "_73257_", "_74883_", "_74892_", "_75036_", "_75040_",
+  "_75041_", "_75049_", "_75054_", "_75057_", "_75058_", "_75061_", "_75062_", "_75064_", "_75065_", "_75066_",
+  "_75067_", "_75068_", "_75071_", "_75072_", "_75073_", "_75074_", "_75076_", "_75078_", "_75079_", "_75081_",
+  "_75083_", "_75085_", "_75086_", "_75090_", "_75091_", "_75092_", "_75093_", "_75369_", "_75393_", "_75522_",
+  "_75550_", "_75551_", "_75553_", "_75554_", "_75557_", "_75561_", "_75562_", "_75572_", "_75576_",
+  "eco_a_cell_696", "eco_a_cell_697", "hold20916", "hold21194", "place14932", "place18283", "place19923",
+  "place20081"
+]
+reason = "ECO B adds nine flops to existing clock leaves and removes the gates that its patch leaves without loads. Where no row had room for a new flop near its leaf, the base cells within 20 um moved aside, and the antenna repair moves a few neighbours of its diodes."
