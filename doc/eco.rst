@@ -331,3 +331,180 @@ Not done yet
 - Timing is not checked. ECO A adds one OR level between the slope compare and the length select of every row, and ECO B a path from the search controller to the register file.
 - The bench ran on RTL only, in Verilator. No gate-level, four-state or scan shift run has been made on an ECO netlist, and the sign-off mutants and coverage have not been run on the patched RTL.
 - Not tested at the ports: a LOAD that changes KEEP_SHORT while an update runs, a miss in the same core cycle as a read of 0x34, and a read of 0x34 dropped by a register reset. Their outcomes are stated in the interface note and rest on review of the RTL.
+
+Layout
+------
+
+Each revision is made on the routed database of the one before it. eco_a starts from the base's finished database (``build/flow/finish``, or ``build/flow/route_repair`` with ``ECO_BASE_STAGE=route_repair``), and eco_b from eco_a's. The script takes the revision's patched synthesis netlist as it comes and changes only what it must. Every base cell keeps its place, the clock tree gets no new buffer, and the new flops join existing clock leaves and scan chains.
+
+How it works
+~~~~~~~~~~~~
+
+The patched netlist is linked on its own (``eco/netlist.tcl``) and read beside the routed database (``eco/patch.tcl``). Register names match between the two, gate and net names do not, so the two netlists are compared by simulation. Every flop output, input port and macro or clock-gate output is a cut point and gets the same 2,048 random bits in both. In a quarter of the bits every cut point has the same probability of a one, and in the rest each bus draws its own, so that conditions such as twelve zero length bits with slopes below the threshold still occur. Each net of both netlists then has a signature, and a net of the patched netlist is new when its cone reaches a flop that the base lacks.
+
+An endpoint (the data or reset pin of a flop, a macro input, a clock-gate enable or an output port) has changed when its signatures differ or its patched cone is new. The changed logic is then mapped as follows.
+
+- Nets are visited backwards from the changed endpoints. A net whose loads all want the same new function is changed in place. Its driver keeps its place and takes the new versions of its inputs, where a new version is a new net whose signature with the new flops at zero equals the base net. With KEEP_SHORT at zero the patched netlist is the base design, so this match does not depend on how often the new logic is active in the patterns.
+- Where no input has a new version, one input may take a new net, or the nearest nets further down the cone that do have new versions take them, provided that no net in between has a load outside.
+- Otherwise the loads move to a new net. A new function is first sought as its old net combined by one gate with a net of the new logic alone (``kept[0] OR rescued`` is the typical case), then as a copy of the old net's cone from the nearest new versions, and only then copied gate by gate from the patched netlist. Old functions that the base lacks are taken as one gate over base nets where possible.
+- Gates left without loads are removed, with the antenna diodes on their nets.
+- The whole patched database is simulated again and every endpoint must equal the patched netlist, or the script stops.
+
+New flops are sg13g2_sdfrbp_1 cells with their own names. Each takes a leaf net under its own clock source (the port or the clock gate of the patched netlist) that drives fewer than eight sinks, and is placed in the nearest free row space of that leaf, 38 sites in one row. Where no leaf has such room within 600 um, the flop goes to the nearest leaf's sinks and the base cells within 20 um of it may move aside. It goes into the scan chain right after the nearest base flop on the same leaf, so both shift on one clock, and takes that flop's scan enable net. The chain record is ``flow/eco/chains.txt``. The other new cells are placed at the mean of the pins they connect to and legalized with every base cell locked, which is lifted afterwards.
+
+The new cells and the nets whose pins changed are then repaired for slew, capacitance and fanout (``repair_design``), with every other net and every base cell without a pin on a changed net set dont_touch, and legalized again. ``repair_timing`` is not run, because its moves stop on pins of dont_touch nets (ODB-0372).
+
+Every net whose pins changed loses its wires. An incremental global route and a detailed route follow, then up to three rounds of antenna repair and detailed route in a session of their own (``eco/antennas.tcl``), because a second repair round after the incremental route crashed in the diode placement. ``flow/finish.tcl`` then adds fill, connects the supplies and writes the DEF, netlist and GDS as for the base. ``eco/timing.tcl`` extracts parasitics and reports both modes.
+
+Running it
+~~~~~~~~~~
+
+``eco/eco.mk`` holds the rules, one set per revision. It needs nothing from the main Makefile.
+
+.. code-block:: text
+
+   make -f eco/eco.mk eco_a_layout            # synthesis of the patched copy, patch, antennas, finish, timing, count, scan shift
+   make -k -f eco/eco.mk eco_layout           # eco_a, then eco_b on eco_a's database
+   make -f eco/eco.mk eco_a_layout ECO_BASE_STAGE=route_repair
+   make -f eco/eco.mk eco_signoff             # sign-off of both revisions, whatever the cell count gave
+
+.. list-table::
+   :header-rows: 1
+
+   * - file in ``build/eco/REVISION``
+     - contents
+   * - ``flow/synth/violin_rc.v``
+     - patched synthesis netlist (files.synth)
+   * - ``flow/eco/patch.txt``, ``flow/eco/chains.txt``
+     - what the patch changed, clock leaves and chain insertions
+   * - ``flow/route``, ``flow/route_repair``
+     - routed database before and after the antenna rounds
+   * - ``flow/finish/violin_rc.{odb,def,v,gds}``
+     - finished database, netlist and GDS
+   * - ``flow/timing/timing*.txt``
+     - timing in func and shift with extracted parasitics
+   * - ``cells.txt``
+     - cells added, removed, moved and resized
+   * - ``scan/``
+     - scan shift simulation of the finished netlist
+   * - ``design.json``, ``cases/``
+     - the revision's bench for sign-off
+
+Cell count
+~~~~~~~~~~
+
+``eco/count_cells.tcl`` compares a revision's finished database with the database it was made from, by instance name, with fill and decap cells left out (the kit has no tap cells). It lists the cells added, removed, moved (other place or orientation) and resized (other master), with totals, in ``cells.txt``. It exits with 1 when more than ``COUNT_LIMIT`` cells (300 by default) are added or moved, and with 2 when a database is missing.
+
+Sign-off configurations
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/violin_rc_eco_a.toml`` and ``signoff/violin_rc_eco_b.toml`` include the same locked limits and carry the modes, ports, macros, crossings and allows of the base configuration. Their files are the revision's patched synthesis netlist, finished database and GDS. The bench is the revision's own. Make writes ``build/eco/REVISION/design.json`` with the patched sources and a case folder in which a case that the revision changes stands under the base run's name. A bench may have twelve runs, so the design file holds the revision's new runs and the base runs nearest the change (eco_a: workload, idle, core_reset, reg_reset, budget_edge, budget_zero, budget_probes, short_flush; eco_b: workload, idle, core_reset, reg_reset, budget_edge, budget_zero). The other base runs stand under ``[[extra_bench]]``, which sign-off uses for coverage and mutants only, and ``eco/bench.sh`` runs them all. ``hold_keep_short`` is listed with the other holding registers as a qualified crossing to ``cfg_keep_short``.
+
+The ``[frozen]`` table keeps pins, pin order, outline, clock tree and placement, and the wires on TopMetal1 and TopVia1, which carry only the power grid. Metal5 carries signal wires as well as grid stripes, so it cannot be held this way. eco_a is compared with the base's routed database before fill (``build/flow/route_repair``) and eco_b with eco_a's. The exceptions are listed by name with their reason: the new flops, which join existing clock leaves, the base cells that the patch removed, and the base cells moved beside new antenna diodes or aside for a new flop. The removed cells depend on the base database, so the lists hold for the run below and must be written again after the base changes.
+
+Results
+~~~~~~~
+
+We ran eco_a with the scripts of aeff754 on the finished base database of cac297e, and eco_b with those of 775f24f on eco_a's database, at THRESHOLDS 6 with four threads. The base itself stands at -2.718 ns of setup slack in func at the slow corner, +0.031 ns of hold at the fast corner, +0.209 ns of setup in shift, with 0 router markers and 0 antenna nets.
+
+.. code-block:: text
+
+   eco_a  Endpoints changed: 397 (40 seen in the patterns), added: 6, gone: 0
+   eco_a  Built: 64 base nets combined with new logic, 193 gates copied from the patched netlist, 4 base cones
+          copied, 37 old functions as one gate, 3 old inputs replaced by base nets
+   eco_a  Patch: 354 cells added (3 flops), 55 removed, 280 pins moved
+   eco_a  Check: all 15579 endpoints of the patched netlist agree
+   eco_a  Inserted 170 buffers in 150 nets.
+   eco_b  Endpoints changed: 22 (22 seen in the patterns), added: 18, gone: 0
+   eco_b  Patch: 153 cells added (9 flops), 57 removed, 40 pins moved
+   eco_b  Check: all 15597 endpoints of the patched netlist agree
+   eco_b  Inserted 19 buffers in 17 nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - from the patch
+     - repair buffers
+     - antenna diodes
+     - added
+     - removed
+     - moved
+     - resized
+     - added or moved
+   * - eco_a
+     - 354 (3 flops)
+     - 170
+     - 40
+     - 564
+     - 55
+     - 4
+     - 0
+     - 568, over 300
+   * - eco_b
+     - 153 (9 flops)
+     - 19
+     - 5
+     - 177
+     - 57
+     - 57
+     - 0
+     - 234
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - router markers
+     - antenna nets
+     - func setup (slow)
+     - func hold (fast)
+     - shift setup (slow)
+     - shift hold (fast)
+     - scan shift
+   * - base
+     - 0
+     - 0
+     - -2.718 ns
+     - 0.031 ns
+     - 0.209 ns
+     - 0.031 ns
+     - pass
+   * - eco_a
+     - 0
+     - 0
+     - -34.775 ns
+     - -0.125 ns
+     - -2.275 ns
+     - -0.125 ns
+     - pass, 8 chains
+   * - eco_b
+     - 0
+     - 0
+     - -37.311 ns
+     - -0.123 ns
+     - -4.811 ns
+     - -0.123 ns
+     - pass, 8 chains
+
+eco_b's figures are against eco_a's database, and its timing carries eco_a's paths. The four moved cells of eco_a sit beside new antenna diodes, which the antenna repair's own legalization puts in place. Two of eco_b's flops (``miss_count[7]``, ``miss_seen``) found no free row space within 600 um of a leaf, and the 57 base cells that eco_b moved made room for them or sit beside its new diodes. In both revisions the ``[frozen]`` check passes with its exceptions (8 of 8 items), and so do design and bench (``signoff run signoff/violin_rc_eco_b.toml --only frozen,design,bench``).
+
+The count was seen to fail on two inputs besides eco_a itself. eco_b with a limit of 5 exits with 1, and a missing revision database exits with 2:
+
+.. code-block:: text
+
+   COUNT_LIMIT=5 (eco_b against eco_a)
+   Cells: 177 added, 57 removed, 57 moved, 0 resized (base 53424, revision 53544)
+   count_cells: 234 cells added or moved, over the limit of 5
+   count_cells: missing database build/eco/eco_b/flow/finish/missing.odb
+
+What failed or was not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- eco_a adds or moves 568 cells against the limit of 300, and its setup slack in func is -34.775 ns (eco_b -37.311 ns, and -4.811 ns in shift, on the same paths). The patch alone is 354 cells, against the 220 to 245 that section ECO A counts for the change. Synthesis maps the changed lanes anew, so the old and new select logic seldom match gate by gate, and the logic that the patched netlist builds from other intermediate functions is copied with it. 170 buffers come from the repair, mostly for fanout where the patch adds loads to base nets, and 40 diodes from the antenna rounds.
+- The lane channels and the register file have no free row space where the new logic belongs, so new cells are legalized up to 80 um away and their nets run long. The worst path in func goes through ``eco_a_cell_177`` (sg13g2_nor4_1), which drives 0.54 pF with a slew of 13.7 ns after routing. The repair before routing works on placement estimates and did not see these nets as violations.
+- The register-file flops of ECO A found room only 413 and 465 um from the sinks of their clock leaves, and the late clock at ``hold_keep_short`` gives the hold miss of -0.125 ns (from ``control_keep_short``) in both modes. Five of ECO B's flops are 98 to 410 um from their leaves' sinks, and their skew has not been looked at.
+- eco_b was routed before the script destroyed the wires of base cells that moved aside. Its detailed route took 16 passes and 79 minutes to reach 0 markers, against 6 passes and 25 minutes for eco_a. Since 09751d3 the nets of every moved base cell are routed again as well. Sign-off's placement, routing and antenna checks pass on eco_b (``--only routing,antenna,placement``).
+- The match of the two netlists rests on 2,048 random patterns. Only 40 of the 397 changed endpoints of eco_a differ from the base in them, because the new logic is seldom active. Where new logic is matched by its value with the new flops at zero, the match holds at any activity, but the other choices do not have that guarantee. The proof that each finished netlist equals its patched synthesis is sign-off's equiv check, which has not been run.
+- The ``[frozen]`` exception lists name the cells removed in this run. They hold only for the base database of cac297e and must be written again from ``cells.txt`` after the base changes.
+- The sign-off of both revisions beyond frozen, design and bench (equivalence, timing, DRC, LVS and the rest) has not been run.
