@@ -505,6 +505,6 @@ What failed or was not checked
 - The lane channels and the register file have no free row space where the new logic belongs, so new cells are legalized up to 80 um away and their nets run long. The worst path in func goes through ``eco_a_cell_177`` (sg13g2_nor4_1), which drives 0.54 pF with a slew of 13.7 ns after routing. The repair before routing works on placement estimates and did not see these nets as violations.
 - The register-file flops of ECO A found room only 413 and 465 um from the sinks of their clock leaves, and the late clock at ``hold_keep_short`` gives the hold miss of -0.125 ns (from ``control_keep_short``) in both modes. Five of ECO B's flops are 98 to 410 um from their leaves' sinks, and their skew has not been looked at.
 - eco_b was routed before the script destroyed the wires of base cells that moved aside. Its detailed route took 16 passes and 79 minutes to reach 0 markers, against 6 passes and 25 minutes for eco_a. Since 09751d3 the nets of every moved base cell are routed again as well. Sign-off's placement, routing and antenna checks pass on eco_b (``--only routing,antenna,placement``).
-- The match of the two netlists rests on 2,048 random patterns. Only 40 of the 397 changed endpoints of eco_a differ from the base in them, because the new logic is seldom active. Where new logic is matched by its value with the new flops at zero, the match holds at any activity, but the other choices do not have that guarantee. The proof that each finished netlist equals its patched synthesis is sign-off's equiv check, which has not been run.
+- Neither finished netlist is equivalent to its patched synthesis. Sign-off's equiv check finds the next states of 59 of 6,520 registers different in eco_a (``selected_length`` and ``commit_block`` bits of all four lanes) and 54 of 6,529 in eco_b, among them ``miss_count[0]`` and ``miss_count[7]`` (``signoff run signoff/violin_rc_eco_b.toml --only equiv``, 75 s, points in ``equiv/points.txt``). The match of the two netlists rests on 2,048 random patterns, and only 40 of the 397 changed endpoints of eco_a differ from the base in them, because the new logic is seldom active. New versions matched by their value with the new flops at zero hold at any activity, but a base net taken for a new input, a cone taken further down and a base net reused for an old function rest on the patterns alone, and some of them are wrong in states that the patterns do not reach. The check at the end of the patch passes for the same reason. Each such choice needs a proof of its own cone, or the cone of a failing register must be copied whole, before the layouts can be used.
 - The ``[frozen]`` exception lists name the cells removed in this run. They hold only for the base database of cac297e and must be written again from ``cells.txt`` after the base changes.
-- The sign-off of both revisions beyond frozen, design and bench (equivalence, timing, DRC, LVS and the rest) has not been run.
+- The rest of the sign-off of both revisions (timing, DRC, LVS, power and the others) has not been run.
