@@ -325,9 +325,7 @@ Every base flop keeps its instance name in both netlists (``eco/flop_names.sh``)
 Not done yet
 ------------
 
-- The layout ECO scripts on the routed database, their placement of the new flops on existing clock leaves and scan chains, and the cell count that they add or move.
-- Equivalence of each ECO netlist with its patched RTL, and the sign-off configurations of eco_a and eco_b with their [frozen] tables. A make target that applies the patches is also missing.
-- ``hold_keep_short`` to ``cfg_keep_short`` is a new qualified crossing, which the eco_a configuration must list beside the other snapshot bits.
+- A layout that passes: equivalence fails on both revisions and eco_a is over the cell limit (section Layout).
 - Timing is not checked. ECO A adds one OR level between the slope compare and the length select of every row, and ECO B a path from the search controller to the register file.
 - The bench ran on RTL only, in Verilator. No gate-level, four-state or scan shift run has been made on an ECO netlist, and the sign-off mutants and coverage have not been run on the patched RTL.
 - Not tested at the ports: a LOAD that changes KEEP_SHORT while an update runs, a miss in the same core cycle as a read of 0x34, and a read of 0x34 dropped by a register reset. Their outcomes are stated in the interface note and rest on review of the RTL.
