@@ -1,15 +1,24 @@
 # LAYOUT ECOS
-# eco_a is made on the base's routed database and eco_b on eco_a's. ECO_BASE_STAGE picks the base database, finish
-# or route_repair (before fill).
+# eco_a is made on the base's routed database and eco_b on eco_a's. ECO_BASE_DB names the base database, by default
+# the flow's finished one (ECO_BASE_STAGE=route_repair takes it before fill).
 ECO_BASE_STAGE ?= finish
+ECO_BASE_DB ?= build/flow/$(ECO_BASE_STAGE)/violin_rc.odb
 ECO_THREADS ?= 4
 ECO_CELL_LIMIT ?= 300
 ECO_BUILD := build/eco
 ECO_OPENROAD := openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 eco_sources := $(sort $(wildcard rtl/*.sv tb/*.sv)) flow/synth.tcl flow/settings.tcl eco/apply.sh eco/synth.sh
-eco_flow := flow/settings.tcl flow/common.tcl
+eco_flow := flow/settings.tcl flow/common.tcl constraints/violin_rc.sdc
 
-eco_base_db_eco_a := build/flow/$(ECO_BASE_STAGE)/violin_rc.odb
+# A step runs again only when the hash of its inputs' contents changes, as the base flow's stages do. The stamp
+# keeps its date while the hash is equal.
+define eco_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+eco_base_db_eco_a := $(ECO_BASE_DB)
 eco_base_db_eco_b := $(ECO_BUILD)/eco_a/flow/finish/violin_rc.odb
 eco_patches_eco_a := eco/eco_a.patch
 eco_patches_eco_b := eco/eco_a.patch eco/eco_b.patch
@@ -21,51 +30,72 @@ eco_runs_eco_b := $(eco_runs_eco_a) eco_b_count eco_b_saturate
 eco_bench_eco_a := $(eco_runs_eco_a) workload idle core_reset reg_reset budget_edge budget_zero budget_probes short_flush
 eco_bench_eco_b := $(eco_runs_eco_b) workload idle core_reset reg_reset budget_edge budget_zero
 
-.PHONY: eco_layout eco_a_layout eco_b_layout eco_signoff
+.PHONY: eco_layout eco_a_layout eco_b_layout eco_signoff FORCE
 
 # One revision's rules: synthesis of the patched copy, the patch on the routed database, finish, timing, cell count,
 # scan shift and the design file that sign-off reads for the revision's bench.
 define eco_revision
-$(ECO_BUILD)/$(1)/flow/synth/violin_rc.v: $(eco_sources) $(eco_patches_$(1))
+$(ECO_BUILD)/$(1)/flow/synth/inputs.sha: FORCE
+	$$(call eco_stamp,$(eco_sources) $(eco_patches_$(1)),THRESHOLDS=$$(or $$(THRESHOLDS),6) $$(shell yosys -V))
+
+$(ECO_BUILD)/$(1)/flow/synth/violin_rc.v: $(ECO_BUILD)/$(1)/flow/synth/inputs.sha
 	eco/synth.sh $(1)
 
-$(ECO_BUILD)/$(1)/flow/eco/synth.odb: $(ECO_BUILD)/$(1)/flow/synth/violin_rc.v eco/netlist.tcl
-	@mkdir -p $$(@D)
-	ECO_NETLIST=$$< ECO_NETLIST_DB=$$@ THREADS=$(ECO_THREADS) $(ECO_OPENROAD) eco/netlist.tcl > $$(@D)/netlist.log 2>&1 \
-	  || { tail -20 $$(@D)/netlist.log; exit 1; }
+$(ECO_BUILD)/$(1)/flow/eco/netlist.sha: $(ECO_BUILD)/$(1)/flow/synth/violin_rc.v FORCE
+	$$(call eco_stamp,$(ECO_BUILD)/$(1)/flow/synth/violin_rc.v eco/netlist.tcl $(eco_flow),$$(shell openroad -version))
 
-$(ECO_BUILD)/$(1)/flow/route/violin_rc.odb: $(eco_base_db_$(1)) $(ECO_BUILD)/$(1)/flow/eco/synth.odb eco/patch.tcl $(eco_flow)
+$(ECO_BUILD)/$(1)/flow/eco/synth.odb: $(ECO_BUILD)/$(1)/flow/eco/netlist.sha
+	@mkdir -p $$(@D)
+	ECO_NETLIST=$(ECO_BUILD)/$(1)/flow/synth/violin_rc.v ECO_NETLIST_DB=$$@ THREADS=$(ECO_THREADS) \
+	  $(ECO_OPENROAD) eco/netlist.tcl > $$(@D)/netlist.log 2>&1 || { tail -20 $$(@D)/netlist.log; exit 1; }
+
+$(ECO_BUILD)/$(1)/flow/eco/inputs.sha: $(eco_base_db_$(1)) $(ECO_BUILD)/$(1)/flow/eco/synth.odb FORCE
+	$$(call eco_stamp,$(eco_base_db_$(1)) $(ECO_BUILD)/$(1)/flow/eco/synth.odb eco/patch.tcl $(eco_flow),$$(shell openroad -version) $$(shell z3 --version))
+
+$(ECO_BUILD)/$(1)/flow/route/violin_rc.odb: $(ECO_BUILD)/$(1)/flow/eco/inputs.sha
 	@mkdir -p $(ECO_BUILD)/$(1)/flow/eco
 	ECO_NAME=$(1) ECO_BASE=$(eco_base_db_$(1)) ECO_NETLIST_DB=$(ECO_BUILD)/$(1)/flow/eco/synth.odb \
 	  FLOW_BUILD=$(ECO_BUILD)/$(1)/flow THREADS=$(ECO_THREADS) \
 	  $(ECO_OPENROAD) eco/patch.tcl > $(ECO_BUILD)/$(1)/flow/eco/patch.log 2>&1 \
 	  || { tail -40 $(ECO_BUILD)/$(1)/flow/eco/patch.log; exit 1; }
-	@grep -h "^Endpoints\|^Changed\|^Built\|^Patch\|^Check\|^Clock\|^Scan" $(ECO_BUILD)/$(1)/flow/eco/patch.txt
+	@grep -h "^Endpoints\|^Changed\|^Built\|^Fanout\|^Patch\|^Proofs\|^Check\|^Clock\|^Scan\|^Repair\|^Moved" \
+	  $(ECO_BUILD)/$(1)/flow/eco/patch.txt
 
-$(ECO_BUILD)/$(1)/flow/route_repair/violin_rc.odb: $(ECO_BUILD)/$(1)/flow/route/violin_rc.odb eco/antennas.tcl
-	@mkdir -p $$(@D)
+$(ECO_BUILD)/$(1)/flow/route_repair/inputs.sha: $(ECO_BUILD)/$(1)/flow/route/violin_rc.odb FORCE
+	$$(call eco_stamp,$(ECO_BUILD)/$(1)/flow/route/violin_rc.odb eco/antennas.tcl $(eco_flow))
+
+$(ECO_BUILD)/$(1)/flow/route_repair/violin_rc.odb: $(ECO_BUILD)/$(1)/flow/route_repair/inputs.sha
 	ECO_NAME=$(1) FLOW_BUILD=$(ECO_BUILD)/$(1)/flow THREADS=$(ECO_THREADS) $(ECO_OPENROAD) eco/antennas.tcl > $$(@D)/antennas.log 2>&1 \
 	  || { tail -40 $$(@D)/antennas.log; exit 1; }
-	@grep -h "^Detailed route" $$(@D)/antennas.log
+	@grep -h "^Detailed route\|^Antenna diodes" $$(@D)/antennas.log
 
-$(ECO_BUILD)/$(1)/flow/finish/violin_rc.odb: $(ECO_BUILD)/$(1)/flow/route_repair/violin_rc.odb flow/finish.tcl
-	@mkdir -p $$(@D)
-	FLOW_BUILD=$(ECO_BUILD)/$(1)/flow THREADS=$(ECO_THREADS) $(ECO_OPENROAD) flow/finish.tcl > $$(@D)/finish.log 2>&1 \
-	  || { tail -40 $$(@D)/finish.log; exit 1; }
+$(ECO_BUILD)/$(1)/flow/finish/inputs.sha: $(ECO_BUILD)/$(1)/flow/route_repair/violin_rc.odb FORCE
+	$$(call eco_stamp,$(ECO_BUILD)/$(1)/flow/route_repair/violin_rc.odb flow/finish.tcl $(eco_flow))
 
-$(ECO_BUILD)/$(1)/flow/timing/timing.txt: $(ECO_BUILD)/$(1)/flow/finish/violin_rc.odb eco/timing.tcl constraints/violin_rc.sdc
-	@mkdir -p $$(@D)
+$(ECO_BUILD)/$(1)/flow/finish/violin_rc.odb: $(ECO_BUILD)/$(1)/flow/finish/inputs.sha
+	FINISH_STAGE=route_repair FLOW_BUILD=$(ECO_BUILD)/$(1)/flow THREADS=$(ECO_THREADS) $(ECO_OPENROAD) flow/finish.tcl \
+	  > $$(@D)/finish.log 2>&1 || { tail -40 $$(@D)/finish.log; exit 1; }
+
+$(ECO_BUILD)/$(1)/flow/timing/inputs.sha: $(ECO_BUILD)/$(1)/flow/finish/violin_rc.odb FORCE
+	$$(call eco_stamp,$(ECO_BUILD)/$(1)/flow/finish/violin_rc.odb eco/timing.tcl $(eco_flow))
+
+$(ECO_BUILD)/$(1)/flow/timing/timing.txt: $(ECO_BUILD)/$(1)/flow/timing/inputs.sha
 	FLOW_BUILD=$(ECO_BUILD)/$(1)/flow THREADS=$(ECO_THREADS) $(ECO_OPENROAD) eco/timing.tcl > $$(@D)/timing.log 2>&1 \
 	  || { tail -40 $$(@D)/timing.log; exit 1; }
 	@cat $$@
 
-$(ECO_BUILD)/$(1)/cells.txt: $(eco_base_db_$(1)) $(ECO_BUILD)/$(1)/flow/finish/violin_rc.odb eco/count_cells.tcl
+$(ECO_BUILD)/$(1)/count.sha: $(eco_base_db_$(1)) $(ECO_BUILD)/$(1)/flow/finish/violin_rc.odb FORCE
+	$$(call eco_stamp,$(eco_base_db_$(1)) $(ECO_BUILD)/$(1)/flow/finish/violin_rc.odb eco/count_cells.tcl,$(ECO_CELL_LIMIT))
+
+$(ECO_BUILD)/$(1)/cells.txt: $(ECO_BUILD)/$(1)/count.sha
 	COUNT_BASE=$(eco_base_db_$(1)) COUNT_REVISION=$(ECO_BUILD)/$(1)/flow/finish/violin_rc.odb COUNT_REPORT=$$@.tmp \
 	  COUNT_LIMIT=$(ECO_CELL_LIMIT) $(ECO_OPENROAD) eco/count_cells.tcl > $(ECO_BUILD)/$(1)/count_cells.log 2>&1; \
 	  status=$$$$?; tail -2 $(ECO_BUILD)/$(1)/count_cells.log; test $$$$status -eq 0 && mv $$@.tmp $$@
 
-$(ECO_BUILD)/$(1)/scan/result.txt: $(ECO_BUILD)/$(1)/flow/finish/violin_rc.odb scripts/scan_shift.sh scripts/scan_shift.tcl
-	@mkdir -p $$(@D)
+$(ECO_BUILD)/$(1)/scan/inputs.sha: $(ECO_BUILD)/$(1)/flow/finish/violin_rc.odb FORCE
+	$$(call eco_stamp,$(ECO_BUILD)/$(1)/flow/finish/violin_rc.v scripts/scan_shift.sh scripts/scan_shift.tcl)
+
+$(ECO_BUILD)/$(1)/scan/result.txt: $(ECO_BUILD)/$(1)/scan/inputs.sha
 	SCAN_NETLIST=$(ECO_BUILD)/$(1)/flow/finish/violin_rc.v SCAN_DIR=$(ECO_BUILD)/$(1)/scan THREADS=$(ECO_THREADS) \
 	  scripts/scan_shift.sh > $$@.tmp 2>&1 || { cat $$@.tmp; exit 1; }
 	@mv $$@.tmp $$@
