@@ -434,12 +434,24 @@ Flow
    * - cts
      - flow/cts.tcl
      - clock tree, constraints read again, setup and hold repair
+   * - global_route
+     - flow/global_route.tcl
+     - global route, setup repair on its parasitics, antenna diodes
    * - route
      - flow/route.tcl
-     - global route, antennas, detailed route
+     - detailed route, antennas, extraction
+   * - route_eco
+     - flow/route_eco.tcl
+     - buffers beside the drivers of long nets on the slowest extracted paths, second global and detailed route
+   * - route_repair
+     - flow/route_repair.tcl
+     - electrical, setup and hold repair on extracted parasitics, incremental reroute
    * - finish
      - flow/finish.tcl
      - fill, netlist, DEF, GDS
+   * - views
+     - flow/views.tcl
+     - LEF abstract, Liberty models, SPEF and SDC for the chip
    * - check_floorplan
      - scripts/check_floorplan.tcl
      - floorplan and scan targets on the globally placed design
