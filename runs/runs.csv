@@ -29,5 +29,5 @@ route_28f4530,28f4530,6,detailed route,-2.790,-230.905,-0.160,0,0 markers,,41517
 route_repair_28f4530,28f4530,6,timing repair on the routed database,-2.718,-165.459,0.031,0,0 markers and 1 antenna net,,41517,33 buffers and 22 resized cells for slew and capacitance; 243 cells upsized and 187 pin swaps for setup; 187 hold buffers; 1001 rebuffering attempts failed (RSZ-0075); 8454 clock-tree cells locked; 1925 nets rerouted; shift setup +0.209 ns
 idle_power_28f4530,28f4530,6,idle power (finished database),,,,,,,41517,scripts/idle_power.sh with extracted typical SPEF: 6.634 mW idle and 54.657 mW at load in standard cells; ratio 0.1214 against 0.15; pass
 signoff_28f4530,28f4530,6,sign-off (finished database),-2.718,-165.5,0.031,0,0 (DRC and router),884135,41517,whole signoff run with --record in func and shift; SIGNOFF FAIL (antenna net without a pending row and a stale record row); 172 setup endpoints fail in func at slow; recovery met; 261 slew and 99 capacitance pins at slow; 8 clock pins over 150 ps; port skew of engine_enable; LVS clean; DRC 0; IR 0.12%; power 86.27 mW; idle ratio 0.1214 by scripts/idle_power.sh; clock spread 1.090 ns by scripts/clock_report.tcl
-gp_trial_fences,6f1221b,6,global placement,,,,,,,41517,scratch variant of the flow of 28f4530 with each lane's registers and their exclusive fan-in (3523 to 3985 cells) fenced into the lane channel for global placement; the placer counted every SRAM as fixed area inside each fence (region utilization -11% and -10%; target density set to -0.09) and its penalty grew to 1e+20 without the overflow falling from 1.12; stopped; not in the flow
-route_eco_trial_incremental,6f1221b,6,buffering on the routed database,,,,641,,,41517,scratch variant: 112 buffers and 79 upsized buffers on the long nets of failing paths of the routed repair of 28f4530 then an incremental reroute of 1815 nets; global route overflow 641 (Metal4 353 Metal2 185); detailed route stuck at 393 to 570 markers (Metal4 shorts) from the 4th to the 29th iteration; stopped
+gp_trial_fences,ad891ec,6,global placement,,,,,,,41517,scratch variant of the flow of 28f4530 with each lane's registers and their exclusive fan-in (3523 to 3985 cells) fenced into the lane channel for global placement; the placer counted every SRAM as fixed area inside each fence (region utilization -11% and -10%; target density set to -0.09) and its penalty grew to 1e+20 without the overflow falling from 1.12; stopped; not in the flow
+route_eco_trial_incremental,ad891ec,6,buffering on the routed database,,,,641,,,41517,scratch variant: 112 buffers and 79 upsized buffers on the long nets of failing paths of the routed repair of 28f4530 then an incremental reroute of 1815 nets; global route overflow 641 (Metal4 353 Metal2 185); detailed route stuck at 393 to 570 markers (Metal4 shorts) from the 4th to the 29th iteration; stopped
