@@ -396,7 +396,7 @@ Results
 
 Every database misses the 0.346 ns target on ``clk_core`` at both corners, and ``clk_reg`` meets its 1.89 ns. With the placement estimate the spread stays within 0.1 ns of the target, and the clock tree of 28f4530 misses it by 0.021 ns at the slow corner and 0.001 ns at the fast one. Its global route moves the spread little (0.368 and 0.362 ns). The finished database of 4312809, routed from the global route of a1b2c8b, spreads more than twice as far at the slow corner as that global route, with the latest registers in lane 3 (``selected_length[31]`` at 3.058 ns). We have not yet separated the share of the reroute after the routed repair from that of extraction. The finished database of 28f4530 repeats the pattern: 0.368 ns at its global route and 1.090 ns finished, with the latest register again in lane 3 (``selected_length[93]`` at 3.245 ns). Its routed repair locked every cell on the clock tree, so the growth comes from the detailed route of the clock leaves in the crowded spine and east center band, or from extraction, not from the repair.
 
-The late arrivals come from lane 3's own tree. Placement put part of lane 3's registers in the center band, below the lane's length SRAM, so branch nets of the lane's gated clock join leaf buffers in the lane channel with leaf buffers in the center band. The detailed router can only take such a net round the SRAM row through the spine. On the routed repair's database of 28f4530, ``clknet_4_8__leaf_u_window_g_lane3_u_lane_u_clock_gate_u_cell_root_clk20354`` drives one leaf buffer at (1,692, 741) um and three at (1,673 to 1,685, 524 to 562) um, a bounding box of 327 um, and is routed over about 1.9 mm of Metal4 and Metal5 by way of x = 949 um, with 450 fF extracted at the slow corner. The ten clock nets with the most capacitance (329 to 458 fF) all serve lane 3, lane 1 or the intake in this way. Global routing spreads such a net over the gcells of its bounding box and does not see the detour, which is why the spread only grows after the detailed route. The remedy is the same as for setup: a lane's registers must stay in their channel.
+The late arrivals come from lane 3's own tree. Placement put part of lane 3's registers in the center band, below the lane's length SRAM, so branch nets of the lane's gated clock join leaf buffers in the lane channel with leaf buffers in the center band. The detailed router can only take such a net round the SRAM row through the spine. On the routed repair's database of 28f4530, ``clknet_4_8__leaf_u_window_g_lane3_u_lane_u_clock_gate_u_cell_root_clk20354`` drives one leaf buffer at (1,692, 741) um and three at (1,673 to 1,685, 524 to 562) um, a bounding box of 327 um, and is routed over about 1.9 mm of Metal4 and Metal5 by way of x = 949 um, with 450 fF extracted at the slow corner. Of the ten clock nets with the most capacitance (337 to 458 fF), eight serve lane 3, one lane 1 and one the intake, each with a bounding box under 370 um. We read the route of the net above only. Global routing spreads such a net over the gcells of its bounding box and does not see the detour, which is why the spread only grows after the detailed route. The remedy is the same as for setup: a lane's registers must stay in their channel.
 
 The skew does not cause the setup misses. On the finished database the register paths among the 20 worst have skews of -0.151 to +0.198 ns, and the worst path (-2.497 ns, lane 0 ``readout_select`` to ``lower_pair_sum``) sees -0.151 ns, which helps it. On the clock tree database of 28f4530 one of the 20 worst paths ends at an early tap, the store SRAM's ``A_DIN`` (skew +1.816 ns, slack +0.065 ns). An earlier tree put the search controller's ``datapath_clock_enable`` among them too (+1.629 ns, +0.285 ns). Such paths close at the tree stage, but they lose about a quarter of the cycle to the tree and will be the first to fail if it grows. At the global route of 28f4530 the 20 worst paths run from lane 1's ``read_slopes`` to its ``selected_length`` registers, with slacks down to -0.673 ns on the placement estimate and skews of +0.103 to +0.131 ns, so the tree costs them about a fifth of their miss.
 
