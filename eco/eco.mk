@@ -3,6 +3,7 @@
 # the flow's finished one (ECO_BASE_STAGE=route_repair takes it before fill).
 ECO_BASE_STAGE ?= finish
 ECO_BASE_DB ?= build/flow/$(ECO_BASE_STAGE)/violin_rc.odb
+ECO_BASE_ROUTED ?= $(patsubst %/,%,$(dir $(ECO_BASE_DB)))/../route_repair
 ECO_THREADS ?= 4
 ECO_CELL_LIMIT ?= 300
 ECO_BUILD := build/eco
@@ -131,10 +132,10 @@ $(eval $(call eco_revision,eco_b))
 eco_layout: eco_a_layout eco_b_layout
 
 # Sign-off of both revisions, each in its own folder. Both run even when the first fails, and whatever the cell count
-# gave.
+# gave. eco_a's [frozen] table compares with the base's routed database before fill, beside the finished one.
 eco_signoff: $(ECO_BUILD)/eco_a/flow/finish/violin_rc.odb $(ECO_BUILD)/eco_b/flow/finish/violin_rc.odb \
   $(ECO_BUILD)/eco_a/design.json $(ECO_BUILD)/eco_b/design.json
 	@status=0; \
-	signoff run signoff/violin_rc_eco_a.toml -j $(ECO_THREADS) --out build/signoff/eco_a || status=1; \
+	signoff run signoff/violin_rc_eco_a.toml -j $(ECO_THREADS) -D base=$(ECO_BASE_ROUTED) --out build/signoff/eco_a || status=1; \
 	signoff run signoff/violin_rc_eco_b.toml -j $(ECO_THREADS) --out build/signoff/eco_b || status=1; \
 	exit $$status

@@ -4,6 +4,7 @@ patience = 3                 # 41,517 logic cells and nine SRAMs: the default ti
 
 [vars]
 flow = "build/eco/eco_a/flow"
+base = "build/flow/route_repair"   # the base's routed database before fill; make eco_signoff sets it from ECO_BASE_DB
 
 [files]
 synth = "$flow/synth/violin_rc.v"
@@ -112,7 +113,7 @@ plusargs = ["+test=backpressure +cases=build/eco/eco_a/cases", "+test=latency +c
 # Macros, pins and outline, the clock tree and the grid on TopMetal1 stay as in the base's routed database before
 # fill. Metal5 also carries signal wires, so its stripes are not held here.
 [frozen]
-start = "build/flow/route_repair/violin_rc.odb"
+start = "$base/violin_rc.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["TopMetal1", "TopVia1"]
 except = [
