@@ -30,3 +30,15 @@ report_to $out/area.txt {
   report_design_area
   report_cell_usage
 }
+
+# FAST CORNER SETUP
+# The summary above gives setup at the slow corner only, and the ECO runs report both corners.
+set channel [open $out/timing.txt a]
+foreach mode {func shift} {
+  read_constraints $mode
+  set scene [sta::find_scene fast]
+  puts $channel [format "%-5s %-4s %-5s worst %7.3f ns, total %9.3f ns" $mode fast setup \
+    [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}]]
+}
+close $channel
+read_constraints func
