@@ -12,7 +12,7 @@ export FLOW_BUILD THREADS THRESHOLDS
 export RTL_FILES := $(RTL_FILES)
 
 .DELETE_ON_ERROR:
-.PHONY: synth scan floorplan global_place place cts global_route route route_repair route_eco finish views signoff images doc_images check_floorplan early bench model function ci clean_flow FORCE
+.PHONY: synth scan floorplan global_place place cts global_route route route_repair finish views signoff images doc_images check_floorplan early bench model function ci clean_flow FORCE
 
 # STAGE STAMPS
 # A stage runs again only when the hash of its inputs' contents changes. The stamp keeps its old date while the hash
@@ -104,19 +104,9 @@ $(FLOW_BUILD)/route/$(DESIGN).odb: $(FLOW_BUILD)/route/inputs.sha
 
 route: $(FLOW_BUILD)/route/$(DESIGN).odb
 
-# BUFFERS ON LONG NETS, AND A SECOND ROUTE
-$(FLOW_BUILD)/route_eco/inputs.sha: $(FLOW_BUILD)/route/$(DESIGN).odb FORCE
-	$(call stamp,$(FLOW_BUILD)/route/$(DESIGN).odb flow/route_eco.tcl $(SETTINGS) $(SDC))
-
-$(FLOW_BUILD)/route_eco/$(DESIGN).odb: $(FLOW_BUILD)/route_eco/inputs.sha
-	$(call run_openroad,route_eco)
-	@cat $(FLOW_BUILD)/route_eco/timing.txt
-
-route_eco: $(FLOW_BUILD)/route_eco/$(DESIGN).odb
-
 # TIMING REPAIR ON THE ROUTED DATABASE
-$(FLOW_BUILD)/route_repair/inputs.sha: $(FLOW_BUILD)/route_eco/$(DESIGN).odb FORCE
-	$(call stamp,$(FLOW_BUILD)/route_eco/$(DESIGN).odb flow/route_repair.tcl $(SETTINGS) $(SDC))
+$(FLOW_BUILD)/route_repair/inputs.sha: $(FLOW_BUILD)/route/$(DESIGN).odb FORCE
+	$(call stamp,$(FLOW_BUILD)/route/$(DESIGN).odb flow/route_repair.tcl $(SETTINGS) $(SDC))
 
 $(FLOW_BUILD)/route_repair/$(DESIGN).odb: $(FLOW_BUILD)/route_repair/inputs.sha
 	$(call run_openroad,route_repair)

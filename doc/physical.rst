@@ -442,9 +442,6 @@ Flow
    * - route
      - flow/route.tcl
      - detailed route, antennas, extraction
-   * - route_eco
-     - flow/route_eco.tcl
-     - buffers beside the drivers of long nets on the slowest extracted paths, second global and detailed route
    * - route_repair
      - flow/route_repair.tcl
      - electrical, setup and hold repair on extracted parasitics, incremental reroute

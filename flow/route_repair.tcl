@@ -1,6 +1,6 @@
 source flow/common.tcl
 set out [stage_dir route_repair]
-open_stage route_eco
+open_stage route
 set ::clock_tree_built 1
 read_constraints func
 
@@ -23,7 +23,7 @@ foreach {layer adjustment} $route_adjustments {
 
 # EXTRACTED TIMING
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/route_eco/${design}_$corner.spef
+  read_spef -corner $corner $build_dir/route/${design}_$corner.spef
 }
 report_modes $out before func
 

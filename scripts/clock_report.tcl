@@ -41,7 +41,7 @@ if {[info exists ::env(CLOCK_CORNER)]} {
   read_rc_settings
   # Routed stages take their own extraction for the corner, the finished one the repaired route's, earlier ones
   # the placement estimate.
-  if {$stage in {route route_eco route_repair finish}} {
+  if {$stage in {route route_repair finish}} {
     set spef $build_dir/[expr {$stage eq "finish" ? "route_repair" : $stage}]/${design}_$corner.spef
     if {![file exists $spef]} {
       error "clock_report: no parasitics $spef"

@@ -1,0 +1,70 @@
+Timing closure, third routed pass
+=================================
+
+The second routed pass (run records Timing closure, second routed pass) left func setup at -2.718 ns at the slow corner with 172 failing endpoints. Its cause is that placement splits a lane's logic across the lane's SRAM rows. A net between cells 200 um apart, one in the lane channel and one in the center band, then runs 1 to 1.5 mm through the spine, and the gates on such nets have a drive strength of 1. This pass tried to keep each lane in its channel, and then buffered the long nets on the routed database.
+
+Lane fences
+-----------
+
+Each lane's registers and the gates that feed only them were fenced into the lane's channel for global placement (``odb::dbRegion_create`` with an exclusive region and a group per lane), to be removed again after it. The fan-in classification gave 3,523 to 3,985 cells a lane, 58,652 to 67,314 um2, in channels of 114,112 um2 that reach to 10 um of the spine's center line.
+
+The global placer does not take this. For each fence it subtracted the area of every fixed cell in the core, the nine SRAMs included, from the fence's area:
+
+.. code-block:: text
+
+   [INFO GPL-0015] Region area:                114112.152 um^2
+   [INFO GPL-0017] Fixed instances area:       957150.432 um^2
+   [INFO GPL-0019] Utilization:                   -10.992 %
+   [WARNING GPL-0302] Target density 0.6200 is too low for the available free area.
+   Automatically adjusting to uniform density -0.0900.
+
+The fences' density penalty then grew to 1e+20 over 1,640 iterations while their overflow stayed at 1.12, and the run was stopped (run gp_trial_fences). The top level, left with the core less the SRAMs and the four fences, was set to a density of 0.96. Fences are therefore not in the flow. The count also shows why the lanes spill: a lane's cells fill 51 to 59% of its channel before padding, and 71 to 81% with the placer's padding of one site a side, against the placement density of 0.62.
+
+Buffers on the routed database
+------------------------------
+
+The routed repair can only resize, because every rebuffering attempt on extracted parasitics stops with RSZ-0075. We therefore insert the buffers ourselves. For each func path at the slow corner with a slack under +0.05 ns, every net on the path that loads its driver with more than 30 fF gets a ``buf_8`` (``buf_4`` under 100 fF) beside the driver, with all the net's loads behind it except a path sink within 40 um of the driver. A driver that is itself a smaller buffer is upsized to ``buf_8`` instead.
+
+The first version did this on the routed repair's database and rerouted the 1,815 nets of the 896 new, upsized and moved cells incrementally (run route_eco_trial_incremental). Its global route overflowed by 641 gcell edges, 353 of them on Metal4, and the detailed router stayed between 393 and 570 markers, Metal4 shorts for the most part, from the 4th to the 29th iteration:
+
+.. code-block:: text
+
+   Metal2           69976          2594            3.71%             1 /  2 / 185
+   Metal4          240702          8919            3.71%             0 /  2 / 353
+   Total           690953         39219            5.68%             5 /  4 / 641
+
+The routed repair of 28f4530 had rerouted as many nets (1,925) with an overflow of 2, but its nets were short. Here the buffered nets run through the spine, whose tracks the first detailed route had used for its own detours, so they could not be routed back. The route_eco stage (flow/route_eco.tcl) therefore inserts the buffers on the first route's database, with that route's extraction, and routes every wire again from a new global route, before the routed repair.
+
+Second route
+------------
+
+On the first route of 28f4530, with its extraction, the stage buffered 249 nets and upsized 123 buffers (run route_eco_6f1221b). The new global route had no overflow, and the detailed route ended clean in the same number of iterations as the first (35,332, 18,639, 17,437, 1,150, 29, 3, 3 and 0 markers, then two antenna rounds to 0 markers and 0 antenna nets), with 3.954 m of wire against 3.942 m. Timing became worse:
+
+.. code-block:: text
+
+                                     first route     second route
+   func  slow setup worst               -2.790           -5.697 ns
+   func  slow setup total             -230.905         -347.400 ns
+   func  fast hold  worst               -0.160           -0.214 ns
+   shift slow setup worst               +0.293           +0.406 ns
+
+The buffers did what they were meant to on their own nets, but the second route made new detours elsewhere. The worst path now starts in the intake, where a ``nand2_1`` drives a two-pin net to an inverter beside it. The net was 420 um long with 86 fF in the first route, and 2,104 um with 408 fF in the second, on the same placement:
+
+.. code-block:: text
+
+     4    0.44    2.80    2.19    4.53 ^ u_block_path.u_intake.record_fine_distortion[27]$_DFFE_PN0P_/Q (sg13g2_sdfrbp_1)
+     1    0.46    4.50    4.67    9.20 v _85981_/Y (sg13g2_nand2_1)
+     2    0.10    1.68    2.65   11.85 ^ _85982_/Y (sg13g2_inv_1)
+                                 -5.70   slack (VIOLATED)
+
+The count of nets over 0.3 pF was 187 after the first route and 195 after the second. Where a net runs is decided by the detailed router's detours round the SRAM rows and through the crowded spine, and these change from one route to the next, so a fix of the nets that one route made long is undone by the next route. The stage was stopped before the routed repair, and it is not in the flow. Its script is in the history at 6f1221b.
+
+Result
+------
+
+This was the third attempt at setup, after the first pass and the second (reset tree, registers kept apart, scaled estimates, a larger margin at global route). All three missed. The best figure stays the second pass's -2.718 ns (172 endpoints), and the miss stands in ``signoff/pending``.
+
+The cause is the floorplan rather than the repair. A lane's logic fills 51 to 59% of its channel before padding, more than the placement density lets the placer put there, so part of it lands across an SRAM row, and every net between the parts runs through the spine. The same split makes lane 3's clock tree cross its length SRAM (physical design note, section Clock tree). We expect a fix from one of these, each a change of the plan that needs its own review:
+
+- channels sized for a lane at the placement density (about 180 um instead of 150 um, taken from the center band), with the lane's cells kept in the channel by a placement step of our own once the placer's fences are usable;
+- a register on every signal that leaves a lane channel, so that a spine crossing is a whole cycle from a flop, with turnaround and ``FIGURE update_cycles`` measured.

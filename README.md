@@ -73,7 +73,7 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make bench` | the testbench runs on the RTL (scripts/bench.sh) |
-| `make synth`, `scan`, `floorplan`, `global_place`, `place`, `cts`, `global_route`, `route`, `route_repair`, `route_eco`, `finish` | the flow up to that stage; a stage runs again only when the content of its inputs changes |
+| `make synth`, `scan`, `floorplan`, `global_place`, `place`, `cts`, `global_route`, `route`, `route_repair`, `finish` | the flow up to that stage; a stage runs again only when the content of its inputs changes |
 | `make images`, `doc_images` | pictures of the floorplan, placement, congestion and finished layout, and their reduced copies in doc/images |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC for hand-off |
 | `make signoff` | everything from a clean checkout to GDS, then the full sign-off and the project's own checks |
