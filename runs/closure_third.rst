@@ -64,7 +64,7 @@ Result
 
 This was the third attempt at setup, after the first pass and the second (reset tree, registers kept apart, scaled estimates, a larger margin at global route). All three missed. The best figure stays the second pass's -2.718 ns (172 endpoints), and the miss stands in ``signoff/pending``.
 
-The cause is the floorplan rather than the repair. A lane's logic fills 51 to 59% of its channel before padding, more than the placement density lets the placer put there, so part of it lands across an SRAM row, and every net between the parts runs through the spine. The same split makes lane 3's clock tree cross its length SRAM (physical design note, section Clock tree). We expect a fix from one of these, each a change of the plan that needs its own review:
+The cause is the floorplan rather than the repair. With the placer's padding a lane's logic needs 71 to 81% of its channel, more than the placement density of 0.62, so part of it lands across an SRAM row, and every net between the parts runs through the spine. The same split makes lane 3's clock tree cross its length SRAM (physical design note, section Clock tree). We expect a fix from one of these, each a change of the plan that needs its own review:
 
 - channels sized for a lane at the placement density (about 180 um instead of 150 um, taken from the center band), with the lane's cells kept in the channel by a placement step of our own once the placer's fences are usable;
 - a register on every signal that leaves a lane channel, so that a spine crossing is a whole cycle from a flop, with turnaround and ``FIGURE update_cycles`` measured.
