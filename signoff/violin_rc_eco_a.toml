@@ -120,15 +120,18 @@ except = [
   # new flops of ECO A, each on an existing clock leaf
   "cfg_keep_short$_DFFE_PN0P_", "u_register_file.hold_keep_short$_DFF_P_",
   "u_register_file.u_register_port.control_keep_short$_DFFE_PN0P_",
-  # gates that the patch left without loads, removed (run of 7ecb9ca on the base of cac297e)
-  "_47767_", "_48659_", "_48665_", "_48668_", "_48683_", "_48710_", "_48714_", "_48715_", "_48716_", "_48717_",
-  "_48733_", "_48734_", "_48782_", "_48789_", "_48791_", "_62783_", "_64485_", "_64486_", "_64734_", "_65456_",
-  "_65471_", "_65487_", "_65491_", "_65496_", "_65502_", "_65515_", "_65520_", "_65530_", "_66182_", "_66651_",
-  "_66666_", "_66671_", "_66690_", "_68264_", "_68274_", "_68314_", "_68315_", "_68524_", "_68527_", "_68610_",
-  "_71083_", "_94264_", "place14312", "place14359", "place14360", "place14361", "place14369", "place14527",
-  "rebuffer21571", "rebuffer21583", "rebuffer21585", "rebuffer21598", "rebuffer21620", "rebuffer21753",
-  "rebuffer21762",
-  # cells that the antenna repair's legalization moved by one to three sites beside its diodes
-  "_51024_", "_52095_", "_58750_", "place18435"
+  # gates that the patch left without loads, removed (eco_a on the base of 28f4530, patch step of b537c55)
+  "_47767_", "_47902_", "_47904_", "_48548_", "_48549_", "_48659_", "_48665_", "_48668_", "_48683_", "_48710_",
+  "_48714_", "_48715_", "_48716_", "_48717_", "_48733_", "_48734_", "_48782_", "_48789_", "_48791_", "_62776_",
+  "_62777_", "_62783_", "_64485_", "_64486_", "_64694_", "_64699_", "_64700_", "_64734_", "_64751_", "_64768_",
+  "_64769_", "_64770_", "_64771_", "_65456_", "_65471_", "_65487_", "_65491_", "_65496_", "_65502_", "_65515_",
+  "_65520_", "_65528_", "_65532_", "_65533_", "_65538_", "_65543_", "_66182_", "_66624_", "_66625_", "_66631_",
+  "_66632_", "_66651_", "_66666_", "_66671_", "_66690_", "_66695_", "_66715_", "_66716_", "_66717_", "_66718_",
+  "_68264_", "_68274_", "_68314_", "_68315_", "_68428_", "_68500_", "_68502_", "_68505_", "_68507_", "_68510_",
+  "_68512_", "_68515_", "_68517_", "_68524_", "_68527_", "_68610_", "_68612_", "_68613_", "_68614_", "_71083_",
+  "_94264_", "place14312", "place14313", "place14359", "place14360", "place14361", "place14368", "place14369",
+  "place14370", "place14410", "place14527", "place17855", "rebuffer21571", "rebuffer21578", "rebuffer21583",
+  "rebuffer21585", "rebuffer21598", "rebuffer21602", "rebuffer21620", "rebuffer21621", "rebuffer21753",
+  "rebuffer21762"
 ]
-reason = "ECO A adds three flops to existing clock leaves and removes the gates that its patch leaves without loads. The antenna repair moves a few neighbours of its diodes."
+reason = "ECO A adds three flops to existing clock leaves and removes the gates that its patch leaves without loads."
