@@ -32,3 +32,4 @@ signoff_28f4530,28f4530,6,sign-off (finished database),-2.718,-165.5,0.031,0,0 (
 gp_trial_fences,ad891ec,6,global placement,,,,,,,41517,scratch variant of the flow of 28f4530 with each lane's registers and their exclusive fan-in (3523 to 3985 cells) fenced into the lane channel for global placement; the placer counted every SRAM as fixed area inside each fence (region utilization -11% and -10%; target density set to -0.09) and its penalty grew to 1e+20 without the overflow falling from 1.12; stopped; not in the flow
 route_eco_trial_incremental,ad891ec,6,buffering on the routed database,,,,641,,,41517,scratch variant: 112 buffers and 79 upsized buffers on the long nets of failing paths of the routed repair of 28f4530 then an incremental reroute of 1815 nets; global route overflow 641 (Metal4 353 Metal2 185); detailed route stuck at 393 to 570 markers (Metal4 shorts) from the 4th to the 29th iteration; stopped
 route_eco_6f1221b,6f1221b,6,buffering and second route,-5.697,-347.400,-0.214,0,0 markers and 0 antenna nets,,41517,route_eco stage on the first route of 28f4530: 249 buffers and 123 upsized buffers on nets over 30 fF on func paths under +0.05 ns; all wires routed again (overflow 0; 35332 18639 17437 1150 29 3 3 0 markers; 3.954 m); new detours elsewhere (intake net 420 um to 2104 um); stopped before the routed repair; removed from the flow
+signoff_f1185d2,f1185d2,6,sign-off (finished database of the flow of 28f4530),-2.718,-165.5,0.031,0,0 (DRC and router),884135,41517,whole signoff run with --record at f1185d2 on the unchanged finished database of 28f4530; SIGNOFF OPEN (25 passed; open antenna slack clocks electrical, each under its pending row); runs/signoff.csv written with the same 19 figures as signoff_28f4530; 55 min at -j 8

@@ -4,15 +4,15 @@ Violin-RC is the rate controller and codestream builder of an HTJ2K (JPEG 2000 P
 
 ![finished layout](doc/images/layout.png)
 
-The design is not signed off. The second full pass (commit 28f4530) reached GDS with a clean route, and the full `signoff run` on it ends SIGNOFF FAIL, only because the pending list it started with lacked a row for the one antenna net and still held a row for the record, which this run wrote. Both rows are corrected in `signoff/pending`, where the antenna check alone now reads OPEN; the full run was not repeated. Hold, recovery, idle power, IR drop, LVS, DRC and the function checks are met; setup in func at the slow corner, slew and capacitance, clock-pin slew, the port skew of one register, one antenna net and the clock tree's own spread target are not, and each stands in `signoff/pending` with its figure and cause.
+The design is not signed off. The closing sign-off run, on the finished database of the second full pass (flow of commit 28f4530), ends SIGNOFF OPEN: every check that fails stands in `signoff/pending` with its figure and cause. Setup in func at the slow corner misses by 2.718 ns after three attempts, the third of which made things worse and was taken out of the flow again (run record Timing closure, third routed pass). Slew and capacitance, clock-pin slew, the port skew of one register, one antenna net and the clock tree's own spread target miss as well. Most of these share one cause in the floorplan: a lane's logic does not fit its channel at the placement density, so part of it lands across the lane's SRAM row and its nets, data and clock, run through the spine. Hold, recovery, idle power, IR drop, LVS, DRC and the function checks are met.
 
 ## Targets
 
-Figures come from the full sign-off run with `--record` on the finished database of commit 28f4530 and the project's own scripts on the same database (the commands of `make signoff`, run side by side; runs/runs.csv row signoff_28f4530, runs/signoff.csv, and the run record Timing closure, second routed pass) unless the run column names another.
+Figures come from the full sign-off run with `--record` at commit f1185d2 on the finished database of the flow of commit 28f4530, which no later commit changes (runs/runs.csv row signoff_f1185d2, runs/signoff.csv), and from the project's own scripts on the same database (row signoff_28f4530 and the run record Timing closure, second routed pass), unless the run column names another.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup | 133 MHz (7.5 ns), slow corner, 0.23 ns uncertainty, 5% OCV | WNS -2.718 ns, 172 of 14,185 endpoints, TNS -165.5 ns (func); shift met | sign-off slack | open |
+| core clock, setup | 133 MHz (7.5 ns), slow corner, 0.23 ns uncertainty, 5% OCV | WNS -2.718 ns, 172 of 14,185 endpoints, TNS -165.5 ns (func); shift met; three attempts missed | sign-off slack | open |
 | recovery | same | met in both modes through the reset tree of flow/reset_tree.tcl (shift +0.209 ns in the flow's report) | sign-off slack | met |
 | hold | 0.05 ns uncertainty, fast corner | met in both modes (+0.031 ns in the flow's report) | sign-off slack | met |
 | clock pin slew | 150 ps at the typical corner | 397 ps on 8 of 6,513 pins (lane 3 `commit_block[47]` leaf) | sign-off clocks | open |
