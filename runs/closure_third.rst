@@ -59,12 +59,37 @@ The buffers did what they were meant to on their own nets, but the second route 
 
 The count of nets over 0.3 pF was 187 after the first route and 195 after the second. Where a net runs is decided by the detailed router's detours round the SRAM rows and through the crowded spine, and these change from one route to the next, so a fix of the nets that one route made long is undone by the next route. The stage was stopped before the routed repair, and it is not in the flow. Its script is in the history at 6f1221b.
 
+Wider channels
+--------------
+
+To see whether room alone keeps a lane in its channel, we placed the same netlist with channels of 180.18 um instead of 149.60 um, taking the 61 um from the center band (211.68 to 181.44 um) and the north band (run gr_trial_channels, a scratch copy of the settings). The share of each lane's cells (its registers and the gates that feed only them) that global placement put in the lane's own channel changed little:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - channels of 149.60 um (28f4530)
+     - channels of 180.18 um
+   * - 0
+     - 79.6%
+     - 81.7%
+   * - 1
+     - 90.0%
+     - 99.0%
+   * - 2
+     - 91.8%
+     - 83.2%
+   * - 3
+     - 66.3%
+     - 70.8%
+
+Setup after placement read +0.09 ns on the placement estimate, but the global route overflowed by 5,175 gcell edges, almost all between y = 300 and 700 um west of the spine, in the narrower center band and over the SRAM rows beside it. The lanes therefore spill because of their connections to the center band, not only for want of room, and the center band cannot give up the room.
+
 Result
 ------
-
 This was the third attempt at setup, after the first pass and the second (reset tree, registers kept apart, scaled estimates, a larger margin at global route). All three missed. The best figure stays the second pass's -2.718 ns (172 endpoints), and the miss stands in ``signoff/pending``.
 
-The cause is the floorplan rather than the repair. With the placer's padding a lane's logic needs 71 to 81% of its channel, more than the placement density of 0.62, so part of it lands across an SRAM row, and every net between the parts runs through the spine. The same split makes lane 3's clock tree cross its length SRAM (physical design note, section Clock tree). We expect a fix from one of these, each a change of the plan that needs its own review:
+The cause is in the floorplan and the lane's boundary rather than in the repair. Global placement puts part of each lane's logic on the far side of an SRAM row, nearer the center band that it talks to, and every net between the parts runs through the spine. The same split makes lane 3's clock tree cross its length SRAM (physical design note, section Clock tree). Wider channels alone do not keep the lanes in place and overflow the center band. We expect a fix from one of these, each a change of the plan that needs its own review:
 
-- channels sized for a lane at the placement density (about 180 um instead of 150 um, taken from the center band), with the lane's cells kept in the channel by a placement step of our own once the placer's fences are usable;
-- a register on every signal that leaves a lane channel, so that a spine crossing is a whole cycle from a flop, with turnaround and ``FIGURE update_cycles`` measured.
+- a register on every signal that leaves a lane channel, so that a spine crossing is a whole cycle from a flop, with turnaround and ``FIGURE update_cycles`` measured;
+- a placement step of our own that holds each lane's cells in its channel, since the placer's fences count the SRAMs against every fence.
