@@ -87,6 +87,7 @@ Setup after placement read +0.09 ns on the placement estimate, but the global ro
 
 Result
 ------
+
 This was the third attempt at setup, after the first pass and the second (reset tree, registers kept apart, scaled estimates, a larger margin at global route). All three missed. The best figure stays the second pass's -2.718 ns (172 endpoints), and the miss stands in ``signoff/pending``.
 
 The cause is in the floorplan and the lane's boundary rather than in the repair. Global placement puts part of each lane's logic on the far side of an SRAM row, nearer the center band that it talks to, and every net between the parts runs through the spine. The same split makes lane 3's clock tree cross its length SRAM (physical design note, section Clock tree). Wider channels alone do not keep the lanes in place and overflow the center band. We expect a fix from one of these, each a change of the plan that needs its own review:

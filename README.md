@@ -4,7 +4,7 @@ Violin-RC is the rate controller and codestream builder of an HTJ2K (JPEG 2000 P
 
 ![finished layout](doc/images/layout.png)
 
-The design is not signed off. The closing sign-off run, on the finished database of the second full pass (flow of commit 28f4530), ends SIGNOFF OPEN: every check that fails stands in `signoff/pending` with its figure and cause. Setup in func at the slow corner misses by 2.718 ns after three attempts, the third of which made things worse and was taken out of the flow again (run record Timing closure, third routed pass). Slew and capacitance, clock-pin slew, the port skew of one register, one antenna net and the clock tree's own spread target miss as well. Most of these share one cause in the floorplan: a lane's logic does not fit its channel at the placement density, so part of it lands across the lane's SRAM row and its nets, data and clock, run through the spine. Hold, recovery, idle power, IR drop, LVS, DRC and the function checks are met.
+The design is not signed off. The closing sign-off run, on the finished database of the second full pass (flow of commit 28f4530), ends SIGNOFF OPEN: every check that fails stands in `signoff/pending` with its figure and cause. Setup in func at the slow corner misses by 2.718 ns after three attempts, the third of which made things worse and was taken out of the flow again (run record Timing closure, third routed pass). Slew and capacitance, clock-pin slew, the port skew of one register, one antenna net and the clock tree's own spread target miss as well. Most of these share one cause in the floorplan: global placement puts part of each lane's logic across the lane's SRAM row, nearer the center band, and the nets between the parts, data and clock, run through the spine. Hold, recovery, idle power, IR drop, LVS, DRC and the function checks are met.
 
 ## Targets
 
