@@ -476,3 +476,5 @@ Global routing of that placement on Metal2 to Metal5, with the kit's tracks, lea
 After the clock tree, with each clock gate moved beside its enable register, the functional setup slack is +0.018 ns at the slow corner and the hold slack +0.041 ns at the fast corner. Global routing of that tree has no overflow, and one round of repair with global-route parasitics, legalized without cell padding, gives +0.025 ns setup and, after hold repair in both modes, -0.001 ns hold. The route stage takes that database to 0 router markers and 0 antenna nets, and the repair on the routed database to -2.497 ns functional setup and +0.025 ns hold with extracted parasitics. The loss between global route and extraction comes mostly from detours of the detailed router in the crowded spine (run record First clock tree and routing). The finished database streams to GDS, and the sign-off results stand in the README.
 
 The second pass (commit 28f4530) adds a balanced reset tree at placement, keeps equal lane registers apart in synthesis, scales each corner's wire estimate like its extraction and repairs at global route with a 0.3 ns setup margin. Global route has no overflow and reads -0.553 ns after repair. The detailed route has 0 markers, and with extracted parasitics after the routed repair functional setup is -2.718 ns, hold +0.031 ns, and recovery is met in both modes. The worst paths run between a lane channel and the center band, or between the far part of a band and its neighbour, across an SRAM row. Such nets run 1 to 1.5 mm through the spine, which placement does not foresee, so timing closure needs a register where a lane signal leaves its channel or a placement that keeps each lane inside its channel (run record Timing closure, second routed pass). A trial with long-wire buffers from placement on overflowed the spine, because legalization moved buffers placed on SRAMs across the rows.
+
+A third attempt buffered the long nets of the slowest extracted paths (249 buffers and 123 upsized buffers) and routed the design again. The second route made new detours elsewhere, and func setup fell to -5.697 ns, so the stage was taken out of the flow. Fencing each lane into its channel for global placement failed in the placer, which counts the SRAMs against every fence, and channels widened to 180 um kept no more of the lanes in them while the narrower center band overflowed at global route. The lanes reach across their SRAM rows for their connections to the center band (run records Timing closure, third routed pass).
