@@ -118,28 +118,19 @@ keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["TopMetal1", "TopVia1"]
 except = [
   # new flops of ECO B, each on an existing clock leaf
-  "u_register_file.u_core_access.miss_count[0]$_DFFE_PN0P_",
-  "u_register_file.u_core_access.miss_count[1]$_DFFE_PN0P_",
-  "u_register_file.u_core_access.miss_count[2]$_DFFE_PN0P_",
-  "u_register_file.u_core_access.miss_count[3]$_DFFE_PN0P_",
-  "u_register_file.u_core_access.miss_count[4]$_DFFE_PN0P_",
-  "u_register_file.u_core_access.miss_count[5]$_DFFE_PN0P_",
-  "u_register_file.u_core_access.miss_count[6]$_DFFE_PN0P_",
-  "u_register_file.u_core_access.miss_count[7]$_DFFE_PN0P_", "u_register_file.u_core_access.miss_seen$_DFFE_PN0P_",
-  # gates that the patch left without loads, removed (run of 775f24f on eco_a's database)
-  "_48652_", "_48653_", "_61305_", "_61307_", "_62042_", "_62044_", "_62390_", "_62392_", "_62776_", "_62777_",
-  "_62851_", "_62852_", "_62853_", "_62854_", "_62855_", "_63232_", "_63234_", "_63961_", "_63963_", "_64680_",
-  "_64682_", "_64768_", "_64769_", "_64771_", "_65537_", "_65539_", "_66624_", "_66625_", "_72178_", "_72180_",
-  "_72181_", "_72184_", "_72186_", "_72188_", "_72191_", "_72193_", "_72194_", "_72197_", "_72199_", "_72200_",
-  "_72203_", "_72211_", "_72212_", "_72215_", "_72219_", "_72222_", "_72225_", "_72226_", "_72229_", "_72233_",
-  "_72294_", "_72295_", "_72299_", "eco_a_cell_347", "eco_a_cell_473", "place14313", "place17855",
-  # cells moved aside where a new flop found no free row space near a leaf, or beside new antenna diodes
-  "_71819_", "_71823_", "_71824_", "_71827_", "_71839_", "_73257_", "_74883_", "_74892_", "_75036_", "_75040_",
-  "_75041_", "_75049_", "_75054_", "_75057_", "_75058_", "_75061_", "_75062_", "_75064_", "_75065_", "_75066_",
-  "_75067_", "_75068_", "_75071_", "_75072_", "_75073_", "_75074_", "_75076_", "_75078_", "_75079_", "_75081_",
-  "_75083_", "_75085_", "_75086_", "_75090_", "_75091_", "_75092_", "_75093_", "_75369_", "_75393_", "_75522_",
-  "_75550_", "_75551_", "_75553_", "_75554_", "_75557_", "_75561_", "_75562_", "_75572_", "_75576_",
-  "eco_a_cell_696", "eco_a_cell_697", "hold20916", "hold21194", "place14932", "place18283", "place19923",
-  "place20081"
+  "u_register_file.u_core_access.miss_count[0]$_DFFE_PN0P_", "u_register_file.u_core_access.miss_count[1]$_DFFE_PN0P_",
+  "u_register_file.u_core_access.miss_count[2]$_DFFE_PN0P_", "u_register_file.u_core_access.miss_count[3]$_DFFE_PN0P_",
+  "u_register_file.u_core_access.miss_count[4]$_DFFE_PN0P_", "u_register_file.u_core_access.miss_count[5]$_DFFE_PN0P_",
+  "u_register_file.u_core_access.miss_count[6]$_DFFE_PN0P_", "u_register_file.u_core_access.miss_count[7]$_DFFE_PN0P_",
+  "u_register_file.u_core_access.miss_seen$_DFFE_PN0P_",
+  # gates that the patch left without loads, removed (eco_b on eco_a of the base of 28f4530, scripts of 8c200d9)
+  "_72178_", "_72180_", "_72181_", "_72184_", "_72186_", "_72188_", "_72191_", "_72193_", "_72194_", "_72197_",
+  "_72199_", "_72200_", "_72203_", "_72211_", "_72212_", "_72215_", "_72219_", "_72222_", "_72225_", "_72226_",
+  "_72229_", "_72233_", "_72294_", "_72295_", "_72299_",
+  # cells moved aside where a new flop found no free row space near a leaf
+  "_53278_", "_54935_", "_55410_", "_55530_", "_55730_", "_56199_", "_56308_", "_71104_", "_71814_", "_71899_",
+  "_71902_", "_71933_", "_72303_", "_81391_", "_81393_", "_81397_", "_81437_", "_81439_", "_81441_", "_94286_",
+  "hold21153", "place14641", "place19155", "place19159", "place19160", "place20084", "place20085", "place20097",
+  "reset_tree_47530_0_21"
 ]
-reason = "ECO B adds nine flops to existing clock leaves and removes the gates that its patch leaves without loads. Where no row had room for a new flop near its leaf, the base cells within 20 um moved aside, and the antenna repair moves a few neighbours of its diodes."
+reason = "ECO B adds nine flops to existing clock leaves and removes the gates that its patch leaves without loads. Where no row had room for a new flop near its leaf, the base cells near it moved aside."
