@@ -42,7 +42,7 @@ A block is short when its point 0 is 1 to 15 bytes long. In each lane one test p
 
 A point 0 off the hull brings one more case. When both coarse points remove no distortion, the hull can start at a fine point shorter than point 0. Keeping point 0 only where nothing is kept then makes that block grow as the threshold rises, the over flags of a pass are no longer a run of ones, and the search controller forms a wrong interval. Each lane therefore also tests points 2 and 3 against L0 (``below_first``, a 12-bit zero test and a 4-bit compare each, gated by ``short_first``). A point below L0 gets L0 in the low four bits of its length field (``select_lengths``), and row 0 gives it point code 0. A short block then selects point 0 or a kept point at least as long, and its length never rises with the threshold.
 
-The lane path from the read registers through the slope compare to the sum registers is the one that ECO A must not lengthen. The only gate that the change puts on it is the OR on ``kept[0]``. The ``below_first`` tests and the 4-bit multiplexers work on the length operand of the AND-OR select, which has no compare in front of it, so they add no level to the compare path. This has not been checked by timing analysis yet.
+The lane path from the read registers through the slope compare to the sum registers is the one that ECO A must not lengthen. The only gate that the change puts on it is the OR on ``kept[0]``. The ``below_first`` tests and the 4-bit multiplexers work on the length operand of the AND-OR select, which has no compare in front of it, so they add no level to the compare path. The layout nevertheless loses setup in the new logic, because the short test reads L0 at one side of the lane and drives selects across all of it (section Layout).
 
 With ``keep_short`` tied low, the eco_a lane is equivalent to the base lane. We checked this once by hand with Yosys (``equiv_make``, ``equiv_simple -seq 2``, ``equiv_induct``) at THRESHOLDS 6, with both SRAM read words as free inputs and the clock gate as a wire, and all 860 points were proven. The same run leaves 33 points unproven with ``keep_short`` tied high and 2 with a wrong point 1 code. The script is not kept in the repository.
 
@@ -325,46 +325,65 @@ Every base flop keeps its instance name in both netlists (``eco/flop_names.sh``)
 Not done yet
 ------------
 
-- A layout that passes: equivalence fails on both revisions and eco_a is over the cell limit (section Layout).
-- Timing is not checked. ECO A adds one OR level between the slope compare and the length select of every row, and ECO B a path from the search controller to the register file.
-- The bench ran on RTL only, in Verilator. No gate-level, four-state or scan shift run has been made on an ECO netlist, and the sign-off mutants and coverage have not been run on the patched RTL.
+- eco_a adds 404 cells against the limit of 300, and its func setup at the slow corner is -5.522 ns against -2.718 ns for the base (section Layout).
+- eco_b is routed with 15 shorts and without its antenna rounds, and misses setup in both modes (section Layout).
+- The bench ran on RTL only, in Verilator. No gate-level or four-state run has been made on an ECO netlist, and the sign-off mutants and coverage have not been run on the patched RTL.
 - Not tested at the ports: a LOAD that changes KEEP_SHORT while an update runs, a miss in the same core cycle as a read of 0x34, and a read of 0x34 dropped by a register reset. Their outcomes are stated in the interface note and rest on review of the RTL.
 
 Layout
 ------
 
-Each revision is made on the routed database of the one before it. eco_a starts from the base's finished database (``build/flow/finish``, or ``build/flow/route_repair`` with ``ECO_BASE_STAGE=route_repair``), and eco_b from eco_a's. The script takes the revision's patched synthesis netlist as it comes and changes only what it must. Every base cell keeps its place, the clock tree gets no new buffer, and the new flops join existing clock leaves and scan chains.
+Each revision is made on the routed database of the one before it. eco_a starts from the base's finished database, which ``ECO_BASE_DB`` names (by default ``build/flow/finish``), and eco_b from eco_a's. The script takes the revision's patched synthesis netlist as it comes and changes only what it must. Every base cell keeps its place, the clock tree gets no new buffer, and the new flops join existing clock leaves and scan chains. Nothing in the scripts names a cell or net of one base run, so they work on any finished base database.
 
 How it works
 ~~~~~~~~~~~~
 
-The patched netlist is linked on its own (``eco/netlist.tcl``) and read beside the routed database (``eco/patch.tcl``). Register names match between the two, gate and net names do not, so the two netlists are compared by simulation. Every flop output, input port and macro or clock-gate output is a cut point and gets the same 2,048 random bits in both. In a quarter of the bits every cut point has the same probability of a one, and in the rest each bus draws its own, so that conditions such as twelve zero length bits with slopes below the threshold still occur. Each net of both netlists then has a signature, and a net of the patched netlist is new when its cone reaches a flop that the base lacks.
+The patched netlist is linked on its own (``eco/netlist.tcl``) and read beside the routed database (``eco/patch.tcl``). Register names match between the two, gate and net names do not. Every flop output, input port and macro or clock-gate output is a cut point, shared by both netlists. The cut points get the same 2,048 random bits in both, and each net of both netlists gets a signature. A net of the patched netlist is new when its cone reaches a flop that the base lacks.
 
-An endpoint (the data or reset pin of a flop, a macro input, a clock-gate enable or an output port) has changed when its signatures differ or its patched cone is new. The changed logic is then mapped as follows.
+The signatures only propose. Every choice that reuses base logic is proved with z3 over both netlists, cut at the same points, before it is taken:
 
-- Nets are visited backwards from the changed endpoints. A net whose loads all want the same new function is changed in place. Its driver keeps its place and takes the new versions of its inputs, where a new version is a new net whose signature with the new flops at zero equals the base net. With KEEP_SHORT at zero the patched netlist is the base design, so this match does not depend on how often the new logic is active in the patterns.
-- Where no input has a new version, one input may take a new net, or the nearest nets further down the cone that do have new versions take them, provided that no net in between has a load outside.
-- Otherwise the loads move to a new net. A new function is first sought as its old net combined by one gate with a net of the new logic alone (``kept[0] OR rescued`` is the typical case), then as a copy of the old net's cone from the nearest new versions, and only then copied gate by gate from the patched netlist. Old functions that the base lacks are taken as one gate over base nets where possible.
+- a base net that stands in for a patched net, in either polarity
+- a base gate kept in place on new versions of its inputs, or on one replaced input, against the patched net it must give
+- a base cone with some nets replaced by their new versions, kept in place or copied
+- an old function built as one gate over two base nets, or as a base net combined by one gate with new logic (``kept[0] OR rescued`` is the typical case)
+- an old input of a copied gate replaced by a base net, and two patched nets taken as one target
+
+A claim that z3 refutes, or does not settle in 20 s, is dropped and the next candidate is tried. The last resort is a copy of the patched gates down to base nets that are proved equal. On the base of 28f4530, 300 of about 1,700 claims for eco_a were refuted, and matches of this kind made the first layouts differ from their netlists.
+
+An endpoint (the data or reset pin of a flop, a macro input, a clock-gate enable or an output port) has changed when its signatures differ or its patched cone is new. The changed logic is mapped as follows.
+
+- Nets are visited backwards from the changed endpoints. A net whose loads all want the same new function is changed in place. Its driver keeps its place and takes new versions of its inputs, where a new version is a new net whose signature with the new flops at zero equals the base net. Every combination of the candidate versions is tried, because a select term on L2 and the same term on its replacement both qualify.
+- Where no combination gives the target, one input may take a new net, or the nearest nets further down the cone that have new versions take them, provided that no net in between has a load outside.
+- Otherwise the loads move to a new net, built as described in the list above. ``flow/eco/changes.txt`` gives the decision for every net and the reason for each copy.
 - Gates left without loads are removed, with the antenna diodes on their nets.
-- The whole patched database is simulated again and every endpoint must equal the patched netlist, or the script stops.
 
-New flops are sg13g2_sdfrbp_1 cells with their own names. Each takes a leaf net under its own clock source (the port or the clock gate of the patched netlist) that drives fewer than eight sinks, and is placed in the nearest free row space of that leaf, 38 sites in one row. Where no leaf has such room within 600 um, the flop goes to the nearest leaf's sinks and the base cells within 20 um of it may move aside. It goes into the scan chain right after the nearest base flop on the same leaf, so both shift on one clock, and takes that flop's scan enable net. The chain record is ``flow/eco/chains.txt``. The other new cells are placed at the mean of the pins they connect to and legalized with every base cell locked, which is lifted afterwards.
+The copied logic keeps the structure that ABC gave the whole lane for delay. It is therefore cut out as one netlist, with the base nets it reads as inputs and the nets that leave it as outputs, and mapped again by ABC through Yosys with four area scripts (``flow/eco/region.v``). ABC reads a copy of the slow Liberty in which every cell has area 1, since the limit counts cells. The smallest result replaces the copy if it has fewer cells. Each flop gives one input for both its pins, so an inverter on a flop costs nothing, as the flop's Q_N is free.
 
-The new cells and the nets whose pins changed are then repaired for slew, capacitance and fanout (``repair_design``), with every other net and every base cell without a pin on a changed net set dont_touch, and legalized again. ``repair_timing`` is not run, because its moves stop on pins of dont_touch nets (ODB-0372).
+The read registers of the lanes (``commit_block[63:0]``) already drive eight loads, the kit's fanout limit. Where a new gate reads one of them, it takes Q_N if the library has a cell that reads that input inverted (a NOR4 of zero tests becomes an AND4), and the new loads left over share one inverter on Q_N. Without this the first layouts spent 170 repair buffers on these nets.
 
-Every net whose pins changed loses its wires. An incremental global route and a detailed route follow, then up to three rounds of antenna repair and detailed route in a session of their own (``eco/antennas.tcl``), because a second repair round after the incremental route crashed in the diode placement. ``flow/finish.tcl`` then adds fill, connects the supplies and writes the DEF, netlist and GDS as for the base. ``eco/timing.tcl`` extracts parasitics and reports both modes.
+The whole patched database is then simulated again, and every endpoint must equal the patched netlist, or the script stops.
+
+New flops are sg13g2_sdfrbp_1 cells with their own names. Each takes a leaf net under its own clock source (the port or the clock gate of the patched netlist) that drives fewer than eight sinks, and is placed in the nearest free row space of that leaf, 38 sites in one row. Where no leaf has such room within 600 um, the flop goes to the nearest leaf's sinks and the base cells within 20 um of it may move aside. Flops never move aside, so the room grows by 20 um and then 60 um if the legalization fails. A new flop goes into the scan chain right after the nearest base flop on the same leaf, so both shift on one clock, and takes that flop's scan enable net. The chain record is ``flow/eco/chains.txt``.
+
+The other new cells are placed at the mean of the pins they connect to. Nets of the new flops, and base nets whose own pins span more than 150 um, are left out of the mean (see the section on the first layouts). The new cells are legalized with every base cell locked, which is lifted afterwards.
+
+The new cells and the nets whose pins changed are then repaired for slew, capacitance and fanout (``repair_design``), with every other net and every base cell without a pin on a changed net set dont_touch, and legalized again. ``repair_timing`` is not run, because its moves stop on pins of dont_touch nets (ODB-0372). A new flop far from its leaf's sinks gets its clock late, so delay cells go in front of its data pin (func) and scan pin (shift) until the estimated hold slack is 0.1 ns.
+
+Every net whose pins changed loses its wires. An incremental global route and a detailed route follow, then up to three rounds of antenna repair and detailed route in a session of their own (``eco/antennas.tcl``), because a second repair round after the incremental route crashed in the diode placement. ``flow/finish.tcl`` then adds fill, connects the supplies and writes the DEF, netlist and GDS as for the base. ``eco/timing.tcl`` extracts parasitics and reports both modes at both corners.
 
 Running it
 ~~~~~~~~~~
 
-``eco/eco.mk`` holds the rules, one set per revision. It needs nothing from the main Makefile.
+``eco/eco.mk`` holds the rules, one set per revision. It needs nothing from the main Makefile, which includes it. As in the base flow, every step has a stamp with the hash of its inputs' contents, so a step runs again only when one of them changes, and not when a file is merely touched.
 
 .. code-block:: text
 
    make -f eco/eco.mk eco_a_layout            # synthesis of the patched copy, patch, antennas, finish, timing, count, scan shift
    make -k -f eco/eco.mk eco_layout           # eco_a, then eco_b on eco_a's database
-   make -f eco/eco.mk eco_a_layout ECO_BASE_STAGE=route_repair
+   make -f eco/eco.mk eco_layout ECO_BASE_DB=/path/to/finish/violin_rc.odb
    make -f eco/eco.mk eco_signoff             # sign-off of both revisions, whatever the cell count gave
+
+``ECO_BASE_ROUTED`` names the base's routed database before fill, which eco_a's ``[frozen]`` table compares with. It defaults to the ``route_repair`` folder beside ``ECO_BASE_DB``.
 
 .. list-table::
    :header-rows: 1
@@ -373,8 +392,10 @@ Running it
      - contents
    * - ``flow/synth/violin_rc.v``
      - patched synthesis netlist (files.synth)
-   * - ``flow/eco/patch.txt``, ``flow/eco/chains.txt``
-     - what the patch changed, clock leaves and chain insertions
+   * - ``flow/eco/patch.txt``, ``flow/eco/changes.txt``, ``flow/eco/chains.txt``
+     - what the patch changed and why, clock leaves and chain insertions
+   * - ``flow/eco/region.v``, ``flow/eco/region_mapped.v``
+     - the copied logic before and after mapping for cell count
    * - ``flow/route``, ``flow/route_repair``
      - routed database before and after the antenna rounds
    * - ``flow/finish/violin_rc.{odb,def,v,gds}``
@@ -398,31 +419,65 @@ Sign-off configurations
 
 ``signoff/violin_rc_eco_a.toml`` and ``signoff/violin_rc_eco_b.toml`` include the same locked limits and carry the modes, ports, macros, crossings and allows of the base configuration. Their files are the revision's patched synthesis netlist, finished database and GDS. The bench is the revision's own. Make writes ``build/eco/REVISION/design.json`` with the patched sources and a case folder in which a case that the revision changes stands under the base run's name. A bench may have twelve runs, so the design file holds the revision's new runs and the base runs nearest the change (eco_a: workload, idle, core_reset, reg_reset, budget_edge, budget_zero, budget_probes, short_flush; eco_b: workload, idle, core_reset, reg_reset, budget_edge, budget_zero). The other base runs stand under ``[[extra_bench]]``, which sign-off uses for coverage and mutants only, and ``eco/bench.sh`` runs them all. ``hold_keep_short`` is listed with the other holding registers as a qualified crossing to ``cfg_keep_short``.
 
-The ``[frozen]`` table keeps pins, pin order, outline, clock tree and placement, and the wires on TopMetal1 and TopVia1, which carry only the power grid. Metal5 carries signal wires as well as grid stripes, so it cannot be held this way. eco_a is compared with the base's routed database before fill (``build/flow/route_repair``) and eco_b with eco_a's. The exceptions are listed by name with their reason: the new flops, which join existing clock leaves, the base cells that the patch removed, and the base cells moved beside new antenna diodes or aside for a new flop. The removed cells depend on the base database, so the lists hold for the run below and must be written again after the base changes.
+The ``[frozen]`` table keeps pins, pin order, outline, clock tree and placement, and the wires on TopMetal1 and TopVia1, which carry only the power grid. Metal5 carries signal wires as well as grid stripes, so it cannot be held this way. eco_a is compared with the base's routed database before fill, which the variable ``base`` names (``build/flow/route_repair`` unless ``-D base=`` or make's ``ECO_BASE_ROUTED`` says otherwise), and eco_b with eco_a's. The exceptions are listed by name with their reason: the new flops, which join existing clock leaves, the base cells that the patch removed, and the base cells moved aside for a new flop or beside new antenna diodes. The removed and moved cells depend on the base database, so the lists hold for the runs below and must be written again from ``cells.txt`` after the base changes.
+
+The first layouts
+~~~~~~~~~~~~~~~~~
+
+The first layouts (scripts of aeff754 and 775f24f on the base of cac297e) failed in three ways, and the causes were as follows.
+
+Equivalence failed because some matches rested on the patterns alone. Only 40 of the 397 changed endpoints of eco_a differed from the base in the 2,048 patterns, because the new logic is seldom active. A version was taken as the first new net with the right signature at zero, a base net was reused where its signature matched, and a cone was kept where its trial on the patterns matched, and each of these can be wrong in states that the patterns never reach. The check at the end of the patch passed for the same reason. The proofs of the section above replace these choices.
+
+The count of 568 cells was 354 from the patch, 170 repair buffers and 40 antenna diodes, with 4 base cells moved beside the diodes. The repair buffers came from the read registers, each already at eight loads, where the patch added new loads. Q_N and the mapping of the new logic for cell count now take care of the buffers and part of the patch.
+
+The setup slack of -34.775 ns in func was an artefact of the placement of the new cells. Each new cell went to the mean of all pins on its nets. The enable flop ``cfg_keep_short`` was still at its first place in the register file, and it feeds gates in all four lanes, so the mean pulled those gates, and their neighbours with them, out of the lanes towards the middle of the die. ``u_window.compare_valid``, which reaches all four lanes, did the same. The worst path ran from ``commit_block[7]`` of lane 3 through five new gates, each driving 0.28 to 0.54 pF of wire:
+
+.. code-block:: text
+
+   Fanout     Cap    Slew   Delay    Time   Description
+        3    0.28    1.43    1.33    4.07 v u_window.g_lane[3].u_lane.commit_block[7]$_DFF_PN0_/Q (sg13g2_sdfrbp_1)
+        5    0.50    2.58    2.03    6.10 v place17775/X (sg13g2_buf_1)
+        1    0.09    2.58    3.41    9.51 ^ eco_a_cell_187/Y (sg13g2_nor4_1)
+        2    0.11    2.32    2.76   12.27 v eco_a_cell_186/Y (sg13g2_nand4_1)
+        3    0.54   13.73   11.04   23.31 ^ eco_a_cell_177/Y (sg13g2_nor4_1)
+        1    0.02    2.25    2.97   26.28 v eco_a_cell_413/Y (sg13g2_a221oi_1)
+        2    0.53    6.78    5.73   32.00 ^ eco_a_cell_378/Y (sg13g2_a21oi_1)
+        1    0.43    6.32    8.55   40.55 v eco_a_cell_377/Y (sg13g2_nand3_1)
+                                   -34.77   slack (VIOLATED)
+
+There was no wrong mapping, open or loop on this path, and the timing had extracted parasitics. The nets of new flops and base nets whose own pins span more than 150 um are now left out of the mean. On eco_a placed by the scripts of dc4a432 the estimate of func setup is -1.51 ns, on a base path whose last three gates are new, against -5.16 ns with only the new flops' nets left out. The repair before routing did not fix the long nets of the first layouts, and we did not find out why.
 
 Results
 ~~~~~~~
 
-We ran eco_a with the scripts of aeff754 on the finished base database of cac297e, and eco_b with those of 775f24f on eco_a's database, at THRESHOLDS 6 with four threads. The base itself stands at -2.718 ns of setup slack in func at the slow corner, +0.031 ns of hold at the fast corner, +0.209 ns of setup in shift, with 0 router markers and 0 antenna nets.
+We ran both revisions on a fixed copy of the finished base database of 28f4530, at THRESHOLDS 6 with four threads, eco_a with ``make -f eco/eco.mk eco_a_layout ECO_BASE_DB=...`` and eco_b on eco_a's result. The patch step of eco_a ran with the scripts of b537c55 and the later steps with those of 8c200d9, and eco_b ran with the scripts of 8c200d9 up to the end of its detailed route. The changes in between (room for a flop without free row space, the file name of the mapped logic, setup at the fast corner) do not act on eco_a. The base itself stands at -2.718 ns of setup slack in func at the slow corner (TNS -165.5 ns), +0.031 ns of hold at the fast corner and +0.209 ns of setup in shift, with 0 router markers and 0 antenna nets.
 
 .. code-block:: text
 
    eco_a  Endpoints changed: 397 (40 seen in the patterns), added: 6, gone: 0
-   eco_a  Built: 64 base nets combined with new logic, 193 gates copied from the patched netlist, 4 base cones
-          copied, 37 old functions as one gate, 3 old inputs replaced by base nets
-   eco_a  Patch: 354 cells added (3 flops), 55 removed, 280 pins moved
+   eco_a  Changed logic: 1032 nets changed in place, 897 gates on new versions of their inputs, 21 gates with
+          one input replaced, 20 changes made further down, 31 copied cones, 125 moves
+   eco_a  Mapped for area: 425 cells of new logic, 349 after mapping
+   eco_a  Fanout: 18 flops at the limit, 28 gates on Q_N, 12 inverters on Q_N
+   eco_a  Patch: 364 cells added (3 flops), 102 base cells removed, 300 pins moved
+   eco_a  Proofs: 1676 claims put to z3, 300 refuted, 0 not settled in 20 s
    eco_a  Check: all 15579 endpoints of the patched netlist agree
-   eco_a  Inserted 170 buffers in 150 nets.
-   eco_b  Endpoints changed: 22 (22 seen in the patterns), added: 18, gone: 0
-   eco_b  Patch: 153 cells added (9 flops), 57 removed, 40 pins moved
+   eco_a  Hold: 1 delay cells in front of new flops
+   eco_b  Endpoints changed: 9 (9 seen in the patterns), added: 18, gone: 0
+   eco_b  Mapped for area: 77 cells of new logic, 65 after mapping
+   eco_b  Patch: 74 cells added (9 flops), 25 base cells removed, 27 pins moved
+   eco_b  Proofs: 63 claims put to z3, 16 refuted, 0 not settled in 20 s
    eco_b  Check: all 15597 endpoints of the patched netlist agree
-   eco_b  Inserted 19 buffers in 17 nets.
+   eco_b  Legalization: no room for every new cell, base cells within 20 um of a new flop free to move
+
+The cells by kind, from ``cells.txt`` and the names of the added cells:
 
 .. list-table::
    :header-rows: 1
 
    * - revision
      - from the patch
+     - hold delay cells
      - repair buffers
      - antenna diodes
      - added
@@ -431,78 +486,123 @@ We ran eco_a with the scripts of aeff754 on the finished base database of cac297
      - resized
      - added or moved
    * - eco_a
-     - 354 (3 flops)
-     - 170
-     - 40
-     - 564
-     - 55
-     - 4
+     - 364 (3 flops)
+     - 1
+     - 18
+     - 21
+     - 404
+     - 102
      - 0
-     - 568, over 300
+     - 0
+     - 404, over 300
    * - eco_b
-     - 153 (9 flops)
-     - 19
-     - 5
-     - 177
-     - 57
-     - 57
+     - 74 (9 flops)
      - 0
-     - 234
+     - 17
+     - 0 (not run)
+     - 91
+     - 25
+     - 29
+     - 0
+     - 120
+
+Timing is from ``eco/timing.tcl`` with extracted parasitics, worst slack and total negative slack in ns:
 
 .. list-table::
    :header-rows: 1
 
    * - revision
+     - mode
+     - setup, slow
+     - setup, fast
+     - hold, fast
+     - hold, slow
+   * - base
+     - func
+     - -2.718 (-165.5)
+     - not run
+     - 0.031
+     - not run
+   * - base
+     - shift
+     - 0.209
+     - not run
+     - 0.031
+     - not run
+   * - eco_a
+     - func
+     - -5.522 (-842.8)
+     - 2.118
+     - -0.004 (-0.004)
+     - 0.131
+   * - eco_a
+     - shift
+     - 0.202
+     - 4.451
+     - -0.004 (-0.004)
+     - 0.080
+   * - eco_b
+     - func
+     - -14.764 (-1801.2)
+     - 0.613
+     - -0.004 (-0.004)
+     - -14.764 (-1801.2)H
+   * - eco_b
+     - shift
+     - -2.378 (-9599.7)
+     - 3.558
+     - -0.004 (-0.004)
+     - -2.378 (-9599.7)H
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - equiv
+     - frozen
+     - routing, antenna, placement
      - router markers
      - antenna nets
-     - func setup (slow)
-     - func hold (fast)
-     - shift setup (slow)
-     - shift hold (fast)
      - scan shift
-   * - base
-     - 0
-     - 0
-     - -2.718 ns
-     - 0.031 ns
-     - 0.209 ns
-     - 0.031 ns
-     - pass
    * - eco_a
+     - pass (6 of 6 items)
+     - pass (8 of 8 items, 3 and 102 exceptions)
+     - pass
      - 0
      - 0
-     - -34.775 ns
-     - -0.125 ns
-     - -2.275 ns
-     - -0.125 ns
      - pass, 8 chains
    * - eco_b
-     - 0
-     - 0
-     - -37.311 ns
-     - -0.123 ns
-     - -4.811 ns
-     - -0.123 ns
+     - pass (6 of 6 items)
+     - pass (8 of 8 items, 9 and 54 exceptions)
+     - antenna fails (13 nets), routing and placement not run
+     - 15 (shorts)
+     - 13
      - pass, 8 chains
 
-eco_b's figures are against eco_a's database, and its timing carries eco_a's paths. The four moved cells of eco_a sit beside new antenna diodes, which the antenna repair's own legalization puts in place. Two of eco_b's flops (``miss_count[7]``, ``miss_seen``) found no free row space within 600 um of a leaf, and the 57 base cells that eco_b moved made room for them or sit beside its new diodes. In both revisions the ``[frozen]`` check passes with its exceptions (8 of 8 items), and so do design and bench (``signoff run signoff/violin_rc_eco_b.toml --only frozen,design,bench``).
+Sign-off was run as ``signoff run signoff/violin_rc_eco_a.toml --only equiv --out build/signoff/eco_a_equiv``, and likewise for frozen and for the layout checks, each in its own folder, with ``-D base=`` naming the copy of the base. eco_a's frozen exceptions are its three new flops and the 102 removed base gates, and no base cell moved. eco_b's detailed route ended at its 64th pass with 15 shorts, after about 85 minutes, and the antenna rounds were stopped for want of time. Its routed database went to ``flow/finish.tcl`` as it was, through a copy in ``flow/route_repair``, so eco_b carries no antenna diodes and sign-off's antenna check fails on 13 nets. Its frozen exceptions are the nine new flops, 25 removed base gates and 29 base cells moved aside for the flops ``miss_count[5]`` and ``miss_count[6]``, among them the reset buffer ``reset_tree_47530_0_21``.
 
-The count was seen to fail on two inputs besides eco_a itself. eco_b with a limit of 5 exits with 1, and a missing revision database exits with 2:
+The worst path of eco_a runs through the short test of lane 3. ``commit_block[14]`` drives its Q net and a base buffer across the lane, and the new NOR3 and NAND4 that ABC chose in their smallest sizes drive 0.16 pF and eight loads:
 
 .. code-block:: text
 
-   COUNT_LIMIT=5 (eco_b against eco_a)
-   Cells: 177 added, 57 removed, 57 moved, 0 resized (base 53424, revision 53544)
-   count_cells: 234 cells added or moved, over the limit of 5
-   count_cells: missing database build/eco/eco_b/flow/finish/missing.odb
+   Fanout     Cap    Slew   Delay    Time   Description
+        3    0.31    1.60    1.39    4.13 v u_window.g_lane[3].u_lane.commit_block[14]$_DFF_PN0_/Q (sg13g2_sdfrbp_1)
+        7    0.38    1.98    1.57    5.70 v place17778/X (sg13g2_buf_1)
+        1    0.16    3.23    3.79    9.49 ^ eco_a_cell_1292/Y (sg13g2_nor3_1)
+        8    0.06    1.53    2.14   11.63 v eco_a_cell_1304/Y (sg13g2_nand4_1)
+        1    0.02    0.13    0.51   12.14 v eco_a_cell_1474/X (sg13g2_and2_1)
+                                    -5.52   slack (VIOLATED)
+
+The hold miss of 4 ps is at ``u_register_file.hold_balance_cap[21]/SCD``, the scan input right after the new flop ``hold_keep_short`` in chain 7.
 
 What failed or was not checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- eco_a adds or moves 568 cells against the limit of 300, and its setup slack in func is -34.775 ns (eco_b -37.311 ns, and -4.811 ns in shift, on the same paths). The patch alone is 354 cells, against the 220 to 245 that section ECO A counts for the change. Synthesis maps the changed lanes anew, so the old and new select logic seldom match gate by gate, and the logic that the patched netlist builds from other intermediate functions is copied with it. 170 buffers come from the repair, mostly for fanout where the patch adds loads to base nets, and 40 diodes from the antenna rounds.
-- The lane channels and the register file have no free row space where the new logic belongs, so new cells are legalized up to 80 um away and their nets run long. The worst path in func goes through ``eco_a_cell_177`` (sg13g2_nor4_1), which drives 0.54 pF with a slew of 13.7 ns after routing. The repair before routing works on placement estimates and did not see these nets as violations.
-- The register-file flops of ECO A found room only 413 and 465 um from the sinks of their clock leaves, and the late clock at ``hold_keep_short`` gives the hold miss of -0.125 ns (from ``control_keep_short``) in both modes. Five of ECO B's flops are 98 to 410 um from their leaves' sinks, and their skew has not been looked at.
-- eco_b was routed before the script destroyed the wires of base cells that moved aside. Its detailed route took 16 passes and 79 minutes to reach 0 markers, against 6 passes and 25 minutes for eco_a. Since 09751d3 the nets of every moved base cell are routed again as well. Sign-off's placement, routing and antenna checks pass on eco_b (``--only routing,antenna,placement``).
-- Neither finished netlist is equivalent to its patched synthesis. Sign-off's equiv check finds the next states of 59 of 6,520 registers different in eco_a (``selected_length`` and ``commit_block`` bits of all four lanes) and 54 of 6,529 in eco_b, among them ``miss_count[0]`` and ``miss_count[7]`` (``signoff run signoff/violin_rc_eco_b.toml --only equiv``, 75 s, points in ``equiv/points.txt``). The match of the two netlists rests on 2,048 random patterns, and only 40 of the 397 changed endpoints of eco_a differ from the base in them, because the new logic is seldom active. New versions matched by their value with the new flops at zero hold at any activity, but a base net taken for a new input, a cone taken further down and a base net reused for an old function rest on the patterns alone, and some of them are wrong in states that the patterns do not reach. The check at the end of the patch passes for the same reason. Each such choice needs a proof of its own cone, or the cone of a failing register must be copied whole, before the layouts can be used.
-- The ``[frozen]`` exception lists name the cells removed in this run. They hold only for the base database of cac297e and must be written again from ``cells.txt`` after the base changes.
-- The rest of the sign-off of both revisions (timing, DRC, LVS, power and the others) has not been run.
+- eco_a adds 404 cells against the limit of 300. The patch gives 364 of them: 3 flops, 349 gates that ABC mapped from 425 copied ones, and 12 inverters on Q_N. Most of the copied logic comes from the 31 nets that ``changes.txt`` lists as copies (18 where no combination of new versions gives the target, 8 where no net below has a new version, 5 where z3 refuted the form). They are row 0 of every lane, whose select shares its terms with the commit point code, and the select-length multiplexers, which ABC merged into the AND-OR of each row, so that the patched netlist has no net that stands for them. A trial with keep attributes on ``short_first``, ``below_first``, ``chosen`` and ``rescued`` in the patched RTL gave 387 cells from the patch against 351, so the patch file was left as it is. The option in section Cost (the tests of points 2 and 3 in the hull engine, about 110 cells fewer) changes what a LOAD does and was not taken.
+- eco_a misses setup in func by 5.522 ns at the slow corner, 2.8 ns more than the base. The new gates are not sized for timing, because their mapping counts cells only and ``repair_timing`` is not run on the patch (ODB-0372). Sizing the new cells on the worst paths, or a slew margin for ``repair_design`` on the changed nets, is the next step and has not been run.
+- Hold misses by 4 ps in both modes at the fast corner, at the scan input after the new flop ``hold_keep_short``. The hold step checks only the pins of the new flops themselves.
+- The register-file flops of ECO A still sit 413 and 465 um from the sinks of their leaves, because no row space is free nearer.
+- The patch step of eco_a stopped with a Tcl error after it had written the routed database, because ``eco/patch.tcl`` was edited while the step ran and OpenROAD reads its script as it goes. We checked that every signal net of that database has wires and ran the later steps on it with make's ``-o``.
+- An endpoint whose patched cone reaches no new flop counts as unchanged on the patterns alone. Sign-off's equiv check covers these, and passes.
+- The rest of sign-off of both revisions (slack, electrical, DRC, LVS, power, IR, gate-level bench and the others) has not been run, and no gate-level or four-state simulation has been made on an ECO netlist.
+- eco_b is not finished. Its detailed route left 15 shorts, its antenna rounds were not run (13 antenna nets), and its timing is far off: -14.764 ns of func setup and -2.378 ns of shift setup (TNS -9,599.7 ns) at the slow corner. The worst func paths run from ``u_core_access.op_address`` through the new read multiplexer of address 0x34, with nets of 0.47 to 0.56 pF, because six of the nine new flops took leaves 98 to 410 um from their sinks and the new gates between them and the register file have long wires. The shift misses are recovery checks on the reset tree, which slowed where a moved reset buffer and the reset pins of the new flops joined it. None of this has been repaired.
