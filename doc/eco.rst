@@ -506,7 +506,7 @@ The cells by kind, from ``cells.txt`` and the names of the added cells:
      - 0
      - 120
 
-Timing is from ``eco/timing.tcl`` with extracted parasitics, worst slack and total negative slack in ns:
+Timing is from ``eco/timing.tcl`` with extracted parasitics, worst slack and total negative slack in ns. The base's figures are sign-off's, from the run signoff_f1185d2 on the same database:
 
 .. list-table::
    :header-rows: 1
@@ -520,15 +520,15 @@ Timing is from ``eco/timing.tcl`` with extracted parasitics, worst slack and tot
    * - base
      - func
      - -2.718 (-165.5)
-     - not run
+     - 2.118
      - 0.031
-     - not run
+     - 0.142
    * - base
      - shift
      - 0.209
-     - not run
+     - 4.454
      - 0.031
-     - not run
+     - 0.075
    * - eco_a
      - func
      - -5.522 (-842.8)
@@ -546,13 +546,13 @@ Timing is from ``eco/timing.tcl`` with extracted parasitics, worst slack and tot
      - -14.764 (-1801.2)
      - 0.613
      - -0.004 (-0.004)
-     - -14.764 (-1801.2)H
+     - 0.130
    * - eco_b
      - shift
      - -2.378 (-9599.7)
      - 3.558
      - -0.004 (-0.004)
-     - -2.378 (-9599.7)H
+     - 0.081
 
 .. list-table::
    :header-rows: 1

@@ -74,7 +74,7 @@ $(ECO_BUILD)/$(1)/flow/finish/inputs.sha: $(ECO_BUILD)/$(1)/flow/route_repair/vi
 	$$(call eco_stamp,$(ECO_BUILD)/$(1)/flow/route_repair/violin_rc.odb flow/finish.tcl $(eco_flow))
 
 $(ECO_BUILD)/$(1)/flow/finish/violin_rc.odb: $(ECO_BUILD)/$(1)/flow/finish/inputs.sha
-	FINISH_STAGE=route_repair FLOW_BUILD=$(ECO_BUILD)/$(1)/flow THREADS=$(ECO_THREADS) $(ECO_OPENROAD) flow/finish.tcl \
+	FLOW_BUILD=$(ECO_BUILD)/$(1)/flow THREADS=$(ECO_THREADS) $(ECO_OPENROAD) flow/finish.tcl \
 	  > $$(@D)/finish.log 2>&1 || { tail -40 $$(@D)/finish.log; exit 1; }
 
 $(ECO_BUILD)/$(1)/flow/timing/inputs.sha: $(ECO_BUILD)/$(1)/flow/finish/violin_rc.odb FORCE
