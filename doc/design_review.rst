@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and who were given only the requirements and the plan. They worked concrete cases through it and reported only faults that they could show. A second reading of the plan against the requirements later added the cases S1 to S5, and the synthesis and layout runs added L1 to L5, findings that change the design. Each finding below has its failing case, its severity, the fix that the specification now carries (or the reason for none), and the test or run that covers it. Bench runs are named as in the testbench (``+test=NAME``).
+The plan was reviewed before design work by reviewers who had no part in it and who were given only the requirements and the plan. They worked concrete cases through it and reported only faults that they could show. A second reading of the plan against the requirements later added the cases S1 to S5, and the synthesis and layout runs added L1 to L6, findings that change the design. Each finding below has its failing case, its severity, the fix that the specification now carries (or the reason for none), and the test or run that covers it. Bench runs are named as in the testbench (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -106,27 +106,32 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Setup with extracted parasitics falls 2.5 to 3.2 ns below the global route's figure (func slow +0.025 ns at global route, -3.222 ns after detailed route, -2.497 ns after the routed repair). The detailed router detours weak drivers through the spine (net ``_07401_`` of a ``nand2_1``, 0.18 pF at global route, 0.36 pF extracted, 1,644 um routed), and the slow corner's 12% of extra capacitance was applied by no estimate before extraction.
      - high
      - The estimates before extraction take each corner's capacitance scale, and the repair at global route works with a margin for the detours. The routed repair is allowed to buffer.
-     - open, next sign-off run (run records First clock tree and routing, First full sign-off run)
+     - open after three attempts (-2.718 ns in run signoff_f1185d2); the remaining cause is L6 (run records Timing closure, second and third routed pass)
    * - L2
      - The core reset reaches about 6,300 register reset pins (6,338) through a buffer tree left to repair_design. Its chains miss recovery in shift (-0.715 ns on 460 endpoints, ``rst_core_n`` through the test bypass under its 7.5 ns bound) and in func (-1.160 ns on 2 endpoints).
      - high
      - The reset net gets a balanced buffer tree of its own after placement, built from the positions of its pins, in place of the buffers that placement and repair_design add.
-     - open, next sign-off run
+     - sign-off slack, recovery met in func and shift (runs signoff_28f4530 and signoff_f1185d2)
    * - L3
      - ``clk_core`` insertion is 2.229 ns at the slow corner and the register arrivals spread by 1.078 ns, large for a 7.5 ns period, and ``report_clock_skew`` reads a different figure again. No skew figure or target was defined.
      - medium
      - The clock report gives mean insertion, the max - min and 1st to 99th percentile spread, the tool's figure apart, and the skew on the 20 worst setup paths. The target of 0.346 ns on the percentile spread is derived from the period (Violin-RC physical design, section Clock tree), and the report fails on a miss.
-     - open, next sign-off run (``scripts/clock_report.tcl`` on the finished database of 4312809: ``clk_core at slow: arrivals spread 0.826 ns from the 1st to the 99th percentile, target 0.346 ns``)
+     - open, ``scripts/clock_report.tcl`` on the finished database of 28f4530 reads a spread of 1.090 ns at the slow corner against 0.346 ns; the growth after the detailed route comes from L6
    * - L4
      - Idle standard-cell power is 0.306 of full load against at most 0.15 (17.56 mW idle, 57.31 mW at load, finished database of 4312809, extracted), The clock-tree database showed 1,792 flops clocked in idle, all 663 of the ungated segment fetch among them.
      - high
      - Clock gates for the segment fetch and the splicer's output, and the idle registers of the intake and search controller on their units' gates (RTL of a244a1e). The clock-tree database with placement parasitics gives 0.117 (estimate).
-     - open, next sign-off run (``scripts/idle_power.sh`` on the routed database, run record Idle power against full load)
+     - ``scripts/idle_power.sh`` on the finished database of 28f4530, 0.1214 (run idle_power_28f4530)
    * - L5
      - THRESHOLDS at the allowed value nearest 31,000 cells (R8) is 6, and the design is still 41,049 logic cells (41,517 once equal lane registers are kept apart). The planned size cannot be reached, because THRESHOLDS 3 to 5 need seven or eight passes and miss the update limits.
      - medium
      - The planned size is corrected to 41,517 logic cells at THRESHOLDS = 6, under the ceiling of 62,000, with nothing left out of the function (Violin-RC specification, section Size).
      - runs table rows synth_t6, synth_t7 and synth_keepdc, bench ``workload`` (``FIGURE update_cycles`` 1,680 at THRESHOLDS = 6)
+   * - L6
+     - Global placement puts part of each lane's logic on the far side of the lane's SRAM rows, nearer the center band that it talks to (lane 3: 66% of its cells in its channel on 28f4530). Every net between the parts runs through the spine, 1 to 1.5 mm for cells 200 um apart, on drivers of strength 1, and lane 3's gated clock tree has branch nets of about 1.9 mm across its length SRAM (450 fF). Which nets detour changes from one detailed route to the next (an intake net of 420 um became 2,104 um in a second route of the same placement).
+     - high
+     - None yet. Buffers on the long nets with a second route, fences for global placement and channels widened to 180 um each failed (run record Timing closure, third routed pass). A register on every signal that leaves a lane channel, or a placement step of our own that holds each lane in its channel, is needed, and either is a change of the plan to be reviewed like it.
+     - open (runs gp_trial_fences, route_eco_trial_incremental, route_eco_6f1221b, gr_trial_channels)
    * - E1
      - (ECO A, reviewed like the plan) The former patch kept point 0 only on the hull, so a short point 0 off the hull was still cut to zero length wherever the threshold kept no point. In bench ``eco_a_off_hull``, whose 299 short blocks all have point 0 off the hull, update 0 then ends at THRESHOLD 0xEF22 in place of 0xEF2C. Keeping point 0 wherever no point is kept is not enough either. When both coarse points remove no distortion, the hull can start at a fine point shorter than point 0 (L0 = 12, L2 = 5). That block takes 5 bytes at thresholds up to the slope of point 2 and 12 bytes above it. L(t) then rises with t, the over flags of a pass no longer run 1 to 0, and the next interval (R13) is wrong. With point 0 kept only where nothing is kept, update 1 of ``eco_a_off_hull`` ends at 0xEF2D in place of 0xEF2E.
      - high
