@@ -137,7 +137,7 @@ Sizing gained 0.07 ns on the worst path and 65 ns of TNS. The ``nand2_1`` that d
 Sign-off run
 ------------
 
-The full ``signoff run --record`` on the finished database of 28f4530 ends SIGNOFF FAIL (runs/runs.csv row signoff_28f4530, runs/signoff.csv). Two checks failed outright: antenna, whose one net had no pending row when the run started, and record, whose pending row was stale once the run wrote runs/signoff.csv. Both rows are corrected, and ``signoff run --only antenna,record`` afterwards read the antenna check as OPEN (the record check cannot run without the other checks' figures). Every other miss is OPEN under its pending row. The project's own scripts ran on the same database beside it: the floorplan check, the four-state reset check, the scan shift through all eight chains and idle power pass, and the clock report fails its spread target.
+The full ``signoff run --record`` on the finished database of 28f4530 ends SIGNOFF FAIL (runs/runs.csv row signoff_28f4530, runs/signoff.csv). Two checks failed outright: antenna, whose one net had no pending row when the run started, and record, whose pending row was stale once the run wrote runs/signoff.csv. Both rows are corrected, and ``signoff run --only antenna,record`` afterwards read the antenna check as OPEN (the record check cannot run without the other checks' figures). Every other miss is OPEN under its pending row. The project's own scripts ran on the same database beside it: the floorplan check, the four-state reset check, the scan shift through all eight chains and idle power pass, and the clock report fails its spread target. A later full run with ``--record`` on the same database (row signoff_f1185d2) ends SIGNOFF OPEN, with antenna, slack, clocks and electrical open under their rows and the same figures.
 
 .. list-table::
    :header-rows: 1
