@@ -33,7 +33,7 @@ eco_bench_eco_b := $(eco_runs_eco_b) workload idle core_reset reg_reset budget_e
 
 .PHONY: eco_layout eco_a_layout eco_b_layout eco_signoff FORCE
 
-# One revision's rules: synthesis of the patched copy, the patch on the routed database, finish, timing, cell count,
+# One revision's rules: synthesis of the patched copy, the patch on the routed database, sizing, finish, timing, cell count,
 # scan shift and the design file that sign-off reads for the revision's bench.
 define eco_revision
 $(ECO_BUILD)/$(1)/flow/synth/inputs.sha: FORCE
@@ -62,8 +62,19 @@ $(ECO_BUILD)/$(1)/flow/route/violin_rc.odb: $(ECO_BUILD)/$(1)/flow/eco/inputs.sh
 	@grep -h "^Endpoints\|^Changed\|^Built\|^Fanout\|^Patch\|^Proofs\|^Check\|^Clock\|^Scan\|^Repair\|^Moved" \
 	  $(ECO_BUILD)/$(1)/flow/eco/patch.txt
 
-$(ECO_BUILD)/$(1)/flow/route_repair/inputs.sha: $(ECO_BUILD)/$(1)/flow/route/violin_rc.odb FORCE
-	$$(call eco_stamp,$(ECO_BUILD)/$(1)/flow/route/violin_rc.odb eco/antennas.tcl $(eco_flow))
+$(ECO_BUILD)/$(1)/flow/size/inputs.sha: $(eco_base_db_$(1)) $(ECO_BUILD)/$(1)/flow/route/violin_rc.odb FORCE
+	$$(call eco_stamp,$(eco_base_db_$(1)) $(ECO_BUILD)/$(1)/flow/route/violin_rc.odb eco/size.tcl eco/reroute.tcl $(eco_flow),$$(shell openroad -version))
+
+# Sizing and hold on extracted parasitics, then the changes on the routed database and the reroute of their nets.
+$(ECO_BUILD)/$(1)/flow/size/violin_rc.odb: $(ECO_BUILD)/$(1)/flow/size/inputs.sha
+	ECO_NAME=$(1) ECO_BASE=$(eco_base_db_$(1)) FLOW_BUILD=$(ECO_BUILD)/$(1)/flow THREADS=$(ECO_THREADS) \
+	  $(ECO_OPENROAD) eco/size.tcl > $$(@D)/size.log 2>&1 || { tail -40 $$(@D)/size.log; exit 1; }
+	FLOW_BUILD=$(ECO_BUILD)/$(1)/flow THREADS=$(ECO_THREADS) \
+	  $(ECO_OPENROAD) eco/reroute.tcl > $$(@D)/reroute.log 2>&1 || { tail -40 $$(@D)/reroute.log; exit 1; }
+	@grep -h "^New\|^Hold\|^Before\|^Sizing\|^Resized\|^Estimate\|^Legalization\|^Reroute" $$(@D)/size.txt
+
+$(ECO_BUILD)/$(1)/flow/route_repair/inputs.sha: $(ECO_BUILD)/$(1)/flow/size/violin_rc.odb FORCE
+	$$(call eco_stamp,$(ECO_BUILD)/$(1)/flow/size/violin_rc.odb eco/antennas.tcl $(eco_flow))
 
 $(ECO_BUILD)/$(1)/flow/route_repair/violin_rc.odb: $(ECO_BUILD)/$(1)/flow/route_repair/inputs.sha
 	ECO_NAME=$(1) FLOW_BUILD=$(ECO_BUILD)/$(1)/flow THREADS=$(ECO_THREADS) $(ECO_OPENROAD) eco/antennas.tcl > $$(@D)/antennas.log 2>&1 \

@@ -1,0 +1,195 @@
+source flow/common.tcl
+set out [stage_dir size]
+set report [open $out/size.txt w]
+proc note {text} {
+  puts $text
+  puts $::report $text
+  flush $::report
+}
+
+# DATABASES
+open_stage route
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+set db [ord::get_db]
+set base_db [odb::dbDatabase_create]
+odb::read_db $base_db $::env(ECO_BASE)
+set base_names [dict create]
+foreach inst [[[$base_db getChip] getBlock] getInsts] {
+  dict set base_names [$inst getName] 1
+}
+odb::dbDatabase_destroy $base_db
+
+# EXTRACTION
+set extraction_rules $platform_dir/IHP_rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $out/$design.spef
+set channel [open $out/$design.spef]
+set nominal [read $channel]
+close $channel
+dict for {corner scale} $capacitance_scale {
+  if {![regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF" scaled]} {
+    error "size: no capacitance unit in $out/$design.spef"
+  }
+  set channel [open $out/${design}_$corner.spef w]
+  puts -nonewline $channel $scaled
+  close $channel
+  read_spef -corner $corner $out/${design}_$corner.spef
+}
+unset nominal scaled
+read_constraints func
+
+# SIZES OF THE NEW CELLS
+# A new logic cell may take any drive strength of its own function. Flops, delay cells, diodes, ties and clock gates
+# keep theirs.
+set new_cells {}
+set sizes [dict create]
+set places [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $base_names [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  dict set places $inst [list $master {*}[$inst getLocation]]
+  if {![regexp {^(sg13g2_[a-z0-9]+)_[0-9]+$} $master -> function]} continue
+  if {[regexp {^sg13g2_(s?df|dly|antenna|tie|.*lgcp|fill|decap)} $master]} continue
+  if {![dict exists $sizes $function]} {
+    set choices {}
+    foreach lib [$db getLibs] {
+      foreach candidate [$lib getMasters] {
+        set name [$candidate getName]
+        if {[regexp "^${function}_\[0-9\]+\$" $name] && [lsearch -exact $synth_dont_use $name] < 0} {
+          lappend choices $name
+        }
+      }
+    }
+    dict set sizes $function [lsort -dictionary $choices]
+  }
+  if {[llength [dict get $sizes $function]] > 1} {
+    lappend new_cells $inst
+  }
+}
+note "New cells: [dict size $places], of which [llength $new_cells] can be resized"
+
+proc setup_slack {} {
+  set scene [sta::find_scene slow]
+  list [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}]
+}
+proc hold_slack {} {
+  expr {1e9 * [sta::worst_slack_scene [sta::find_scene fast] min]}
+}
+proc output_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# HOLD AFTER NEW FLOPS
+# A scan or data pin whose hold misses at the fast corner, on a net that a new cell drives, gets a delay cell in
+# front of it. The patch guards only the pins of the new flops themselves, so the scan input after a new flop can
+# still miss by a few ps once the wires are extracted.
+set hold_margin 0.02
+set hold_cell sg13g2_dlygate4sd3_1
+set hold_cells 0
+set changes {}
+foreach mode {func shift} {
+  read_constraints $mode
+  foreach pass {1 2} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $hold_margin] {
+      set pin [get_property $path endpoint]
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [dict exists $base_names [[$driver getInst] getName]]} continue
+      lappend pins $pin
+    }
+    if {![llength $pins]} break
+    foreach pin $pins {
+      set name $::env(ECO_NAME)_hold_$hold_cells
+      insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] -buffer_name $name -net_name ${name}_net
+      lappend changes [list hold [get_full_name $pin] $name]
+      note "Hold: $name in front of [get_full_name $pin] ($mode)"
+      incr hold_cells
+    }
+  }
+}
+read_constraints func
+lassign [setup_slack] worst total
+set hold [hold_slack]
+note [format "Before sizing: func setup worst %.3f ns, total %.1f ns, hold at the fast corner %.3f ns" $worst $total $hold]
+
+# SIZING
+# Each new cell with negative slack at an output tries every drive strength of its function, worst first. A size is
+# kept when it improves the total negative slack without a worse worst slack, and keeps func hold at the fast corner
+# at or above the margin.
+set size_passes 3
+set resized 0
+for {set pass 1} {$pass <= $size_passes} {incr pass} {
+  set ranked {}
+  foreach inst $new_cells {
+    set slack [output_slack $inst]
+    if {$slack < 0} {
+      lappend ranked [list $inst $slack]
+    }
+  }
+  set changed 0
+  foreach entry [lsort -real -index 1 $ranked] {
+    set inst [lindex $entry 0]
+    set name [$inst getName]
+    set kept [[$inst getMaster] getName]
+    regexp {^(sg13g2_[a-z0-9]+)_[0-9]+$} $kept -> function
+    set best [list $worst $total]
+    foreach master [dict get $sizes $function] {
+      if {$master eq [[$inst getMaster] getName]} continue
+      replace_cell $name $master
+      lassign [setup_slack] trial_worst trial_total
+      if {$trial_worst >= [lindex $best 0] - 0.0005 && $trial_total > [lindex $best 1] + 0.001
+          && [hold_slack] >= min($hold, $hold_margin)} {
+        set best [list $trial_worst $trial_total]
+        set kept $master
+      }
+    }
+    if {$kept ne [[$inst getMaster] getName]} {
+      replace_cell $name $kept
+    }
+    if {[lindex $best 1] > $total} {
+      lassign $best worst total
+      incr changed
+    }
+  }
+  note [format "Sizing pass %d: %d of %d cells changed, func setup worst %.3f ns, total %.1f ns" \
+    $pass $changed [llength $ranked] $worst $total]
+  if {!$changed} break
+}
+foreach inst $new_cells {
+  if {[[$inst getMaster] getName] ne [lindex [dict get $places $inst] 0]} {
+    lappend changes [list size [$inst getName] [[$inst getMaster] getName]]
+    incr resized
+  }
+}
+note "Resized: $resized new cells"
+
+# CHECKS
+foreach mode {func shift} {
+  read_constraints $mode
+  foreach {corner check} {slow max fast max fast min slow min} {
+    set scene [sta::find_scene $corner]
+    note [format "Estimate: %-5s %-4s %-5s worst %7.3f ns" $mode $corner [expr {$check eq "max" ? "setup" : "hold"}] \
+      [expr {1e9 * [sta::worst_slack_scene $scene $check]}]]
+  }
+}
+read_constraints func
+
+# CHANGES
+# Extraction rewrites the wires of every net in a form that the detailed router refuses (DRT-1010, non-orthogonal
+# wire), so eco/reroute.tcl applies these changes to the routed database in a session of its own.
+set channel [open $out/changes.txt w]
+puts $channel [join $changes \n]
+close $channel
+close $report
