@@ -369,7 +369,13 @@ The other new cells are placed at the mean of the pins they connect to. Nets of 
 
 The new cells and the nets whose pins changed are then repaired for slew, capacitance and fanout (``repair_design``), with every other net and every base cell without a pin on a changed net set dont_touch, and legalized again. ``repair_timing`` is not run, because its moves stop on pins of dont_touch nets (ODB-0372). A new flop far from its leaf's sinks gets its clock late, so delay cells go in front of its data pin (func) and scan pin (shift) until the estimated hold slack is 0.1 ns.
 
-Every net whose pins changed loses its wires. An incremental global route and a detailed route follow, then up to three rounds of antenna repair and detailed route in a session of their own (``eco/antennas.tcl``), because a second repair round after the incremental route crashed in the diode placement. ``flow/finish.tcl`` then adds fill, connects the supplies and writes the DEF, netlist and GDS as for the base. ``eco/timing.tcl`` extracts parasitics and reports both modes at both corners.
+Every net whose pins changed loses its wires, and an incremental global route and a detailed route follow.
+
+The routed patch is then sized for setup on extracted parasitics (``eco/size.tcl``). Each new logic cell with negative slack at its output tries every drive strength of its function, worst cells first, in up to three passes. A size is kept when it improves the total negative slack in func at the slow corner, does not worsen the worst slack, and leaves hold at the fast corner at 0.02 ns or more. Flops, delay cells and diodes keep their size, no buffer is added and no base cell changes. Before sizing, a pin that misses hold by less than 0.02 ns at the fast corner, in either mode, gets a delay cell (sg13g2_dlygate4sd3_1) in front of it when a new cell drives its net. The patch checks hold only at the new flops, and this covers the scan input after one of them.
+
+Extraction leaves the wires in a form that the detailed router rejects (DRT-1010, non-orthogonal wire), so the sizing session writes its changes to ``flow/size/changes.txt`` and ``eco/reroute.tcl`` applies them to the routed database in a session of its own. Only the changed cells are legalized, with every other cell locked. A resized cell that finds no room nearby goes back to its former size, because freeing the other new cells moved one of them 261 um in a trial. The nets of the changed cells are routed again incrementally.
+
+Up to three rounds of antenna repair and detailed route follow in a session of their own (``eco/antennas.tcl``), because a second repair round after the incremental route crashed in the diode placement. ``flow/finish.tcl`` then adds fill, connects the supplies and writes the DEF, netlist and GDS as for the base. ``eco/timing.tcl`` extracts parasitics and reports both modes at both corners.
 
 Running it
 ~~~~~~~~~~
@@ -378,7 +384,7 @@ Running it
 
 .. code-block:: text
 
-   make -f eco/eco.mk eco_a_layout            # synthesis of the patched copy, patch, antennas, finish, timing, count, scan shift
+   make -f eco/eco.mk eco_a_layout            # synthesis of the patched copy, patch, sizing, antennas, finish, timing, count, scan shift
    make -k -f eco/eco.mk eco_layout           # eco_a, then eco_b on eco_a's database
    make -f eco/eco.mk eco_layout ECO_BASE_DB=/path/to/finish/violin_rc.odb
    make -f eco/eco.mk eco_signoff             # sign-off of both revisions, whatever the cell count gave
@@ -396,8 +402,8 @@ Running it
      - what the patch changed and why, clock leaves and chain insertions
    * - ``flow/eco/region.v``, ``flow/eco/region_mapped.v``
      - the copied logic before and after mapping for cell count
-   * - ``flow/route``, ``flow/route_repair``
-     - routed database before and after the antenna rounds
+   * - ``flow/route``, ``flow/size``, ``flow/route_repair``
+     - routed database after the patch, after sizing (with ``size.txt`` and ``changes.txt``) and after the antenna rounds
    * - ``flow/finish/violin_rc.{odb,def,v,gds}``
      - finished database, netlist and GDS
    * - ``flow/timing/timing*.txt``
@@ -452,6 +458,23 @@ Results
 
 We ran both revisions on a fixed copy of the finished base database of 28f4530, at THRESHOLDS 6 with four threads, eco_a with ``make -f eco/eco.mk eco_a_layout ECO_BASE_DB=...`` and eco_b on eco_a's result. The patch step of eco_a ran with the scripts of b537c55 and the later steps with those of 8c200d9, and eco_b ran with the scripts of 8c200d9 up to the end of its detailed route. The changes in between (room for a flop without free row space, the file name of the mapped logic, setup at the fast corner) do not act on eco_a. The base itself stands at -2.718 ns of setup slack in func at the slow corner (TNS -165.5 ns), +0.031 ns of hold at the fast corner and +0.209 ns of setup in shift, with 0 router markers and 0 antenna nets.
 
+eco_a was then taken again from its routed patch through sizing, antennas, finish, timing, cell count and scan shift with the scripts of 11693f6 and eight threads. The figures for eco_a below are from that run. eco_b has not been made again on the sized eco_a, so its figures still belong to the eco_a before sizing.
+
+.. code-block:: text
+
+   eco_a  Hold: eco_a_hold_0 in front of u_register_file.hold_balance_cap[21]$_DFF_P_/SCD (func)
+   eco_a  Before sizing: func setup worst -5.371 ns, total -893.8 ns, hold at the fast corner 0.025 ns
+   eco_a  Sizing pass 1: 51 of 121 cells changed, func setup worst -3.670 ns, total -687.2 ns
+   eco_a  Sizing pass 2: 13 of 107 cells changed, func setup worst -3.670 ns, total -685.0 ns
+   eco_a  Sizing pass 3: 1 of 107 cells changed, func setup worst -3.670 ns, total -684.8 ns
+   eco_a  Legalization: wire22293 back to sg13g2_buf_8, no room nearby
+   eco_a  Legalization: fanout22288 back to sg13g2_buf_1, no room nearby
+   eco_a  Reroute: 149 nets, 2 cells back to their former size
+   eco_a  Detailed route: 0 markers, 0 antenna nets
+   eco_a  Antenna diodes added: 23
+
+The sizing step's own estimate of -3.670 ns came out at -3.924 ns after the antenna round and a new extraction. Of the 57 cells that the sizing changed, the two repair buffers above found no room and went back.
+
 .. code-block:: text
 
    eco_a  Endpoints changed: 397 (40 seen in the patterns), added: 6, gone: 0
@@ -487,14 +510,14 @@ The cells by kind, from ``cells.txt`` and the names of the added cells:
      - added or moved
    * - eco_a
      - 364 (3 flops)
-     - 1
+     - 2
      - 18
-     - 21
-     - 404
+     - 23
+     - 407
      - 102
      - 0
      - 0
-     - 404, over 300
+     - 407, over 300
    * - eco_b
      - 74 (9 flops)
      - 0
@@ -531,15 +554,15 @@ Timing is from ``eco/timing.tcl`` with extracted parasitics, worst slack and tot
      - 0.075
    * - eco_a
      - func
-     - -5.522 (-842.8)
+     - -3.924 (-704.4)
      - 2.118
-     - -0.004 (-0.004)
-     - 0.131
+     - 0.027
+     - 0.134
    * - eco_a
      - shift
-     - 0.202
-     - 4.451
-     - -0.004 (-0.004)
+     - 0.211
+     - 4.455
+     - 0.027
      - 0.080
    * - eco_b
      - func
@@ -567,7 +590,7 @@ Timing is from ``eco/timing.tcl`` with extracted parasitics, worst slack and tot
    * - eco_a
      - pass (6 of 6 items)
      - pass (8 of 8 items, 3 and 102 exceptions)
-     - pass
+     - not run after sizing
      - 0
      - 0
      - pass, 8 chains
@@ -579,28 +602,34 @@ Timing is from ``eco/timing.tcl`` with extracted parasitics, worst slack and tot
      - 13
      - pass, 8 chains
 
-Sign-off was run as ``signoff run signoff/violin_rc_eco_a.toml --only equiv --out build/signoff/eco_a_equiv``, and likewise for frozen and for the layout checks, each in its own folder, with ``-D base=`` naming the copy of the base. eco_a's frozen exceptions are its three new flops and the 102 removed base gates, and no base cell moved. eco_b's detailed route ended at its 64th pass with 15 shorts, after about 85 minutes, and the antenna rounds were stopped for want of time. Its routed database went to ``flow/finish.tcl`` as it was, through a copy in ``flow/route_repair``, so eco_b carries no antenna diodes and sign-off's antenna check fails on 13 nets. Its frozen exceptions are the nine new flops, 25 removed base gates and 29 base cells moved aside for the flops ``miss_count[5]`` and ``miss_count[6]``, among them the reset buffer ``reset_tree_47530_0_21``.
+On the sized eco_a, sign-off was run as ``signoff run signoff/violin_rc_eco_a.toml --only equiv,frozen --out build/signoff/eco_a_equiv3``, with ``-D base=`` naming the routed database of the copy of the base. eco_a's frozen exceptions are still its three new flops and the 102 removed base gates, and no base cell moved. The layout checks passed on eco_a before sizing and have not been run since. For eco_b, sign-off was run likewise with ``--only equiv`` and then frozen and the layout checks, each in its own folder. eco_b's detailed route ended at its 64th pass with 15 shorts, after about 85 minutes, and the antenna rounds were stopped for want of time. Its routed database went to ``flow/finish.tcl`` as it was, through a copy in ``flow/route_repair``, so eco_b carries no antenna diodes and sign-off's antenna check fails on 13 nets. Its frozen exceptions are the nine new flops, 25 removed base gates and 29 base cells moved aside for the flops ``miss_count[5]`` and ``miss_count[6]``, among them the reset buffer ``reset_tree_47530_0_21``.
 
-The worst path of eco_a runs through the short test of lane 3. ``commit_block[14]`` drives its Q net and a base buffer across the lane, and the new NOR3 and NAND4 that ABC chose in their smallest sizes drive 0.16 pF and eight loads:
+The worst path of eco_a now runs from ``read_slopes[16]`` of lane 1 to ``selected_length[24]``. The base gate ``_65260_`` drives 0.29 pF in 3.32 ns, and the five new stages behind it take 2.1 ns. The repair buffer ``fanout22288``, which found no room for a larger size, is the slowest new stage:
 
 .. code-block:: text
 
    Fanout     Cap    Slew   Delay    Time   Description
-        3    0.31    1.60    1.39    4.13 v u_window.g_lane[3].u_lane.commit_block[14]$_DFF_PN0_/Q (sg13g2_sdfrbp_1)
-        7    0.38    1.98    1.57    5.70 v place17778/X (sg13g2_buf_1)
-        1    0.16    3.23    3.79    9.49 ^ eco_a_cell_1292/Y (sg13g2_nor3_1)
-        8    0.06    1.53    2.14   11.63 v eco_a_cell_1304/Y (sg13g2_nand4_1)
-        1    0.02    0.13    0.51   12.14 v eco_a_cell_1474/X (sg13g2_and2_1)
-                                    -5.52   slack (VIOLATED)
+        1    0.29    4.35    3.32    8.34 ^ _65260_/Y (sg13g2_o21ai_1)
+        ...
+        2    0.01    0.08    0.19   10.92 v rebuffer21577/X (sg13g2_buf_1)
+        1    0.01    0.17    0.23   11.14 v eco_a_cell_1288/Y (sg13g2_nand3b_1)
+        2    0.07    0.60    0.47   11.61 ^ eco_a_cell_1290/Y (sg13g2_a21oi_2)
+        8    0.07    0.09    0.35   11.96 ^ fanout22289/X (sg13g2_buf_8)
+        8    0.09    0.55    0.53   12.49 ^ fanout22288/X (sg13g2_buf_1)
+        1    0.06    0.36    0.53   13.02 v eco_a_cell_1432/Y (sg13g2_a21oi_2)
+        1    0.01    0.13    0.19   13.21 ^ _65500_/Y (sg13g2_nand4_1)
+                                    -3.92   slack (VIOLATED)
 
-The hold miss of 4 ps is at ``u_register_file.hold_balance_cap[21]/SCD``, the scan input right after the new flop ``hold_keep_short`` in chain 7.
+Before sizing, the worst path ran through the short test of lane 3 at -5.522 ns, where a NOR3 and a NAND4 of the smallest size drove 0.16 pF and eight loads. The hold miss of 4 ps before sizing was at ``u_register_file.hold_balance_cap[21]/SCD``, the scan input right after the new flop ``hold_keep_short`` in chain 7, and the delay cell in front of it leaves +0.027 ns.
 
 What failed or was not checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- eco_a adds 404 cells against the limit of 300. The patch gives 364 of them: 3 flops, 349 gates that ABC mapped from 425 copied ones, and 12 inverters on Q_N. Most of the copied logic comes from the 31 nets that ``changes.txt`` lists as copies (18 where no combination of new versions gives the target, 8 where no net below has a new version, 5 where z3 refuted the form). They are row 0 of every lane, whose select shares its terms with the commit point code, and the select-length multiplexers, which ABC merged into the AND-OR of each row, so that the patched netlist has no net that stands for them. A trial with keep attributes on ``short_first``, ``below_first``, ``chosen`` and ``rescued`` in the patched RTL gave 387 cells from the patch against 351, so the patch file was left as it is. The option in section Cost (the tests of points 2 and 3 in the hull engine, about 110 cells fewer) changes what a LOAD does and was not taken.
-- eco_a misses setup in func by 5.522 ns at the slow corner, 2.8 ns more than the base. The new gates are not sized for timing, because their mapping counts cells only and ``repair_timing`` is not run on the patch (ODB-0372). Sizing the new cells on the worst paths, or a slew margin for ``repair_design`` on the changed nets, is the next step and has not been run.
-- Hold misses by 4 ps in both modes at the fast corner, at the scan input after the new flop ``hold_keep_short``. The hold step checks only the pins of the new flops themselves.
+- eco_a adds 407 cells against the limit of 300. The patch gives 364 of them: 3 flops, 349 gates that ABC mapped from 425 copied ones, and 12 inverters on Q_N. Most of the copied logic comes from the 31 nets that ``changes.txt`` lists as copies (18 where no combination of new versions gives the target, 8 where no net below has a new version, 5 where z3 refuted the form). They are row 0 of every lane, whose select shares its terms with the commit point code, and the select-length multiplexers, which ABC merged into the AND-OR of each row, so that the patched netlist has no net that stands for them. A trial with keep attributes on ``short_first``, ``below_first``, ``chosen`` and ``rescued`` in the patched RTL gave 387 cells from the patch against 351, so the patch file was left as it is. The option in section Cost (the tests of points 2 and 3 in the hull engine, about 110 cells fewer) changes what a LOAD does and was not taken.
+- eco_a still misses setup in func by 3.924 ns at the slow corner, 1.2 ns more than the base. The sizing takes only other drive strengths of the new cells, and the worst path now runs through a long base net and a repair buffer that found no room to grow. Buffering, moving new cells or sizing base cells has not been tried.
+- The sizing guards hold in func at the fast corner only. Shift and the slow corner were checked afterwards (above), and slew and capacitance limits on the nets of the resized cells were not checked, since sign-off's electrical check was not run.
+- The sizing session of the run above wrote its change list with a counter that reused the list's name, so the hold line was lost. The line was put back in ``changes.txt`` before ``eco/reroute.tcl`` ran, and the corrected ``eco/size.tcl`` (11693f6), run again on the same routed database, wrote the same file and the same ``size.txt``.
+- insert_buffer appends a number to the name it is given, so the hold cell is ``eco_a_hold_022299`` in the database.
 - The register-file flops of ECO A still sit 413 and 465 um from the sinks of their leaves, because no row space is free nearer.
 - The patch step of eco_a stopped with a Tcl error after it had written the routed database, because ``eco/patch.tcl`` was edited while the step ran and OpenROAD reads its script as it goes. We checked that every signal net of that database has wires and ran the later steps on it with make's ``-o``.
 - An endpoint whose patched cone reaches no new flop counts as unchanged on the patterns alone. Sign-off's equiv check covers these, and passes.
