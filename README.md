@@ -33,7 +33,7 @@ Figures come from the full sign-off run with `--record` at commit f1185d2 on the
 | scan | every chain shifts | eight chains (886 or 887 flops, 309 on clk_reg) pass on the final netlist | `scripts/scan_shift.sh` | met |
 | DRC, LVS | clean, no waiver | DRC 0 violations (SRAMs as the kit's black boxes, density not checked); LVS clean (SRAMs as the kit's black boxes) | sign-off drc, lvs | met |
 | power at the workload | reported | 86.27 mW, of which SRAMs 30.83 mW and clock network 22.83 mW | sign-off power | reported |
-| ECO A and ECO B | both revisions meet every target, at most 300 cells added or moved | RTL patches with bench runs on every revision; laid out on the finished base of 28f4530 by `make eco_a_layout` and `make eco_b_layout`; sign-off equiv and frozen pass on both; eco_a 404 cells added (over the limit), func setup -5.522 ns; eco_b 120 added or moved, func setup -14.764 ns, 15 router shorts and 13 antenna nets; scan shift passes on both; the rest of their sign-off not run | doc/eco.rst, section Layout | open |
+| ECO A and ECO B | both revisions meet every target, at most 300 cells added or moved | RTL patches with bench runs on every revision; laid out on the finished base of 28f4530 by `make eco_a_layout` and `make eco_b_layout`; sign-off equiv and frozen pass on both; eco_a 407 cells added (over the limit), func setup -3.924 ns after sizing its new cells, hold met; eco_b 120 added or moved, func setup -14.764 ns, 15 router shorts and 13 antenna nets; scan shift passes on both; the rest of their sign-off not run | doc/eco.rst, section Layout | open |
 
 The size is 41,517 logic cells rather than the planned 31,000, because THRESHOLDS 6 is the smallest value that meets the update limits in this architecture. The bench measured 1,680 cycles at 6 and 1,688 at 7, both with six passes. At 4 and 5 a search takes seven passes and at 3 eight, and each pass beyond six adds at least 249 cycles to the measured 1,680, which puts the update over its limit (1,800 cycles, or 2,150 at 3). No update was measured at 3 to 5, which needs a `workload` run on the RTL built at those values (Violin-RC specification, section Size).
 
