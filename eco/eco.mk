@@ -31,7 +31,8 @@ eco_runs_eco_b := $(eco_runs_eco_a) eco_b_count eco_b_saturate
 eco_bench_eco_a := $(eco_runs_eco_a) workload idle core_reset reg_reset budget_edge budget_zero budget_probes short_flush
 eco_bench_eco_b := $(eco_runs_eco_b) workload idle core_reset reg_reset budget_edge budget_zero
 
-.PHONY: eco_layout eco_a_layout eco_b_layout eco_signoff FORCE
+.PHONY: eco_layout eco_a_layout eco_b_layout eco_views eco_a_views eco_b_views eco_checks eco_a_checks eco_b_checks \
+  eco_signoff FORCE
 
 # One revision's rules: synthesis of the patched copy, the patch on the routed database, sizing, finish, timing, cell count,
 # scan shift and the design file that sign-off reads for the revision's bench.
@@ -115,7 +116,10 @@ $(ECO_BUILD)/$(1)/scan/result.txt: $(ECO_BUILD)/$(1)/scan/inputs.sha
 
 # The revision's bench: the patched sources and the runs above, each with the revision's case folder, where a case
 # that the revision changes stands under the base run's name.
-$(ECO_BUILD)/$(1)/design.json: design.json eco/eco.mk $(ECO_BUILD)/$(1)/flow/synth/violin_rc.v
+$(ECO_BUILD)/$(1)/design.sha: $(ECO_BUILD)/$(1)/flow/synth/violin_rc.v FORCE
+	$$(call eco_stamp,design.json eco/eco.mk $(ECO_BUILD)/$(1)/flow/synth/violin_rc.v,$$(wildcard tests/cases/$(1)_*))
+
+$(ECO_BUILD)/$(1)/design.json: $(ECO_BUILD)/$(1)/design.sha
 	@rm -rf $(ECO_BUILD)/$(1)/cases
 	@mkdir -p $(ECO_BUILD)/$(1)/cases
 	@for run in $$$$(python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))') \
@@ -135,12 +139,39 @@ $(ECO_BUILD)/$(1)/design.json: design.json eco/eco.mk $(ECO_BUILD)/$(1)/flow/syn
 
 $(1)_layout: $(ECO_BUILD)/$(1)/flow/timing/timing.txt $(ECO_BUILD)/$(1)/cells.txt $(ECO_BUILD)/$(1)/scan/result.txt \
   $(ECO_BUILD)/$(1)/design.json
+
+# Hand-off views, written as for the base
+$(ECO_BUILD)/$(1)/flow/views/inputs.sha: $(ECO_BUILD)/$(1)/flow/finish/violin_rc.odb FORCE
+	$$(call eco_stamp,$(ECO_BUILD)/$(1)/flow/finish/violin_rc.odb flow/views.tcl $(eco_flow),$$(shell openroad -version))
+
+$(ECO_BUILD)/$(1)/flow/views/views.log: $(ECO_BUILD)/$(1)/flow/views/inputs.sha
+	FLOW_BUILD=$(ECO_BUILD)/$(1)/flow THREADS=$(ECO_THREADS) $(ECO_OPENROAD) flow/views.tcl > $$@.tmp 2>&1 \
+	  || { tail -20 $$@.tmp; exit 1; }
+	@mv $$@.tmp $$@
+
+$(1)_views: $(ECO_BUILD)/$(1)/flow/views/views.log
+
+# The project's own checks on the finished revision: idle power on the views' parasitics and the clock report
+$(1)_checks: $(ECO_BUILD)/$(1)/flow/views/views.log
+	@status=0; \
+	FLOW_BUILD=$(ECO_BUILD)/$(1)/flow POWER_DIR=$(ECO_BUILD)/$(1)/power THREADS=$(ECO_THREADS) scripts/idle_power.sh \
+	  || status=1; \
+	FLOW_BUILD=$(ECO_BUILD)/$(1)/flow CLOCK_STAGE=finish CLOCK_SPEF_DIR=$(ECO_BUILD)/$(1)/flow/views \
+	  $(ECO_OPENROAD) scripts/clock_report.tcl \
+	  > $(ECO_BUILD)/$(1)/clock_report.txt 2>&1 || status=1; \
+	tail -30 $(ECO_BUILD)/$(1)/clock_report.txt; \
+	exit $$$$status
 endef
 
 $(eval $(call eco_revision,eco_a))
 $(eval $(call eco_revision,eco_b))
 
 eco_layout: eco_a_layout eco_b_layout
+
+eco_views: eco_a_views eco_b_views
+
+eco_checks:
+	@status=0; $(MAKE) eco_a_checks || status=1; $(MAKE) eco_b_checks || status=1; exit $$status
 
 # Sign-off of both revisions, each in its own folder. Both run even when the first fails, and whatever the cell count
 # gave. eco_a's [frozen] table compares with the base's routed database before fill, beside the finished one.

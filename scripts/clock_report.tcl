@@ -41,7 +41,14 @@ if {[info exists ::env(CLOCK_CORNER)]} {
   read_rc_settings
   # Routed stages take their own extraction for the corner, the finished one the repaired route's, earlier ones
   # the placement estimate.
-  if {$stage in {route route_repair finish}} {
+  # CLOCK_SPEF_DIR names another folder of extractions, such as the views of a revision whose repair wrote none.
+  if {[info exists ::env(CLOCK_SPEF_DIR)]} {
+    set spef $::env(CLOCK_SPEF_DIR)/${design}_$corner.spef
+    if {![file exists $spef]} {
+      error "clock_report: no parasitics $spef"
+    }
+    read_spef -corner $corner $spef
+  } elseif {$stage in {route route_repair finish}} {
     set spef $build_dir/[expr {$stage eq "finish" ? "route_repair" : $stage}]/${design}_$corner.spef
     if {![file exists $spef]} {
       error "clock_report: no parasitics $spef"
