@@ -16,10 +16,11 @@ export RTL_FILES := $(RTL_FILES)
 
 # STAGE STAMPS
 # A stage runs again only when the hash of its inputs' contents changes. The stamp keeps its old date while the hash
-# is equal, so a touched but unchanged file, or an upstream stage that wrote the same output, starts nothing.
+# is equal, so a touched but unchanged file, or an upstream stage that wrote the same output, starts nothing. The
+# thread count is an input, because the clock tree comes out differently at another count.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@{ sha256sum $(1); echo '$(2) THREADS=$(THREADS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
