@@ -85,12 +85,41 @@ To see whether room alone keeps a lane in its channel, we placed the same netlis
 
 Setup after placement read +0.09 ns on the placement estimate, but the global route overflowed by 5,175 gcell edges, almost all between y = 300 and 700 um west of the spine, in the narrower center band and over the SRAM rows beside it. The lanes therefore spill because of their connections to the center band, not only for want of room, and the center band cannot give up the room.
 
+Lanes moved back after global placement
+---------------------------------------
+
+Since the placer's fences cannot be used, we tried the same in a step of our own on the global placement of the clean rebuild of 162730a (run place_trial_lane_hold). Every lane cell (the same classification as the fences) that lay in the SRAM columns outside its own channel went to a random row of its channel at the same x, and the placement stage followed. Cells in the spine stayed where they were.
+
+.. code-block:: text
+
+   global placement lane 0: 4311 cells, 3525 in the channel, 369 in the spine elsewhere, 417 moved in
+   global placement lane 1: 3773 cells, 3391 in the channel, 1 in the spine elsewhere, 381 moved in
+   global placement lane 2: 3798 cells, 3488 in the channel, 23 in the spine elsewhere, 287 moved in
+   global placement lane 3: 3796 cells, 2511 in the channel, 6 in the spine elsewhere, 1279 moved in
+
+The floorplan check counts the wires across each SRAM row. Holding the lanes doubled them at the two rows that face the center band, because the cells that the placer had put across the row talk to the center band more than to their own lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - global placement
+     - lanes moved back
+   * - lane 0/1 slope
+     - 355 (30% of the spine's tracks)
+     - 691 (59%)
+   * - lane 2/3 length
+     - 370 (32%)
+     - 703 (60%, over the limit)
+
+The setup estimate after the move fell from 0.00 to -1.99 ns, and legalization in the placement stage failed (DPL-0036) on 36 cells of the codestream output and packet path at the east end of lane 3's channel, which the 1,279 cells of lane 3 had filled. The run stopped there. A lane therefore does not fit its channel together with the logic that shares the channel, and where it does not spill, the spill moves to the nets between the lane and the center band. This makes the first remedy below the more likely one.
+
 Result
 ------
 
-This was the third attempt at setup, after the first pass and the second (reset tree, registers kept apart, scaled estimates, a larger margin at global route). All three missed. The best figure stays the second pass's -2.718 ns (172 endpoints), and the miss stands in ``signoff/pending``.
+This was the third attempt at setup, after the first pass and the second (reset tree, registers kept apart, scaled estimates, a larger margin at global route). All three missed, and the lanes moved back after global placement (above) did not get past legalization. The best figure stays the second pass's -2.718 ns (172 endpoints), and the miss stands in ``signoff/pending``.
 
 The cause is in the floorplan and the lane's boundary rather than in the repair. Global placement puts part of each lane's logic on the far side of an SRAM row, nearer the center band that it talks to, and every net between the parts runs through the spine. The same split makes lane 3's clock tree cross its length SRAM (physical design note, section Clock tree). Wider channels alone do not keep the lanes in place and overflow the center band. We expect a fix from one of these, each a change of the plan that needs its own review:
 
 - a register on every signal that leaves a lane channel, so that a spine crossing is a whole cycle from a flop, with turnaround and ``FIGURE update_cycles`` measured;
-- a placement step of our own that holds each lane's cells in its channel, since the placer's fences count the SRAMs against every fence.
+- a placement step of our own that holds each lane's cells in its channel, since the placer's fences count the SRAMs against every fence. The trial above shows that this also needs room in the channels, taken from the logic that shares them, and doubles the wires across the rows that face the center band.

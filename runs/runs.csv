@@ -34,3 +34,4 @@ route_eco_trial_incremental,ad891ec,6,buffering on the routed database,,,,641,,,
 route_eco_6f1221b,6f1221b,6,buffering and second route,-5.697,-347.400,-0.214,0,0 markers and 0 antenna nets,,41517,route_eco stage on the first route of 28f4530: 249 buffers and 123 upsized buffers on nets over 30 fF on func paths under +0.05 ns; all wires routed again (overflow 0; 35332 18639 17437 1150 29 3 3 0 markers; 3.954 m); new detours elsewhere (intake net 420 um to 2104 um); stopped before the routed repair; removed from the flow
 signoff_f1185d2,f1185d2,6,sign-off (finished database of the flow of 28f4530),-2.718,-165.5,0.031,0,0 (DRC and router),884135,41517,whole signoff run with --record at f1185d2 on the unchanged finished database of 28f4530; SIGNOFF OPEN (25 passed; open antenna slack clocks electrical, each under its pending row); runs/signoff.csv written with the same 19 figures as signoff_28f4530; 55 min at -j 8
 gr_trial_channels,5eecb99,6,global route,,,,5175,,,41517,scratch copy of the settings with lane channels of 180.18 um (from 149.60) and a center band of 181.44 um (from 211.68); lane cells in their own channel after global placement 81.7 99.0 83.2 70.8% (lanes 0 to 3) against 79.6 90.0 91.8 66.3% on 28f4530; setup +0.09 ns after placement; global route overflow 5175 between y 300 and 700 um west of the spine; stopped
+place_trial_lane_hold,8d5f782,6,placement,-1.99,-56.47,,,,,41517,scratch step on the global placement of the clean rebuild of 162730a: 2364 lane cells outside their channels (417 381 287 1279 for lanes 0 to 3) moved to random rows of their own channel; wires across the lane 0/1 slope row 355 to 691 and across the lane 2/3 length row 370 to 703 (60% of the spine's tracks); setup estimate 0.00 to -1.99 ns; the placement stage failed legalization (DPL-0036) on 36 codestream and packet path cells in lane 3's channel; stopped
