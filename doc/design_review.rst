@@ -130,8 +130,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - L6
      - Global placement puts part of each lane's logic on the far side of the lane's SRAM rows, nearer the center band that it talks to (lane 3: 66% of its cells in its channel on 28f4530). Every net between the parts runs through the spine, 1 to 1.5 mm for cells 200 um apart, on drivers of strength 1, and lane 3's gated clock tree has branch nets of about 1.9 mm across its length SRAM (450 fF). Which nets detour changes from one detailed route to the next (an intake net of 420 um became 2,104 um in a second route of the same placement).
      - high
-     - None yet. Buffers on the long nets with a second route, fences for global placement and channels widened to 180 um each failed (run record Timing closure, third routed pass). A register on every signal that leaves a lane channel, or a placement step of our own that holds each lane in its channel, is needed, and either is a change of the plan to be reviewed like it.
-     - open (runs gp_trial_fences, route_eco_trial_incremental, route_eco_6f1221b, gr_trial_channels)
+     - None yet. Buffers on the long nets with a second route, fences for global placement and channels widened to 180 um each failed, and lane cells moved back into their channels after global placement doubled the wires across the rows that face the center band and failed legalization (run record Timing closure, third routed pass). A register on every signal that leaves a lane channel is needed, with room in the channels for the lane, and it is a change of the plan to be reviewed like it.
+     - open (runs gp_trial_fences, route_eco_trial_incremental, route_eco_6f1221b, gr_trial_channels, place_trial_lane_hold)
    * - E1
      - (ECO A, reviewed like the plan) The former patch kept point 0 only on the hull, so a short point 0 off the hull was still cut to zero length wherever the threshold kept no point. In bench ``eco_a_off_hull``, whose 299 short blocks all have point 0 off the hull, update 0 then ends at THRESHOLD 0xEF22 in place of 0xEF2C. Keeping point 0 wherever no point is kept is not enough either. When both coarse points remove no distortion, the hull can start at a fine point shorter than point 0 (L0 = 12, L2 = 5). That block takes 5 bytes at thresholds up to the slope of point 2 and 12 bytes above it. L(t) then rises with t, the over flags of a pass no longer run 1 to 0, and the next interval (R13) is wrong. With point 0 kept only where nothing is kept, update 1 of ``eco_a_off_hull`` ends at 0xEF2D in place of 0xEF2E.
      - high
