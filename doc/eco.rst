@@ -38,9 +38,11 @@ Use
 ECO A
 -----
 
-A block is short when its point 0 is 1 to 15 bytes long. In each lane one test per read feeds every row of the compare: ``short_first`` is ``keep_short`` ANDed with ``read_lengths[15:4]`` zero and ``read_lengths[3:0]`` nonzero. It does not look at the slope of point 0, so a short point 0 counts whether or not it is on the hull. In each row the point 0 term of the one-hot select and of the commit point code becomes ``kept[0] | rescued``, where ``rescued`` is ``short_first`` gated by the probe's bit 16. The commit takes its point from row 0 at the commit threshold, so the same gates cover the search, the commit and the balance, and the committer is unchanged.
+A block is short when its point 0 is 1 to 15 bytes long. In each lane one test per read feeds every row of the compare: ``short_first`` is ``keep_short`` ANDed with ``read_lengths[15:4]`` zero and ``read_lengths[3:0]`` nonzero. It does not look at the slope of point 0, so a short point 0 counts whether or not it is on the hull. In each row the point 0 term of the one-hot select becomes ``kept[0] | rescued``, where ``rescued`` is ``short_first`` gated by the probe's bit 16. The commit takes its point from row 0 at the commit threshold, so the same gates cover the search, the commit and the balance, and the committer is unchanged.
 
 A point 0 off the hull brings one more case. When both coarse points remove no distortion, the hull can start at a fine point shorter than point 0. Keeping point 0 only where nothing is kept then makes that block grow as the threshold rises, the over flags of a pass are no longer a run of ones, and the search controller forms a wrong interval. Each lane therefore also tests points 2 and 3 against L0 (``below_first``, a 12-bit zero test and a 4-bit compare each, gated by ``short_first``). A point below L0 gets L0 in the low four bits of its length field (``select_lengths``), and row 0 gives it point code 0. A short block then selects point 0 or a kept point at least as long, and its length never rises with the threshold.
+
+Row 0 forms the commit point code as the base code of the highest kept point (``hull_code``) and an override, ``first_code``, that gives code 0 in three cases: point 3 is kept and below L0, point 2 is the highest kept point and below L0, or nothing is kept and the block is rescued. ``first_code`` carries a keep attribute, so that synthesis leaves it as a net and the layout ECO can gate the base code with it instead of building the code again from the compares (section Cost). A Yosys run of this lane against the lane that folds the cases into each arm of the code (``equiv_make``, ``equiv_simple -seq 2``, ``equiv_induct``, THRESHOLDS 6, SRAM words free) proves all 1,516 points. The same run fails with point 2's test in place of point 3's in the override, a fault that none of the four ECO A bench runs finds.
 
 The lane path from the read registers through the slope compare to the sum registers is the one that ECO A must not lengthen. The only gate that the change puts on it is the OR on ``kept[0]``. The ``below_first`` tests and the 4-bit multiplexers work on the length operand of the AND-OR select, which has no compare in front of it, so they add no level to the compare path. The layout nevertheless loses setup in the new logic, because the short test reads L0 at one side of the lane and drives selects across all of it (section Layout).
 
@@ -51,7 +53,7 @@ The enable follows the path of every configuration bit: ``control_keep_short`` i
 Cost
 ~~~~
 
-Full coverage costs about 140 cells more than the former patch, which tested the slope of point 0 and covered only blocks whose point 0 is on the hull. The per-read logic of one lane maps to 45 cells with ABC's area script (``dc2; dch -f; map -a; mfs2``) against 12 for the former test. We count the layout ECO as follows.
+Full coverage costs about 140 cells more than the former patch, which tested the slope of point 0 and covered only blocks whose point 0 is on the hull. The per-read logic of one lane maps to 45 cells with ABC's area script (``dc2; dch -f; map -a; mfs2``) against 12 for the former test. We estimated the layout ECO as follows.
 
 .. list-table::
    :header-rows: 1
@@ -69,9 +71,57 @@ Full coverage costs about 140 cells more than the former patch, which tested the
    * - total
      - about 220 to 245
 
-That leaves 55 to 80 cells of the 300 for buffering and resizing during the layout ECO. If that is not enough, the tests of points 2 and 3 can move to the hull engine, which stages every block once, by giving such a point slope 0 under KEEP_SHORT. That saves about 110 cells, but a change of KEEP_SHORT would then act on a block only when it is staged, so the outcome of a LOAD that changes it with blocks in the window would have to be restated.
+The patch step places more than this. The table gives its ``Patch:`` line on the base of 28f4530, from trials stopped after placement (``ECO_PLACE_ONLY``) and, in the last row, from the full layout run, whose scripts were those of a17a215 with the two changes of ``eco/patch.tcl`` below.
 
-The flow's synthesis (as ``eco/synth.sh`` runs it, THRESHOLDS 6, flow scripts and RTL of 118de1e) gives the figures below. The whole-block deltas are mostly ABC mapping the netlist again, as the Synthesis section explains, and the lane alone shows the change more closely.
+.. list-table::
+   :header-rows: 1
+
+   * - patched RTL
+     - patch script
+     - new logic, before and after mapping
+     - cells from the patch
+   * - point code folded into each arm (118de1e)
+     - 162730a
+     - 425, 349
+     - 364
+   * - same
+     - unchanged nets kept
+     - 444, 344
+     - 353
+   * - point code with the kept override
+     - unchanged nets kept
+     - 421, 331
+     - 340
+   * - same
+     - also a fifth area script
+     - 421, 327
+     - 336
+   * - same, full layout
+     - same, with the flop placement of c4cd151
+     - 421, 332
+     - 341
+
+Two changes of ``eco/patch.tcl`` and one of the RTL give the 23 cells:
+
+- A net whose function has not changed now keeps its driver and its cone. The claim is proved with z3 before it is taken. The 288 upper bits of the rows' selected lengths are the case that matters, because their cones reach ``cfg_keep_short`` through ``rescued`` although a rescued block has ``read_lengths[15:4]`` zero. Each of them used to be rebuilt on new versions of its inputs, and in lane 1 some of their AND terms were copied.
+- The point code override (section ECO A) lets the patch gate the base code of row 0, where it copied the code before.
+- The copied logic is also mapped with ``dch -f; map -a; mfs2`` followed by ``dch -f; map -a``, which gives 4 to 12 cells fewer than the four former scripts.
+
+In the trial of 336 cells each lane takes 73 to 86 cells, and the register file 5. Of the 73 in lane 0, 42 are the short test, the two tests against L0, the eight multiplexers and four inverters on Q_N. Rows 1 to 5 take 2 to 5 cells each for the new point 0 term (18 in all), one bit of row 0 is copied (5) and the point code takes 8. The rows cost more than the estimate because their base select terms have no input that can simply be gated. The copy in row 0 remains because its select shares terms with the point code, and no combination of new versions that matches the patterns passes z3 within 16 tries.
+
+These trials did not help:
+
+- keep on the eight multiplexed bits of ``select_lengths``: 413 cells with the former script and 398 with the new one. ABC builds the rows from inner nodes of the multiplexers, so the kept nets do not reach them.
+- keep on ``short_first`` and ``below_first``: 387 with the former script, 337 with the new one and the override.
+- keep on ``rescued``: 362 with the former script.
+- the point 0 select term as the base term ORed with a kept rescue term per row: 379.
+- 16 proofs per gate kept in place instead of 4 and 6: 336, no change.
+
+The change was not restated in the one-hot terms (point 2 and point 3 masked where they are below L0, point 0 chosen in their place). That needs two gated terms and a wider point 0 term in every row, about 5 cells a row, against the present 2 to 5 a row and 12 a lane for the multiplexers, so no gain was expected.
+
+The limit of 300 leaves about 240 cells for the patch after repair buffers, hold cells, antenna diodes and moved cells, and the patch stays about 100 above that. The tests of points 2 and 3 can move to the hull engine, which stages every block once, by giving such a point slope 0 under KEEP_SHORT. That saves about 110 cells, but a change of KEEP_SHORT would then act on a block only when it is staged, so the outcome of a LOAD that changes it with blocks in the window would have to be restated.
+
+The flow's synthesis (as ``eco/synth.sh`` runs it, THRESHOLDS 6, flow scripts and RTL of 118de1e, before the point code override) gives the figures below. The whole-block deltas are mostly ABC mapping the netlist again, as the Synthesis section explains, and the lane alone shows the change more closely.
 
 .. list-table::
    :header-rows: 1
@@ -625,7 +675,7 @@ Before sizing, the worst path ran through the short test of lane 3 at -5.522 ns,
 What failed or was not checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- eco_a adds 407 cells against the limit of 300. The patch gives 364 of them: 3 flops, 349 gates that ABC mapped from 425 copied ones, and 12 inverters on Q_N. Most of the copied logic comes from the 31 nets that ``changes.txt`` lists as copies (18 where no combination of new versions gives the target, 8 where no net below has a new version, 5 where z3 refuted the form). They are row 0 of every lane, whose select shares its terms with the commit point code, and the select-length multiplexers, which ABC merged into the AND-OR of each row, so that the patched netlist has no net that stands for them. A trial with keep attributes on ``short_first``, ``below_first``, ``chosen`` and ``rescued`` in the patched RTL gave 387 cells from the patch against 351, so the patch file was left as it is. The option in section Cost (the tests of points 2 and 3 in the hull engine, about 110 cells fewer) changes what a LOAD does and was not taken.
+- eco_a adds or moves 399 cells against the limit of 300 (patched RTL with the kept point code override, scripts of a17a215 with the two changes of ``eco/patch.tcl`` in section Cost, base of 28f4530, four threads). It adds 366 and moves 33. The patch gives 341 of the added cells (3 flops, 332 gates mapped from 421 copied ones and 6 inverters on Q_N), the repair 8 buffers and the antenna rounds 17 diodes. No hold cell was needed. Of the moved cells, 30 made room for the three enable flops beside their logic and 3 sit beside diodes. The former layout of 407 added 364 from the patch, 2 hold cells, 18 buffers and 23 diodes and moved none. The copies left are row 0 of the lanes (one length bit copied in each lane and ``point_code[0]`` in three, where no combination of new versions passes z3) and the new point 0 term of rows 1 to 5, which takes 2 to 5 cells a row where one gate was planned. Keep attributes on the select-length bits, on the lane tests and on a rescue term per row all gave more cells (section Cost). The option of section Cost (the tests of points 2 and 3 in the hull engine, about 110 cells fewer) changes what a LOAD does and was not taken.
 - eco_a still misses setup in func by 3.924 ns at the slow corner, 1.2 ns more than the base. The sizing takes only other drive strengths of the new cells, and the worst path now runs through a long base net and a repair buffer that found no room to grow. Buffering, moving new cells or sizing base cells has not been tried.
 - The sizing guards hold in func at the fast corner only. Shift and the slow corner were checked afterwards (above), and slew and capacitance limits on the nets of the resized cells were not checked, since sign-off's electrical check was not run.
 - The sizing session of the run above wrote its change list with a counter that reused the list's name, so the hold line was lost. The line was put back in ``changes.txt`` before ``eco/reroute.tcl`` ran, and the corrected ``eco/size.tcl`` (11693f6), run again on the same routed database, wrote the same file and the same ``size.txt``.

@@ -107,20 +107,32 @@ diff -ruN base/rtl/lane.sv eco_a/rtl/lane.sv
  
      always_ff @(posedge lane_clk or negedge rst_n) begin
        if (!rst_n) begin
-@@ -145,10 +174,10 @@
+@@ -143,13 +172,20 @@
+ 
+     // Row 0 carries the commit threshold during a commit
      if (row == 0) begin : g_commit_point
++      logic [2:0] hull_code;
        logic [2:0] point_code;
++      (* keep *) logic first_code;    // kept as a net, so that a layout change can gate the point code in place
  
 -      assign point_code = kept[3] ? 3'd3
 -                        : kept[2] ? 3'd2
-+      assign point_code = kept[3] ? (below_first[1] ? 3'd0 : 3'd3)
-+                        : kept[2] ? (below_first[0] ? 3'd0 : 3'd2)
-                         : kept[1] ? 3'd1
+-                        : kept[1] ? 3'd1
 -                        : kept[0] ? 3'd0
-+                        : (kept[0] | rescued) ? 3'd0
-                         : 3'd4;
+-                        : 3'd4;
++      assign hull_code = kept[3] ? 3'd3
++                       : kept[2] ? 3'd2
++                       : kept[1] ? 3'd1
++                       : kept[0] ? 3'd0
++                       : 3'd4;
++
++      assign first_code = (kept[3] & below_first[1])
++                        | (kept[2] & ~kept[3] & below_first[0])
++                        | (rescued & ~|kept);
++      assign point_code = first_code ? 3'd0 : hull_code;
  
        always_ff @(posedge lane_clk or negedge rst_n) begin
+         if (!rst_n) begin
 diff -ruN base/rtl/register_file.sv eco_a/rtl/register_file.sv
 --- base/rtl/register_file.sv
 +++ eco_a/rtl/register_file.sv
