@@ -111,27 +111,25 @@ plusargs = ["+test=backpressure +cases=build/eco/eco_a/cases", "+test=latency +c
 
 # FROZEN
 # Macros, pins and outline, the clock tree and the grid on TopMetal1 stay as in the base's routed database before
-# fill. Metal5 also carries signal wires, so its stripes are not held here.
+# fill. Metal5 also carries signal wires, so its stripes are not held here. The except list is written by
+# eco/frozen_except.py from the revision's cell count.
 [frozen]
 start = "$base/violin_rc.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["TopMetal1", "TopVia1"]
 except = [
-  # new flops of ECO A, each on an existing clock leaf
+  # new flops, each on an existing clock leaf
   "cfg_keep_short$_DFFE_PN0P_", "u_register_file.hold_keep_short$_DFF_P_",
   "u_register_file.u_register_port.control_keep_short$_DFFE_PN0P_",
-  # gates that the patch left without loads, removed (eco_a on the base of 28f4530, patch step of b537c55)
-  "_47767_", "_47902_", "_47904_", "_48548_", "_48549_", "_48659_", "_48665_", "_48668_", "_48683_", "_48710_",
-  "_48714_", "_48715_", "_48716_", "_48717_", "_48733_", "_48734_", "_48782_", "_48789_", "_48791_", "_62776_",
-  "_62777_", "_62783_", "_64485_", "_64486_", "_64694_", "_64699_", "_64700_", "_64734_", "_64751_", "_64768_",
-  "_64769_", "_64770_", "_64771_", "_65456_", "_65471_", "_65487_", "_65491_", "_65496_", "_65502_", "_65515_",
-  "_65520_", "_65528_", "_65532_", "_65533_", "_65538_", "_65543_", "_66182_", "_66624_", "_66625_", "_66631_",
-  "_66632_", "_66651_", "_66666_", "_66671_", "_66690_", "_66695_", "_66715_", "_66716_", "_66717_", "_66718_",
-  "_68264_", "_68274_", "_68314_", "_68315_", "_68428_", "_68500_", "_68502_", "_68505_", "_68507_", "_68510_",
-  "_68512_", "_68515_", "_68517_", "_68524_", "_68527_", "_68610_", "_68612_", "_68613_", "_68614_", "_71083_",
-  "_94264_", "place14312", "place14313", "place14359", "place14360", "place14361", "place14368", "place14369",
-  "place14370", "place14410", "place14527", "place17855", "rebuffer21571", "rebuffer21578", "rebuffer21583",
-  "rebuffer21585", "rebuffer21598", "rebuffer21602", "rebuffer21620", "rebuffer21621", "rebuffer21753",
-  "rebuffer21762"
+  # gates that the patch left without loads, removed (eco_a on the base of 28f4530, scripts of c516cd8)
+  "_62852_", "_62853_", "_62854_", "_62855_", "_62862_", "_62863_", "_62864_", "_62865_", "_64322_", "_64327_",
+  "_64332_", "_64337_", "_64674_", "_64676_", "_64773_", "_64774_", "_64775_", "_64776_", "_64783_", "_64784_",
+  "_64785_", "_64786_", "_66705_", "_66706_", "_66707_", "_66708_", "_68595_", "_68597_", "_68598_", "_68599_",
+  "_71083_", "place14359",
+  # cells moved aside where a new flop found no free row space near a leaf, or beside new antenna diodes
+  "_49101_", "_58921_", "_58931_", "_61285_", "_70475_", "_70671_", "_70742_", "_70796_", "_70827_", "_70972_",
+  "_70973_", "_70983_", "_71915_", "_71916_", "_71918_", "_72333_", "_73306_", "_73314_", "_74889_", "_75043_",
+  "_75088_", "_75381_", "_75392_", "_75571_", "_75574_", "_75577_", "_91043_", "hold21180", "place15579",
+  "place19156", "place19930", "place20087", "place20088"
 ]
-reason = "ECO A adds three flops to existing clock leaves and removes the gates that its patch leaves without loads."
+reason = "ECO A adds three flops to existing clock leaves and removes the gates that its patch leaves without loads. Where no row had room for a new flop near its leaf, or for an antenna diode, the base cells near it moved aside."

@@ -1,0 +1,69 @@
+#!/usr/bin/env python3
+
+import re
+import sys
+from pathlib import Path
+
+WIDTH = 118
+
+
+def sections(path):
+    lists = {}
+    current = None
+    for line in Path(path).read_text().splitlines():
+        header = re.match(r"^(ADDED|REMOVED|MOVED|RESIZED) (\d+)$", line)
+        if header:
+            current = header.group(1)
+            lists[current] = []
+            continue
+        entry = re.match(r"^  (\S+)\s+(\S+)", line)
+        if not entry or current is None:
+            raise SystemExit(f"frozen_except: unparsed line in {path}: {line!r}")
+        lists[current].append((entry.group(1), entry.group(2)))
+    for title in ("ADDED", "REMOVED", "MOVED", "RESIZED"):
+        if title not in lists:
+            raise SystemExit(f"frozen_except: no {title} section in {path}")
+    return lists
+
+
+def block(comment, names):
+    lines = [f"  # {comment}"]
+    line = " "
+    for name in names:
+        # The database escapes brackets in names; sign-off takes them plain.
+        item = '"' + name.replace("\\", "") + '",'
+        if len(line) + len(item) + 1 > WIDTH:
+            lines.append(line)
+            line = " "
+        line += " " + item
+    lines.append(line)
+    return lines
+
+
+def main():
+    if len(sys.argv) != 4:
+        raise SystemExit("usage: frozen_except.py CELLS_TXT TOML NOTE")
+    cells, toml, note = sys.argv[1:]
+    lists = sections(cells)
+    flops = [name for name, master in lists["ADDED"] if master.startswith("sg13g2_sdf")]
+    if lists["RESIZED"]:
+        raise SystemExit("frozen_except: resized base cells have no exception reason yet")
+    lines = ["except = ["]
+    lines += block("new flops, each on an existing clock leaf", flops)
+    if lists["REMOVED"]:
+        lines += block(f"gates that the patch left without loads, removed ({note})", [n for n, _ in lists["REMOVED"]])
+    if lists["MOVED"]:
+        lines += block("cells moved aside where a new flop found no free row space near a leaf, or beside new antenna diodes", [n for n, _ in lists["MOVED"]])
+    lines[-1] = lines[-1].rstrip(",")
+    lines.append("]")
+
+    text = Path(toml).read_text()
+    start = text.index("[frozen]")
+    begin = text.index("except = [", start)
+    end = text.index("\n]", begin) + 2
+    Path(toml).write_text(text[:begin] + "\n".join(lines) + text[end:])
+    print(f"{toml}: {len(flops)} flops, {len(lists['REMOVED'])} removed, {len(lists['MOVED'])} moved")
+
+
+if __name__ == "__main__":
+    main()

@@ -75,9 +75,9 @@ Other targets:
 | `make bench` | the testbench runs on the RTL (scripts/bench.sh) |
 | `make synth`, `scan`, `floorplan`, `global_place`, `place`, `cts`, `global_route`, `route`, `route_repair`, `finish` | the flow up to that stage; a stage runs again only when the content of its inputs changes |
 | `make images`, `doc_images` | pictures of the floorplan, placement, congestion and finished layout, and their reduced copies in doc/images |
-| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC for hand-off |
-| `make signoff` | everything from a clean checkout to GDS, then the full sign-off and the project's own checks |
+| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC for hand-off, for the base, eco_a and eco_b (`base_views`, `eco_views`) |
+| `make signoff` | everything from a clean checkout to GDS, then the full sign-off and the project's own checks, first for the base and then for eco_a and eco_b |
 | `make model` | regenerates the test cases from the reference model |
-| `make eco_layout`, `eco_signoff` | ECO A and ECO B on the routed base database (eco/eco.mk, doc/eco.rst) and their sign-off runs |
+| `make eco_layout`, `eco_signoff`, `eco_checks` | ECO A and ECO B on the routed base database (eco/eco.mk, doc/eco.rst), their sign-off runs, and idle power and the clock report on each |
 
 `THREADS` (default 8) pins the thread count of every OpenROAD stage, so that runs repeat exactly.
