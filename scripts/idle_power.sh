@@ -30,7 +30,7 @@ simulate() {
   local run=$1 log=$2
   shift 2
   local status=0
-  timeout "$time_limit" "$out/obj/Vactivity_window" +test=$run +cases=tests/cases "$@" +period_ns=7.5 \
+  timeout "$time_limit" "$out/obj/Vactivity_window" +test=$run +cases="$cases" "$@" +period_ns=7.5 \
     > "$log" 2>&1 || status=$?
   [ $status -ne 124 ] || fail "run $run did not finish in $time_limit s"
   [ $status -eq 0 ] || fail "run $run exited with status $status, see $log"
@@ -62,7 +62,11 @@ models=(
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 )
-bench=(tb/segment_buffer_emulator.sv tb/violin_rc_tb.sv tests/activity_window.sv)
+# An ECO revision runs its own testbench and cases (POWER_TB, POWER_CASES), since its registers differ from the base's
+testbench=${POWER_TB:-tb}
+cases=${POWER_CASES:-tests/cases}
+[ -d "$cases" ] || fail "missing case folder $cases"
+bench=("$testbench/segment_buffer_emulator.sv" "$testbench/violin_rc_tb.sv" tests/activity_window.sv)
 for file in "$liberty" "${models[@]}" "${bench[@]}" tests/clock_gate_cell.v signoff/violin_rc.toml; do
   [ -f "$file" ] || fail "missing $file"
 done

@@ -60,7 +60,7 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x
 
 # POWER
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"   # the run name that the revision's plusargs give
 from_ns = "load_from_ns"       # the sustained part of the workload, as the run reports it
 to_ns = "load_to_ns"
 
