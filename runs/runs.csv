@@ -32,6 +32,11 @@ signoff_28f4530,28f4530,6,sign-off (finished database),-2.718,-165.5,0.031,0,0 (
 gp_trial_fences,ad891ec,6,global placement,,,,,,,41517,scratch variant of the flow of 28f4530 with each lane's registers and their exclusive fan-in (3523 to 3985 cells) fenced into the lane channel for global placement; the placer counted every SRAM as fixed area inside each fence (region utilization -11% and -10%; target density set to -0.09) and its penalty grew to 1e+20 without the overflow falling from 1.12; stopped; not in the flow
 route_eco_trial_incremental,ad891ec,6,buffering on the routed database,,,,641,,,41517,scratch variant: 112 buffers and 79 upsized buffers on the long nets of failing paths of the routed repair of 28f4530 then an incremental reroute of 1815 nets; global route overflow 641 (Metal4 353 Metal2 185); detailed route stuck at 393 to 570 markers (Metal4 shorts) from the 4th to the 29th iteration; stopped
 route_eco_6f1221b,6f1221b,6,buffering and second route,-5.697,-347.400,-0.214,0,0 markers and 0 antenna nets,,41517,route_eco stage on the first route of 28f4530: 249 buffers and 123 upsized buffers on nets over 30 fF on func paths under +0.05 ns; all wires routed again (overflow 0; 35332 18639 17437 1150 29 3 3 0 markers; 3.954 m); new detours elsewhere (intake net 420 um to 2104 um); stopped before the routed repair; removed from the flow
-signoff_f1185d2,f1185d2,6,sign-off (finished database of the flow of 28f4530),-2.718,-165.5,0.031,0,0 (DRC and router),884135,41517,whole signoff run with --record at f1185d2 on the unchanged finished database of 28f4530; SIGNOFF OPEN (25 passed; open antenna slack clocks electrical, each under its pending row); runs/signoff.csv written with the same 19 figures as signoff_28f4530; 55 min at -j 8
+signoff_f1185d2,f1185d2,6,sign-off (finished database of the flow of 28f4530),-2.718,-165.5,0.031,0,0 (DRC and router),884135,41517,whole signoff run with --record at f1185d2 on the unchanged finished database of 28f4530; SIGNOFF OPEN (25 passed; open antenna slack clocks electrical each under its pending row); runs/signoff.csv written with the same 19 figures as signoff_28f4530; 55 min at -j 8
 gr_trial_channels,5eecb99,6,global route,,,,5175,,,41517,scratch copy of the settings with lane channels of 180.18 um (from 149.60) and a center band of 181.44 um (from 211.68); lane cells in their own channel after global placement 81.7 99.0 83.2 70.8% (lanes 0 to 3) against 79.6 90.0 91.8 66.3% on 28f4530; setup +0.09 ns after placement; global route overflow 5175 between y 300 and 700 um west of the spine; stopped
 place_trial_lane_hold,8d5f782,6,placement,-1.99,-56.47,,,,,41517,scratch step on the global placement of the clean rebuild of 162730a: 2364 lane cells outside their channels (417 381 287 1279 for lanes 0 to 3) moved to random rows of their own channel; wires across the lane 0/1 slope row 355 to 691 and across the lane 2/3 length row 370 to 703 (60% of the spine's tracks); setup estimate 0.00 to -1.99 ns; the placement stage failed legalization (DPL-0036) on 36 codestream and packet path cells in lane 3's channel; stopped
+signoff_clean_162730a,162730a,6,make signoff from a clean checkout (base),-2.486,-165.3,0.027,0,0 (DRC and router),883308,41517,clone of 162730a into an empty folder and make signoff THREADS=8: flow 2 h 49 min and sign-off 78 min; SIGNOFF FAIL (24 passed; antenna failed on its stale pending row with 0 antenna nets; record failed on setup -2.486 against the recorded -2.718; open slack clocks electrical); xcheck_reset check_floorplan scan_shift pass; clock_report fails its spread target (1.113 and 0.515 ns)
+eco_b_trial_room,c4cd151,6,ECO layout (eco_b on the sized eco_a of 162730a),-20.926,-1491.9,0.027,198,,,41517,new flops at the leaf nearest their logic with room made 20 um all round: 96 base cells moved up to 27 um; the incremental global route of 331 nets overflowed by 198 and base nets of 0.05 to 0.08 pF grew to 0.5 to 0.87 pF; func setup -22.466 ns before sizing; stopped before the antenna rounds
+eco_b_trial_near_nets,782075a,6,ECO layout (eco_b on the sized eco_a of 162730a),,,,198,,,41517,2047 nets of up to eight pins within 15 um of the change had their wires removed and one pin joined again; the incremental global route still took only the 331 changed nets (overflow 198); stopped in detailed route
+eco_a_c516cd8,c516cd8,6,ECO layout (eco_a on the finished base of 28f4530),-3.099,-415.2,0.024,,0 markers and 0 antenna nets,,41517,patch 341 cells (3 flops) from 421 copied and mapped to 332; 366 added (8 repair buffers and 17 diodes) 32 removed 33 moved (30 for the flops with the room of c4cd151): 399 against 300; shift setup +0.207; scan shift passes; scripts of a17a215 with the mapping changes of c516cd8
+eco_b_97813e9,97813e9,6,ECO layout (eco_b on eco_a_c516cd8),-9.505,-852.4,0.024,18,0 markers and 0 antenna nets,,41517,95 added (9 flops 5 diodes) 27 removed 96 moved: 191 within 300; incremental global route with no layer reserve overflowed by 18 (from 198); func setup -19.963 ns before sizing and -9.505 ns after the antenna rounds; shift setup -0.197 ns; scan shift passes

@@ -1,0 +1,123 @@
+Clean rebuild and sign-off
+==========================
+
+Every earlier sign-off figure came from a build folder that had grown stage by stage over several commits. To show that make rebuilds the block from committed files alone, we cloned commit 162730a into an empty folder, pointed ``build/`` at an empty scratch folder and ran ``make signoff THREADS=8`` (run signoff_clean_162730a). At that commit the target covers the base only: the flow from synthesis to GDS, the views, the sign-off command on every check, and then the four-state reset check, the floorplan check, the clock report, the scan shift simulation and the idle power measurement.
+
+Run
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - finished
+     - minutes
+   * - synthesis to clock tree
+     - 03:00
+     - 14
+   * - global route
+     - 03:16
+     - 16
+   * - detailed route with two antenna rounds
+     - 04:41
+     - 85
+   * - routed repair
+     - 05:29
+     - 48
+   * - finish and views
+     - 05:35
+     - 6
+   * - sign-off command (``-j 8``), of which DRC 77 minutes
+     - 06:53
+     - 78
+   * - own scripts
+     - 07:06
+     - 13
+
+The clock tree stage came out different from that of the build folder of 28f4530, although the placement was identical. That folder had run placement and the tree at four threads and the other stages at eight, and the stage stamps did not hold the thread count. They do now (8d5f782), so a stage runs again when ``THREADS`` changes.
+
+Results
+-------
+
+.. code-block:: text
+
+   FAIL  antenna      1 of 2 items passed
+           fail pending/*: nothing fails under the pending row violin_rc:antenna: remove the row
+   OPEN  electrical   6 of 19 items passed
+   OPEN  slack        38 of 39 items passed
+           fail setup/func/slow_1p08V_125C: -2.4857 ns (at least 0), u_window.g_lane[1].u_lane.read_slopes[16]$_DFF_PN0_/Q
+           to u_window.g_lane[1].u_lane.selected_length[25]$_DFF_PN0_/D; 153 of 14185 endpoints miss, by 165.3 ns in all
+   OPEN  clocks       10 of 16 items passed
+   FAIL  record       20 of 21 items passed
+           fail setup_slack_ns: -2.4857, recorded as -2.7184 (within 0.15)
+   SIGNOFF FAIL violin_rc (not signed off): 24 passed; failed: antenna, record; open: slack, clocks, electrical;
+   not applicable: lock, frozen, rebuilt, levels, faults
+
+The lock check does not apply in a clone outside the project's folder, where the specification's lock is not found. The two failures are bookkeeping. The rebuilt layout has no antenna violation, so the row that the earlier database needed is removed. The setup figure moved by more than 2% of the period, so the figures of the checks that give runs/signoff.csv were recorded again from the rebuilt database with ``signoff run --record --only bench,size,placement,routing,slack,power,exceptions,constrained,sdc``.
+
+The electrical check has an item that the earlier runs did not show: 14 scan ports (``scan_out[0]`` to ``[7]`` and ``scan_in[1]`` to ``[6]``) meet the scan stage's gates with no port buffer. The flow buffers the ports in global placement, before the chains are stitched. It stands in the pending row for electrical.
+
+.. list-table:: Before and after, func at the slow corner unless stated
+   :header-rows: 1
+
+   * - figure
+     - finished database of 28f4530 (signoff_f1185d2)
+     - clean rebuild of 162730a
+   * - setup, func slow
+     - -2.718 ns, 172 endpoints, TNS -165.5 ns
+     - -2.486 ns, 153 endpoints, TNS -165.3 ns
+   * - setup, func typical and fast
+     - +1.442, +2.118 ns
+     - +1.445, +2.082 ns
+   * - setup, shift slow, typical, fast
+     - +0.209, +2.954, +4.454 ns
+     - +0.310, +3.021, +4.456 ns
+   * - hold, func fast and slow
+     - +0.031, +0.142 ns
+     - +0.027, +0.154 ns
+   * - hold, shift fast and slow
+     - +0.031, +0.075 ns
+     - +0.030, +0.055 ns
+   * - slew over, slow, typical, fast
+     - 261, 36, 14 pins
+     - 231, 36, 10 pins
+   * - capacitance over, slow, typical, fast
+     - 99, 71, 32 pins
+     - 105, 64, 27 pins
+   * - clock pin slew, typical
+     - 397 ps on 8 pins
+     - 425 ps on 5 pins
+   * - port skew of ``engine_enable``, slow
+     - 1.78 ns over 0.5
+     - 1.78 ns over 0.5
+   * - antenna nets
+     - 1
+     - 0
+   * - ``clk_core`` spread (1% to 99%), slow and fast
+     - 1.090, 0.507 ns
+     - 1.113, 0.515 ns
+   * - ``clk_core`` insertion, slow and fast
+     - 2.287, 1.014 ns
+     - 2.281, 1.011 ns
+   * - ``clk_reg`` spread, slow
+     - 0.162 ns
+     - 0.155 ns
+   * - power at the workload
+     - 86.27 mW
+     - 86.23 mW
+   * - IR drop
+     - 0.12%
+     - 0.122%
+   * - DRC, LVS
+     - 0, clean
+     - 0, clean
+   * - idle power ratio
+     - 0.1214
+     - 0.1211
+   * - die area
+     - 2,198,428.6 um2
+     - 2,198,428.6 um2
+
+The project's own scripts gave these verdicts: the four-state reset check passed (no control output unknown in 2,475 samples over 400 core cycles after reset), the floorplan check passed every rule, the scan shift passed on all eight chains, and the clock report failed on the ``clk_core`` spread at both corners, which stands in the pending row clock_spread. Idle power passed with a ratio of 0.1211 (6.614 mW idle against 54.612 mW at load in standard cells, typical corner, extracted). The whole target took 4 h 20 min, with at most 5.5 GB resident, and make ended with an error because the sign-off and the clock report had failed.
+
+The rebuild confirms the picture of the earlier runs. Its worst path is the same lane 1 path from ``read_slopes[16]`` to ``selected_length``, and the misses come from the lanes split across their SRAM rows (run records Timing closure, second and third routed pass).

@@ -4,21 +4,23 @@ Violin-RC is the rate controller and codestream builder of an HTJ2K (JPEG 2000 P
 
 ![finished layout](doc/images/layout.png)
 
-The design is not signed off. The closing sign-off run, on the finished database of the second full pass (flow of commit 28f4530), ends SIGNOFF OPEN: every check that fails stands in `signoff/pending` with its figure and cause. Setup in func at the slow corner misses by 2.718 ns after three attempts, the third of which made things worse and was taken out of the flow again (run record Timing closure, third routed pass). Slew and capacitance, clock-pin slew, the port skew of one register, one antenna net and the clock tree's own spread target miss as well. Most of these share one cause in the floorplan: global placement puts part of each lane's logic across the lane's SRAM row, nearer the center band, and the nets between the parts, data and clock, run through the spine. Hold, recovery, idle power, IR drop, LVS, DRC and the function checks are met.
+The design is not signed off. `make signoff` from a clean checkout of commit 162730a rebuilt the base from RTL to GDS at eight threads and ran the sign-off and the project's own checks (run record Clean rebuild and sign-off, runs/runs.csv row signoff_clean_162730a). The sign-off ended SIGNOFF FAIL with 24 checks passing and slack, clocks and electrical open under their rows in `signoff/pending`. Its two failures were bookkeeping. The antenna check passed, but its pending row from the earlier database was still listed, and the record check found the setup figure moved from the recorded -2.718 ns to -2.486 ns. The row is removed and the figures are recorded since. Setup in func at the slow corner misses by 2.486 ns after three attempts and a fourth trial at placement. Slew and capacitance, clock-pin slew, the port skew of one register and the clock tree's own spread target miss as well. Most of these share one cause in the floorplan: global placement puts part of each lane's logic across the lane's SRAM row, nearer the center band, and the nets between the parts, data and clock, run through the spine. Hold, recovery, antenna, idle power, IR drop, LVS, DRC and the function checks are met.
+
+The revisions eco_a and eco_b (ECO A and ECO B) are laid out on the routed base of the flow of 28f4530 and pass sign-off's equivalence and frozen checks, but neither is signed off (section ECO revisions below).
 
 ## Targets
 
-Figures come from the full sign-off run with `--record` at commit f1185d2 on the finished database of the flow of commit 28f4530, which no later commit changes (runs/runs.csv row signoff_f1185d2, runs/signoff.csv), and from the project's own scripts on the same database (row signoff_28f4530 and the run record Timing closure, second routed pass), unless the run column names another.
+Figures come from `make signoff` on a clean checkout of commit 162730a, whose flow no later commit changes (runs/runs.csv row signoff_clean_162730a, run record Clean rebuild and sign-off): the sign-off command on the finished database and the project's own scripts after it, unless the run column names another.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup | 133 MHz (7.5 ns), slow corner, 0.23 ns uncertainty, 5% OCV | WNS -2.718 ns, 172 of 14,185 endpoints, TNS -165.5 ns (func); shift met; three attempts missed | sign-off slack | open |
-| recovery | same | met in both modes through the reset tree of flow/reset_tree.tcl (shift +0.209 ns in the flow's report) | sign-off slack | met |
-| hold | 0.05 ns uncertainty, fast corner | met in both modes (+0.031 ns in the flow's report) | sign-off slack | met |
-| clock pin slew | 150 ps at the typical corner | 397 ps on 8 of 6,513 pins (lane 3 `commit_block[47]` leaf) | sign-off clocks | open |
-| port skew | registers on port paths within 300 ps of the mean arrival | all but `u_block_path.u_intake.engine_enable`, the intake gate's enable register, at 0.50 ns against a mean of 2.28 ns (slow) | sign-off clocks | open |
-| clock spread | 0.346 ns, 1st to 99th percentile of `clk_core` arrivals (physical design note) | 1.090 ns slow, 0.507 ns fast; insertion 2.287 ns slow; `clk_reg` 0.162 ns | `scripts/clock_report.tcl` | open |
-| electrical | Liberty slew and capacitance, fanout 8 | slew over on 261, 36 and 14 pins (slow, typical, fast), capacitance over on 99, 71 and 32 | sign-off electrical | open |
+| core clock, setup | 133 MHz (7.5 ns), slow corner, 0.23 ns uncertainty, 5% OCV | WNS -2.486 ns, 153 of 14,185 endpoints, TNS -165.3 ns (func); shift +0.310 ns; three attempts and a placement trial missed | sign-off slack | open |
+| recovery | same | met in both modes through the reset tree of flow/reset_tree.tcl | sign-off slack | met |
+| hold | 0.05 ns uncertainty, fast corner | met in both modes (+0.027 ns func, +0.030 ns shift, fast corner) | sign-off slack | met |
+| clock pin slew | 150 ps at the typical corner | 425 ps on 5 of 6,513 pins (lane 3 `commit_block[47]` leaf) | sign-off clocks | open |
+| port skew | registers on port paths within 300 ps of the mean arrival | all but `u_block_path.u_intake.engine_enable`, the intake gate's enable register, at 0.50 ns against a mean of 2.28 ns (1.78 ns over, slow) | sign-off clocks | open |
+| clock spread | 0.346 ns, 1st to 99th percentile of `clk_core` arrivals (physical design note) | 1.113 ns slow, 0.515 ns fast; insertion 2.281 ns slow, 1.011 ns fast; `clk_reg` 0.155 ns | `scripts/clock_report.tcl` | open |
+| electrical | Liberty slew and capacitance, fanout 8 | slew over on 231, 36 and 10 pins (slow, typical, fast), capacitance over on 105, 64 and 27; 14 scan ports without a port buffer | sign-off electrical | open |
 | register port and scan shift | 25 MHz, asynchronous to the core clock | constrained and excepted as specified | sign-off sdc, constrained, exceptions | met |
 | port budgets | records 2.8 ns, segments 4.1 in / 3.8 out, codestream 3.0, register port 18 | in the SDC from the mean clock arrival | sign-off sdc | met |
 | update cycles | 1,800 at most | 1,680 (THRESHOLDS 6) | bench `workload` | met |
@@ -27,17 +29,17 @@ Figures come from the full sign-off run with `--record` at commit f1185d2 on the
 | macros | 794,900 um2 of SRAM | nine SRAMs, 794,932 um2 | sign-off macros | met |
 | utilization, shape | 46% at start, about 3:2 | 46.0%, aspect 1.605; core 1,849.92 x 1,152.90 um, die 1,870.08 x 1,175.58 um (2.198 mm2) | floorplan | met |
 | edges and layers | records west, segments north, codestream east, register port and scan south; signals Metal2 to Metal5, grid on Metal5 and TopMetal1 | all 330 pins on their edges and layers; nothing on TopMetal2 | `make check_floorplan`, sign-off routing | met |
-| routing | no marker, no antenna violation | 0 router markers; 1 antenna net (lane 3 `commit_block[16]`, ratio 350 against 200) | sign-off routing, antenna | open |
-| static IR drop | 2.5% per rail | 0.08% on VDD, 0.12% on VSS at the workload's power, fed over the block's TopMetal1 straps | sign-off ir | met |
-| idle power | at most 15% of full load | 0.1214 (6.634 mW idle, 54.657 mW at load in standard cells, typical corner, extracted) | `scripts/idle_power.sh` | met |
+| routing | no marker, no antenna violation | 0 router markers, 0 antenna nets | sign-off routing, antenna | met |
+| static IR drop | 2.5% per rail | 0.122% (1.46 mV) at the workload's power, fed over the block's TopMetal1 straps | sign-off ir | met |
+| idle power | at most 15% of full load | 0.1211 (6.614 mW idle, 54.612 mW at load in standard cells, typical corner, extracted) | `scripts/idle_power.sh` | met |
 | scan | every chain shifts | eight chains (886 or 887 flops, 309 on clk_reg) pass on the final netlist | `scripts/scan_shift.sh` | met |
 | DRC, LVS | clean, no waiver | DRC 0 violations (SRAMs as the kit's black boxes, density not checked); LVS clean (SRAMs as the kit's black boxes) | sign-off drc, lvs | met |
-| power at the workload | reported | 86.27 mW, of which SRAMs 30.83 mW and clock network 22.83 mW | sign-off power | reported |
+| power at the workload | reported | 86.23 mW, of which SRAMs 30.83 mW and clock network 22.79 mW | sign-off power | reported |
 | ECO A and ECO B | both revisions meet every target, at most 300 cells added or moved | RTL patches with bench runs on every revision; laid out on the finished base of 28f4530 by `make eco_a_layout` and `make eco_b_layout`; sign-off equiv and frozen pass on both; eco_a 407 cells added (over the limit), func setup -3.924 ns after sizing its new cells, hold met; eco_b 120 added or moved, func setup -14.764 ns, 15 router shorts and 13 antenna nets; scan shift passes on both; the rest of their sign-off not run | doc/eco.rst, section Layout | open |
 
 The size is 41,517 logic cells rather than the planned 31,000, because THRESHOLDS 6 is the smallest value that meets the update limits in this architecture. The bench measured 1,680 cycles at 6 and 1,688 at 7, both with six passes. At 4 and 5 a search takes seven passes and at 3 eight, and each pass beyond six adds at least 249 cycles to the measured 1,680, which puts the update over its limit (1,800 cycles, or 2,150 at 3). No update was measured at 3 to 5, which needs a `workload` run on the RTL built at those values (Violin-RC specification, section Size).
 
-RTL freeze is declared at commit 2aff5b9. Since then the RTL has changed twice, each for a reason from a report: the THRESHOLDS default set to 6 (8c6a71d, synthesis size) and clock gating of the idle units (a244a1e, idle power 0.306 against 0.15 on the finished database). The routed figures above are from commit 28f4530, which carries both changes.
+RTL freeze is declared at commit 2aff5b9. Since then the RTL has changed twice, each for a reason from a report: the THRESHOLDS default set to 6 (8c6a71d, synthesis size) and clock gating of the idle units (a244a1e, idle power 0.306 against 0.15 on the finished database). The routed figures above are from the clean rebuild of commit 162730a, whose RTL and flow are those of 28f4530 and carry both changes.
 
 ## Layout of the repository
 
