@@ -45,6 +45,9 @@ def main():
         raise SystemExit("usage: frozen_except.py CELLS_TXT TOML NOTE")
     cells, toml, note = sys.argv[1:]
     lists = sections(cells)
+    # Sign-off's frozen check leaves antenna diodes out, and fails on a listed name that matches no change
+    for title in ("REMOVED", "MOVED"):
+        lists[title] = [(name, rest) for name, rest in lists[title] if not re.match(r"ANTENNA_|eco_\w+_antenna_", name)]
     flops = [name for name, master in lists["ADDED"] if master.startswith("sg13g2_sdf")]
     if lists["RESIZED"]:
         raise SystemExit("frozen_except: resized base cells have no exception reason yet")

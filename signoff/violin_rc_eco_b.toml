@@ -132,16 +132,15 @@ except = [
   "_72199_", "_72200_", "_72203_", "_72211_", "_72212_", "_72215_", "_72218_", "_72219_", "_72222_", "_72226_",
   "_72229_", "_72232_", "_72233_", "_72294_", "_72295_", "_72298_", "_72299_",
   # cells moved aside where a new flop found no free row space near a leaf, or beside new antenna diodes
-  "ANTENNA_121", "ANTENNA_84", "_50225_", "_50624_", "_50645_", "_54932_", "_54935_", "_55207_", "_55313_", "_55315_",
-  "_55534_", "_55723_", "_55726_", "_55730_", "_55732_", "_55734_", "_55735_", "_56199_", "_56308_", "_56309_",
-  "_56310_", "_56321_", "_71895_", "_71899_", "_71902_", "_71933_", "_72301_", "_72303_", "_72304_", "_72306_",
-  "_72309_", "_72310_", "_72314_", "_72317_", "_72318_", "_72320_", "_72323_", "_72325_", "_72326_", "_81381_",
-  "_81383_", "_81384_", "_81388_", "_81390_", "_81391_", "_81393_", "_81394_", "_81397_", "_81400_", "_81409_",
-  "_81412_", "_81417_", "_81418_", "_81422_", "_81423_", "_81425_", "_81428_", "_81437_", "_81439_", "_81441_",
-  "_81442_", "_81443_", "_81444_", "_81445_", "_81456_", "_81457_", "_81460_", "_81462_", "_94041_", "_94121_",
-  "_94286_", "_94866_", "hold20749", "hold20758", "hold21146", "hold21149", "hold21152", "hold21153", "hold21251",
-  "hold21252", "hold21253", "hold21254", "hold21255", "place14641", "place18722", "place18846", "place19134",
-  "place19152", "place19154", "place19155", "place19159", "place19160", "place20084", "place20085", "place20097",
-  "place20099"
+  "_50225_", "_50624_", "_50645_", "_54932_", "_54935_", "_55207_", "_55313_", "_55315_", "_55534_", "_55723_",
+  "_55726_", "_55730_", "_55732_", "_55734_", "_55735_", "_56199_", "_56308_", "_56309_", "_56310_", "_56321_",
+  "_71895_", "_71899_", "_71902_", "_71933_", "_72301_", "_72303_", "_72304_", "_72306_", "_72309_", "_72310_",
+  "_72314_", "_72317_", "_72318_", "_72320_", "_72323_", "_72325_", "_72326_", "_81381_", "_81383_", "_81384_",
+  "_81388_", "_81390_", "_81391_", "_81393_", "_81394_", "_81397_", "_81400_", "_81409_", "_81412_", "_81417_",
+  "_81418_", "_81422_", "_81423_", "_81425_", "_81428_", "_81437_", "_81439_", "_81441_", "_81442_", "_81443_",
+  "_81444_", "_81445_", "_81456_", "_81457_", "_81460_", "_81462_", "_94041_", "_94121_", "_94286_", "_94866_",
+  "hold20749", "hold20758", "hold21146", "hold21149", "hold21152", "hold21153", "hold21251", "hold21252", "hold21253",
+  "hold21254", "hold21255", "place14641", "place18722", "place18846", "place19134", "place19152", "place19154",
+  "place19155", "place19159", "place19160", "place20084", "place20085", "place20097", "place20099"
 ]
 reason = "ECO B adds nine flops to existing clock leaves and removes the gates that its patch leaves without loads. Where no row had room for a new flop near its leaf, the base cells near it moved aside."
