@@ -120,4 +120,4 @@ The electrical check has an item that the earlier runs did not show: 14 scan por
 
 The project's own scripts gave these verdicts: the four-state reset check passed (no control output unknown in 2,475 samples over 400 core cycles after reset), the floorplan check passed every rule, the scan shift passed on all eight chains, and the clock report failed on the ``clk_core`` spread at both corners, which stands in the pending row clock_spread. Idle power passed with a ratio of 0.1211 (6.614 mW idle against 54.612 mW at load in standard cells, typical corner, extracted). The whole target took 4 h 20 min, with at most 5.5 GB resident, and make ended with an error because the sign-off and the clock report had failed.
 
-The rebuild confirms the picture of the earlier runs. Its worst path is the same lane 1 path from ``read_slopes[16]`` to ``selected_length``, and the misses come from the lanes split across their SRAM rows (run records Timing closure, second and third routed pass).
+The pictures of the floorplan, the placement, the congestion after placement and after routing, and the finished layout in doc/images are of this rebuild, written by ``make doc_images`` with its build folder as ``FLOW_BUILD``. The rebuild confirms the picture of the earlier runs. Its worst path is the same lane 1 path from ``read_slopes[16]`` to ``selected_length``, and the misses come from the lanes split across their SRAM rows (run records Timing closure, second and third routed pass).
