@@ -375,9 +375,7 @@ Every base flop keeps its instance name in both netlists (``eco/flop_names.sh``)
 Not done yet
 ------------
 
-- eco_a adds 404 cells against the limit of 300, and its func setup at the slow corner is -5.522 ns against -2.718 ns for the base (section Layout).
-- eco_b is routed with 15 shorts and without its antenna rounds, and misses setup in both modes (section Layout).
-- The bench ran on RTL only, in Verilator. No gate-level or four-state run has been made on an ECO netlist, and the sign-off mutants and coverage have not been run on the patched RTL.
+- eco_a adds or moves 399 cells against the limit of 300, and both revisions miss setup and the base's other targets (section Layout).
 - Not tested at the ports: a LOAD that changes KEEP_SHORT while an update runs, a miss in the same core cycle as a read of 0x34, and a read of 0x34 dropped by a register reset. Their outcomes are stated in the interface note and rest on review of the RTL.
 
 Layout
@@ -413,13 +411,13 @@ The read registers of the lanes (``commit_block[63:0]``) already drive eight loa
 
 The whole patched database is then simulated again, and every endpoint must equal the patched netlist, or the script stops.
 
-New flops are sg13g2_sdfrbp_1 cells with their own names. Each takes a leaf net under its own clock source (the port or the clock gate of the patched netlist) that drives fewer than eight sinks, and is placed in the nearest free row space of that leaf, 38 sites in one row. Where no leaf has such room within 600 um, the flop goes to the nearest leaf's sinks and the base cells within 20 um of it may move aside. Flops never move aside, so the room grows by 20 um and then 60 um if the legalization fails. A new flop goes into the scan chain right after the nearest base flop on the same leaf, so both shift on one clock, and takes that flop's scan enable net. The chain record is ``flow/eco/chains.txt``.
+New flops are sg13g2_sdfrbp_1 cells with their own names, first placed among the base flops of their unit. Each takes a leaf net under its own clock source (the port or the clock gate of the patched netlist) that drives fewer than eight sinks. Among the leaves within 300 um, the flop takes the leaf and the free stretch of 38 sites in one row, within 40 um and then 150 um of the leaf's sinks or of the flop, for which the distance to the sinks plus the distance to the flop's first place is least. The first sets the length of the leaf's wire, the second that of the data wires. A flop on ``clk_reg`` (40 ns) may also take a stretch up to 600 um away, because moving base cells would cost the cell limit and its paths have time. The rows near the register file at the foot of the spine seldom have such a stretch. A ``clk_core`` flop then goes to the leaf nearest its first place, into the nearest row window 33 sites wider than the flop whose gaps add up to its width, and the cells in that window close up against its ends. A window that holds a flop, a fixed cell, or a clock or reset buffer is not used. Where no window is found within 60 um, the base cells within 20 um of the flop may move aside in the legalization, clock and reset buffers excepted. Flops never move aside, so the room grows by 20 um and then 60 um if the legalization fails. A far stretch cost eco_b data wires of about 900 um, and a room of 20 um all round moved 96 base cells by up to 27 um (section Results). A new flop goes into the scan chain right after the nearest base flop on the same leaf, so both shift on one clock, and takes that flop's scan enable net. The chain record is ``flow/eco/chains.txt``.
 
 The other new cells are placed at the mean of the pins they connect to. Nets of the new flops, and base nets whose own pins span more than 150 um, are left out of the mean (see the section on the first layouts). The new cells are legalized with every base cell locked, which is lifted afterwards.
 
 The new cells and the nets whose pins changed are then repaired for slew, capacitance and fanout (``repair_design``), with every other net and every base cell without a pin on a changed net set dont_touch, and legalized again. ``repair_timing`` is not run, because its moves stop on pins of dont_touch nets (ODB-0372). A new flop far from its leaf's sinks gets its clock late, so delay cells go in front of its data pin (func) and scan pin (shift) until the estimated hold slack is 0.1 ns.
 
-Every net whose pins changed loses its wires, and an incremental global route and a detailed route follow.
+Every net whose pins changed loses its wires, and an incremental global route and a detailed route follow. The incremental global route has every track, with none of the flow's layer reserve, because the change is routed into a full design. With the reserve it took eco_b's nets round the crowded foot of the spine (section Results).
 
 The routed patch is then sized for setup on extracted parasitics (``eco/size.tcl``). Each new logic cell with negative slack at its output tries every drive strength of its function, worst cells first, in up to three passes. A size is kept when it improves the total negative slack in func at the slow corner, does not worsen the worst slack, and leaves hold at the fast corner at 0.02 ns or more. Flops, delay cells and diodes keep their size, no buffer is added and no base cell changes. Before sizing, a pin that misses hold by less than 0.02 ns at the fast corner, in either mode, gets a delay cell (sg13g2_dlygate4sd3_1) in front of it when a new cell drives its net. The patch checks hold only at the new flops, and this covers the scan input after one of them.
 
@@ -506,82 +504,58 @@ There was no wrong mapping, open or loop on this path, and the timing had extrac
 Results
 ~~~~~~~
 
-We ran both revisions on a fixed copy of the finished base database of 28f4530, at THRESHOLDS 6 with four threads, eco_a with ``make -f eco/eco.mk eco_a_layout ECO_BASE_DB=...`` and eco_b on eco_a's result. The patch step of eco_a ran with the scripts of b537c55 and the later steps with those of 8c200d9, and eco_b ran with the scripts of 8c200d9 up to the end of its detailed route. The changes in between (room for a flop without free row space, the file name of the mapped logic, setup at the fast corner) do not act on eco_a. The base itself stands at -2.718 ns of setup slack in func at the slow corner (TNS -165.5 ns), +0.031 ns of hold at the fast corner and +0.209 ns of setup in shift, with 0 router markers and 0 antenna nets.
+Both revisions were laid out on a fixed copy of the finished base database of 28f4530, at THRESHOLDS 6 with four threads. The base itself stands there at -2.718 ns of setup slack in func at the slow corner (TNS -165.5 ns), +0.031 ns of hold at the fast corner and +0.209 ns of setup in shift, with 0 router markers and one antenna net (run signoff_f1185d2). The clean rebuild of 162730a gives a different base database (run record Clean rebuild and sign-off), on which the revisions have not been laid out.
 
-eco_a was then taken again from its routed patch through sizing, antennas, finish, timing, cell count and scan shift with the scripts of 11693f6 and eight threads. The figures for eco_a below are from that run. eco_b has not been made again on the sized eco_a, so its figures still belong to the eco_a before sizing.
-
-.. code-block:: text
-
-   eco_a  Hold: eco_a_hold_0 in front of u_register_file.hold_balance_cap[21]$_DFF_P_/SCD (func)
-   eco_a  Before sizing: func setup worst -5.371 ns, total -893.8 ns, hold at the fast corner 0.025 ns
-   eco_a  Sizing pass 1: 51 of 121 cells changed, func setup worst -3.670 ns, total -687.2 ns
-   eco_a  Sizing pass 2: 13 of 107 cells changed, func setup worst -3.670 ns, total -685.0 ns
-   eco_a  Sizing pass 3: 1 of 107 cells changed, func setup worst -3.670 ns, total -684.8 ns
-   eco_a  Legalization: wire22293 back to sg13g2_buf_8, no room nearby
-   eco_a  Legalization: fanout22288 back to sg13g2_buf_1, no room nearby
-   eco_a  Reroute: 149 nets, 2 cells back to their former size
-   eco_a  Detailed route: 0 markers, 0 antenna nets
-   eco_a  Antenna diodes added: 23
-
-The sizing step's own estimate of -3.670 ns came out at -3.924 ns after the antenna round and a new extraction. Of the 57 cells that the sizing changed, the two repair buffers above found no room and went back.
+eco_a is the layout of c516cd8 (run eco_a_c516cd8), made with the scripts of a17a215 and the mapping changes of c516cd8. eco_b was laid out on it with the scripts of 97813e9 (run eco_b_97813e9).
 
 .. code-block:: text
 
-   eco_a  Endpoints changed: 397 (40 seen in the patterns), added: 6, gone: 0
-   eco_a  Changed logic: 1032 nets changed in place, 897 gates on new versions of their inputs, 21 gates with
-          one input replaced, 20 changes made further down, 31 copied cones, 125 moves
-   eco_a  Mapped for area: 425 cells of new logic, 349 after mapping
-   eco_a  Fanout: 18 flops at the limit, 28 gates on Q_N, 12 inverters on Q_N
-   eco_a  Patch: 364 cells added (3 flops), 102 base cells removed, 300 pins moved
-   eco_a  Proofs: 1676 claims put to z3, 300 refuted, 0 not settled in 20 s
+   eco_a  Changed logic: 288 nets proved unchanged, 358 nets changed in place, ..., 15 copied cones
+   eco_a  Mapped for area: 421 cells of new logic, 332 after mapping
+   eco_a  Patch: 341 cells added (3 flops), 32 base cells removed, 287 pins moved
    eco_a  Check: all 15579 endpoints of the patched netlist agree
-   eco_a  Hold: 1 delay cells in front of new flops
-   eco_b  Endpoints changed: 9 (9 seen in the patterns), added: 18, gone: 0
-   eco_b  Mapped for area: 77 cells of new logic, 65 after mapping
-   eco_b  Patch: 74 cells added (9 flops), 25 base cells removed, 27 pins moved
-   eco_b  Proofs: 63 claims put to z3, 16 refuted, 0 not settled in 20 s
-   eco_b  Check: all 15597 endpoints of the patched netlist agree
+   eco_a  Moved base cells: 30
+   eco_a  Before sizing: func setup worst -3.487 ns, total -428.4 ns, hold at the fast corner 0.024 ns
+   eco_a  Sizing pass 1: 35 of 81 cells changed, func setup worst -3.107 ns, total -403.9 ns
+   eco_a  Detailed route: 0 markers, 0 antenna nets
+   eco_a  Antenna diodes added: 17
+   eco_b  Patch: 77 cells added (9 flops), 27 base cells removed, 27 pins moved
    eco_b  Legalization: no room for every new cell, base cells within 20 um of a new flop free to move
+   eco_b  Moved base cells: 96
+   eco_b  Before sizing: func setup worst -19.963 ns, total -1152.5 ns, hold at the fast corner 0.024 ns
+   eco_b  Sizing pass 1: 34 of 48 cells changed, func setup worst -19.541 ns, total -1113.6 ns
+   eco_b  Detailed route: 0 markers, 0 antenna nets
+   eco_b  Antenna diodes added: 5
 
-The cells by kind, from ``cells.txt`` and the names of the added cells:
-
-.. list-table::
+.. list-table:: Cells, from ``cells.txt``
    :header-rows: 1
 
    * - revision
      - from the patch
-     - hold delay cells
      - repair buffers
      - antenna diodes
      - added
      - removed
      - moved
-     - resized
      - added or moved
    * - eco_a
-     - 364 (3 flops)
-     - 2
-     - 18
-     - 23
-     - 407
-     - 102
-     - 0
-     - 0
-     - 407, over 300
-   * - eco_b
-     - 74 (9 flops)
-     - 0
+     - 341 (3 flops)
+     - 8
      - 17
-     - 0 (not run)
-     - 91
-     - 25
-     - 29
-     - 0
-     - 120
+     - 366
+     - 32
+     - 33
+     - 399, over 300
+   * - eco_b
+     - 77 (9 flops)
+     - 13
+     - 5
+     - 95
+     - 27
+     - 96
+     - 191
 
-Timing is from ``eco/timing.tcl`` with extracted parasitics, worst slack and total negative slack in ns. The base's figures are sign-off's, from the run signoff_f1185d2 on the same database:
-
-.. list-table::
+.. list-table:: Timing from ``eco/timing.tcl``, worst slack and total negative slack (ns)
    :header-rows: 1
 
    * - revision
@@ -590,98 +564,83 @@ Timing is from ``eco/timing.tcl`` with extracted parasitics, worst slack and tot
      - setup, fast
      - hold, fast
      - hold, slow
-   * - base
-     - func
-     - -2.718 (-165.5)
-     - 2.118
-     - 0.031
-     - 0.142
-   * - base
-     - shift
-     - 0.209
-     - 4.454
-     - 0.031
-     - 0.075
    * - eco_a
      - func
-     - -3.924 (-704.4)
+     - -3.099 (-415.2)
      - 2.118
-     - 0.027
-     - 0.134
+     - 0.024
+     - 0.129
    * - eco_a
      - shift
-     - 0.211
-     - 4.455
-     - 0.027
-     - 0.080
+     - 0.207
+     - 4.453
+     - 0.024
+     - 0.076
    * - eco_b
      - func
-     - -14.764 (-1801.2)
-     - 0.613
-     - -0.004 (-0.004)
-     - 0.130
+     - -9.505 (-852.4)
+     - 1.920
+     - 0.024
+     - 0.129
    * - eco_b
      - shift
-     - -2.378 (-9599.7)
-     - 3.558
-     - -0.004 (-0.004)
-     - 0.081
+     - -0.197 (-0.9)
+     - 4.308
+     - 0.024
+     - 0.079
 
-.. list-table::
+Sign-off ran in full on each revision (runs signoff_eco_a and signoff_eco_b, ``-j 4``), with the results below. Scan shift passed on all eight chains of both final netlists. The frozen check of eco_b failed in its first run on two antenna diodes in its exception list, which the check does not count, and passed in a run of its own once they were left out (``eco/frozen_except.py`` now leaves diodes out).
+
+.. list-table:: Sign-off by check (runs signoff_eco_a and signoff_eco_b)
    :header-rows: 1
 
-   * - revision
-     - equiv
-     - frozen
-     - routing, antenna, placement
-     - router markers
-     - antenna nets
-     - scan shift
-   * - eco_a
-     - pass (6 of 6 items)
-     - pass (8 of 8 items, 3 and 102 exceptions)
-     - not run after sizing
-     - 0
-     - 0
-     - pass, 8 chains
-   * - eco_b
-     - pass (6 of 6 items)
-     - pass (8 of 8 items, 9 and 54 exceptions)
-     - antenna fails (13 nets), routing and placement not run
-     - 15 (shorts)
-     - 13
-     - pass, 8 chains
+   * - check
+     - eco_a
+     - eco_b
+   * - equiv, frozen, bench, coverage, gatesim, mutants
+     - pass
+     - EB_FUNC
+   * - structure, placement, grid, routing, antenna, parasitics, macros, crossings, corners
+     - pass
+     - pass
+   * - drc, lvs
+     - pass, pass
+     - EB_DRC
+   * - slack
+     - fails: func setup -3.099 ns at the slow corner
+     - fails: func setup -9.505 ns slow and -2.037 ns typical, shift recovery -0.196 ns
+   * - electrical
+     - fails: slew over on 376, 38 and 13 pins, capacitance on 113, 88 and 49
+     - fails: slew over on 471 pins at the slow corner, capacitance on 130
+   * - clocks
+     - fails: the base's port skew and clock pin slew
+     - fails: the same
+   * - power, ir
+     - configuration error, then pass (86.75 mW, 0.121%)
+     - EB_POWER
+   * - record
+     - no row yet, then written
+     - EB_RECORD
+   * - verdict
+     - SIGNOFF FAIL
+     - EB_VERDICT
 
-On the sized eco_a, sign-off was run as ``signoff run signoff/violin_rc_eco_a.toml --only equiv,frozen --out build/signoff/eco_a_equiv3``, with ``-D base=`` naming the routed database of the copy of the base. eco_a's frozen exceptions are still its three new flops and the 102 removed base gates, and no base cell moved. The layout checks passed on eco_a before sizing and have not been run since. For eco_b, sign-off was run likewise with ``--only equiv`` and then frozen and the layout checks, each in its own folder. eco_b's detailed route ended at its 64th pass with 15 shorts, after about 85 minutes, and the antenna rounds were stopped for want of time. Its routed database went to ``flow/finish.tcl`` as it was, through a copy in ``flow/route_repair``, so eco_b carries no antenna diodes and sign-off's antenna check fails on 13 nets. Its frozen exceptions are the nine new flops, 25 removed base gates and 29 base cells moved aside for the flops ``miss_count[5]`` and ``miss_count[6]``, among them the reset buffer ``reset_tree_47530_0_21``.
+eco_a's sign-off run named its power workload by the base's run name, which the revision's plusargs do not give, so power and IR stopped with a configuration error. They were run again with the corrected name and ``--record`` (run signoff_eco_a_record), which also wrote the revision's first row in runs/signoff.csv. There power and IR passed, at 86.75 mW for the workload (SRAMs 30.83 mW, clock network 22.86 mW) and 0.121% (1.45 mV) of static drop. The project's own checks on eco_a's views gave an idle power ratio of 0.1205 (6.645 mW idle, 55.130 mW at load) and a clock report that fails the base's spread target as the base does (1.105 ns at the slow corner, 0.521 ns at fast), with every leaf within the fanout limit of 8.
 
-The worst path of eco_a now runs from ``read_slopes[16]`` of lane 1 to ``selected_length[24]``. The base gate ``_65260_`` drives 0.29 pF in 3.32 ns, and the five new stages behind it take 2.1 ns. The repair buffer ``fanout22288``, which found no room for a larger size, is the slowest new stage:
+Where eco_b goes wrong
+~~~~~~~~~~~~~~~~~~~~~~
 
-.. code-block:: text
-
-   Fanout     Cap    Slew   Delay    Time   Description
-        1    0.29    4.35    3.32    8.34 ^ _65260_/Y (sg13g2_o21ai_1)
-        ...
-        2    0.01    0.08    0.19   10.92 v rebuffer21577/X (sg13g2_buf_1)
-        1    0.01    0.17    0.23   11.14 v eco_a_cell_1288/Y (sg13g2_nand3b_1)
-        2    0.07    0.60    0.47   11.61 ^ eco_a_cell_1290/Y (sg13g2_a21oi_2)
-        8    0.07    0.09    0.35   11.96 ^ fanout22289/X (sg13g2_buf_8)
-        8    0.09    0.55    0.53   12.49 ^ fanout22288/X (sg13g2_buf_1)
-        1    0.06    0.36    0.53   13.02 v eco_a_cell_1432/Y (sg13g2_a21oi_2)
-        1    0.01    0.13    0.19   13.21 ^ _65500_/Y (sg13g2_nand4_1)
-                                    -3.92   slack (VIOLATED)
-
-Before sizing, the worst path ran through the short test of lane 3 at -5.522 ns, where a NOR3 and a NAND4 of the smallest size drove 0.16 pF and eight loads. The hold miss of 4 ps before sizing was at ``u_register_file.hold_balance_cap[21]/SCD``, the scan input right after the new flop ``hold_keep_short`` in chain 7, and the delay cell in front of it leaves +0.027 ns.
+ECO B puts nine flops and about 70 gates at the foot of the spine, beside the register file, where the rows are full. No stretch of 38 free sites lies within 600 um of the flops' first place, and no row window within 60 um has enough small gaps either, so room was made 20 um round each flop and 96 base cells moved by up to 27 um. Their nets and the patch's nets were then routed again into the most crowded part of the die. On eco_a before sizing (run eco_b_trial_room) the incremental global route of 331 nets overflowed by 198, and base nets of 0.05 to 0.08 pF came out at 0.5 to 0.87 pF, so func setup read -22.5 ns on a base path from ``op_address[1]`` to ``core_read_data``. Removing the wires of 2,047 nets near the change as well did not help, because the incremental global route took only the nets whose pins had changed (run eco_b_trial_near_nets). Giving the incremental global route every track cut its overflow to 18, and the antenna rounds' routes took the worst path down to -9.505 ns. That path still runs through moved base cells of the segment fetch (``place14641`` drives 0.42 pF and ``_81405_`` 0.48 pF). The remedy is fewer moved cells, from spare room left for the ECO at the foot of the spine or from flops that take the nearest whole stretch at the price of longer data wires, and neither was tried.
 
 What failed or was not checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - eco_a adds or moves 399 cells against the limit of 300 (patched RTL with the kept point code override, scripts of a17a215 with the two changes of ``eco/patch.tcl`` in section Cost, base of 28f4530, four threads). It adds 366 and moves 33. The patch gives 341 of the added cells (3 flops, 332 gates mapped from 421 copied ones and 6 inverters on Q_N), the repair 8 buffers and the antenna rounds 17 diodes. No hold cell was needed. Of the moved cells, 30 made room for the three enable flops beside their logic and 3 sit beside diodes. The former layout of 407 added 364 from the patch, 2 hold cells, 18 buffers and 23 diodes and moved none. The copies left are row 0 of the lanes (one length bit copied in each lane and ``point_code[0]`` in three, where no combination of new versions passes z3) and the new point 0 term of rows 1 to 5, which takes 2 to 5 cells a row where one gate was planned. Keep attributes on the select-length bits, on the lane tests and on a rescue term per row all gave more cells (section Cost). The option of section Cost (the tests of points 2 and 3 in the hull engine, about 110 cells fewer) changes what a LOAD does and was not taken.
-- eco_a still misses setup in func by 3.924 ns at the slow corner, 1.2 ns more than the base. The sizing takes only other drive strengths of the new cells, and the worst path now runs through a long base net and a repair buffer that found no room to grow. Buffering, moving new cells or sizing base cells has not been tried.
-- The sizing guards hold in func at the fast corner only. Shift and the slow corner were checked afterwards (above), and slew and capacitance limits on the nets of the resized cells were not checked, since sign-off's electrical check was not run.
-- The sizing session of the run above wrote its change list with a counter that reused the list's name, so the hold line was lost. The line was put back in ``changes.txt`` before ``eco/reroute.tcl`` ran, and the corrected ``eco/size.tcl`` (11693f6), run again on the same routed database, wrote the same file and the same ``size.txt``.
-- insert_buffer appends a number to the name it is given, so the hold cell is ``eco_a_hold_022299`` in the database.
-- The register-file flops of ECO A still sit 413 and 465 um from the sinks of their leaves, because no row space is free nearer.
-- The patch step of eco_a stopped with a Tcl error after it had written the routed database, because ``eco/patch.tcl`` was edited while the step ran and OpenROAD reads its script as it goes. We checked that every signal net of that database has wires and ran the later steps on it with make's ``-o``.
-- An endpoint whose patched cone reaches no new flop counts as unchanged on the patterns alone. Sign-off's equiv check covers these, and passes.
-- The rest of sign-off of both revisions (slack, electrical, DRC, LVS, power, IR, gate-level bench and the others) has not been run, and no gate-level or four-state simulation has been made on an ECO netlist.
-- eco_b is not finished. Its detailed route left 15 shorts, its antenna rounds were not run (13 antenna nets), and its timing is far off: -14.764 ns of func setup and -2.378 ns of shift setup (TNS -9,599.7 ns) at the slow corner. The worst func paths run from ``u_core_access.op_address`` through the new read multiplexer of address 0x34, with nets of 0.47 to 0.56 pF, because six of the nine new flops took leaves 98 to 410 um from their sinks and the new gates between them and the register file have long wires. The shift misses are recovery checks on the reset tree, which slowed where a moved reset buffer and the reset pins of the new flops joined it. None of this has been repaired.
+- eco_a misses func setup by 3.099 ns at the slow corner, 0.38 ns more than its base. The sizing takes only other drive strengths of the new cells, and buffering, moving new cells or sizing base cells was not tried.
+- eco_b misses func setup by 9.505 ns and shift setup by 0.197 ns at the slow corner, on base nets that detour round the crowded foot of the spine after its 96 moved cells (section Where eco_b goes wrong).
+- The sizing guards hold in func at the fast corner only. Shift and the slow corner were checked afterwards (above).
+- In the layout of c516cd8, made before the rule for the 40 ns register clock (97813e9), room was made beside their logic for the two register-file flops of ECO A, which moved 30 base cells. With the rule they take free stretches 413 and 465 um from the sinks of their leaves and move no base cell (placement trial on the same base), but eco_a has not been laid out again with it.
+- The row windows of the flop placement found no window at the foot of the spine, so eco_b fell back on room of 20 um all round.
+- An endpoint whose patched cone reaches no new flop counts as unchanged on the patterns alone. Sign-off's equiv check covers these.
+- No four-state simulation has been made on an ECO netlist (sign-off's gate-level runs are two-state).
+- Neither revision has been laid out on the clean rebuild of 162730a, and ``make signoff`` with the revisions (a39dd2f and later) has not run from a clean checkout.

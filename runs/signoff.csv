@@ -5,16 +5,35 @@ violin_rc,bench_load_from_ns,1.07344e+06
 violin_rc,bench_load_to_ns,1.19573e+06
 violin_rc,bench_record_rate_kblocks,973
 violin_rc,bench_update_cycles,1680
-violin_rc,cell_area_um2,884135
+violin_rc,cell_area_um2,883308
 violin_rc,core_area_um2,2.13277e+06
 violin_rc,die_area_um2,2.19843e+06
 violin_rc,excepted_endpoints,13352
 violin_rc,exceptions,10
-violin_rc,hold_slack_ns,0.030752
+violin_rc,hold_slack_ns,0.026539
 violin_rc,max_delays_ns,7.5
 violin_rc,period_ns,7.5
-violin_rc,power_mw,86.2726
-violin_rc,setup_slack_ns,-2.71837
+violin_rc,power_mw,86.2288
+violin_rc,setup_slack_ns,-2.48573
 violin_rc,synth_cells,54187
 violin_rc,timed_endpoints,40225
-violin_rc,wire_length_um,3.96174e+06
+violin_rc,wire_length_um,3.95343e+06
+violin_rc_eco_a,bench_idle_from_ns,18635
+violin_rc_eco_a,bench_idle_to_ns,142194
+violin_rc_eco_a,bench_load_from_ns,1.07344e+06
+violin_rc_eco_a,bench_load_to_ns,1.19573e+06
+violin_rc_eco_a,bench_record_rate_kblocks,973
+violin_rc_eco_a,bench_update_cycles,1680
+violin_rc_eco_a,cell_area_um2,888165
+violin_rc_eco_a,core_area_um2,2.13277e+06
+violin_rc_eco_a,die_area_um2,2.19843e+06
+violin_rc_eco_a,excepted_endpoints,13360
+violin_rc_eco_a,exceptions,10
+violin_rc_eco_a,hold_slack_ns,0.023899
+violin_rc_eco_a,max_delays_ns,7.5
+violin_rc_eco_a,period_ns,7.5
+violin_rc_eco_a,power_mw,86.7502
+violin_rc_eco_a,setup_slack_ns,-3.0988
+violin_rc_eco_a,synth_cells,54824
+violin_rc_eco_a,timed_endpoints,40241
+violin_rc_eco_a,wire_length_um,4.04285e+06
