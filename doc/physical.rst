@@ -478,3 +478,5 @@ After the clock tree, with each clock gate moved beside its enable register, the
 The second pass (commit 28f4530) adds a balanced reset tree at placement, keeps equal lane registers apart in synthesis, scales each corner's wire estimate like its extraction and repairs at global route with a 0.3 ns setup margin. Global route has no overflow and reads -0.553 ns after repair. The detailed route has 0 markers, and with extracted parasitics after the routed repair functional setup is -2.718 ns, hold +0.031 ns, and recovery is met in both modes. The worst paths run between a lane channel and the center band, or between the far part of a band and its neighbour, across an SRAM row. Such nets run 1 to 1.5 mm through the spine, which placement does not foresee, so timing closure needs a register where a lane signal leaves its channel or a placement that keeps each lane inside its channel (run record Timing closure, second routed pass). A trial with long-wire buffers from placement on overflowed the spine, because legalization moved buffers placed on SRAMs across the rows.
 
 A third attempt buffered the long nets of the slowest extracted paths (249 buffers and 123 upsized buffers) and routed the design again. The second route made new detours elsewhere, and func setup fell to -5.697 ns, so the stage was taken out of the flow. Fencing each lane into its channel for global placement failed in the placer, which counts the SRAMs against every fence, and channels widened to 180 um kept no more of the lanes in them while the narrower center band overflowed at global route. The lanes reach across their SRAM rows for their connections to the center band (run records Timing closure, third routed pass).
+
+A trial that moved each lane's cells back into its channel after global placement doubled the wires across the SRAM rows that face the center band (355 to 691 and 370 to 703) and failed legalization in lane 3's channel. The lanes therefore need both a register where their signals leave the channel and room in the channel, which is a change of the plan. A rebuild of the flow of 28f4530 from a clean checkout of 162730a, at eight threads for every stage, reads -2.486 ns of functional setup at sign-off, with the same worst path in lane 1, and has no antenna violation (run record Clean rebuild and sign-off).
