@@ -599,13 +599,13 @@ Sign-off ran in full on each revision (runs signoff_eco_a and signoff_eco_b, ``-
      - eco_b
    * - equiv, frozen, bench, coverage, gatesim, mutants
      - pass
-     - EB_FUNC
+     - equiv, bench and coverage pass, frozen passes in a second run, gatesim and mutants had not finished
    * - structure, placement, grid, routing, antenna, parasitics, macros, crossings, corners
      - pass
      - pass
    * - drc, lvs
      - pass, pass
-     - EB_DRC
+     - pass, pass
    * - slack
      - fails: func setup -3.099 ns at the slow corner
      - fails: func setup -9.505 ns slow and -2.037 ns typical, shift recovery -0.196 ns
@@ -617,13 +617,13 @@ Sign-off ran in full on each revision (runs signoff_eco_a and signoff_eco_b, ``-
      - fails: the same
    * - power, ir
      - configuration error, then pass (86.75 mW, 0.121%)
-     - EB_POWER
+     - pass (86.85 mW, 0.121%)
    * - record
      - no row yet, then written
-     - EB_RECORD
+     - no row, then written by a run with ``--record`` (run signoff_eco_b_record)
    * - verdict
      - SIGNOFF FAIL
-     - EB_VERDICT
+     - not final when this note was written
 
 eco_a's sign-off run named its power workload by the base's run name, which the revision's plusargs do not give, so power and IR stopped with a configuration error. They were run again with the corrected name and ``--record`` (run signoff_eco_a_record), which also wrote the revision's first row in runs/signoff.csv. There power and IR passed, at 86.75 mW for the workload (SRAMs 30.83 mW, clock network 22.86 mW) and 0.121% (1.45 mV) of static drop. The project's own checks on eco_a's views gave an idle power ratio of 0.1205 (6.645 mW idle, 55.130 mW at load) and a clock report that fails the base's spread target as the base does (1.105 ns at the slow corner, 0.521 ns at fast), with every leaf within the fanout limit of 8.
 

@@ -35,11 +35,31 @@ Figures come from `make signoff` on a clean checkout of commit 162730a, whose fl
 | scan | every chain shifts | eight chains (886 or 887 flops, 309 on clk_reg) pass on the final netlist | `scripts/scan_shift.sh` | met |
 | DRC, LVS | clean, no waiver | DRC 0 violations (SRAMs as the kit's black boxes, density not checked); LVS clean (SRAMs as the kit's black boxes) | sign-off drc, lvs | met |
 | power at the workload | reported | 86.23 mW, of which SRAMs 30.83 mW and clock network 22.79 mW | sign-off power | reported |
-| ECO A and ECO B | both revisions meet every target, at most 300 cells added or moved | RTL patches with bench runs on every revision; laid out on the finished base of 28f4530 by `make eco_a_layout` and `make eco_b_layout`; sign-off equiv and frozen pass on both; eco_a 407 cells added (over the limit), func setup -3.924 ns after sizing its new cells, hold met; eco_b 120 added or moved, func setup -14.764 ns, 15 router shorts and 13 antenna nets; scan shift passes on both; the rest of their sign-off not run | doc/eco.rst, section Layout | open |
 
 The size is 41,517 logic cells rather than the planned 31,000, because THRESHOLDS 6 is the smallest value that meets the update limits in this architecture. The bench measured 1,680 cycles at 6 and 1,688 at 7, both with six passes. At 4 and 5 a search takes seven passes and at 3 eight, and each pass beyond six adds at least 249 cycles to the measured 1,680, which puts the update over its limit (1,800 cycles, or 2,150 at 3). No update was measured at 3 to 5, which needs a `workload` run on the RTL built at those values (Violin-RC specification, section Size).
 
 RTL freeze is declared at commit 2aff5b9. Since then the RTL has changed twice, each for a reason from a report: the THRESHOLDS default set to 6 (8c6a71d, synthesis size) and clock gating of the idle units (a244a1e, idle power 0.306 against 0.15 on the finished database). The routed figures above are from the clean rebuild of commit 162730a, whose RTL and flow are those of 28f4530 and carry both changes.
+
+## ECO revisions
+
+eco_a adds ECO A (KEEP_SHORT) to the base, and eco_b adds ECO B (the over-budget count at 0x34) to eco_a. Both are scripted changes on the routed database (eco/eco.mk, Violin-RC engineering changes, section Layout), laid out on a fixed copy of the finished base of the flow of 28f4530 (runs eco_a_c516cd8 and eco_b_97813e9). Neither is signed off, and release 1.0 is not tagged.
+
+| target | eco_a | eco_b |
+|---|---|---|
+| cells added or moved, at most 300 | 399 (366 added, 33 moved): over | 191 (95 added, 96 moved) |
+| equivalence with the patched RTL, frozen macros, pins, grid and tree | pass | pass (frozen in a second run, after two antenna diodes were taken off its exception list) |
+| func setup, slow corner | -3.099 ns, TNS -415.2 ns | -9.505 ns, TNS -852.4 ns |
+| shift setup, slow corner | +0.207 ns | -0.197 ns |
+| hold, fast corner | +0.024 ns | +0.024 ns |
+| router markers, antenna nets | 0, 0 | 0, 0 |
+| electrical (slew over, slow corner) | 376 pins | 471 pins |
+| scan shift, eight chains | pass | pass |
+| idle power ratio | 0.1205 | 0.1217 |
+| IR drop | 0.121% | 0.121% |
+| DRC, LVS | 0, clean | 0, clean |
+| sign-off verdict | SIGNOFF FAIL: 25 passed; slack, clocks and electrical open under their rows since; power and IR stopped on a misnamed workload run and passed in a later run with `--record` | not final when this was written: 23 checks passed (equiv, bench, coverage, DRC, LVS, power and IR among them) and frozen in a second run, slack, clocks and electrical fail and stand in pending rows since, gate-level and mutant runs were still going; figures recorded with `--record` |
+
+eco_a's misses are those of its base plus 0.4 ns on the lane path that its select gates lengthen, and its count is over because the patch copies the rows of each lane's select. eco_b's misses come from 96 base cells moved aside for its flops at the crowded foot of the spine, whose rerouted nets take detours. The views of both are built by `make eco_views`.
 
 ## Layout of the repository
 
