@@ -4,7 +4,7 @@ Violin-RC is the rate controller and codestream builder of an HTJ2K (JPEG 2000 P
 
 ![finished layout](doc/images/layout.png)
 
-The design is not signed off. `make signoff` from a clean checkout of commit 162730a rebuilt the base from RTL to GDS at eight threads and ran the sign-off and the project's own checks (run record Clean rebuild and sign-off, runs/runs.csv row signoff_clean_162730a). The sign-off ended SIGNOFF FAIL with 24 checks passing and slack, clocks and electrical open under their rows in `signoff/pending`. Its two failures were bookkeeping. The antenna check passed, but its pending row from the earlier database was still listed, and the record check found the setup figure moved from the recorded -2.718 ns to -2.486 ns. The row is removed and the figures are recorded since. Setup in func at the slow corner misses by 2.486 ns after three attempts and a fourth trial at placement. Slew and capacitance, clock-pin slew, the port skew of one register and the clock tree's own spread target miss as well. Most of these share one cause in the floorplan: global placement puts part of each lane's logic across the lane's SRAM row, nearer the center band, and the nets between the parts, data and clock, run through the spine. Hold, recovery, antenna, idle power, IR drop, LVS, DRC and the function checks are met.
+The design is not signed off. `make signoff` from a clean checkout of commit 162730a rebuilt the base from RTL to GDS at eight threads and ran the sign-off and the project's own checks (run record Clean rebuild and sign-off, runs/runs.csv row signoff_clean_162730a). The sign-off ended SIGNOFF FAIL with 24 checks passing and slack, clocks and electrical open under their rows in `signoff/pending`. Its two failures were bookkeeping. The rebuilt layout has no antenna violation, so the antenna check failed on the pending row that the earlier database had needed, and the record check found the setup figure moved from the recorded -2.718 ns to -2.486 ns. The row is removed and the figures are recorded since, but the full run has not been repeated. Setup in func at the slow corner misses by 2.486 ns after three attempts and a fourth trial at placement. Slew and capacitance, clock-pin slew, the port skew of one register and the clock tree's own spread target miss as well. Most of these share one cause in the floorplan: global placement puts part of each lane's logic across the lane's SRAM row, nearer the center band, and the nets between the parts, data and clock, run through the spine. Hold, recovery, antenna, idle power, IR drop, LVS, DRC and the function checks are met.
 
 The revisions eco_a and eco_b (ECO A and ECO B) are laid out on the routed base of the flow of 28f4530 and pass sign-off's equivalence and frozen checks, but neither is signed off (section ECO revisions below).
 
