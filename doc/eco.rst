@@ -599,7 +599,7 @@ Sign-off ran in full on each revision (runs signoff_eco_a and signoff_eco_b, ``-
      - eco_b
    * - equiv, frozen, bench, coverage, gatesim, mutants
      - pass
-     - equiv, bench and coverage pass, frozen passes in a second run, gatesim and mutants had not finished
+     - pass, frozen in a second run
    * - structure, placement, grid, routing, antenna, parasitics, macros, crossings, corners
      - pass
      - pass
@@ -620,10 +620,10 @@ Sign-off ran in full on each revision (runs signoff_eco_a and signoff_eco_b, ``-
      - pass (86.85 mW, 0.121%)
    * - record
      - no row yet, then written
-     - no row, then written by a run with ``--record`` (run signoff_eco_b_record)
+     - pass, on the row that a run with ``--record`` wrote while it ran (run signoff_eco_b_record)
    * - verdict
      - SIGNOFF FAIL
-     - not final when this note was written
+     - SIGNOFF FAIL
 
 eco_a's sign-off run named its power workload by the base's run name, which the revision's plusargs do not give, so power and IR stopped with a configuration error. They were run again with the corrected name and ``--record`` (run signoff_eco_a_record), which also wrote the revision's first row in runs/signoff.csv. There power and IR passed, at 86.75 mW for the workload (SRAMs 30.83 mW, clock network 22.86 mW) and 0.121% (1.45 mV) of static drop. The project's own checks on eco_a's views gave an idle power ratio of 0.1205 (6.645 mW idle, 55.130 mW at load) and a clock report that fails the base's spread target as the base does (1.105 ns at the slow corner, 0.521 ns at fast), with every leaf within the fanout limit of 8. On eco_b the same checks gave 0.1217 (6.723 mW idle, 55.233 mW at load) and a spread of 1.104 and 0.521 ns, and its power and IR passed at 86.85 mW and 0.121%.
 

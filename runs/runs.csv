@@ -42,5 +42,5 @@ eco_a_c516cd8,c516cd8,6,ECO layout (eco_a on the finished base of 28f4530),-3.09
 eco_b_97813e9,97813e9,6,ECO layout (eco_b on eco_a_c516cd8),-9.505,-852.4,0.024,18,0 markers and 0 antenna nets,,41517,95 added (9 flops 5 diodes) 27 removed 96 moved: 191 within 300; incremental global route with no layer reserve overflowed by 18 (from 198); func setup -19.963 ns before sizing and -9.505 ns after the antenna rounds; shift setup -0.197 ns; scan shift passes
 signoff_eco_a,adb02ae,6,sign-off of eco_a (layout eco_a_c516cd8),-3.099,-415.2,0.024,0,0 (DRC and router),888165,41909,signoff run -j 4 on eco_a; SIGNOFF FAIL (25 passed including equiv frozen bench gatesim mutants drc lvs antenna; failed slack clocks electrical; power and ir stopped because the workload was named by the base's run name; record had no row); 93 min
 signoff_eco_a_record,c39384e,6,sign-off of eco_a with --record (bench size placement routing slack power ir exceptions constrained sdc),-3.099,-415.2,0.024,,,888165,41909,power 86.75 mW and IR 0.121% pass with the workload named as the revision's plusargs give it; 19 figures written to runs/signoff.csv; idle power 0.1205 and clock report (spread 1.105 and 0.521 ns over 0.346) from make eco_a_checks
-signoff_eco_b,a39dd2f,6,sign-off of eco_b (layout eco_b_97813e9),-9.505,-852.4,0.024,0,0 (DRC and router),889520,,signoff run -j 4 on eco_b; equiv bench coverage antenna routing drc lvs power ir rtl pass; frozen failed on two listed antenna diodes and passed in a second run with them left out (c39384e); slack (func -9.505 slow and -2.037 typical; shift recovery -0.196) clocks and electrical fail; gatesim and mutants had not finished when the results were written
+signoff_eco_b,a39dd2f,6,sign-off of eco_b (layout eco_b_97813e9),-9.505,-852.4,0.024,0,0 (DRC and router),889520,,signoff run -j 4 on eco_b; SIGNOFF FAIL (27 passed including equiv bench gatesim mutants drc lvs power ir record); frozen failed on two listed antenna diodes and passed in a second run with them left out (c39384e); slack (func -9.505 slow and -2.037 typical; shift recovery -0.196) clocks and electrical fail; 80 min
 signoff_eco_b_record,c39384e,6,sign-off of eco_b with --record (bench size placement routing slack power ir exceptions constrained sdc),-9.505,-852.4,0.024,,,889520,,power 86.85 mW and IR 0.121% pass; 19 figures written to runs/signoff.csv; idle power 0.1217 and clock report (spread 1.104 and 0.521 ns over 0.346) from make eco_b_checks

@@ -57,7 +57,7 @@ eco_a adds ECO A (KEEP_SHORT) to the base, and eco_b adds ECO B (the over-budget
 | idle power ratio | 0.1205 | 0.1217 |
 | IR drop | 0.121% | 0.121% |
 | DRC, LVS | 0, clean | 0, clean |
-| sign-off verdict | SIGNOFF FAIL: 25 passed; slack, clocks and electrical open under their rows since; power and IR stopped on a misnamed workload run and passed in a later run with `--record` | not final when this was written: 23 checks passed (equiv, bench, coverage, DRC, LVS, power and IR among them) and frozen in a second run, slack, clocks and electrical fail and stand in pending rows since, gate-level and mutant runs were still going; figures recorded with `--record` |
+| sign-off verdict | SIGNOFF FAIL: 25 passed; slack, clocks and electrical open under their rows since; power and IR stopped on a misnamed workload run and passed in a later run with `--record` | SIGNOFF FAIL: 27 passed (equiv, bench, gatesim, mutants, DRC, LVS, power, IR, record among them); slack, clocks and electrical open under their rows since; frozen failed on two listed antenna diodes and passed in a rerun without them |
 
 eco_a's misses are those of its base plus 0.4 ns on the lane path that its select gates lengthen, and its count is over because the patch copies the rows of each lane's select. eco_b's misses come from 96 base cells moved aside for its flops at the crowded foot of the spine, whose rerouted nets take detours. The views of both are built by `make eco_views`.
 
