@@ -115,9 +115,9 @@ $(FLOW_BUILD)/route_repair/$(DESIGN).odb: $(FLOW_BUILD)/route_repair/inputs.sha
 
 route_repair: $(FLOW_BUILD)/route_repair/$(DESIGN).odb
 
-# ECO ON THE REPAIRED DATABASE (TRIAL)
-# Not yet part of the chain to finish: its trial runs broke hold or setup on the nets around the buffers (runs/runs.csv
-# rows route_eco_b45a6ba_*). The finished database is still the routed repair's.
+# ECO ON THE REPAIRED DATABASE
+# Buffers on the nets that the extraction finds over the slew or capacitance limit, and register clock pins far from
+# their leaf on a leaf of their own, with no cell of the repaired database moved (runs/runs.csv rows route_eco_b45a6ba_*).
 $(FLOW_BUILD)/route_eco/inputs.sha: $(FLOW_BUILD)/route_repair/$(DESIGN).odb FORCE
 	$(call stamp,$(FLOW_BUILD)/route_repair/$(DESIGN).odb flow/route_eco.tcl $(SETTINGS) $(SDC))
 
@@ -128,8 +128,8 @@ $(FLOW_BUILD)/route_eco/$(DESIGN).odb: $(FLOW_BUILD)/route_eco/inputs.sha
 route_eco: $(FLOW_BUILD)/route_eco/$(DESIGN).odb
 
 # FINISH
-$(FLOW_BUILD)/finish/inputs.sha: $(FLOW_BUILD)/route_repair/$(DESIGN).odb FORCE
-	$(call stamp,$(FLOW_BUILD)/route_repair/$(DESIGN).odb flow/finish.tcl $(SETTINGS) $(SDC))
+$(FLOW_BUILD)/finish/inputs.sha: $(FLOW_BUILD)/route_eco/$(DESIGN).odb FORCE
+	$(call stamp,$(FLOW_BUILD)/route_eco/$(DESIGN).odb flow/finish.tcl $(SETTINGS) $(SDC))
 
 $(FLOW_BUILD)/finish/$(DESIGN).odb: $(FLOW_BUILD)/finish/inputs.sha
 	$(call run_openroad,finish)

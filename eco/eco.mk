@@ -1,9 +1,9 @@
 # LAYOUT ECOS
 # eco_a is made on the base's routed database and eco_b on eco_a's. ECO_BASE_DB names the base database, by default
-# the flow's finished one (ECO_BASE_STAGE=route_repair takes it before fill).
+# the flow's finished one (ECO_BASE_STAGE=route_eco takes it before fill).
 ECO_BASE_STAGE ?= finish
 ECO_BASE_DB ?= build/flow/$(ECO_BASE_STAGE)/violin_rc.odb
-ECO_BASE_ROUTED ?= $(patsubst %/,%,$(dir $(ECO_BASE_DB)))/../route_repair
+ECO_BASE_ROUTED ?= $(patsubst %/,%,$(dir $(ECO_BASE_DB)))/../route_eco
 ECO_THREADS ?= 4
 ECO_CELL_LIMIT ?= 300
 ECO_BUILD := build/eco
@@ -86,7 +86,7 @@ $(ECO_BUILD)/$(1)/flow/finish/inputs.sha: $(ECO_BUILD)/$(1)/flow/route_repair/vi
 	$$(call eco_stamp,$(ECO_BUILD)/$(1)/flow/route_repair/violin_rc.odb flow/finish.tcl $(eco_flow))
 
 $(ECO_BUILD)/$(1)/flow/finish/violin_rc.odb: $(ECO_BUILD)/$(1)/flow/finish/inputs.sha
-	FLOW_BUILD=$(ECO_BUILD)/$(1)/flow THREADS=$(ECO_THREADS) $(ECO_OPENROAD) flow/finish.tcl \
+	FINISH_SOURCE=route_repair FLOW_BUILD=$(ECO_BUILD)/$(1)/flow THREADS=$(ECO_THREADS) $(ECO_OPENROAD) flow/finish.tcl \
 	  > $$(@D)/finish.log 2>&1 || { tail -40 $$(@D)/finish.log; exit 1; }
 
 $(ECO_BUILD)/$(1)/flow/timing/inputs.sha: $(ECO_BUILD)/$(1)/flow/finish/violin_rc.odb FORCE

@@ -1,6 +1,8 @@
 source flow/common.tcl
 set out [stage_dir finish]
-open_stage route_repair
+# The base finishes the routed ECO stage's database; a layout ECO (eco/eco.mk) names its own last routed stage.
+set finish_source [expr {[info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : "route_eco"}]
+open_stage $finish_source
 set ::clock_tree_built 1
 read_constraints func
 

@@ -56,3 +56,7 @@ signoff_b45a6ba,b45a6ba,6,sign-off of the build of b45a6ba (base),-0.021,-0.021,
 route_eco_b45a6ba_2,30ecbdb,6,ECO on the repaired database (trial stage flow/route_eco.tcl with hold and setup repair after the buffers),-0.060,-0.060,-0.180,,0 markers and 0 antenna nets,,41517,"the same 33 buffers, then repair_timing -hold in both modes (3 hold buffers) and -setup (15 endpoints seen, 333 cells new resized or moved, 672 nets routed again); after insert_buffer the driver's net keeps its extracted parasitics of the whole wire and the new net has none, so the repairs worked on wrong loads and missed the hold path behind accumulate_clear; the stage stopped with a Tcl error in its last report after extraction because its script file changed during the run, and the timing was read from its DEF and SPEF in a session of its own"
 signoff_b45a6ba_record,30ecbdb,6,sign-off of the build of b45a6ba with --record (bench size placement routing slack power ir exceptions constrained sdc),-0.021,-0.021,0.026,,,893763,41517,"19 figures written to runs/signoff.csv (setup -0.020622 ns, hold 0.025607 ns, power 86.28 mW, 13356 excepted endpoints, wire length 4.009 m); slack open; 14 min"
 route_eco_b45a6ba_3,0771d73,6,"ECO on the repaired database (trial stage flow/route_eco.tcl, buffers only where the loads' extracted hold slack is at least 0.25 ns)",-0.317,-0.532,0.025,,0 markers and 0 antenna nets,,41517,"31 buffers (accumulate_clear and net23012 left out at 0.070 and 0.199 ns of hold slack); no repair in the session; 184 cells new or moved; 378 nets routed again; one antenna round; hold met in both modes (+0.025 ns fast) and lower_pair_sum[37] met, but upper_pair_sum[32] and [31] fail at -0.317 and -0.18 ns behind an xnor2_1 whose net grew to 0.18 pF in the reroute (as in the first run); shift setup +0.225 ns; 34 min"
+route_eco_b45a6ba_4,working tree after 18db348,6,"ECO on the repaired database (flow/route_eco.tcl: loads with hold room behind the buffer, far clock pins on a leaf of their own, base cells within 15 um of a new cell free to move)",-0.651,-0.651,-0.218,,0 markers and 0 antenna nets,,41517,"33 buffers (accumulate_clear and net23012 split: the loads under 0.25 ns of hold slack stayed on the driver) and one clock buffer for lane 3's commit_block[40] and [44] (drain_count[8] moved to the leaf beside it); 584 base cells free to move, of which 153 moved, up to 40 um; 187 cells new or moved, 400 nets routed again; lower_pair_sum[37] met, but level1_minimum[71] -0.651 ns behind _78601_, which moved 8 um and whose net the reroute lengthened, and hold -0.218 ns behind accumulate_clear, whose lighter driver sped up the loads left on it; new slew and capacitance misses on nets of moved cells (place17774 0.40 pF); 31 min"
+route_eco_b45a6ba_5,working tree after 18db348,6,"ECO on the repaired database (flow/route_eco.tcl: no base cell moves, new cells on free row stretches, far clock pins on a buffer fed from the net above their leaf)",0.020,0.000,-0.034,,0 markers and 0 antenna nets,,41517,"30 buffers (buf_8, buf_4 or buf_2 on the nearest free stretch, toward the loads where the driver's rows are full; accumulate_clear and net23012 left out for hold; net17781 found no site) and one clock buffer; 31 cells new, 65 nets routed again; func setup met (+0.020 ns), but commit_block[40] and [44] took the clock 0.09 ns earlier at the fast corner and their paths to selected_length[76] and [56] missed hold by 0.034 ns; left over the limits: accumulate_clear 0.38 pF, place17781 0.36 pF, A_DIN[45] and [61] of lane 2's length SRAM at 0.63 ns; 29 min"
+route_eco_b45a6ba_6,working tree after 18db348,6,"ECO on the repaired database (as _5, the far clock pins' buffer fed from their own leaf, and the loads short of hold room behind a buffer at their centroid)",-0.177,-0.915,0.016,,0 markers and 0 antenna nets,,41517,"31 buffers beside drivers, 2 before loads short of hold room (accumulate_clear's three, and lane 2's A_DIN[45] and [61], whose slew then passed), one clock buffer; 34 cells new, 70 nets routed again; hold met (+0.016 ns); the reroute of accumulate_clear added 0.09 pF to its driver's net (0.47 pF, 2.94 ns of slew), which cost setup on lane 3 and lane 2 readout sums (-0.177 ns, 9 endpoints); 23 min"
+route_eco_b45a6ba_7,working tree after 18db348,6,"ECO on the repaired database (flow/route_eco.tcl as committed: loads short of hold room behind their own buffer only where they are themselves over a limit)",0.024,0.000,0.017,,0 markers and 0 antenna nets,,41517,"31 buffers beside drivers or toward their loads (14 buf_8, 4 buf_4, 13 buf_2; net17781 three quarters of the way to its loads), one buf_4 before lane 2's A_DIN[45] and [61], one clock buffer for lane 3's commit_block[40] and [44] fed from their leaf, drain_count[8] on the leaf buffer beside it; accumulate_clear left out (its loads short of hold room are within the limits); 33 cells new, 68 nets routed again, no base cell moved; extracted timing met in both modes (func setup +0.024 ns, shift +0.238 ns, hold +0.017 ns at the fast corner); left over the limits at the slow corner: accumulate_clear 0.38 pF, upper_pair_sum[31] 2.52 ns against 2.51, lane 3 slope SRAM A_DOUT[0] 0.07 pF against 0.06; 22 min"
