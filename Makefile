@@ -117,7 +117,7 @@ route_repair: $(FLOW_BUILD)/route_repair/$(DESIGN).odb
 
 # ECO ON THE REPAIRED DATABASE
 # Buffers on the nets that the extraction finds over the slew or capacitance limit, and register clock pins far from
-# their leaf on a leaf of their own, with no cell of the repaired database moved (runs/runs.csv rows route_eco_b45a6ba_*).
+# their leaf on a leaf of their own, with no cell of the repaired database moved (runs/runs.csv rows route_eco_*).
 $(FLOW_BUILD)/route_eco/inputs.sha: $(FLOW_BUILD)/route_repair/$(DESIGN).odb FORCE
 	$(call stamp,$(FLOW_BUILD)/route_repair/$(DESIGN).odb flow/route_eco.tcl $(SETTINGS) $(SDC))
 
@@ -125,11 +125,21 @@ $(FLOW_BUILD)/route_eco/$(DESIGN).odb: $(FLOW_BUILD)/route_eco/inputs.sha
 	$(call run_openroad,route_eco)
 	@cat $(FLOW_BUILD)/route_eco/timing.txt
 
-route_eco: $(FLOW_BUILD)/route_eco/$(DESIGN).odb
+# The second round takes what the first round's reroute left over the limits, with that round's extraction.
+$(FLOW_BUILD)/route_eco_2/inputs.sha: $(FLOW_BUILD)/route_eco/$(DESIGN).odb FORCE
+	$(call stamp,$(FLOW_BUILD)/route_eco/$(DESIGN).odb flow/route_eco.tcl $(SETTINGS) $(SDC))
+
+$(FLOW_BUILD)/route_eco_2/$(DESIGN).odb: $(FLOW_BUILD)/route_eco_2/inputs.sha
+	@mkdir -p $(FLOW_BUILD)/route_eco_2
+	ROUTE_ECO_ROUND=2 $(OPENROAD) flow/route_eco.tcl > $(FLOW_BUILD)/route_eco_2/route_eco.log 2>&1 \
+	  || { tail -40 $(FLOW_BUILD)/route_eco_2/route_eco.log; exit 1; }
+	@cat $(FLOW_BUILD)/route_eco_2/timing.txt
+
+route_eco: $(FLOW_BUILD)/route_eco_2/$(DESIGN).odb
 
 # FINISH
-$(FLOW_BUILD)/finish/inputs.sha: $(FLOW_BUILD)/route_eco/$(DESIGN).odb FORCE
-	$(call stamp,$(FLOW_BUILD)/route_eco/$(DESIGN).odb flow/finish.tcl $(SETTINGS) $(SDC))
+$(FLOW_BUILD)/finish/inputs.sha: $(FLOW_BUILD)/route_eco_2/$(DESIGN).odb FORCE
+	$(call stamp,$(FLOW_BUILD)/route_eco_2/$(DESIGN).odb flow/finish.tcl $(SETTINGS) $(SDC))
 
 $(FLOW_BUILD)/finish/$(DESIGN).odb: $(FLOW_BUILD)/finish/inputs.sha
 	$(call run_openroad,finish)

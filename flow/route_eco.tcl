@@ -1,6 +1,10 @@
 source flow/common.tcl
-set out [stage_dir route_eco]
-open_stage route_repair
+# The second round (ROUTE_ECO_ROUND=2) works on the first round's database and extraction.
+set round [expr {[info exists ::env(ROUTE_ECO_ROUND)] ? $::env(ROUTE_ECO_ROUND) : 1}]
+set source [dict get {1 route_repair 2 route_eco} $round]
+set stage [dict get {1 route_eco 2 route_eco_2} $round]
+set out [stage_dir $stage]
+open_stage $source
 set ::clock_tree_built 1
 read_constraints func
 
@@ -24,7 +28,7 @@ foreach {layer adjustment} $route_adjustments {
 
 # EXTRACTED TIMING OF THE REPAIRED DATABASE
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/route_repair/${design}_$corner.spef
+  read_spef -corner $corner $build_dir/$source/${design}_$corner.spef
 }
 report_modes $out before
 
@@ -435,7 +439,7 @@ dict for {name terms} $far_clock_pins {
   if {$site eq ""} {
     error "route_eco: no free site within 60 um of the far clock pins of $name"
   }
-  set buffer_name "route_eco_clkbuf_$clock_buffers"
+  set buffer_name [expr {$round == 1 ? "route_eco_clkbuf_$clock_buffers" : "route_eco_${round}_clkbuf_$clock_buffers"}]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $buffer_name]
   place_new $buffer $site
   set leaf [odb::dbNet_create $block "${buffer_name}_net"]
@@ -512,7 +516,7 @@ if {[file exists $out/drc.rpt]} {
 }
 puts "Detailed route after the ECO: $markers markers, $antenna_nets antenna nets"
 # The database and the DEF are written before extraction, which drops the router's patches.
-write_stage route_eco
+write_stage $stage
 write_def $out/$design.def
 
 # REPORTS

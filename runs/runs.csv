@@ -60,3 +60,5 @@ route_eco_b45a6ba_4,working tree after 18db348,6,"ECO on the repaired database (
 route_eco_b45a6ba_5,working tree after 18db348,6,"ECO on the repaired database (flow/route_eco.tcl: no base cell moves, new cells on free row stretches, far clock pins on a buffer fed from the net above their leaf)",0.020,0.000,-0.034,,0 markers and 0 antenna nets,,41517,"30 buffers (buf_8, buf_4 or buf_2 on the nearest free stretch, toward the loads where the driver's rows are full; accumulate_clear and net23012 left out for hold; net17781 found no site) and one clock buffer; 31 cells new, 65 nets routed again; func setup met (+0.020 ns), but commit_block[40] and [44] took the clock 0.09 ns earlier at the fast corner and their paths to selected_length[76] and [56] missed hold by 0.034 ns; left over the limits: accumulate_clear 0.38 pF, place17781 0.36 pF, A_DIN[45] and [61] of lane 2's length SRAM at 0.63 ns; 29 min"
 route_eco_b45a6ba_6,working tree after 18db348,6,"ECO on the repaired database (as _5, the far clock pins' buffer fed from their own leaf, and the loads short of hold room behind a buffer at their centroid)",-0.177,-0.915,0.016,,0 markers and 0 antenna nets,,41517,"31 buffers beside drivers, 2 before loads short of hold room (accumulate_clear's three, and lane 2's A_DIN[45] and [61], whose slew then passed), one clock buffer; 34 cells new, 70 nets routed again; hold met (+0.016 ns); the reroute of accumulate_clear added 0.09 pF to its driver's net (0.47 pF, 2.94 ns of slew), which cost setup on lane 3 and lane 2 readout sums (-0.177 ns, 9 endpoints); 23 min"
 route_eco_b45a6ba_7,working tree after 18db348,6,"ECO on the repaired database (flow/route_eco.tcl as committed: loads short of hold room behind their own buffer only where they are themselves over a limit)",0.024,0.000,0.017,,0 markers and 0 antenna nets,,41517,"31 buffers beside drivers or toward their loads (14 buf_8, 4 buf_4, 13 buf_2; net17781 three quarters of the way to its loads), one buf_4 before lane 2's A_DIN[45] and [61], one clock buffer for lane 3's commit_block[40] and [44] fed from their leaf, drain_count[8] on the leaf buffer beside it; accumulate_clear left out (its loads short of hold room are within the limits); 33 cells new, 68 nets routed again, no base cell moved; extracted timing met in both modes (func setup +0.024 ns, shift +0.238 ns, hold +0.017 ns at the fast corner); left over the limits at the slow corner: accumulate_clear 0.38 pF, upper_pair_sum[31] 2.52 ns against 2.51, lane 3 slope SRAM A_DOUT[0] 0.07 pF against 0.06; 22 min"
+route_eco_2_trial_resize,working tree after 2e018e4,6,"second round of the routed ECO, scratch session up to placement (not routed): accumulate_clear's flop to the next size",,,-0.115,,,,41517,"sg13g2_sdfrbp_2 (0.6 pF limit) fitted in place; with the net's extracted parasitics still valid, hold at its loads fell from +0.070, +0.104 and +0.138 ns to -0.115, -0.088 and -0.059 ns in func; no free stretch for a sg13g2_dlygate4sd1_1 within 60 um of them, and two sg13g2_buf_1 in series left -0.103 ns at hold23033/A; dropped"
+route_eco_2_b45a6ba,working tree after 2e018e4,6,"second round of the routed ECO (flow/route_eco.tcl with ROUTE_ECO_ROUND=2, on the first round's database and extraction)",0.020,0.000,0.017,,0 markers and 0 antenna nets,,41517,"the first round run again on the committed script gave a byte-identical database and DEF (run route_eco_b45a6ba_7); round 2 put a buf_2 beside _50827_ (upper_pair_sum[31] at 2.52 ns against 2.51) and beside lane 3's slope SRAM A_DOUT[0] (0.07 pF against 0.06); 2 cells new, 4 nets routed again; accumulate_clear left out as before (0.38 pF); func setup +0.020 ns, shift +0.238 ns, hold +0.017 ns at the fast corner; both rounds ran in a copy of the build folder while sign-off read the first; 18 min for round 2"
