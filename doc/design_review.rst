@@ -106,7 +106,7 @@ The findings R1 to R13 come from the review of the plan before design work, made
      - Setup with extracted parasitics falls 2.5 to 3.2 ns below the global route's figure (func slow +0.025 ns at global route, -3.222 ns after detailed route, -2.497 ns after the routed repair). The detailed router detours weak drivers through the spine (net ``_07401_`` of a ``nand2_1``, 0.18 pF at global route, 0.36 pF extracted, 1,644 um routed), and the slow corner's 12% of extra capacitance was applied by no estimate before extraction.
      - high
      - The estimates before extraction take each corner's capacitance scale, and the repair at global route works with a margin for the detours. The routed repair is allowed to buffer.
-     - open after three attempts (-2.718 ns in run signoff_f1185d2); with the fitted wire values of L7 the build of b45a6ba reads -0.021 ns on one endpoint after the routed repair, an ``xor2_1`` on a 0.22 pF net that the repair did not buffer (run record Timing closure, fourth pass)
+     - sign-off slack, setup met in both modes (+0.020 ns func at the slow corner, run signoff_ff6f1d8): the fitted wire values of L7, then the routed ECO stage, which buffers the nets that the extraction finds over a limit without moving a cell of the repaired database (run record Timing closure, fourth pass)
    * - L2
      - The core reset reaches about 6,300 register reset pins (6,338) through a buffer tree left to repair_design. Its chains miss recovery in shift (-0.715 ns on 460 endpoints, ``rst_core_n`` through the test bypass under its 7.5 ns bound) and in func (-1.160 ns on 2 endpoints).
      - high
@@ -116,7 +116,7 @@ The findings R1 to R13 come from the review of the plan before design work, made
      - ``clk_core`` insertion is 2.229 ns at the slow corner and the register arrivals spread by 1.078 ns, large for a 7.5 ns period, and ``report_clock_skew`` reads a different figure again. No skew figure or target was defined.
      - medium
      - The clock report gives mean insertion, the max - min and 1st to 99th percentile spread, the tool's figure apart, and the skew on the 20 worst setup paths. The target of 0.346 ns on the percentile spread is derived from the period (Violin-RC physical design, section Clock tree), and the report fails on a miss.
-     - open, ``scripts/clock_report.tcl`` on the finished database of 28f4530 reads a spread of 1.090 ns at the slow corner against 0.346 ns; the growth after the detailed route comes from L6
+     - open, ``scripts/clock_report.tcl`` on the finished database of ff6f1d8 reads a spread of 0.985 ns at the slow corner against 0.346 ns; the late tail is lane 3's gated tree, whose center-band leaves hang on branch buffers across the length SRAM row (L6). The clock pin slew is met since the routed ECO gives far clock pins a leaf of their own
    * - L4
      - Idle standard-cell power is 0.306 of full load against at most 0.15 (17.56 mW idle, 57.31 mW at load, finished database of 4312809, extracted), The clock-tree database showed 1,792 flops clocked in idle, all 663 of the ungated segment fetch among them.
      - high
@@ -136,7 +136,7 @@ The findings R1 to R13 come from the review of the plan before design work, made
      - The estimates before extraction took the platform's wire capacitance, which comes from other designs: 0.086 fF/um on Metal5 where this block's extraction gives 0.204, and 0.166 on Metal4 against 0.202. On the routed database of the clean rebuild of 162730a the global-route estimate read -0.58 ns where the extraction of the same wires read -2.58 ns (net ``_21600_``: 0.164 pF estimated, 0.298 pF extracted), so every repair before routing sized the long nets for about half their load.
      - high
      - The capacitance per layer is fitted to the block's own extraction (``scripts/fit_wire_rc.py``, generated ``flow/wire_rc.tcl``) and the estimates from the clock tree's database on take it, with the platform's resistances. The placement and the clock tree keep the platform's values, since with the fitted values there the first global route overflowed by 2,250 (run signoff_clean_0df30d1).
-     - runs route_b45a6ba and route_trial_platform_rc: extracted func setup after the detailed route -1.077 ns (TNS -1.094 ns) against -2.816 ns (TNS -233.2 ns) from the same clock-tree database with the platform's values; -0.021 ns on one endpoint after the routed repair (run record Timing closure, fourth pass). Setup stays open on that endpoint.
+     - runs route_b45a6ba and route_trial_platform_rc: extracted func setup after the detailed route -1.077 ns (TNS -1.094 ns) against -2.816 ns (TNS -233.2 ns) from the same clock-tree database with the platform's values; -0.021 ns on one endpoint after the routed repair, and met after the routed ECO (L1).
    * - E1
      - (ECO A, reviewed like the plan) The former patch kept point 0 only on the hull, so a short point 0 off the hull was still cut to zero length wherever the threshold kept no point. In bench ``eco_a_off_hull``, whose 299 short blocks all have point 0 off the hull, update 0 then ends at THRESHOLD 0xEF22 in place of 0xEF2C. Keeping point 0 wherever no point is kept is not enough either. When both coarse points remove no distortion, the hull can start at a fine point shorter than point 0 (L0 = 12, L2 = 5). That block takes 5 bytes at thresholds up to the slope of point 2 and 12 bytes above it. L(t) then rises with t, the over flags of a pass no longer run 1 to 0, and the next interval (R13) is wrong. With point 0 kept only where nothing is kept, update 1 of ``eco_a_off_hull`` ends at 0xEF2D in place of 0xEF2E.
      - high

@@ -437,7 +437,7 @@ Running it
    make -f eco/eco.mk eco_layout ECO_BASE_DB=/path/to/finish/violin_rc.odb
    make -f eco/eco.mk eco_signoff             # sign-off of both revisions, whatever the cell count gave
 
-``ECO_BASE_ROUTED`` names the base's routed database before fill, which eco_a's ``[frozen]`` table compares with. It defaults to the ``route_repair`` folder beside ``ECO_BASE_DB``.
+``ECO_BASE_ROUTED`` names the base's routed database before fill, which eco_a's ``[frozen]`` table compares with. It defaults to the ``route_eco_2`` folder beside ``ECO_BASE_DB``, the second round of the routed ECO stage.
 
 .. list-table::
    :header-rows: 1
@@ -473,7 +473,7 @@ Sign-off configurations
 
 ``signoff/violin_rc_eco_a.toml`` and ``signoff/violin_rc_eco_b.toml`` include the same locked limits and carry the modes, ports, macros, crossings and allows of the base configuration. Their files are the revision's patched synthesis netlist, finished database and GDS. The bench is the revision's own. Make writes ``build/eco/REVISION/design.json`` with the patched sources and a case folder in which a case that the revision changes stands under the base run's name. A bench may have twelve runs, so the design file holds the revision's new runs and the base runs nearest the change (eco_a: workload, idle, core_reset, reg_reset, budget_edge, budget_zero, budget_probes, short_flush; eco_b: workload, idle, core_reset, reg_reset, budget_edge, budget_zero). The other base runs stand under ``[[extra_bench]]``, which sign-off uses for coverage and mutants only, and ``eco/bench.sh`` runs them all. ``hold_keep_short`` is listed with the other holding registers as a qualified crossing to ``cfg_keep_short``.
 
-The ``[frozen]`` table keeps pins, pin order, outline, clock tree and placement, and the wires on TopMetal1 and TopVia1, which carry only the power grid. Metal5 carries signal wires as well as grid stripes, so it cannot be held this way. eco_a is compared with the base's routed database before fill, which the variable ``base`` names (``build/flow/route_repair`` unless ``-D base=`` or make's ``ECO_BASE_ROUTED`` says otherwise), and eco_b with eco_a's. The exceptions are listed by name with their reason: the new flops, which join existing clock leaves, the base cells that the patch removed, and the base cells moved aside for a new flop or beside new antenna diodes. The removed and moved cells depend on the base database, so the lists hold for the runs below and must be written again from ``cells.txt`` after the base changes.
+The ``[frozen]`` table keeps pins, pin order, outline, clock tree and placement, and the wires on TopMetal1 and TopVia1, which carry only the power grid. Metal5 carries signal wires as well as grid stripes, so it cannot be held this way. eco_a is compared with the base's routed database before fill, which the variable ``base`` names (``build/flow/route_eco_2`` unless ``-D base=`` or make's ``ECO_BASE_ROUTED`` says otherwise), and eco_b with eco_a's. The exceptions are listed by name with their reason: the new flops, which join existing clock leaves, the base cells that the patch removed, and the base cells moved aside for a new flop or beside new antenna diodes. The removed and moved cells depend on the base database, so the lists hold for the runs below and must be written again from ``cells.txt`` after the base changes.
 
 The first layouts
 ~~~~~~~~~~~~~~~~~

@@ -398,6 +398,8 @@ Every database misses the 0.346 ns target on ``clk_core`` at both corners, and `
 
 The late arrivals come from lane 3's own tree. Placement put part of lane 3's registers in the center band, below the lane's length SRAM, so branch nets of the lane's gated clock join leaf buffers in the lane channel with leaf buffers in the center band. The detailed router can only take such a net round the SRAM row through the spine. On the routed repair's database of 28f4530, ``clknet_4_8__leaf_u_window_g_lane3_u_lane_u_clock_gate_u_cell_root_clk20354`` drives one leaf buffer at (1,692, 741) um and three at (1,673 to 1,685, 524 to 562) um, a bounding box of 327 um, and is routed over about 1.9 mm of Metal4 and Metal5 by way of x = 949 um, with 450 fF extracted at the slow corner. Of the ten clock nets with the most capacitance (337 to 458 fF), eight serve lane 3, one lane 1 and one the intake, each with a bounding box under 370 um. We read the route of the net above only. Global routing spreads such a net over the gcells of its bounding box and does not see the detour, which is why the spread only grows after the detailed route. The remedy is the same as for setup: a lane's registers must stay in their channel.
 
+The build of b45a6ba repeats it. On its routed repair's database 29 leaf buffers of lane 3's gated clock stand in the center band and hang on branch buffers in the lane channel across the length SRAM row, whose nets reach them with slews of 0.42 to 0.78 ns at the slow corner. Their registers take the clock at 2.93 to 3.53 ns (late arrival, slow corner) against a median of 2.37 ns, and they make up most of the top 2% of arrivals. The routed ECO stage gives the few registers whose own pins exceed the clock slew limit a short leaf, but it does not move this spread. That needs a tree built per band, with the SRAM rows as boundaries, and a new run from the clock tree on.
+
 The skew does not cause the setup misses. On the finished database the register paths among the 20 worst have skews of -0.151 to +0.198 ns, and the worst path (-2.497 ns, lane 0 ``readout_select`` to ``lower_pair_sum``) sees -0.151 ns, which helps it. On the clock tree database of 28f4530 one of the 20 worst paths ends at an early tap, the store SRAM's ``A_DIN`` (skew +1.816 ns, slack +0.065 ns). An earlier tree put the search controller's ``datapath_clock_enable`` among them too (+1.629 ns, +0.285 ns). Such paths close at the tree stage, but they lose about a quarter of the cycle to the tree and will be the first to fail if it grows. At the global route of 28f4530 the 20 worst paths run from lane 1's ``read_slopes`` to its ``selected_length`` registers, with slacks down to -0.673 ns on the placement estimate and skews of +0.103 to +0.131 ns, so the tree costs them about a fifth of their miss.
 
 We ran the script once with ``SPREAD_TARGET=0.01`` on the finished database. It failed with 15 misses, every clock and corner and 11 of the 20 worst paths, and exit code 1. ``SPREAD_TARGET=x`` stopped before any session with ``SPREAD_TARGET 'x' is not a number``. With ``SPREAD_TARGET=2.0`` an earlier clock tree database passed with exit code 0.
@@ -447,10 +449,13 @@ Flow
      - electrical, setup and hold repair on extracted parasitics, incremental reroute
    * - route_eco
      - flow/route_eco.tcl
-     - trial, not in the chain to finish: a buffer beside the driver of each net that the repaired database's extraction finds over the slew or capacitance limit, where the loads keep 0.25 ns of hold slack, incremental reroute
+     - buffers on the nets that the repaired database's extraction finds over the slew or capacitance limit, on free row stretches with no base cell moved, far clock pins on a leaf of their own, incremental reroute, extraction
+   * - route_eco_2
+     - flow/route_eco.tcl (``ROUTE_ECO_ROUND=2``)
+     - the same on the first round's database and extraction, for the nets that its reroute left over a limit
    * - finish
      - flow/finish.tcl
-     - fill, netlist, DEF, GDS
+     - fill, netlist, DEF, GDS of the second ECO round's database
    * - views
      - flow/views.tcl
      - LEF abstract, Liberty models, SPEF and SDC for the chip
@@ -485,3 +490,5 @@ A third attempt buffered the long nets of the slowest extracted paths (249 buffe
 A trial that moved each lane's cells back into its channel after global placement doubled the wires across the SRAM rows that face the center band (355 to 691 and 370 to 703) and failed legalization in lane 3's channel. The lanes therefore need both a register where their signals leave the channel and room in the channel, which is a change of the plan. A rebuild of the flow of 28f4530 from a clean checkout of 162730a, at eight threads for every stage, reads -2.486 ns of functional setup at sign-off, with the same worst path in lane 1, and has no antenna violation (run record Clean rebuild and sign-off).
 
 The fourth pass fits the wire capacitance per layer to the block's own extraction (Metal5 0.204 fF/um against the platform's 0.086) and gives it to the estimates from the clock tree's database on, while placement and the clock tree keep the platform's values, with which their repairs leave the spine routable. From the same clock-tree database, the detailed route then reads -1.077 ns of functional setup with extracted parasitics on two endpoints, against -2.816 ns on many with the platform's values, and the routed repair leaves -0.021 ns on one endpoint, an ``xor2_1`` on a 0.22 pF net (run record Timing closure, fourth pass). The same build buffers the scan ports and hangs the intake's engine enable register on its band's ungated root, and its sign-off no longer shows either among the electrical and clock misses.
+
+The routed ECO stage then takes the repaired database in two rounds. It buffers each net that the extraction finds over a slew or capacitance limit on the nearest free stretch of a row, with no cell of the repaired database moved, and gives the register clock pins far from their leaf a leaf of their own. Sign-off of the finished database of ff6f1d8 reads func setup +0.020 ns and hold +0.017 ns, every clock pin within its slew limit, and one pin over its capacitance limit, the output of ``accumulate_clear``, whose loads include a scan hop with no hold to spare (run record Timing closure, fourth pass).

@@ -125,5 +125,86 @@ The routed repair's ``repair_design`` reported 18 slew violations on the route s
 An ECO on the routed database
 -----------------------------
 
-``flow/route_eco.tcl`` reads the violations from the extracted timing of the repaired database and puts a buffer (``buf_8``) beside the driver of each net over the slew or capacitance limit, clock and port nets left out. Its first run buffered 33 nets (203 cells new or moved in legalization, 419 nets routed again, 0 router markers) and made things worse: func setup -0.258 ns on two pair-sum endpoints and hold -0.185 ns at the fast corner, where the buffer on ``accumulate_clear`` sped up a net that the hold repair had slowed with a chain of ``buf_1`` (run route_eco_b45a6ba_1). A second run repaired hold in both modes and then setup after the buffers (run route_eco_b45a6ba_2) and read -0.060 ns of setup and -0.180 ns of hold at extraction. After ``insert_buffer`` the driver's net keeps the extracted parasitics of the whole wire and the new net from the buffer has none, so the repairs in the same session worked on wrong loads and did not see the hold path behind ``accumulate_clear``. A third run left out the nets whose loads have less than 0.25 ns of extracted hold slack (``accumulate_clear`` at 0.070 ns and one other) and made no repair in the session (run route_eco_b45a6ba_3). Hold then held in both modes (+0.025 ns) and ``lower_pair_sum[37]`` passed, but ``upper_pair_sum[32]`` and ``[31]`` failed at -0.317 and -0.18 ns behind an ``xnor2_1`` whose net grew to 0.18 pF when the reroute took it again, as in the first run: legalization moves about 150 cells beside the new buffers, and their nets take new detours. The stage stays outside the chain to the finished database. Its next form needs parasitics for the split nets before it repairs, for instance the global-route estimate of the nets that the incremental route changes, and the hold path behind ``accumulate_clear`` needs its chain of hold buffers moved after the new buffer.
+``flow/route_eco.tcl`` reads the violations from the extracted timing of the repaired database and puts a buffer (``buf_8``) beside the driver of each net over the slew or capacitance limit, clock and port nets left out. Its first run buffered 33 nets (203 cells new or moved in legalization, 419 nets routed again, 0 router markers) and made things worse: func setup -0.258 ns on two pair-sum endpoints and hold -0.185 ns at the fast corner, where the buffer on ``accumulate_clear`` sped up a net that the hold repair had slowed with a chain of ``buf_1`` (run route_eco_b45a6ba_1). A second run repaired hold in both modes and then setup after the buffers (run route_eco_b45a6ba_2) and read -0.060 ns of setup and -0.180 ns of hold at extraction. After ``insert_buffer`` the driver's net keeps the extracted parasitics of the whole wire and the new net from the buffer has none, so the repairs in the same session worked on wrong loads and did not see the hold path behind ``accumulate_clear``. A third run left out the nets whose loads have less than 0.25 ns of extracted hold slack (``accumulate_clear`` at 0.070 ns and one other) and made no repair in the session (run route_eco_b45a6ba_3). Hold then held in both modes (+0.025 ns) and ``lower_pair_sum[37]`` passed, but ``upper_pair_sum[32]`` and ``[31]`` failed at -0.317 and -0.18 ns behind an ``xnor2_1`` whose net grew to 0.18 pF when the reroute took it again, as in the first run: legalization moves about 150 cells beside the new buffers, and their nets take new detours. The stage stayed outside the chain to the finished database after these three runs.
 
+The routed ECO in the chain
+---------------------------
+
+Four more runs of the stage on the same repaired database found why the buffers hurt (runs route_eco_b45a6ba_4 to _7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - func setup (ns)
+     - hold, fast (ns)
+     - cells new or moved
+   * - _4
+     - base cells within 15 um of a new cell free to move; loads short of hold room left on the driver; far clock pins on a new leaf
+     - -0.651
+     - -0.218
+     - 187
+   * - _5
+     - no base cell moves, new cells on free row stretches; accumulate_clear and net23012 left out
+     - +0.020
+     - -0.034
+     - 31
+   * - _6
+     - the new clock leaf fed from the old one; loads short of hold room behind a buffer of their own
+     - -0.177
+     - +0.016
+     - 34
+   * - _7
+     - that buffer only where those loads are themselves over a limit
+     - +0.024
+     - +0.017
+     - 33
+
+Every loss traced to a net that the reroute took again. In run _4 the legalization moved 153 base cells by up to 40 um, and the net of ``_78601_``, moved 8 um, cost 0.651 ns at ``level1_minimum[71]``. Splitting off the loads that have hold room does not protect the others: the lighter driver of ``accumulate_clear`` took 0.29 ns of hold from the hold chain that stayed on it. The stage therefore moves no cell of the repaired database. It places each buffer on the nearest free stretch of a row, which is hard in the lane channels, because the repaired rows keep their free sites mostly as gaps of two sites between cells:
+
+::
+
+   free stretches   1-4 sites   5-7 sites   8+ sites
+   route_repair       40,109       6,299      2,423
+
+Where no stretch for a ``buf_8`` or ``buf_4`` lies within 30 um of the driver, the search moves a quarter, a half and then three quarters of the way to the loads and then takes a ``buf_2``, so that the buffer acts as a repeater. Run _7 placed 14 ``buf_8``, 4 ``buf_4`` and 13 ``buf_2``, and a ``buf_4`` before the two SRAM inputs of lane 2 that had too little hold slack for a buffer at their driver.
+
+The clock pins over the slew limit get a short leaf. ``drain_count[8]`` moves to the leaf buffer beside it, and lane 3's ``commit_block[40]`` and ``[44]``, in the center band below the length SRAM, get a ``buf_8`` of their own. Fed from the net above their leaf, that buffer clocked them 0.09 ns earlier at the fast corner and their paths to ``selected_length[76]`` missed hold by 0.034 ns (run _5). Fed from their own leaf, they keep their arrival.
+
+With extracted parasitics after run _7, func setup is +0.024 ns at the slow corner, shift +0.238 ns and hold +0.017 ns at the fast corner in both modes. Three pins stay over their limits at the slow corner:
+
+::
+
+   u_window.accumulate_clear$_DFF_PN0_/Q    cap  0.38 pF   limit 0.30
+   upper_pair_sum[31]/D (_50827_/Y)          slew 2.52 ns   limit 2.51
+   lane 3 slope SRAM A_DOUT[0]               cap  0.07 pF   limit 0.06
+
+``accumulate_clear`` is left out on purpose, since every change that lightens its driver speeds up the hold chain behind it. The other two came with the reroute. The sign-off of this build (run signoff_2e018e4) read the same: func setup +0.024 ns, hold +0.017 ns, every clock pin within its slew limit, and electrical open on these pins alone.
+
+A second round of the same script (``ROUTE_ECO_ROUND=2``, stage ``route_eco_2``) works on the first round's database and extraction. It put a ``buf_2`` beside ``_50827_`` and beside lane 3's slope SRAM pin and rerouted 4 nets, which leaves func setup at +0.020 ns and hold at +0.017 ns (run route_eco_2_b45a6ba). ``flow/finish.tcl`` reads its database. The first round, run again on the committed script, gave a byte-identical database.
+
+A scratch session of the second round tried the next flop size for ``accumulate_clear`` (run route_eco_2_trial_resize). ``sdfrbp_2`` fits in place and has a 0.6 pF limit, and since a resize leaves the net's extracted parasitics valid, the session's hold figures hold. They fell from +0.070, +0.104 and +0.138 ns to -0.115, -0.088 and -0.059 ns at the three loads, and no delay cell found a free stretch within 60 um of them. That pin stays over its limit, and its fix needs a hold repair that sees the split net's extracted parasitics.
+
+Sign-off of the finished database
+---------------------------------
+
+The finished database of the second round was signed off in the build folder with ``--record`` (run signoff_ff6f1d8), and the project's scripts of ``make base_signoff`` ran after it:
+
+::
+
+   check or figure              result
+   verdict                      SIGNOFF OPEN, 28 passed, electrical open
+   func setup, slow             +0.020 ns, TNS 0
+   shift, slow                  +0.239 ns (recovery), setup +2.614 ns
+   hold, fast                   +0.017 ns in both modes
+   clock pin slew, typical      113 ps worst (limit 150)
+   capacitance                  1 pin: accumulate_clear Q 379 / 341 / 304 fF (limit 300)
+   slew, fanout                 met at every corner
+   power (workload, typical)    86.24 mW
+   IR drop                      0.07% VDD, 0.12% VSS
+   DRC, LVS                     0 violations, clean
+   idle power ratio             0.1213
+   scan shift, reset, floorplan pass
+
+The clock report fails on the spread alone (0.985 ns at the slow corner and 0.496 ns at fast, against 0.346 ns). Its late tail is lane 3's gated tree, whose leaf buffers in the center band hang on branch buffers in the lane channel across the length SRAM row (physical design note, section Clock tree).

@@ -4,23 +4,23 @@ Violin-RC is the rate controller and codestream builder of an HTJ2K (JPEG 2000 P
 
 ![finished layout](doc/images/layout.png)
 
-The design is not signed off. Commit b45a6ba was built from an empty build folder to GDS at eight threads (`make global_route`, then `make base_views`), and the sign-off command and the project's own scripts of `make base_signoff` ran on a copy of that build (runs/runs.csv row signoff_b45a6ba, run record Timing closure, fourth pass). The sign-off ended SIGNOFF FAIL with 25 checks passing and slack, clocks and electrical open under their rows in `signoff/pending`. The record check failed because the setup figure and the count of excepted endpoints moved from the recorded -2.486 ns and 13,352 to -0.021 ns and 13,356. A run with `--record` on the same build then wrote the new figures to runs/signoff.csv (row signoff_b45a6ba_record). The lock check found no lock to compare in the copy's folder and passed in the checkout itself. Setup in func at the slow corner misses by 0.021 ns on one of 14,185 endpoints, behind an `xor2_1` on a 0.22 pF net that the routed repair did not buffer; the clean rebuild of 162730a had missed by 2.486 ns on 153. The gain comes from estimates that take the wire capacitance fitted to the block's extraction from the clock tree's database on. Slew and capacitance on the same long nets (31 pins over the slew limit at the slow corner, 22 over the capacitance limit), the slew on three clock pins of one lane 3 leaf that crosses the lane's length SRAM row, and the spread of the clock arrivals miss as well. Hold, recovery, port skew, antenna, idle power, IR drop, LVS and the function checks are met.
+The design is not signed off. The build of b45a6ba, from an empty build folder at eight threads, was taken on from its routed repair by the routed ECO stage of ff6f1d8 in two rounds (runs route_eco_b45a6ba_7 and route_eco_2_b45a6ba, run record Timing closure, fourth pass). Sign-off of that finished database in the build folder, with `--record`, ended SIGNOFF OPEN with 28 checks passed and electrical open under its pending row (run signoff_ff6f1d8). Setup is met in both modes at every corner (func +0.020 ns at the slow corner), hold is met (+0.017 ns at the fast corner), and every clock pin is within its slew limit. One pin stays over its Liberty capacitance limit: the output of `u_window.accumulate_clear` drives 379 fF against 300, and every fix tried so far took hold from the hold-padded loads behind it (signoff/pending). The project's clock report fails on the spread of the core clock's arrivals (0.985 ns against 0.346 ns at the slow corner), whose late tail is lane 3's gated tree across its length SRAM row. Idle power, IR drop, DRC, LVS, antenna, scan shift, the reset check and the function checks pass.
 
-The revisions eco_a and eco_b (ECO A and ECO B) are laid out on the routed base of the flow of 28f4530 and pass sign-off's equivalence and frozen checks, but neither is signed off, and neither is laid out on the build of b45a6ba (section ECO revisions below).
+The two rounds ran as OpenROAD commands in a copy of the build folder, while sign-off read the first round's finished database, and their databases came back into the build folder under the stamps that make writes for them. `make finish base_views` and the commands of `make base_signoff` then ran there. No single `make signoff` from a clean checkout has run, and the revisions eco_a and eco_b are not signed off on this base (section ECO revisions below).
 
 ## Targets
 
-Figures come from the build of commit b45a6ba (runs/runs.csv row signoff_b45a6ba): the sign-off command on the finished database and the project's own scripts after it, unless the run column names another. That build ran the stages of `make signoff` from an empty build folder, but as three commands, and the revisions were not laid out on it.
+Figures come from the build of b45a6ba finished by the routed ECO of ff6f1d8 (runs/runs.csv row signoff_ff6f1d8): the sign-off command on the finished database and the project's own scripts after it, unless the run column names another.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup | 133 MHz (7.5 ns), slow corner, 0.23 ns uncertainty, 5% OCV | WNS -0.021 ns, 1 of 14,185 endpoints (func, `u_window.lower_pair_sum[37]`); shift +0.232 ns; typical +1.644 ns, fast +2.182 ns | sign-off slack | open |
-| recovery | same | met in both modes through the reset tree of flow/reset_tree.tcl | sign-off slack | met |
-| hold | 0.05 ns uncertainty, every corner | met in both modes (+0.026 ns at the fast corner, func and shift) | sign-off slack | met |
-| clock pin slew | 150 ps at the typical corner | 376 ps on 3 of 6,513 pins (worst lane 3 `commit_block[44]`, whose leaf buffer sits across the lane's length SRAM row from two of its four flops) | sign-off clocks | open |
+| core clock, setup | 133 MHz (7.5 ns), slow corner, 0.23 ns uncertainty, 5% OCV | func +0.020 ns on 14,332 endpoints and shift +2.614 ns at the slow corner; typical +1.646 ns, fast +2.183 ns (func); no endpoint fails | sign-off slack | met |
+| recovery | same | met in both modes through the reset tree of flow/reset_tree.tcl (worst +0.239 ns, shift, slow corner) | sign-off slack | met |
+| hold | 0.05 ns uncertainty, every corner | met in both modes (+0.017 ns at the fast corner) | sign-off slack | met |
+| clock pin slew | 150 ps at the typical corner | met on all 6,513 pins; lane 3's `commit_block[40]` and `[44]` have a leaf buffer of their own on their side of the length SRAM row, and `drain_count[8]` hangs on the leaf beside it | sign-off clocks | met |
 | port skew | registers on port paths within 300 ps of the mean arrival | met; `u_block_path.u_intake.engine_enable` now hangs on its band's ungated root | sign-off clocks | met |
-| clock spread | 0.346 ns, 1st to 99th percentile of `clk_core` arrivals (physical design note) | 1.028 ns slow, 0.499 ns fast; insertion 2.292 ns slow, 1.018 ns fast; `clk_reg` 0.168 ns | `scripts/clock_report.tcl` | open |
-| electrical | Liberty slew and capacitance, fanout 8 | slew over on 31 pins at the slow corner (worst 2.84 ns against 2.51 on the same `xor2_1` output) and none at typical or fast; capacitance over on 22, 10 and 3 pins (worst 444 fF against 300 on `fanout23003/X`); every scan port has its buffer | sign-off electrical | open |
+| clock spread | 0.346 ns, 1st to 99th percentile of `clk_core` arrivals (physical design note) | 0.985 ns slow, 0.496 ns fast; insertion 2.283 ns slow, 1.013 ns fast; `clk_reg` 0.169 ns; the late tail is lane 3's gated tree, whose center-band leaves hang on branch buffers across the length SRAM row | `scripts/clock_report.tcl` | open |
+| electrical | Liberty slew and capacitance, fanout 8 | one pin over: `u_window.accumulate_clear` Q drives 379, 341 and 304 fF against 300 at the slow, typical and fast corners; every slew limit met; every scan port has its buffer | sign-off electrical | open |
 | register port and scan shift | 25 MHz, asynchronous to the core clock | constrained and excepted as specified | sign-off sdc, constrained, exceptions | met |
 | port budgets | records 2.8 ns, segments 4.1 in / 3.8 out, codestream 3.0, register port 18 | in the SDC from the mean clock arrival | sign-off sdc | met |
 | update cycles | 1,800 at most | 1,680 (THRESHOLDS 6) | bench `workload` | met |
@@ -30,12 +30,12 @@ Figures come from the build of commit b45a6ba (runs/runs.csv row signoff_b45a6ba
 | utilization, shape | 46% at start, about 3:2 | 46.0%, aspect 1.605; core 1,849.92 x 1,152.90 um, die 1,870.08 x 1,175.58 um (2.198 mm2) | floorplan | met |
 | edges and layers | records west, segments north, codestream east, register port and scan south; signals Metal2 to Metal5, grid on Metal5 and TopMetal1 | all 330 pins on their edges and layers; nothing on TopMetal2; scan ports through their buffers | `make check_floorplan`, sign-off routing | met |
 | routing | no marker, no antenna violation | 0 router markers, 0 antenna nets | sign-off routing, antenna | met |
-| static IR drop | 2.5% per rail | 0.07% on VDD and 0.12% on VSS at the workload's power, fed over the block's TopMetal1 straps | sign-off ir | met |
-| idle power | at most 15% of full load | 0.1213 (6.627 mW idle, 54.642 mW at load in standard cells, typical corner, extracted) | `scripts/idle_power.sh` | met |
+| static IR drop | 2.5% per rail | 0.07% on VDD (0.85 mV) and 0.12% on VSS (1.39 mV) at the workload's power, fed over the block's TopMetal1 straps | sign-off ir | met |
+| idle power | at most 15% of full load | 0.1213 (6.624 mW idle, 54.589 mW at load in standard cells, typical corner, extracted) | `scripts/idle_power.sh` | met |
 | scan | every chain shifts | eight chains (886 or 887 flops, 309 on clk_reg) pass on the final netlist | `scripts/scan_shift.sh` | met |
 | reset | no control output unknown after reset | 2,475 samples over 400 core cycles | `scripts/xcheck_reset.sh` | met |
 | DRC, LVS | clean, no waiver | DRC 0 violations (SRAMs as the kit's black boxes, density not checked); LVS clean (SRAMs as the kit's black boxes) | sign-off drc, lvs | met |
-| power at the workload | reported | 85.2 mW, of which SRAMs 30.56 mW (typical corner, from the idle power measurement) | `scripts/idle_power.sh` | reported |
+| power at the workload | reported | 85.1 mW, of which SRAMs 30.56 mW (typical corner, from the idle power measurement); sign-off's figure 86.24 mW | `scripts/idle_power.sh`, sign-off power | reported |
 
 The size is 41,517 logic cells rather than the planned 31,000, because THRESHOLDS 6 is the smallest value that meets the update limits in this architecture. The bench measured 1,680 cycles at 6 and 1,688 at 7, both with six passes. At 4 and 5 a search takes seven passes and at 3 eight, and each pass beyond six adds at least 249 cycles to the measured 1,680, which puts the update over its limit (1,800 cycles, or 2,150 at 3). No update was measured at 3 to 5, which needs a `workload` run on the RTL built at those values (Violin-RC specification, section Size).
 
@@ -43,7 +43,7 @@ RTL freeze is declared at commit 2aff5b9. Since then the RTL has changed twice, 
 
 ## ECO revisions
 
-eco_a adds ECO A (KEEP_SHORT) to the base, and eco_b adds ECO B (the over-budget count at 0x34) to eco_a. Both are scripted changes on the routed database (eco/eco.mk, Violin-RC engineering changes, section Layout), laid out on a fixed copy of the finished base of the flow of 28f4530 (runs eco_a_c516cd8 and eco_b_97813e9). Neither is signed off, and release 1.0 is not tagged.
+eco_a adds ECO A (KEEP_SHORT) to the base, and eco_b adds ECO B (the over-budget count at 0x34) to eco_a. Both are scripted changes on the routed database (eco/eco.mk, Violin-RC engineering changes, section Layout), laid out on a fixed copy of the finished base of the flow of 28f4530 (runs eco_a_c516cd8 and eco_b_97813e9). Neither is signed off, and release 1.0 is not tagged. The figures below are theirs. On the finished base of ff6f1d8, eco_a's patch adds 337 cells (345 with the repair's buffers), removes 32 base cells and moves 14 before its reroute (run eco_a_ff6f1d8_patch), so it stays over the 300-cell limit; its layout on that base did not finish, and eco_b was not laid out on it.
 
 | target | eco_a | eco_b |
 |---|---|---|
@@ -96,7 +96,7 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make bench` | the testbench runs on the RTL (scripts/bench.sh) |
-| `make synth`, `scan`, `floorplan`, `global_place`, `place`, `cts`, `global_route`, `route`, `route_repair`, `finish` (and the trial stage `route_eco`, outside that chain) | the flow up to that stage; a stage runs again only when the content of its inputs changes |
+| `make synth`, `scan`, `floorplan`, `global_place`, `place`, `cts`, `global_route`, `route`, `route_repair`, `route_eco` (both rounds of the routed ECO), `finish` | the flow up to that stage; a stage runs again only when the content of its inputs changes |
 | `make images`, `doc_images` | pictures of the floorplan, placement, congestion and finished layout, and their reduced copies in doc/images |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC for hand-off, for the base, eco_a and eco_b (`base_views`, `eco_views`) |
 | `make signoff` | everything from a clean checkout to GDS, then the full sign-off and the project's own checks, first for the base and then for eco_a and eco_b |
