@@ -63,5 +63,5 @@ route_eco_b45a6ba_7,working tree after 18db348,6,"ECO on the repaired database (
 route_eco_2_trial_resize,working tree after 2e018e4,6,"second round of the routed ECO, scratch session up to placement (not routed): accumulate_clear's flop to the next size",,,-0.115,,,,41517,"sg13g2_sdfrbp_2 (0.6 pF limit) fitted in place; with the net's extracted parasitics still valid, hold at its loads fell from +0.070, +0.104 and +0.138 ns to -0.115, -0.088 and -0.059 ns in func; no free stretch for a sg13g2_dlygate4sd1_1 within 60 um of them, and two sg13g2_buf_1 in series left -0.103 ns at hold23033/A; dropped"
 route_eco_2_b45a6ba,working tree after 2e018e4,6,"second round of the routed ECO (flow/route_eco.tcl with ROUTE_ECO_ROUND=2, on the first round's database and extraction)",0.020,0.000,0.017,,0 markers and 0 antenna nets,,41517,"the first round run again on the committed script gave a byte-identical database and DEF (run route_eco_b45a6ba_7); round 2 put a buf_2 beside _50827_ (upper_pair_sum[31] at 2.52 ns against 2.51) and beside lane 3's slope SRAM A_DOUT[0] (0.07 pF against 0.06); 2 cells new, 4 nets routed again; accumulate_clear left out as before (0.38 pF); func setup +0.020 ns, shift +0.238 ns, hold +0.017 ns at the fast corner; both rounds ran in a copy of the build folder while sign-off read the first; 18 min for round 2"
 signoff_2e018e4,2e018e4,6,sign-off of the build with the first round of the routed ECO (base),0.024,0.000,0.017,0,0 (DRC and router),894320,41517,"signoff run -j 8 --record in the build folder, then the project's scripts of make base_signoff (75 min for the command beside the second round's runs in a copy of the build); SIGNOFF FAIL: 26 passed; slack and clocks failed only because nothing failed under their pending rows any more; electrical open on 4 pins (upper_pair_sum[31] slew 2.519 ns against 2.507, accumulate_clear 379 fF against 300, lane 3 slope SRAM A_DOUT[0] 66.7 fF against 64); power 86.24 mW; idle power 0.1213; scan shift, reset check and floorplan check pass; the clock report failed because its script already read the second round's extraction"
-eco_a_ff6f1d8_patch,ff6f1d8,6,"ECO A patch on the finished base of ff6f1d8 (make eco_a_layout, ECO_THREADS=4), stopped during the patch's first detailed route",,,,,,,41909,"patch.txt: 397 endpoints changed (6 added), 337 cells added (3 flops), 32 base cells removed, 287 pins moved, 345 new cells with the repair's buffers, 14 base cells moved, 533 nets to reroute; stopped during the first detailed route of the patch, so sizing, antennas, finish, timing and the cell count did not run"
+eco_a_ff6f1d8_patch,ff6f1d8,6,"ECO A on the finished base of ff6f1d8 (make eco_a_layout, ECO_THREADS=4), stopped in its antenna round",-1.186,-28.4,0.000,,,,41909,"patch.txt: 397 endpoints changed (6 added), 337 cells added (3 flops), 32 base cells removed, 287 pins moved, 345 new cells with the repair's buffers, 14 base cells moved, 533 nets rerouted; extracted after the patch's route func setup -2.099 ns (TNS -57.5 ns), hold -0.000 ns at the fast corner; size.tcl resized 24 new cells, estimate -1.186 ns (TNS -28.4 ns), shift +0.229 ns; reroute done; stopped in eco/antennas.tcl, so finish, timing, the cell count and scan shift did not run (the figures are the sizing step's estimate, not sign-off's)"
 signoff_ff6f1d8,ff6f1d8,6,sign-off of the build of b45a6ba finished by both rounds of the routed ECO (base),0.020,0.000,0.017,0,0 (DRC and router),894341,41517,"signoff run -j 8 --record in the build folder, 75 min beside the eco_a patch at four threads; SIGNOFF OPEN: 28 passed, electrical open on one pin (accumulate_clear Q 379.3 / 341.5 / 303.9 fF against 300 at slow / typical / fast, both modes), record writes 19 figures to runs/signoff.csv; shift +0.239 ns (recovery); clock pin slew worst 113 ps at typical; port skew met; power 86.24 mW; IR 0.07% VDD and 0.12% VSS; DRC 0 (862 rules), LVS clean; the project's scripts ran on the same database beside it: scan shift, reset check, floorplan check and idle power (0.1213) pass, the clock report fails on the spread (0.985 ns slow, 0.496 ns fast, against 0.346)"

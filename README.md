@@ -43,7 +43,7 @@ RTL freeze is declared at commit 2aff5b9. Since then the RTL has changed twice, 
 
 ## ECO revisions
 
-eco_a adds ECO A (KEEP_SHORT) to the base, and eco_b adds ECO B (the over-budget count at 0x34) to eco_a. Both are scripted changes on the routed database (eco/eco.mk, Violin-RC engineering changes, section Layout), laid out on a fixed copy of the finished base of the flow of 28f4530 (runs eco_a_c516cd8 and eco_b_97813e9). Neither is signed off, and release 1.0 is not tagged. The figures below are theirs. On the finished base of ff6f1d8, eco_a's patch adds 337 cells (345 with the repair's buffers), removes 32 base cells and moves 14 before its reroute (run eco_a_ff6f1d8_patch), so it stays over the 300-cell limit; its layout on that base did not finish, and eco_b was not laid out on it.
+eco_a adds ECO A (KEEP_SHORT) to the base, and eco_b adds ECO B (the over-budget count at 0x34) to eco_a. Both are scripted changes on the routed database (eco/eco.mk, Violin-RC engineering changes, section Layout), laid out on a fixed copy of the finished base of the flow of 28f4530 (runs eco_a_c516cd8 and eco_b_97813e9). Neither is signed off, and release 1.0 is not tagged. The figures below are theirs. On the finished base of ff6f1d8, eco_a's patch adds 337 cells (345 with the repair's buffers), removes 32 base cells and moves 14 (run eco_a_ff6f1d8_patch), so it stays over the 300-cell limit. Its sizing step estimates func setup at -1.186 ns on that base, against -3.099 ns signed off on the old one, but its layout stopped in the antenna round, and eco_b was not laid out on it.
 
 | target | eco_a | eco_b |
 |---|---|---|
