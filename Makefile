@@ -12,7 +12,7 @@ export FLOW_BUILD THREADS THRESHOLDS
 export RTL_FILES := $(RTL_FILES)
 
 .DELETE_ON_ERROR:
-.PHONY: synth scan floorplan global_place place cts global_route route route_repair route_eco finish views base_views signoff base_signoff eco_signoff_all images doc_images check_floorplan early bench model function ci clean_flow FORCE
+.PHONY: synth scan floorplan global_place place cts global_route route route_repair route_eco route_split finish views base_views signoff base_signoff eco_signoff_all images doc_images check_floorplan early bench model function ci clean_flow FORCE
 
 # STAGE STAMPS
 # A stage runs again only when the hash of its inputs' contents changes. The stamp keeps its old date while the hash
@@ -137,9 +137,21 @@ $(FLOW_BUILD)/route_eco_2/$(DESIGN).odb: $(FLOW_BUILD)/route_eco_2/inputs.sha
 
 route_eco: $(FLOW_BUILD)/route_eco_2/$(DESIGN).odb
 
+# SPLIT NETS
+# A net still over a limit keeps its loads short of hold room on the driver, and its other loads go behind a buffer;
+# the loads that the faster driver leaves short of hold get a delay cell, judged on the split nets' extraction.
+$(FLOW_BUILD)/route_split/inputs.sha: $(FLOW_BUILD)/route_eco_2/$(DESIGN).odb FORCE
+	$(call stamp,$(FLOW_BUILD)/route_eco_2/$(DESIGN).odb flow/route_split.tcl $(SETTINGS) $(SDC))
+
+$(FLOW_BUILD)/route_split/$(DESIGN).odb: $(FLOW_BUILD)/route_split/inputs.sha
+	$(call run_openroad,route_split)
+	@cat $(FLOW_BUILD)/route_split/timing.txt
+
+route_split: $(FLOW_BUILD)/route_split/$(DESIGN).odb
+
 # FINISH
-$(FLOW_BUILD)/finish/inputs.sha: $(FLOW_BUILD)/route_eco_2/$(DESIGN).odb FORCE
-	$(call stamp,$(FLOW_BUILD)/route_eco_2/$(DESIGN).odb flow/finish.tcl $(SETTINGS) $(SDC))
+$(FLOW_BUILD)/finish/inputs.sha: $(FLOW_BUILD)/route_split/$(DESIGN).odb FORCE
+	$(call stamp,$(FLOW_BUILD)/route_split/$(DESIGN).odb flow/finish.tcl $(SETTINGS) $(SDC))
 
 $(FLOW_BUILD)/finish/$(DESIGN).odb: $(FLOW_BUILD)/finish/inputs.sha
 	$(call run_openroad,finish)

@@ -453,9 +453,12 @@ Flow
    * - route_eco_2
      - flow/route_eco.tcl (``ROUTE_ECO_ROUND=2``)
      - the same on the first round's database and extraction, for the nets that its reroute left over a limit
+   * - route_split
+     - flow/route_split.tcl
+     - a net still over a limit: loads with hold room behind a buffer near the driver, loads short of hold room on the driver; after reroute and extraction, a delay cell before each of those that fell under 0.05 ns of hold slack; reroute, antennas, extraction
    * - finish
      - flow/finish.tcl
-     - fill, netlist, DEF, GDS of the second ECO round's database
+     - fill, netlist, DEF, GDS of the split nets' database
    * - views
      - flow/views.tcl
      - LEF abstract, Liberty models, SPEF and SDC for the chip

@@ -1,9 +1,9 @@
 # LAYOUT ECOS
 # eco_a is made on the base's routed database and eco_b on eco_a's. ECO_BASE_DB names the base database, by default
-# the flow's finished one (ECO_BASE_STAGE=route_eco_2 takes it before fill).
+# the flow's finished one (ECO_BASE_STAGE=route_split takes it before fill).
 ECO_BASE_STAGE ?= finish
 ECO_BASE_DB ?= build/flow/$(ECO_BASE_STAGE)/violin_rc.odb
-ECO_BASE_ROUTED ?= $(patsubst %/,%,$(dir $(ECO_BASE_DB)))/../route_eco_2
+ECO_BASE_ROUTED ?= $(patsubst %/,%,$(dir $(ECO_BASE_DB)))/../route_split
 ECO_THREADS ?= 4
 ECO_CELL_LIMIT ?= 300
 ECO_BUILD := build/eco

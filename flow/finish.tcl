@@ -1,7 +1,7 @@
 source flow/common.tcl
 set out [stage_dir finish]
-# The base finishes the second routed ECO round's database; a layout ECO (eco/eco.mk) names its own last routed stage.
-set finish_source [expr {[info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : "route_eco_2"}]
+# The base finishes the database of the split nets; a layout ECO (eco/eco.mk) names its own last routed stage.
+set finish_source [expr {[info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : "route_split"}]
 open_stage $finish_source
 set ::clock_tree_built 1
 read_constraints func

@@ -39,7 +39,7 @@ if {[info exists ::env(CLOCK_CORNER)]} {
   # The flow scales each corner's wire capacitance, and this session holds one corner only.
   set capacitance_scale [dict filter $capacitance_scale key $corner]
   read_rc_settings [wire_rc_values $stage]
-  # Routed stages take their own extraction for the corner, the finished one the second routed ECO round's, earlier ones
+  # Routed stages take their own extraction for the corner, the finished one that of the split nets, earlier ones
   # the placement estimate.
   # CLOCK_SPEF_DIR names another folder of extractions, such as the views of a revision whose repair wrote none.
   if {[info exists ::env(CLOCK_SPEF_DIR)]} {
@@ -48,8 +48,8 @@ if {[info exists ::env(CLOCK_CORNER)]} {
       error "clock_report: no parasitics $spef"
     }
     read_spef -corner $corner $spef
-  } elseif {$stage in {route route_repair route_eco route_eco_2 finish}} {
-    set spef $build_dir/[expr {$stage eq "finish" ? "route_eco_2" : $stage}]/${design}_$corner.spef
+  } elseif {$stage in {route route_repair route_eco route_eco_2 route_split finish}} {
+    set spef $build_dir/[expr {$stage eq "finish" ? "route_split" : $stage}]/${design}_$corner.spef
     if {![file exists $spef]} {
       error "clock_report: no parasitics $spef"
     }

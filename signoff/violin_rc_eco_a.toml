@@ -4,7 +4,7 @@ patience = 3                 # 41,517 logic cells and nine SRAMs: the default ti
 
 [vars]
 flow = "build/eco/eco_a/flow"
-base = "build/flow/route_eco_2"   # the base's routed database before fill; make eco_signoff sets it from ECO_BASE_DB
+base = "build/flow/route_split"   # the base's routed database before fill; make eco_signoff sets it from ECO_BASE_DB
 
 [files]
 synth = "$flow/synth/violin_rc.v"

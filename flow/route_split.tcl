@@ -1,0 +1,417 @@
+source flow/common.tcl
+set source route_eco_2
+set stage route_split
+set out [stage_dir $stage]
+open_stage $source
+set ::clock_tree_built 1
+read_constraints func
+
+# A net still over the capacitance or slew limit after the routed ECO rounds is split: its loads with hold room go
+# behind a buffer beside the driver, and the loads short of hold room stay on the driver, which the split makes
+# faster. Once the split nets are routed and extracted, each of those loads whose hold slack fell under the target
+# gets a delay cell before it. No cell of the database moves.
+
+set_dont_use $synth_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# SPLIT SETTINGS
+set split_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set hold_room 0.25                           ;# ns, loads under it stay on the driver
+set hold_target 0.05                         ;# ns, extracted hold slack a load keeps after the split
+set setup_room 0.15                          ;# ns, setup slack a load keeps behind its delay cell
+set buffer_reach 30.0                        ;# um from the driver or a point on the way to the far loads
+set buffer_shares {0.0 0.1 0.2 0.3}          ;# of the way from the driver to the far loads' centroid
+set delay_reaches {20.0 40.0 80.0 120.0 160.0} ;# um from the loads, in turn
+set delay_chain 2                            ;# delay cells in a row before the loads, at most
+set delay_setup 0.35                         ;# ns, setup slack a further delay cell needs over the room
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_margin 10
+set detail_iterations 64
+set extraction_rules $platform_dir/IHP_rcx_patterns.rules
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+unset_dont_use $delay_cells
+
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+proc read_extraction {folder} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $folder/${::design}_$corner.spef
+  }
+}
+read_extraction $build_dir/$source
+report_modes $out before
+
+# CELLS AND PINS
+proc um {value} { return [expr {$value / double([[ord::get_db_block] getDefUnits])}] }
+proc term_xy {term} {
+  set box [$term getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+proc term_name {term} {
+  return "[[$term getInst] getName]/[[$term getMTerm] getName]"
+}
+proc sta_pin {term} {
+  set pin [get_pins -quiet [term_name $term]]
+  if {$pin eq ""} {
+    error "route_split: the timer has no pin [term_name $term]"
+  }
+  return $pin
+}
+proc driver_of {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { return $term }
+  }
+  return NULL
+}
+proc placed_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+set routed [placed_cells]
+
+# worst slack of each pin over both modes, as a dict: property slack_min or slack_max
+proc worst_slacks {terms property} {
+  set worst {}
+  foreach mode {func shift} {
+    read_constraints $mode
+    foreach term $terms {
+      set slack [get_property [sta_pin $term] $property]
+      if {$slack eq "" || $slack eq "INF"} {
+        set slack 1e9
+      }
+      if {![dict exists $worst $term] || $slack < [dict get $worst $term]} {
+        dict set worst $term $slack
+      }
+    }
+  }
+  read_constraints func
+  return $worst
+}
+
+# FREE SITES
+# Each new cell goes to the nearest free stretch of a row that fits it, as in the routed ECO rounds.
+set row_segments {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_segments [$box yMin] [list [$box xMin] [$box xMax] [$row getSpacing] [$row getOrient] \
+    [lindex [$row getOrigin] 0]]
+}
+set occupied {}
+proc occupy {inst} {
+  set box [$inst getBBox]
+  set step [expr {round($::row_height * [[ord::get_db_block] getDefUnits])}]
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $step} {
+    dict lappend ::occupied $y [list [$box xMin] [$box xMax]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {NONE UNPLACED} && ![[$inst getMaster] isBlock]} {
+    occupy $inst
+  }
+}
+# nearest stretch within reach um of (x, y): {x y orientation} in database units, or empty
+proc free_site {master x y reach} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set width [$master getWidth]
+  set best {}
+  set best_cost 1e18
+  set px [expr {round($x * $dbu)}]
+  set py [expr {round($y * $dbu)}]
+  set limit [expr {round($reach * $dbu)}]
+  dict for {row_y segments} $::row_segments {
+    set dy [expr {abs($row_y - $py)}]
+    if {$dy > $limit} continue
+    set taken [expr {[dict exists $::occupied $row_y] ? [lsort -integer -index 0 [dict get $::occupied $row_y]] : {}}]
+    foreach segment $segments {
+      lassign $segment x0 x1 pitch orientation origin
+      set start $x0
+      foreach interval [concat $taken [list [list $x1 $x1]]] {
+        lassign $interval a b
+        if {$b <= $start} continue
+        set end [expr {min($a, $x1)}]
+        set first [expr {$origin + (($start - $origin + $pitch - 1) / $pitch) * $pitch}]
+        set last [expr {$end - $width}]
+        if {$last >= $first} {
+          set want [expr {$px - $width / 2}]
+          set at [expr {min(max($want, $first), $last)}]
+          set at [expr {$origin + (($at - $origin) / $pitch) * $pitch}]
+          if {$at < $first} { set at $first }
+          set cost [expr {abs($at + $width / 2 - $px) + $dy}]
+          if {$cost <= $limit && $cost < $best_cost} {
+            set best_cost $cost
+            set best [list $at $row_y $orientation]
+          }
+        }
+        set start [expr {max($start, $b)}]
+        if {$start >= $x1} break
+      }
+    }
+  }
+  return $best
+}
+proc place_new {inst site} {
+  lassign $site x y orientation
+  $inst setOrient $orientation
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  occupy $inst
+}
+# insert_buffer with its result placed on a free site
+proc insert_placed {net loads cell site} {
+  set args [list -net [get_nets [$net getName]] -buffer_cell $cell \
+    -location [list [um [lindex $site 0]] [um [lindex $site 1]]] -buffer_name route_split_cell_ \
+    -net_name route_split_net_]
+  if {[llength $loads] > 0} {
+    lappend args -load_pins [lmap term $loads {sta_pin $term}]
+  }
+  set made [insert_buffer {*}$args]
+  set inst [expr {$made eq "" ? "NULL" : [[ord::get_db_block] findInst [get_full_name $made]]}]
+  if {$inst eq "NULL"} {
+    error "route_split: insert_buffer made no cell on [$net getName]"
+  }
+  place_new $inst $site
+  return $inst
+}
+
+# REROUTE
+# Every net on a new or resized cell loses its wires and is routed again; no base cell moves.
+proc reroute {label} {
+  set block [ord::get_db_block]
+  set moved 0
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $::routed $name]} {
+      set before [dict get $::routed $name]
+      if {[lrange $before 1 end] ne [lrange $now 1 end]} {
+        incr moved
+      }
+      if {$before eq $now} continue
+    }
+    puts [format "SPLIT cell %s (%s) at %.1f %.1f um" $name [lindex $now 0] [um [lindex $now 1]] [um [lindex $now 2]]]
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  if {$moved > 0} {
+    error "route_split: $moved cells of the routed database moved"
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "SPLIT $label: [dict size $nets] nets to route again"
+  global_route -end_incremental -congestion_report_file $::out/congestion_$label.rpt -allow_congestion -verbose
+  global_connect
+  detailed_route -droute_end_iter $::detail_iterations -output_drc $::out/drc.rpt -verbose 1
+  set ::routed [placed_cells]
+}
+
+proc extract {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $::out/$::design.spef
+  set channel [open $::out/$::design.spef]
+  set nominal [read $channel]
+  close $channel
+  dict for {corner scale} $::capacitance_scale {
+    if {![regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF" scaled]} {
+      error "route_split: no capacitance unit in $::out/$::design.spef"
+    }
+    set channel [open $::out/${::design}_$corner.spef w]
+    puts -nonewline $channel $scaled
+    close $channel
+  }
+  read_extraction $::out
+}
+
+# NETS OVER THE LIMITS
+set file $out/violators.txt
+report_to $file {
+  report_check_types -max_slew -max_capacitance -violators
+}
+set channel [open $file]
+set text [read $channel]
+close $channel
+set split_nets {}
+foreach line [split $text \n] {
+  if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)\s*$} $line -> pin]} {
+    set slash [string last / $pin]
+    if {$slash < 0} continue                      ;# a port: its own buffer stands
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "route_split: no instance for the violating pin $pin"
+    }
+    set term [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$term eq "NULL" || [set net [$term getNet]] eq "NULL"} {
+      error "route_split: no net on the violating pin $pin"
+    }
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0 || [driver_of $net] eq "NULL"} continue
+    dict set split_nets [$net getName] $net
+  } elseif {[regexp {VIOLATED} $line]} {
+    error "route_split: unparsed violation line: $line"
+  }
+}
+puts "SPLIT: [dict size $split_nets] signal nets over the slew or capacitance limit"
+
+# SPLIT
+global_route -start_incremental
+set near_loads {}
+dict for {name net} $split_nets {
+  set driver [driver_of $net]
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+  set holds [worst_slacks $loads slack_min]
+  set near {}
+  set far {}
+  foreach term $loads {
+    set hold [dict get $holds $term]
+    puts [format "SPLIT load %s of %s: hold %.3f ns" [term_name $term] $name $hold]
+    if {$hold < $hold_room} {
+      lappend near $term
+    } else {
+      lappend far $term
+    }
+  }
+  if {[llength $far] == 0} {
+    puts "SPLIT: $name left, every load is short of hold room"
+    continue
+  }
+  # Beside the driver, or else on the way to the far loads' centroid, where the buffer acts as a repeater
+  lassign [term_xy $driver] x y
+  set lx 0.0
+  set ly 0.0
+  foreach term $far {
+    lassign [term_xy $term] px py
+    set lx [expr {$lx + $px / [llength $far]}]
+    set ly [expr {$ly + $py / [llength $far]}]
+  }
+  set site {}
+  foreach share $buffer_shares {
+    foreach cell $split_buffers {
+      set site [free_site [[ord::get_db] findMaster $cell] [expr {$x + $share * ($lx - $x)}] \
+        [expr {$y + $share * ($ly - $y)}] $buffer_reach]
+      if {$site ne ""} break
+    }
+    if {$site ne ""} break
+  }
+  if {$site eq ""} {
+    puts [format "SPLIT: %s left, no free site near its driver or on the way to its far loads" $name]
+    continue
+  }
+  set buffer [insert_placed $net $far $cell $site]
+  puts [format "SPLIT buffer %s (%s) on %s takes %d of its %d loads" [$buffer getName] $cell $name [llength $far] \
+    [expr {[llength $far] + [llength $near]}]]
+  dict set near_loads $name $near
+}
+reroute split
+extract
+report_modes $out split
+
+# DELAY CELLS
+# The loads of a split net whose hold slack fell under the target after the split go behind one delay cell near them,
+# since the rows there seldom hold a free site for each. The cell takes the next larger size, and then a second cell
+# goes in front of it, while the loads are still short and their setup slack keeps the setup room. Before routing,
+# the timer sees the new short nets without wires.
+global_route -start_incremental
+set delays 0
+dict for {name terms} $near_loads {
+  set holds [worst_slacks $terms slack_min]
+  set short {}
+  foreach term $terms {
+    set hold [dict get $holds $term]
+    puts [format "SPLIT load %s: hold %.3f ns after the split" [term_name $term] $hold]
+    if {$hold < $hold_target} {
+      lappend short $term
+    }
+  }
+  if {[llength $short] == 0} continue
+  set x 0.0
+  set y 0.0
+  foreach term $short {
+    lassign [term_xy $term] px py
+    set x [expr {$x + $px / [llength $short]}]
+    set y [expr {$y + $py / [llength $short]}]
+  }
+  set chain {}
+  while {[llength $chain] < $delay_chain} {
+    set site {}
+    foreach reach $delay_reaches {
+      set site [free_site [[ord::get_db] findMaster [lindex $delay_cells end]] $x $y $reach]
+      if {$site ne ""} break
+    }
+    if {$site eq ""} {
+      puts [format "SPLIT %s: no free site for a delay cell near %.1f %.1f um" $name $x $y]
+      break
+    }
+    set loads [expr {[llength $chain] == 0 ? $short : [list [[lindex $chain 0] findITerm A]]}]
+    set inst [insert_placed [[lindex $loads 0] getNet] $loads [lindex $delay_cells 0] $site]
+    set chain [linsert $chain 0 $inst]
+    incr delays
+    set size 0
+    while 1 {
+      set holds [worst_slacks $short slack_min]
+      set setups [worst_slacks $short slack_max]
+      set hold [tcl::mathfunc::min {*}[dict values $holds]]
+      set setup [tcl::mathfunc::min {*}[dict values $setups]]
+      puts [format "SPLIT %s: %d loads behind %s, hold %.3f ns, setup %.3f ns" $name [llength $short] \
+        [join [lmap cell $chain {[$cell getMaster] getName}] " + "] $hold $setup]
+      if {$setup < $setup_room && $size > 0} {
+        incr size -1
+        replace_cell [get_cells [$inst getName]] [lindex $delay_cells $size]
+        puts "SPLIT $name: back to [lindex $delay_cells $size] for the setup room"
+        set hold -1e9
+        break
+      }
+      if {$hold >= $hold_target || $setup < $setup_room || $size + 1 == [llength $delay_cells]} break
+      incr size
+      replace_cell [get_cells [$inst getName]] [lindex $delay_cells $size]
+    }
+    if {$hold >= $hold_target || $size + 1 < [llength $delay_cells] || $setup < $setup_room + $delay_setup} break
+    lassign [term_xy [$inst findITerm A]] x y
+  }
+}
+puts "SPLIT: $delays delay cells"
+if {$delays > 0} {
+  reroute delay
+}
+
+# ANTENNAS
+unset_dont_use $antenna_diode
+for {set round 0} {$round < 2 && [check_antennas -report_file $out/antenna.rpt] > 0} {incr round} {
+  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin -allow_congestion
+  detailed_route -droute_end_iter $detail_iterations -output_drc $out/drc.rpt -verbose 1
+}
+set antenna_nets [check_antennas -report_file $out/antenna.rpt]
+set markers 0
+if {[file exists $out/drc.rpt]} {
+  set channel [open $out/drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+puts "Detailed route after the split: $markers markers, $antenna_nets antenna nets"
+write_stage $stage
+write_def $out/$design.def
+
+# REPORTS
+report_to $out/area.txt {
+  report_design_area
+  report_cell_usage
+}
+extract
+report_modes $out timing
+if {$markers > 0 || $antenna_nets > 0} {
+  puts "route_split: $markers router markers and $antenna_nets antenna nets remain"
+}
