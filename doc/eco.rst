@@ -419,7 +419,7 @@ The new cells and the nets whose pins changed are then repaired for slew, capaci
 
 Every net whose pins changed loses its wires, and an incremental global route and a detailed route follow. The incremental global route has every track, with none of the flow's layer reserve, because the change is routed into a full design. With the reserve it took eco_b's nets round the crowded foot of the spine (section Results).
 
-The routed patch is then sized for setup on extracted parasitics (``eco/size.tcl``). Each new logic cell with negative slack at its output tries every drive strength of its function, worst cells first, in up to three passes. A size is kept when it improves the total negative slack in func at the slow corner, does not worsen the worst slack, and leaves hold at the fast corner at 0.02 ns or more. Flops, delay cells and diodes keep their size, no buffer is added and no base cell changes. Before sizing, a pin that misses hold by less than 0.02 ns at the fast corner, in either mode, gets a delay cell (sg13g2_dlygate4sd3_1) in front of it when a new cell drives its net. The patch checks hold only at the new flops, and this covers the scan input after one of them.
+The routed patch is then sized for setup on extracted parasitics (``eco/size.tcl``). Each new logic cell with negative slack at its output tries every drive strength of its function, worst cells first, in up to three passes. A size is kept when it improves the total negative slack in func at the slow corner, does not worsen the worst slack, and leaves hold at the fast corner at 0.02 ns or more. Flops, delay cells and diodes keep their size, and no buffer is added. A base logic cell on a path that fails setup (the 400 worst endpoints, collected again before each pass, since sizing moves the worst paths) may take a larger drive strength of its function where the larger cell fits in its place, up to the next cell or the row's end. It stays locked in the legalization, so that it does not move, and ``cells.txt`` lists it as resized. On the finished base of ff6f1d8, eco_a's worst path after sizing the new cells spent 3.6 ns in the read register ``commit_block[11]`` and two base buffers behind it (a buf_1 and a buf_2 at 0.25 and 0.39 pF), which the patch's new loads had slowed. No other base cell changes. Before sizing, a pin that misses hold by less than 0.02 ns at the fast corner, in either mode, gets a delay cell (sg13g2_dlygate4sd3_1) in front of it when a new cell drives its net. The patch checks hold only at the new flops, and this covers the scan input after one of them.
 
 Extraction leaves the wires in a form that the detailed router rejects (DRT-1010, non-orthogonal wire), so the sizing session writes its changes to ``flow/size/changes.txt`` and ``eco/reroute.tcl`` applies them to the routed database in a session of its own. Only the changed cells are legalized, with every other cell locked. A resized cell that finds no room nearby goes back to its former size, because freeing the other new cells moved one of them 261 um in a trial. The nets of the changed cells are routed again incrementally.
 

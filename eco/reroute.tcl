@@ -24,6 +24,7 @@ set channel [open $out/changes.txt]
 set changes [split [string trim [read $channel]] \n]
 close $channel
 set old_masters [dict create]
+set base_sizes [dict create]
 set places [dict create]
 foreach inst [$block getInsts] {
   dict set places $inst [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -35,6 +36,10 @@ foreach change $changes {
       dict set old_masters $name [[[$block findInst $name] getMaster] getName]
       replace_cell $name $value
     }
+    base_size {
+      dict set base_sizes $name [[[$block findInst $name] getMaster] getName]
+      replace_cell $name $value
+    }
     hold {
       insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list [sta::find_pin $name]] -buffer_name $value \
         -net_name ${value}_net
@@ -43,7 +48,8 @@ foreach change $changes {
 }
 
 # LEGALIZATION
-# Only resized and new delay cells move, with every other cell locked. A resized cell that finds no room nearby goes
+# Only resized new cells and new delay cells move, with every other cell locked; a base cell is resized only where
+# the larger cell fits in place, and stays locked. A resized cell that finds no room nearby goes
 # back to its former size, because the other new cells would otherwise move far to make room for it.
 set status [dict create]
 set moving [dict create]
@@ -84,6 +90,13 @@ dict for {inst placement} $status {
   $inst setPlacementStatus $placement
 }
 check_placement -verbose
+dict for {name master} $base_sizes {
+  set inst [$block findInst $name]
+  if {[lrange [dict get $places $inst] 1 end] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    error "reroute: the base cell $name moved"
+  }
+  note "Base cell $name: $master -> [[$inst getMaster] getName] in place"
+}
 
 # REROUTE
 set touched [dict create]

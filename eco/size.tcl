@@ -69,6 +69,11 @@ foreach inst [$block getInsts] {
   }
 }
 note "New cells: [dict size $places], of which [llength $new_cells] can be resized"
+set choices [dict create]
+foreach inst $new_cells {
+  regexp {^(sg13g2_[a-z0-9]+)_[0-9]+$} [[$inst getMaster] getName] -> function
+  dict set choices $inst [dict get $sizes $function]
+}
 
 proc setup_slack {} {
   set scene [sta::find_scene slow]
@@ -120,6 +125,95 @@ foreach mode {func shift} {
   }
 }
 read_constraints func
+
+# BASE CELLS ON FAILING PATHS
+# A base logic cell on a path that fails setup may take a larger drive strength of its function where the larger cell
+# fits in its place, up to the next cell or the row's end, so that it does not move. The new loads of the patch sit
+# on base cells sized for the base's loads, and a read register's buffers then carried 1.2 to 1.3 ns of a failing
+# path each. Flops, delay cells and diodes keep their size.
+set fail_paths 400
+set row_ends [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_ends [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED} || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax]]
+}
+# room in database units from a cell's left edge to the next cell or the row's end
+proc room_in_place {inst} {
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y [$box yMin]
+  if {[$box getDY] != round($::row_height * $::dbu) || ![dict exists $::row_ends $y]} {
+    return [$box getDX]
+  }
+  set end -1
+  foreach segment [dict get $::row_ends $y] {
+    lassign $segment a b
+    if {$x0 >= $a && $x0 < $b} { set end $b }
+  }
+  if {$end < 0} {
+    return [$box getDX]
+  }
+  foreach cell [dict get $::row_cells $y] {
+    lassign $cell a b
+    if {$a > $x0 && $a < $end} { set end $a }
+  }
+  return [expr {$end - $x0}]
+}
+set dbu [$block getDefUnits]
+# drive strengths of a function, from the library less the synthesis don't-use list
+proc sizes_of {function} {
+  if {![dict exists $::sizes $function]} {
+    set choices {}
+    foreach lib [$::db getLibs] {
+      foreach candidate [$lib getMasters] {
+        set name [$candidate getName]
+        if {[regexp "^${function}_\[0-9\]+\$" $name] && [lsearch -exact $::synth_dont_use $name] < 0} {
+          lappend choices $name
+        }
+      }
+    }
+    dict set ::sizes $function [lsort -dictionary $choices]
+  }
+  return [dict get $::sizes $function]
+}
+set base_cells {}
+# Adds the base cells on the failing paths of the present sizes, since sizing the new cells moves the worst paths.
+proc collect_base_cells {} {
+  foreach path [find_timing_paths -path_delay max -group_path_count $::fail_paths -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+      set pin [sta::sta_to_db_pin [get_property $point pin]]
+      if {$pin eq "NULL" || ![$pin isOutputSignal]} continue
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      if {![dict exists $::base_names [$inst getName]] || ![regexp {^(sg13g2_[a-z0-9]+)_[0-9]+$} $master -> function]
+          || [regexp {^sg13g2_(s?df|dly|antenna|tie|.*lgcp|fill|decap)} $master]} continue
+      if {[[$pin getNet] getSigType] ne "SIGNAL" || [dict exists $::choices $inst]} continue
+      set room [room_in_place $inst]
+      set fitting {}
+      set width [[$inst getMaster] getWidth]
+      foreach candidate [sizes_of $function] {
+        set candidate_width [[$::db findMaster $candidate] getWidth]
+        if {$candidate_width <= $room && ($candidate_width > $width || $candidate eq $master)} {
+          lappend fitting $candidate
+        }
+      }
+      if {[llength $fitting] > 1} {
+        dict set ::choices $inst $fitting
+        dict set ::places $inst [list $master {*}[$inst getLocation]]
+        lappend ::base_cells $inst
+      }
+    }
+  }
+}
+collect_base_cells
+note "Base cells on failing paths that a larger size fits in place: [llength $base_cells]"
+
 lassign [setup_slack] worst total
 set hold [hold_slack]
 note [format "Before sizing: func setup worst %.3f ns, total %.1f ns, hold at the fast corner %.3f ns" $worst $total $hold]
@@ -128,11 +222,16 @@ note [format "Before sizing: func setup worst %.3f ns, total %.1f ns, hold at th
 # Each new cell with negative slack at an output tries every drive strength of its function, worst first. A size is
 # kept when it improves the total negative slack without a worse worst slack, and keeps func hold at the fast corner
 # at or above the margin.
-set size_passes 3
+set size_passes 6
 set resized 0
 for {set pass 1} {$pass <= $size_passes} {incr pass} {
+  if {$pass > 1} {
+    set known [llength $base_cells]
+    collect_base_cells
+    note "Sizing pass $pass: [expr {[llength $base_cells] - $known}] more base cells on failing paths"
+  }
   set ranked {}
-  foreach inst $new_cells {
+  foreach inst [dict keys $choices] {
     set slack [output_slack $inst]
     if {$slack < 0} {
       lappend ranked [list $inst $slack]
@@ -143,9 +242,8 @@ for {set pass 1} {$pass <= $size_passes} {incr pass} {
     set inst [lindex $entry 0]
     set name [$inst getName]
     set kept [[$inst getMaster] getName]
-    regexp {^(sg13g2_[a-z0-9]+)_[0-9]+$} $kept -> function
     set best [list $worst $total]
-    foreach master [dict get $sizes $function] {
+    foreach master [dict get $choices $inst] {
       if {$master eq [[$inst getMaster] getName]} continue
       replace_cell $name $master
       lassign [setup_slack] trial_worst trial_total
@@ -158,6 +256,10 @@ for {set pass 1} {$pass <= $size_passes} {incr pass} {
     if {$kept ne [[$inst getMaster] getName]} {
       replace_cell $name $kept
     }
+    if {[lsearch -exact $base_cells $inst] >= 0} {
+      note [format "Base cell %s, output slack %.3f ns, of %s: %s" $name [lindex $entry 1] \
+        [join [dict get $choices $inst] " "] $kept]
+    }
     if {[lindex $best 1] > $total} {
       lassign $best worst total
       incr changed
@@ -165,17 +267,28 @@ for {set pass 1} {$pass <= $size_passes} {incr pass} {
   }
   note [format "Sizing pass %d: %d of %d cells changed, func setup worst %.3f ns, total %.1f ns" \
     $pass $changed [llength $ranked] $worst $total]
-  if {!$changed} break
+  if {!$changed && $pass > 1 && [llength $base_cells] == $known} break
 }
+set base_resized 0
 foreach inst $new_cells {
   if {[[$inst getMaster] getName] ne [lindex [dict get $places $inst] 0]} {
     lappend changes [list size [$inst getName] [[$inst getMaster] getName]]
     incr resized
   }
 }
-note "Resized: $resized new cells"
+foreach inst $base_cells {
+  if {[[$inst getMaster] getName] ne [lindex [dict get $places $inst] 0]} {
+    lappend changes [list base_size [$inst getName] [[$inst getMaster] getName]]
+    note "Base cell [$inst getName]: [lindex [dict get $places $inst] 0] -> [[$inst getMaster] getName]"
+    incr base_resized
+  }
+}
+note "Resized: $resized new cells, $base_resized base cells in place"
 
 # CHECKS
+report_to $out/worst_paths.txt {
+  report_checks -path_delay max -scenes slow -group_path_count 3 -fields {fanout capacitance slew} -digits 3
+}
 foreach mode {func shift} {
   read_constraints $mode
   foreach {corner check} {slow max fast max fast min slow min} {
