@@ -455,7 +455,7 @@ Flow
      - the same on the first round's database and extraction, for the nets that its reroute left over a limit
    * - route_split
      - flow/route_split.tcl
-     - a net still over a limit: loads with hold room behind a buffer near the driver, loads short of hold room on the driver; after reroute and extraction, a delay cell before each of those that fell under 0.05 ns of hold slack; reroute, antennas, extraction
+     - a driver still over a limit: loads with hold room behind a buffer near it, loads short of hold room left on it; after reroute and extraction, one or two delay cells before those that fell under 0.05 ns of hold slack; after another extraction, a buffer beside each load over the slew limit; reroute, antennas, extraction
    * - finish
      - flow/finish.tcl
      - fill, netlist, DEF, GDS of the split nets' database

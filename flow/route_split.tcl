@@ -25,6 +25,9 @@ set buffer_shares {0.0 0.1 0.2 0.3}          ;# of the way from the driver to th
 set delay_reaches {20.0 40.0 80.0 120.0 160.0} ;# um from the loads, in turn
 set delay_chain 2                            ;# delay cells in a row before the loads, at most
 set delay_setup 0.35                         ;# ns, setup slack a further delay cell needs over the room
+set slew_buffers_cells {sg13g2_buf_4 sg13g2_buf_2}
+set slew_reaches {20.0 40.0 60.0}            ;# um from a load over the slew limit
+set slew_setup 0.3                           ;# ns, setup slack a buffer before such a load needs over the room
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 10
@@ -214,10 +217,15 @@ proc reroute {label} {
     }
   }
   puts "SPLIT $label: [dict size $nets] nets to route again"
+  if {[dict size $nets] == 0} {
+    global_route -end_incremental
+    return 0
+  }
   global_route -end_incremental -congestion_report_file $::out/congestion_$label.rpt -allow_congestion -verbose
   global_connect
   detailed_route -droute_end_iter $::detail_iterations -output_drc $::out/drc.rpt -verbose 1
   set ::routed [placed_cells]
+  return 1
 }
 
 proc extract {} {
@@ -238,34 +246,49 @@ proc extract {} {
   read_extraction $::out
 }
 
-# NETS OVER THE LIMITS
-set file $out/violators.txt
-report_to $file {
-  report_check_types -max_slew -max_capacitance -violators
-}
-set channel [open $file]
-set text [read $channel]
-close $channel
-set split_nets {}
-foreach line [split $text \n] {
-  if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)\s*$} $line -> pin]} {
-    set slash [string last / $pin]
-    if {$slash < 0} continue                      ;# a port: its own buffer stands
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "route_split: no instance for the violating pin $pin"
-    }
-    set term [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$term eq "NULL" || [set net [$term getNet]] eq "NULL"} {
-      error "route_split: no net on the violating pin $pin"
-    }
-    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0 || [driver_of $net] eq "NULL"} continue
-    dict set split_nets [$net getName] $net
-  } elseif {[regexp {VIOLATED} $line]} {
-    error "route_split: unparsed violation line: $line"
+# PINS OVER THE LIMITS
+# The pins that the extracted timing finds over a slew or capacitance limit, ports left out, which keep their buffer
+proc violating_terms {file} {
+  report_to $file {
+    report_check_types -max_slew -max_capacitance -violators
   }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set block [ord::get_db_block]
+  set terms [dict create]
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)\s*$} $line -> pin]} {
+      set slash [string last / $pin]
+      if {$slash < 0} continue
+      set inst_name [string range $pin 0 [expr {$slash - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "route_split: no instance for the violating pin $pin"
+      }
+      set term [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$term eq "NULL" || [set net [$term getNet]] eq "NULL"} {
+        error "route_split: no net on the violating pin $pin"
+      }
+      if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0 || [driver_of $net] eq "NULL"} continue
+      dict set terms [term_name $term] $term
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "route_split: unparsed violation line: $line"
+    }
+  }
+  return [lmap name [lsort [dict keys $terms]] {dict get $terms $name}]
 }
-puts "SPLIT: [dict size $split_nets] signal nets over the slew or capacitance limit"
+# A driver over its limit has its net split; a load over the slew limit waits for the last step.
+set split_nets {}
+foreach term [violating_terms $out/violators.txt] {
+  if {![$term isOutputSignal]} continue
+  set net [$term getNet]
+  dict set split_nets [$net getName] $net
+}
+puts "SPLIT: [dict size $split_nets] signal nets whose driver is over the slew or capacitance limit"
 
 # SPLIT
 global_route -start_incremental
@@ -316,9 +339,10 @@ dict for {name net} $split_nets {
     [expr {[llength $far] + [llength $near]}]]
   dict set near_loads $name $near
 }
-reroute split
-extract
-report_modes $out split
+if {[reroute split]} {
+  extract
+  report_modes $out split
+}
 
 # DELAY CELLS
 # The loads of a split net whose hold slack fell under the target after the split go behind one delay cell near them,
@@ -384,9 +408,62 @@ dict for {name terms} $near_loads {
   }
 }
 puts "SPLIT: $delays delay cells"
-if {$delays > 0} {
-  reroute delay
+set changed [reroute delay]
+
+# LOADS OVER THE SLEW LIMIT
+# A reroute can take a long net's slew at a far load over its limit, as it did at an SRAM data input that the
+# split's reroute left 2 ps over. Such a load gets a buffer beside it, which delays it and so costs no hold, where
+# its setup slack keeps the setup room.
+if {$changed} {
+  extract
 }
+global_route -start_incremental
+set slew_loads {}
+foreach term [violating_terms $out/violators_after.txt] {
+  if {[$term isInputSignal]} {
+    lappend slew_loads $term
+  }
+}
+set slew_buffers 0
+if {[llength $slew_loads] > 0} {
+  set setups [worst_slacks $slew_loads slack_max]
+}
+foreach term $slew_loads {
+  set setup [dict get $setups $term]
+  lassign [term_xy $term] x y
+  # A macro's pin lies on its edge, inside the halo where no row is: the search starts one row beyond the halo.
+  set inst [$term getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set outline [$inst getBBox]
+    if {$y >= ([$outline yMin] + [$outline yMax]) / 2.0 / $dbu} {
+      set y [expr {[$outline yMax] / double($dbu) + $macro_halo + $row_height}]
+    } else {
+      set y [expr {[$outline yMin] / double($dbu) - $macro_halo - 2 * $row_height}]
+    }
+  }
+  if {$setup < $setup_room + $slew_setup} {
+    puts [format "SPLIT load %s over the slew limit left, setup %.3f ns" [term_name $term] $setup]
+    continue
+  }
+  set site {}
+  foreach reach $slew_reaches {
+    foreach cell $slew_buffers_cells {
+      set site [free_site [[ord::get_db] findMaster $cell] $x $y $reach]
+      if {$site ne ""} break
+    }
+    if {$site ne ""} break
+  }
+  if {$site eq ""} {
+    puts [format "SPLIT load %s over the slew limit left, no free site near %.1f %.1f um" [term_name $term] $x $y]
+    continue
+  }
+  set buffer [insert_placed [$term getNet] [list $term] $cell $site]
+  puts [format "SPLIT load %s over the slew limit behind %s (%s), setup %.3f ns before" [term_name $term] \
+    [$buffer getName] $cell $setup]
+  incr slew_buffers
+}
+puts "SPLIT: $slew_buffers buffers before loads over the slew limit"
+reroute slew
 
 # ANTENNAS
 unset_dont_use $antenna_diode

@@ -208,3 +208,31 @@ The finished database of the second round was signed off in the build folder wit
    scan shift, reset, floorplan pass
 
 The clock report fails on the spread alone (0.985 ns at the slow corner and 0.496 ns at fast, against 0.346 ns). Its late tail is lane 3's gated tree, whose leaf buffers in the center band hang on branch buffers in the lane channel across the length SRAM row (physical design note, section Clock tree).
+
+Split nets
+----------
+
+``flow/route_split.tcl`` (stage ``route_split``, between ``route_eco_2`` and ``finish``) takes the nets that are still over a slew or capacitance limit after the two routed ECO rounds. On the database of ff6f1d8 that was ``accumulate_clear`` alone, with seven loads:
+
+::
+
+   load                 place (um)      hold slack (ns)   setup slack, func (ns)
+   hold23033/A          1490, 508       0.073             4.877
+   place19130/A         1502, 500       0.107             3.847
+   place19125/A         1450, 512       0.141             0.539
+   place19133/A         1419, 259       0.845             2.441
+   _54482_/A            1184, 466       0.915             0.349
+   place19143/A         1141, 251       0.830             1.567
+   ANTENNA_92/A         1141, 246       -                 -
+
+The driver sits among its three hold buffers, and the 379 fF come from the wire to the four far loads, 250 to 600 um away. The stage keeps the loads with less than 0.25 ns of hold slack on the driver and puts the others behind a buffer near it, on the nearest free stretch within 30 um of the driver or of a point up to 30% of the way to the far loads. The split nets are then routed and extracted in the same session. The loads that fell under 0.05 ns of hold slack go behind one delay cell near them, which takes the next larger size and then a second cell in front of it, while they stay short and their setup slack keeps 0.15 ns of room.
+
+Three scratch trials on the route_eco_2 database of ff6f1d8 at four threads (runs route_split_trial_1 to _3):
+
+- In the first, no buffer found a free stretch within 30 um of the driver.
+- In the second, a ``buf_2`` at 1449, 484 um took the four far loads, and after extraction the three loads on the driver read -0.234, -0.214 and -0.201 ns of hold. The faster driver had taken 0.31 to 0.34 ns from each. Each load then looked for a delay cell site of its own within 80 um, and only the first found one.
+- In the third, one delay cell served all three. The nearest stretch lay 80 um away at 1484, 586 um. ``dlygate4sd3_1`` left -0.005 ns before routing and a ``dlygate4sd1_1`` in front of it +0.087 ns, with setup at 1.538 ns. After the reroute and extraction, func setup was +0.020 ns, shift +0.238 ns and hold +0.016 ns at the fast corner in both modes, with 0 router markers and 0 antenna nets. No pin was over its capacitance limit. Lane 1's slope SRAM ``A_DIN[10]`` read 0.60 ns of slew against 0.60 at the slow corner, shown as -0.00, and was not over it before the stage. Its net was not among the nets whose wires the stage destroyed, so the cause was not found: the detailed router may have taken a neighbouring wire again, or a new wire adds coupling to it.
+
+The split moved the far wire off the driver, and setup at ``place19125`` rose from 0.539 to 2.127 ns before the delay cells. So the hold loss was the only cost of a split, and the delay cells have room for it.
+
+The stage as committed in d62b20a ran in the build folder at eight threads with the same result as the third trial (func setup +0.020 ns, hold +0.016 ns). Sign-off's timing and electrical checks on the finished database (``--only parasitics,slack,electrical,clocks``, run split_check_d62b20a) passed slack and clocks and left one pin open: lane 1's slope SRAM ``A_DIN[10]`` at 0.5974 ns of slew against 0.5952 at the slow corner, in both modes. Its net, ``net18701``, runs 540 um from ``place18701``, a ``buf_4`` in the center band, down to the lane channel, with 0.25 pF; the SRAM pin is its far end, and its setup slack is 5.7 ns. The stage therefore got a last step: after the delay cells' reroute it extracts again, and each load pin then over the slew limit gets a buffer beside it (``buf_4`` or ``buf_2`` within 60 um), where its setup slack keeps 0.45 ns. Such a buffer delays the load, so it costs no hold. A driver over its limit is still split, and a load over the slew limit is left to this step.

@@ -65,3 +65,8 @@ route_eco_2_b45a6ba,working tree after 2e018e4,6,"second round of the routed ECO
 signoff_2e018e4,2e018e4,6,sign-off of the build with the first round of the routed ECO (base),0.024,0.000,0.017,0,0 (DRC and router),894320,41517,"signoff run -j 8 --record in the build folder, then the project's scripts of make base_signoff (75 min for the command beside the second round's runs in a copy of the build); SIGNOFF FAIL: 26 passed; slack and clocks failed only because nothing failed under their pending rows any more; electrical open on 4 pins (upper_pair_sum[31] slew 2.519 ns against 2.507, accumulate_clear 379 fF against 300, lane 3 slope SRAM A_DOUT[0] 66.7 fF against 64); power 86.24 mW; idle power 0.1213; scan shift, reset check and floorplan check pass; the clock report failed because its script already read the second round's extraction"
 eco_a_ff6f1d8_patch,ff6f1d8,6,"ECO A on the finished base of ff6f1d8 (make eco_a_layout, ECO_THREADS=4), stopped in its antenna round",-1.186,-28.4,0.000,,,,41909,"patch.txt: 397 endpoints changed (6 added), 337 cells added (3 flops), 32 base cells removed, 287 pins moved, 345 new cells with the repair's buffers, 14 base cells moved, 533 nets rerouted; extracted after the patch's route func setup -2.099 ns (TNS -57.5 ns), hold -0.000 ns at the fast corner; size.tcl resized 24 new cells, estimate -1.186 ns (TNS -28.4 ns), shift +0.229 ns; reroute done; stopped in eco/antennas.tcl, so finish, timing, the cell count and scan shift did not run (the figures are the sizing step's estimate, not sign-off's)"
 signoff_ff6f1d8,ff6f1d8,6,sign-off of the build of b45a6ba finished by both rounds of the routed ECO (base),0.020,0.000,0.017,0,0 (DRC and router),894341,41517,"signoff run -j 8 --record in the build folder, 75 min beside the eco_a patch at four threads; SIGNOFF OPEN: 28 passed, electrical open on one pin (accumulate_clear Q 379.3 / 341.5 / 303.9 fF against 300 at slow / typical / fast, both modes), record writes 19 figures to runs/signoff.csv; shift +0.239 ns (recovery); clock pin slew worst 113 ps at typical; port skew met; power 86.24 mW; IR 0.07% VDD and 0.12% VSS; DRC 0 (862 rules), LVS clean; the project's scripts ran on the same database beside it: scan shift, reset check, floorplan check and idle power (0.1213) pass, the clock report fails on the spread (0.985 ns slow, 0.496 ns fast, against 0.346)"
+route_split_trial_1,working tree after 3209810,6,"split-net stage (flow/route_split.tcl) on the route_eco_2 database of ff6f1d8, scratch session at four threads: buffer only within 30 um of the driver",,,,,,,41517,"accumulate_clear: the three hold buffers beside the driver (hold 0.073 to 0.141 ns) stay on it and the four far loads (hold 0.83 to 0.92 ns) would go behind a buffer; no free stretch within 30 um of the driver, nothing changed; stopped"
+route_split_trial_2,working tree after 3209810,6,"split-net stage as _1, buffer search also 10 to 30% of the way to the far loads; a delay cell per short load within 80 um",,,-0.234,,,,41517,"buf_2 at 1449.1 484 um takes 4 of 7 loads; after the split's reroute and extraction the three loads on the driver read -0.234 -0.214 -0.201 ns of hold (func and shift) and their setup rose (place19125 0.539 to 2.127 ns); one dlygate4sd3_1 site found for hold23033, none for the other two within 80 um; stopped before the second reroute"
+route_split_trial_3,working tree after 3209810,6,"split-net stage as committed in d62b20a: one delay cell chain before all short loads, search up to 160 um",0.020,0.000,0.016,,0 markers and 0 antenna nets,,41517,"buf_2 for the far loads; dlygate4sd3_1 then dlygate4sd1_1 in front of it at 1484 586 um (80 um from the loads), hold +0.087 ns and setup 1.538 ns before routing; after reroute and extraction func setup +0.020 ns, shift +0.238 ns, hold +0.016 ns at the fast corner in both modes; no capacitance violation; lane 1 slope SRAM A_DIN[10] slew 0.60 ns against 0.60 (-0.00) at the slow corner, not over before; 3 cells new; 33 min at four threads"
+eco_a_size_trial,d095e61,6,"eco/size.tcl and eco/reroute.tcl of d095e61 on eco_a's patched route of the finished base of ff6f1d8 (scratch, four threads)",-0.914,-8.3,0.000,,,,,"base logic cells on the 400 worst failing endpoints may take a larger size that fits in place, collected again each pass; 69 then 19 more candidates; 32 new cells and 13 base cells resized (place17781 buf_1 to buf_2, route_eco_buffer_23088 buf_2 to buf_8, nand2_1 to nand2_2 and others), estimate -0.914 ns (TNS -8.3 ns) against -1.186 ns (-28.4 ns) with new cells only; reroute legalized only the new cells and kept the base cells in place; the worst path is now lane 1's probe[87] through the base o21ai_1 _48053_ (84 fF, 1.04 ns, no larger size in the kit) into five new gates before selected_length[82]"
+split_check_d62b20a,d62b20a,6,"signoff run --only parasitics,slack,electrical,clocks -j 4 on the build folder's finish after route_split of d62b20a (eight threads)",0.020,0.000,0.016,,,,41517,"SIGNOFF PARTIAL: parasitics, slack and clocks pass (setup +0.019766 ns, hold +0.016417 ns); electrical open on one pin, lane 1 slope SRAM A_DIN[10] slew 0.5974 ns against 0.5952 at the slow corner in func and shift (net18701 from place18701 buf_4, 540 um, 0.25 pF, setup slack 5.72 ns); accumulate_clear no longer over its capacitance limit; 16 min"
