@@ -158,7 +158,7 @@ proc capture_clocks {sram} {
       lappend clocks $clock
     }
   }
-  return [lsort -unique $clocks]
+  return [by_name $clocks]
 }
 
 proc net_name {pins} {
@@ -194,6 +194,15 @@ proc move_beside {gate register} {
   $gate setLocation [expr {$x + [[$register getMaster] getWidth]}] $y
 }
 
+# Objects by full name, once each. Sorting the timer's handles would order them by address, which differs between runs.
+proc by_name {objects} {
+  set named [dict create]
+  foreach object $objects {
+    dict set named [get_full_name $object] $object
+  }
+  return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
+}
+
 proc plain_name {object} {
   return [string map {. _ [ {} ] {} \\ {}} [get_full_name $object]]
 }
@@ -212,7 +221,7 @@ proc split_gated_net {gate} {
   }
   set location [pin_xy [pin_of $gate GCLK]]
   set roots {}
-  foreach sram [lsort -unique [lmap pin $loads {expr {[is_macro $pin] ? [$pin instance] : [continue]}}]] {
+  foreach sram [by_name [lmap pin $loads {expr {[is_macro $pin] ? [$pin instance] : [continue]}}]] {
     set sram_clock [pin_of $sram A_CLK]
     set branch [concat [list $sram_clock] [capture_clocks $sram]]
     if {[llength [subtract $branch $loads]]} {
@@ -269,7 +278,7 @@ proc port_reaches {register} {
 proc build_trunk {port} {
   set root_net [get_nets $port]
   set loads [loads_of $root_net]
-  set gates [lsort -unique [lmap pin $loads {expr {[cell_of $pin] eq "sg13g2_slgcp_1" ? [$pin instance] : [continue]}}]]
+  set gates [by_name [lmap pin $loads {expr {[cell_of $pin] eq "sg13g2_slgcp_1" ? [$pin instance] : [continue]}}]]
 
   set gate_units {}
   set grouped {}

@@ -70,3 +70,4 @@ route_split_trial_2,working tree after 3209810,6,"split-net stage as _1, buffer 
 route_split_trial_3,working tree after 3209810,6,"split-net stage as committed in d62b20a: one delay cell chain before all short loads, search up to 160 um",0.020,0.000,0.016,,0 markers and 0 antenna nets,,41517,"buf_2 for the far loads; dlygate4sd3_1 then dlygate4sd1_1 in front of it at 1484 586 um (80 um from the loads), hold +0.087 ns and setup 1.538 ns before routing; after reroute and extraction func setup +0.020 ns, shift +0.238 ns, hold +0.016 ns at the fast corner in both modes; no capacitance violation; lane 1 slope SRAM A_DIN[10] slew 0.60 ns against 0.60 (-0.00) at the slow corner, not over before; 3 cells new; 33 min at four threads"
 eco_a_size_trial,d095e61,6,"eco/size.tcl and eco/reroute.tcl of d095e61 on eco_a's patched route of the finished base of ff6f1d8 (scratch, four threads)",-0.914,-8.3,0.000,,,,,"base logic cells on the 400 worst failing endpoints may take a larger size that fits in place, collected again each pass; 69 then 19 more candidates; 32 new cells and 13 base cells resized (place17781 buf_1 to buf_2, route_eco_buffer_23088 buf_2 to buf_8, nand2_1 to nand2_2 and others), estimate -0.914 ns (TNS -8.3 ns) against -1.186 ns (-28.4 ns) with new cells only; reroute legalized only the new cells and kept the base cells in place; the worst path is now lane 1's probe[87] through the base o21ai_1 _48053_ (84 fF, 1.04 ns, no larger size in the kit) into five new gates before selected_length[82]"
 split_check_d62b20a,d62b20a,6,"signoff run --only parasitics,slack,electrical,clocks -j 4 on the build folder's finish after route_split of d62b20a (eight threads)",0.020,0.000,0.016,,,,41517,"SIGNOFF PARTIAL: parasitics, slack and clocks pass (setup +0.019766 ns, hold +0.016417 ns); electrical open on one pin, lane 1 slope SRAM A_DIN[10] slew 0.5974 ns against 0.5952 at the slow corner in func and shift (net18701 from place18701 buf_4, 540 um, 0.25 pF, setup slack 5.72 ns); accumulate_clear no longer over its capacitance limit; 16 min"
+route_split_trial_4,1671687,6,"split-net stage as committed in 1671687 on the route_eco_2 database of ff6f1d8, scratch session at four threads",0.020,0.000,0.016,,0 markers and 0 antenna nets,,41517,"as route_split_trial_3, then extraction and a buf_2 at 1187.0 260.8 um before lane 1's slope SRAM A_DIN[10] (setup 5.723 ns before); after the last reroute and extraction no pin over a slew or capacitance limit in the stage's report, func setup +0.020 ns, shift +0.238 ns, hold +0.016 ns at the fast corner in both modes; 4 cells new; 48 min at four threads"
