@@ -627,6 +627,29 @@ Sign-off ran in full on each revision (runs signoff_eco_a and signoff_eco_b, ``-
 
 eco_a's sign-off run named its power workload by the base's run name, which the revision's plusargs do not give, so power and IR stopped with a configuration error. They were run again with the corrected name and ``--record`` (run signoff_eco_a_record), which also wrote the revision's first row in runs/signoff.csv. There power and IR passed, at 86.75 mW for the workload (SRAMs 30.83 mW, clock network 22.86 mW) and 0.121% (1.45 mV) of static drop. The project's own checks on eco_a's views gave an idle power ratio of 0.1205 (6.645 mW idle, 55.130 mW at load) and a clock report that fails the base's spread target as the base does (1.105 ns at the slow corner, 0.521 ns at fast), with every leaf within the fanout limit of 8. On eco_b the same checks gave 0.1217 (6.723 mW idle, 55.233 mW at load) and a spread of 1.104 and 0.521 ns, and its power and IR passed at 86.85 mW and 0.121%.
 
+On the base of the build folder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+eco_a was laid out again on the build folder's finished base after the split-net stage of d62b20a (setup +0.020 ns, hold +0.016 ns), with the scripts of d095e61, which also size base cells in place (run eco_a_d095e61):
+
+.. code-block:: text
+
+   eco_a  Patch: 342 cells added (3 flops), 32 base cells removed, 287 pins moved
+   eco_a  Repair: 352 new cells with the repair's buffers, 0 base cells resized
+   eco_a  Moved base cells: 14
+   eco_a  Before sizing: func setup worst -2.778 ns, total -207.1 ns, hold at the fast corner 0.018 ns
+   eco_a  Sizing pass 2: 11 of 78 cells changed, func setup worst -1.126 ns, total -21.0 ns
+   eco_a  Resized: 27 new cells, 16 base cells in place
+   eco_a  Antenna diodes added: 13
+   eco_a  func  slow setup worst  -0.891 ns, total   -13.910 ns     (extracted, finished database)
+   eco_a  func  fast hold  worst   0.013 ns
+   eco_a  shift slow setup worst   0.223 ns
+   eco_a  Cells: 365 added, 32 removed, 14 moved, 16 resized
+   eco_a  count_cells: 379 cells added or moved, over the limit of 300
+   eco_a  SCAN_SHIFT PASS
+
+Against the old base (-3.099 ns at sign-off, 399 cells), the miss is smaller, because this base meets setup and the sizing now takes base cells. It is still the lane path through the new select gates. The count stays over the limit: the patch itself adds 342 cells, 13 antenna diodes come on top, and 14 base cells move aside for the new flops.
+
 Where eco_b goes wrong
 ~~~~~~~~~~~~~~~~~~~~~~
 

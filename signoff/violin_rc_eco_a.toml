@@ -121,15 +121,13 @@ except = [
   # new flops, each on an existing clock leaf
   "cfg_keep_short$_DFFE_PN0P_", "u_register_file.hold_keep_short$_DFF_P_",
   "u_register_file.u_register_port.control_keep_short$_DFFE_PN0P_",
-  # gates that the patch left without loads, removed (eco_a on the base of 28f4530, scripts of c516cd8)
+  # gates that the patch left without loads, removed (eco_a on the build folder's finished base after route_split of d62b20a)
   "_62852_", "_62853_", "_62854_", "_62855_", "_62862_", "_62863_", "_62864_", "_62865_", "_64322_", "_64327_",
   "_64332_", "_64337_", "_64674_", "_64676_", "_64773_", "_64774_", "_64775_", "_64776_", "_64783_", "_64784_",
   "_64785_", "_64786_", "_66705_", "_66706_", "_66707_", "_66708_", "_68595_", "_68597_", "_68598_", "_68599_",
   "_71083_", "place14359",
   # cells moved aside where a new flop found no free row space near a leaf, or beside new antenna diodes
-  "_49101_", "_58921_", "_58931_", "_61285_", "_70475_", "_70671_", "_70742_", "_70796_", "_70827_", "_70972_",
-  "_70973_", "_70983_", "_71915_", "_71916_", "_71918_", "_72333_", "_73306_", "_73314_", "_74889_", "_75043_",
-  "_75088_", "_75381_", "_75392_", "_75571_", "_75574_", "_75577_", "_91043_", "hold21180", "place15579",
-  "place19156", "place19930", "place20087", "place20088"
+  "_71838_", "_75037_", "_75043_", "_75088_", "_75159_", "_75381_", "_75568_", "_75570_", "_75574_", "_75575_",
+  "_75577_", "hold20888", "place14640", "wire21629"
 ]
 reason = "ECO A adds three flops to existing clock leaves and removes the gates that its patch leaves without loads. Where no row had room for a new flop near its leaf, or for an antenna diode, the base cells near it moved aside."
