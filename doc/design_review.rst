@@ -137,6 +137,16 @@ The findings R1 to R13 come from the review of the plan before design work, made
      - high
      - The capacitance per layer is fitted to the block's own extraction (``scripts/fit_wire_rc.py``, generated ``flow/wire_rc.tcl``) and the estimates from the clock tree's database on take it, with the platform's resistances. The placement and the clock tree keep the platform's values, since with the fitted values there the first global route overflowed by 2,250 (run signoff_clean_0df30d1).
      - runs route_b45a6ba and route_trial_platform_rc: extracted func setup after the detailed route -1.077 ns (TNS -1.094 ns) against -2.816 ns (TNS -233.2 ns) from the same clock-tree database with the platform's values; -0.021 ns on one endpoint after the routed repair, and met after the routed ECO (L1).
+   * - L8
+     - The clock tree stage did not repeat. From an identical placement with equal stage stamps, the clean rebuild of 3209810 created and named its clock roots in another order than the build folder (the ``CTS-0001`` lines differ), because ``flow/cts.tcl`` sorted clock gates and SRAMs by the timer's object handles, whose text follows memory addresses. Every later stage differed, and the routed repair read -1.170 ns of func setup where the build folder's read -0.021 ns.
+     - high
+     - The stage takes the gates, the SRAMs and the capture clocks in name order (607165f).
+     - run cts_trial_name_order: two runs byte-identical; the chain after the tree has not been rebuilt with it (open, pending row violin_rc:slack)
+   * - L9
+     - The routed repair can make setup worse. In the clean rebuild of 3209810 the detailed route read -0.011 ns and the repaired database -1.170 ns (TNS -20.6 ns): ``repair_design`` built a chain of ``buf_1`` fanout buffers on lane 2's ``readout_select[1]`` (``fanout23311`` at 0.20 pF, 1.25 ns of slew), sized in a session that times new nets without wires.
+     - high
+     - None yet. Candidates: no ``buf_1`` or ``buf_2`` for the repair's new buffers, and keeping the input database where the repaired one reads worse.
+     - open (run signoff_clean_3209810)
    * - E1
      - (ECO A, reviewed like the plan) The former patch kept point 0 only on the hull, so a short point 0 off the hull was still cut to zero length wherever the threshold kept no point. In bench ``eco_a_off_hull``, whose 299 short blocks all have point 0 off the hull, update 0 then ends at THRESHOLD 0xEF22 in place of 0xEF2C. Keeping point 0 wherever no point is kept is not enough either. When both coarse points remove no distortion, the hull can start at a fine point shorter than point 0 (L0 = 12, L2 = 5). That block takes 5 bytes at thresholds up to the slope of point 2 and 12 bytes above it. L(t) then rises with t, the over flags of a pass no longer run 1 to 0, and the next interval (R13) is wrong. With point 0 kept only where nothing is kept, update 1 of ``eco_a_off_hull`` ends at 0xEF2D in place of 0xEF2E.
      - high

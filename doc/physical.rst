@@ -495,3 +495,7 @@ A trial that moved each lane's cells back into its channel after global placemen
 The fourth pass fits the wire capacitance per layer to the block's own extraction (Metal5 0.204 fF/um against the platform's 0.086) and gives it to the estimates from the clock tree's database on, while placement and the clock tree keep the platform's values, with which their repairs leave the spine routable. From the same clock-tree database, the detailed route then reads -1.077 ns of functional setup with extracted parasitics on two endpoints, against -2.816 ns on many with the platform's values, and the routed repair leaves -0.021 ns on one endpoint, an ``xor2_1`` on a 0.22 pF net (run record Timing closure, fourth pass). The same build buffers the scan ports and hangs the intake's engine enable register on its band's ungated root, and its sign-off no longer shows either among the electrical and clock misses.
 
 The routed ECO stage then takes the repaired database in two rounds. It buffers each net that the extraction finds over a slew or capacitance limit on the nearest free stretch of a row, with no cell of the repaired database moved, and gives the register clock pins far from their leaf a leaf of their own. Sign-off of the finished database of ff6f1d8 reads func setup +0.020 ns and hold +0.017 ns, every clock pin within its slew limit, and one pin over its capacitance limit, the output of ``accumulate_clear``, whose loads include a scan hop with no hold to spare (run record Timing closure, fourth pass).
+
+The split-net stage then takes each driver still over a limit: its loads with hold room go behind a buffer near it, and the hold buffers left on the faster driver get one or two delay cells, judged on the split nets' extraction. After one more extraction a load over the slew limit gets a buffer beside it. On the build folder this ended the capacitance miss of ``accumulate_clear`` with func setup +0.020 ns and hold +0.016 ns (run record Timing closure, fourth pass, section Split nets).
+
+A clean rebuild of 3209810 showed that the clock tree stage did not repeat: it took clock gates and SRAMs in the order of the timer's object handles, which follows their memory addresses, so the same placement gave roots in another order and another tree. That rebuild's routed repair read -1.170 ns of func setup against -0.021 ns in the build folder (run record Clean rebuild and sign-off, second rebuild). The stage now takes them in name order, and two runs gave byte-identical databases; the chain has not been run through with it.

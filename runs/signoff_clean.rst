@@ -121,3 +121,45 @@ The electrical check has an item that the earlier runs did not show: 14 scan por
 The project's own scripts gave these verdicts: the four-state reset check passed (no control output unknown in 2,475 samples over 400 core cycles after reset), the floorplan check passed every rule, the scan shift passed on all eight chains, and the clock report failed on the ``clk_core`` spread at both corners, which stands in the pending row clock_spread. Idle power passed with a ratio of 0.1211 (6.614 mW idle against 54.612 mW at load in standard cells, typical corner, extracted). The whole target took 4 h 20 min, with at most 5.5 GB resident, and make ended with an error because the sign-off and the clock report had failed.
 
 The pictures of the floorplan, the placement, the congestion after placement and after routing, and the finished layout in doc/images are of this rebuild, written by ``make doc_images`` with its build folder as ``FLOW_BUILD``. The rebuild confirms the picture of the earlier runs. Its worst path is the same lane 1 path from ``read_slopes[16]`` to ``selected_length``, and the misses come from the lanes split across their SRAM rows (run records Timing closure, second and third routed pass).
+
+Second rebuild: 3209810
+-----------------------
+
+The second clean rebuild cloned 3209810 into an empty folder with ``build/`` pointing at an empty scratch folder and ran ``make route_eco THREADS=8`` (run signoff_clean_3209810). While it ran, the split-net stage was written and committed (1671687). The clone was then brought to 1671687 and ran ``make base_signoff THREADS=8``. The stage stamps showed every stage up to ``route_eco_2`` unchanged, so make went on from ``route_split``; the result equals that of a clean checkout of 1671687 as far as the stages repeat. The runs of the revisions were not part of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - finished
+     - minutes
+   * - synthesis to clock tree
+     - 21:12
+     - 17
+   * - global route
+     - 22:08
+     - 56
+   * - detailed route
+     - 23:42
+     - 94
+   * - routed repair
+     - 00:05
+     - 23
+   * - routed ECO, two rounds
+     - 00:37
+     - 32
+
+Synthesis, scan, floorplan, global placement and placement gave byte-identical databases to those of the build folder. The clock tree stage did not: the same inputs, with equal stamps, gave clock roots created and named in another order (the ``CTS-0001`` line lists them), and every database after it differs. ``flow/cts.tcl`` sorted the clock gates and SRAMs with ``lsort -unique`` on the timer's object handles, whose text follows their memory addresses. Its timing after the tree read the same (-0.182 ns), but the routes that follow are another draw:
+
+::
+
+   stage          build folder (b45a6ba)      clean rebuild (3209810)
+                  func setup    hold fast     func setup    hold fast
+   route          -1.077 ns     -0.162 ns     -0.011 ns     -0.226 ns
+   route_repair   -0.021 ns     +0.026 ns     -1.170 ns     +0.027 ns
+   route_eco      +0.024 ns     +0.017 ns     -1.190 ns     -0.016 ns
+   route_eco_2    +0.020 ns     +0.017 ns     -1.190 ns     -0.017 ns
+
+The clean rebuild's detailed route came out better than the build folder's, and its routed repair made setup worse by 1.16 ns (TNS -20.6 ns). The repair's worst path, from lane 2's ``readout_select[1]`` to ``upper_pair_sum[74]``, runs through a chain of ``buf_1`` fanout buffers that ``repair_design`` made in that session (``fanout23311`` drives 0.20 pF at 1.25 ns of slew and 0.94 ns of delay). The session times new nets without wires, because only the old nets carry extracted parasitics, so the repair sized those buffers for pin loads alone, and the extraction after its reroute found the wire.
+
+``flow/cts.tcl`` now takes the gates, the SRAMs and the capture clocks in name order (607165f). Two runs of the stage on the build folder's placement at four threads gave byte-identical databases and the same ``CTS-0001`` line. The chain has not been rebuilt with it.

@@ -4,23 +4,27 @@ Violin-RC is the rate controller and codestream builder of an HTJ2K (JPEG 2000 P
 
 ![finished layout](doc/images/layout.png)
 
-The design is not signed off. The build of b45a6ba, from an empty build folder at eight threads, was taken on from its routed repair by the routed ECO stage of ff6f1d8 in two rounds (runs route_eco_b45a6ba_7 and route_eco_2_b45a6ba, run record Timing closure, fourth pass). Sign-off of that finished database in the build folder, with `--record`, ended SIGNOFF OPEN with 28 checks passed and electrical open under its pending row (run signoff_ff6f1d8). Setup is met in both modes at every corner (func +0.020 ns at the slow corner), hold is met (+0.017 ns at the fast corner), and every clock pin is within its slew limit. One pin stays over its Liberty capacitance limit: the output of `u_window.accumulate_clear` drives 379 fF against 300, and every fix tried so far took hold from the hold-padded loads behind it (signoff/pending). The project's clock report fails on the spread of the core clock's arrivals (0.985 ns against 0.346 ns at the slow corner), whose late tail is lane 3's gated tree across its length SRAM row. Idle power, IR drop, DRC, LVS, antenna, scan shift, the reset check and the function checks pass.
+The design is not signed off.
 
-The two rounds ran as OpenROAD commands in a copy of the build folder, while sign-off read the first round's finished database, and their databases came back into the build folder under the stamps that make writes for them. `make finish base_views` and the commands of `make base_signoff` then ran there. No single `make signoff` from a clean checkout has run, and the revisions eco_a and eco_b are not signed off on this base (section ECO revisions below).
+The build folder holds the build of b45a6ba, from an empty folder at eight threads, taken on from its routed repair by the two rounds of the routed ECO stage of ff6f1d8 and the split-net stage of d62b20a (runs route_eco_b45a6ba_7, route_eco_2_b45a6ba and split_check_d62b20a). The split-net stage gives the loads of `u_window.accumulate_clear` that have hold room a buffer of their own and puts two delay cells before the hold buffers left on the driver, which ends that pin's capacitance miss (379 fF against 300 before). Sign-off's timing checks on that finished database pass slack and clocks (func setup +0.020 ns at the slow corner, hold +0.016 ns at the fast corner) and leave electrical open on one pin: lane 1's slope SRAM input `A_DIN[10]`, 0.5974 ns of slew against 0.5952, which the split's reroute pushed over. The stage of 1671687 puts a buffer before such a load and cleared the pin in a trial on the same database at four threads (route_split_trial_4); the build folder was not finished again with it, because the revisions' layouts were running on it. No full sign-off of this database has run.
+
+A clean rebuild from a checkout of 3209810 (run signoff_clean_3209810, from the split-net stage on with the scripts of 1671687) gives a different clock tree from the same placement: the tree stage named and built its roots in the order of the timer's object handles, which follows memory addresses. Its routed repair read -1.170 ns of func setup where the build folder's read -0.021 ns, and after the routed ECO rounds it reads -1.190 ns (TNS -20.8 ns) and -0.017 ns of hold. The split-net stage took its capacitance miss on `accumulate_clear` and four far SRAM loads, but found no site for `net17781` (`place17781`, 331 fF). Its sign-off, partial when this was committed, fails slack (setup -1.189 ns on 42 endpoints, hold -0.017 ns on 3, shift recovery -0.232 ns on 7) and leaves electrical open on two pins. The routed repair made setup 1.16 ns worse there: its `repair_design` built `buf_1` fanout chains on new nets that the session times without wires (run record Clean rebuild and sign-off, section Second rebuild). The tree stage now takes its objects in name order (607165f), and two runs of it gave byte-identical databases, but no build has run through the chain with it. Until one does, the closure of the build folder is one draw of the tree, not a property of the flow.
+
+The project's clock report fails on the spread of the core clock's arrivals (0.985 ns against 0.346 ns at the slow corner on the build folder's database), whose late tail is lane 3's gated tree across its length SRAM row. Idle power, IR drop, DRC, LVS, antenna, scan shift, the reset check and the function checks passed on the build folder's database of ff6f1d8 (run signoff_ff6f1d8). One `make signoff` from a clean checkout has not run to the end with the revisions: the chain takes about four hours to the finished base, and the revisions about three more.
 
 ## Targets
 
-Figures come from the build of b45a6ba finished by the routed ECO of ff6f1d8 (runs/runs.csv row signoff_ff6f1d8): the sign-off command on the finished database and the project's own scripts after it, unless the run column names another.
+Figures come from the build folder (build of b45a6ba). Slack, clocks and electrical are sign-off's checks on its finished database after the split-net stage of d62b20a (runs/runs.csv row split_check_d62b20a); the other rows come from the full sign-off and the project's scripts on its finished database of ff6f1d8, before that stage added four cells (row signoff_ff6f1d8), unless the run column names another. The clean rebuild's figures are in the paragraph above and in runs/signoff_clean.rst.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup | 133 MHz (7.5 ns), slow corner, 0.23 ns uncertainty, 5% OCV | func +0.020 ns on 14,332 endpoints and shift +2.614 ns at the slow corner; typical +1.646 ns, fast +2.183 ns (func); no endpoint fails | sign-off slack | met |
+| core clock, setup | 133 MHz (7.5 ns), slow corner, 0.23 ns uncertainty, 5% OCV | func +0.020 ns on 14,332 endpoints and shift +2.614 ns at the slow corner; typical +1.646 ns, fast +2.183 ns (func); no endpoint fails (signoff_ff6f1d8; +0.020 ns again after the split, split_check_d62b20a) | sign-off slack | met |
 | recovery | same | met in both modes through the reset tree of flow/reset_tree.tcl (worst +0.239 ns, shift, slow corner) | sign-off slack | met |
-| hold | 0.05 ns uncertainty, every corner | met in both modes (+0.017 ns at the fast corner) | sign-off slack | met |
+| hold | 0.05 ns uncertainty, every corner | met in both modes (+0.016 ns at the fast corner after the split, +0.017 ns before) | sign-off slack (split_check_d62b20a) | met |
 | clock pin slew | 150 ps at the typical corner | met on all 6,513 pins; lane 3's `commit_block[40]` and `[44]` have a leaf buffer of their own on their side of the length SRAM row, and `drain_count[8]` hangs on the leaf beside it | sign-off clocks | met |
 | port skew | registers on port paths within 300 ps of the mean arrival | met; `u_block_path.u_intake.engine_enable` now hangs on its band's ungated root | sign-off clocks | met |
 | clock spread | 0.346 ns, 1st to 99th percentile of `clk_core` arrivals (physical design note) | 0.985 ns slow, 0.496 ns fast; insertion 2.283 ns slow, 1.013 ns fast; `clk_reg` 0.169 ns; the late tail is lane 3's gated tree, whose center-band leaves hang on branch buffers across the length SRAM row | `scripts/clock_report.tcl` | open |
-| electrical | Liberty slew and capacitance, fanout 8 | one pin over: `u_window.accumulate_clear` Q drives 379, 341 and 304 fF against 300 at the slow, typical and fast corners; every slew limit met; every scan port has its buffer | sign-off electrical | open |
+| electrical | Liberty slew and capacitance, fanout 8 | one pin over: lane 1's slope SRAM `A_DIN[10]`, 0.5974 ns against 0.5952 at the slow corner in both modes, after the split's reroute; `u_window.accumulate_clear` within its limit since the split (379 fF before); the stage of 1671687 clears `A_DIN[10]` in a trial (route_split_trial_4) | sign-off electrical (split_check_d62b20a) | open |
 | register port and scan shift | 25 MHz, asynchronous to the core clock | constrained and excepted as specified | sign-off sdc, constrained, exceptions | met |
 | port budgets | records 2.8 ns, segments 4.1 in / 3.8 out, codestream 3.0, register port 18 | in the SDC from the mean clock arrival | sign-off sdc | met |
 | update cycles | 1,800 at most | 1,680 (THRESHOLDS 6) | bench `workload` | met |
@@ -43,7 +47,9 @@ RTL freeze is declared at commit 2aff5b9. Since then the RTL has changed twice, 
 
 ## ECO revisions
 
-eco_a adds ECO A (KEEP_SHORT) to the base, and eco_b adds ECO B (the over-budget count at 0x34) to eco_a. Both are scripted changes on the routed database (eco/eco.mk, Violin-RC engineering changes, section Layout), laid out on a fixed copy of the finished base of the flow of 28f4530 (runs eco_a_c516cd8 and eco_b_97813e9). Neither is signed off, and release 1.0 is not tagged. The figures below are theirs. On the finished base of ff6f1d8, eco_a's patch adds 337 cells (345 with the repair's buffers), removes 32 base cells and moves 14 (run eco_a_ff6f1d8_patch), so it stays over the 300-cell limit. Its sizing step estimates func setup at -1.186 ns on that base, against -3.099 ns signed off on the old one, but its layout stopped in the antenna round, and eco_b was not laid out on it.
+eco_a adds ECO A (KEEP_SHORT) to the base, and eco_b adds ECO B (the over-budget count at 0x34) to eco_a. Both are scripted changes on the routed database (eco/eco.mk, Violin-RC engineering changes, section Layout). Neither is signed off, and release 1.0 is not tagged.
+
+eco_a was laid out again on the build folder's finished base after the split-net stage of d62b20a, with the sizing of d095e61, which also takes base cells on failing paths to a larger size in place (run eco_a_d095e61). Its extracted func setup is -0.891 ns (TNS -13.9 ns, 50 endpoints), against -3.099 ns on the old base; hold is +0.013 ns, scan shift passes, and it adds 365 cells (13 of them antenna diodes), removes 32, moves 14 and resizes 16, so 379 count against the limit of 300. Its sign-off run on that base (build folder, `-j 4`) had, at the time of writing, passed lock, design, size, structure, frozen, parasitics, corners, exceptions, constrained, sdc, grid, routing, power and macros, and left slack (-0.8906 ns), electrical (30 pins over the slew limit and 8 over capacitance at the slow corner, worst `commit_block[43]` of lane 3 at 450 fF, on which the patch adds loads) and clocks (the new `control_keep_short` flop at 156 ps of clock slew against 150 at typical) open under their rows. eco_b was being laid out on it. The table below holds the figures of the earlier layouts on the finished base of 28f4530 (runs eco_a_c516cd8 and eco_b_97813e9).
 
 | target | eco_a | eco_b |
 |---|---|---|
@@ -96,7 +102,7 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make bench` | the testbench runs on the RTL (scripts/bench.sh) |
-| `make synth`, `scan`, `floorplan`, `global_place`, `place`, `cts`, `global_route`, `route`, `route_repair`, `route_eco` (both rounds of the routed ECO), `finish` | the flow up to that stage; a stage runs again only when the content of its inputs changes |
+| `make synth`, `scan`, `floorplan`, `global_place`, `place`, `cts`, `global_route`, `route`, `route_repair`, `route_eco` (both rounds of the routed ECO), `route_split` (split nets, delay cells and buffers before far loads), `finish` | the flow up to that stage; a stage runs again only when the content of its inputs changes |
 | `make images`, `doc_images` | pictures of the floorplan, placement, congestion and finished layout, and their reduced copies in doc/images |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC for hand-off, for the base, eco_a and eco_b (`base_views`, `eco_views`) |
 | `make signoff` | everything from a clean checkout to GDS, then the full sign-off and the project's own checks, first for the base and then for eco_a and eco_b |
