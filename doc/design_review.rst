@@ -145,8 +145,8 @@ The findings R1 to R13 come from the review of the plan before design work, made
    * - L9
      - The routed repair can make setup worse. In the clean rebuild of 3209810 the detailed route read -0.011 ns and the repaired database -1.170 ns (TNS -20.6 ns): ``repair_design`` built a chain of ``buf_1`` fanout buffers on lane 2's ``readout_select[1]`` (``fanout23311`` at 0.20 pF, 1.25 ns of slew), sized in a session that times new nets without wires.
      - high
-     - None yet. Candidates: no ``buf_1`` or ``buf_2`` for the repair's new buffers, and keeping the input database where the repaired one reads worse.
-     - open (run signoff_clean_3209810)
+     - None yet. A trial without ``buf_1`` and ``buf_2`` for the repair's new buffers read -0.908 ns (TNS -5.1 ns) on the same database, with lane 3's ``commit_block[63]`` then left driving 0.54 pF unbuffered (run route_repair_trial_nobuf12). Keeping the input database where the repaired one reads worse is the other candidate.
+     - open (runs signoff_clean_3209810, route_repair_trial_nobuf12)
    * - E1
      - (ECO A, reviewed like the plan) The former patch kept point 0 only on the hull, so a short point 0 off the hull was still cut to zero length wherever the threshold kept no point. In bench ``eco_a_off_hull``, whose 299 short blocks all have point 0 off the hull, update 0 then ends at THRESHOLD 0xEF22 in place of 0xEF2C. Keeping point 0 wherever no point is kept is not enough either. When both coarse points remove no distortion, the hull can start at a fine point shorter than point 0 (L0 = 12, L2 = 5). That block takes 5 bytes at thresholds up to the slope of point 2 and 12 bytes above it. L(t) then rises with t, the over flags of a pass no longer run 1 to 0, and the next interval (R13) is wrong. With point 0 kept only where nothing is kept, update 1 of ``eco_a_off_hull`` ends at 0xEF2D in place of 0xEF2E.
      - high
