@@ -650,7 +650,7 @@ eco_a was laid out again on the build folder's finished base after the split-net
 
 Its sign-off run (``-j 4``) ended SIGNOFF FAIL with 27 checks passed, equiv and frozen among them. Slack (-0.8906 ns), electrical (30 pins over the slew limit and 8 over capacitance at the slow corner) and clocks (the new ``control_keep_short`` flop at 156 ps of clock slew at typical) stay open. Record failed against the old layout's figures, since the run was not made with ``--record``.
 
-eco_b was laid out on this eco_a with the same scripts. Its patch added 77 cells (9 flops), removed 27 and moved 96 base cells aside for the flops, as on the old base, and its sizing estimate read -12.934 ns (TNS -355.1 ns) after 26 new and 18 base cells were resized. Its antenna rounds, finish and sign-off had not ended when this was written (run eco_b_d095e61).
+eco_b was laid out on this eco_a with the same scripts. Its patch added 77 cells (9 flops), removed 27 and moved 96 base cells aside for the flops, as on the old base, and its sizing estimate read -12.934 ns (TNS -355.1 ns) after 26 new and 18 base cells were resized. Finished, it reads -7.352 ns of func setup extracted (TNS -201.2 ns), -0.189 ns in shift and +0.014 ns of hold, and counts 187 cells (91 added, 96 moved), within the limit; scan shift passes (run eco_b_d095e61). It was not signed off on this base.
 
 Against the old base (-3.099 ns at sign-off, 399 cells), eco_a's miss is smaller, because this base meets setup and the sizing now takes base cells. It is still the lane path through the new select gates. The count stays over the limit: the patch itself adds 342 cells, 13 antenna diodes come on top, and 14 base cells move aside for the new flops.
 

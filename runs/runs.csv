@@ -73,6 +73,6 @@ split_check_d62b20a,d62b20a,6,"signoff run --only parasitics,slack,electrical,cl
 route_split_trial_4,1671687,6,"split-net stage as committed in 1671687 on the route_eco_2 database of ff6f1d8, scratch session at four threads",0.020,0.000,0.016,,0 markers and 0 antenna nets,,41517,"as route_split_trial_3, then extraction and a buf_2 at 1187.0 260.8 um before lane 1's slope SRAM A_DIN[10] (setup 5.723 ns before); after the last reroute and extraction no pin over a slew or capacitance limit in the stage's report, func setup +0.020 ns, shift +0.238 ns, hold +0.016 ns at the fast corner in both modes; 4 cells new; 48 min at four threads"
 cts_trial_name_order,607165f,6,"clock tree stage of 607165f (objects in name order) run twice on the build folder's placement, scratch, four threads",-0.182,-0.182,0.040,,,,41517,"both runs byte-identical (tree.odb and violin_rc.odb) with the same CTS-0001 root list; timing after the tree as before the change (func -0.182 ns, hold +0.040 ns at four threads); the chain after the tree not run"
 eco_a_d095e61,d095e61,6,"ECO A laid out on the build folder's finished base after route_split of d62b20a (make eco_layout, ECO_THREADS=4), then signoff run signoff/violin_rc_eco_a.toml -j 4",-0.891,-13.91,0.013,,0 markers and 0 antenna nets,,41560,"patch 342 cells added (3 flops), 32 removed, 14 base cells moved, 352 with the repair's buffers; sizing 27 new and 16 base cells in place, estimate -1.126 ns; 13 antenna diodes; extracted func -0.891 ns (TNS -13.91 ns), shift +0.223 ns, hold +0.013 ns; count 365 added, 32 removed, 14 moved, 16 resized: 379 over 300; scan shift pass; sign-off SIGNOFF FAIL, 27 passed, 73 min: slack open -0.8906 ns on 50 endpoints, electrical open (30 slew and 8 capacitance pins at slow, worst commit_block[43] Q 450 fF; lane 0 SRAM A_ADDR[0] 0.534 ns against 0.476 at typical), clocks open (control_keep_short CLK 156 ps against 150), frozen pass with the except list written again by eco/frozen_except.py, lvs, drc, ir, rtl, gatesim, mutants, coverage, equiv, bench, crossings, antenna, routing, power (86.78 mW), macros, grid, sdc, constrained, exceptions, parasitics, corners, structure, size, design and goals pass; record fails, since runs/signoff.csv holds the old layout's -3.0988 ns and this run was not made with --record"
-signoff_clean_3209810,3209810 and 1671687,6,"clean checkout of 3209810, make route_eco THREADS=8, then brought to 1671687 and make base_signoff THREADS=8 (route_split on)",-1.189,-20.725,-0.017,0,,,41517,"cts differed from the build folder's from identical inputs (root order from handle addresses); route -0.011 ns setup, -0.226 ns hold; route_repair -1.170 ns (TNS -20.6 ns), its buf_1 fanout chains (readout_select[1] to upper_pair_sum[74]); route_eco -1.190 ns; route_eco_2 -1.190 ns, hold -0.017 ns; route_split split accumulate_clear (2 delay cells), left net17781 (no site), buffered 4 far SRAM loads, -1.189 ns; sign-off (partial at commit time): slack fail (setup -1.1891 ns on 42 endpoints, hold -0.0165 ns on 3, shift recovery -0.232 ns on 7), electrical open (place17781 331 fF, lane 1 length SRAM A_DIN[11] 0.3834 ns against 0.38 at fast); 3 h 42 min to route_eco_2"
+signoff_clean_3209810,3209810 and 1671687,6,"clean checkout of 3209810, make route_eco THREADS=8, then brought to 1671687 and make base_signoff THREADS=8 (route_split on)",-1.189,-20.725,-0.017,0,,,41517,"cts differed from the build folder's from identical inputs (root order from handle addresses); route -0.011 ns setup, -0.226 ns hold; route_repair -1.170 ns (TNS -20.6 ns), its buf_1 fanout chains (readout_select[1] to upper_pair_sum[74]); route_eco -1.190 ns; route_eco_2 -1.190 ns, hold -0.017 ns; route_split split accumulate_clear (2 delay cells), left net17781 (no site), buffered 4 far SRAM loads, -1.189 ns; sign-off SIGNOFF FAIL, 26 passed: slack fail (setup -1.1891 ns on 42 endpoints, hold -0.0165 ns on 3, shift recovery -0.232 ns on 7), electrical open (place17781 331 fF, lane 1 length SRAM A_DIN[11] 0.3834 ns against 0.38 at fast), record fail; power 86.36 mW; DRC, LVS, IR pass; reset check, floorplan check, scan shift and idle power (0.1210) pass, clock report fails (0.867 / 0.436 ns spread); 3 h 42 min to route_eco_2"
 route_repair_trial_nobuf12,working tree after 017fb17,6,"routed repair on the clean rebuild's route database (3209810) with sg13g2_buf_1 and sg13g2_buf_2 set dont_use for repair_design and the setup repair, scratch, four threads",-0.908,-5.081,-0.007,,,,41517,"against -1.170 ns (TNS -20.6 ns) with the committed stage; shift setup +0.811 ns against -0.240 ns; hold -0.007 ns at the fast corner; the worst path now starts at lane 3's commit_block[63], whose flop drives 0.54 pF (3.39 ns of slew) unbuffered after the repair, into upper_pair_sum[74]; lane 2 length SRAM A_DIN[45] and [61] at the setup limit; not taken into the flow"
-eco_b_d095e61,d095e61,6,"ECO B laid out on eco_a of run eco_a_d095e61 (make eco_layout, ECO_THREADS=4), up to its antenna rounds at the time of the record",-12.934,-355.1,,,,,,"patch 77 cells added (9 flops), 27 base cells removed, 27 pins moved, 96 base cells moved aside for the flops; before sizing -18.866 ns (TNS -480.9 ns); sizing 26 new and 18 base cells, estimate -12.934 ns (TNS -355.1 ns), slow-corner hold +0.157 ns; reroute of 110 nets; antennas, finish, timing, count, scan shift and sign-off not finished at the time of the record"
+eco_b_d095e61,d095e61,6,"ECO B laid out on eco_a of run eco_a_d095e61 (make eco_layout, ECO_THREADS=4)",-7.352,-201.226,0.014,,0 markers and 0 antenna nets,,,"patch 77 cells added (9 flops), 27 base cells removed, 27 pins moved, 96 base cells moved aside for the flops; before sizing -18.866 ns (TNS -480.9 ns); sizing 26 new and 18 base cells, estimate -12.934 ns; 3 antenna diodes; extracted func -7.352 ns (TNS -201.2 ns), shift -0.189 ns (TNS -46.6 ns), hold +0.014 ns; count 91 added, 27 removed, 96 moved, 18 resized: 187 within 300; scan shift pass; not signed off"

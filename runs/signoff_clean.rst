@@ -163,3 +163,23 @@ Synthesis, scan, floorplan, global placement and placement gave byte-identical d
 The clean rebuild's detailed route came out better than the build folder's, and its routed repair made setup worse by 1.16 ns (TNS -20.6 ns). The repair's worst path, from lane 2's ``readout_select[1]`` to ``upper_pair_sum[74]``, runs through a chain of ``buf_1`` fanout buffers that ``repair_design`` made in that session (``fanout23311`` drives 0.20 pF at 1.25 ns of slew and 0.94 ns of delay). The session times new nets without wires, because only the old nets carry extracted parasitics, so the repair sized those buffers for pin loads alone, and the extraction after its reroute found the wire.
 
 ``flow/cts.tcl`` now takes the gates, the SRAMs and the capture clocks in name order (607165f). Two runs of the stage on the build folder's placement at four threads gave byte-identical databases and the same ``CTS-0001`` line. The chain has not been rebuilt with it.
+
+After the routed ECO rounds, the clone was brought to 1671687 and ran ``make base_signoff THREADS=8``: the split-net stage (split ``accumulate_clear`` with two delay cells, found no site for ``net17781``, and put buffers before four far SRAM loads), finish, views, the sign-off command at ``-j 8`` and the project's scripts. Sign-off ended SIGNOFF FAIL with 26 checks passed:
+
+::
+
+   check or figure              result
+   verdict                      SIGNOFF FAIL, 26 passed; failed slack, record; open electrical
+   func setup, slow             -1.1891 ns on 42 of 14,185 endpoints (TNS -20.72 ns),
+                                readout_select[1] of lane 2 to upper_pair_sum[74]
+   hold, fast                   -0.0165 ns on 3 endpoints in both modes (commit_block[46] to selected_length[14], lane 3)
+   shift recovery, slow         -0.2324 ns on 7 endpoints, rst_core_n to read_slopes[59] of lane 2
+   electrical                   place17781 331 fF against 300 (slow); lane 1 length SRAM A_DIN[11] 0.3834 ns
+                                against 0.38 (fast); both modes
+   record                       failed against runs/signoff.csv (setup -1.1891 against 0.0197 ns), as expected
+   power                        86.36 mW
+   DRC, LVS, antenna, IR        pass
+   bench, gatesim, mutants,     pass
+   rtl, equiv, crossings
+
+The project's scripts: the four-state reset check passed (2,475 samples over 400 core cycles), the floorplan check passed, the scan shift passed on all eight chains, and the clock report failed on the ``clk_core`` spread, 0.867 ns at the slow corner and 0.436 ns at the fast one against 0.346 ns (insertion 2.268 and 1.004 ns; ``clk_reg`` 0.161 and 0.068 ns). Idle power passed with a ratio of 0.1210 (6.623 mW idle against 54.718 mW at load in standard cells, typical corner, extracted). make ended with an error, because the sign-off and the clock report failed.

@@ -8,7 +8,7 @@ The design is not signed off.
 
 The build folder holds the build of b45a6ba, from an empty folder at eight threads, taken on from its routed repair by the two rounds of the routed ECO stage of ff6f1d8 and the split-net stage of d62b20a (runs route_eco_b45a6ba_7, route_eco_2_b45a6ba and split_check_d62b20a). The split-net stage gives the loads of `u_window.accumulate_clear` that have hold room a buffer of their own and puts two delay cells before the hold buffers left on the driver, which ends that pin's capacitance miss (379 fF against 300 before). Sign-off's timing checks on that finished database pass slack and clocks (func setup +0.020 ns at the slow corner, hold +0.016 ns at the fast corner) and leave electrical open on one pin: lane 1's slope SRAM input `A_DIN[10]`, 0.5974 ns of slew against 0.5952, which the split's reroute pushed over. The stage of 1671687 puts a buffer before such a load and cleared the pin in a trial on the same database at four threads (route_split_trial_4); the build folder was not finished again with it, because the revisions' layouts were running on it. No full sign-off of this database has run.
 
-A clean rebuild from a checkout of 3209810 (run signoff_clean_3209810, from the split-net stage on with the scripts of 1671687) gives a different clock tree from the same placement: the tree stage named and built its roots in the order of the timer's object handles, which follows memory addresses. Its routed repair read -1.170 ns of func setup where the build folder's read -0.021 ns, and after the routed ECO rounds it reads -1.190 ns (TNS -20.8 ns) and -0.017 ns of hold. The split-net stage took its capacitance miss on `accumulate_clear` and four far SRAM loads, but found no site for `net17781` (`place17781`, 331 fF). Its sign-off, partial when this was committed, fails slack (setup -1.189 ns on 42 endpoints, hold -0.017 ns on 3, shift recovery -0.232 ns on 7) and leaves electrical open on two pins. The routed repair made setup 1.16 ns worse there: its `repair_design` built `buf_1` fanout chains on new nets that the session times without wires (run record Clean rebuild and sign-off, section Second rebuild). The tree stage now takes its objects in name order (607165f), and two runs of it gave byte-identical databases, but no build has run through the chain with it. Until one does, the closure of the build folder is one draw of the tree, not a property of the flow.
+A clean rebuild from a checkout of 3209810 (run signoff_clean_3209810, from the split-net stage on with the scripts of 1671687) gives a different clock tree from the same placement: the tree stage named and built its roots in the order of the timer's object handles, which follows memory addresses. Its routed repair read -1.170 ns of func setup where the build folder's read -0.021 ns, and after the routed ECO rounds it reads -1.190 ns (TNS -20.8 ns) and -0.017 ns of hold. The split-net stage took its capacitance miss on `accumulate_clear` and four far SRAM loads, but found no site for `net17781` (`place17781`, 331 fF). Its sign-off ended SIGNOFF FAIL with 26 checks passed (DRC, LVS, antenna, IR, power, bench, gatesim, mutants, equiv and rtl among them): slack fails (setup -1.189 ns on 42 endpoints, hold -0.017 ns on 3, shift recovery -0.232 ns on 7), electrical is open on two pins, and record fails against the build folder's figures. Its reset check, floorplan check, scan shift and idle power (0.1210) pass, and its clock report fails on the spread (0.867 ns slow, 0.436 ns fast). The routed repair made setup 1.16 ns worse there: its `repair_design` built `buf_1` fanout chains on new nets that the session times without wires (run record Clean rebuild and sign-off, section Second rebuild). The tree stage now takes its objects in name order (607165f), and two runs of it gave byte-identical databases, but no build has run through the chain with it. Until one does, the closure of the build folder is one draw of the tree, not a property of the flow.
 
 The project's clock report fails on the spread of the core clock's arrivals (0.985 ns against 0.346 ns at the slow corner on the build folder's finished database of ff6f1d8, not measured again after the split), whose late tail is lane 3's gated tree across its length SRAM row. Idle power, IR drop, DRC, LVS, antenna, scan shift, the reset check and the function checks passed on the build folder's database of ff6f1d8 (run signoff_ff6f1d8). One `make signoff` from a clean checkout has not run to the end with the revisions: the chain takes about four hours to the finished base, and the revisions about three more.
 
@@ -49,7 +49,7 @@ RTL freeze is declared at commit 2aff5b9. Since then the RTL has changed twice, 
 
 eco_a adds ECO A (KEEP_SHORT) to the base, and eco_b adds ECO B (the over-budget count at 0x34) to eco_a. Both are scripted changes on the routed database (eco/eco.mk, Violin-RC engineering changes, section Layout). Neither is signed off, and release 1.0 is not tagged.
 
-eco_a was laid out again on the build folder's finished base after the split-net stage of d62b20a, with the sizing of d095e61, which also takes base cells on failing paths to a larger size in place (run eco_a_d095e61). Its extracted func setup is -0.891 ns (TNS -13.9 ns, 50 endpoints), against -3.099 ns on the old base; hold is +0.013 ns, scan shift passes, and it adds 365 cells (13 of them antenna diodes), removes 32, moves 14 and resizes 16, so 379 count against the limit of 300. Its sign-off run on that base (build folder, `-j 4`, 73 min) ended SIGNOFF FAIL with 27 checks passed (equiv, frozen, bench, gatesim, mutants, coverage, DRC, LVS, antenna, power at 86.78 mW, IR and rtl among them). Slack (-0.8906 ns), electrical (30 pins over the slew limit and 8 over capacitance at the slow corner, worst lane 3's `commit_block[43]` at 450 fF, on which the patch adds loads) and clocks (the new `control_keep_short` flop at 156 ps of clock slew against 150 at typical) stay open under their rows. Record failed, because runs/signoff.csv holds the figures of the old layout (-3.0988 ns) and this run was not made with `--record`. eco_b was laid out on it up to its antenna rounds, with 77 cells added, 96 base cells moved aside for its flops and -12.934 ns of estimated setup after sizing (run eco_b_d095e61); its finish and sign-off had not run when this was written. The table below holds the figures of the earlier layouts on the finished base of 28f4530 (runs eco_a_c516cd8 and eco_b_97813e9).
+eco_a was laid out again on the build folder's finished base after the split-net stage of d62b20a, with the sizing of d095e61, which also takes base cells on failing paths to a larger size in place (run eco_a_d095e61). Its extracted func setup is -0.891 ns (TNS -13.9 ns, 50 endpoints), against -3.099 ns on the old base; hold is +0.013 ns, scan shift passes, and it adds 365 cells (13 of them antenna diodes), removes 32, moves 14 and resizes 16, so 379 count against the limit of 300. Its sign-off run on that base (build folder, `-j 4`, 73 min) ended SIGNOFF FAIL with 27 checks passed (equiv, frozen, bench, gatesim, mutants, coverage, DRC, LVS, antenna, power at 86.78 mW, IR and rtl among them). Slack (-0.8906 ns), electrical (30 pins over the slew limit and 8 over capacitance at the slow corner, worst lane 3's `commit_block[43]` at 450 fF, on which the patch adds loads) and clocks (the new `control_keep_short` flop at 156 ps of clock slew against 150 at typical) stay open under their rows. Record failed, because runs/signoff.csv holds the figures of the old layout (-3.0988 ns) and this run was not made with `--record`. eco_b was laid out on it (run eco_b_d095e61): 91 cells added (9 flops, 3 antenna diodes), 27 removed, 96 base cells moved aside for its flops and 18 resized, so 187 count, within the limit; extracted func setup -7.352 ns (TNS -201.2 ns), shift -0.189 ns, hold +0.014 ns; scan shift passes. It was not signed off on this base. The table below holds the figures of the earlier layouts on the finished base of 28f4530 (runs eco_a_c516cd8 and eco_b_97813e9).
 
 | target | eco_a | eco_b |
 |---|---|---|
