@@ -145,8 +145,8 @@ The findings R1 to R13 come from the review of the plan before design work, made
    * - L9
      - The routed repair can make setup worse. In the clean rebuild of 3209810 the detailed route read -0.011 ns and the repaired database -1.170 ns (TNS -20.6 ns): ``repair_design`` built a chain of ``buf_1`` fanout buffers on lane 2's ``readout_select[1]`` (``fanout23311`` at 0.20 pF, 1.25 ns of slew), sized in a session that times new nets without wires.
      - high
-     - None yet. A trial without ``buf_1`` and ``buf_2`` for the repair's new buffers read -0.908 ns (TNS -5.1 ns) on the same database, with lane 3's ``commit_block[63]`` then left driving 0.54 pF unbuffered (run route_repair_trial_nobuf12). Keeping the input database where the repaired one reads worse is the other candidate.
-     - open (runs signoff_clean_3209810, route_repair_trial_nobuf12)
+     - The repair session sets the placement estimate before it reads the extraction, so that each net the resizer changes or adds carries the fitted wire load. That alone read -1.149 ns (run route_repair_trial_estimate): three of lane 3's ``commit_block`` nets, which the first route took across the length SRAM row on the tracks beside the core edge, came back 2 mm longer through the spine once hold buffers were put on them. The stage therefore keeps every net with pins on both sides of an SRAM row (686 nets): they are dont_touch for the resizer, their cells are locked in legalization and keep their size, so their wires stay. Pins are no longer swapped, since a swap moves no cell and its nets would keep wires that end on each other's pins. A trial without ``buf_1`` and ``buf_2`` had read -0.908 ns (run route_repair_trial_nobuf12).
+     - run route_repair_trial_kept on the clean rebuild's route database: func setup +0.059 ns, hold +0.016 ns, shift +0.813 ns, against -1.170 ns with the former stage; the chain after it not yet run
    * - E1
      - (ECO A, reviewed like the plan) The former patch kept point 0 only on the hull, so a short point 0 off the hull was still cut to zero length wherever the threshold kept no point. In bench ``eco_a_off_hull``, whose 299 short blocks all have point 0 off the hull, update 0 then ends at THRESHOLD 0xEF22 in place of 0xEF2C. Keeping point 0 wherever no point is kept is not enough either. When both coarse points remove no distortion, the hull can start at a fine point shorter than point 0 (L0 = 12, L2 = 5). That block takes 5 bytes at thresholds up to the slope of point 2 and 12 bytes above it. L(t) then rises with t, the over flags of a pass no longer run 1 to 0, and the next interval (R13) is wrong. With point 0 kept only where nothing is kept, update 1 of ``eco_a_off_hull`` ends at 0xEF2D in place of 0xEF2E.
      - high

@@ -76,3 +76,5 @@ eco_a_d095e61,d095e61,6,"ECO A laid out on the build folder's finished base afte
 signoff_clean_3209810,3209810 and 1671687,6,"clean checkout of 3209810, make route_eco THREADS=8, then brought to 1671687 and make base_signoff THREADS=8 (route_split on)",-1.189,-20.725,-0.017,0,,,41517,"cts differed from the build folder's from identical inputs (root order from handle addresses); route -0.011 ns setup, -0.226 ns hold; route_repair -1.170 ns (TNS -20.6 ns), its buf_1 fanout chains (readout_select[1] to upper_pair_sum[74]); route_eco -1.190 ns; route_eco_2 -1.190 ns, hold -0.017 ns; route_split split accumulate_clear (2 delay cells), left net17781 (no site), buffered 4 far SRAM loads, -1.189 ns; sign-off SIGNOFF FAIL, 26 passed: slack fail (setup -1.1891 ns on 42 endpoints, hold -0.0165 ns on 3, shift recovery -0.232 ns on 7), electrical open (place17781 331 fF, lane 1 length SRAM A_DIN[11] 0.3834 ns against 0.38 at fast), record fail; power 86.36 mW; DRC, LVS, IR pass; reset check, floorplan check, scan shift and idle power (0.1210) pass, clock report fails (0.867 / 0.436 ns spread); 3 h 42 min to route_eco_2"
 route_repair_trial_nobuf12,working tree after 017fb17,6,"routed repair on the clean rebuild's route database (3209810) with sg13g2_buf_1 and sg13g2_buf_2 set dont_use for repair_design and the setup repair, scratch, four threads",-0.908,-5.081,-0.007,,,,41517,"against -1.170 ns (TNS -20.6 ns) with the committed stage; shift setup +0.811 ns against -0.240 ns; hold -0.007 ns at the fast corner; the worst path now starts at lane 3's commit_block[63], whose flop drives 0.54 pF (3.39 ns of slew) unbuffered after the repair, into upper_pair_sum[74]; lane 2 length SRAM A_DIN[45] and [61] at the setup limit; not taken into the flow"
 eco_b_d095e61,d095e61,6,"ECO B laid out on eco_a of run eco_a_d095e61 (make eco_layout, ECO_THREADS=4)",-7.352,-201.226,0.014,,0 markers and 0 antenna nets,,,"patch 77 cells added (9 flops), 27 base cells removed, 27 pins moved, 96 base cells moved aside for the flops; before sizing -18.866 ns (TNS -480.9 ns); sizing 26 new and 18 base cells, estimate -12.934 ns; 3 antenna diodes; extracted func -7.352 ns (TNS -201.2 ns), shift -0.189 ns (TNS -46.6 ns), hold +0.014 ns; count 91 added, 27 removed, 96 moved, 18 resized: 187 within 300; scan shift pass; not signed off"
+route_repair_trial_estimate,working tree after fae6673,6,"routed repair on the clean rebuild's route database (3209810) with the placement estimate set before the extraction is read, so that new and changed nets carry the fitted wire load, scratch, eight threads",-1.149,-7.215,0.024,,0 markers and 0 antenna nets,,41517,"against -1.170 ns (TNS -20.6 ns) with the committed stage; the repair now saw -1.493 ns after repair_design and met +0.032 ns on its estimate; after the reroute lane 3's commit_block[63], [60] and [61] came back at 2,585, 2,507 and 2,547 um against 519, 487 and 535 um routed before, going round through the spine after hold buffers were put on them, and commit_block[63] Q drives 0.58 pF (3.64 ns of slew) into upper_pair_sum[74]; the first route crossed the length SRAM row on Metal2 at x = 1,865 um, beside the core edge; shift -0.273 ns"
+route_repair_trial_kept,working tree after fae6673,6,"routed repair on the same route database with the estimate, the 686 nets that have pins on both sides of an SRAM row kept (dont_touch, their 2,339 cells locked in legalization and held at their size) and no pin swaps, scratch, six threads",0.059,0.000,0.016,,0 markers and 0 antenna nets,,41517,"func setup +0.059 ns, hold +0.016 ns at the fast corner, shift +0.813 ns, against -1.170 ns, +0.027 ns and -0.240 ns with the committed stage; repair_design 7 buffers, setup repair 2 resized, 48 hold buffers, no kept cell resized; 250 cells new, resized or moved, 430 nets routed again; slew and capacitance misses left on the long kept nets (worst _81296_/B1 4.12 ns against 2.51) for the routed ECO stage"
