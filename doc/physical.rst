@@ -446,7 +446,7 @@ Flow
      - detailed route, antennas, extraction
    * - route_repair
      - flow/route_repair.tcl
-     - electrical, setup and hold repair on extracted parasitics, incremental reroute
+     - electrical, setup and hold repair on extracted parasitics, with the nets across SRAM rows and their cells kept as routed; incremental reroute
    * - route_eco
      - flow/route_eco.tcl
      - buffers on the nets that the repaired database's extraction finds over the slew or capacitance limit, on free row stretches with no base cell moved, far clock pins on a leaf of their own, incremental reroute, extraction

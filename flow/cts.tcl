@@ -209,7 +209,7 @@ proc plain_name {object} {
 
 # SRAM BRANCHES
 # An SRAM shares a branch buffer with the registers that capture its read data, so that both see one clock path up
-# to that buffer. The other registers behind the gate get a root buffer of their own. The buffers sit at the gate,
+# to that buffer. The other registers behind the gate get a root buffer for each band. The buffers sit at the gate,
 # which then drives short wires only, and the tree builder grows below each.
 proc split_gated_net {gate} {
   set net [output_net $gate]
@@ -231,8 +231,22 @@ proc split_gated_net {gate} {
     lappend roots [get_full_name [output_net $buffer]]
     set loads [subtract $loads $branch]
   }
-  set buffer [add_buffer $::branch_buffer $net $loads [plain_name $gate]_root $location]
-  lappend roots [get_full_name [output_net $buffer]]
+  # The other registers get one root for each band that they sit in, so that no net of the tree below a root
+  # crosses an SRAM row, which blocks Metal2 to Metal4 and sends such a net round through the spine.
+  set by_band {}
+  foreach pin $loads {
+    lassign [pin_xy $pin] x y
+    dict lappend by_band [band_of $y] $pin
+  }
+  foreach band [lsort -integer [dict keys $by_band]] {
+    set name [plain_name $gate]_root[expr {[dict size $by_band] > 1 ? "_band$band" : ""}]
+    set buffer [add_buffer $::branch_buffer $net [dict get $by_band $band] $name $location]
+    lappend roots [get_full_name [output_net $buffer]]
+  }
+  set gate_loads [llength [loads_of $net]]
+  if {$gate_loads > $::trunk_loads} {
+    error "cts: [get_full_name $gate] drives $gate_loads branch and root buffers, more than $::trunk_loads"
+  }
   return $roots
 }
 

@@ -9,7 +9,7 @@ read_constraints func
 # A net still over the capacitance or slew limit after the routed ECO rounds is split: its loads with hold room go
 # behind a buffer beside the driver, and the loads short of hold room stay on the driver, which the split makes
 # faster. Once the split nets are routed and extracted, each of those loads whose hold slack fell under the target
-# gets a delay cell before it. No cell of the database moves.
+# gets a delay cell before it, and so does every endpoint short of hold. No cell of the database moves.
 
 set_dont_use $synth_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -25,6 +25,7 @@ set buffer_shares {0.0 0.1 0.2 0.3}          ;# of the way from the driver to th
 set delay_reaches {20.0 40.0 80.0 120.0 160.0} ;# um from the loads, in turn
 set delay_chain 2                            ;# delay cells in a row before the loads, at most
 set delay_setup 0.35                         ;# ns, setup slack a further delay cell needs over the room
+set hold_end_count 200                       ;# endpoints short of hold that the stage takes, at most
 set slew_buffers_cells {sg13g2_buf_4 sg13g2_buf_2}
 set slew_reaches {20.0 40.0 60.0}            ;# um from a load over the slew limit
 set slew_setup 0.3                           ;# ns, setup slack a buffer before such a load needs over the room
@@ -344,15 +345,62 @@ if {[reroute split]} {
   report_modes $out split
 }
 
+# HOLD ENDPOINTS
+# The routed ECO rounds buffer nets without a hold repair after their reroute, and the clean rebuild of 3209810 kept
+# three endpoints 17 ps short of hold to sign-off. Every endpoint short of hold at the fast corner in either mode
+# joins the delay-cell step below, with the other short loads of the net that feeds it. Ports keep their buffers.
+set hold_ends {}
+foreach mode {func shift} {
+  read_constraints $mode
+  foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count $hold_end_count -slack_max 0.0] {
+    set pin [get_property $end endpoint]
+    set term [sta::sta_to_db_pin $pin]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+    dict set hold_ends [term_name $term] $term
+  }
+}
+read_constraints func
+if {[dict size $hold_ends] >= $hold_end_count} {
+  error "route_split: $hold_end_count or more endpoints short of hold, more than this stage is for"
+}
+foreach name [lsort [dict keys $hold_ends]] {
+  set term [dict get $hold_ends $name]
+  set net_name [[$term getNet] getName]
+  if {![dict exists $near_loads $net_name] || $term ni [dict get $near_loads $net_name]} {
+    dict lappend near_loads $net_name $term
+  }
+}
+puts "SPLIT: [dict size $hold_ends] endpoints short of hold"
+
 # DELAY CELLS
-# The loads of a split net whose hold slack fell under the target after the split go behind one delay cell near them,
-# since the rows there seldom hold a free site for each. The cell takes the next larger size, and then a second cell
-# goes in front of it, while the loads are still short and their setup slack keeps the setup room. Before routing,
-# the timer sees the new short nets without wires.
+# The short loads of a net, those of a split net whose hold slack fell under the target after the split and the
+# endpoints short of hold, go behind one delay cell near them, since the rows there seldom hold a free site for each.
+# The cell takes the next larger size, and then a second cell goes in front of it, while the loads are still short
+# and their setup slack keeps the setup room. All nets take each step together and are timed once a step in each
+# mode, since reading a mode's constraints takes over a minute on this block. Before routing, the timer sees the new
+# short nets without wires.
+proc place_delay {name loads x y} {
+  set site {}
+  foreach reach $::delay_reaches {
+    set site [free_site [[ord::get_db] findMaster [lindex $::delay_cells end]] $x $y $reach]
+    if {$site ne ""} break
+  }
+  if {$site eq ""} {
+    puts [format "SPLIT %s: no free site for a delay cell near %.1f %.1f um" $name $x $y]
+    return NULL
+  }
+  return [insert_placed [[lindex $loads 0] getNet] $loads [lindex $::delay_cells 0] $site]
+}
 global_route -start_incremental
 set delays 0
+set all_terms {}
 dict for {name terms} $near_loads {
-  set holds [worst_slacks $terms slack_min]
+  lappend all_terms {*}$terms
+}
+set holds [expr {[llength $all_terms] ? [worst_slacks $all_terms slack_min] : {}}]
+# per net: short loads, delay cells from the first in the chain, size of the first, state
+set groups {}
+dict for {name terms} $near_loads {
   set short {}
   foreach term $terms {
     set hold [dict get $holds $term]
@@ -369,43 +417,47 @@ dict for {name terms} $near_loads {
     set x [expr {$x + $px / [llength $short]}]
     set y [expr {$y + $py / [llength $short]}]
   }
-  set chain {}
-  while {[llength $chain] < $delay_chain} {
-    set site {}
-    foreach reach $delay_reaches {
-      set site [free_site [[ord::get_db] findMaster [lindex $delay_cells end]] $x $y $reach]
-      if {$site ne ""} break
+  set inst [place_delay $name $short $x $y]
+  if {$inst eq "NULL"} continue
+  incr delays
+  dict set groups $name [list $short [list $inst] 0]
+}
+for {set step 0} {[dict size $groups] > 0} {incr step} {
+  set terms {}
+  dict for {name group} $groups {
+    lappend terms {*}[lindex $group 0]
+  }
+  set holds [worst_slacks $terms slack_min]
+  set setups [worst_slacks $terms slack_max]
+  set next {}
+  dict for {name group} $groups {
+    lassign $group short chain size
+    set inst [lindex $chain 0]
+    set hold [tcl::mathfunc::min {*}[lmap term $short {dict get $holds $term}]]
+    set setup [tcl::mathfunc::min {*}[lmap term $short {dict get $setups $term}]]
+    puts [format "SPLIT %s: %d loads behind %s, hold %.3f ns, setup %.3f ns" $name [llength $short] \
+      [join [lmap cell $chain {[$cell getMaster] getName}] " + "] $hold $setup]
+    if {$setup < $setup_room && $size > 0} {
+      incr size -1
+      replace_cell [get_cells [$inst getName]] [lindex $delay_cells $size]
+      puts "SPLIT $name: back to [lindex $delay_cells $size] for the setup room"
+      continue
     }
-    if {$site eq ""} {
-      puts [format "SPLIT %s: no free site for a delay cell near %.1f %.1f um" $name $x $y]
-      break
-    }
-    set loads [expr {[llength $chain] == 0 ? $short : [list [[lindex $chain 0] findITerm A]]}]
-    set inst [insert_placed [[lindex $loads 0] getNet] $loads [lindex $delay_cells 0] $site]
-    set chain [linsert $chain 0 $inst]
-    incr delays
-    set size 0
-    while 1 {
-      set holds [worst_slacks $short slack_min]
-      set setups [worst_slacks $short slack_max]
-      set hold [tcl::mathfunc::min {*}[dict values $holds]]
-      set setup [tcl::mathfunc::min {*}[dict values $setups]]
-      puts [format "SPLIT %s: %d loads behind %s, hold %.3f ns, setup %.3f ns" $name [llength $short] \
-        [join [lmap cell $chain {[$cell getMaster] getName}] " + "] $hold $setup]
-      if {$setup < $setup_room && $size > 0} {
-        incr size -1
-        replace_cell [get_cells [$inst getName]] [lindex $delay_cells $size]
-        puts "SPLIT $name: back to [lindex $delay_cells $size] for the setup room"
-        set hold -1e9
-        break
-      }
-      if {$hold >= $hold_target || $setup < $setup_room || $size + 1 == [llength $delay_cells]} break
+    if {$hold >= $hold_target || $setup < $setup_room} continue
+    if {$size + 1 < [llength $delay_cells]} {
       incr size
       replace_cell [get_cells [$inst getName]] [lindex $delay_cells $size]
+      dict set next $name [list $short $chain $size]
+      continue
     }
-    if {$hold >= $hold_target || $size + 1 < [llength $delay_cells] || $setup < $setup_room + $delay_setup} break
+    if {[llength $chain] >= $delay_chain || $setup < $setup_room + $delay_setup} continue
     lassign [term_xy [$inst findITerm A]] x y
+    set first [place_delay $name [list [$inst findITerm A]] $x $y]
+    if {$first eq "NULL"} continue
+    incr delays
+    dict set next $name [list $short [linsert $chain 0 $first] 0]
   }
+  set groups $next
 }
 puts "SPLIT: $delays delay cells"
 set changed [reroute delay]

@@ -78,3 +78,5 @@ route_repair_trial_nobuf12,working tree after 017fb17,6,"routed repair on the cl
 eco_b_d095e61,d095e61,6,"ECO B laid out on eco_a of run eco_a_d095e61 (make eco_layout, ECO_THREADS=4)",-7.352,-201.226,0.014,,0 markers and 0 antenna nets,,,"patch 77 cells added (9 flops), 27 base cells removed, 27 pins moved, 96 base cells moved aside for the flops; before sizing -18.866 ns (TNS -480.9 ns); sizing 26 new and 18 base cells, estimate -12.934 ns; 3 antenna diodes; extracted func -7.352 ns (TNS -201.2 ns), shift -0.189 ns (TNS -46.6 ns), hold +0.014 ns; count 91 added, 27 removed, 96 moved, 18 resized: 187 within 300; scan shift pass; not signed off"
 route_repair_trial_estimate,working tree after fae6673,6,"routed repair on the clean rebuild's route database (3209810) with the placement estimate set before the extraction is read, so that new and changed nets carry the fitted wire load, scratch, eight threads",-1.149,-7.215,0.024,,0 markers and 0 antenna nets,,41517,"against -1.170 ns (TNS -20.6 ns) with the committed stage; the repair now saw -1.493 ns after repair_design and met +0.032 ns on its estimate; after the reroute lane 3's commit_block[63], [60] and [61] came back at 2,585, 2,507 and 2,547 um against 519, 487 and 535 um routed before, going round through the spine after hold buffers were put on them, and commit_block[63] Q drives 0.58 pF (3.64 ns of slew) into upper_pair_sum[74]; the first route crossed the length SRAM row on Metal2 at x = 1,865 um, beside the core edge; shift -0.273 ns"
 route_repair_trial_kept,working tree after fae6673,6,"routed repair on the same route database with the estimate, the 686 nets that have pins on both sides of an SRAM row kept (dont_touch, their 2,339 cells locked in legalization and held at their size) and no pin swaps, scratch, six threads",0.059,0.000,0.016,,0 markers and 0 antenna nets,,41517,"func setup +0.059 ns, hold +0.016 ns at the fast corner, shift +0.813 ns, against -1.170 ns, +0.027 ns and -0.240 ns with the committed stage; repair_design 7 buffers, setup repair 2 resized, 48 hold buffers, no kept cell resized; 250 cells new, resized or moved, 430 nets routed again; slew and capacitance misses left on the long kept nets (worst _81296_/B1 4.12 ns against 2.51) for the routed ECO stage"
+cts_trial_bands,working tree after 0a0ec5a,6,"clock tree stage with one root for each band that a gate's registers sit in (clone of the build folder's placement, eight threads), then make global_route and make route",-0.333,-5.140,0.008,0,0 markers and 0 antenna nets,,41517,"at the tree -0.445 ns (TNS -7.35 ns) against -0.182 ns with one root a gate; 40 subtrees balanced to 2.538 ns (spread of means 0.088 ns); clock nets with pins on both sides of an SRAM row 16 against 40, of them 3 leaf nets against 17; global route -0.312 ns (TNS -7.96 ns), hold +0.026 ns; route -0.333 ns (TNS -5.14 ns), hold +0.008 ns; clock report on the route database (scripts/clock_report.tcl, CLOCK_STAGE=route): clk_core spread 0.654 ns slow and 0.273 ns fast, insertion 2.404 / 1.059 ns"
+route_607165f,0a0ec5a,6,"clone of the build folder's placement, make route from the clock tree of 607165f (one root a gate, name order), eight threads",-0.211,-1.026,-0.173,0,0 markers and 0 antenna nets,,41517,"tree -0.182 ns (as in cts_trial_name_order); global route -0.423 ns (TNS -7.29 ns), hold -0.227 ns (hold repair waits for setup); route -0.211 ns (TNS -1.03 ns), hold -0.173 ns; clock report on the route database: clk_core spread 1.144 ns slow and 0.588 ns fast, insertion 2.282 / 1.010 ns, latest lane 3 selected_length[10]"
