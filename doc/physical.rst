@@ -400,6 +400,8 @@ The late arrivals come from lane 3's own tree. Placement put part of lane 3's re
 
 The build of b45a6ba repeats it. On its routed repair's database 29 leaf buffers of lane 3's gated clock stand in the center band and hang on branch buffers in the lane channel across the length SRAM row, whose nets reach them with slews of 0.42 to 0.78 ns at the slow corner. Their registers take the clock at 2.93 to 3.53 ns (late arrival, slow corner) against a median of 2.37 ns, and they make up most of the top 2% of arrivals. The routed ECO stage gives the few registers whose own pins exceed the clock slew limit a short leaf, but it does not move this spread. That needs a tree built per band, with the SRAM rows as boundaries, and a new run from the clock tree on.
 
+Since 9bf232f the clock tree stage gives the registers behind a clock gate one root buffer for each band that they sit in, beside the gate like the SRAM branches, and the tree builder grows each band's subtree below its own root. The balance then works on 40 subtrees of ``clk_core`` in place of 29. Of the clock nets that have pins on both sides of an SRAM row, 16 remain against 40, and 3 leaf nets against 17; the rest are the roots and SRAM branches, which a gate drives across the row by design. From the build folder's placement, the clock report on the route database reads 0.654 ns at the slow corner and 0.273 ns at the fast one, against 1.144 and 0.588 ns with one root a gate (runs cts_trial_bands and route_607165f). The slow corner still misses the target. At the tree stage the split costs setup: -0.445 ns against -0.182 ns before the global route's repair, mostly on the intake's hull engine, whose registers now hang on two band roots.
+
 The skew does not cause the setup misses. On the finished database the register paths among the 20 worst have skews of -0.151 to +0.198 ns, and the worst path (-2.497 ns, lane 0 ``readout_select`` to ``lower_pair_sum``) sees -0.151 ns, which helps it. On the clock tree database of 28f4530 one of the 20 worst paths ends at an early tap, the store SRAM's ``A_DIN`` (skew +1.816 ns, slack +0.065 ns). An earlier tree put the search controller's ``datapath_clock_enable`` among them too (+1.629 ns, +0.285 ns). Such paths close at the tree stage, but they lose about a quarter of the cycle to the tree and will be the first to fail if it grows. At the global route of 28f4530 the 20 worst paths run from lane 1's ``read_slopes`` to its ``selected_length`` registers, with slacks down to -0.673 ns on the placement estimate and skews of +0.103 to +0.131 ns, so the tree costs them about a fifth of their miss.
 
 We ran the script once with ``SPREAD_TARGET=0.01`` on the finished database. It failed with 15 misses, every clock and corner and 11 of the 20 worst paths, and exit code 1. ``SPREAD_TARGET=x`` stopped before any session with ``SPREAD_TARGET 'x' is not a number``. With ``SPREAD_TARGET=2.0`` an earlier clock tree database passed with exit code 0.

@@ -22,9 +22,9 @@ foreach {layer adjustment} $route_adjustments {
 }
 
 # EXTRACTED TIMING
-# The placement estimate comes first, so that the resizer estimates each net that it changes or adds with the
-# fitted wire values. The extraction then replaces it on every routed net. Without the estimate, new and changed
-# nets had no wire load at all, and repair_design built buf_1 fanout chains that cost 1.16 ns after the reroute.
+# The placement estimate comes first, so that the resizer estimates each net that it changes or adds with the fitted
+# wire values. The extraction then replaces it on every routed net. Without the estimate, new and changed nets had no
+# wire load at all, and repair_design built buf_1 fanout chains that cost 1.16 ns after the reroute.
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/route/${design}_$corner.spef
@@ -95,11 +95,12 @@ foreach net $kept_nets {
 puts "Kept: [llength $kept_nets] nets across an SRAM row, [dict size $kept_cells] cells on them"
 
 # Pins are not swapped: a swap changes no cell's place or size, so the swapped nets would keep wires that end on
-# each other's pins.
+# each other's pins. No buffer is removed: merging the two nets of a removed buffer stopped the incremental global
+# route on a pin without a route segment (GRT-0703).
 global_route -start_incremental
 free_test_pins
 repair_design
-repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -skip_pin_swap
+repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $repair_hold_margin
 read_constraints shift
 repair_timing -hold -hold_margin $repair_hold_margin
