@@ -122,7 +122,7 @@ foreach inst [$block getInsts] {
   }
 }
 # nearest stretch within reach um of (x, y): {x y orientation} in database units, or empty
-proc free_site {master x y reach} {
+proc free_site {master x y reach {band {}}} {
   set dbu [[ord::get_db_block] getDefUnits]
   set width [$master getWidth]
   set best {}
@@ -133,6 +133,7 @@ proc free_site {master x y reach} {
   dict for {row_y segments} $::row_segments {
     set dy [expr {abs($row_y - $py)}]
     if {$dy > $limit} continue
+    if {[llength $band] && ($row_y < [lindex $band 0] || $row_y >= [lindex $band 1])} continue
     set taken [expr {[dict exists $::occupied $row_y] ? [lsort -integer -index 0 [dict get $::occupied $row_y]] : {}}]
     foreach segment $segments {
       lassign $segment x0 x1 pitch orientation origin
@@ -379,10 +380,30 @@ puts "SPLIT: [dict size $hold_ends] endpoints short of hold"
 # and their setup slack keeps the setup room. All nets take each step together and are timed once a step in each
 # mode, since reading a mode's constraints takes over a minute on this block. Before routing, the timer sees the new
 # short nets without wires.
+# The stretch of rows, in database units, between the SRAMs below and above a point at its x, so that a delay cell
+# stays on its loads' side of an SRAM row: one across the row put its wires round through the spine and cost a
+# register 0.3 ns of setup in a trial (route_split_trial_hold).
+proc band_at {x y} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set px [expr {round($x * $dbu)}]
+  set py [expr {round($y * $dbu)}]
+  set core [[ord::get_db_block] getCoreArea]
+  set low [$core yMin]
+  set high [$core yMax]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$px < [$box xMin] || $px > [$box xMax]} continue
+    if {[$box yMax] <= $py} { set low [expr {max($low, [$box yMax])}] }
+    if {[$box yMin] >= $py} { set high [expr {min($high, [$box yMin])}] }
+  }
+  return [list $low $high]
+}
 proc place_delay {name loads x y} {
   set site {}
+  set band [band_at $x $y]
   foreach reach $::delay_reaches {
-    set site [free_site [[ord::get_db] findMaster [lindex $::delay_cells end]] $x $y $reach]
+    set site [free_site [[ord::get_db] findMaster [lindex $::delay_cells end]] $x $y $reach $band]
     if {$site ne ""} break
   }
   if {$site eq ""} {

@@ -80,3 +80,4 @@ route_repair_trial_estimate,working tree after fae6673,6,"routed repair on the c
 route_repair_trial_kept,working tree after fae6673,6,"routed repair on the same route database with the estimate, the 686 nets that have pins on both sides of an SRAM row kept (dont_touch, their 2,339 cells locked in legalization and held at their size) and no pin swaps, scratch, six threads",0.059,0.000,0.016,,0 markers and 0 antenna nets,,41517,"func setup +0.059 ns, hold +0.016 ns at the fast corner, shift +0.813 ns, against -1.170 ns, +0.027 ns and -0.240 ns with the committed stage; repair_design 7 buffers, setup repair 2 resized, 48 hold buffers, no kept cell resized; 250 cells new, resized or moved, 430 nets routed again; slew and capacitance misses left on the long kept nets (worst _81296_/B1 4.12 ns against 2.51) for the routed ECO stage"
 cts_trial_bands,working tree after 0a0ec5a,6,"clock tree stage with one root for each band that a gate's registers sit in (clone of the build folder's placement, eight threads), then make global_route and make route",-0.333,-5.140,0.008,0,0 markers and 0 antenna nets,,41517,"at the tree -0.445 ns (TNS -7.35 ns) against -0.182 ns with one root a gate; 40 subtrees balanced to 2.538 ns (spread of means 0.088 ns); clock nets with pins on both sides of an SRAM row 16 against 40, of them 3 leaf nets against 17; global route -0.312 ns (TNS -7.96 ns), hold +0.026 ns; route -0.333 ns (TNS -5.14 ns), hold +0.008 ns; clock report on the route database (scripts/clock_report.tcl, CLOCK_STAGE=route): clk_core spread 0.654 ns slow and 0.273 ns fast, insertion 2.404 / 1.059 ns"
 route_607165f,0a0ec5a,6,"clone of the build folder's placement, make route from the clock tree of 607165f (one root a gate, name order), eight threads",-0.211,-1.026,-0.173,0,0 markers and 0 antenna nets,,41517,"tree -0.182 ns (as in cts_trial_name_order); global route -0.423 ns (TNS -7.29 ns), hold -0.227 ns (hold repair waits for setup); route -0.211 ns (TNS -1.03 ns), hold -0.173 ns; clock report on the route database: clk_core spread 1.144 ns slow and 0.588 ns fast, insertion 2.282 / 1.010 ns, latest lane 3 selected_length[10]"
+route_split_trial_hold,9bf232f,6,"split-net stage with the hold-endpoint pass (batched steps) on the chain of route_repair_trial_kept: route_eco and route_eco_2 of 0a0ec5a, then route_split, scratch, four threads",-0.153,-0.153,0.014,,,,41517,"route_eco +0.159 ns setup, -0.020 ns hold (2 endpoints), 43 cells; route_eco_2 +0.159 ns, -0.019 ns hold, 3 buffers; route_split: 3 nets split, 26 endpoints short of hold after the split, 27 delay cells, 4 slew buffers; hold +0.014 ns in both modes, but func setup -0.153 ns at lane 3's g_readout[2].low_sum[23], whose sd2 delay cell found its site 0.16 mm away across the length SRAM row (estimate before routing: 0.76 ns of setup); one new slew miss at route_split_cell_23470/A (2.81 ns against 2.51); shift +0.823 ns"
