@@ -9,7 +9,8 @@ read_constraints func
 # A net still over the capacitance or slew limit after the routed ECO rounds is split: its loads with hold room go
 # behind a buffer beside the driver, and the loads short of hold room stay on the driver, which the split makes
 # faster. Once the split nets are routed and extracted, each of those loads whose hold slack fell under the target
-# gets a delay cell before it, and so does every endpoint short of hold. No cell of the database moves.
+# gets a delay cell before it, and so does every endpoint short of hold. An SRAM whose write inputs miss setup gets
+# buffers before its clock pin. No cell of the database moves.
 
 set_dont_use $synth_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -536,6 +537,91 @@ foreach term $slew_loads {
   incr slew_buffers
 }
 puts "SPLIT: $slew_buffers buffers before loads over the slew limit"
+
+# SRAM CLOCKS
+# An SRAM shares a branch buffer with the registers that capture its read data, so its clock pin takes the edge about
+# 2 ns before the registers that write it, and its read data has that time to spare. Where a write input still
+# misses setup here (the store SRAM's A_DIN[31] at -0.33 ns in the clean rebuild of 9bf232f), the clock pin gets
+# buffers of its own, which take its edge later: the read data gives up what the write inputs gain. Hold at the write
+# inputs loses the fast corner's share of the shift.
+set sram_clock_pin A_CLK
+set sram_delay_cell sg13g2_buf_4
+set sram_delay_step 0.12                     ;# ns, late delay of one buffer at the slow corner, first guess
+set sram_delay_margin 0.1                    ;# ns, setup slack the write inputs gain over their miss
+set sram_delay_max 6                         ;# buffers before one clock pin, at most
+set sram_read_room 1.0                       ;# ns, setup slack the read data keeps after the shift
+set sram_hold_room 0.3                       ;# ns, hold slack the write inputs need before the shift
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set srams [$inst getName] $inst
+  }
+}
+set sram_inputs {}
+set sram_outputs {}
+dict for {name inst} $srams {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [driver_of $net] eq "NULL"} continue
+    if {[$term isInputSignal] && [[$term getMTerm] getName] ne $sram_clock_pin} {
+      dict lappend sram_inputs $name $term
+    } elseif {[$term isOutputSignal]} {
+      dict lappend sram_outputs $name $term
+    }
+  }
+}
+set input_terms [concat {*}[dict values $sram_inputs]]
+set output_terms [concat {*}[dict values $sram_outputs]]
+set sram_setups [worst_slacks [concat $input_terms $output_terms] slack_max]
+set sram_holds [worst_slacks $input_terms slack_min]
+set sram_delays 0
+foreach name [lsort [dict keys $srams]] {
+  if {![dict exists $sram_inputs $name] || ![dict exists $sram_outputs $name]} continue
+  set write [tcl::mathfunc::min {*}[lmap term [dict get $sram_inputs $name] {dict get $sram_setups $term}]]
+  set read [tcl::mathfunc::min {*}[lmap term [dict get $sram_outputs $name] {dict get $sram_setups $term}]]
+  set hold [tcl::mathfunc::min {*}[lmap term [dict get $sram_inputs $name] {dict get $sram_holds $term}]]
+  if {$write >= 0} continue
+  set count [expr {int(ceil((-$write + $sram_delay_margin) / $sram_delay_step))}]
+  if {$count > $sram_delay_max || $read - $count * $sram_delay_step < $sram_read_room || $hold < $sram_hold_room} {
+    puts [format "SPLIT %s: write setup %.3f ns left, read setup %.3f ns, write hold %.3f ns, %d buffers needed" \
+      $name $write $read $hold $count]
+    continue
+  }
+  set inst [dict get $srams $name]
+  set clock [$inst findITerm $sram_clock_pin]
+  lassign [term_xy $clock] x y
+  set outline [$inst getBBox]
+  if {$y >= ([$outline yMin] + [$outline yMax]) / 2.0 / $dbu} {
+    set y [expr {[$outline yMax] / double($dbu) + $macro_halo + $row_height}]
+  } else {
+    set y [expr {[$outline yMin] / double($dbu) - $macro_halo - 2 * $row_height}]
+  }
+  set loads [list $clock]
+  for {set index 0} {$index < $count} {incr index} {
+    set site {}
+    foreach reach $slew_reaches {
+      set site [free_site [[ord::get_db] findMaster $sram_delay_cell] $x $y $reach]
+      if {$site ne ""} break
+    }
+    if {$site eq ""} {
+      puts [format "SPLIT %s: no free site for a clock buffer near %.1f %.1f um" $name $x $y]
+      break
+    }
+    set buffer [insert_placed [[lindex $loads 0] getNet] $loads $sram_delay_cell $site]
+    foreach term [$buffer getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        $net setSigType CLOCK
+      }
+    }
+    set loads [list [$buffer findITerm A]]
+    lassign [term_xy [lindex $loads 0]] x y
+    incr sram_delays
+  }
+  puts [format "SPLIT %s: %d of %d clock buffers before %s, write setup %.3f ns, read setup %.3f ns, write hold %.3f ns" \
+    $name $index $count $sram_clock_pin $write $read $hold]
+}
+puts "SPLIT: $sram_delays clock buffers before SRAM clock pins"
 reroute slew
 
 # ANTENNAS
