@@ -1,7 +1,7 @@
 Design review
 =============
 
-The findings R1 to R13 come from the review of the plan before design work, made against the requirements and the plan alone, and each is a fault shown on a concrete case. A second reading of the plan against the requirements added the cases S1 to S5, and the synthesis and layout runs added L1 to L7, findings that change the design. Each finding below has its failing case, its severity, the fix that the specification now carries (or the reason for none), and the test or run that covers it. Bench runs are named as in the testbench (``+test=NAME``).
+The findings R1 to R13 come from the review of the plan before design work, made against the requirements and the plan alone, and each is a fault shown on a concrete case. A second reading of the plan against the requirements added the cases S1 to S5, and the synthesis and layout runs added L1 to L11, findings that change the design. Each finding below has its failing case, its severity, the fix that the specification now carries (or the reason for none), and the test or run that covers it. Bench runs are named as in the testbench (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +116,7 @@ The findings R1 to R13 come from the review of the plan before design work, made
      - ``clk_core`` insertion is 2.229 ns at the slow corner and the register arrivals spread by 1.078 ns, large for a 7.5 ns period, and ``report_clock_skew`` reads a different figure again. No skew figure or target was defined.
      - medium
      - The clock report gives mean insertion, the max - min and 1st to 99th percentile spread, the tool's figure apart, and the skew on the 20 worst setup paths. The target of 0.346 ns on the percentile spread is derived from the period (Violin-RC physical design, section Clock tree), and the report fails on a miss.
-     - open, ``scripts/clock_report.tcl`` on the finished database of ff6f1d8 reads a spread of 0.985 ns at the slow corner against 0.346 ns; the late tail is lane 3's gated tree, whose center-band leaves hang on branch buffers across the length SRAM row (L6). The clock pin slew is met since the routed ECO gives far clock pins a leaf of their own
+     - open, ``scripts/clock_report.tcl`` on the finished database of ff6f1d8 reads a spread of 0.985 ns at the slow corner against 0.346 ns; the late tail is lane 3's gated tree, whose center-band leaves hang on branch buffers across the length SRAM row (L6). Since 9bf232f a gate's registers get one root for each band: on the route database the spread is 0.654 ns slow and 0.273 ns fast, against 1.144 and 0.588 ns with one root a gate from the same placement (runs cts_trial_bands, route_607165f). The clock pin slew is met since the routed ECO gives far clock pins a leaf of their own
    * - L4
      - Idle standard-cell power is 0.306 of full load against at most 0.15 (17.56 mW idle, 57.31 mW at load, finished database of 4312809, extracted), The clock-tree database showed 1,792 flops clocked in idle, all 663 of the ungated segment fetch among them.
      - high
@@ -141,12 +141,22 @@ The findings R1 to R13 come from the review of the plan before design work, made
      - The clock tree stage did not repeat. From an identical placement with equal stage stamps, the clean rebuild of 3209810 created and named its clock roots in another order than the build folder (the ``CTS-0001`` lines differ), because ``flow/cts.tcl`` sorted clock gates and SRAMs by the timer's object handles, whose text follows memory addresses. Every later stage differed, and the routed repair read -1.170 ns of func setup where the build folder's read -0.021 ns.
      - high
      - The stage takes the gates, the SRAMs and the capture clocks in name order (607165f).
-     - run cts_trial_name_order: two runs byte-identical; the chain after the tree has not been rebuilt with it (open, pending row violin_rc:slack)
+     - run cts_trial_name_order: two runs byte-identical; the chain was rebuilt from the tree on with it and with the band roots of 9bf232f (run chain_6b46199, run record Clean rebuild and sign-off, section Third rebuild)
    * - L9
      - The routed repair can make setup worse. In the clean rebuild of 3209810 the detailed route read -0.011 ns and the repaired database -1.170 ns (TNS -20.6 ns): ``repair_design`` built a chain of ``buf_1`` fanout buffers on lane 2's ``readout_select[1]`` (``fanout23311`` at 0.20 pF, 1.25 ns of slew), sized in a session that times new nets without wires.
      - high
-     - The repair session sets the placement estimate before it reads the extraction, so that each net the resizer changes or adds carries the fitted wire load. That alone read -1.149 ns (run route_repair_trial_estimate): three of lane 3's ``commit_block`` nets, which the first route took across the length SRAM row on the tracks beside the core edge, came back 2 mm longer through the spine once hold buffers were put on them. The stage therefore keeps every net with pins on both sides of an SRAM row (686 nets): they are dont_touch for the resizer, their cells are locked in legalization and keep their size, so their wires stay. Pins are no longer swapped, since a swap moves no cell and its nets would keep wires that end on each other's pins. A trial without ``buf_1`` and ``buf_2`` had read -0.908 ns (run route_repair_trial_nobuf12).
-     - run route_repair_trial_kept on the clean rebuild's route database: func setup +0.059 ns, hold +0.016 ns, shift +0.813 ns, against -1.170 ns with the former stage; the chain after it not yet run
+     - The repair session sets the placement estimate before it reads the extraction, so that each net the resizer changes or adds carries the fitted wire load. That alone read -1.149 ns (run route_repair_trial_estimate): three of lane 3's ``commit_block`` nets, which the first route took across the length SRAM row on the tracks beside the core edge, came back 2 mm longer through the spine once hold buffers were put on them. The stage therefore keeps every net with pins on both sides of an SRAM row (686 nets): they are dont_touch for the resizer, their cells are locked in legalization and keep their size, so their wires stay. Pins are no longer swapped, since a swap moves no cell and its nets would keep wires that end on each other's pins, and no buffer is removed, since merging a removed buffer's nets stopped the incremental global route (``GRT-0703``). A trial without ``buf_1`` and ``buf_2`` had read -0.908 ns (run route_repair_trial_nobuf12).
+     - run route_repair_trial_kept on the clean rebuild's route database: func setup +0.059 ns, hold +0.016 ns, shift +0.813 ns, against -1.170 ns with the former stage; in the chain of 6b46199 the repair read -0.329 ns from a route at -0.333 ns (TNS -5.14 to -2.42 ns), losing nothing (run chain_6b46199)
+   * - L10
+     - An SRAM shares a branch buffer with the registers that capture its read data (plan, section Memories), so its clock pin takes the edge about 2 ns before the registers that write it. In the chain of 6b46199 the store SRAM's ``A_DIN[31]`` missed setup by 0.328 ns after the routed ECO rounds, with its clock at 0.50 ns and the launching register at 2.51 ns, while its read data kept +2.678 ns.
+     - medium
+     - The split-net stage puts buffers before the clock pin of an SRAM whose write inputs miss setup, where the read data keeps 1 ns and the write inputs 0.3 ns of hold: four ``buf_4`` on the store SRAM.
+     - run chain_6b46199: func setup -0.129 ns after the split-net stage against -0.328 ns, the store SRAM out of the worst paths; sign-off of that database in the run record (Clean rebuild and sign-off, section Third rebuild)
+   * - L11
+     - The routed ECO rounds buffer nets and reroute them without a hold repair afterwards, and the clean rebuild of 3209810 kept three endpoints 17 ps short of hold to sign-off.
+     - medium
+     - The split-net stage gives every endpoint short of hold at the fast corner, in either mode, a delay cell in its band, timed with the split nets' short loads once a size in each mode.
+     - run route_split_trial_hold: hold -0.019 to +0.014 ns, with 0.3 ns of setup lost to a delay cell placed across an SRAM row, since kept in its band (fbd674c); the band-bound version has not yet met a hold miss
    * - E1
      - (ECO A, reviewed like the plan) The former patch kept point 0 only on the hull, so a short point 0 off the hull was still cut to zero length wherever the threshold kept no point. In bench ``eco_a_off_hull``, whose 299 short blocks all have point 0 off the hull, update 0 then ends at THRESHOLD 0xEF22 in place of 0xEF2C. Keeping point 0 wherever no point is kept is not enough either. When both coarse points remove no distortion, the hull can start at a fine point shorter than point 0 (L0 = 12, L2 = 5). That block takes 5 bytes at thresholds up to the slope of point 2 and 12 bytes above it. L(t) then rises with t, the over flags of a pass no longer run 1 to 0, and the next interval (R13) is wrong. With point 0 kept only where nothing is kept, update 1 of ``eco_a_off_hull`` ends at 0xEF2D in place of 0xEF2E.
      - high

@@ -457,7 +457,7 @@ Flow
      - the same on the first round's database and extraction, for the nets that its reroute left over a limit
    * - route_split
      - flow/route_split.tcl
-     - a driver still over a limit: loads with hold room behind a buffer near it, loads short of hold room left on it; after reroute and extraction, one or two delay cells before those that fell under 0.05 ns of hold slack; after another extraction, a buffer beside each load over the slew limit; reroute, antennas, extraction
+     - a driver still over a limit: loads with hold room behind a buffer near it, loads short of hold room left on it; after reroute and extraction, one or two delay cells in their band before those that fell under 0.05 ns of hold slack and before every endpoint short of hold; after another extraction, a buffer beside each load over the slew limit, and buffers before the clock pin of an SRAM whose write inputs miss setup; reroute, antennas, extraction
    * - finish
      - flow/finish.tcl
      - fill, netlist, DEF, GDS of the split nets' database
@@ -500,4 +500,6 @@ The routed ECO stage then takes the repaired database in two rounds. It buffers 
 
 The split-net stage then takes each driver still over a limit: its loads with hold room go behind a buffer near it, and the hold buffers left on the faster driver get one or two delay cells, judged on the split nets' extraction. After one more extraction a load over the slew limit gets a buffer beside it. On the build folder this ended the capacitance miss of ``accumulate_clear`` with func setup +0.020 ns and hold +0.016 ns (run record Timing closure, fourth pass, section Split nets).
 
-A clean rebuild of 3209810 showed that the clock tree stage did not repeat: it took clock gates and SRAMs in the order of the timer's object handles, which follows their memory addresses, so the same placement gave roots in another order and another tree. That rebuild's routed repair read -1.170 ns of func setup against -0.021 ns in the build folder (run record Clean rebuild and sign-off, second rebuild). The stage now takes them in name order, and two runs gave byte-identical databases; the chain has not been run through with it.
+A clean rebuild of 3209810 showed that the clock tree stage did not repeat: it took clock gates and SRAMs in the order of the timer's object handles, which follows their memory addresses, so the same placement gave roots in another order and another tree. That rebuild's routed repair read -1.170 ns of func setup against -0.021 ns in the build folder (run record Clean rebuild and sign-off, second rebuild). The stage now takes them in name order, and two runs gave byte-identical databases.
+
+A third rebuild from the clock tree on (run chain_6b46199, run record Clean rebuild and sign-off, section Third rebuild) takes the band roots of the clock tree, a routed repair that keeps the 692 nets across SRAM rows as routed, and buffers before the store SRAM's clock pin in the split-net stage. The routed repair no longer loses setup (-0.333 ns at route, -0.329 ns after it), and the finished database misses func setup by 0.129 ns on lane 1's select path, whose nets cross its SRAM rows (L6), with hold +0.019 ns and no slew or capacitance miss in the flow's report.

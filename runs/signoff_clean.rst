@@ -183,3 +183,27 @@ After the routed ECO rounds, the clone was brought to 1671687 and ran ``make bas
    rtl, equiv, crossings
 
 The project's scripts: the four-state reset check passed (2,475 samples over 400 core cycles), the floorplan check passed, the scan shift passed on all eight chains, and the clock report failed on the ``clk_core`` spread, 0.867 ns at the slow corner and 0.436 ns at the fast one against 0.346 ns (insertion 2.268 and 1.004 ns; ``clk_reg`` 0.161 and 0.068 ns). Idle power passed with a ratio of 0.1210 (6.623 mW idle against 54.718 mW at load in standard cells, typical corner, extracted). make ended with an error, because the sign-off and the clock report failed.
+
+Third rebuild: 6b46199
+----------------------
+
+The third rebuild ran in a clone of the project, with the build folder's synthesis, scan, floorplan, global placement and placement databases copied in. Their stage stamps were equal, and the second rebuild had shown those stages byte-identical from an empty folder, so make went on from the clock tree (run chain_6b46199). The chain was run stage by stage while the routed repair and the split-net stage were changed, and each stage that ran used the scripts committed at the time; the stamps show that a clean checkout of 6b46199 repeats the same stages with the same inputs.
+
+Two trees were built from the same placement, side by side at eight threads: the tree of 607165f with one root a gate (run route_607165f), and one with a root for each band that a gate's registers sit in (run cts_trial_bands). At the route stage the band roots cut the ``clk_core`` spread from 1.144 to 0.654 ns at the slow corner and from 0.588 to 0.273 ns at the fast one, with setup at -0.333 ns against -0.211 ns. The band roots were taken into the flow (9bf232f) and the other chain was stopped after its routed repair (run route_repair_607165f, -0.251 ns).
+
+The routed repair, taken on the clean rebuild's route database of 3209810, had read -1.170 ns. With the placement estimate behind the extraction it read -1.149 ns, because hold buffers on three of lane 3's ``commit_block`` nets sent their reroute 2 mm round through the spine (run route_repair_trial_estimate). With the 686 nets across SRAM rows kept as routed, it read +0.059 ns (run route_repair_trial_kept). On the new route databases it first stopped in the setup repair with ``GRT-0703``: a buffer removal merged two nets, and the incremental global route found no route segment at a pin. The repair now removes no buffer (e5d72c8).
+
+::
+
+   stage          func setup   TNS        hold fast   shift setup
+   clock tree     -0.445 ns    -7.35 ns   +0.040 ns   +0.991 ns   (placement estimate)
+   global route   -0.312 ns    -7.96 ns   +0.026 ns   +0.398 ns   (global-route estimate)
+   route          -0.333 ns    -5.14 ns   +0.008 ns   +0.840 ns   (extracted, as below)
+   route_repair   -0.329 ns    -2.42 ns   +0.030 ns   +0.842 ns
+   route_eco      -0.328 ns    -2.54 ns   +0.031 ns   +0.831 ns
+   route_eco_2    -0.328 ns    -2.54 ns   +0.031 ns   +0.831 ns
+   route_split    -0.129 ns    -1.36 ns   +0.019 ns   +0.822 ns
+
+After the routed ECO rounds the worst path ran into the store SRAM's ``A_DIN[31]`` (-0.328 ns). That SRAM shares a branch buffer with the registers that capture its read data, so its clock pin takes the edge at 0.50 ns, 2 ns before the registers that write it, while its read data had +2.678 ns to spare. The split-net stage of 6b46199 puts four ``buf_4`` before its clock pin, which moves that path out of the worst list. The remaining miss is lane 1's select path into ``selected_length[80]`` to ``[95]`` and ``commit_block[66]`` (-0.129 ns), the path that the second routed pass already named: its nets cross lane 1's SRAM rows, and the routed repair keeps those nets and their cells as routed, so it cannot size them.
+
+The split-net stage found no net over a limit and no endpoint short of hold on this database. Its hold-endpoint pass was tried on the chain of the trial above (run route_split_trial_hold): 26 endpoints short of hold after its split got 27 delay cells, and hold went from -0.019 ns to +0.014 ns, but one delay cell found its site across lane 3's length SRAM row and cost 0.3 ns of setup. The stage now keeps delay cells in their loads' band (fbd674c); that version has not run on a database with hold misses.
