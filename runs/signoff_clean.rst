@@ -207,3 +207,29 @@ The routed repair, taken on the clean rebuild's route database of 3209810, had r
 After the routed ECO rounds the worst path ran into the store SRAM's ``A_DIN[31]`` (-0.328 ns). That SRAM shares a branch buffer with the registers that capture its read data, so its clock pin takes the edge at 0.50 ns, 2 ns before the registers that write it, while its read data had +2.678 ns to spare. The split-net stage of 6b46199 puts four ``buf_4`` before its clock pin, which moves that path out of the worst list. The remaining miss is lane 1's select path into ``selected_length[80]`` to ``[95]`` and ``commit_block[66]`` (-0.129 ns), the path that the second routed pass already named: its nets cross lane 1's SRAM rows, and the routed repair keeps those nets and their cells as routed, so it cannot size them.
 
 The split-net stage found no net over a limit and no endpoint short of hold on this database. Its hold-endpoint pass was tried on the chain of the trial above (run route_split_trial_hold): 26 endpoints short of hold after its split got 27 delay cells, and hold went from -0.019 ns to +0.014 ns, but one delay cell found its site across lane 3's length SRAM row and cost 0.3 ns of setup. The stage now keeps delay cells in their loads' band (fbd674c); that version has not run on a database with hold misses.
+
+The clone then ran ``make base_signoff THREADS=8`` (run signoff_clean_6b46199): the views, the sign-off command at ``-j 8`` (56 min) and the project's scripts. Sign-off ended SIGNOFF FAIL with 26 checks passed:
+
+::
+
+   check or figure              result
+   verdict                      SIGNOFF FAIL, 26 passed; failed record; open slack, electrical
+   func setup, slow             -0.12938 ns on 18 of 14,185 endpoints (TNS -1.356 ns),
+                                lane 1 read_slopes[33] to selected_length[85]
+   func setup, typical / fast   +1.521 / +2.127 ns
+   shift setup, slow/typ/fast   +0.825 / +3.238 / +4.558 ns
+   hold, fast / typical / slow  +0.021 / +0.050 / +0.095 ns, both modes
+   electrical                   lane 1 slope SRAM A_DOUT[27] 64.97 fF against 64 at the slow corner, both modes
+   clocks                       pass (clock pin slew, port skew)
+   record                       failed: excepted_endpoints 13352 against 13356 recorded; the run was not
+                                made with --record, since slack is open
+   power                        86.10 mW
+   IR drop                      0.0695% (0.834 mV)
+   DRC, LVS, antenna, routing   pass
+   bench, gatesim, mutants,     pass
+   rtl, equiv, crossings,
+   coverage
+
+The project's scripts: the four-state reset check passed (2,475 samples over 400 core cycles), the floorplan check passed, the scan shift passed on all eight chains, and idle power passed with a ratio of 0.1229 (6.694 mW idle against 54.456 mW at load in standard cells, typical corner, extracted). The clock report failed at the slow corner only: ``clk_core`` spreads 0.652 ns there and 0.271 ns at the fast corner against 0.346 ns, with insertion 2.412 and 1.063 ns; ``clk_reg`` spreads 0.207 and 0.081 ns against 1.89 ns. make ended with an error, because the sign-off and the clock report failed.
+
+Against the second rebuild, func setup went from -1.189 to -0.129 ns (42 to 18 endpoints), hold from -0.017 to +0.021 ns, shift recovery from -0.232 ns to met, the electrical misses from two pins (331 fF on ``place17781``, a fast-corner slew) to one SRAM output 1 fF over its limit, and the fast-corner spread from 0.436 to 0.271 ns. The remaining setup miss is the lane 1 path of design review L6. The revisions were not laid out on this base.
