@@ -6,25 +6,25 @@ Violin-RC is the rate controller and codestream builder of an HTJ2K (JPEG 2000 P
 
 The design is not signed off.
 
-The build folder holds the build of b45a6ba, from an empty folder at eight threads, taken on from its routed repair by the two rounds of the routed ECO stage of ff6f1d8 and the split-net stage of d62b20a (runs route_eco_b45a6ba_7, route_eco_2_b45a6ba and split_check_d62b20a). The split-net stage gives the loads of `u_window.accumulate_clear` that have hold room a buffer of their own and puts two delay cells before the hold buffers left on the driver, which ends that pin's capacitance miss (379 fF against 300 before). Sign-off's timing checks on that finished database pass slack and clocks (func setup +0.020 ns at the slow corner, hold +0.016 ns at the fast corner) and leave electrical open on one pin: lane 1's slope SRAM input `A_DIN[10]`, 0.5974 ns of slew against 0.5952, which the split's reroute pushed over. The stage of 1671687 puts a buffer before such a load and cleared the pin in a trial on the same database at four threads (route_split_trial_4); the build folder was not finished again with it, because the revisions' layouts were running on it. No full sign-off of this database has run.
+The closing build is a clean rebuild of 6b46199 (runs chain_6b46199 and signoff_clean_6b46199; run record Clean rebuild and sign-off, section Third rebuild): synthesis to placement from an empty folder (byte-identical to earlier clean rebuilds, copied in with equal stage stamps), then the clock tree to GDS at eight threads, and `make base_signoff`. Its sign-off ended SIGNOFF FAIL with 26 checks passed (DRC, LVS, antenna, routing, IR, power, clocks, bench, gatesim, mutants, equiv and rtl among them). Slack stays open: func setup misses by 0.129 ns at the slow corner on 18 endpoints (TNS -1.356 ns), all on lane 1's select path into `selected_length`, whose nets cross lane 1's SRAM rows (design review L6). Electrical stays open on one pin: lane 1's slope SRAM output `A_DOUT[27]` drives 64.97 fF against its 64 fF limit. Record failed on the count of excepted endpoints (13,352 against 13,356 recorded); the run was not made with `--record` while slack is open. Hold, recovery and the clock checks pass. The project's reset check, floorplan check, scan shift and idle power (0.1229) pass; the clock report fails at the slow corner (0.652 ns against 0.346 ns) and meets the fast one (0.271 ns).
 
-A clean rebuild from a checkout of 3209810 (run signoff_clean_3209810, from the split-net stage on with the scripts of 1671687) gives a different clock tree from the same placement: the tree stage named and built its roots in the order of the timer's object handles, which follows memory addresses. Its routed repair read -1.170 ns of func setup where the build folder's read -0.021 ns, and after the routed ECO rounds it reads -1.190 ns (TNS -20.8 ns) and -0.017 ns of hold. The split-net stage took its capacitance miss on `accumulate_clear` and four far SRAM loads, but found no site for `net17781` (`place17781`, 331 fF). Its sign-off ended SIGNOFF FAIL with 26 checks passed (DRC, LVS, antenna, IR, power, bench, gatesim, mutants, equiv and rtl among them): slack fails (setup -1.189 ns on 42 endpoints, hold -0.017 ns on 3, shift recovery -0.232 ns on 7), electrical is open on two pins, and record fails against the build folder's figures. Its reset check, floorplan check, scan shift and idle power (0.1210) pass, and its clock report fails on the spread (0.867 ns slow, 0.436 ns fast). The routed repair made setup 1.16 ns worse there: its `repair_design` built `buf_1` fanout chains on new nets that the session times without wires (run record Clean rebuild and sign-off, section Second rebuild). The tree stage now takes its objects in name order (607165f), and two runs of it gave byte-identical databases, but no build has run through the chain with it. Until one does, the closure of the build folder is one draw of the tree, not a property of the flow.
+That build carries three changes of the flow. The clock tree takes its objects in name order, so it repeats from identical inputs (607165f), and it gives a clock gate's registers one root for each band, so that no tree net below a root crosses an SRAM row (9bf232f). The routed repair estimates the nets it changes with the fitted wire values and keeps the 692 nets across SRAM rows as routed, since their reroute went round through the spine (0a0ec5a, e5d72c8): it no longer loses setup (-0.333 ns at route, -0.329 ns after it), where the second clean rebuild lost 1.16 ns. The split-net stage puts buffers before the clock pin of an SRAM whose write inputs miss setup, which took the store SRAM's write path from -0.328 ns out of the worst list (6b46199).
 
-The project's clock report fails on the spread of the core clock's arrivals (0.985 ns against 0.346 ns at the slow corner on the build folder's finished database of ff6f1d8, not measured again after the split), whose late tail is lane 3's gated tree across its length SRAM row. Idle power, IR drop, DRC, LVS, antenna, scan shift, the reset check and the function checks passed on the build folder's database of ff6f1d8 (run signoff_ff6f1d8). One `make signoff` from a clean checkout has not run to the end with the revisions: the chain takes about four hours to the finished base, and the revisions about three more.
+The earlier build folder of b45a6ba met setup (+0.020 ns) with a clock tree that did not repeat from identical inputs; its figures stand in the run records and in runs/runs.csv (split_check_d62b20a, signoff_ff6f1d8). One `make signoff` from a clean checkout, with the revisions, has not run to the end: the base takes about four hours to sign-off, and the revisions about three more.
 
 ## Targets
 
-Figures come from the build folder (build of b45a6ba). Slack, clocks and electrical are sign-off's checks on its finished database after the split-net stage of d62b20a (runs/runs.csv row split_check_d62b20a); the other rows come from the full sign-off and the project's scripts on its finished database of ff6f1d8, before that stage added four cells (row signoff_ff6f1d8), unless the run column names another. The clean rebuild's figures are in the paragraph above and in runs/signoff_clean.rst.
+Figures come from the third clean rebuild (commit 6b46199): sign-off run signoff_clean_6b46199 and the project's scripts in the same `make base_signoff`, unless the run column names another.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup | 133 MHz (7.5 ns), slow corner, 0.23 ns uncertainty, 5% OCV | func +0.020 ns on 14,332 endpoints and shift +2.614 ns at the slow corner; typical +1.646 ns, fast +2.183 ns (func); no endpoint fails (signoff_ff6f1d8; +0.020 ns again after the split, split_check_d62b20a) | sign-off slack | met |
-| recovery | same | met in both modes through the reset tree of flow/reset_tree.tcl (worst +0.239 ns, shift, slow corner) | sign-off slack | met |
-| hold | 0.05 ns uncertainty, every corner | met in both modes (+0.016 ns at the fast corner after the split, +0.017 ns before) | sign-off slack (split_check_d62b20a) | met |
-| clock pin slew | 150 ps at the typical corner | met on all 6,513 pins; lane 3's `commit_block[40]` and `[44]` have a leaf buffer of their own on their side of the length SRAM row, and `drain_count[8]` hangs on the leaf beside it | sign-off clocks | met |
-| port skew | registers on port paths within 300 ps of the mean arrival | met; `u_block_path.u_intake.engine_enable` now hangs on its band's ungated root | sign-off clocks | met |
-| clock spread | 0.346 ns, 1st to 99th percentile of `clk_core` arrivals (physical design note) | 0.985 ns slow, 0.496 ns fast; insertion 2.283 ns slow, 1.013 ns fast; `clk_reg` 0.169 ns; the late tail is lane 3's gated tree, whose center-band leaves hang on branch buffers across the length SRAM row | `scripts/clock_report.tcl` | open |
-| electrical | Liberty slew and capacitance, fanout 8 | one pin over: lane 1's slope SRAM `A_DIN[10]`, 0.5974 ns against 0.5952 at the slow corner in both modes, after the split's reroute; `u_window.accumulate_clear` within its limit since the split (379 fF before); the stage of 1671687 clears `A_DIN[10]` in a trial (route_split_trial_4) | sign-off electrical (split_check_d62b20a) | open |
+| core clock, setup | 133 MHz (7.5 ns), slow corner, 0.23 ns uncertainty, 5% OCV | func -0.129 ns at the slow corner on 18 of 14,185 endpoints (TNS -1.356 ns), lane 1 `read_slopes[33]` to `selected_length[85]`; typical +1.521 ns, fast +2.127 ns; shift +0.825 ns | sign-off slack | open |
+| recovery | same | met in both modes through the reset tree of flow/reset_tree.tcl | sign-off slack | met |
+| hold | 0.05 ns uncertainty, every corner | met in both modes: +0.021 ns fast, +0.050 ns typical, +0.095 ns slow | sign-off slack | met |
+| clock pin slew | 150 ps at the typical corner | met | sign-off clocks | met |
+| port skew | registers on port paths within 300 ps of the mean arrival | met | sign-off clocks | met |
+| clock spread | 0.346 ns, 1st to 99th percentile of `clk_core` arrivals (physical design note) | 0.652 ns slow, 0.271 ns fast; insertion 2.412 ns slow, 1.063 ns fast; `clk_reg` 0.207 / 0.081 ns against 1.89; one root a gate gave 1.144 / 0.588 ns at route from the same placement (route_607165f) | `scripts/clock_report.tcl` | open at the slow corner |
+| electrical | Liberty slew and capacitance, fanout 8 | one pin over: lane 1 slope SRAM `A_DOUT[27]` 64.97 fF against 64 at the slow corner in both modes | sign-off electrical | open |
 | register port and scan shift | 25 MHz, asynchronous to the core clock | constrained and excepted as specified | sign-off sdc, constrained, exceptions | met |
 | port budgets | records 2.8 ns, segments 4.1 in / 3.8 out, codestream 3.0, register port 18 | in the SDC from the mean clock arrival | sign-off sdc | met |
 | update cycles | 1,800 at most | 1,680 (THRESHOLDS 6) | bench `workload` | met |
@@ -34,12 +34,12 @@ Figures come from the build folder (build of b45a6ba). Slack, clocks and electri
 | utilization, shape | 46% at start, about 3:2 | 46.0%, aspect 1.605; core 1,849.92 x 1,152.90 um, die 1,870.08 x 1,175.58 um (2.198 mm2) | floorplan | met |
 | edges and layers | records west, segments north, codestream east, register port and scan south; signals Metal2 to Metal5, grid on Metal5 and TopMetal1 | all 330 pins on their edges and layers; nothing on TopMetal2; scan ports through their buffers | `make check_floorplan`, sign-off routing | met |
 | routing | no marker, no antenna violation | 0 router markers, 0 antenna nets | sign-off routing, antenna | met |
-| static IR drop | 2.5% per rail | 0.07% on VDD (0.85 mV) and 0.12% on VSS (1.39 mV) at the workload's power, fed over the block's TopMetal1 straps | sign-off ir | met |
-| idle power | at most 15% of full load | 0.1213 (6.624 mW idle, 54.589 mW at load in standard cells, typical corner, extracted) | `scripts/idle_power.sh` | met |
+| static IR drop | 2.5% per rail | 0.0695% (0.834 mV) at the workload's power, fed over the block's TopMetal1 straps | sign-off ir | met |
+| idle power | at most 15% of full load | 0.1229 (6.694 mW idle, 54.456 mW at load in standard cells, typical corner, extracted) | `scripts/idle_power.sh` | met |
 | scan | every chain shifts | eight chains (886 or 887 flops, 309 on clk_reg) pass on the final netlist | `scripts/scan_shift.sh` | met |
 | reset | no control output unknown after reset | 2,475 samples over 400 core cycles | `scripts/xcheck_reset.sh` | met |
-| DRC, LVS | clean, no waiver | DRC 0 violations (SRAMs as the kit's black boxes, density not checked); LVS clean (SRAMs as the kit's black boxes) | sign-off drc, lvs | met |
-| power at the workload | reported | 85.1 mW, of which SRAMs 30.56 mW (typical corner, from the idle power measurement); sign-off's figure 86.24 mW | `scripts/idle_power.sh`, sign-off power | reported |
+| DRC, LVS | clean, no waiver | DRC pass (SRAMs as the kit's black boxes, density not checked); LVS clean (SRAMs as the kit's black boxes) | sign-off drc, lvs | met |
+| power at the workload | reported | sign-off's figure 86.10 mW, of which SRAMs 30.79 mW; 54.456 mW in standard cells and 30.558 mW in SRAMs from the idle power measurement (typical corner) | sign-off power, `scripts/idle_power.sh` | reported |
 
 The size is 41,517 logic cells rather than the planned 31,000, because THRESHOLDS 6 is the smallest value that meets the update limits in this architecture. The bench measured 1,680 cycles at 6 and 1,688 at 7, both with six passes. At 4 and 5 a search takes seven passes and at 3 eight, and each pass beyond six adds at least 249 cycles to the measured 1,680, which puts the update over its limit (1,800 cycles, or 2,150 at 3). No update was measured at 3 to 5, which needs a `workload` run on the RTL built at those values (Violin-RC specification, section Size).
 
