@@ -10,7 +10,8 @@ read_constraints func
 # behind a buffer beside the driver, and the loads short of hold room stay on the driver, which the split makes
 # faster. Once the split nets are routed and extracted, each of those loads whose hold slack fell under the target
 # gets a delay cell before it, and so does every endpoint short of hold. An SRAM whose write inputs miss setup gets
-# buffers before its clock pin. No cell of the database moves.
+# buffers before its clock pin, and so does a register whose data input misses setup where the paths from it have
+# room. Pins are held to the limits with a margin on the extraction. No cell of the database moves.
 
 set_dont_use $synth_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -30,6 +31,7 @@ set hold_end_count 200                       ;# endpoints short of hold that the
 set slew_buffers_cells {sg13g2_buf_4 sg13g2_buf_2}
 set slew_reaches {20.0 40.0 60.0}            ;# um from a load over the slew limit
 set slew_setup 0.3                           ;# ns, setup slack a buffer before such a load needs over the room
+set limit_margin 0.05                        ;# wire capacitance added to the extraction when pins are held to the limits
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 10
@@ -49,6 +51,7 @@ proc read_extraction {folder} {
   }
 }
 read_extraction $build_dir/$source
+set extraction_folder $build_dir/$source
 report_modes $out before
 
 # CELLS AND PINS
@@ -247,6 +250,7 @@ proc extract {} {
     close $channel
   }
   read_extraction $::out
+  set ::extraction_folder $::out
 }
 
 # PINS OVER THE LIMITS
@@ -284,9 +288,36 @@ proc violating_terms {file} {
   }
   return [lmap name [lsort [dict keys $terms]] {dict get $terms $name}]
 }
+# Sign-off extracts afresh and read more than this extraction on pins that it left just under their limits: lane 1's
+# slope SRAM output A_DOUT[27] at 64.97 fF against 64 in the clean rebuild of 6b46199, and its data input A_DIN[10]
+# at 0.5974 ns of slew against 0.5952 in the build of b45a6ba. Pins are therefore held to the limits with the wire
+# capacitance of the extraction in folder raised by limit_margin, and the extraction is then read again as it is.
+proc margin_violators {file folder} {
+  set unit_pattern {\*C_UNIT ([0-9.eE+-]+) PF}
+  foreach corner {slow fast} {
+    set channel [open $folder/${::design}_$corner.spef]
+    set text [read $channel]
+    close $channel
+    if {![regexp $unit_pattern $text -> unit]} {
+      error "route_split: no capacitance unit in $folder/${::design}_$corner.spef"
+    }
+    regsub $unit_pattern $text "*C_UNIT [expr {$unit * (1.0 + $::limit_margin)}] PF" text
+    set channel [open $::out/margin_$corner.spef w]
+    puts -nonewline $channel $text
+    close $channel
+    read_spef -corner $corner $::out/margin_$corner.spef
+  }
+  set terms [violating_terms $file]
+  read_extraction $folder
+  foreach corner {slow fast} {
+    file delete $::out/margin_$corner.spef
+  }
+  return $terms
+}
 # A driver over its limit has its net split; a load over the slew limit waits for the last step.
 set split_nets {}
-foreach term [violating_terms $out/violators.txt] {
+puts "SPLIT: [llength [violating_terms $out/violators_extracted.txt]] pins over the limits as extracted"
+foreach term [margin_violators $out/violators.txt $extraction_folder] {
   if {![$term isOutputSignal]} continue
   set net [$term getNet]
   dict set split_nets [$net getName] $net
@@ -493,7 +524,7 @@ if {$changed} {
 }
 global_route -start_incremental
 set slew_loads {}
-foreach term [violating_terms $out/violators_after.txt] {
+foreach term [margin_violators $out/violators_after.txt $extraction_folder] {
   if {[$term isInputSignal]} {
     lappend slew_loads $term
   }
@@ -622,6 +653,184 @@ foreach name [lsort [dict keys $srams]] {
     $name $index $count $sram_clock_pin $write $read $hold]
 }
 puts "SPLIT: $sram_delays clock buffers before SRAM clock pins"
+
+# REGISTER CLOCKS
+# A register whose data input still misses setup in func at the slow corner, while the paths that start at it have
+# room, takes its clock edge later behind buffers of its own that hang on its leaf: lane 1's select registers
+# selected_length[80] to [95] missed by up to 0.129 ns in the clean rebuild of 6b46199, on nets across lane 1's SRAM
+# rows that the routed repair keeps as routed. The paths from the registers give up what their inputs gain, and
+# hold at the inputs loses the fast corner's share of the shift. At most eight registers hang on one chain, a chain
+# stays on its registers' side of an SRAM row, and the leaf keeps its other loads.
+set register_delay_cell sg13g2_buf_4
+set register_delay_step 0.12                 ;# ns, late delay of one buffer at the slow corner, first guess
+set register_delay_margin 0.08               ;# ns, setup slack the data inputs gain over their miss
+set register_delay_max 4                     ;# buffers in one chain, at most
+set register_out_room 0.15                   ;# ns, setup slack the paths from the registers keep after the shift
+set register_hold_room 0.25                  ;# ns, hold slack a data input needs before the shift
+set register_group 8                         ;# registers on one chain, at most (Liberty's fanout limit)
+set register_end_count 100                   ;# endpoints short of setup that the step takes, at most
+proc clock_term {inst} {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {[[$term getMTerm] getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return $term
+    }
+  }
+  return NULL
+}
+proc output_terms {inst} {
+  return [lsearch -all -inline -not -exact [lmap term [$inst getITerms] {
+    expr {[$term isOutputSignal] && [$term getNet] ne "NULL" ? $term : ""}
+  }] {}]
+}
+read_constraints func
+set late_regs {}
+foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count $register_end_count -slack_max 0.0] {
+  set term [sta::sta_to_db_pin [get_property $end endpoint]]
+  if {$term eq "NULL"} continue
+  set inst [$term getInst]
+  if {[[$inst getMaster] isBlock]} continue
+  if {[clock_term $inst] eq "NULL"} {
+    puts "SPLIT register [term_name $term]: no clock pin on a clock net, left"
+    continue
+  }
+  if {[llength [lmap pin [output_terms $inst] {expr {[[$pin getNet] getSigType] eq "CLOCK" ? $pin : [continue]}}]]} {
+    puts "SPLIT register [term_name $term]: drives a clock, left"
+    continue
+  }
+  dict set late_regs [$inst getName] $term
+}
+if {[dict size $late_regs] >= $register_end_count} {
+  error "route_split: $register_end_count or more endpoints short of setup, more than this stage is for"
+}
+puts "SPLIT: [dict size $late_regs] registers short of setup in func at the slow corner"
+# register name -> {data input, outputs, clock pin}
+proc register_slacks {regs} {
+  set data {}
+  set outs {}
+  dict for {name term} $regs {
+    lappend data $term
+    lappend outs {*}[output_terms [$term getInst]]
+  }
+  set setups [worst_slacks [concat $data $outs] slack_max]
+  set holds [worst_slacks $data slack_min]
+  set result {}
+  dict for {name term} $regs {
+    set out 1e9
+    foreach pin [output_terms [$term getInst]] {
+      set out [expr {min($out, [dict get $setups $pin])}]
+    }
+    dict set result $name [list [dict get $setups $term] $out [dict get $holds $term]]
+  }
+  return $result
+}
+set register_delays 0
+set chains {}
+if {[dict size $late_regs] > 0} {
+  set slacks [register_slacks $late_regs]
+  # per leaf net: the registers that can take the shift, with the buffers each needs
+  set leaves {}
+  foreach name [lsort [dict keys $late_regs]] {
+    lassign [dict get $slacks $name] setup out hold
+    set count [expr {int(ceil((-$setup + $register_delay_margin) / $register_delay_step))}]
+    set text [format "SPLIT register %s: setup %.3f ns, from its outputs %.3f ns, hold %.3f ns, %d buffers needed" \
+      [term_name [dict get $late_regs $name]] $setup $out $hold $count]
+    if {$count > $register_delay_max || $out - $count * $register_delay_step < $register_out_room \
+        || $hold < $register_hold_room} {
+      puts "$text, left"
+      continue
+    }
+    puts $text
+    set inst [$block findInst $name]
+    dict lappend leaves [[[clock_term $inst] getNet] getName] [list $name $count]
+  }
+  foreach leaf [lsort [dict keys $leaves]] {
+    set regs [lsort -integer -decreasing -index 1 [dict get $leaves $leaf]]
+    for {set first 0} {$first < [llength $regs]} {incr first $register_group} {
+      set group [lrange $regs $first [expr {$first + $register_group - 1}]]
+      set count [lindex $group 0 1]
+      set loads [lmap entry $group {clock_term [$block findInst [lindex $entry 0]]}]
+      set x 0.0
+      set y 0.0
+      foreach term $loads {
+        lassign [term_xy $term] px py
+        set x [expr {$x + $px / [llength $loads]}]
+        set y [expr {$y + $py / [llength $loads]}]
+      }
+      set band [band_at $x $y]
+      set chain {}
+      for {set index 0} {$index < $count} {incr index} {
+        set site {}
+        foreach reach $delay_reaches {
+          set site [free_site [[ord::get_db] findMaster $register_delay_cell] $x $y $reach $band]
+          if {$site ne ""} break
+        }
+        if {$site eq ""} {
+          puts [format "SPLIT %s: no free site for a clock buffer near %.1f %.1f um" $leaf $x $y]
+          break
+        }
+        set buffer [insert_placed [[lindex $loads 0] getNet] $loads $register_delay_cell $site]
+        foreach term [$buffer getITerms] {
+          set net [$term getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            $net setSigType CLOCK
+          }
+        }
+        set chain [linsert $chain 0 $buffer]
+        set loads [list [$buffer findITerm A]]
+        lassign [term_xy [lindex $loads 0]] x y
+        incr register_delays
+      }
+      puts [format "SPLIT %s: %d of %d clock buffers before %s" $leaf $index $count \
+        [join [lmap entry $group {lindex $entry 0}] " "]]
+      if {$index > 0} {
+        lappend chains [list [lmap entry $group {lindex $entry 0}] $chain $band]
+      }
+    }
+  }
+}
+# One more buffer in front of a chain whose registers still miss setup, while their outputs keep the room and their
+# inputs keep the hold target, and back off by one where the outputs lost the room; before routing, the timer sees
+# the new clock nets without wires.
+for {set round 0} {$round < 2 && [llength $chains] > 0} {incr round} {
+  set regs {}
+  foreach chain $chains {
+    foreach name [lindex $chain 0] {
+      dict set regs $name [dict get $late_regs $name]
+    }
+  }
+  set slacks [register_slacks $regs]
+  set next {}
+  foreach chain $chains {
+    lassign $chain names buffers band
+    set setup [tcl::mathfunc::min {*}[lmap name $names {lindex [dict get $slacks $name] 0}]]
+    set out [tcl::mathfunc::min {*}[lmap name $names {lindex [dict get $slacks $name] 1}]]
+    set hold [tcl::mathfunc::min {*}[lmap name $names {lindex [dict get $slacks $name] 2}]]
+    puts [format "SPLIT registers %s behind %d clock buffers: setup %.3f ns, from their outputs %.3f ns, hold %.3f ns" \
+      [lindex $names 0] [llength $buffers] $setup $out $hold]
+    if {$setup >= 0 || [llength $buffers] >= $register_delay_max || $hold < $hold_target + $register_delay_step \
+        || $out < $register_out_room + $register_delay_step} continue
+    set head [lindex $buffers 0]
+    lassign [term_xy [$head findITerm A]] x y
+    set site {}
+    foreach reach $delay_reaches {
+      set site [free_site [[ord::get_db] findMaster $register_delay_cell] $x $y $reach $band]
+      if {$site ne ""} break
+    }
+    if {$site eq ""} continue
+    set buffer [insert_placed [[$head findITerm A] getNet] [list [$head findITerm A]] $register_delay_cell $site]
+    foreach term [$buffer getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        $net setSigType CLOCK
+      }
+    }
+    incr register_delays
+    lappend next [list $names [linsert $buffers 0 $buffer] $band]
+  }
+  set chains $next
+}
+puts "SPLIT: $register_delays clock buffers before registers short of setup"
 reroute slew
 
 # ANTENNAS
