@@ -716,11 +716,11 @@ proc register_slacks {regs} {
   set holds [worst_slacks $data slack_min]
   set result {}
   dict for {name term} $regs {
-    set out 1e9
+    set worst_out 1e9
     foreach pin [output_terms [$term getInst]] {
-      set out [expr {min($out, [dict get $setups $pin])}]
+      set worst_out [expr {min($worst_out, [dict get $setups $pin])}]
     }
-    dict set result $name [list [dict get $setups $term] $out [dict get $holds $term]]
+    dict set result $name [list [dict get $setups $term] $worst_out [dict get $holds $term]]
   }
   return $result
 }
@@ -731,11 +731,17 @@ if {[dict size $late_regs] > 0} {
   # per leaf net: the registers that can take the shift, with the buffers each needs
   set leaves {}
   foreach name [lsort [dict keys $late_regs]] {
-    lassign [dict get $slacks $name] setup out hold
+    lassign [dict get $slacks $name] setup from_outputs hold
     set count [expr {int(ceil((-$setup + $register_delay_margin) / $register_delay_step))}]
     set text [format "SPLIT register %s: setup %.3f ns, from its outputs %.3f ns, hold %.3f ns, %d buffers needed" \
-      [term_name [dict get $late_regs $name]] $setup $out $hold $count]
-    if {$count > $register_delay_max || $out - $count * $register_delay_step < $register_out_room \
+      [term_name [dict get $late_regs $name]] $setup $from_outputs $hold $count]
+    # fewer buffers where the paths from the register lack the room for the margin, while they still cover the miss
+    set fit [expr {int(floor(($from_outputs - $register_out_room) / $register_delay_step))}]
+    if {$fit < $count && $fit * $register_delay_step > -$setup} {
+      set count $fit
+      append text ", $count for the room from its outputs"
+    }
+    if {$count > $register_delay_max || $from_outputs - $count * $register_delay_step < $register_out_room \
         || $hold < $register_hold_room} {
       puts "$text, left"
       continue
@@ -804,12 +810,12 @@ for {set round 0} {$round < 2 && [llength $chains] > 0} {incr round} {
   foreach chain $chains {
     lassign $chain names buffers band
     set setup [tcl::mathfunc::min {*}[lmap name $names {lindex [dict get $slacks $name] 0}]]
-    set out [tcl::mathfunc::min {*}[lmap name $names {lindex [dict get $slacks $name] 1}]]
+    set from_outputs [tcl::mathfunc::min {*}[lmap name $names {lindex [dict get $slacks $name] 1}]]
     set hold [tcl::mathfunc::min {*}[lmap name $names {lindex [dict get $slacks $name] 2}]]
     puts [format "SPLIT registers %s behind %d clock buffers: setup %.3f ns, from their outputs %.3f ns, hold %.3f ns" \
-      [lindex $names 0] [llength $buffers] $setup $out $hold]
+      [lindex $names 0] [llength $buffers] $setup $from_outputs $hold]
     if {$setup >= 0 || [llength $buffers] >= $register_delay_max || $hold < $hold_target + $register_delay_step \
-        || $out < $register_out_room + $register_delay_step} continue
+        || $from_outputs < $register_out_room + $register_delay_step} continue
     set head [lindex $buffers 0]
     lassign [term_xy [$head findITerm A]] x y
     set site {}
