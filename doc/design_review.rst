@@ -1,7 +1,7 @@
 Design review
 =============
 
-The findings R1 to R13 come from the review of the plan before design work, made against the requirements and the plan alone, and each is a fault shown on a concrete case. A second reading of the plan against the requirements added the cases S1 to S5, and the synthesis and layout runs added L1 to L11, findings that change the design. Each finding below has its failing case, its severity, the fix that the specification now carries (or the reason for none), and the test or run that covers it. Bench runs are named as in the testbench (``+test=NAME``).
+The findings R1 to R13 come from the review of the plan before design work, made against the requirements and the plan alone, and each is a fault shown on a concrete case. A second reading of the plan against the requirements added the cases S1 to S5, and the synthesis and layout runs added L1 to L12, findings that change the design. Each finding below has its failing case, its severity, the fix that the specification now carries (or the reason for none), and the test or run that covers it. Bench runs are named as in the testbench (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -157,6 +157,11 @@ The findings R1 to R13 come from the review of the plan before design work, made
      - medium
      - The split-net stage gives every endpoint short of hold at the fast corner, in either mode, a delay cell in its band, timed with the split nets' short loads once a size in each mode.
      - run route_split_trial_hold: hold -0.019 to +0.014 ns, with 0.3 ns of setup lost to a delay cell placed across an SRAM row, since kept in its band (fbd674c); the band-bound version has not yet met a hold miss
+   * - L12
+     - Lane 1's read paths from the slope SRAM's read registers ``read_slopes`` to ``selected_length[80]`` to ``[95]`` and ``commit_block[64]`` and ``[66]`` miss func setup by up to 0.131 ns after the routed ECO rounds (chains of 6b46199 and 4694a63). Their nets cross lane 1's SRAM rows, so the routed repair keeps them as routed (L9) and cannot size them, while the paths that start at those registers have 1.3 to 3.4 ns of setup, one of them 0.324 ns.
+     - medium
+     - The split-net stage takes a register whose data input misses func setup at the slow corner behind up to four ``buf_4`` on its leaf, at most eight registers a chain and within their band, where the paths from it keep 0.15 ns and its input 0.25 ns of hold before the shift; a register with less room takes fewer buffers where they still cover its miss (4694a63, 6b6b340). The register at the lane boundary (L6) would remove the cause, but it is an RTL change after freeze.
+     - run chain_4694a63: the estimate before routing read +0.104 to +0.183 ns on the 17 registers that took buffers; the stage stopped at its reroute on a variable clash, fixed in 6b6b340, whose run has not ended here; no sign-off figure yet
    * - E1
      - (ECO A, reviewed like the plan) The former patch kept point 0 only on the hull, so a short point 0 off the hull was still cut to zero length wherever the threshold kept no point. In bench ``eco_a_off_hull``, whose 299 short blocks all have point 0 off the hull, update 0 then ends at THRESHOLD 0xEF22 in place of 0xEF2C. Keeping point 0 wherever no point is kept is not enough either. When both coarse points remove no distortion, the hull can start at a fine point shorter than point 0 (L0 = 12, L2 = 5). That block takes 5 bytes at thresholds up to the slope of point 2 and 12 bytes above it. L(t) then rises with t, the over flags of a pass no longer run 1 to 0, and the next interval (R13) is wrong. With point 0 kept only where nothing is kept, update 1 of ``eco_a_off_hull`` ends at 0xEF2D in place of 0xEF2E.
      - high

@@ -233,3 +233,21 @@ The clone then ran ``make base_signoff THREADS=8`` (run signoff_clean_6b46199): 
 The project's scripts: the four-state reset check passed (2,475 samples over 400 core cycles), the floorplan check passed, the scan shift passed on all eight chains, and idle power passed with a ratio of 0.1229 (6.694 mW idle against 54.456 mW at load in standard cells, typical corner, extracted). The clock report failed at the slow corner only: ``clk_core`` spreads 0.652 ns there and 0.271 ns at the fast corner against 0.346 ns, with insertion 2.412 and 1.063 ns; ``clk_reg`` spreads 0.207 and 0.081 ns against 1.89 ns. make ended with an error, because the sign-off and the clock report failed.
 
 Against the second rebuild, func setup went from -1.189 to -0.129 ns (42 to 18 endpoints), hold from -0.017 to +0.021 ns, shift recovery from -0.232 ns to met, the electrical misses from two pins (331 fF on ``place17781``, a fast-corner slew) to one SRAM output 1 fF over its limit, and the fast-corner spread from 0.436 to 0.271 ns. The remaining setup miss is the lane 1 path of design review L6. The revisions were not laid out on this base.
+
+Fourth rebuild: 4694a63 on a replaced machine
+---------------------------------------------
+
+The machine that held the build folder of the third rebuild was replaced, and every database was lost with it. ``make finish THREADS=8`` from an empty build folder (run chain_4694a63) rebuilt the block from committed files. Synthesis gave 41,517 logic cells and 6,513 flops, and every stage up to the second routed ECO round gave the third rebuild's figures to the last digit, so the flow repeats across machines at a fixed thread count:
+
+::
+
+   stage          func setup   TNS          hold (fast)  shift setup
+   cts            -0.445 ns    -7.353 ns    +0.040 ns    +0.991 ns
+   route          -0.333 ns    -5.140 ns    +0.008 ns    +0.840 ns
+   route_repair   -0.329 ns    -2.415 ns    +0.030 ns    +0.842 ns
+   route_eco      -0.328 ns    -2.538 ns    +0.031 ns    +0.831 ns
+   route_eco_2    -0.328 ns    -2.538 ns    +0.031 ns    +0.831 ns
+
+The split-net stage of 4694a63 takes on the two misses of the third rebuild's sign-off. First, sign-off extracts afresh and read lane 1's slope SRAM output ``A_DOUT[27]`` at 64.97 fF against its 64 fF limit, where the flow's extraction left it under, as it had left ``A_DIN[10]`` of the same SRAM 2 ps under its slew limit in the build of b45a6ba. The stage therefore judges pins against the limits with 5% more wire capacitance than its extraction. As extracted, one pin was over a limit (lane 3 slope SRAM ``A_DIN[46]``, 0.61 ns against 0.60); with the margin, 10 drivers, lane 1's ``slope_word[21]``, ``[22]`` and ``[27]`` among them, got a buffer of their own, and after the split 10 loads over the slew limit got a buffer beside them, lane 1's ``A_DIN[10]`` among them. Second, a register whose data input misses func setup at the slow corner, while the paths from it have room, takes its clock behind ``buf_4`` cells hung on its leaf, at most eight registers a chain and within its band. Lane 1's 18 registers short of setup (``selected_length[80]`` to ``[95]``, ``commit_block[64]`` and ``[66]``, -0.011 to -0.131 ns) have 1.3 to 3.4 ns of setup on the paths from them, except ``selected_length[88]`` (0.324 ns). Seventeen took two buffers in eight chains, and the timer's estimate before routing read +0.104 to +0.183 ns on them, with hold at their inputs 0.19 to 0.27 ns. ``selected_length[88]`` was left, because two buffers would take its outputs under the 0.15 ns room.
+
+The stage then stopped at its reroute (``ODB-0269``, unable to open ``1.980215/drc.rpt``): the register step used the name of the stage's output folder variable for a slack. A smoke run of the step on the clock tree's database had left the reroute out, so it had not shown this. 6b6b340 renames the variable and lets a register whose outputs lack room for the margin take fewer buffers where they still cover its miss, which gives ``selected_length[88]`` one buffer. The split-net stage of 6b6b340 was started again on the same database; its figures and a sign-off of the finished database are not part of this record.
