@@ -250,4 +250,12 @@ The machine that held the build folder of the third rebuild was replaced, and ev
 
 The split-net stage of 4694a63 takes on the two misses of the third rebuild's sign-off. First, sign-off extracts afresh and read lane 1's slope SRAM output ``A_DOUT[27]`` at 64.97 fF against its 64 fF limit, where the flow's extraction left it under, as it had left ``A_DIN[10]`` of the same SRAM 2 ps under its slew limit in the build of b45a6ba. The stage therefore judges pins against the limits with 5% more wire capacitance than its extraction. As extracted, one pin was over a limit (lane 3 slope SRAM ``A_DIN[46]``, 0.61 ns against 0.60); with the margin, 10 drivers, lane 1's ``slope_word[21]``, ``[22]`` and ``[27]`` among them, got a buffer of their own, and after the split 10 loads over the slew limit got a buffer beside them, lane 1's ``A_DIN[10]`` among them. Second, a register whose data input misses func setup at the slow corner, while the paths from it have room, takes its clock behind ``buf_4`` cells hung on its leaf, at most eight registers a chain and within its band. Lane 1's 18 registers short of setup (``selected_length[80]`` to ``[95]``, ``commit_block[64]`` and ``[66]``, -0.011 to -0.131 ns) have 1.3 to 3.4 ns of setup on the paths from them, except ``selected_length[88]`` (0.324 ns). Seventeen took two buffers in eight chains, and the timer's estimate before routing read +0.104 to +0.183 ns on them, with hold at their inputs 0.19 to 0.27 ns. ``selected_length[88]`` was left, because two buffers would take its outputs under the 0.15 ns room.
 
-The stage then stopped at its reroute (``ODB-0269``, unable to open ``1.980215/drc.rpt``): the register step used the name of the stage's output folder variable for a slack. A smoke run of the step on the clock tree's database had left the reroute out, so it had not shown this. 6b6b340 renames the variable and lets a register whose outputs lack room for the margin take fewer buffers where they still cover its miss, which gives ``selected_length[88]`` one buffer. The split-net stage of 6b6b340 was started again on the same database; its figures and a sign-off of the finished database are not part of this record.
+The stage then stopped at its reroute (``ODB-0269``, unable to open ``1.980215/drc.rpt``): the register step used the name of the stage's output folder variable for a slack. A smoke run of the step on the clock tree's database had left the reroute out, so it had not shown this. 6b6b340 renames the variable and lets a register whose outputs lack room for the margin take fewer buffers where they still cover its miss, which gives ``selected_length[88]`` one buffer. The split-net stage of 6b6b340 then ran on the same database (run route_split_6b6b340), and the finish stage streamed it to GDS:
+
+::
+
+   stage                 func setup   TNS          hold (fast)  shift setup
+   route_eco_2           -0.328 ns    -2.538 ns    +0.031 ns    +0.831 ns
+   route_split 6b6b340   -0.053 ns    -0.105 ns    +0.011 ns    +0.806 ns
+
+The 18 registers took 16 ``buf_4`` in eight chains, and the router left 0 markers and 0 antenna nets. The miss moved to four endpoints of lane 1. ``low_sum[18]`` (-0.053 ns) starts at ``selected_length[88]``: the room rule gave that register one buffer, but it shares its leaf with ``[89]`` and ``[92]``, and a chain takes the largest count of its group, so it took two and its outputs lost the room. A group should be formed of registers with equal counts; that change has not run. ``selected_length[40]``, ``[35]`` and ``[33]`` (-0.04 to 0.00 ns) start at ``read_slopes[33]``, and passed before the stage, so the reroute of lane 1's leaves or of the split SRAM outputs took their margin; the cause was not traced.
