@@ -752,8 +752,18 @@ if {[dict size $late_regs] > 0} {
   }
   foreach leaf [lsort [dict keys $leaves]] {
     set regs [lsort -integer -decreasing -index 1 [dict get $leaves $leaf]]
-    for {set first 0} {$first < [llength $regs]} {incr first $register_group} {
-      set group [lrange $regs $first [expr {$first + $register_group - 1}]]
+    # registers that need the same number of buffers share a chain, so that none takes more than it needs
+    set groups {}
+    set group {}
+    foreach entry $regs {
+      if {[llength $group] == $register_group || ([llength $group] && [lindex $group 0 1] != [lindex $entry 1])} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $entry
+    }
+    lappend groups $group
+    foreach group $groups {
       set count [lindex $group 0 1]
       set loads [lmap entry $group {clock_term [$block findInst [lindex $entry 0]]}]
       set x 0.0

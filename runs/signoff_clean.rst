@@ -259,3 +259,17 @@ The stage then stopped at its reroute (``ODB-0269``, unable to open ``1.980215/d
    route_split 6b6b340   -0.053 ns    -0.105 ns    +0.011 ns    +0.806 ns
 
 The 18 registers took 16 ``buf_4`` in eight chains, and the router left 0 markers and 0 antenna nets. The miss moved to four endpoints of lane 1. ``low_sum[18]`` (-0.053 ns) starts at ``selected_length[88]``: the room rule gave that register one buffer, but it shares its leaf with ``[89]`` and ``[92]``, and a chain takes the largest count of its group, so it took two and its outputs lost the room. A group should be formed of registers with equal counts; that change has not run. ``selected_length[40]``, ``[35]`` and ``[33]`` (-0.04 to 0.00 ns) start at ``read_slopes[33]``, and passed before the stage, so the reroute of lane 1's leaves or of the split SRAM outputs took their margin; the cause was not traced.
+
+Sign-off's timing checks alone were then run on the finished database (run signoff_partial_6b6b340, ``--only slack,electrical,clocks``); the other checks were not run:
+
+::
+
+   check        result
+   clocks       pass, 16 of 16 items
+   slack        open: func setup -0.052877 ns at the slow corner on 5 of 14,185 endpoints (TNS -0.1048 ns),
+                selected_length[88] to low_sum[18]; hold +0.014 ns
+   electrical   open: slew on 3 pins at the slow corner in both modes: lane 2 length SRAM A_REN 0.7207 ns
+                against 0.5952 (also over at typical and fast), and route_split_cell_22853/A 2.585 ns against
+                2.507; A_DOUT[27] within its capacitance limit
+
+The capacitance miss of ``A_DOUT[27]`` is gone, but the stage made two slew misses of its own. ``A_REN`` of lane 2 is one net to the slope and length SRAMs, and the buffer that the stage put before the slope SRAM's pin left the length SRAM's pin on a longer reroute of the remaining net. ``route_split_cell_22853`` is the buffer before ``_78790_/B1``, a load over the slew limit, whose own input sits on the same slow net. The stage does not judge the other loads of a net whose load it buffers; it should extract and check once more after its last reroute. The pictures could not be made on this machine, which has no ``xvfb-run``; the committed pictures are those of 6b46199.
