@@ -272,4 +272,4 @@ Sign-off's timing checks alone were then run on the finished database (run signo
                 against 0.5952 (also over at typical and fast), and route_split_cell_22853/A 2.585 ns against
                 2.507; A_DOUT[27] within its capacitance limit
 
-The capacitance miss of ``A_DOUT[27]`` is gone, but the stage made two slew misses of its own. ``A_REN`` of lane 2 is one net to the slope and length SRAMs, and the buffer that the stage put before the slope SRAM's pin left the length SRAM's pin on a longer reroute of the remaining net. ``route_split_cell_22853`` is the buffer before ``_78790_/B1``, a load over the slew limit, whose own input sits on the same slow net. The stage does not judge the other loads of a net whose load it buffers; it should extract and check once more after its last reroute. The pictures could not be made on this machine, which has no ``xvfb-run``; the committed pictures are those of 6b46199.
+The capacitance miss of ``A_DOUT[27]`` is gone, but two new slew misses sit on nets that the stage changed: the stage put a buffer before lane 2's slope SRAM ``A_REN``, and ``route_split_cell_22853`` is the buffer that it put before ``_78790_/B1``, a load over the slew limit. How the length SRAM's ``A_REN`` came to 0.72 ns was not traced. The stage does not judge the other pins of a net whose load it buffers; it should extract and check once more after its last reroute. The pictures could not be made on this machine, which has no ``xvfb-run``; the committed pictures are those of 6b46199.

@@ -10,7 +10,7 @@ The closing build is a clean rebuild of 6b46199 (runs chain_6b46199 and signoff_
 
 That build carries three changes of the flow. The clock tree takes its objects in name order, so it repeats from identical inputs (607165f), and it gives a clock gate's registers one root for each band, so that no tree net below a root crosses an SRAM row (9bf232f). The routed repair estimates the nets it changes with the fitted wire values and keeps the 692 nets across SRAM rows as routed, since their reroute went round through the spine (0a0ec5a, e5d72c8): it no longer loses setup (-0.333 ns at route, -0.329 ns after it), where the second clean rebuild lost 1.16 ns. The split-net stage puts buffers before the clock pin of an SRAM whose write inputs miss setup, which took the store SRAM's write path from -0.328 ns out of the worst list (6b46199).
 
-On a replaced machine, a rebuild from an empty build folder repeated those figures at every stage from synthesis to the second routed ECO round (run chain_4694a63). The split-net stage since 4694a63 takes on both open items: it holds pins to the limits with 5% more wire capacitance than its extraction, and it hangs registers whose data input misses func setup, where the paths from them have room, behind clock buffers on their leaves (design review L12). Its first run stopped at its reroute on a script fault, fixed in 6b6b340; no finished database or sign-off of that stage stands yet, so the figures below remain those of 6b46199.
+On a replaced machine, a rebuild from an empty build folder repeated those figures at every stage from synthesis to the second routed ECO round (run chain_4694a63). The split-net stage of 6b6b340 holds pins to the limits with 5% more wire capacitance than its extraction and hangs registers whose data input misses func setup, where the paths from them have room, behind clock buffers on their leaves (design review L12). Sign-off's timing checks on that finished database (run signoff_partial_6b6b340; the other checks were not run) give func setup -0.053 ns on 5 endpoints (TNS -0.105 ns), hold +0.014 ns, clocks pass, the capacitance miss of `A_DOUT[27]` gone, and slew over the limit on two nets that the stage changed (lane 2 length SRAM `A_REN` 0.72 ns against 0.60). The targets table keeps the full sign-off of 6b46199 until a full run on the new stage.
 
 The earlier build folder of b45a6ba met setup (+0.020 ns) with a clock tree that did not repeat from identical inputs; its figures stand in the run records and in runs/runs.csv (split_check_d62b20a, signoff_ff6f1d8). One `make signoff` from a clean checkout, with the revisions, has not run to the end: the base takes about four hours to sign-off, and the revisions about three more.
 
