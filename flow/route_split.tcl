@@ -325,9 +325,9 @@ foreach term [margin_violators $out/violators.txt $extraction_folder] {
 puts "SPLIT: [dict size $split_nets] signal nets whose driver is over the slew or capacitance limit"
 
 # SPLIT
-global_route -start_incremental
-set near_loads {}
-dict for {name net} $split_nets {
+# A split net's loads with hold room go behind a buffer beside the driver, or on the way to those loads; the loads
+# short of hold room stay on the driver and join near_loads. Returns 0 where the net is left.
+proc split_net {name net} {
   set driver [driver_of $net]
   set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
   set holds [worst_slacks $loads slack_min]
@@ -336,7 +336,7 @@ dict for {name net} $split_nets {
   foreach term $loads {
     set hold [dict get $holds $term]
     puts [format "SPLIT load %s of %s: hold %.3f ns" [term_name $term] $name $hold]
-    if {$hold < $hold_room} {
+    if {$hold < $::hold_room} {
       lappend near $term
     } else {
       lappend far $term
@@ -344,7 +344,7 @@ dict for {name net} $split_nets {
   }
   if {[llength $far] == 0} {
     puts "SPLIT: $name left, every load is short of hold room"
-    continue
+    return 0
   }
   # Beside the driver, or else on the way to the far loads' centroid, where the buffer acts as a repeater
   lassign [term_xy $driver] x y
@@ -356,22 +356,28 @@ dict for {name net} $split_nets {
     set ly [expr {$ly + $py / [llength $far]}]
   }
   set site {}
-  foreach share $buffer_shares {
-    foreach cell $split_buffers {
+  foreach share $::buffer_shares {
+    foreach cell $::split_buffers {
       set site [free_site [[ord::get_db] findMaster $cell] [expr {$x + $share * ($lx - $x)}] \
-        [expr {$y + $share * ($ly - $y)}] $buffer_reach]
+        [expr {$y + $share * ($ly - $y)}] $::buffer_reach]
       if {$site ne ""} break
     }
     if {$site ne ""} break
   }
   if {$site eq ""} {
     puts [format "SPLIT: %s left, no free site near its driver or on the way to its far loads" $name]
-    continue
+    return 0
   }
   set buffer [insert_placed $net $far $cell $site]
   puts [format "SPLIT buffer %s (%s) on %s takes %d of its %d loads" [$buffer getName] $cell $name [llength $far] \
     [expr {[llength $far] + [llength $near]}]]
-  dict set near_loads $name $near
+  dict set ::near_loads $name $near
+  return 1
+}
+global_route -start_incremental
+set near_loads {}
+dict for {name net} $split_nets {
+  split_net $name $net
 }
 if {[reroute split]} {
   extract
@@ -847,7 +853,39 @@ for {set round 0} {$round < 2 && [llength $chains] > 0} {incr round} {
   set chains $next
 }
 puts "SPLIT: $register_delays clock buffers before registers short of setup"
-reroute slew
+set changed [reroute slew]
+
+# LAST CHECK
+# The steps after the split change nets that it did not judge, and a buffer before a load leaves the rest of a slow
+# net as it was: on the finished database of 6b6b340, sign-off read lane 2's length SRAM A_REN at 0.7207 ns of slew
+# against 0.5952, on a net whose other SRAM pin the stage had buffered, and 2.585 ns against 2.507 at the input of a
+# buffer that the stage had put before a far load. Every net with a pin over a limit after the last reroute is split
+# once more at its driver, as above, and the extraction is checked again with the margin. A load short of hold room
+# stays on its driver, so a miss there is reported and left.
+if {$changed} {
+  extract
+}
+set last_nets {}
+foreach term [margin_violators $out/violators_last.txt $extraction_folder] {
+  set net [$term getNet]
+  puts "SPLIT pin [term_name $term] over the limits after the last reroute, on [$net getName]"
+  dict set last_nets [$net getName] $net
+}
+puts "SPLIT: [dict size $last_nets] nets with a pin over the limits after the last reroute"
+global_route -start_incremental
+set last_splits 0
+dict for {name net} $last_nets {
+  incr last_splits [split_net $name $net]
+}
+puts "SPLIT: $last_splits nets split after the last reroute"
+if {[reroute last]} {
+  extract
+}
+set left [margin_violators $out/violators_left.txt $extraction_folder]
+foreach term $left {
+  puts "SPLIT pin [term_name $term] still over the limits with the margin"
+}
+puts "SPLIT: [llength $left] pins over the limits with the margin after the last split"
 
 # ANTENNAS
 unset_dont_use $antenna_diode
