@@ -12,7 +12,7 @@ export FLOW_BUILD THREADS THRESHOLDS
 export RTL_FILES := $(RTL_FILES)
 
 .DELETE_ON_ERROR:
-.PHONY: synth scan floorplan global_place place cts global_route route route_repair route_eco route_split finish views base_views signoff base_signoff eco_signoff_all images doc_images check_floorplan early bench model function ci clean_flow FORCE
+.PHONY: spine_utilization synth scan floorplan global_place place cts global_route route route_repair route_eco route_split finish views base_views signoff base_signoff eco_signoff_all images doc_images check_floorplan early bench model function ci clean_flow FORCE
 
 # STAGE STAMPS
 # A stage runs again only when the hash of its inputs' contents changes. The stamp keeps its old date while the hash
@@ -162,6 +162,10 @@ finish: $(FLOW_BUILD)/finish/$(DESIGN).odb
 check_floorplan: $(FLOW_BUILD)/global_place/$(DESIGN).odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
+# Local utilization of the spine in 40 um bins, on SPINE_STAGE (default finish)
+spine_utilization:
+	$(OPENROAD) scripts/spine_utilization.tcl
+
 early: $(FLOW_BUILD)/global_place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/global_place/$(DESIGN).odb --out build/signoff/early
 
@@ -189,6 +193,8 @@ base_signoff: base_views
 	$(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	CLOCK_STAGE=finish $(OPENROAD) scripts/clock_report.tcl > build/signoff/clock_report.txt 2>&1 || status=1; \
 	tail -30 build/signoff/clock_report.txt; \
+	SPINE_STAGE=finish $(OPENROAD) scripts/spine_utilization.tcl > build/signoff/spine_utilization.txt 2>&1 || status=1; \
+	tail -4 build/signoff/spine_utilization.txt; \
 	scripts/scan_shift.sh || status=1; \
 	scripts/idle_power.sh || status=1; \
 	exit $$status
