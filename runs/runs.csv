@@ -87,3 +87,5 @@ signoff_clean_6b46199,6b46199,6,"make base_signoff THREADS=8 in the clone of cha
 chain_4694a63,4694a63,6,"make finish THREADS=8 from an empty build folder on a replaced machine: synthesis to the routed ECO rounds, then the split-net stage of 4694a63",-0.328,-2.538,0.031,,0 markers and 0 antenna nets at route,,41517,"every stage from synthesis to route_eco_2 gave the figures of chain_6b46199: 41,517 logic cells and 6,513 flops; cts -0.445 ns (TNS -7.353 ns), hold +0.040 ns; route -0.333 ns (TNS -5.140 ns), hold +0.008 ns; route_repair -0.329 ns (TNS -2.415 ns), hold +0.030 ns; route_eco and route_eco_2 -0.328 ns (TNS -2.538 ns), hold +0.031 ns, shift +0.831 ns. The split-net stage of 4694a63 found 1 pin over a limit as extracted and 10 nets with the 5% wire margin, split them (10 buffers), found no endpoint short of hold, buffered 10 loads over the slew limit with the margin (lane 1 slope SRAM A_DIN[10] among them), put 4 buf_4 before the store SRAM clock pin again, and 16 buf_4 in 8 chains before 17 of the 18 lane 1 registers short of setup (selected_length[80] to [95], commit_block[64] and [66]; selected_length[88] left, 0.324 ns from its outputs); the estimate before routing read +0.104 to +0.183 ns on those registers. The stage then stopped at its reroute with ODB-0269: the register step had overwritten the output folder variable (fixed in 6b6b340). No finished database"
 route_split_6b6b340,6b6b340,6,"split-net stage of 6b6b340 and finish on the route_eco_2 database of chain_4694a63, eight threads",-0.053,-0.105,0.011,,0 markers and 0 antenna nets,,41517,"1 pin over a limit as extracted, 10 drivers split with the 5% margin (lane 1 slope_word[21], [22], [27] among them), no endpoint short of hold, 10 buffers before loads over the slew limit with the margin, 4 buf_4 before the store SRAM clock pin, 16 buf_4 in 8 chains before the 18 lane 1 registers short of setup: func setup -0.053 ns (TNS -0.105 ns) from -0.328 ns, on lane 1's low_sum[18] and selected_length[40], [35], [33]; hold +0.011 ns (fast); shift +0.806 ns. selected_length[88] was given one buffer by the room rule but shares a chain of two with [89] and [92], since a chain takes the largest count of its group; low_sum[18] is on its output side"
 signoff_partial_6b6b340,6b6b340,6,"signoff run --only slack,electrical,clocks -j 8 on the finished database of route_split_6b6b340",-0.053,-0.105,0.014,,,,41517,"SIGNOFF PARTIAL: clocks pass (16 of 16); slack open: func setup -0.052877 ns at the slow corner, 5 of 14,185 endpoints, TNS -0.1048 ns, selected_length[88] to low_sum[18]; hold +0.014 ns; electrical open: slew over the limit on 3 pins at the slow corner in both modes, lane 2 length SRAM A_REN 0.7207 ns against 0.5952 (also typical 0.5668 against 0.476 and fast 0.4614 against 0.38) and route_split_cell_22853/A 2.585 ns against 2.507, the input of a buffer that the stage put before a load over the slew limit; the capacitance miss of A_DOUT[27] is gone. The other checks were not run"
+chain_79c6542,79c6542,6,"make finish THREADS=8 from an empty build folder on a replaced machine: synthesis to the routed ECO rounds, then the split-net stage of 79c6542 with its last check and finish",-0.034,-0.036,0.011,,0 markers and 0 antenna nets,,41517,"every stage from synthesis to route_eco_2 gave the figures of chain_4694a63 (cts -0.445 ns, TNS -7.353 ns; route -0.333 ns; route_repair -0.329 ns, TNS -2.415 ns; route_eco_2 -0.328 ns, TNS -2.538 ns, hold +0.031 ns), 2 h 25 min from empty to finish on this machine. Split-net stage: 10 drivers split with the 5% margin, no endpoint short of hold, 10 buffers before loads over the slew limit, 4 buf_4 before the store SRAM clock pin, 18 buf_4 in chains grouped by equal count before the 18 lane 1 registers short of setup (selected_length[88] now behind 1 buffer, setup +0.036 ns before routing); the last check found 13 pins on 6 nets over the limits with the margin after the final reroute (lane 2 length SRAM A_REN and the buffer inputs of three weak lane 3 intake nets among them) and split all 6, four with a buf_2; 4 pins stayed over with the margin (_78784_/B1 and place17419/A at 2.55 ns against 2.51, lane 2 length SRAM A_REN and lane 1 length SRAM A_DIN[11] 0.01 ns over). Extracted: func setup -0.034 ns (TNS -0.036 ns), hold +0.011 ns fast, shift +0.803 ns"
+signoff_partial_79c6542,79c6542,6,"signoff run --only slack,electrical,clocks -j 4 on the finished database of chain_79c6542",-0.034,-0.036,0.014,,,,41517,"SIGNOFF PARTIAL: clocks pass (16 of 16); electrical: every pin within its slew, capacitance and fanout limits, failed only because the pending row violin_rc:electrical had nothing under it (the row is removed); slack open: func setup -0.033832 ns at the slow corner, 2 of 14,185 endpoints, TNS -0.03612 ns, lane 1 read_slopes[33] to selected_length[40]; hold +0.014327 ns. The other checks were not run"
