@@ -1,4 +1,13 @@
 source flow/common.tcl
+# The extraction session of proc extract below: the copy of the database in SPLIT_EXTRACT to nominal SPEF
+if {[info exists ::env(SPLIT_EXTRACT)]} {
+  read_libraries
+  read_db $::env(SPLIT_EXTRACT)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  write_spef [file dirname $::env(SPLIT_EXTRACT)]/$design.spef
+  exit
+}
 set source route_eco_2
 set stage route_split
 set out [stage_dir $stage]
@@ -234,16 +243,26 @@ proc reroute {label} {
   return 1
 }
 
+# extract_parasitics takes the router's patches off every wire: the stage of 79c6542 wrote its database after an
+# extraction, and sign-off found 7,884 Metal2, 1,477 Metal3 and 443 Metal4 wires under the minimum area. The
+# database is therefore extracted in a session of its own, from a copy, and this session only reads the result.
 proc extract {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::extraction_rules
-  write_spef $::out/$::design.spef
+  write_db $::out/extract.odb
+  set ::env(SPLIT_EXTRACT) $::out/extract.odb
+  set failed [catch {exec openroad -no_init -no_splash -threads $::threads -exit flow/route_split.tcl \
+    > $::out/extract.log 2>@1} message]
+  unset ::env(SPLIT_EXTRACT)
+  file delete $::out/extract.odb
+  if {$failed || ![file exists $::out/$::design.spef]} {
+    error "route_split: extraction failed, see $::out/extract.log: $message"
+  }
   set channel [open $::out/$::design.spef]
   set nominal [read $channel]
   close $channel
+  file delete $::out/$::design.spef
   dict for {corner scale} $::capacitance_scale {
     if {![regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF" scaled]} {
-      error "route_split: no capacitance unit in $::out/$::design.spef"
+      error "route_split: no capacitance unit in the extraction of $::out"
     }
     set channel [open $::out/${::design}_$corner.spef w]
     puts -nonewline $channel $scaled
@@ -355,9 +374,11 @@ proc split_net {name net} {
     set lx [expr {$lx + $px / [llength $far]}]
     set ly [expr {$ly + $py / [llength $far]}]
   }
+  # The strongest buffer that finds a site on the way, before a weaker one beside the driver: a buf_2 beside the
+  # driver left three nets of lane 3's intake over the slew limit in the last check of 79c6542.
   set site {}
-  foreach share $::buffer_shares {
-    foreach cell $::split_buffers {
+  foreach cell $::split_buffers {
+    foreach share $::buffer_shares {
       set site [free_site [[ord::get_db] findMaster $cell] [expr {$x + $share * ($lx - $x)}] \
         [expr {$y + $share * ($ly - $y)}] $::buffer_reach]
       if {$site ne ""} break
@@ -539,26 +560,27 @@ set slew_buffers 0
 if {[llength $slew_loads] > 0} {
   set setups [worst_slacks $slew_loads slack_max]
 }
-foreach term $slew_loads {
-  set setup [dict get $setups $term]
+# A buffer beside a load, placed one row beyond the halo of a macro's pin; returns 0 where the load is left
+proc buffer_load {term setup} {
+  set dbu [[ord::get_db_block] getDefUnits]
   lassign [term_xy $term] x y
   # A macro's pin lies on its edge, inside the halo where no row is: the search starts one row beyond the halo.
   set inst [$term getInst]
   if {[[$inst getMaster] isBlock]} {
     set outline [$inst getBBox]
     if {$y >= ([$outline yMin] + [$outline yMax]) / 2.0 / $dbu} {
-      set y [expr {[$outline yMax] / double($dbu) + $macro_halo + $row_height}]
+      set y [expr {[$outline yMax] / double($dbu) + $::macro_halo + $::row_height}]
     } else {
-      set y [expr {[$outline yMin] / double($dbu) - $macro_halo - 2 * $row_height}]
+      set y [expr {[$outline yMin] / double($dbu) - $::macro_halo - 2 * $::row_height}]
     }
   }
-  if {$setup < $setup_room + $slew_setup} {
+  if {$setup < $::setup_room + $::slew_setup} {
     puts [format "SPLIT load %s over the slew limit left, setup %.3f ns" [term_name $term] $setup]
-    continue
+    return 0
   }
   set site {}
-  foreach reach $slew_reaches {
-    foreach cell $slew_buffers_cells {
+  foreach reach $::slew_reaches {
+    foreach cell $::slew_buffers_cells {
       set site [free_site [[ord::get_db] findMaster $cell] $x $y $reach]
       if {$site ne ""} break
     }
@@ -566,14 +588,29 @@ foreach term $slew_loads {
   }
   if {$site eq ""} {
     puts [format "SPLIT load %s over the slew limit left, no free site near %.1f %.1f um" [term_name $term] $x $y]
-    continue
+    return 0
   }
   set buffer [insert_placed [$term getNet] [list $term] $cell $site]
   puts [format "SPLIT load %s over the slew limit behind %s (%s), setup %.3f ns before" [term_name $term] \
     [$buffer getName] $cell $setup]
-  incr slew_buffers
+  return 1
 }
-puts "SPLIT: $slew_buffers buffers before loads over the slew limit"
+# A buffer's input takes the limit of the load that it replaces, so only a macro's pin, whose limit is a fraction of
+# a cell's, gains from a buffer beside it. A cell's input over the limit sits on a net whose driver is too weak for
+# it, which is split at the driver: a buffer before such a load in 6b6b340 took 2.585 ns at its own input against
+# 2.507.
+set weak_nets {}
+foreach term $slew_loads {
+  if {[[[$term getInst] getMaster] isBlock]} {
+    incr slew_buffers [buffer_load $term [dict get $setups $term]]
+  } else {
+    dict set weak_nets [[$term getNet] getName] [$term getNet]
+  }
+}
+dict for {name net} $weak_nets {
+  incr slew_buffers [split_net $name $net]
+}
+puts "SPLIT: $slew_buffers buffers before SRAM pins over the slew limit or on weak drivers"
 
 # SRAM CLOCKS
 # An SRAM shares a branch buffer with the registers that capture its read data, so its clock pin takes the edge about
@@ -689,171 +726,185 @@ proc output_terms {inst} {
     expr {[$term isOutputSignal] && [$term getNet] ne "NULL" ? $term : ""}
   }] {}]
 }
-read_constraints func
-set late_regs {}
-foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count $register_end_count -slack_max 0.0] {
-  set term [sta::sta_to_db_pin [get_property $end endpoint]]
-  if {$term eq "NULL"} continue
-  set inst [$term getInst]
-  if {[[$inst getMaster] isBlock]} continue
-  if {[clock_term $inst] eq "NULL"} {
-    puts "SPLIT register [term_name $term]: no clock pin on a clock net, left"
-    continue
-  }
-  if {[llength [lmap pin [output_terms $inst] {expr {[[$pin getNet] getSigType] eq "CLOCK" ? $pin : [continue]}}]]} {
-    puts "SPLIT register [term_name $term]: drives a clock, left"
-    continue
-  }
-  dict set late_regs [$inst getName] $term
-}
-if {[dict size $late_regs] >= $register_end_count} {
-  error "route_split: $register_end_count or more endpoints short of setup, more than this stage is for"
-}
-puts "SPLIT: [dict size $late_regs] registers short of setup in func at the slow corner"
-# register name -> {data input, outputs, clock pin}
-proc register_slacks {regs} {
-  set data {}
-  set outs {}
-  dict for {name term} $regs {
-    lappend data $term
-    lappend outs {*}[output_terms [$term getInst]]
-  }
-  set setups [worst_slacks [concat $data $outs] slack_max]
-  set holds [worst_slacks $data slack_min]
-  set result {}
-  dict for {name term} $regs {
-    set worst_out 1e9
-    foreach pin [output_terms [$term getInst]] {
-      set worst_out [expr {min($worst_out, [dict get $setups $pin])}]
+# The step runs once on the split nets' extraction and once more on the extraction after their reroute, since the
+# reroute moves endpoints under zero: lane 1's selected_length[40], from read_slopes[33], read -0.034 ns at sign-off
+# of 79c6542 after the first pass. It runs at the top level, where the stage's settings are.
+proc register_clocks {} {
+  uplevel #0 {
+    read_constraints func
+    set late_regs {}
+    foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count $register_end_count -slack_max 0.0] {
+      set term [sta::sta_to_db_pin [get_property $end endpoint]]
+      if {$term eq "NULL"} continue
+      set inst [$term getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      if {[clock_term $inst] eq "NULL"} {
+        puts "SPLIT register [term_name $term]: no clock pin on a clock net, left"
+        continue
+      }
+      if {[llength [lmap pin [output_terms $inst] {expr {[[$pin getNet] getSigType] eq "CLOCK" ? $pin : [continue]}}]]} {
+        puts "SPLIT register [term_name $term]: drives a clock, left"
+        continue
+      }
+      dict set late_regs [$inst getName] $term
     }
-    dict set result $name [list [dict get $setups $term] $worst_out [dict get $holds $term]]
-  }
-  return $result
-}
-set register_delays 0
-set chains {}
-if {[dict size $late_regs] > 0} {
-  set slacks [register_slacks $late_regs]
-  # per leaf net: the registers that can take the shift, with the buffers each needs
-  set leaves {}
-  foreach name [lsort [dict keys $late_regs]] {
-    lassign [dict get $slacks $name] setup from_outputs hold
-    set count [expr {int(ceil((-$setup + $register_delay_margin) / $register_delay_step))}]
-    set text [format "SPLIT register %s: setup %.3f ns, from its outputs %.3f ns, hold %.3f ns, %d buffers needed" \
-      [term_name [dict get $late_regs $name]] $setup $from_outputs $hold $count]
-    # fewer buffers where the paths from the register lack the room for the margin, while they still cover the miss
-    set fit [expr {int(floor(($from_outputs - $register_out_room) / $register_delay_step))}]
-    if {$fit < $count && $fit * $register_delay_step > -$setup} {
-      set count $fit
-      append text ", $count for the room from its outputs"
+    if {[dict size $late_regs] >= $register_end_count} {
+      error "route_split: $register_end_count or more endpoints short of setup, more than this stage is for"
     }
-    if {$count > $register_delay_max || $from_outputs - $count * $register_delay_step < $register_out_room \
-        || $hold < $register_hold_room} {
-      puts "$text, left"
-      continue
+    puts "SPLIT: [dict size $late_regs] registers short of setup in func at the slow corner"
+    # register name -> {data input, outputs, clock pin}
+    proc register_slacks {regs} {
+      set data {}
+      set outs {}
+      dict for {name term} $regs {
+        lappend data $term
+        lappend outs {*}[output_terms [$term getInst]]
+      }
+      set setups [worst_slacks [concat $data $outs] slack_max]
+      set holds [worst_slacks $data slack_min]
+      set result {}
+      dict for {name term} $regs {
+        set worst_out 1e9
+        foreach pin [output_terms [$term getInst]] {
+          set worst_out [expr {min($worst_out, [dict get $setups $pin])}]
+        }
+        dict set result $name [list [dict get $setups $term] $worst_out [dict get $holds $term]]
+      }
+      return $result
     }
-    puts $text
-    set inst [$block findInst $name]
-    dict lappend leaves [[[clock_term $inst] getNet] getName] [list $name $count]
-  }
-  foreach leaf [lsort [dict keys $leaves]] {
-    set regs [lsort -integer -decreasing -index 1 [dict get $leaves $leaf]]
-    # registers that need the same number of buffers share a chain, so that none takes more than it needs
-    set groups {}
-    set group {}
-    foreach entry $regs {
-      if {[llength $group] == $register_group || ([llength $group] && [lindex $group 0 1] != [lindex $entry 1])} {
-        lappend groups $group
+    set register_delays 0
+    set chains {}
+    if {[dict size $late_regs] > 0} {
+      set slacks [register_slacks $late_regs]
+      # per leaf net: the registers that can take the shift, with the buffers each needs
+      set leaves {}
+      foreach name [lsort [dict keys $late_regs]] {
+        lassign [dict get $slacks $name] setup from_outputs hold
+        set count [expr {int(ceil((-$setup + $register_delay_margin) / $register_delay_step))}]
+        set text [format "SPLIT register %s: setup %.3f ns, from its outputs %.3f ns, hold %.3f ns, %d buffers needed" \
+          [term_name [dict get $late_regs $name]] $setup $from_outputs $hold $count]
+        # fewer buffers where the paths from the register lack the room for the margin, while they still cover the miss
+        set fit [expr {int(floor(($from_outputs - $register_out_room) / $register_delay_step))}]
+        if {$fit < $count && $fit * $register_delay_step > -$setup} {
+          set count $fit
+          append text ", $count for the room from its outputs"
+        }
+        if {$count > $register_delay_max || $from_outputs - $count * $register_delay_step < $register_out_room \
+            || $hold < $register_hold_room} {
+          puts "$text, left"
+          continue
+        }
+        puts $text
+        set inst [$block findInst $name]
+        dict lappend leaves [[[clock_term $inst] getNet] getName] [list $name $count]
+      }
+      foreach leaf [lsort [dict keys $leaves]] {
+        set regs [lsort -integer -decreasing -index 1 [dict get $leaves $leaf]]
+        # registers that need the same number of buffers share a chain, so that none takes more than it needs
+        set groups {}
         set group {}
+        foreach entry $regs {
+          if {[llength $group] == $register_group || ([llength $group] && [lindex $group 0 1] != [lindex $entry 1])} {
+            lappend groups $group
+            set group {}
+          }
+          lappend group $entry
+        }
+        lappend groups $group
+        foreach group $groups {
+          set count [lindex $group 0 1]
+          set loads [lmap entry $group {clock_term [$block findInst [lindex $entry 0]]}]
+          set x 0.0
+          set y 0.0
+          foreach term $loads {
+            lassign [term_xy $term] px py
+            set x [expr {$x + $px / [llength $loads]}]
+            set y [expr {$y + $py / [llength $loads]}]
+          }
+          set band [band_at $x $y]
+          set chain {}
+          for {set index 0} {$index < $count} {incr index} {
+            set site {}
+            foreach reach $delay_reaches {
+              set site [free_site [[ord::get_db] findMaster $register_delay_cell] $x $y $reach $band]
+              if {$site ne ""} break
+            }
+            if {$site eq ""} {
+              puts [format "SPLIT %s: no free site for a clock buffer near %.1f %.1f um" $leaf $x $y]
+              break
+            }
+            set buffer [insert_placed [[lindex $loads 0] getNet] $loads $register_delay_cell $site]
+            foreach term [$buffer getITerms] {
+              set net [$term getNet]
+              if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                $net setSigType CLOCK
+              }
+            }
+            set chain [linsert $chain 0 $buffer]
+            set loads [list [$buffer findITerm A]]
+            lassign [term_xy [lindex $loads 0]] x y
+            incr register_delays
+          }
+          puts [format "SPLIT %s: %d of %d clock buffers before %s" $leaf $index $count \
+            [join [lmap entry $group {lindex $entry 0}] " "]]
+          if {$index > 0} {
+            lappend chains [list [lmap entry $group {lindex $entry 0}] $chain $band]
+          }
+        }
       }
-      lappend group $entry
     }
-    lappend groups $group
-    foreach group $groups {
-      set count [lindex $group 0 1]
-      set loads [lmap entry $group {clock_term [$block findInst [lindex $entry 0]]}]
-      set x 0.0
-      set y 0.0
-      foreach term $loads {
-        lassign [term_xy $term] px py
-        set x [expr {$x + $px / [llength $loads]}]
-        set y [expr {$y + $py / [llength $loads]}]
+    # One more buffer in front of a chain whose registers still miss setup, while their outputs keep the room and their
+    # inputs keep the hold target, and back off by one where the outputs lost the room; before routing, the timer sees
+    # the new clock nets without wires.
+    for {set round 0} {$round < 2 && [llength $chains] > 0} {incr round} {
+      set regs {}
+      foreach chain $chains {
+        foreach name [lindex $chain 0] {
+          dict set regs $name [dict get $late_regs $name]
+        }
       }
-      set band [band_at $x $y]
-      set chain {}
-      for {set index 0} {$index < $count} {incr index} {
+      set slacks [register_slacks $regs]
+      set next {}
+      foreach chain $chains {
+        lassign $chain names buffers band
+        set setup [tcl::mathfunc::min {*}[lmap name $names {lindex [dict get $slacks $name] 0}]]
+        set from_outputs [tcl::mathfunc::min {*}[lmap name $names {lindex [dict get $slacks $name] 1}]]
+        set hold [tcl::mathfunc::min {*}[lmap name $names {lindex [dict get $slacks $name] 2}]]
+        puts [format "SPLIT registers %s behind %d clock buffers: setup %.3f ns, from their outputs %.3f ns, hold %.3f ns" \
+          [lindex $names 0] [llength $buffers] $setup $from_outputs $hold]
+        if {$setup >= 0 || [llength $buffers] >= $register_delay_max || $hold < $hold_target + $register_delay_step \
+            || $from_outputs < $register_out_room + $register_delay_step} continue
+        set head [lindex $buffers 0]
+        lassign [term_xy [$head findITerm A]] x y
         set site {}
         foreach reach $delay_reaches {
           set site [free_site [[ord::get_db] findMaster $register_delay_cell] $x $y $reach $band]
           if {$site ne ""} break
         }
-        if {$site eq ""} {
-          puts [format "SPLIT %s: no free site for a clock buffer near %.1f %.1f um" $leaf $x $y]
-          break
-        }
-        set buffer [insert_placed [[lindex $loads 0] getNet] $loads $register_delay_cell $site]
+        if {$site eq ""} continue
+        set buffer [insert_placed [[$head findITerm A] getNet] [list [$head findITerm A]] $register_delay_cell $site]
         foreach term [$buffer getITerms] {
           set net [$term getNet]
           if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
             $net setSigType CLOCK
           }
         }
-        set chain [linsert $chain 0 $buffer]
-        set loads [list [$buffer findITerm A]]
-        lassign [term_xy [lindex $loads 0]] x y
         incr register_delays
+        lappend next [list $names [linsert $buffers 0 $buffer] $band]
       }
-      puts [format "SPLIT %s: %d of %d clock buffers before %s" $leaf $index $count \
-        [join [lmap entry $group {lindex $entry 0}] " "]]
-      if {$index > 0} {
-        lappend chains [list [lmap entry $group {lindex $entry 0}] $chain $band]
-      }
+      set chains $next
     }
+    puts "SPLIT: $register_delays clock buffers before registers short of setup"
   }
 }
-# One more buffer in front of a chain whose registers still miss setup, while their outputs keep the room and their
-# inputs keep the hold target, and back off by one where the outputs lost the room; before routing, the timer sees
-# the new clock nets without wires.
-for {set round 0} {$round < 2 && [llength $chains] > 0} {incr round} {
-  set regs {}
-  foreach chain $chains {
-    foreach name [lindex $chain 0] {
-      dict set regs $name [dict get $late_regs $name]
-    }
-  }
-  set slacks [register_slacks $regs]
-  set next {}
-  foreach chain $chains {
-    lassign $chain names buffers band
-    set setup [tcl::mathfunc::min {*}[lmap name $names {lindex [dict get $slacks $name] 0}]]
-    set from_outputs [tcl::mathfunc::min {*}[lmap name $names {lindex [dict get $slacks $name] 1}]]
-    set hold [tcl::mathfunc::min {*}[lmap name $names {lindex [dict get $slacks $name] 2}]]
-    puts [format "SPLIT registers %s behind %d clock buffers: setup %.3f ns, from their outputs %.3f ns, hold %.3f ns" \
-      [lindex $names 0] [llength $buffers] $setup $from_outputs $hold]
-    if {$setup >= 0 || [llength $buffers] >= $register_delay_max || $hold < $hold_target + $register_delay_step \
-        || $from_outputs < $register_out_room + $register_delay_step} continue
-    set head [lindex $buffers 0]
-    lassign [term_xy [$head findITerm A]] x y
-    set site {}
-    foreach reach $delay_reaches {
-      set site [free_site [[ord::get_db] findMaster $register_delay_cell] $x $y $reach $band]
-      if {$site ne ""} break
-    }
-    if {$site eq ""} continue
-    set buffer [insert_placed [[$head findITerm A] getNet] [list [$head findITerm A]] $register_delay_cell $site]
-    foreach term [$buffer getITerms] {
-      set net [$term getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        $net setSigType CLOCK
-      }
-    }
-    incr register_delays
-    lappend next [list $names [linsert $buffers 0 $buffer] $band]
-  }
-  set chains $next
-}
-puts "SPLIT: $register_delays clock buffers before registers short of setup"
+register_clocks
 set changed [reroute slew]
+if {$changed} {
+  extract
+}
+global_route -start_incremental
+register_clocks
+set changed [reroute registers]
 
 # LAST CHECK
 # The steps after the split change nets that it did not judge, and a buffer before a load leaves the rest of a slow
@@ -881,11 +932,35 @@ puts "SPLIT: $last_splits nets split after the last reroute"
 if {[reroute last]} {
   extract
 }
+# A load still over the slew limit behind a split sits at the far end of a long wire: lane 2's length SRAM A_REN
+# stayed 0.01 ns over behind a buf_8 at the driver in the last check of 79c6542. It gets a buffer beside it, as in
+# the step above, and a driver still over its limit is split once more.
 set left [margin_violators $out/violators_left.txt $extraction_folder]
+puts "SPLIT: [llength $left] pins over the limits with the margin after the last split"
+global_route -start_incremental
+set left_loads [lsearch -all -inline -not [lmap term $left {expr {[$term isInputSignal] ? $term : ""}}] {}]
+set left_setups [expr {[llength $left_loads] ? [worst_slacks $left_loads slack_max] : {}}]
+set left_nets {}
+set last_buffers 0
+foreach term $left {
+  if {[$term isInputSignal] && [[[$term getInst] getMaster] isBlock]} {
+    incr last_buffers [buffer_load $term [dict get $left_setups $term]]
+  } else {
+    dict set left_nets [[$term getNet] getName] [$term getNet]
+  }
+}
+dict for {name net} $left_nets {
+  incr last_buffers [split_net $name $net]
+}
+puts "SPLIT: $last_buffers buffers before loads or on drivers still over the limits"
+if {[reroute left]} {
+  extract
+}
+set left [margin_violators $out/violators_end.txt $extraction_folder]
 foreach term $left {
   puts "SPLIT pin [term_name $term] still over the limits with the margin"
 }
-puts "SPLIT: [llength $left] pins over the limits with the margin after the last split"
+puts "SPLIT: [llength $left] pins over the limits with the margin at the end"
 
 # ANTENNAS
 unset_dont_use $antenna_diode

@@ -273,3 +273,18 @@ Sign-off's timing checks alone were then run on the finished database (run signo
                 2.507; A_DOUT[27] within its capacitance limit
 
 The capacitance miss of ``A_DOUT[27]`` is gone, but two new slew misses sit on nets that the stage changed: the stage put a buffer before lane 2's slope SRAM ``A_REN``, and ``route_split_cell_22853`` is the buffer that it put before ``_78790_/B1``, a load over the slew limit. How the length SRAM's ``A_REN`` came to 0.72 ns was not traced. The stage does not judge the other pins of a net whose load it buffers; it should extract and check once more after its last reroute. The pictures could not be made on this machine, which has no ``xvfb-run``; the committed pictures are those of 6b46199.
+
+Fifth rebuild: 79c6542 on a replaced machine
+--------------------------------------------
+
+The machine was replaced again, and ``make finish THREADS=8`` rebuilt the block from an empty build folder in 2 h 25 min (run chain_79c6542). Every stage up to the second routed ECO round gave the figures of the fourth rebuild to the last digit. The split-net stage of 79c6542 adds a last check after its final reroute: it extracts once more, and every net with a pin over a limit with the 5% margin is split at its driver, as the first step splits drivers. The register clock step now forms its groups of registers that need equal buffer counts, so ``selected_length[88]`` took one buffer of its own (setup +0.036 ns before routing, with 0.210 ns left on the paths from it), and the 18 lane 1 registers took 18 ``buf_4``.
+
+The last check found 13 pins on 6 nets over the limits after the final reroute: lane 2's length SRAM ``A_REN`` (on a net that also feeds lane 0's two ``A_REN`` pins), lane 0's slope SRAM ``A_DIN[36]``, ``[52]`` and ``A_DOUT[52]``, and three nets of lane 3's intake (``_30077_``, ``_30014_``, ``_30081_``) whose weak drivers reach their far loads at about 2.5 ns, among them the inputs of the buffers that the stage had put before such loads. It split all six, four of them with a ``buf_2``, since the search took the first buffer that fitted beside the driver before a stronger one further on. Four pins stayed over with the margin: ``_78784_/B1`` and ``place17419/A`` at 2.55 ns against 2.51 on a fourth such net, and lane 2's ``A_REN`` and lane 1's length SRAM ``A_DIN[11]`` 0.01 ns over.
+
+::
+
+   stage                 func setup   TNS          hold (fast)  shift setup
+   route_eco_2           -0.328 ns    -2.538 ns    +0.031 ns    +0.831 ns
+   route_split 79c6542   -0.034 ns    -0.036 ns    +0.011 ns    +0.803 ns
+
+Sign-off's timing checks on the finished database (run signoff_partial_79c6542, ``--only slack,electrical,clocks``, the other checks not run) found every pin within its slew, capacitance and fanout limits, with the 5% margin of the stage covering what its own extraction read over; electrical failed only because its pending row had nothing left under it, and the row is removed. Clocks pass. Slack stays open on two endpoints: func setup -0.033832 ns at the slow corner (TNS -0.03612 ns), lane 1's ``read_slopes[33]`` to ``selected_length[40]``, which met setup before the stage's reroutes and so was not among the registers that the clock step took. Hold is +0.014327 ns.
