@@ -89,3 +89,4 @@ route_split_6b6b340,6b6b340,6,"split-net stage of 6b6b340 and finish on the rout
 signoff_partial_6b6b340,6b6b340,6,"signoff run --only slack,electrical,clocks -j 8 on the finished database of route_split_6b6b340",-0.053,-0.105,0.014,,,,41517,"SIGNOFF PARTIAL: clocks pass (16 of 16); slack open: func setup -0.052877 ns at the slow corner, 5 of 14,185 endpoints, TNS -0.1048 ns, selected_length[88] to low_sum[18]; hold +0.014 ns; electrical open: slew over the limit on 3 pins at the slow corner in both modes, lane 2 length SRAM A_REN 0.7207 ns against 0.5952 (also typical 0.5668 against 0.476 and fast 0.4614 against 0.38) and route_split_cell_22853/A 2.585 ns against 2.507, the input of a buffer that the stage put before a load over the slew limit; the capacitance miss of A_DOUT[27] is gone. The other checks were not run"
 chain_79c6542,79c6542,6,"make finish THREADS=8 from an empty build folder on a replaced machine: synthesis to the routed ECO rounds, then the split-net stage of 79c6542 with its last check and finish",-0.034,-0.036,0.011,,0 markers and 0 antenna nets,,41517,"every stage from synthesis to route_eco_2 gave the figures of chain_4694a63 (cts -0.445 ns, TNS -7.353 ns; route -0.333 ns; route_repair -0.329 ns, TNS -2.415 ns; route_eco_2 -0.328 ns, TNS -2.538 ns, hold +0.031 ns), 2 h 25 min from empty to finish on this machine. Split-net stage: 10 drivers split with the 5% margin, no endpoint short of hold, 10 buffers before loads over the slew limit, 4 buf_4 before the store SRAM clock pin, 18 buf_4 in chains grouped by equal count before the 18 lane 1 registers short of setup (selected_length[88] now behind 1 buffer, setup +0.036 ns before routing); the last check found 13 pins on 6 nets over the limits with the margin after the final reroute (lane 2 length SRAM A_REN and the buffer inputs of three weak lane 3 intake nets among them) and split all 6, four with a buf_2; 4 pins stayed over with the margin (_78784_/B1 and place17419/A at 2.55 ns against 2.51, lane 2 length SRAM A_REN and lane 1 length SRAM A_DIN[11] 0.01 ns over). Extracted: func setup -0.034 ns (TNS -0.036 ns), hold +0.011 ns fast, shift +0.803 ns"
 signoff_partial_79c6542,79c6542,6,"signoff run --only slack,electrical,clocks -j 4 on the finished database of chain_79c6542",-0.034,-0.036,0.014,,,,41517,"SIGNOFF PARTIAL: clocks pass (16 of 16); electrical: every pin within its slew, capacitance and fanout limits, failed only because the pending row violin_rc:electrical had nothing under it (the row is removed); slack open: func setup -0.033832 ns at the slow corner, 2 of 14,185 endpoints, TNS -0.03612 ns, lane 1 read_slopes[33] to selected_length[40]; hold +0.014327 ns. The other checks were not run"
+signoff_clean_79c6542,79c6542,6,"make base_signoff THREADS=8 on the finished database of chain_79c6542 (signoff -j 8 and the project's scripts)",-0.034,-0.036,0.014,,"routing: Min_Area 7,884 Metal2, 1,477 Metal3, 443 Metal4, Metal_Spacing 11 Metal2; drc M2.d 38,750, M3.d 8,759, M4.d 2,973, M2.b 5",,41517,"SIGNOFF FAIL, 26 passed; failed: routing and drc on wires under the minimum area, since the split-net stage wrote its database after an extraction, which took the router's patches off every wire (the ECO router then stopped on non-orthogonal wires at SRAM pins and ports, DRT-1010); record failed on excepted_endpoints 13,352 against 13,356; slack open: func setup -0.033832 ns slow (2 endpoints, TNS -0.036 ns), typical +1.521 ns, fast +2.127 ns, shift +0.809 / +3.247 / +4.567 ns, hold +0.014 ns fast, +0.050 typical, +0.095 slow; electrical, clocks, antenna, LVS, equiv, IR 0.0695% (0.834 mV), power 86.23 mW pass. Project scripts: reset check, floorplan check, scan shift pass; idle power 0.1226 (6.693 mW against 54.584 mW) pass; clock report fails at the slow corner: clk_core spread 0.668 ns slow (insertion 2.412 ns), 0.276 ns fast (insertion 1.063 ns) against 0.346; clk_reg 0.206 / 0.081 ns; spine utilization 79.3% over its rows, largest 40 um bin 92.9%, 7 of 203 bins at 90% or more (core 76.1%)"
