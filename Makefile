@@ -178,6 +178,8 @@ base_views: $(FLOW_BUILD)/finish/$(DESIGN).odb
 	$(OPENROAD) flow/views.tcl > $(FLOW_BUILD)/views/views.log 2>&1 || { tail -20 $(FLOW_BUILD)/views/views.log; exit 1; }
 
 # SIGN-OFF
+# SIGNOFF_ARGS passes more options to the base's sign-off run, such as --record for the closing run.
+SIGNOFF_ARGS ?=
 # The base to GDS with its views, then two parts side by side: the sign-off command on every check of the base with
 # the project's own scripts, and the revisions eco_a and eco_b laid out on the base's routed database, with their views,
 # sign-off runs and checks. Every part runs even when an earlier one fails, and the target fails if any did.
@@ -188,7 +190,7 @@ signoff: base_views
 base_signoff: base_views
 	@mkdir -p build/signoff
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/full || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	scripts/xcheck_reset.sh || status=1; \
 	$(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	CLOCK_STAGE=finish $(OPENROAD) scripts/clock_report.tcl > build/signoff/clock_report.txt 2>&1 || status=1; \
