@@ -705,6 +705,9 @@ puts "SPLIT: $sram_delays clock buffers before SRAM clock pins"
 # hold at the inputs loses the fast corner's share of the shift. At most eight registers hang on one chain, a chain
 # stays on its registers' side of an SRAM row, and the leaf keeps its other loads.
 set register_delay_cell sg13g2_buf_4
+# A smaller buffer where no buf_4 fits: lane 1's selected_length[40] found no site for one within 160 um in its band
+# on the extraction after the first pass of 6956d00, and kept its miss of 0.034 ns.
+set register_delay_cells {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set register_delay_step 0.12                 ;# ns, late delay of one buffer at the slow corner, first guess
 set register_delay_margin 0.08               ;# ns, setup slack the data inputs gain over their miss
 set register_delay_max 4                     ;# buffers in one chain, at most
@@ -826,14 +829,17 @@ proc register_clocks {} {
           for {set index 0} {$index < $count} {incr index} {
             set site {}
             foreach reach $delay_reaches {
-              set site [free_site [[ord::get_db] findMaster $register_delay_cell] $x $y $reach $band]
+              foreach cell $register_delay_cells {
+                set site [free_site [[ord::get_db] findMaster $cell] $x $y $reach $band]
+                if {$site ne ""} break
+              }
               if {$site ne ""} break
             }
             if {$site eq ""} {
               puts [format "SPLIT %s: no free site for a clock buffer near %.1f %.1f um" $leaf $x $y]
               break
             }
-            set buffer [insert_placed [[lindex $loads 0] getNet] $loads $register_delay_cell $site]
+            set buffer [insert_placed [[lindex $loads 0] getNet] $loads $cell $site]
             foreach term [$buffer getITerms] {
               set net [$term getNet]
               if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
