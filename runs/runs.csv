@@ -90,3 +90,5 @@ signoff_partial_6b6b340,6b6b340,6,"signoff run --only slack,electrical,clocks -j
 chain_79c6542,79c6542,6,"make finish THREADS=8 from an empty build folder on a replaced machine: synthesis to the routed ECO rounds, then the split-net stage of 79c6542 with its last check and finish",-0.034,-0.036,0.011,,0 markers and 0 antenna nets,,41517,"every stage from synthesis to route_eco_2 gave the figures of chain_4694a63 (cts -0.445 ns, TNS -7.353 ns; route -0.333 ns; route_repair -0.329 ns, TNS -2.415 ns; route_eco_2 -0.328 ns, TNS -2.538 ns, hold +0.031 ns), 2 h 25 min from empty to finish on this machine. Split-net stage: 10 drivers split with the 5% margin, no endpoint short of hold, 10 buffers before loads over the slew limit, 4 buf_4 before the store SRAM clock pin, 18 buf_4 in chains grouped by equal count before the 18 lane 1 registers short of setup (selected_length[88] now behind 1 buffer, setup +0.036 ns before routing); the last check found 13 pins on 6 nets over the limits with the margin after the final reroute (lane 2 length SRAM A_REN and the buffer inputs of three weak lane 3 intake nets among them) and split all 6, four with a buf_2; 4 pins stayed over with the margin (_78784_/B1 and place17419/A at 2.55 ns against 2.51, lane 2 length SRAM A_REN and lane 1 length SRAM A_DIN[11] 0.01 ns over). Extracted: func setup -0.034 ns (TNS -0.036 ns), hold +0.011 ns fast, shift +0.803 ns"
 signoff_partial_79c6542,79c6542,6,"signoff run --only slack,electrical,clocks -j 4 on the finished database of chain_79c6542",-0.034,-0.036,0.014,,,,41517,"SIGNOFF PARTIAL: clocks pass (16 of 16); electrical: every pin within its slew, capacitance and fanout limits, failed only because the pending row violin_rc:electrical had nothing under it (the row is removed); slack open: func setup -0.033832 ns at the slow corner, 2 of 14,185 endpoints, TNS -0.03612 ns, lane 1 read_slopes[33] to selected_length[40]; hold +0.014327 ns. The other checks were not run"
 signoff_clean_79c6542,79c6542,6,"make base_signoff THREADS=8 on the finished database of chain_79c6542 (signoff -j 8 and the project's scripts)",-0.034,-0.036,0.014,,"routing: Min_Area 7,884 Metal2, 1,477 Metal3, 443 Metal4, Metal_Spacing 11 Metal2; drc M2.d 38,750, M3.d 8,759, M4.d 2,973, M2.b 5",,41517,"SIGNOFF FAIL, 26 passed; failed: routing and drc on wires under the minimum area, since the split-net stage wrote its database after an extraction, which took the router's patches off every wire (the ECO router then stopped on non-orthogonal wires at SRAM pins and ports, DRT-1010); record failed on excepted_endpoints 13,352 against 13,356; slack open: func setup -0.033832 ns slow (2 endpoints, TNS -0.036 ns), typical +1.521 ns, fast +2.127 ns, shift +0.809 / +3.247 / +4.567 ns, hold +0.014 ns fast, +0.050 typical, +0.095 slow; electrical, clocks, antenna, LVS, equiv, IR 0.0695% (0.834 mV), power 86.23 mW pass. Project scripts: reset check, floorplan check, scan shift pass; idle power 0.1226 (6.693 mW against 54.584 mW) pass; clock report fails at the slow corner: clk_core spread 0.668 ns slow (insertion 2.412 ns), 0.276 ns fast (insertion 1.063 ns) against 0.346; clk_reg 0.206 / 0.081 ns; spine utilization 79.3% over its rows, largest 40 um bin 92.9%, 7 of 203 bins at 90% or more (core 76.1%)"
+route_split_6956d00,6956d00,6,"split-net stage of 6956d00 and finish on the route_eco_2 database of chain_79c6542, eight threads",-0.038,-0.038,0.016,,0 markers and 0 antenna nets,,41517,"10 drivers split with the 5% margin; 6 SRAM pins over the slew limit buffered beside them and 2 weak nets split at their drivers (lane 3 intake); 4 buf_4 before the store SRAM clock pin; first register pass 18 buf_4 before the 18 lane 1 registers; second pass on the extraction after its reroute found selected_length[33], [35] and [40] short by 0.002 to 0.034 ns and gave [33] and [35] one buf_4 each, while [40] found no free site for a buf_4 within 160 um in its band and kept its miss; last check: 3 pins over with the margin (lane 0 slope SRAM A_DOUT[52], lane 1 length SRAM A_DIN[11], lane 2 length SRAM A_REN), split at their drivers, then 4 SRAM pins buffered beside them, 0 pins over with the margin at the end; every extraction in a session of its own. Extracted: func setup -0.038 ns on selected_length[40] alone (TNS -0.038 ns), hold +0.016 ns fast, shift +0.802 ns"
+signoff_6956d00,6956d00,6,"make base_signoff THREADS=8 SIGNOFF_ARGS=--record on the finished database of route_split_6956d00 (signoff -j 8 and the project's scripts)",-0.038,-0.038,0.020,,0 router and 0 DRC violations,894445,41517,"SIGNOFF OPEN, 27 passed (DRC, LVS, routing, antenna, electrical, clocks, IR, power, equiv, gatesim, bench, mutants, coverage, crossings, sdc among them); record wrote 19 figures to runs/signoff.csv; lock not applicable outside the project's home folder; slack open: func setup -0.038146 ns slow on 1 of 14,185 endpoints, lane 1 read_slopes[33] to selected_length[40], typical +1.521 ns, fast +2.127 ns; shift +0.807 / +3.243 / +4.563 ns; hold +0.0195 ns fast, +0.0496 typical, +0.0950 slow (both modes); IR 0.0695% (0.834 mV); power 86.25 mW; die 2,198,429 um2. Project scripts: reset check, floorplan check, scan shift pass; idle power 0.1225 (6.690 against 54.600 mW) pass; clock report fails at the slow corner: clk_core 0.664 ns slow, insertion 2.413 ns, 0.275 ns fast, insertion 1.063 ns, against 0.346; clk_reg 0.207 / 0.081 ns; spine 79.3% over its rows, largest bin 92.9%, 7 of 203 at 90% or more"

@@ -288,3 +288,34 @@ The last check found 13 pins on 6 nets over the limits after the final reroute: 
    route_split 79c6542   -0.034 ns    -0.036 ns    +0.011 ns    +0.803 ns
 
 Sign-off's timing checks on the finished database (run signoff_partial_79c6542, ``--only slack,electrical,clocks``, the other checks not run) found every pin within its slew, capacitance and fanout limits, with the 5% margin of the stage covering what its own extraction read over; electrical failed only because its pending row had nothing left under it, and the row is removed. Clocks pass. Slack stays open on two endpoints: func setup -0.033832 ns at the slow corner (TNS -0.03612 ns), lane 1's ``read_slopes[33]`` to ``selected_length[40]``, which met setup before the stage's reroutes and so was not among the registers that the clock step took. Hold is +0.014327 ns.
+
+That sign-off also failed routing and DRC: 7,884 Metal2, 1,477 Metal3 and 443 Metal4 wires under the minimum area, and 11 Metal2 spacing markers (run signoff_clean_79c6542), where the stage's router had reported none. ``extract_parasitics`` takes the router's patches off every wire, and the stage of 79c6542 wrote its database after the last check's extraction, with no detailed route after it; the earlier stages had always routed again after their last extraction. A layout ECO on that database stopped at its first detailed route on non-orthogonal wires at SRAM pins and ports (``DRT-1010``). Since 6956d00 the stage writes a copy of its database and extracts it in an OpenROAD session of its own, and reads only the SPEF back. The same commit takes the strongest buffer that finds a site on the way before a weaker one beside the driver, splits a net at its driver where a cell input on it is over the slew limit (a buffer beside such a load has the same limit at its own input), gives only an SRAM pin a buffer beside it, runs the register clock step a second time on the extraction after its reroute, and checks the limits in two rounds after the last reroute.
+
+The split-net stage of 6956d00 ran on the same second routed ECO round (run route_split_6956d00). The second register pass found ``selected_length[33]``, ``[35]`` and ``[40]`` short by 0.002 to 0.034 ns and gave the first two a ``buf_4`` each; ``[40]`` found no free site for one within 160 um in its band. The last check split three nets and then buffered four SRAM pins, and left no pin over a limit with the margin.
+
+::
+
+   stage                 func setup   TNS          hold (fast)  shift setup
+   route_eco_2           -0.328 ns    -2.538 ns    +0.031 ns    +0.831 ns
+   route_split 6956d00   -0.038 ns    -0.038 ns    +0.016 ns    +0.802 ns
+
+``make base_signoff THREADS=8 SIGNOFF_ARGS=--record`` on its finished database (run signoff_6956d00) ended SIGNOFF OPEN with 27 checks passed and wrote its figures to runs/signoff.csv:
+
+::
+
+   check            result
+   routing, drc     pass: no router marker, no DRC violation (SRAMs as the kit's black boxes, density not checked)
+   electrical       pass in both modes
+   clocks           pass, 16 of 16 items
+   slack            open: func setup -0.038146 ns at the slow corner on 1 of 14,185 endpoints,
+                    read_slopes[33] to selected_length[40]; typical +1.521 ns, fast +2.127 ns;
+                    shift +0.807 / +3.243 / +4.563 ns; hold +0.0195 / +0.0496 / +0.0950 ns (fast, typical, slow)
+   ir, power        0.0695% (0.834 mV); 86.25 mW
+   record           19 figures written, not compared
+   lock             not applicable: the run was made outside the project's home folder
+   project scripts  reset check, floorplan check, scan shift pass; idle power 0.1225 pass; clock report fails
+                    at the slow corner (clk_core 0.664 ns against 0.346, insertion 2.413 ns; fast 0.275 ns,
+                    insertion 1.063 ns; clk_reg 0.207 / 0.081 ns); spine 79.3% over its rows, largest 40 um bin
+                    92.9% at the foot of the spine, 7 of 203 bins at 90% or more
+
+04e1226 lets the register clock step take a ``buf_2`` or ``buf_1`` where no ``buf_4`` fits in the band.

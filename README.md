@@ -6,27 +6,25 @@ Violin-RC is the rate controller and codestream builder of an HTJ2K (JPEG 2000 P
 
 The design is not signed off.
 
-The closing build is a clean rebuild of 6b46199 (runs chain_6b46199 and signoff_clean_6b46199; run record Clean rebuild and sign-off, section Third rebuild): synthesis to placement from an empty folder (byte-identical to earlier clean rebuilds, copied in with equal stage stamps), then the clock tree to GDS at eight threads, and `make base_signoff`. Its sign-off ended SIGNOFF FAIL with 26 checks passed (DRC, LVS, antenna, routing, IR, power, clocks, bench, gatesim, mutants, equiv and rtl among them). Slack stays open: func setup misses by 0.129 ns at the slow corner on 18 endpoints (TNS -1.356 ns), all on lane 1's select path into `selected_length`, whose nets cross lane 1's SRAM rows (design review L6). Electrical stays open on one pin: lane 1's slope SRAM output `A_DOUT[27]` drives 64.97 fF against its 64 fF limit. Record failed on the count of excepted endpoints (13,352 against 13,356 recorded); the run was not made with `--record` while slack is open. Hold, recovery and the clock checks pass. The project's reset check, floorplan check, scan shift and idle power (0.1229) pass; the clock report fails at the slow corner (0.652 ns against 0.346 ns) and meets the fast one (0.271 ns).
+The closing build is a rebuild from an empty build folder on a replaced machine (runs chain_79c6542 and route_split_6956d00; run record Clean rebuild and sign-off, section Fifth rebuild): every stage from synthesis to the second routed ECO round repeated the earlier clean rebuilds to the last digit at eight threads, and the split-net stage of 6956d00 and finish followed. Its `make base_signoff THREADS=8 SIGNOFF_ARGS=--record` (run signoff_6956d00) ended SIGNOFF OPEN with 27 checks passed, DRC, LVS, routing, antenna, electrical, clocks, IR, power, equiv, gatesim, bench and mutants among them, and runs/signoff.csv holds its figures. Only slack is open, on one endpoint: func setup misses by 0.038 ns at the slow corner on lane 1's `read_slopes[33]` to `selected_length[40]`, whose register found no free site for a clock buffer in its band (design review L12). Hold, recovery and shift meet every corner. The project's reset check, floorplan check, scan shift and idle power pass; the clock report fails at the slow corner (0.664 ns against 0.346 ns) and meets the fast one.
 
-That build carries three changes of the flow. The clock tree takes its objects in name order, so it repeats from identical inputs (607165f), and it gives a clock gate's registers one root for each band, so that no tree net below a root crosses an SRAM row (9bf232f). The routed repair estimates the nets it changes with the fitted wire values and keeps the 692 nets across SRAM rows as routed, since their reroute went round through the spine (0a0ec5a, e5d72c8): it no longer loses setup (-0.333 ns at route, -0.329 ns after it), where the second clean rebuild lost 1.16 ns. The split-net stage puts buffers before the clock pin of an SRAM whose write inputs miss setup, which took the store SRAM's write path from -0.328 ns out of the worst list (6b46199).
+The split-net stage of 6956d00 extracts in an OpenROAD session of its own, since an extraction in the stage's session takes the router's patches off every wire: the same stage of 79c6542 left 7,884 Metal2 wires under the minimum area, and its sign-off failed routing and DRC (run signoff_clean_79c6542). It also runs its register clock step again on the extraction after the step's reroute, splits a weak net at its driver, and checks the limits in two rounds after its last reroute. 04e1226 lets the register clock step take a `buf_2` or `buf_1` where no `buf_4` fits; it has been run to the split-net stage only (run route_split_04e1226), not signed off.
 
-On a replaced machine, a rebuild from an empty build folder repeated those figures at every stage from synthesis to the second routed ECO round (run chain_4694a63). The split-net stage of 6b6b340 holds pins to the limits with 5% more wire capacitance than its extraction and hangs registers whose data input misses func setup, where the paths from them have room, behind clock buffers on their leaves (design review L12). Sign-off's timing checks on that finished database (run signoff_partial_6b6b340; the other checks were not run) give func setup -0.053 ns on 5 endpoints (TNS -0.105 ns), hold +0.014 ns, clocks pass, the capacitance miss of `A_DOUT[27]` gone, and slew over the limit on two nets that the stage changed (lane 2 length SRAM `A_REN` 0.72 ns against 0.60). The targets table keeps the full sign-off of 6b46199 until a full run on the new stage.
-
-The earlier build folder of b45a6ba met setup (+0.020 ns) with a clock tree that did not repeat from identical inputs; its figures stand in the run records and in runs/runs.csv (split_check_d62b20a, signoff_ff6f1d8). One `make signoff` from a clean checkout, with the revisions, has not run to the end: the base takes about four hours to sign-off, and the revisions about three more.
+The earlier build folder of b45a6ba met setup (+0.020 ns) with a clock tree that did not repeat from identical inputs; its figures stand in the run records and in runs/runs.csv (split_check_d62b20a, signoff_ff6f1d8). One `make signoff` from a clean checkout, with the revisions, has not run to the end: the base takes about three hours to sign-off on this machine, and the revisions more.
 
 ## Targets
 
-Figures come from the third clean rebuild (commit 6b46199): sign-off run signoff_clean_6b46199 and the project's scripts in the same `make base_signoff`, unless the run column names another.
+Figures come from the fifth clean rebuild (commit 6956d00): sign-off run signoff_6956d00 and the project's scripts in the same `make base_signoff`, unless the run column names another.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup | 133 MHz (7.5 ns), slow corner, 0.23 ns uncertainty, 5% OCV | func -0.129 ns at the slow corner on 18 of 14,185 endpoints (TNS -1.356 ns), lane 1 `read_slopes[33]` to `selected_length[85]`; typical +1.521 ns, fast +2.127 ns; shift +0.825 ns | sign-off slack | open |
+| core clock, setup | 133 MHz (7.5 ns), slow corner, 0.23 ns uncertainty, 5% OCV | func -0.038 ns at the slow corner on 1 of 14,185 endpoints, lane 1 `read_slopes[33]` to `selected_length[40]`; typical +1.521 ns, fast +2.127 ns; shift +0.807 ns slow, +3.243 ns typical, +4.563 ns fast | sign-off slack | open |
 | recovery | same | met in both modes through the reset tree of flow/reset_tree.tcl | sign-off slack | met |
-| hold | 0.05 ns uncertainty, every corner | met in both modes: +0.021 ns fast, +0.050 ns typical, +0.095 ns slow | sign-off slack | met |
+| hold | 0.05 ns uncertainty, every corner | met in both modes: +0.020 ns fast, +0.050 ns typical, +0.095 ns slow | sign-off slack | met |
 | clock pin slew | 150 ps at the typical corner | met | sign-off clocks | met |
 | port skew | registers on port paths within 300 ps of the mean arrival | met | sign-off clocks | met |
-| clock spread | 0.346 ns, 1st to 99th percentile of `clk_core` arrivals (physical design note) | 0.652 ns slow, 0.271 ns fast; insertion 2.412 ns slow, 1.063 ns fast; `clk_reg` 0.207 / 0.081 ns against 1.89; one root a gate gave 1.144 / 0.588 ns at route from the same placement (route_607165f) | `scripts/clock_report.tcl` | open at the slow corner |
-| electrical | Liberty slew and capacitance, fanout 8 | one pin over: lane 1 slope SRAM `A_DOUT[27]` 64.97 fF against 64 at the slow corner in both modes | sign-off electrical | open |
+| clock spread | 0.346 ns, 1st to 99th percentile of `clk_core` arrivals (physical design note) | 0.664 ns slow, 0.275 ns fast; insertion 2.413 ns slow, 1.063 ns fast; `clk_reg` 0.207 / 0.081 ns against 1.89; one root a gate gave 1.144 / 0.588 ns at route from the same placement (route_607165f) | `scripts/clock_report.tcl` | open at the slow corner |
+| electrical | Liberty slew and capacitance, fanout 8 | every pin within its limits in both modes | sign-off electrical | met |
 | register port and scan shift | 25 MHz, asynchronous to the core clock | constrained and excepted as specified | sign-off sdc, constrained, exceptions | met |
 | port budgets | records 2.8 ns, segments 4.1 in / 3.8 out, codestream 3.0, register port 18 | in the SDC from the mean clock arrival | sign-off sdc | met |
 | update cycles | 1,800 at most | 1,680 (THRESHOLDS 6) | bench `workload` | met |
@@ -37,11 +35,12 @@ Figures come from the third clean rebuild (commit 6b46199): sign-off run signoff
 | edges and layers | records west, segments north, codestream east, register port and scan south; signals Metal2 to Metal5, grid on Metal5 and TopMetal1 | all 330 pins on their edges and layers; nothing on TopMetal2; scan ports through their buffers | `make check_floorplan`, sign-off routing | met |
 | routing | no marker, no antenna violation | 0 router markers, 0 antenna nets | sign-off routing, antenna | met |
 | static IR drop | 2.5% per rail | 0.0695% (0.834 mV) at the workload's power, fed over the block's TopMetal1 straps | sign-off ir | met |
-| idle power | at most 15% of full load | 0.1229 (6.694 mW idle, 54.456 mW at load in standard cells, typical corner, extracted) | `scripts/idle_power.sh` | met |
+| spine utilization | reported, in 40 um bins | 79.3% over the spine's rows, median bin 79.8%, largest 92.9% (foot of the spine), 7 of 203 bins at 90% or more; core 76.1%, fill left out | `scripts/spine_utilization.tcl` | reported |
+| idle power | at most 15% of full load | 0.1225 (6.690 mW idle, 54.600 mW at load in standard cells, typical corner, extracted) | `scripts/idle_power.sh` | met |
 | scan | every chain shifts | eight chains (886 or 887 flops, 309 on clk_reg) pass on the final netlist | `scripts/scan_shift.sh` | met |
 | reset | no control output unknown after reset | 2,475 samples over 400 core cycles | `scripts/xcheck_reset.sh` | met |
 | DRC, LVS | clean, no waiver | DRC pass (SRAMs as the kit's black boxes, density not checked); LVS clean (SRAMs as the kit's black boxes) | sign-off drc, lvs | met |
-| power at the workload | reported | sign-off's figure 86.10 mW, of which SRAMs 30.79 mW; 54.456 mW in standard cells and 30.558 mW in SRAMs from the idle power measurement (typical corner) | sign-off power, `scripts/idle_power.sh` | reported |
+| power at the workload | reported | sign-off's figure 86.25 mW, of which SRAMs 30.79 mW; 54.600 mW in standard cells and 30.558 mW in SRAMs from the idle power measurement (typical corner) | sign-off power, `scripts/idle_power.sh` | reported |
 
 The size is 41,517 logic cells rather than the planned 31,000, because THRESHOLDS 6 is the smallest value that meets the update limits in this architecture. The bench measured 1,680 cycles at 6 and 1,688 at 7, both with six passes. At 4 and 5 a search takes seven passes and at 3 eight, and each pass beyond six adds at least 249 cycles to the measured 1,680, which puts the update over its limit (1,800 cycles, or 2,150 at 3). No update was measured at 3 to 5, which needs a `workload` run on the RTL built at those values (Violin-RC specification, section Size).
 
