@@ -4,6 +4,8 @@ Violin-RC is the rate controller and codestream builder of an HTJ2K (JPEG 2000 P
 
 ![finished layout](doc/images/layout.png)
 
+The pictures in doc/images (layout, floorplan, placement, and the congestion after placement and after global routing) are those of the finished database of run route_split_6956d00, made by `make doc_images`.
+
 The design is not signed off.
 
 The closing build is a rebuild from an empty build folder on a replaced machine (runs chain_79c6542 and route_split_6956d00; run record Clean rebuild and sign-off, section Fifth rebuild): every stage from synthesis to the second routed ECO round repeated the earlier clean rebuilds to the last digit at eight threads, and the split-net stage of 6956d00 and finish followed. Its `make base_signoff THREADS=8 SIGNOFF_ARGS=--record` (run signoff_6956d00) ended SIGNOFF OPEN with 27 checks passed, DRC, LVS, routing, antenna, electrical, clocks, IR, power, equiv, gatesim, bench and mutants among them, and runs/signoff.csv holds its figures. Only slack is open, on one endpoint: func setup misses by 0.038 ns at the slow corner on lane 1's `read_slopes[33]` to `selected_length[40]`, whose register found no free site for a clock buffer in its band (design review L12). Hold, recovery and shift meet every corner. The project's reset check, floorplan check, scan shift and idle power pass; the clock report fails at the slow corner (0.664 ns against 0.346 ns) and meets the fast one.
