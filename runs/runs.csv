@@ -92,3 +92,6 @@ signoff_partial_79c6542,79c6542,6,"signoff run --only slack,electrical,clocks -j
 signoff_clean_79c6542,79c6542,6,"make base_signoff THREADS=8 on the finished database of chain_79c6542 (signoff -j 8 and the project's scripts)",-0.034,-0.036,0.014,,"routing: Min_Area 7,884 Metal2, 1,477 Metal3, 443 Metal4, Metal_Spacing 11 Metal2; drc M2.d 38,750, M3.d 8,759, M4.d 2,973, M2.b 5",,41517,"SIGNOFF FAIL, 26 passed; failed: routing and drc on wires under the minimum area, since the split-net stage wrote its database after an extraction, which took the router's patches off every wire (the ECO router then stopped on non-orthogonal wires at SRAM pins and ports, DRT-1010); record failed on excepted_endpoints 13,352 against 13,356; slack open: func setup -0.033832 ns slow (2 endpoints, TNS -0.036 ns), typical +1.521 ns, fast +2.127 ns, shift +0.809 / +3.247 / +4.567 ns, hold +0.014 ns fast, +0.050 typical, +0.095 slow; electrical, clocks, antenna, LVS, equiv, IR 0.0695% (0.834 mV), power 86.23 mW pass. Project scripts: reset check, floorplan check, scan shift pass; idle power 0.1226 (6.693 mW against 54.584 mW) pass; clock report fails at the slow corner: clk_core spread 0.668 ns slow (insertion 2.412 ns), 0.276 ns fast (insertion 1.063 ns) against 0.346; clk_reg 0.206 / 0.081 ns; spine utilization 79.3% over its rows, largest 40 um bin 92.9%, 7 of 203 bins at 90% or more (core 76.1%)"
 route_split_6956d00,6956d00,6,"split-net stage of 6956d00 and finish on the route_eco_2 database of chain_79c6542, eight threads",-0.038,-0.038,0.016,,0 markers and 0 antenna nets,,41517,"10 drivers split with the 5% margin; 6 SRAM pins over the slew limit buffered beside them and 2 weak nets split at their drivers (lane 3 intake); 4 buf_4 before the store SRAM clock pin; first register pass 18 buf_4 before the 18 lane 1 registers; second pass on the extraction after its reroute found selected_length[33], [35] and [40] short by 0.002 to 0.034 ns and gave [33] and [35] one buf_4 each, while [40] found no free site for a buf_4 within 160 um in its band and kept its miss; last check: 3 pins over with the margin (lane 0 slope SRAM A_DOUT[52], lane 1 length SRAM A_DIN[11], lane 2 length SRAM A_REN), split at their drivers, then 4 SRAM pins buffered beside them, 0 pins over with the margin at the end; every extraction in a session of its own. Extracted: func setup -0.038 ns on selected_length[40] alone (TNS -0.038 ns), hold +0.016 ns fast, shift +0.802 ns"
 signoff_6956d00,6956d00,6,"make base_signoff THREADS=8 SIGNOFF_ARGS=--record on the finished database of route_split_6956d00 (signoff -j 8 and the project's scripts)",-0.038,-0.038,0.020,,0 router and 0 DRC violations,894445,41517,"SIGNOFF OPEN, 27 passed (DRC, LVS, routing, antenna, electrical, clocks, IR, power, equiv, gatesim, bench, mutants, coverage, crossings, sdc among them); record wrote 19 figures to runs/signoff.csv; lock not applicable outside the project's home folder; slack open: func setup -0.038146 ns slow on 1 of 14,185 endpoints, lane 1 read_slopes[33] to selected_length[40], typical +1.521 ns, fast +2.127 ns; shift +0.807 / +3.243 / +4.563 ns; hold +0.0195 ns fast, +0.0496 typical, +0.0950 slow (both modes); IR 0.0695% (0.834 mV); power 86.25 mW; die 2,198,429 um2. Project scripts: reset check, floorplan check, scan shift pass; idle power 0.1225 (6.690 against 54.600 mW) pass; clock report fails at the slow corner: clk_core 0.664 ns slow, insertion 2.413 ns, 0.275 ns fast, insertion 1.063 ns, against 0.346; clk_reg 0.207 / 0.081 ns; spine 79.3% over its rows, largest bin 92.9%, 7 of 203 at 90% or more"
+route_split_04e1226,04e1226,6,"split-net stage of 04e1226 and finish on the route_eco_2 database of chain_79c6542, eight threads",-0.004,-0.004,-0.001,,0 markers and 0 antenna nets,,41517,"as route_split_6956d00, but the second register pass gave selected_length[33], [35], [36] and [40] one clock buffer each, [40] a smaller one where no buf_4 fit (setup +0.068 ns estimated before routing); the last check split 1 net and buffered 1 SRAM pin, none left over with the margin. Extracted: func setup -0.004 ns on selected_length[42] (from read_slopes[33]), hold -0.001 ns at the fast corner on the intake's port_data[62], shift +0.803 ns"
+signoff_partial_04e1226,04e1226,6,"signoff run --only slack,electrical,clocks,routing -j 8 on the finished database of route_split_04e1226",-0.004,-0.004,0.003,,0 router violations,,41517,"SIGNOFF PARTIAL: electrical, routing and clocks pass; slack open: func setup -0.003917 ns at the slow corner on 1 of 14,185 endpoints, lane 1 read_slopes[33] to selected_length[42]; hold +0.0034 ns. DRC, LVS, IR, power and the rest were not run, and no --record"
+eco_a_6956d00,6956d00,6,"ECO A laid out on the finished base of route_split_6956d00 (make eco_layout, ECO_THREADS=4, ECO_BASE_DB a copy of that database)",-3.308,-73.225,0.016,,0 markers and 0 antenna nets,,,"patch 349 cells added (3 flops), 32 base cells removed, 287 pins moved, no base cell moved; 359 new cells with the repair's buffers; before sizing -5.669 ns (TNS -137.5 ns); sizing 25 new and 19 base cells, estimate -4.795 ns; 29 antenna diodes; extracted func -3.308 ns (TNS -73.2 ns), lane 3 commit_block[45] to commit_block[65], where the new eco_a_cell_1380 (nand3b_1) drives 0.37 pF in 4.22 ns and commit_block[45] 0.31 pF; shift +0.805 ns; hold +0.016 ns; count 389 added, 32 removed, 6 moved, 19 resized: 395 over 300; not signed off"
