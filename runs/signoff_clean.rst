@@ -319,3 +319,4 @@ The split-net stage of 6956d00 ran on the same second routed ECO round (run rout
                     92.9% at the foot of the spine, 7 of 203 bins at 90% or more
 
 04e1226 lets the register clock step take a ``buf_2`` or ``buf_1`` where no ``buf_4`` fits in the band.
+Its split-net stage on the same database (run route_split_04e1226) gave ``selected_length[40]`` a smaller buffer and ``[33]``, ``[35]`` and ``[36]`` one each in the second register pass. Extracted, func setup reads -0.004 ns on ``selected_length[42]`` (from ``read_slopes[33]``) and hold -0.001 ns at the fast corner on the intake's ``port_data[62]``. Sign-off's slack, electrical, clocks and routing checks alone on its finished database (run signoff_partial_04e1226) read func setup -0.003917 ns on that one endpoint and hold +0.0034 ns, and pass the other three. The other checks were not run. Each reroute moves a few endpoints that met by a few picoseconds under zero, so the register clock step should also take registers within a small margin above zero; that has not been tried.

@@ -52,6 +52,8 @@ RTL freeze is declared at commit 2aff5b9. Since then the RTL has changed twice, 
 
 eco_a adds ECO A (KEEP_SHORT) to the base, and eco_b adds ECO B (the over-budget count at 0x34) to eco_a. Both are scripted changes on the routed database (eco/eco.mk, Violin-RC engineering changes, section Layout). Neither is signed off, and release 1.0 is not tagged.
 
+On the finished base of 6956d00, eco_a's layout (run eco_a_6956d00, not signed off) reads -3.308 ns of extracted func setup (TNS -73.2 ns) and counts 395 cells (389 added, 29 of them antenna diodes, 6 moved): a new `nand3b_1` in lane 3 drives 0.37 pF in 4.22 ns, a placement of new cells far from their loads that the ECO's sizing does not repair. eco_b was not laid out again on that base in time for this record.
+
 eco_a was laid out again on the build folder's finished base after the split-net stage of d62b20a, with the sizing of d095e61, which also takes base cells on failing paths to a larger size in place (run eco_a_d095e61). Its extracted func setup is -0.891 ns (TNS -13.9 ns, 50 endpoints), against -3.099 ns on the old base; hold is +0.013 ns, scan shift passes, and it adds 365 cells (13 of them antenna diodes), removes 32, moves 14 and resizes 16, so 379 count against the limit of 300. Its sign-off run on that base (build folder, `-j 4`, 73 min) ended SIGNOFF FAIL with 27 checks passed (equiv, frozen, bench, gatesim, mutants, coverage, DRC, LVS, antenna, power at 86.78 mW, IR and rtl among them). Slack (-0.8906 ns), electrical (30 pins over the slew limit and 8 over capacitance at the slow corner, worst lane 3's `commit_block[43]` at 450 fF, on which the patch adds loads) and clocks (the new `control_keep_short` flop at 156 ps of clock slew against 150 at typical) stay open under their rows. Record failed, because runs/signoff.csv holds the figures of the old layout (-3.0988 ns) and this run was not made with `--record`. eco_b was laid out on it (run eco_b_d095e61): 91 cells added (9 flops, 3 antenna diodes), 27 removed, 96 base cells moved aside for its flops and 18 resized, so 187 count, within the limit; extracted func setup -7.352 ns (TNS -201.2 ns), shift -0.189 ns, hold +0.014 ns; scan shift passes. It was not signed off on this base. The table below holds the figures of the earlier layouts on the finished base of 28f4530 (runs eco_a_c516cd8 and eco_b_97813e9).
 
 | target | eco_a | eco_b |
@@ -110,6 +112,6 @@ Other targets:
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC for hand-off, for the base, eco_a and eco_b (`base_views`, `eco_views`) |
 | `make signoff` | everything from a clean checkout to GDS, then the full sign-off and the project's own checks, first for the base and then for eco_a and eco_b |
 | `make model` | regenerates the test cases from the reference model |
-| `make eco_layout`, `eco_signoff`, `eco_checks` | ECO A and ECO B on the routed base database (eco/eco.mk, doc/eco.rst), their sign-off runs, and idle power and the clock report on each |
+| `make eco_layout`, `eco_signoff`, `eco_checks` | ECO A and ECO B on the routed base database (eco/eco.mk; Violin-RC engineering changes, section Layout), their sign-off runs, and idle power and the clock report on each |
 
 `THREADS` (default 8) pins the thread count of every OpenROAD stage, so that runs repeat exactly.
