@@ -654,6 +654,8 @@ eco_b was laid out on this eco_a with the same scripts. Its patch added 77 cells
 
 Against the old base (-3.099 ns at sign-off, 399 cells), eco_a's miss is smaller, because this base meets setup and the sizing now takes base cells. It is still the lane path through the new select gates. The count stays over the limit: the patch itself adds 342 cells, 13 antenna diodes come on top, and 14 base cells move aside for the new flops.
 
+On the finished base of 6956d00 (fifth clean rebuild), the same scripts laid out eco_a again (run eco_a_6956d00). The patch added 349 cells (3 flops), removed 32 base cells and moved none; the sizing took 25 new and 19 base cells to other sizes, and the antenna rounds added 29 diodes. Extracted, func setup reads -3.308 ns (TNS -73.2 ns), shift +0.805 ns and hold +0.016 ns, and the count is 395 (389 added, 6 moved, 32 removed, 19 resized). The worst path runs from lane 3's ``commit_block[45]`` to ``commit_block[65]`` through the new ``eco_a_cell_1380`` (``nand3b_1``), which drives 0.37 pF in 4.22 ns: the new cell stands far from its load, and the sizing, which only changes drive strengths, cannot mend that. Placing each new gate at the centre of its pins, or buffering its output net, was not tried. eco_b was not laid out on this base.
+
 Where eco_b goes wrong
 ~~~~~~~~~~~~~~~~~~~~~~
 
