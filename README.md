@@ -10,7 +10,7 @@ The design is not signed off.
 
 The closing build is a rebuild from an empty build folder on a replaced machine (runs chain_79c6542 and route_split_6956d00; run record Clean rebuild and sign-off, section Fifth rebuild): every stage from synthesis to the second routed ECO round repeated the earlier clean rebuilds to the last digit at eight threads, and the split-net stage of 6956d00 and finish followed. Its `make base_signoff THREADS=8 SIGNOFF_ARGS=--record` (run signoff_6956d00) ended SIGNOFF OPEN with 27 checks passed, DRC, LVS, routing, antenna, electrical, clocks, IR, power, equiv, gatesim, bench and mutants among them, and runs/signoff.csv holds its figures. Only slack is open, on one endpoint: func setup misses by 0.038 ns at the slow corner on lane 1's `read_slopes[33]` to `selected_length[40]`, whose register found no free site for a clock buffer in its band (design review L12). Hold, recovery and shift meet every corner. The project's reset check, floorplan check, scan shift and idle power pass; the clock report fails at the slow corner (0.664 ns against 0.346 ns) and meets the fast one.
 
-The split-net stage of 6956d00 extracts in an OpenROAD session of its own, since an extraction in the stage's session takes the router's patches off every wire: the same stage of 79c6542 left 7,884 Metal2 wires under the minimum area, and its sign-off failed routing and DRC (run signoff_clean_79c6542). It also runs its register clock step again on the extraction after the step's reroute, splits a weak net at its driver, and checks the limits in two rounds after its last reroute. 04e1226 lets the register clock step take a `buf_2` or `buf_1` where no `buf_4` fits. Its split-net stage and finish on the same routed ECO database, with `make base_signoff THREADS=8 SIGNOFF_ARGS=--record` (run signoff_04e1226, whose figures runs/signoff.csv now holds), ended SIGNOFF OPEN with 27 checks passed: func setup -0.0039 ns at the slow corner on one endpoint (lane 1 `selected_length[42]`, from `read_slopes[33]`), hold +0.0034 ns at the fast corner, IR 0.0694%, power 86.17 mW, clock spread 0.661 ns slow and 0.275 ns fast; reset, floorplan and scan checks pass. The table below keeps the complete set of figures of 6956d00, whose idle power run ended.
+The split-net stage of 6956d00 extracts in an OpenROAD session of its own, since an extraction in the stage's session takes the router's patches off every wire: the same stage of 79c6542 left 7,884 Metal2 wires under the minimum area, and its sign-off failed routing and DRC (run signoff_clean_79c6542). It also runs its register clock step again on the extraction after the step's reroute, splits a weak net at its driver, and checks the limits in two rounds after its last reroute. 04e1226 lets the register clock step take a `buf_2` or `buf_1` where no `buf_4` fits. Its split-net stage and finish on the same routed ECO database, with `make base_signoff THREADS=8 SIGNOFF_ARGS=--record` (run signoff_04e1226, whose figures runs/signoff.csv now holds), ended SIGNOFF OPEN with 27 checks passed: func setup -0.0039 ns at the slow corner on one endpoint (lane 1 `selected_length[42]`, from `read_slopes[33]`), hold +0.0034 ns at the fast corner, IR 0.0694%, power 86.17 mW, clock spread 0.661 ns slow and 0.275 ns fast; reset, floorplan and scan checks and idle power (0.1228) pass. The table below keeps the figures of 6956d00.
 
 The earlier build folder of b45a6ba met setup (+0.020 ns) with a clock tree that did not repeat from identical inputs; its figures stand in the run records and in runs/runs.csv (split_check_d62b20a, signoff_ff6f1d8). One `make signoff` from a clean checkout, with the revisions, has not run to the end: the base takes about three hours to sign-off on this machine, and the revisions more.
 
