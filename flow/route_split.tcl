@@ -698,8 +698,8 @@ foreach name [lsort [dict keys $srams]] {
 puts "SPLIT: $sram_delays clock buffers before SRAM clock pins"
 
 # REGISTER CLOCKS
-# A register whose data input still misses setup in func at the slow corner, while the paths that start at it have
-# room, takes its clock edge later behind buffers of its own that hang on its leaf: lane 1's select registers
+# A register whose data input still misses setup in func at the slow corner, or meets it by less than the slack
+# target below, while the paths that start at it have room, takes its clock edge later behind buffers of its own that hang on its leaf: lane 1's select registers
 # selected_length[80] to [95] missed by up to 0.129 ns in the clean rebuild of 6b46199, on nets across lane 1's SRAM
 # rows that the routed repair keeps as routed. The paths from the registers give up what their inputs gain, and
 # hold at the inputs loses the fast corner's share of the shift. At most eight registers hang on one chain, a chain
@@ -714,7 +714,11 @@ set register_delay_max 4                     ;# buffers in one chain, at most
 set register_out_room 0.15                   ;# ns, setup slack the paths from the registers keep after the shift
 set register_hold_room 0.25                  ;# ns, hold slack a data input needs before the shift
 set register_group 8                         ;# registers on one chain, at most (Liberty's fanout limit)
-set register_end_count 100                   ;# endpoints short of setup that the step takes, at most
+set register_end_count 200                   ;# endpoints under the slack target that the step takes, at most
+# Registers a few picoseconds over zero are taken too, since each later reroute moves near endpoints by some
+# picoseconds either way: lane 1's selected_length[42] read +0.02 ns on the extraction of the second pass of 04e1226
+# and -0.0039 ns at sign-off (run signoff_04e1226).
+set register_slack_target 0.05               ;# ns, setup slack under which a register takes the later clock edge
 proc clock_term {inst} {
   foreach term [$inst getITerms] {
     set net [$term getNet]
@@ -736,7 +740,8 @@ proc register_clocks {} {
   uplevel #0 {
     read_constraints func
     set late_regs {}
-    foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count $register_end_count -slack_max 0.0] {
+    foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count $register_end_count \
+        -slack_max $register_slack_target] {
       set term [sta::sta_to_db_pin [get_property $end endpoint]]
       if {$term eq "NULL"} continue
       set inst [$term getInst]
@@ -752,9 +757,9 @@ proc register_clocks {} {
       dict set late_regs [$inst getName] $term
     }
     if {[dict size $late_regs] >= $register_end_count} {
-      error "route_split: $register_end_count or more endpoints short of setup, more than this stage is for"
+      error "route_split: $register_end_count or more endpoints under the slack target, more than this stage is for"
     }
-    puts "SPLIT: [dict size $late_regs] registers short of setup in func at the slow corner"
+    puts "SPLIT: [dict size $late_regs] registers under $register_slack_target ns of setup in func at the slow corner"
     # register name -> {data input, outputs, clock pin}
     proc register_slacks {regs} {
       set data {}
@@ -783,12 +788,12 @@ proc register_clocks {} {
       set leaves {}
       foreach name [lsort [dict keys $late_regs]] {
         lassign [dict get $slacks $name] setup from_outputs hold
-        set count [expr {int(ceil((-$setup + $register_delay_margin) / $register_delay_step))}]
+        set count [expr {max(1, int(ceil((-$setup + $register_delay_margin) / $register_delay_step)))}]
         set text [format "SPLIT register %s: setup %.3f ns, from its outputs %.3f ns, hold %.3f ns, %d buffers needed" \
           [term_name [dict get $late_regs $name]] $setup $from_outputs $hold $count]
         # fewer buffers where the paths from the register lack the room for the margin, while they still cover the miss
         set fit [expr {int(floor(($from_outputs - $register_out_room) / $register_delay_step))}]
-        if {$fit < $count && $fit * $register_delay_step > -$setup} {
+        if {$fit < $count && $fit >= 1 && $fit * $register_delay_step > -$setup} {
           set count $fit
           append text ", $count for the room from its outputs"
         }
@@ -878,7 +883,7 @@ proc register_clocks {} {
         set hold [tcl::mathfunc::min {*}[lmap name $names {lindex [dict get $slacks $name] 2}]]
         puts [format "SPLIT registers %s behind %d clock buffers: setup %.3f ns, from their outputs %.3f ns, hold %.3f ns" \
           [lindex $names 0] [llength $buffers] $setup $from_outputs $hold]
-        if {$setup >= 0 || [llength $buffers] >= $register_delay_max || $hold < $hold_target + $register_delay_step \
+        if {$setup >= $register_slack_target || [llength $buffers] >= $register_delay_max || $hold < $hold_target + $register_delay_step \
             || $from_outputs < $register_out_room + $register_delay_step} continue
         set head [lindex $buffers 0]
         lassign [term_xy [$head findITerm A]] x y
@@ -900,7 +905,7 @@ proc register_clocks {} {
       }
       set chains $next
     }
-    puts "SPLIT: $register_delays clock buffers before registers short of setup"
+    puts "SPLIT: $register_delays clock buffers before registers under the slack target"
   }
 }
 register_clocks
