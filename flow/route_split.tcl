@@ -409,10 +409,14 @@ if {[reroute split]} {
 # The routed ECO rounds buffer nets without a hold repair after their reroute, and the clean rebuild of 3209810 kept
 # three endpoints 17 ps short of hold to sign-off. Every endpoint short of hold at the fast corner in either mode
 # joins the delay-cell step below, with the other short loads of the net that feeds it. Ports keep their buffers.
+# Endpoints a few picoseconds over zero join too, since the later reroutes move them either way: the input registers
+# u_intake.port_data[46] and [62] read +0.00 ns here in 7beb6cb and -0.003 ns at the end of the stage.
+set hold_end_slack 0.02                      ;# ns, hold slack at the fast corner under which an endpoint is taken
 set hold_ends {}
 foreach mode {func shift} {
   read_constraints $mode
-  foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count $hold_end_count -slack_max 0.0] {
+  foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count $hold_end_count \
+      -slack_max $hold_end_slack] {
     set pin [get_property $end endpoint]
     set term [sta::sta_to_db_pin $pin]
     if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
@@ -430,7 +434,7 @@ foreach name [lsort [dict keys $hold_ends]] {
     dict lappend near_loads $net_name $term
   }
 }
-puts "SPLIT: [dict size $hold_ends] endpoints short of hold"
+puts "SPLIT: [dict size $hold_ends] endpoints under $hold_end_slack ns of hold"
 
 # DELAY CELLS
 # The short loads of a net, those of a split net whose hold slack fell under the target after the split and the
