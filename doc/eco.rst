@@ -419,7 +419,9 @@ The new cells and the nets whose pins changed are then repaired for slew, capaci
 
 Every net whose pins changed loses its wires, and an incremental global route and a detailed route follow. The incremental global route has every track, with none of the flow's layer reserve, because the change is routed into a full design. With the reserve it took eco_b's nets round the crowded foot of the spine (section Results).
 
-The routed patch is then sized for setup on extracted parasitics (``eco/size.tcl``). Each new logic cell with negative slack at its output tries every drive strength of its function, worst cells first, in up to three passes. A size is kept when it improves the total negative slack in func at the slow corner, does not worsen the worst slack, and leaves hold at the fast corner at 0.02 ns or more. Flops, delay cells and diodes keep their size, and no buffer is added. A base logic cell on a path that fails setup (the 400 worst endpoints, collected again before each pass, since sizing moves the worst paths) may take a larger drive strength of its function where the larger cell fits in its place, up to the next cell or the row's end. It stays locked in the legalization, so that it does not move, and ``cells.txt`` lists it as resized. On the finished base of ff6f1d8, eco_a's worst path after sizing the new cells spent 3.6 ns in the read register ``commit_block[11]`` and two base buffers behind it (a buf_1 and a buf_2 at 0.25 and 0.39 pF), which the patch's new loads had slowed. No other base cell changes. Before sizing, a pin that misses hold by less than 0.02 ns at the fast corner, in either mode, gets a delay cell (sg13g2_dlygate4sd3_1) in front of it when a new cell drives its net. The patch checks hold only at the new flops, and this covers the scan input after one of them.
+The routed patch is then extracted, and its long nets get buffers (``eco/buffer.tcl``). A new cell placed at the mean of its pins can stand on the far side of an SRAM row from a load or a driver, and the row blocks Metal2 to Metal4, so the net detours round it. The estimates of the patch's repair see none of this: on eco_a of 6956d00 (run eco_a_6956d00) the new ``nand3b_1`` ``eco_a_cell_1380`` drove 0.37 pF in 4.22 ns, and a base flop of lane 3 drove 0.45 pF once the patch had added a load across the row. A net gets a buffer when it has more than 0.06 pF of extracted wire at the slow corner and less than 0.2 ns of setup slack at its driver, and when its driver is new or moved, or it has a new or moved load. A net of a new or moved driver is buffered with all its loads, a net of a base driver with its new and moved loads only, so that the base loads keep their wire. The loads form groups within 150 um of each group's first load. One group takes its buffer beside the driver, so that the buffer drives the long wire, and among several groups each one beyond 150 um of the driver takes a buffer at its centre. The buffer is a buf_8 over 0.15 pF of wire and a buf_4 under it. ``eco/reroute.tcl`` then places the buffers, with every other cell locked, and routes their nets again in a session of its own (``flow/buffer/changes.txt``, ``flow/buffer/buffer.txt``).
+
+The buffered patch is then sized for setup on extracted parasitics (``eco/size.tcl``). Each new logic cell with negative slack at its output tries every drive strength of its function, worst cells first, in up to three passes. A size is kept when it improves the total negative slack in func at the slow corner, does not worsen the worst slack, and leaves hold at the fast corner at 0.02 ns or more. Flops, delay cells and diodes keep their size, and this step adds no buffer. A base logic cell on a path that fails setup (the 400 worst endpoints, collected again before each pass, since sizing moves the worst paths) may take a larger drive strength of its function where the larger cell fits in its place, up to the next cell or the row's end. It stays locked in the legalization, so that it does not move, and ``cells.txt`` lists it as resized. On the finished base of ff6f1d8, eco_a's worst path after sizing the new cells spent 3.6 ns in the read register ``commit_block[11]`` and two base buffers behind it (a buf_1 and a buf_2 at 0.25 and 0.39 pF), which the patch's new loads had slowed. No other base cell changes. Before sizing, a pin that misses hold by less than 0.02 ns at the fast corner, in either mode, gets a delay cell (sg13g2_dlygate4sd3_1) in front of it when a new cell drives its net. The patch checks hold only at the new flops, and this covers the scan input after one of them.
 
 Extraction leaves the wires in a form that the detailed router rejects (DRT-1010, non-orthogonal wire), so the sizing session writes its changes to ``flow/size/changes.txt`` and ``eco/reroute.tcl`` applies them to the routed database in a session of its own. Only the changed cells are legalized, with every other cell locked. A resized cell that finds no room nearby goes back to its former size, because freeing the other new cells moved one of them 261 um in a trial. The nets of the changed cells are routed again incrementally.
 
@@ -432,7 +434,7 @@ Running it
 
 .. code-block:: text
 
-   make -f eco/eco.mk eco_a_layout            # synthesis of the patched copy, patch, sizing, antennas, finish, timing, count, scan shift
+   make -f eco/eco.mk eco_a_layout            # synthesis of the patched copy, patch, buffers, sizing, antennas, finish, timing, count, scan shift
    make -k -f eco/eco.mk eco_layout           # eco_a, then eco_b on eco_a's database
    make -f eco/eco.mk eco_layout ECO_BASE_DB=/path/to/finish/violin_rc.odb
    make -f eco/eco.mk eco_signoff             # sign-off of both revisions, whatever the cell count gave
@@ -450,8 +452,8 @@ Running it
      - what the patch changed and why, clock leaves and chain insertions
    * - ``flow/eco/region.v``, ``flow/eco/region_mapped.v``
      - the copied logic before and after mapping for cell count
-   * - ``flow/route``, ``flow/size``, ``flow/route_repair``
-     - routed database after the patch, after sizing (with ``size.txt`` and ``changes.txt``) and after the antenna rounds
+   * - ``flow/route``, ``flow/buffer``, ``flow/size``, ``flow/route_repair``
+     - routed database after the patch, after the buffers on long nets (with ``buffer.txt`` and ``changes.txt``), after sizing (with ``size.txt`` and ``changes.txt``) and after the antenna rounds
    * - ``flow/finish/violin_rc.{odb,def,v,gds}``
      - finished database, netlist and GDS
    * - ``flow/timing/timing*.txt``

@@ -63,14 +63,25 @@ $(ECO_BUILD)/$(1)/flow/route/violin_rc.odb: $(ECO_BUILD)/$(1)/flow/eco/inputs.sh
 	@grep -h "^Endpoints\|^Changed\|^Built\|^Fanout\|^Patch\|^Proofs\|^Check\|^Clock\|^Scan\|^Repair\|^Moved" \
 	  $(ECO_BUILD)/$(1)/flow/eco/patch.txt
 
-$(ECO_BUILD)/$(1)/flow/size/inputs.sha: $(eco_base_db_$(1)) $(ECO_BUILD)/$(1)/flow/route/violin_rc.odb FORCE
-	$$(call eco_stamp,$(eco_base_db_$(1)) $(ECO_BUILD)/$(1)/flow/route/violin_rc.odb eco/size.tcl eco/reroute.tcl $(eco_flow),$$(shell openroad -version))
+$(ECO_BUILD)/$(1)/flow/buffer/inputs.sha: $(eco_base_db_$(1)) $(ECO_BUILD)/$(1)/flow/route/violin_rc.odb FORCE
+	$$(call eco_stamp,$(eco_base_db_$(1)) $(ECO_BUILD)/$(1)/flow/route/violin_rc.odb eco/buffer.tcl eco/reroute.tcl $(eco_flow),$$(shell openroad -version))
+
+# Buffers on the long nets of the patch, found on extracted parasitics, then placed and routed on the routed database.
+$(ECO_BUILD)/$(1)/flow/buffer/violin_rc.odb: $(ECO_BUILD)/$(1)/flow/buffer/inputs.sha
+	ECO_NAME=$(1) ECO_BASE=$(eco_base_db_$(1)) FLOW_BUILD=$(ECO_BUILD)/$(1)/flow THREADS=$(ECO_THREADS) \
+	  $(ECO_OPENROAD) eco/buffer.tcl > $$(@D)/buffer.log 2>&1 || { tail -40 $$(@D)/buffer.log; exit 1; }
+	ECO_NAME=$(1) ECO_STAGE=buffer FLOW_BUILD=$(ECO_BUILD)/$(1)/flow THREADS=$(ECO_THREADS) \
+	  $(ECO_OPENROAD) eco/reroute.tcl > $$(@D)/reroute.log 2>&1 || { tail -40 $$(@D)/reroute.log; exit 1; }
+	@grep -h "^Long nets\|^Legalization\|^Reroute" $$(@D)/buffer.txt
+
+$(ECO_BUILD)/$(1)/flow/size/inputs.sha: $(eco_base_db_$(1)) $(ECO_BUILD)/$(1)/flow/buffer/violin_rc.odb FORCE
+	$$(call eco_stamp,$(eco_base_db_$(1)) $(ECO_BUILD)/$(1)/flow/buffer/violin_rc.odb eco/size.tcl eco/reroute.tcl $(eco_flow),$$(shell openroad -version))
 
 # Sizing and hold on extracted parasitics, then the changes on the routed database and the reroute of their nets.
 $(ECO_BUILD)/$(1)/flow/size/violin_rc.odb: $(ECO_BUILD)/$(1)/flow/size/inputs.sha
 	ECO_NAME=$(1) ECO_BASE=$(eco_base_db_$(1)) FLOW_BUILD=$(ECO_BUILD)/$(1)/flow THREADS=$(ECO_THREADS) \
 	  $(ECO_OPENROAD) eco/size.tcl > $$(@D)/size.log 2>&1 || { tail -40 $$(@D)/size.log; exit 1; }
-	FLOW_BUILD=$(ECO_BUILD)/$(1)/flow THREADS=$(ECO_THREADS) \
+	ECO_NAME=$(1) ECO_STAGE=size FLOW_BUILD=$(ECO_BUILD)/$(1)/flow THREADS=$(ECO_THREADS) \
 	  $(ECO_OPENROAD) eco/reroute.tcl > $$(@D)/reroute.log 2>&1 || { tail -40 $$(@D)/reroute.log; exit 1; }
 	@grep -h "^New\|^Hold\|^Before\|^Sizing\|^Resized\|^Estimate\|^Legalization\|^Reroute" $$(@D)/size.txt
 

@@ -1,6 +1,13 @@
 source flow/common.tcl
-set out [stage_dir size]
-set report [open $out/size.txt a]
+# The changes of one stage on the routed database of the stage before it: the buffers of eco/buffer.tcl on the
+# patched database, or the sizes and hold cells of eco/size.tcl on the buffered one.
+set stage $::env(ECO_STAGE)
+set sources {buffer route size buffer}
+if {![dict exists $sources $stage]} {
+  error "reroute: no stage '$stage' (buffer or size)"
+}
+set out [stage_dir $stage]
+set report [open $out/$stage.txt a]
 proc note {text} {
   puts $text
   puts $::report $text
@@ -8,7 +15,7 @@ proc note {text} {
 }
 
 # ROUTING SETUP
-open_stage route
+open_stage [dict get $sources $stage]
 set ::clock_tree_built 1
 read_constraints func
 set block [ord::get_db_block]
@@ -40,6 +47,17 @@ foreach change $changes {
       dict set base_sizes $name [[[$block findInst $name] getMaster] getName]
       replace_cell $name $value
     }
+    buffer {
+      set pins [lmap pin [lrange $change 6 end] {sta::find_pin $pin}]
+      if {"" in $pins || "NULL" in $pins} {
+        error "reroute: a load pin of $name is missing"
+      }
+      set made [insert_buffer -buffer_cell $value -net [get_nets $name] -load_pins $pins \
+        -location [lrange $change 3 4] -buffer_name [lindex $change 5] -net_name [lindex $change 5]_net]
+      if {$made eq "" || $made eq "NULL"} {
+        error "reroute: insert_buffer made no buffer on $name"
+      }
+    }
     hold {
       insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list [sta::find_pin $name]] -buffer_name $value \
         -net_name ${value}_net
@@ -48,9 +66,9 @@ foreach change $changes {
 }
 
 # LEGALIZATION
-# Only resized new cells and new delay cells move, with every other cell locked; a base cell is resized only where
-# the larger cell fits in place, and stays locked. A resized cell that finds no room nearby goes
-# back to its former size, because the other new cells would otherwise move far to make room for it.
+# Only resized new cells, new delay cells and new buffers move, with every other cell locked; a base cell is resized
+# only where the larger cell fits in place, and stays locked. A resized cell that finds no room nearby goes back to its
+# former size, because the other new cells would otherwise move far to make room for it.
 set status [dict create]
 set moving [dict create]
 foreach inst [$block getInsts] {
@@ -63,9 +81,25 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A buffer on a long net that finds no room takes the next smaller size, and is taken out again, its loads back on the
+# driver's net, where even a buf_1 finds none: the foot of the spine had no room left for the last of eco_b's 67
+# buffers within the legalizer's reach in a trial.
+set smaller {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_1}
+set dropped 0
+proc drop_buffer {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm X] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
 set_placement_padding -global -left 0 -right 0
 set reverted 0
-for {set attempt 0} {$attempt < 4} {incr attempt} {
+for {set attempt 0} {$attempt < 8} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_placement} message]
   set log [utl::teeStringEnd]
@@ -75,6 +109,19 @@ for {set attempt 0} {$attempt < 4} {incr attempt} {
     error "reroute: legalization failed without naming a cell: $message"
   }
   foreach {line name} $names {
+    if {$stage eq "buffer" && [string match $::env(ECO_NAME)_long_* $name]} {
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $smaller $master]} {
+        replace_cell $name [dict get $smaller $master]
+        note "Legalization: $name from $master to [dict get $smaller $master], no room nearby"
+      } else {
+        drop_buffer $inst
+        note "Legalization: $name taken out, no room nearby"
+        incr dropped
+      }
+      continue
+    }
     if {![dict exists $old_masters $name]} {
       error "reroute: no room for $name, which was not resized"
     }
@@ -118,12 +165,12 @@ foreach net [dict keys $touched] {
     odb::dbWire_destroy $wire
   }
 }
-note "Reroute: [dict size $touched] nets, $reverted cells back to their former size"
+note "Reroute: [dict size $touched] nets, $reverted cells back to their former size, $dropped buffers taken out"
 global_route -end_incremental -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
 global_connect
 
 # DETAILED ROUTE
 set detail_iterations 64
 detailed_route -droute_end_iter $detail_iterations -output_drc $out/drc.rpt -verbose 1
-write_stage size
+write_stage $stage
 close $report

@@ -8,7 +8,7 @@ proc note {text} {
 }
 
 # DATABASES
-open_stage route
+open_stage buffer
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 set db [ord::get_db]
