@@ -4,7 +4,7 @@
 ECO_BASE_STAGE ?= finish
 ECO_BASE_DB ?= build/flow/$(ECO_BASE_STAGE)/violin_rc.odb
 ECO_BASE_ROUTED ?= $(patsubst %/,%,$(dir $(ECO_BASE_DB)))/../route_split
-ECO_THREADS ?= 4
+ECO_THREADS ?= 8
 ECO_CELL_LIMIT ?= 300
 ECO_BUILD := build/eco
 ECO_OPENROAD := openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
