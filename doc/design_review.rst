@@ -156,12 +156,12 @@ The findings R1 to R13 come from the review of the plan before design work, made
      - The routed ECO rounds buffer nets and reroute them without a hold repair afterwards, and the clean rebuild of 3209810 kept three endpoints 17 ps short of hold to sign-off.
      - medium
      - The split-net stage gives every endpoint short of hold at the fast corner, in either mode, a delay cell in its band, timed with the split nets' short loads once a size in each mode.
-     - run route_split_trial_hold: hold -0.019 to +0.014 ns, with 0.3 ns of setup lost to a delay cell placed across an SRAM row, since kept in its band (fbd674c); the band-bound version has not yet met a hold miss
+     - run route_split_trial_hold: hold -0.019 to +0.014 ns, with 0.3 ns of setup lost to a delay cell placed across an SRAM row, since kept in its band (fbd674c); the band-bound version has not yet met a hold miss. In the closing rebuild the step found no endpoint under its 0.02 ns target (5a8e89e), while the last reroutes took the intake's ``port_data`` input registers to +0.0014 ns at sign-off (run signoff_clean_11eb5b1): met, with a thin margin, and a hold step after the last reroute has not been tried
    * - L12
      - Lane 1's read paths from the slope SRAM's read registers ``read_slopes`` to ``selected_length[80]`` to ``[95]`` and ``commit_block[64]`` and ``[66]`` miss func setup by up to 0.131 ns after the routed ECO rounds (chains of 6b46199 and 4694a63). Their nets cross lane 1's SRAM rows, so the routed repair keeps them as routed (L9) and cannot size them, while the paths that start at those registers have 1.3 to 3.4 ns of setup, one of them 0.324 ns.
      - medium
      - The split-net stage takes a register whose data input misses func setup at the slow corner behind up to four ``buf_4`` on its leaf, at most eight registers a chain and within their band, where the paths from it keep 0.15 ns and its input 0.25 ns of hold before the shift; a register with less room takes fewer buffers where they still cover its miss (4694a63, 6b6b340). The register at the lane boundary (L6) would remove the cause, but it is an RTL change after freeze.
-     - runs chain_4694a63 and route_split_6b6b340: func setup -0.053 ns (TNS -0.105 ns) from -0.328 ns after the routed ECO rounds, hold +0.011 ns; open, since a chain takes the largest count of its group (``selected_length[88]`` took two buffers, and ``low_sum[18]`` after it misses by 0.053 ns), and three of lane 1's ``selected_length`` endpoints that passed before lost up to 0.04 ns in the reroute (run record Clean rebuild and sign-off, section Fourth rebuild). Since 6956d00 the step runs again on the extraction after its reroute, and the registers of a leaf are grouped by equal count: the sign-off of 6956d00 (run signoff_6956d00) leaves one endpoint, ``selected_length[40]`` at -0.038 ns, whose register found no free site for a ``buf_4`` in its band; 04e1226 takes a smaller buffer there (section Fifth rebuild)
+     - runs chain_4694a63 and route_split_6b6b340: func setup -0.053 ns (TNS -0.105 ns) from -0.328 ns after the routed ECO rounds, hold +0.011 ns; open, since a chain takes the largest count of its group (``selected_length[88]`` took two buffers, and ``low_sum[18]`` after it misses by 0.053 ns), and three of lane 1's ``selected_length`` endpoints that passed before lost up to 0.04 ns in the reroute (run record Clean rebuild and sign-off, section Fourth rebuild). Since 6956d00 the step runs again on the extraction after its reroute, and the registers of a leaf are grouped by equal count: the sign-off of 6956d00 (run signoff_6956d00) leaves one endpoint, ``selected_length[40]`` at -0.038 ns, whose register found no free site for a ``buf_4`` in its band; 04e1226 takes a smaller buffer there (section Fifth rebuild). Since 7beb6cb the step also takes registers under 0.05 ns of slack, and the closing clean rebuild meets func setup at +0.0457 ns with SIGNOFF PASS (run signoff_clean_11eb5b1, section Sixth rebuild); closed
    * - E1
      - (ECO A, reviewed like the plan) The former patch kept point 0 only on the hull, so a short point 0 off the hull was still cut to zero length wherever the threshold kept no point. In bench ``eco_a_off_hull``, whose 299 short blocks all have point 0 off the hull, update 0 then ends at THRESHOLD 0xEF22 in place of 0xEF2C. Keeping point 0 wherever no point is kept is not enough either. When both coarse points remove no distortion, the hull can start at a fine point shorter than point 0 (L0 = 12, L2 = 5). That block takes 5 bytes at thresholds up to the slope of point 2 and 12 bytes above it. L(t) then rises with t, the over flags of a pass no longer run 1 to 0, and the next interval (R13) is wrong. With point 0 kept only where nothing is kept, update 1 of ``eco_a_off_hull`` ends at 0xEF2D in place of 0xEF2E.
      - high

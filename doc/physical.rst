@@ -457,7 +457,7 @@ Flow
      - the same on the first round's database and extraction, for the nets that its reroute left over a limit
    * - route_split
      - flow/route_split.tcl
-     - pins judged against the slew and capacitance limits with 5% more wire capacitance than the extraction; a driver over a limit: loads with hold room behind a buffer near it, loads short of hold room left on it; after reroute and extraction, one or two delay cells in their band before those that fell under 0.05 ns of hold slack and before every endpoint short of hold; after another extraction, a buffer beside each SRAM pin over the slew limit and a split at the driver of a cell input over it, buffers before the clock pin of an SRAM whose write inputs miss setup, and ``buf_4`` chains on a leaf before registers whose data input misses func setup where the paths from them have room, once more after a reroute and extraction; a last check in two rounds after the final reroute, which splits again or buffers each pin still over a limit; antennas; every extraction in an OpenROAD session of its own on a copy of the database
+     - pins judged against the slew and capacitance limits with 5% more wire capacitance than the extraction; a driver over a limit: loads with hold room behind a buffer near it, loads short of hold room left on it; after reroute and extraction, one or two delay cells in their band before those that fell under 0.05 ns of hold slack and before every endpoint under 0.02 ns of hold; after another extraction, a buffer beside each SRAM pin over the slew limit and a split at the driver of a cell input over it, buffers before the clock pin of an SRAM whose write inputs miss setup, and ``buf_4`` chains on a leaf before registers whose data input has less than 0.05 ns of func setup slack where the paths from them have room, once more after a reroute and extraction; a last check in two rounds after the final reroute, which splits again or buffers each pin still over a limit; antennas; every extraction in an OpenROAD session of its own on a copy of the database
    * - finish
      - flow/finish.tcl
      - fill, netlist, DEF, GDS of the split nets' database
@@ -507,3 +507,5 @@ A third rebuild from the clock tree on (run chain_6b46199, run record Clean rebu
 On a replaced machine, a rebuild from an empty build folder repeated the third rebuild's figures at every stage from synthesis to the second routed ECO round (run chain_4694a63). The split-net stage since 4694a63 holds pins to the limits with a 5% margin on the extraction, since sign-off read an SRAM output 1 fF over its limit where the flow's extraction left it under, and it hangs lane 1's select registers behind two clock buffers each, whose read paths from the slope SRAM miss by up to 0.131 ns while the paths from them have 1.3 to 3.4 ns. That is useful skew, chosen here because the routed repair keeps those nets as routed and the register at the lane boundary (L6) is an RTL change. The first run stopped at its reroute on a variable clash, fixed in 6b6b340 (run record Clean rebuild and sign-off, section Fourth rebuild).
 
 Since 79c6542 the split-net stage checks the limits once more after its last reroute, and splits each net with a pin over a limit at its driver. The first run of that check (run chain_79c6542) found 13 pins on 6 nets, and sign-off then found every pin within its limits, but also thousands of Metal2 to Metal4 wires under the minimum area (run signoff_clean_79c6542): ``extract_parasitics`` takes the router's patches off every wire, and the stage had written its database after an extraction with no detailed route behind it. Since 6956d00 the stage extracts a copy of its database in an OpenROAD session of its own, and reads only the SPEF back. The same commit runs the register clock step a second time on the extraction after its reroute, since the reroute took ``selected_length[40]`` of lane 1 to -0.034 ns, and splits a net whose cell input is over the slew limit at its driver, because a buffer beside such a load has the same limit at its own input. Only an SRAM pin, whose slew limit is a quarter of a cell's, gets a buffer beside it (run record Clean rebuild and sign-off, section Fifth rebuild).
+
+Each reroute after a step moves endpoints that met by a few picoseconds: ``selected_length[42]`` read +0.02 ns after the second register pass of 04e1226 and -0.0039 ns at sign-off, and the intake's ``port_data[62]`` went from +0.00 ns to -0.003 ns of hold within the stage of 7beb6cb. Since 7beb6cb the register clock step takes every register under 0.05 ns of setup slack, and since 5a8e89e the hold step takes every endpoint under 0.02 ns of hold slack at the fast corner. In the closing rebuild the register step took 23 and then 5 registers, and sign-off met func setup at +0.0457 ns (run signoff_clean_11eb5b1). The hold step found no endpoint under its target there, because the port registers lose their margin in the reroutes after it, and hold ends at +0.0014 ns at the fast corner (run record Clean rebuild and sign-off, section Sixth rebuild).

@@ -5,19 +5,19 @@ violin_rc,bench_load_from_ns,1.07344e+06
 violin_rc,bench_load_to_ns,1.19573e+06
 violin_rc,bench_record_rate_kblocks,973
 violin_rc,bench_update_cycles,1680
-violin_rc,cell_area_um2,894301
+violin_rc,cell_area_um2,894389
 violin_rc,core_area_um2,2.13277e+06
 violin_rc,die_area_um2,2.19843e+06
 violin_rc,excepted_endpoints,13352
 violin_rc,exceptions,10
-violin_rc,hold_slack_ns,0.0034
+violin_rc,hold_slack_ns,0.001377
 violin_rc,max_delays_ns,7.5
 violin_rc,period_ns,7.5
-violin_rc,power_mw,86.1723
-violin_rc,setup_slack_ns,-0.003917
+violin_rc,power_mw,86.1907
+violin_rc,setup_slack_ns,0.045692
 violin_rc,synth_cells,54187
 violin_rc,timed_endpoints,40225
-violin_rc,wire_length_um,4.07221e+06
+violin_rc,wire_length_um,4.0746e+06
 violin_rc_eco_a,bench_idle_from_ns,18635
 violin_rc_eco_a,bench_idle_to_ns,142194
 violin_rc_eco_a,bench_load_from_ns,1.07344e+06

@@ -320,3 +320,50 @@ The split-net stage of 6956d00 ran on the same second routed ECO round (run rout
 
 04e1226 lets the register clock step take a ``buf_2`` or ``buf_1`` where no ``buf_4`` fits in the band.
 Its split-net stage on the same database (run route_split_04e1226) gave ``selected_length[40]`` a smaller buffer and ``[33]``, ``[35]`` and ``[36]`` one each in the second register pass. Extracted, func setup reads -0.004 ns on ``selected_length[42]`` (from ``read_slopes[33]``) and hold -0.001 ns at the fast corner on the intake's ``port_data[62]``. Sign-off's slack, electrical, clocks and routing checks alone on its finished database (run signoff_partial_04e1226) read func setup -0.003917 ns on that one endpoint and hold +0.0034 ns, and pass the other three. The other checks were not run. Each reroute moves a few endpoints that met by a few picoseconds under zero, so the register clock step should also take registers within a small margin above zero; that has not been tried.
+
+Sixth rebuild
+-------------
+
+Each reroute of the split-net stage moves endpoints that met by a few picoseconds. After the second register pass of 04e1226, ``selected_length[42]`` read +0.02 ns and was not taken, and sign-off read it at -0.0039 ns. Since 7beb6cb the register clock step takes every register under 0.05 ns of func setup slack at the slow corner, with at least one buffer.
+
+The stage of 7beb6cb ran on the second routed ECO round of the build folder (run route_split_7beb6cb). Its first register pass took 23 registers and placed 22 clock buffers, its second took 5 and placed 4 (``selected_length[34]``, ``[37]``, ``[41]``, and ``[42]`` with ``[43]``). Extracted, func setup reads +0.046 ns and hold -0.003 ns at the fast corner, on the intake's input registers ``port_data[62]`` and ``[46]``. Those endpoints read +0.00 ns before the later reroutes. Sign-off of its finished database in the worktree (run signoff_7beb6cb, ``-j 4``, no ``--record``) passed 28 checks. Slack failed only because its pending row had nothing left under it: func setup +0.045692 ns at the slow corner, hold +0.0014 ns at the fast corner. The row was removed in 2b37227.
+
+5a8e89e lets the hold step take every endpoint under 0.02 ns of hold at the fast corner. In the run below it found none, because the port registers lose their margin in the steps after it. Their hold therefore stays at +0.0014 ns at sign-off. A hold step after the last reroute would cover that, and it has not been tried.
+
+The closing run is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a clone of 7beb6cb with ``build/`` linked to an empty folder (run signoff_clean_11eb5b1). The clone was fast-forwarded while the routed stages ran. It reached 5a8e89e before the split-net stage began, and 11eb5b1 before the base's sign-off and the revisions began. Between 7beb6cb and 11eb5b1 the inputs of every stage up to the second routed ECO round are the same. Every stage from synthesis to ``route_eco_2`` repeated the earlier rebuilds to the last digit: -0.329 ns after the routed repair and -0.328 ns (TNS -2.538 ns) after the second ECO round. The split-net stage and finish gave DEF files that equal those of route_split_7beb6cb byte for byte.
+
+::
+
+   stage                 func setup   TNS          hold (fast)  shift setup
+   route_eco_2           -0.328 ns    -2.538 ns    +0.031 ns    +0.831 ns
+   route_split 5a8e89e   +0.046 ns     0.000 ns    -0.003 ns    +0.797 ns
+
+Its base sign-off ended **SIGNOFF PASS** for ``violin_rc`` with 29 checks passed, and wrote 19 figures to runs/signoff.csv. Excerpt of the command's output:
+
+::
+
+   PASS  lock         2 of 2 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  power        4 of 4 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS violin_rc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+::
+
+   mode   corner   setup         hold
+   func   slow     +0.045692 ns  +0.093276 ns
+   func   typical  +1.519443 ns  +0.048462 ns
+   func   fast     +2.126064 ns  +0.001377 ns
+   shift  slow     +0.800888 ns  +0.093276 ns
+   shift  typical  +3.237637 ns  +0.048462 ns
+   shift  fast     +4.559722 ns  +0.001377 ns
+
+IR drop is 0.0695% (0.834 mV), power 86.19 mW, die 2,198,429 um2, 0 router and 0 DRC violations. The project's scripts in the same run: the reset check (2,475 samples), the floorplan check and the scan shift of all eight chains pass. The clock report fails at the slow corner: ``clk_core`` arrivals spread 0.668 ns from the 1st to the 99th percentile (insertion 2.414 ns) against 0.346 ns, and 0.279 ns at the fast corner (insertion 1.064 ns); ``clk_reg`` spreads 0.207 ns and 0.081 ns against 1.894 ns. The spine's rows are 79.3% full, the median 40 um bin 79.8%, the largest 92.9% at its foot, 7 of 203 bins at 90% or more, and the core 76.1%.

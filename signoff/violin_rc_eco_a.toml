@@ -121,13 +121,12 @@ except = [
   # new flops, each on an existing clock leaf
   "cfg_keep_short$_DFFE_PN0P_", "u_register_file.hold_keep_short$_DFF_P_",
   "u_register_file.u_register_port.control_keep_short$_DFFE_PN0P_",
-  # gates that the patch left without loads, removed (eco_a on the build folder's finished base after route_split of d62b20a)
+  # gates that the patch left without loads, removed (eco_a on the finished base of the clean rebuild of 11eb5b1)
   "_62852_", "_62853_", "_62854_", "_62855_", "_62862_", "_62863_", "_62864_", "_62865_", "_64322_", "_64327_",
   "_64332_", "_64337_", "_64674_", "_64676_", "_64773_", "_64774_", "_64775_", "_64776_", "_64783_", "_64784_",
   "_64785_", "_64786_", "_66705_", "_66706_", "_66707_", "_66708_", "_68595_", "_68597_", "_68598_", "_68599_",
   "_71083_", "place14359",
   # cells moved aside where a new flop found no free row space near a leaf, or beside new antenna diodes
-  "_71838_", "_75037_", "_75043_", "_75088_", "_75159_", "_75381_", "_75568_", "_75570_", "_75574_", "_75575_",
-  "_75577_", "hold20888", "place14640", "wire21629"
+  "_75220_", "_75227_", "_75255_", "_75256_", "_75588_", "_75660_"
 ]
 reason = "ECO A adds three flops to existing clock leaves and removes the gates that its patch leaves without loads. Where no row had room for a new flop near its leaf, or for an antenna diode, the base cells near it moved aside."

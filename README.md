@@ -4,28 +4,24 @@ Violin-RC is the rate controller and codestream builder of an HTJ2K (JPEG 2000 P
 
 ![finished layout](doc/images/layout.png)
 
-The pictures in doc/images (layout, floorplan, placement, and the congestion after placement and after global routing) are those of the finished database of run route_split_6956d00, made by `make doc_images`.
+The pictures in doc/images (layout, floorplan, placement, and the congestion after placement and after global routing) are those of the finished database of run route_split_7beb6cb, made with the commands of `make doc_images`. That database equals the closing run's byte for byte (same DEF).
 
-The design is not signed off.
+The base design is signed off. `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout (run signoff_clean_11eb5b1; run record Clean rebuild and sign-off, section Sixth rebuild) gave **SIGNOFF PASS** for `violin_rc` in func and shift, with 29 checks passed and lock, DRC, LVS, routing, antenna, electrical, clocks, slack, IR, power, equiv, gatesim, bench, mutants and coverage among them. runs/signoff.csv holds its figures. The project's reset check, floorplan check, scan shift and idle power measurement pass. The clock report fails at the slow corner: `clk_core` arrivals spread 0.668 ns against the 0.346 ns target of the physical design note (pending row clock_spread). The fast corner meets it with 0.279 ns.
 
-The closing build is a rebuild from an empty build folder on a replaced machine (runs chain_79c6542 and route_split_6956d00; run record Clean rebuild and sign-off, section Fifth rebuild): every stage from synthesis to the second routed ECO round repeated the earlier clean rebuilds to the last digit at eight threads, and the split-net stage of 6956d00 and finish followed. Its `make base_signoff THREADS=8 SIGNOFF_ARGS=--record` (run signoff_6956d00) ended SIGNOFF OPEN with 27 checks passed, DRC, LVS, routing, antenna, electrical, clocks, IR, power, equiv, gatesim, bench and mutants among them, and runs/signoff.csv holds its figures. Only slack is open, on one endpoint: func setup misses by 0.038 ns at the slow corner on lane 1's `read_slopes[33]` to `selected_length[40]`, whose register found no free site for a clock buffer in its band (design review L12). Hold, recovery and shift meet every corner. The project's reset check, floorplan check, scan shift and idle power pass; the clock report fails at the slow corner (0.664 ns against 0.346 ns) and meets the fast one.
-
-The split-net stage of 6956d00 extracts in an OpenROAD session of its own, since an extraction in the stage's session takes the router's patches off every wire: the same stage of 79c6542 left 7,884 Metal2 wires under the minimum area, and its sign-off failed routing and DRC (run signoff_clean_79c6542). It also runs its register clock step again on the extraction after the step's reroute, splits a weak net at its driver, and checks the limits in two rounds after its last reroute. 04e1226 lets the register clock step take a `buf_2` or `buf_1` where no `buf_4` fits. Its split-net stage and finish on the same routed ECO database, with `make base_signoff THREADS=8 SIGNOFF_ARGS=--record` (run signoff_04e1226, whose figures runs/signoff.csv now holds), ended SIGNOFF OPEN with 27 checks passed: func setup -0.0039 ns at the slow corner on one endpoint (lane 1 `selected_length[42]`, from `read_slopes[33]`), hold +0.0034 ns at the fast corner, IR 0.0694%, power 86.17 mW, clock spread 0.661 ns slow and 0.275 ns fast; reset, floorplan and scan checks and idle power (0.1228) pass. The table below keeps the figures of 6956d00.
-
-The earlier build folder of b45a6ba met setup (+0.020 ns) with a clock tree that did not repeat from identical inputs; its figures stand in the run records and in runs/runs.csv (split_check_d62b20a, signoff_ff6f1d8). One `make signoff` from a clean checkout, with the revisions, has not run to the end: the base takes about three hours to sign-off on this machine, and the revisions more.
+The run started in a clone of 7beb6cb with `build/` linked to an empty folder. The clone was fast-forwarded to 5a8e89e before the split-net stage began, and to 11eb5b1 before the base's sign-off and the revisions began. Every stage up to the second routed ECO round has the same inputs at all three commits. Those stages repeated the earlier clean rebuilds to the last digit at eight threads. The split-net stage registers within 0.05 ns of setup behind clock buffers of their own (7beb6cb), since each of its reroutes moves endpoints that met by picoseconds. Hold is thin: +0.0014 ns at the fast corner, on the intake's input registers `port_data`, which lose their margin in the stage's last reroutes.
 
 ## Targets
 
-Figures come from the fifth clean rebuild (commit 6956d00): sign-off run signoff_6956d00 and the project's scripts in the same `make base_signoff`, unless the run column names another.
+Figures come from the closing clean rebuild (commit 11eb5b1): sign-off run signoff_clean_11eb5b1 and the project's scripts in the same `make signoff`, unless the run column names another.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup | 133 MHz (7.5 ns), slow corner, 0.23 ns uncertainty, 5% OCV | func -0.038 ns at the slow corner on 1 of 14,185 endpoints, lane 1 `read_slopes[33]` to `selected_length[40]`; typical +1.521 ns, fast +2.127 ns; shift +0.807 ns slow, +3.243 ns typical, +4.563 ns fast | sign-off slack | open |
+| core clock, setup | 133 MHz (7.5 ns), slow corner, 0.23 ns uncertainty, 5% OCV | func +0.0457 ns at the slow corner (TNS 0), +1.519 ns typical, +2.126 ns fast; shift +0.801 ns slow, +3.238 ns typical, +4.560 ns fast | sign-off slack | met |
 | recovery | same | met in both modes through the reset tree of flow/reset_tree.tcl | sign-off slack | met |
-| hold | 0.05 ns uncertainty, every corner | met in both modes: +0.020 ns fast, +0.050 ns typical, +0.095 ns slow | sign-off slack | met |
+| hold | 0.05 ns uncertainty, every corner | met in both modes: +0.0014 ns fast (the intake's `port_data` input registers), +0.0485 ns typical, +0.0933 ns slow | sign-off slack | met, thin at the fast corner |
 | clock pin slew | 150 ps at the typical corner | met | sign-off clocks | met |
 | port skew | registers on port paths within 300 ps of the mean arrival | met | sign-off clocks | met |
-| clock spread | 0.346 ns, 1st to 99th percentile of `clk_core` arrivals (physical design note) | 0.664 ns slow, 0.275 ns fast; insertion 2.413 ns slow, 1.063 ns fast; `clk_reg` 0.207 / 0.081 ns against 1.89; one root a gate gave 1.144 / 0.588 ns at route from the same placement (route_607165f) | `scripts/clock_report.tcl` | open at the slow corner |
+| clock spread | 0.346 ns, 1st to 99th percentile of `clk_core` arrivals (physical design note) | 0.668 ns slow, 0.279 ns fast; insertion 2.414 ns slow, 1.064 ns fast; `clk_reg` 0.207 / 0.081 ns against 1.89; one root a gate gave 1.144 / 0.588 ns at route from the same placement (route_607165f) | `scripts/clock_report.tcl` | open at the slow corner |
 | electrical | Liberty slew and capacitance, fanout 8 | every pin within its limits in both modes | sign-off electrical | met |
 | register port and scan shift | 25 MHz, asynchronous to the core clock | constrained and excepted as specified | sign-off sdc, constrained, exceptions | met |
 | port budgets | records 2.8 ns, segments 4.1 in / 3.8 out, codestream 3.0, register port 18 | in the SDC from the mean clock arrival | sign-off sdc | met |
@@ -42,7 +38,7 @@ Figures come from the fifth clean rebuild (commit 6956d00): sign-off run signoff
 | scan | every chain shifts | eight chains (886 or 887 flops, 309 on clk_reg) pass on the final netlist | `scripts/scan_shift.sh` | met |
 | reset | no control output unknown after reset | 2,475 samples over 400 core cycles | `scripts/xcheck_reset.sh` | met |
 | DRC, LVS | clean, no waiver | DRC pass (SRAMs as the kit's black boxes, density not checked); LVS clean (SRAMs as the kit's black boxes) | sign-off drc, lvs | met |
-| power at the workload | reported | sign-off's figure 86.25 mW, of which SRAMs 30.79 mW; 54.600 mW in standard cells and 30.558 mW in SRAMs from the idle power measurement (typical corner) | sign-off power, `scripts/idle_power.sh` | reported |
+| power at the workload | reported | sign-off's figure 86.19 mW, of which SRAMs 30.79 mW; 54.600 mW in standard cells and 30.558 mW in SRAMs from the idle power measurement (typical corner) | sign-off power, `scripts/idle_power.sh` | reported |
 
 The size is 41,517 logic cells rather than the planned 31,000, because THRESHOLDS 6 is the smallest value that meets the update limits in this architecture. The bench measured 1,680 cycles at 6 and 1,688 at 7, both with six passes. At 4 and 5 a search takes seven passes and at 3 eight, and each pass beyond six adds at least 249 cycles to the measured 1,680, which puts the update over its limit (1,800 cycles, or 2,150 at 3). No update was measured at 3 to 5, which needs a `workload` run on the RTL built at those values (Violin-RC specification, section Size).
 
