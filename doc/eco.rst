@@ -658,6 +658,28 @@ Against the old base (-3.099 ns at sign-off, 399 cells), eco_a's miss is smaller
 
 On the finished base of 6956d00 (fifth clean rebuild), the same scripts laid out eco_a again (run eco_a_6956d00). The patch added 349 cells (3 flops), removed 32 base cells and moved none; the sizing took 25 new and 19 base cells to other sizes, and the antenna rounds added 29 diodes. Extracted, func setup reads -3.308 ns (TNS -73.2 ns), shift +0.805 ns and hold +0.016 ns, and the count is 395 (389 added, 6 moved, 32 removed, 19 resized). The worst path runs from lane 3's ``commit_block[45]`` to ``commit_block[65]`` through the new ``eco_a_cell_1380`` (``nand3b_1``), which drives 0.37 pF in 4.22 ns: the new cell stands far from its load, and the sizing, which only changes drive strengths, cannot mend that. Placing each new gate at the centre of its pins, or buffering its output net, was not tried. eco_b was not laid out on this base.
 
+Closing base
+~~~~~~~~~~~~
+
+The buffer stage of 176feca (section How it works) was first tried by hand on the patched and routed eco_a of run eco_a_6956d00 (run eco_a_buffer_trial). It buffered 18 long nets with 22 buffers. Before sizing, func setup read -1.701 ns against -5.669 ns without the buffers, and extracted on the finished database it read -1.209 ns (TNS -8.1 ns) against -3.308 ns (TNS -73.2 ns). The same stage on eco_b of that trial buffered 54 nets with 67 buffers, one of them a ``buf_4`` where no ``buf_8`` found room. Finished, eco_b read -6.604 ns (TNS -178.9 ns) against -8.097 ns (TNS -367.3 ns). Its worst paths are base nets at the foot of the spine, which the reroute round the 87 moved base cells took to 0.3 to 0.67 pF, and a buffer beside such a driver still drives the detour. A trial that let eco_b's ``clk_core`` flops take free stretches up to 600 um away moved 83 base cells instead of 87 and put one flop 1,004 um from its logic, and it was stopped.
+
+The closing clean rebuild laid out both revisions on its finished base (run signoff_clean_11eb5b1, eight threads). eco_a (run eco_a_11eb5b1):
+
+.. code-block:: text
+
+   eco_a  Patch: 346 cells added (3 flops), 32 base cells removed, 287 pins moved
+   eco_a  Long nets: 10 buffered with 11 buffers
+   eco_a  Before sizing: func setup worst -2.105 ns, total -15.5 ns
+   eco_a  Estimate: func slow setup worst -1.189 ns
+   eco_a  Antenna diodes added: 39
+   eco_a  func  slow setup worst  -1.159 ns, total    -7.041 ns     (extracted, finished database)
+   eco_a  shift slow setup worst   0.762 ns
+   eco_a  Cells: 409 added, 32 removed, 6 moved, 9 resized
+   eco_a  count_cells: 415 cells added or moved, over the limit of 300
+   eco_a  SCAN_SHIFT PASS
+
+Its worst path runs from lane 1's ``read_slopes[33]`` to ``selected_length[82]``. Lane 1 is the base's most critical lane, whose select registers the base's split-net stage clocks late to meet setup. On that path, four new gates of the select row follow a base chain of four rebuffer cells. The patch maps its copied logic for cell count, not for delay, and the ECO may not move the lane's register clocks. Sign-off of this layout (``-j 4``, beside the make run) passes equiv, electrical, routing, DRC, LVS, power, IR and bench. Slack (-1.1594 ns) and clocks (``control_keep_short`` at 152.72 ps of clock slew against 150) stay open under their rows. Its [frozen] check failed on the exception list, which held the moved cells of an earlier base, so the list was generated again from this run's cell count (ea6c2cc). Its hold reads -0.003 ns in the ECO's own timing, on the base's ``port_data`` registers, which sign-off reads at +0.0014 ns on the base.
+
 Where eco_b goes wrong
 ~~~~~~~~~~~~~~~~~~~~~~
 

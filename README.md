@@ -34,11 +34,11 @@ Figures come from the closing clean rebuild (commit 11eb5b1): sign-off run signo
 | routing | no marker, no antenna violation | 0 router markers, 0 antenna nets | sign-off routing, antenna | met |
 | static IR drop | 2.5% per rail | 0.0695% (0.834 mV) at the workload's power, fed over the block's TopMetal1 straps | sign-off ir | met |
 | spine utilization | reported, in 40 um bins | 79.3% over the spine's rows, median bin 79.8%, largest 92.9% (foot of the spine), 7 of 203 bins at 90% or more; core 76.1%, fill left out | `scripts/spine_utilization.tcl` | reported |
-| idle power | at most 15% of full load | 0.1225 (6.690 mW idle, 54.600 mW at load in standard cells, typical corner, extracted) | `scripts/idle_power.sh` | met |
+| idle power | at most 15% of full load | 0.1228 (6.699 mW idle, 54.544 mW at load in standard cells, typical corner, extracted) | `scripts/idle_power.sh` | met |
 | scan | every chain shifts | eight chains (886 or 887 flops, 309 on clk_reg) pass on the final netlist | `scripts/scan_shift.sh` | met |
 | reset | no control output unknown after reset | 2,475 samples over 400 core cycles | `scripts/xcheck_reset.sh` | met |
 | DRC, LVS | clean, no waiver | DRC pass (SRAMs as the kit's black boxes, density not checked); LVS clean (SRAMs as the kit's black boxes) | sign-off drc, lvs | met |
-| power at the workload | reported | sign-off's figure 86.19 mW, of which SRAMs 30.79 mW; 54.600 mW in standard cells and 30.558 mW in SRAMs from the idle power measurement (typical corner) | sign-off power, `scripts/idle_power.sh` | reported |
+| power at the workload | reported | sign-off's figure 86.19 mW, of which SRAMs 30.79 mW; 54.544 mW in standard cells and 30.558 mW in SRAMs from the idle power measurement (typical corner) | sign-off power, `scripts/idle_power.sh` | reported |
 
 The size is 41,517 logic cells rather than the planned 31,000, because THRESHOLDS 6 is the smallest value that meets the update limits in this architecture. The bench measured 1,680 cycles at 6 and 1,688 at 7, both with six passes. At 4 and 5 a search takes seven passes and at 3 eight, and each pass beyond six adds at least 249 cycles to the measured 1,680, which puts the update over its limit (1,800 cycles, or 2,150 at 3). No update was measured at 3 to 5, which needs a `workload` run on the RTL built at those values (Violin-RC specification, section Size).
 
