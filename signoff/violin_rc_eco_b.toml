@@ -127,20 +127,20 @@ except = [
   "u_register_file.u_core_access.miss_count[5]$_DFFE_PN0P_",
   "u_register_file.u_core_access.miss_count[6]$_DFFE_PN0P_",
   "u_register_file.u_core_access.miss_count[7]$_DFFE_PN0P_", "u_register_file.u_core_access.miss_seen$_DFFE_PN0P_",
-  # gates that the patch left without loads, removed (eco_b on eco_a of c516cd8, scripts of 97813e9)
+  # gates that the patch left without loads, removed (eco_b on eco_a of the closing clean rebuild of 11eb5b1)
   "_72178_", "_72180_", "_72181_", "_72184_", "_72186_", "_72188_", "_72191_", "_72193_", "_72194_", "_72197_",
   "_72199_", "_72200_", "_72203_", "_72211_", "_72212_", "_72215_", "_72218_", "_72219_", "_72222_", "_72226_",
   "_72229_", "_72232_", "_72233_", "_72294_", "_72295_", "_72298_", "_72299_",
   # cells moved aside where a new flop found no free row space near a leaf, or beside new antenna diodes
-  "_50225_", "_50624_", "_50645_", "_54932_", "_54935_", "_55207_", "_55313_", "_55315_", "_55534_", "_55723_",
-  "_55726_", "_55730_", "_55732_", "_55734_", "_55735_", "_56199_", "_56308_", "_56309_", "_56310_", "_56321_",
-  "_71895_", "_71899_", "_71902_", "_71933_", "_72301_", "_72303_", "_72304_", "_72306_", "_72309_", "_72310_",
-  "_72314_", "_72317_", "_72318_", "_72320_", "_72323_", "_72325_", "_72326_", "_81381_", "_81383_", "_81384_",
-  "_81388_", "_81390_", "_81391_", "_81393_", "_81394_", "_81397_", "_81400_", "_81409_", "_81412_", "_81417_",
-  "_81418_", "_81422_", "_81423_", "_81425_", "_81428_", "_81437_", "_81439_", "_81441_", "_81442_", "_81443_",
-  "_81444_", "_81445_", "_81456_", "_81457_", "_81460_", "_81462_", "_94041_", "_94121_", "_94286_", "_94866_",
-  "hold20749", "hold20758", "hold21146", "hold21149", "hold21152", "hold21153", "hold21251", "hold21252", "hold21253",
-  "hold21254", "hold21255", "place14641", "place18722", "place18846", "place19134", "place19152", "place19154",
-  "place19155", "place19159", "place19160", "place20084", "place20085", "place20097", "place20099"
+  "_50179_", "_50225_", "_50242_", "_50243_", "_50624_", "_50625_", "_50644_", "_50645_", "_50674_", "_53275_",
+  "_53513_", "_53516_", "_54923_", "_55313_", "_55314_", "_55315_", "_55526_", "_55714_", "_55715_", "_55718_",
+  "_55723_", "_55725_", "_55726_", "_55731_", "_55734_", "_55735_", "_55736_", "_56199_", "_56305_", "_56307_",
+  "_56308_", "_56310_", "_56311_", "_70410_", "_70802_", "_71104_", "_71896_", "_71898_", "_71899_", "_71902_",
+  "_72308_", "_72310_", "_72314_", "_72317_", "_72318_", "_72326_", "_81378_", "_81404_", "_81405_", "_81406_",
+  "_81408_", "_81423_", "_81425_", "_81437_", "_81441_", "_81442_", "_81443_", "_81444_", "_81458_", "_93253_",
+  "_94041_", "_94043_", "_94114_", "_94122_", "_94124_", "_94270_", "_94284_", "_94286_", "hold20937", "hold20966",
+  "hold21279", "hold21280", "hold21301", "hold22764", "hold22809", "place14641", "place18722", "place18846",
+  "place18941", "place19155", "place19160", "place20084", "place20085", "place20097", "place20098", "place20109",
+  "reset_tree_47530_1_2"
 ]
 reason = "ECO B adds nine flops to existing clock leaves and removes the gates that its patch leaves without loads. Where no row had room for a new flop near its leaf, the base cells near it moved aside."
