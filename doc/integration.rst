@@ -73,7 +73,7 @@ Clocks
 - Both modes derate cell and net delays by 0.95 early and 1.05 late.
 - Each clock has its own tree from its pin. The chip delivers the clock to the pin and nothing below it.
 
-On the finished database of commit 4312809 the mean insertion delay of ``clk_core`` is 2.229 ns at the slow corner and 0.990 ns at the fast corner, and that of ``clk_reg`` 1.290 ns and 0.541 ns (Violin-RC physical design, section Clock tree).
+On the finished database of the closing clean rebuild (run signoff_clean_11eb5b1, commit 11eb5b1) the mean insertion delay of ``clk_core`` is 2.414 ns at the slow corner and 1.064 ns at the fast corner, and that of ``clk_reg`` 1.305 ns and 0.550 ns (``scripts/clock_report.tcl``; Violin-RC physical design, section Clock tree).
 
 Port budgets
 ------------
