@@ -680,6 +680,8 @@ The closing clean rebuild laid out both revisions on its finished base (run sign
 
 Its worst path runs from lane 1's ``read_slopes[33]`` to ``selected_length[82]``. Lane 1 is the base's most critical lane, whose select registers the base's split-net stage clocks late to meet setup. On that path, four new gates of the select row follow a base chain of four rebuffer cells. The patch maps its copied logic for cell count, not for delay, and the ECO may not move the lane's register clocks. Sign-off of this layout (``-j 4``, beside the make run) passes equiv, electrical, routing, DRC, LVS, power, IR and bench. Slack (-1.1594 ns) and clocks (``control_keep_short`` at 152.72 ps of clock slew against 150) stay open under their rows. Its [frozen] check failed on the exception list, which held the moved cells of an earlier base, so the list was generated again from this run's cell count (ea6c2cc). Its hold reads -0.003 ns in the ECO's own timing, on the base's ``port_data`` registers, which sign-off reads at +0.0014 ns on the base.
 
+eco_b on that eco_a (run eco_b_11eb5b1) moved 87 base cells aside for its nine flops, as before. The buffer stage buffered 65 long nets with 76 buffers, and sizing took the estimate from -5.387 ns to -3.010 ns. Seven resized cells found no room and went back to their former size. The antenna rounds added 24 diodes, and the count is 276 (189 added, 87 moved), within the limit. Extracted, func setup reads -7.959 ns (TNS -241.6 ns) on ``op_address[0]`` to ``core_read_data[27]``, where the base's ``nor3_1`` ``_72043_`` drives 0.53 pF in 8.2 ns. That net's base loads were routed again round the moved cells, and the stage buffers only the new and moved loads of a base driver. A trial that buffered every load of such a net (87 buffers, run eco_b_trial_all_loads) read -8.385 ns before sizing against -5.387 ns, and it was stopped. Shift reads +0.520 ns and scan shift passes.
+
 Where eco_b goes wrong
 ~~~~~~~~~~~~~~~~~~~~~~
 

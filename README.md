@@ -46,28 +46,40 @@ RTL freeze is declared at commit 2aff5b9. Since then the RTL has changed twice, 
 
 ## ECO revisions
 
-eco_a adds ECO A (KEEP_SHORT) to the base, and eco_b adds ECO B (the over-budget count at 0x34) to eco_a. Both are scripted changes on the routed database (eco/eco.mk, Violin-RC engineering changes, section Layout). Neither is signed off, and release 1.0 is not tagged.
+eco_a adds ECO A (KEEP_SHORT) to the base, and eco_b adds ECO B (the over-budget count at 0x34) to eco_a. Both are scripted changes on the routed database (eco/eco.mk; Violin-RC engineering changes, section Layout). Since 176feca a buffer stage between the patch and the sizing buffers the patch's long nets that it finds on the extraction. Neither revision is signed off, and release 1.0 is not tagged.
 
-On the finished base of 6956d00, eco_a's layout (run eco_a_6956d00, not signed off) reads -3.308 ns of extracted func setup (TNS -73.2 ns) and counts 395 cells (389 added, 29 of them antenna diodes, 6 moved): a new `nand3b_1` in lane 3 drives 0.37 pF in 4.22 ns, a placement of new cells far from their loads that the ECO's sizing does not repair. eco_b was not laid out again on that base in time for this record.
-
-eco_a was laid out again on the build folder's finished base after the split-net stage of d62b20a, with the sizing of d095e61, which also takes base cells on failing paths to a larger size in place (run eco_a_d095e61). Its extracted func setup is -0.891 ns (TNS -13.9 ns, 50 endpoints), against -3.099 ns on the old base; hold is +0.013 ns, scan shift passes, and it adds 365 cells (13 of them antenna diodes), removes 32, moves 14 and resizes 16, so 379 count against the limit of 300. Its sign-off run on that base (build folder, `-j 4`, 73 min) ended SIGNOFF FAIL with 27 checks passed (equiv, frozen, bench, gatesim, mutants, coverage, DRC, LVS, antenna, power at 86.78 mW, IR and rtl among them). Slack (-0.8906 ns), electrical (30 pins over the slew limit and 8 over capacitance at the slow corner, worst lane 3's `commit_block[43]` at 450 fF, on which the patch adds loads) and clocks (the new `control_keep_short` flop at 156 ps of clock slew against 150 at typical) stay open under their rows. Record failed, because runs/signoff.csv holds the figures of the old layout (-3.0988 ns) and this run was not made with `--record`. eco_b was laid out on it (run eco_b_d095e61): 91 cells added (9 flops, 3 antenna diodes), 27 removed, 96 base cells moved aside for its flops and 18 resized, so 187 count, within the limit; extracted func setup -7.352 ns (TNS -201.2 ns), shift -0.189 ns, hold +0.014 ns; scan shift passes. It was not signed off on this base. The table below holds the figures of the earlier layouts on the finished base of 28f4530 (runs eco_a_c516cd8 and eco_b_97813e9).
+The closing `make signoff` (run signoff_clean_11eb5b1) laid out both revisions on the signed-off base and built the views of all three. The figures below come from its layouts. eco_a's sign-off was run beside the make on the same checkout and files (`-j 4`), and the make's own eco_a sign-off was stopped so that eco_b's could start. Without `--record`, each revision's record check compares with the figures of its earlier layouts.
 
 | target | eco_a | eco_b |
 |---|---|---|
-| cells added or moved, at most 300 | 399 (366 added, 33 moved): over | 191 (95 added, 96 moved) |
-| equivalence with the patched RTL, frozen macros, pins, grid and tree | pass | pass (frozen in a second run, after two antenna diodes were taken off its exception list) |
-| func setup, slow corner | -3.099 ns, TNS -415.2 ns | -9.505 ns, TNS -852.4 ns |
-| shift setup, slow corner | +0.207 ns | -0.197 ns |
-| hold, fast corner | +0.024 ns | +0.024 ns |
-| router markers, antenna nets | 0, 0 | 0, 0 |
-| electrical (slew over, slow corner) | 376 pins | 471 pins |
+| cells added or moved, at most 300 | 415 (409 added: 346 from the patch, 11 buffers on long nets, 39 antenna diodes; 6 moved): over | 276 (189 added: 77 from the patch, 76 buffers on long nets, 24 antenna diodes; 87 moved): within |
+| equivalence with the patched RTL, frozen macros, pins, grid and tree | pass | pass |
+| func setup, slow corner | -1.1594 ns, 24 endpoints, TNS -7.041 ns (lane 1 `read_slopes[33]` to `selected_length[82]`) | -7.9594 ns, 77 endpoints, TNS -241.6 ns (`op_address[0]` to `core_read_data[27]`); typical -1.2408 ns |
+| shift setup, slow corner | +0.7672 ns | +0.5248 ns |
+| hold, fast corner | +0.0017 ns | +0.0004 ns |
+| electrical | met | open: slew over the limit on 22 pins and capacitance on 8 at the slow corner (worst 10.13 ns, 550.4 fF), at the foot of the spine |
+| clocks | open: the new flop `control_keep_short` at 152.72 ps of clock slew against 150 at typical | open: `control_keep_short`, kept from eco_a, at 154.81 ps |
+| router markers, antenna nets, DRC, LVS | 0, 0, pass, clean | 0, 0, pass, clean |
 | scan shift, eight chains | pass | pass |
-| idle power ratio | 0.1205 | 0.1217 |
-| IR drop | 0.121% | 0.121% |
-| DRC, LVS | 0, clean | 0, clean |
-| sign-off verdict | SIGNOFF FAIL: 25 passed; slack, clocks and electrical open under their rows since; power and IR stopped on a misnamed workload run and passed in a later run with `--record` | SIGNOFF FAIL: 27 passed (equiv, bench, gatesim, mutants, DRC, LVS, power, IR, record among them); slack, clocks and electrical open under their rows since; frozen failed on two listed antenna diodes and passed in a rerun without them |
+| IR drop, power | 0.0701% (0.841 mV), 86.67 mW | 0.0701% (0.841 mV), 86.77 mW |
+| sign-off verdict | SIGNOFF FAIL: 28 passed; slack and clocks open under their rows; record failed against the figures of the earlier layout | SIGNOFF FAIL: 27 passed; slack, clocks and electrical open under their rows; record failed against the figures of the earlier layout |
 
-eco_a's misses are those of its base plus 0.4 ns on the lane path that its select gates lengthen, and its count is over because the patch copies the rows of each lane's select. eco_b's misses come from 96 base cells moved aside for its flops at the crowded foot of the spine, whose rerouted nets take detours. The views of both are built by `make eco_views`.
+eco_a misses setup on the base's most critical lane, where four new gates of the select row follow a base chain of rebuffer cells, and its count is over because the patch copies logic of each lane's select rows. eco_b's misses come from the 87 base cells moved aside for its flops at the crowded foot of the spine, whose rerouted nets take detours. The views of both are built by `make eco_views` (section Hand-off views).
+
+## Hand-off views
+
+`make views` writes them for each revision, and none is committed. The base's are in build/flow/views and build/flow/finish, and each revision's in build/eco/REVISION/flow/views and build/eco/REVISION/flow/finish:
+
+| view | file |
+|---|---|
+| GDS | `finish/violin_rc.gds` |
+| netlist | `finish/violin_rc.v` |
+| LEF abstract | `views/violin_rc.lef` |
+| Liberty timing models, slow, typical and fast, each written in an OpenROAD session of its own | `views/violin_rc_{slow,typ,fast}.lib` |
+| SPEF per corner | `views/violin_rc_{slow,typ,fast}.spef` |
+| SDC per mode, and the functional SDC without `set_driving_cell` that the models are written from | `views/violin_rc_{func,shift}.sdc`, `views/violin_rc_model.sdc` |
+
+The closing `make signoff` built them for the base, eco_a and eco_b. The integration notes (doc/integration.rst) give the pins, the timing views, power, reset and test modes, and what the chip must provide.
 
 ## Layout of the repository
 
