@@ -6,9 +6,9 @@ Violin-RC is the rate controller and codestream builder of an HTJ2K (JPEG 2000 P
 
 The pictures in doc/images (layout, floorplan, placement, and the congestion after placement and after global routing) are those of the finished database of run route_split_7beb6cb, made with the commands of `make doc_images`. That database equals the closing run's byte for byte (same DEF).
 
-The base design is signed off. `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout (run signoff_clean_11eb5b1; run record Clean rebuild and sign-off, section Sixth rebuild) gave **SIGNOFF PASS** for `violin_rc` in func and shift, with 29 checks passed and lock, DRC, LVS, routing, antenna, electrical, clocks, slack, IR, power, equiv, gatesim, bench, mutants and coverage among them. runs/signoff.csv holds its figures. The project's reset check, floorplan check, scan shift and idle power measurement pass. The clock report fails at the slow corner: `clk_core` arrivals spread 0.668 ns against the 0.346 ns target of the physical design note (pending row clock_spread). The fast corner meets it with 0.279 ns.
+The base design is signed off. `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout (run signoff_clean_11eb5b1; run record Clean rebuild and sign-off, section Sixth rebuild) gave **SIGNOFF PASS** for `violin_rc` in func and shift, with 29 checks passed and lock, DRC, LVS, routing, antenna, electrical, clocks, slack, IR, power, equiv, gatesim, bench, mutants and coverage among them. runs/signoff.csv holds its figures. The project's reset check, floorplan check, scan shift and idle power measurement pass. The clock report fails at the slow corner: `clk_core` arrivals spread 0.668 ns against the 0.346 ns target of the physical design note (pending row clock_spread). The fast corner meets it with 0.279 ns. The make target therefore ends with an error, and so do the revisions' parts (section ECO revisions).
 
-The run started in a clone of 7beb6cb with `build/` linked to an empty folder. The clone was fast-forwarded to 5a8e89e before the split-net stage began, and to 11eb5b1 before the base's sign-off and the revisions began. Every stage up to the second routed ECO round has the same inputs at all three commits. Those stages repeated the earlier clean rebuilds to the last digit at eight threads. The split-net stage registers within 0.05 ns of setup behind clock buffers of their own (7beb6cb), since each of its reroutes moves endpoints that met by picoseconds. Hold is thin: +0.0014 ns at the fast corner, on the intake's input registers `port_data`, which lose their margin in the stage's last reroutes.
+The run started in a clone of 7beb6cb with `build/` linked to an empty folder. The clone was fast-forwarded to 5a8e89e before the split-net stage began, and to 11eb5b1 before the base's sign-off and the revisions began. Every stage up to the second routed ECO round has the same inputs at all three commits. Those stages repeated the earlier clean rebuilds to the last digit at eight threads. The split-net stage puts every register within 0.05 ns of setup behind clock buffers of its own (7beb6cb), since each of its reroutes moves endpoints that met by picoseconds. Hold is thin: +0.0014 ns at the fast corner, on the intake's input registers `port_data`, which lose their margin in the stage's last reroutes.
 
 ## Targets
 
