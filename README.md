@@ -52,7 +52,7 @@ The closing `make signoff` (run signoff_clean_11eb5b1) laid out both revisions o
 
 | target | eco_a | eco_b |
 |---|---|---|
-| cells added or moved, at most 300 | 415 (409 added: 346 from the patch, 11 buffers on long nets, 39 antenna diodes; 6 moved): over | 276 (189 added: 77 from the patch, 76 buffers on long nets, 24 antenna diodes; 87 moved): within |
+| cells added or moved, at most 300 | 415 (409 added: 346 from the patch with 3 flops, 13 repair buffers, 11 buffers on long nets, 39 antenna diodes; 6 moved): over | 276 (189 added: 77 from the patch with 9 flops, 12 repair buffers, 76 buffers on long nets, 24 antenna diodes; 87 moved): within |
 | equivalence with the patched RTL, frozen macros, pins, grid and tree | pass | pass |
 | func setup, slow corner | -1.1594 ns, 24 endpoints, TNS -7.041 ns (lane 1 `read_slopes[33]` to `selected_length[82]`) | -7.9594 ns, 77 endpoints, TNS -241.6 ns (`op_address[0]` to `core_read_data[27]`); typical -1.2408 ns |
 | shift setup, slow corner | +0.7672 ns | +0.5248 ns |
