@@ -367,3 +367,5 @@ Its base sign-off ended **SIGNOFF PASS** for ``violin_rc`` with 29 checks passed
    shift  fast     +4.559722 ns  +0.001377 ns
 
 IR drop is 0.0695% (0.834 mV), power 86.19 mW, die 2,198,429 um2, 0 router and 0 DRC violations. The project's scripts in the same run: the reset check (2,475 samples), the floorplan check and the scan shift of all eight chains pass. The clock report fails at the slow corner: ``clk_core`` arrivals spread 0.668 ns from the 1st to the 99th percentile (insertion 2.414 ns) against 0.346 ns, and 0.279 ns at the fast corner (insertion 1.064 ns); ``clk_reg`` spreads 0.207 ns and 0.081 ns against 1.894 ns. The spine's rows are 79.3% full, the median 40 um bin 79.8%, the largest 92.9% at its foot, 7 of 203 bins at 90% or more, and the core 76.1%.
+
+The same ``make signoff`` then laid out eco_a and eco_b on this base, built the views of all three revisions and signed off both revisions (Violin-RC engineering changes, section Closing base). eco_a's sign-off ran beside the make on the same checkout, and the make's own eco_a sign-off was stopped so that eco_b's could start. eco_a ended SIGNOFF FAIL with 28 checks passed: slack (-1.1594 ns) and clocks (152.72 ps) open, and record failed against its earlier layout's figures. eco_b ended SIGNOFF FAIL with 27 checks passed: slack (-7.9594 ns), electrical and clocks open, and record failed. Both revisions' idle power passes (0.1221 and 0.1231), their scan shift passes, and their clock reports fail at the slow corner (0.673 and 0.676 ns). The make took 318 minutes and ended with status 2, because the base's clock report and the revisions' parts failed.

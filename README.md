@@ -62,6 +62,8 @@ The closing `make signoff` (run signoff_clean_11eb5b1) laid out both revisions o
 | router markers, antenna nets, DRC, LVS | 0, 0, pass, clean | 0, 0, pass, clean |
 | scan shift, eight chains | pass | pass |
 | IR drop, power | 0.0701% (0.841 mV), 86.67 mW | 0.0701% (0.841 mV), 86.77 mW |
+| idle power, at most 15% of full load | 0.1221: met | 0.1231: met |
+| clock spread, 0.346 ns at the slow corner (project target) | 0.673 ns: open | 0.676 ns: open |
 | sign-off verdict | SIGNOFF FAIL: 28 passed; slack and clocks open under their rows; record failed against the figures of the earlier layout | SIGNOFF FAIL: 27 passed; slack, clocks and electrical open under their rows; record failed against the figures of the earlier layout |
 
 eco_a misses setup on the base's most critical lane, where four new gates of the select row follow a base chain of rebuffer cells, and its count is over because the patch copies logic of each lane's select rows. eco_b's misses come from the 87 base cells moved aside for its flops at the crowded foot of the spine, whose rerouted nets take detours. The views of both are built by `make eco_views` (section Hand-off views).
