@@ -1,3 +1,22 @@
+diff -ruN base/rtl/block_path.sv eco_a/rtl/block_path.sv
+--- base/rtl/block_path.sv
++++ eco_a/rtl/block_path.sv
+@@ -12,6 +12,7 @@
+ 
+   // CONFIGURATION AND STATUS
+   input  logic        cfg_enable,
++  input  logic        cfg_keep_short,
+   input  logic [11:0] cfg_slot_count,
+   input  logic        flush_request,
+   output logic        flush_busy,
+@@ -68,6 +69,7 @@
+     .rec_data            (rec_data),
+     .rec_last            (rec_last),
+     .cfg_enable          (cfg_enable),
++    .cfg_keep_short      (cfg_keep_short),
+     .hold                (hold),
+     .restart             (restart),
+     .entry_freed         (entry_freed),
 diff -ruN base/rtl/core_access.sv eco_a/rtl/core_access.sv
 --- base/rtl/core_access.sv
 +++ eco_a/rtl/core_access.sv
@@ -33,6 +52,67 @@ diff -ruN base/rtl/core_access.sv eco_a/rtl/core_access.sv
      end
    end
  
+diff -ruN base/rtl/hull_engine.sv eco_a/rtl/hull_engine.sv
+--- base/rtl/hull_engine.sv
++++ eco_a/rtl/hull_engine.sv
+@@ -13,6 +13,8 @@
+   input  logic        record_misframed,
+   input  logic        record_stream_first,
+ 
++  input  logic        keep_short,
++
+   // STAGING
+   input  logic        entry_free,
+   output logic        write_valid,
+@@ -164,12 +166,28 @@
+     endcase
+   end
+ 
++  // SHORT FIRST POINT
++  // Under KEEP_SHORT, points 2 and 3 of a block whose point 0 is 1 to 15 bytes long are
++  // staged with slope 0 where they are shorter than point 0. No probe keeps them, and the
++  // lanes select point 0 in their place. Both lengths are under 16 bytes in that case.
++  logic       short_first;
++  logic [3:0] staged_hull;
++
++  assign short_first    = keep_short & (length[0][15:4] == 12'd0) & (length[0][3:0] != 4'd0);
++  assign staged_hull[0] = on_hull[0];
++  assign staged_hull[1] = on_hull[1];
++
++  for (genvar j = 2; j < 4; j++) begin : g_below_first
++    assign staged_hull[j] = on_hull[j]
++                          & ~(short_first & (length[j][15:4] == 12'd0) & (length[j][3:0] < length[0][3:0]));
++  end
++
+   // STAGING WORDS
+   logic [31:0] word [4];
+ 
+   always_comb begin
+     for (int j = 0; j < 4; j++) begin
+-      word[j] = {on_hull[j] ? slope[j] : 16'd0, length[j]};
++      word[j] = {staged_hull[j] ? slope[j] : 16'd0, length[j]};
+     end
+   end
+ 
+diff -ruN base/rtl/intake.sv eco_a/rtl/intake.sv
+--- base/rtl/intake.sv
++++ eco_a/rtl/intake.sv
+@@ -11,6 +11,7 @@
+   input  logic        rec_last,
+ 
+   input  logic        cfg_enable,
++  input  logic        cfg_keep_short,
+ 
+   // COMMITTER
+   input  logic        hold,
+@@ -278,6 +279,7 @@
+     .record_slot              (record_slot),
+     .record_misframed         (record_misframed),
+     .record_stream_first      (record_stream_first),
++    .keep_short               (cfg_keep_short),
+     .entry_free               (entry_free),
+     .write_valid              (write_valid),
+     .write_point              (write_point),
 diff -ruN base/rtl/lane.sv eco_a/rtl/lane.sv
 --- base/rtl/lane.sv
 +++ eco_a/rtl/lane.sv
@@ -44,37 +124,22 @@ diff -ruN base/rtl/lane.sv eco_a/rtl/lane.sv
  
    // SRAM PORT
    input  logic                      sram_enable,
-@@ -108,6 +109,29 @@
+@@ -108,6 +109,14 @@
      end
    end
  
 +  // SHORT FIRST POINT
-+  // A point 0 of 1 to 15 bytes is kept wherever the threshold keeps no point, on the hull
-+  // or not. Points 2 and 3 shorter than it then read as point 0, because without that a
-+  // hull that starts below L0 would make the block grow as the threshold rises.
-+  logic        short_first;
-+  logic [1:0]  below_first;           // point 2, point 3
-+  logic [63:0] select_lengths;
++  // Point 0 of 1 to 15 bytes counts as kept at every probe below 0x10000, on the hull or not.
++  // The hull engine stages points 2 and 3 that are shorter than it with slope 0, so a kept
++  // point is never shorter than point 0 and the block never grows as the threshold rises.
++  logic short_first;
 +
 +  assign short_first = keep_short & (read_lengths[15:4] == 12'd0) & (read_lengths[3:0] != 4'd0);
-+
-+  for (genvar point = 2; point < 4; point++) begin : g_below
-+    assign below_first[point-2] = short_first
-+                                & (read_lengths[16*point+4 +: 12] == 12'd0)
-+                                & (read_lengths[16*point +: 4] < read_lengths[3:0]);
-+  end
-+
-+  // Only the low four bits differ, since both lengths are under 16 when a point is below
-+  assign select_lengths[31:0]  = read_lengths[31:0];
-+  assign select_lengths[47:36] = read_lengths[47:36];
-+  assign select_lengths[35:32] = below_first[0] ? read_lengths[3:0] : read_lengths[35:32];
-+  assign select_lengths[63:52] = read_lengths[63:52];
-+  assign select_lengths[51:48] = below_first[1] ? read_lengths[3:0] : read_lengths[51:48];
 +
    // COMPARE AND SELECT
    logic [15:0] selected_length [THRESHOLDS];
    logic [2:0]  commit_point;
-@@ -116,22 +140,27 @@
+@@ -116,17 +125,22 @@
      logic [3:0]  kept;
      logic [3:0]  chosen;
      logic [15:0] length;
@@ -96,24 +161,14 @@ diff -ruN base/rtl/lane.sv eco_a/rtl/lane.sv
 -    assign chosen[0] = compare_valid & kept[0] & ~kept[1] & ~kept[2] & ~kept[3];
 +    assign chosen[0] = compare_valid & (kept[0] | rescued) & ~kept[1] & ~kept[2] & ~kept[3];
  
--    assign length = (read_lengths[15:0] & {16{chosen[0]}})
--                  | (read_lengths[31:16] & {16{chosen[1]}})
--                  | (read_lengths[47:32] & {16{chosen[2]}})
--                  | (read_lengths[63:48] & {16{chosen[3]}});
-+    assign length = (select_lengths[15:0] & {16{chosen[0]}})
-+                  | (select_lengths[31:16] & {16{chosen[1]}})
-+                  | (select_lengths[47:32] & {16{chosen[2]}})
-+                  | (select_lengths[63:48] & {16{chosen[3]}});
- 
-     always_ff @(posedge lane_clk or negedge rst_n) begin
-       if (!rst_n) begin
-@@ -143,13 +172,20 @@
+     assign length = (read_lengths[15:0] & {16{chosen[0]}})
+                   | (read_lengths[31:16] & {16{chosen[1]}})
+@@ -143,13 +157,17 @@
  
      // Row 0 carries the commit threshold during a commit
      if (row == 0) begin : g_commit_point
 +      logic [2:0] hull_code;
        logic [2:0] point_code;
-+      (* keep *) logic first_code;    // kept as a net, so that a layout change can gate the point code in place
  
 -      assign point_code = kept[3] ? 3'd3
 -                        : kept[2] ? 3'd2
@@ -126,10 +181,8 @@ diff -ruN base/rtl/lane.sv eco_a/rtl/lane.sv
 +                       : kept[0] ? 3'd0
 +                       : 3'd4;
 +
-+      assign first_code = (kept[3] & below_first[1])
-+                        | (kept[2] & ~kept[3] & below_first[0])
-+                        | (rescued & ~|kept);
-+      assign point_code = first_code ? 3'd0 : hull_code;
++      // A rescued block with no kept point takes code 0, which differs from 4 in bit 2 alone
++      assign point_code = {hull_code[2] & ~rescued, hull_code[1:0]};
  
        always_ff @(posedge lane_clk or negedge rst_n) begin
          if (!rst_n) begin
@@ -259,6 +312,14 @@ diff -ruN base/rtl/violin_rc.sv eco_a/rtl/violin_rc.sv
      .move_valid        (move_valid),
      .move_ready        (move_ready),
      .move_lane         (move_lane),
+@@ -181,6 +184,7 @@
+     .rec_data            (rec_data),
+     .rec_last            (rec_last),
+     .cfg_enable          (cfg_enable),
++    .cfg_keep_short      (cfg_keep_short),
+     .cfg_slot_count      (cfg_slot_count),
+     .flush_request       (flush_request),
+     .flush_busy          (flush_busy),
 diff -ruN base/rtl/window.sv eco_a/rtl/window.sv
 --- base/rtl/window.sv
 +++ eco_a/rtl/window.sv
