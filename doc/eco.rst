@@ -40,20 +40,25 @@ ECO A
 
 A block is short when its point 0 is 1 to 15 bytes long. In each lane one test per read feeds every row of the compare: ``short_first`` is ``keep_short`` ANDed with ``read_lengths[15:4]`` zero and ``read_lengths[3:0]`` nonzero. It does not look at the slope of point 0, so a short point 0 counts whether or not it is on the hull. In each row the point 0 term of the one-hot select becomes ``kept[0] | rescued``, where ``rescued`` is ``short_first`` gated by the probe's bit 16. The commit takes its point from row 0 at the commit threshold, so the same gates cover the search, the commit and the balance, and the committer is unchanged.
 
-A point 0 off the hull brings one more case. When both coarse points remove no distortion, the hull can start at a fine point shorter than point 0. Keeping point 0 only where nothing is kept then makes that block grow as the threshold rises, the over flags of a pass are no longer a run of ones, and the search controller forms a wrong interval. Each lane therefore also tests points 2 and 3 against L0 (``below_first``, a 12-bit zero test and a 4-bit compare each, gated by ``short_first``). A point below L0 gets L0 in the low four bits of its length field (``select_lengths``), and row 0 gives it point code 0. A short block then selects point 0 or a kept point at least as long, and its length never rises with the threshold.
+A point 0 off the hull brings one more case. When both coarse points remove no distortion, the hull can start at a fine point shorter than point 0. Keeping point 0 only where nothing is kept then makes that block grow as the threshold rises, the over flags of a pass are no longer a run of ones, and the search controller forms a wrong interval. The hull engine therefore stages points 2 and 3 that are shorter than point 0 with slope 0 when KEEP_SHORT is set (``staged_hull`` in ``hull_engine``: its own short test on ``length[0]``, and for each point a 12-bit zero test and a 4-bit compare). No probe keeps a point of slope 0, so the lanes select point 0 in its place. Along the hull the lengths rise and the slopes fall, so the points that a threshold keeps are a run from the first hull point, and where the longest of them is shorter than L0 all of them are. The masked points are therefore exactly those that the rule of the specification replaces by point 0, and a short block selects point 0 or a kept point at least as long.
 
-Row 0 forms the commit point code as the base code of the highest kept point (``hull_code``) and an override, ``first_code``, that gives code 0 in three cases: point 3 is kept and below L0, point 2 is the highest kept point and below L0, or nothing is kept and the block is rescued. ``first_code`` carries a keep attribute, so that synthesis leaves it as a net and the layout ECO can gate the base code with it instead of building the code again from the compares (section Cost). A Yosys run of this lane against the lane that folds the cases into each arm of the code (``equiv_make``, ``equiv_simple -seq 2``, ``equiv_induct``, THRESHOLDS 6, SRAM words free) proves all 1,516 points. The same run fails with point 2's test in place of point 3's in the override, a fault that none of the four ECO A bench runs finds.
+Row 0 forms the commit point code as the base code of the highest kept point (``hull_code``) with bit 2 cleared for a rescued block. A block with no kept point has code 4 and a rescued one code 0, and the two differ in bit 2 alone.
 
-The lane path from the read registers through the slope compare to the sum registers is the one that ECO A must not lengthen. The only gate that the change puts on it is the OR on ``kept[0]``. The ``below_first`` tests and the 4-bit multiplexers work on the length operand of the AND-OR select, which has no compare in front of it, so they add no level to the compare path. The layout nevertheless loses setup in the new logic, because the short test reads L0 at one side of the lane and drives selects across all of it (section Layout).
+The lane path from the read registers through the slope compare to the sum registers is the one that ECO A must not lengthen. The change puts two gates on it: the OR on ``kept[0]`` and the gate on bit 2 of the point code. The tests against L0 sit in the hull engine, on the staging path into the store, which has no compare in front of it. The layout nevertheless loses setup in the new logic, because the patch maps the select rows again for cell count (section Layout).
 
-With ``keep_short`` tied low, the eco_a lane is equivalent to the base lane. We checked this once by hand with Yosys (``equiv_make``, ``equiv_simple -seq 2``, ``equiv_induct``) at THRESHOLDS 6, with both SRAM read words as free inputs and the clock gate as a wire, and all 860 points were proven. The same run leaves 33 points unproven with ``keep_short`` tied high and 2 with a wrong point 1 code. The script is not kept in the repository.
+With ``keep_short`` tied low, ``rescued`` and the hull engine's test are 0 and both units reduce to the base logic. Sign-off's equivalence check compares each revision's routed netlist with its own patched RTL.
 
-The enable follows the path of every configuration bit: ``control_keep_short`` in the register port, ``hold_keep_short`` in the snapshot and ``cfg_keep_short`` in the core copy, taken at a LOAD. That is three flops, because the bit has to cross from ``clk_reg`` like the other 109, and the change to full coverage adds none. The patch touches ``lane``, ``window``, ``violin_rc``, ``register_file``, ``register_port`` and ``core_access``.
+The enable follows the path of every configuration bit: ``control_keep_short`` in the register port, ``hold_keep_short`` in the snapshot and ``cfg_keep_short`` in the core copy, taken at a LOAD. That is three flops, because the bit has to cross from ``clk_reg`` like the other 109. The core copy feeds the lanes and the hull engine. The hull engine reads it when it stages a block and the lanes read it at every compare, so a LOAD that changes it while blocks are in the window acts on those blocks in part (Violin-RC interface, section Engineering changes). The patch touches ``hull_engine``, ``intake``, ``block_path``, ``lane``, ``window``, ``violin_rc``, ``register_file``, ``register_port`` and ``core_access``.
 
 Cost
 ~~~~
 
-Full coverage costs about 140 cells more than the former patch, which tested the slope of point 0 and covered only blocks whose point 0 is on the hull. The per-read logic of one lane maps to 45 cells with ABC's area script (``dc2; dch -f; map -a; mfs2``) against 12 for the former test. We estimated the layout ECO as follows.
+The patch step gives 177 cells for ECO A on the closing base (run eco_a_e8f2fb7: 3 flops, and 207 cells of new logic that the area mapping takes to 169), and the layout adds or moves 221 in all (section Layout). The former patch made the tests of points 2 and 3 in every lane, with the two tests, eight length multiplexers and a wider point code per lane, and its patch step gave 336 to 346 cells, so that the layout added or moved 379 to 415 against the limit of 300. The rest of this section records how that patch was costed and what was tried on it.
+
+Former patch in the lanes
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Full coverage in the lanes cost about 140 cells more than the first patch, which tested the slope of point 0 and covered only blocks whose point 0 is on the hull. The per-read logic of one lane maps to 45 cells with ABC's area script (``dc2; dch -f; map -a; mfs2``) against 12 for the first test. The layout ECO was estimated as follows.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +124,7 @@ These trials did not help:
 
 The change was not restated in the one-hot terms (point 2 and point 3 masked where they are below L0, point 0 chosen in their place). That needs two gated terms and a wider point 0 term in every row, about 5 cells a row, against the present 2 to 5 a row and 12 a lane for the multiplexers, so no gain was expected.
 
-The limit of 300 leaves about 240 cells for the patch after repair buffers, hold cells, antenna diodes and moved cells, and the patch stays about 100 above that. The tests of points 2 and 3 can move to the hull engine, which stages every block once, by giving such a point slope 0 under KEEP_SHORT. That saves about 110 cells, but a change of KEEP_SHORT would then act on a block only when it is staged, so the outcome of a LOAD that changes it with blocks in the window would have to be restated.
+The limit of 300 leaves about 240 cells for the patch after repair buffers, hold cells, antenna diodes and moved cells, and that patch stayed about 100 above it. The present patch moves the tests of points 2 and 3 to the hull engine, which stages every block once, by giving such a point slope 0 under KEEP_SHORT. The outcome of a LOAD that changes KEEP_SHORT with blocks in the window is restated for it in the interface note.
 
 The flow's synthesis (as ``eco/synth.sh`` runs it, THRESHOLDS 6, flow scripts and RTL of 118de1e, before the point code override) gives the figures below. The whole-block deltas are mostly ABC mapping the netlist again, as the Synthesis section explains, and the lane alone shows the change more closely.
 

@@ -469,4 +469,4 @@ BUDGET_MISSES clears on read, because a host that polls it wants the count since
      - the access is dropped, and the count has been cleared, so its value is lost
    * - LOAD that changes KEEP_SHORT
      - an update in progress
-     - each pass and the commit of that update may use either setting, so its threshold and commits can match neither. Later updates use the new setting, and the codestream stays well formed. To avoid this, KEEP_SHORT is changed only while the window is empty (after a flush or a core reset, before the next record).
+     - each pass and the commit of that update may use either setting, so its threshold and commits can match neither. Blocks staged before the LOAD keep the former setting for their points 2 and 3, which the hull engine sets at staging, while the lanes apply the new one at once. Until those blocks have left the window, later updates can therefore match neither setting: with KEEP_SHORT newly set, such a block is still never cut to zero but may select a point shorter than its point 0, and with KEEP_SHORT newly cleared it may select no point where the base would select point 2 or 3. The codestream stays well formed. To avoid this, KEEP_SHORT is changed only while the window is empty (after a flush or a core reset, before the next record).

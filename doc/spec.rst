@@ -329,7 +329,7 @@ The rule holds for the search sums, the commit, the balance and the flush commit
 
 The second condition (L_k < L0) matters only when point 0 is off the hull. If point 0 ever enters the hull, every later hull point is longer than it. A hull point shorter than L0 therefore needs both coarse points to remove no distortion, and then the hull can start at a fine point shorter than point 0 (for example L0 = 12 and L2 = 5). Keeping point 0 only where nothing is kept would let that block grow from 5 to 12 bytes as t rises past the slope of point 2. L(t) could then rise, and the search relies on it never rising. With the rule above, a short block selects point 0 or a kept point at least as long, so its selected length is at least L0 and never rises with t, and the search needs no change.
 
-The commit takes its point from row 0 of the lane compare at the commit threshold, so the change lies in the lanes alone and the committer is unchanged. In each lane the short test is made once per read and feeds every row. Point 0 of a short block counts as kept at every probe below 0x10000. Points 2 and 3 of a short block that are shorter than L0 have L0 placed in the low four bits of their length fields ahead of the select, and row 0 gives them point code 0. KEEP_SHORT crosses with the other configuration bits at a LOAD (110 bits instead of 109) and reaches the lanes as ``cfg_keep_short``.
+The commit takes its point from row 0 of the lane compare at the commit threshold, so the committer is unchanged. The change lies in the hull engine and the lanes. Under KEEP_SHORT the hull engine stages points 2 and 3 of a short block that are shorter than L0 with slope 0, so that no threshold keeps them. In each lane the short test is made once per read and feeds every row: point 0 of a short block counts as kept at every probe below 0x10000, and row 0 gives a rescued block that keeps no point the point code 0. Since the points that a threshold keeps run from the start of the hull, whose lengths rise, the two parts together select the point that the rule above gives. KEEP_SHORT crosses with the other configuration bits at a LOAD (110 bits instead of 109) and reaches the hull engine and the lanes as ``cfg_keep_short``. The hull engine reads it when it stages a block and the lanes at every compare, so a LOAD that changes it while blocks are in the window acts on those blocks in part (Violin-RC interface, section Engineering changes).
 
 ECO B, budget misses
 ~~~~~~~~~~~~~~~~~~~~
