@@ -21,8 +21,11 @@ proc note {text} {
 # centre. eco/reroute.tcl then places the buffers and routes their nets again in a session of its own.
 
 # BUFFER SETTINGS
-set wire_limit 0.06                          ;# pF of extracted wire at the slow corner over which a net is buffered
-set slack_limit 0.2                          ;# ns, setup slack at the driver under which a net is buffered
+# With 0.06 pF and 0.2 ns, the nets of 0.05 to 0.056 pF that lane 1's new select gates (or3_2, a21oi_2) drive over
+# 95 to 184 um stayed bare, and eco_a of the hull-engine patch read -0.401 ns after sizing (run eco_a_e8f2fb7). With
+# 0.03 pF and 0.3 ns the same layout took 32 buffers instead of 14 and read -0.143 ns (run eco_a_buffer_e8f2fb7).
+set wire_limit 0.03                          ;# pF of extracted wire at the slow corner over which a net is buffered
+set slack_limit 0.3                          ;# ns, setup slack at the driver under which a net is buffered
 set strong_wire 0.15                         ;# pF of wire over which the buffer is a buf_8
 set group_reach 150.0                        ;# um, loads within it of a group's first load join that group
 
