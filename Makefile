@@ -178,7 +178,7 @@ base_views: $(FLOW_BUILD)/finish/$(DESIGN).odb
 	$(OPENROAD) flow/views.tcl > $(FLOW_BUILD)/views/views.log 2>&1 || { tail -20 $(FLOW_BUILD)/views/views.log; exit 1; }
 
 # SIGN-OFF
-# SIGNOFF_ARGS passes more options to the base's sign-off run, such as --record for the closing run.
+# SIGNOFF_ARGS passes more options to the sign-off runs of the base and the revisions, such as --record for the closing run.
 SIGNOFF_ARGS ?=
 # The base to GDS with its views, then two parts side by side: the sign-off command on every check of the base with
 # the project's own scripts, and the revisions eco_a and eco_b laid out on the base's routed database, with their views,

@@ -188,9 +188,10 @@ eco_checks:
 
 # Sign-off of both revisions, each in its own folder. Both run even when the first fails, and whatever the cell count
 # gave. eco_a's [frozen] table compares with the base's routed database before fill, beside the finished one.
+# SIGNOFF_ARGS reaches both runs as it reaches the base's, so that the closing run records all three revisions.
 eco_signoff: $(ECO_BUILD)/eco_a/flow/finish/violin_rc.odb $(ECO_BUILD)/eco_b/flow/finish/violin_rc.odb \
   $(ECO_BUILD)/eco_a/design.json $(ECO_BUILD)/eco_b/design.json
 	@status=0; \
-	signoff run signoff/violin_rc_eco_a.toml -j $(ECO_THREADS) -D base=$(ECO_BASE_ROUTED) --out build/signoff/eco_a || status=1; \
-	signoff run signoff/violin_rc_eco_b.toml -j $(ECO_THREADS) --out build/signoff/eco_b || status=1; \
+	signoff run signoff/violin_rc_eco_a.toml -j $(ECO_THREADS) -D base=$(ECO_BASE_ROUTED) $(SIGNOFF_ARGS) --out build/signoff/eco_a || status=1; \
+	signoff run signoff/violin_rc_eco_b.toml -j $(ECO_THREADS) $(SIGNOFF_ARGS) --out build/signoff/eco_b || status=1; \
 	exit $$status
