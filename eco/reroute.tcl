@@ -97,11 +97,17 @@ proc drop_buffer {inst} {
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $out_net
 }
+# The legalizer's own reach of 500 sites and 100 rows let a buffer resized to buf_16 in eco_a's sizing move 280 um
+# to the first room, after which its net read 0.75 pF and func setup fell from an estimate of -0.168 ns to -1.361 ns
+# extracted (eco_a of 68545c8 on the closing base). A moving cell may therefore go 40 um along its row and 20 um
+# across, and one that finds no room there is named as failed and takes the steps below. A failed cell that has no
+# such step, a delay cell for hold, gets the legalizer's own reach in the next attempt.
 set_placement_padding -global -left 0 -right 0
 set reverted 0
+set reach {40 20}
 for {set attempt 0} {$attempt < 8} {incr attempt} {
   utl::teeStringBegin
-  set failed [catch {detailed_placement} message]
+  set failed [catch {detailed_placement -max_displacement $reach} message]
   set log [utl::teeStringEnd]
   if {!$failed} break
   set names [regexp -all -line -inline {DPL-0035\]\s+(\S+)} $log]
@@ -123,7 +129,12 @@ for {set attempt 0} {$attempt < 8} {incr attempt} {
       continue
     }
     if {![dict exists $old_masters $name]} {
-      error "reroute: no room for $name, which was not resized"
+      if {$reach eq "0"} {
+        error "reroute: no room for $name, which was not resized"
+      }
+      set reach 0
+      note "Legalization: no room for $name within 40 um, the legalizer's own reach follows"
+      continue
     }
     replace_cell $name [dict get $old_masters $name]
     note "Legalization: $name back to [dict get $old_masters $name], no room nearby"
