@@ -182,7 +182,8 @@ base_views: $(FLOW_BUILD)/finish/$(DESIGN).odb
 SIGNOFF_ARGS ?=
 # The base to GDS with its views, then two parts side by side: the sign-off command on every check of the base with
 # the project's own scripts, and the revisions eco_a and eco_b laid out on the base's routed database, with their views,
-# sign-off runs and checks. Every part runs even when an earlier one fails, and the target fails if any did.
+# sign-off runs and checks. The revisions' views are written side by side, and so are their two sign-off runs and their
+# checks. Every part runs even when an earlier one fails, and the target fails if any did.
 signoff: base_views
 	@mkdir -p build/signoff
 	$(MAKE) -k -j 2 base_signoff eco_signoff_all
@@ -204,9 +205,8 @@ base_signoff: base_views
 eco_signoff_all: $(FLOW_BUILD)/finish/$(DESIGN).odb
 	@status=0; \
 	$(MAKE) -k eco_layout || status=1; \
-	$(MAKE) -k eco_views || status=1; \
-	$(MAKE) eco_signoff || status=1; \
-	$(MAKE) eco_checks || status=1; \
+	$(MAKE) -k -j 2 eco_views || status=1; \
+	$(MAKE) -k -j 2 eco_signoff eco_checks || status=1; \
 	exit $$status
 
 # FUNCTION

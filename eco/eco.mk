@@ -189,9 +189,16 @@ eco_checks:
 # Sign-off of both revisions, each in its own folder. Both run even when the first fails, and whatever the cell count
 # gave. eco_a's [frozen] table compares with the base's routed database before fill, beside the finished one.
 # SIGNOFF_ARGS reaches both runs as it reaches the base's, so that the closing run records all three revisions.
+# The two runs go side by side, ECO_SIGNOFF_JOBS cores each, and each writes its output to a log in build/signoff.
+ECO_SIGNOFF_JOBS ?= 6
+
 eco_signoff: $(ECO_BUILD)/eco_a/flow/finish/violin_rc.odb $(ECO_BUILD)/eco_b/flow/finish/violin_rc.odb \
   $(ECO_BUILD)/eco_a/design.json $(ECO_BUILD)/eco_b/design.json
-	@status=0; \
-	signoff run signoff/violin_rc_eco_a.toml -j $(ECO_THREADS) -D base=$(ECO_BASE_ROUTED) $(SIGNOFF_ARGS) --out build/signoff/eco_a || status=1; \
-	signoff run signoff/violin_rc_eco_b.toml -j $(ECO_THREADS) $(SIGNOFF_ARGS) --out build/signoff/eco_b || status=1; \
+	@mkdir -p build/signoff
+	@signoff run signoff/violin_rc_eco_a.toml -j $(ECO_SIGNOFF_JOBS) -D base=$(ECO_BASE_ROUTED) $(SIGNOFF_ARGS) \
+	  --out build/signoff/eco_a > build/signoff/eco_a.log 2>&1 & a=$$!; \
+	signoff run signoff/violin_rc_eco_b.toml -j $(ECO_SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	  --out build/signoff/eco_b > build/signoff/eco_b.log 2>&1 & b=$$!; \
+	status=0; wait $$a || status=1; wait $$b || status=1; \
+	tail -3 build/signoff/eco_a.log build/signoff/eco_b.log; \
 	exit $$status
