@@ -55,7 +55,7 @@ def main():
     if lists["REMOVED"]:
         lines += block(f"gates that the patch left without loads, removed ({note})", [n for n, _ in lists["REMOVED"]])
     if lists["MOVED"]:
-        lines += block("cells moved aside where a new flop found no free row space near a leaf, or beside new antenna diodes", [n for n, _ in lists["MOVED"]])
+        lines += block("base cells moved along their rows to make room for new flops, buffers, resized cells or antenna diodes", [n for n, _ in lists["MOVED"]])
     lines[-1] = lines[-1].rstrip(",")
     lines.append("]")
 

@@ -121,12 +121,11 @@ except = [
   # new flops, each on an existing clock leaf
   "cfg_keep_short$_DFFE_PN0P_", "u_register_file.hold_keep_short$_DFF_P_",
   "u_register_file.u_register_port.control_keep_short$_DFFE_PN0P_",
-  # gates that the patch left without loads, removed (eco_a on the finished base of the clean rebuild of 11eb5b1)
-  "_62852_", "_62853_", "_62854_", "_62855_", "_62862_", "_62863_", "_62864_", "_62865_", "_64322_", "_64327_",
-  "_64332_", "_64337_", "_64674_", "_64676_", "_64773_", "_64774_", "_64775_", "_64776_", "_64783_", "_64784_",
-  "_64785_", "_64786_", "_66705_", "_66706_", "_66707_", "_66708_", "_68595_", "_68597_", "_68598_", "_68599_",
-  "_71083_", "place14359",
-  # cells moved aside where a new flop found no free row space near a leaf, or beside new antenna diodes
-  "_75220_", "_75227_", "_75255_", "_75256_", "_75588_", "_75660_"
+  # gates that the patch left without loads, removed (eco_a on the finished base of the clean rebuild of 2e77c39)
+  "_60039_", "_60041_", "_60074_", "_60075_", "_60112_", "_60252_", "_60297_", "_64678_", "_64683_", "_64688_",
+  "_65891_", "_65896_", "_65903_", "_65906_", "_67780_", "_71083_", "_71085_", "place15999", "place16001",
+  # base cells moved along their rows to make room for new flops, buffers, resized cells or antenna diodes
+  "_75220_", "_75227_", "_75255_", "_75256_", "_75588_", "_75660_", "_84718_", "_84730_", "_84779_", "_84815_",
+  "_84837_", "_86455_", "_86510_"
 ]
-reason = "ECO A adds three flops to existing clock leaves and removes the gates that its patch leaves without loads. Where no row had room for a new flop near its leaf, or for an antenna diode, the base cells near it moved aside."
+reason = "ECO A adds three flops to existing clock leaves and removes the gates that its patch leaves without loads. Base cells beside a new flop, buffer, resized cell or antenna diode moved along their rows, within 40 um, where the row had no room for it."

@@ -143,4 +143,4 @@ except = [
   "place18941", "place19155", "place19160", "place20084", "place20085", "place20097", "place20098", "place20109",
   "reset_tree_47530_1_2"
 ]
-reason = "ECO B adds nine flops to existing clock leaves and removes the gates that its patch leaves without loads. Where no row had room for a new flop near its leaf, the base cells near it moved aside."
+reason = "ECO B adds nine flops to existing clock leaves and removes the gates that its patch leaves without loads. Base cells beside a new flop, buffer, resized cell or antenna diode moved along their rows, within 40 um, where the row had no room for it."
