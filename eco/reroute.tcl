@@ -136,6 +136,18 @@ for {set attempt 0} {$attempt < 8} {incr attempt} {
       note "Legalization: no room for $name within 40 um, the legalizer's own reach follows"
       continue
     }
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] eq [dict get $old_masters $name]} {
+      # Back at its former size, it still found no room, since the cells moving beside it took the space
+      # (eco_b_long_5423020 in eco_b of 2e77c39). It goes back to its former place, where it fitted, and is locked there.
+      lassign [dict get $places $inst] master x y orient
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      dict set status $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+      note "Legalization: $name back to its former place, locked"
+      continue
+    }
     replace_cell $name [dict get $old_masters $name]
     note "Legalization: $name back to [dict get $old_masters $name], no room nearby"
     incr reverted
