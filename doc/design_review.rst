@@ -165,5 +165,5 @@ The findings R1 to R13 come from the review of the plan before design work, made
    * - E1
      - (ECO A, reviewed like the plan) The former patch kept point 0 only on the hull, so a short point 0 off the hull was still cut to zero length wherever the threshold kept no point. In bench ``eco_a_off_hull``, whose 299 short blocks all have point 0 off the hull, update 0 then ends at THRESHOLD 0xEF22 in place of 0xEF2C. Keeping point 0 wherever no point is kept is not enough either. When both coarse points remove no distortion, the hull can start at a fine point shorter than point 0 (L0 = 12, L2 = 5). That block takes 5 bytes at thresholds up to the slope of point 2 and 12 bytes above it. L(t) then rises with t, the over flags of a pass no longer run 1 to 0, and the next interval (R13) is wrong. With point 0 kept only where nothing is kept, update 1 of ``eco_a_off_hull`` ends at 0xEF2D in place of 0xEF2E.
      - high
-     - A block is short when L0 is 1 to 15 bytes, tested on the length alone. It selects point 0 when no point is kept or the kept point is shorter than L0, and its selected length is then at least L0 and never rises with t. In each lane, points 2 and 3 below L0 read L0 in the low four bits of their length fields, and row 0 gives them point code 0 (Violin-RC specification, section Engineering changes). On the compare path from the read registers to the sum registers the only new gate is the OR of ``rescued`` into ``chosen[0]``, and it adds no level. ``rescued`` passes no compare and is ready before ``kept[0]``, and the five inputs of ``chosen[0]`` already take three two-input levels, which leave room for the OR. ``below_first`` and its multiplexers work on the length operand, which passes no compare either. Static timing of the synthesized netlists of 288d69b (slow corner, no wires) agrees. Lane 0 reaches ``selected_length`` from the slope and probe registers in 2.617 ns in the base and 2.557 ns in eco_a, and from the length registers through the new tests in 2.192 ns. A layout ECO that places the OR as a cell of its own adds one gate (about 0.1 ns) to the ``kept[0]`` branch.
-     - bench ``eco_a_off_hull`` (fails on the former patch and without the test of points 2 and 3), ``eco_a_short_on``, ``eco_a_zero_on`` and the model's self-test. Timing of the eco_a database is open.
+     - A block is short when L0 is 1 to 15 bytes, tested on the length alone. It selects point 0 when no point is kept or the kept point is shorter than L0, and its selected length is then at least L0 and never rises with t. The hull engine stages points 2 and 3 that are shorter than L0 with slope 0 when KEEP_SHORT is set, so that no threshold keeps them, and in each lane the point 0 term of every row becomes ``kept[0] | rescued``, with row 0's point code taking bit 2 cleared for a rescued block (Violin-RC specification, section Engineering changes; Violin-RC engineering changes, section ECO A). On the lane's compare path the only new gate is the OR into ``chosen[0]``; the tests against L0 sit on the staging path into the store, which has no compare in front of it. A block staged before a LOAD that changes KEEP_SHORT keeps the former setting for points 2 and 3 (Violin-RC interface, section Engineering changes).
+     - bench ``eco_a_off_hull`` (fails on the former patch, on the patch without the hull engine's test, and on the patch with the base point code), ``eco_a_short_on``, ``eco_a_zero_on`` and the model's self-test. Layout: eco_a of the closing rebuild misses func setup by 0.252 ns at the slow corner in the ECO's own extracted timing, on the hull engine's new test into the store SRAM (run eco_a_5d0e0ea; pending row violin_rc_eco_a:slack)

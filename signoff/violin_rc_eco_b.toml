@@ -127,20 +127,15 @@ except = [
   "u_register_file.u_core_access.miss_count[5]$_DFFE_PN0P_",
   "u_register_file.u_core_access.miss_count[6]$_DFFE_PN0P_",
   "u_register_file.u_core_access.miss_count[7]$_DFFE_PN0P_", "u_register_file.u_core_access.miss_seen$_DFFE_PN0P_",
-  # gates that the patch left without loads, removed (eco_b on eco_a of the closing clean rebuild of 11eb5b1)
+  # gates that the patch left without loads, removed (eco_b on eco_a of the clean rebuild of 5d0e0ea)
   "_72178_", "_72180_", "_72181_", "_72184_", "_72186_", "_72188_", "_72191_", "_72193_", "_72194_", "_72197_",
   "_72199_", "_72200_", "_72203_", "_72211_", "_72212_", "_72215_", "_72218_", "_72219_", "_72222_", "_72226_",
-  "_72229_", "_72232_", "_72233_", "_72294_", "_72295_", "_72298_", "_72299_",
-  # cells moved aside where a new flop found no free row space near a leaf, or beside new antenna diodes
-  "_50179_", "_50225_", "_50242_", "_50243_", "_50624_", "_50625_", "_50644_", "_50645_", "_50674_", "_53275_",
-  "_53513_", "_53516_", "_54923_", "_55313_", "_55314_", "_55315_", "_55526_", "_55714_", "_55715_", "_55718_",
-  "_55723_", "_55725_", "_55726_", "_55731_", "_55734_", "_55735_", "_55736_", "_56199_", "_56305_", "_56307_",
-  "_56308_", "_56310_", "_56311_", "_70410_", "_70802_", "_71104_", "_71896_", "_71898_", "_71899_", "_71902_",
-  "_72308_", "_72310_", "_72314_", "_72317_", "_72318_", "_72326_", "_81378_", "_81404_", "_81405_", "_81406_",
-  "_81408_", "_81423_", "_81425_", "_81437_", "_81441_", "_81442_", "_81443_", "_81444_", "_81458_", "_93253_",
-  "_94041_", "_94043_", "_94114_", "_94122_", "_94124_", "_94270_", "_94284_", "_94286_", "hold20937", "hold20966",
-  "hold21279", "hold21280", "hold21301", "hold22764", "hold22809", "place14641", "place18722", "place18846",
-  "place18941", "place19155", "place19160", "place20084", "place20085", "place20097", "place20098", "place20109",
-  "reset_tree_47530_1_2"
+  "_72229_", "_72232_", "_72233_", "_72294_", "_72295_", "_72299_",
+  # base cells moved along their rows to make room for new flops, buffers, resized cells or antenna diodes
+  "_72250_", "_72270_", "_72276_", "_72277_", "_72285_", "_73213_", "_74837_", "_74838_", "_74839_", "_74916_",
+  "_74919_", "_75012_", "_75013_", "_75029_", "_75033_", "_75034_", "_75038_", "_75039_", "_75045_", "_75046_",
+  "_75167_", "_75169_", "_75170_", "_75189_", "_75272_", "_75273_", "_75349_", "_75364_", "_75458_", "_84739_",
+  "_84767_", "_84807_", "_84810_", "_85054_", "_85083_", "_85090_", "_85101_", "_85102_", "_91021_", "_91046_",
+  "_91065_", "_91101_", "place14490", "place14935", "place17692", "place18557", "place19289", "wire21871"
 ]
 reason = "ECO B adds nine flops to existing clock leaves and removes the gates that its patch leaves without loads. Base cells beside a new flop, buffer, resized cell or antenna diode moved along their rows, within 40 um, where the row had no room for it."
