@@ -160,21 +160,19 @@ The block has one supply pair, VDD and VSS. The SRAMs' own supply pins (``VDD!``
 - The block has no shape on TopMetal2. That layer is left to the chip's grid and its signals over the block.
 - The chip must feed both nets from its TopMetal2 grid, with vias down onto the TopMetal1 stripes across the whole block, so that every stripe of both nets is fed.
 
-.. list-table:: Power at the workload, finished database of 4312809 (run record First full sign-off run)
+.. list-table:: Power at the workload, finished base database of the release run (run signoff_clean_5d0e0ea)
    :header-rows: 1
 
    * - figure
      - value
-   * - total power at the sustained workload
-     - 88.85 mW
+   * - total power at the sustained workload, sign-off's figure
+     - 86.19 mW
    * - of which SRAMs
-     - 30.80 mW
-   * - of which clock network
-     - 23.86 mW
-   * - worst static drop on VDD
-     - 0.14%
-   * - worst static drop on VSS
-     - 0.08%
+     - 30.79 mW
+   * - standard cells at the workload and idle, typical corner (``scripts/idle_power.sh``)
+     - 54.544 mW and 6.699 mW (ratio 0.1228)
+   * - worst static drop
+     - 0.0695% (0.834 mV)
 
 The specification's limit is 2.5% static drop per rail. In the sign-off run every TopMetal1 stripe was fed as an ideal source over its whole length, because no bump or pad plan was given. A real feed reaches the stripes only where the chip's TopMetal2 straps cross them, so it may read higher. The drops of the chip's grid and of the block add, so the chip shares the 2.5% between the two levels.
 
@@ -197,9 +195,9 @@ Two static pins select the mode. In functional mode ``test_mode`` and ``scan_en`
 
 Each ``scan_in`` and ``scan_out`` port passes an AND gate with ``scan_en``, so ``scan_out`` reads 0 whenever ``scan_en`` is low.
 
-Under ``test_mode`` each reset pin reaches its registers directly, so the tester controls every reset and must hold both high while shifting. The sign-off configuration lists the reset pins as released through their synchronizers in mode func, and as driven directly by the tester in mode shift. In shift mode ``rst_core_n`` misses its 7.5 ns bound by 0.715 ns on 460 endpoints at the slow corner (run record First full sign-off run). The scan simulation pulses both resets with both clocks held low, and a tester should do the same until the bound is met.
+Under ``test_mode`` each reset pin reaches its registers directly, so the tester controls every reset and must hold both high while shifting. The sign-off configuration lists the reset pins as released through their synchronizers in mode func, and as driven directly by the tester in mode shift. In shift mode both reset pins meet their 7.5 ns bound through the reset tree (run signoff_clean_5d0e0ea). The scan simulation pulses both resets with both clocks held low.
 
-.. list-table:: Chains on the finished netlist of 4312809 (run record Scan shift through every chain)
+.. list-table:: Chains on the finished base netlist of the release run (run signoff_clean_5d0e0ea)
    :header-rows: 1
 
    * - chain
@@ -209,7 +207,7 @@ Under ``test_mode`` each reset pin reaches its registers directly, so the tester
    * - 0 to 6
      - ``clk_core``
      - ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to ``scan_out[6]``
-     - 882, 882, 882, 883, 882, 882, 883
+     - 886, 886, 886, 887, 886, 886, 887
    * - 7
      - ``clk_reg``
      - ``scan_in[7]``, ``scan_out[7]``
@@ -217,7 +215,7 @@ Under ``test_mode`` each reset pin reaches its registers directly, so the tester
 
 Every flop is an ``sg13g2_sdfrbp_1``. The chains are stitched after global placement in a serpentine order along bands ten rows high, so their lengths follow each placement. Chains 0 to 6 split the ``clk_core`` flops into seven equal stretches, and chain 7 takes every ``clk_reg`` flop. No chain crosses a clock domain, and none ends on a synchronizer's first stage. The SRAMs are in no chain.
 
-``scripts/scan_shift.sh`` traces every chain in the netlist, checks the clock of each flop, and shifts a pseudo-random sequence through every chain in simulation, one clock at a time with the other held low. It passed on the final netlist of 4312809. Capture and a shift with both clocks running together are not simulated, and the repository generates no test patterns.
+``scripts/scan_shift.sh`` traces every chain in the netlist, checks the clock of each flop, and shifts a pseudo-random sequence through every chain in simulation, one clock at a time with the other held low. It passed on the final netlists of the base, eco_a and eco_b in the release run. Capture and a shift with both clocks running together are not simulated, and the repository generates no test patterns.
 
 Hand-off views
 --------------
@@ -290,10 +288,9 @@ The revisions eco_a and eco_b add ECO A and ECO B to the base (Violin-RC enginee
 Status
 ------
 
-The block is not signed off, and the figures in these notes are those of the finished database of commit 4312809 unless a section names another. For an integration these points are open:
+Release 1.0 (git tag ``v1.0``) hands over eco_b as the revision of record. Its figures come from the release run (run signoff_clean_5d0e0ea) unless a section names another. The base is signed off (SIGNOFF PASS). eco_a and eco_b are not: @@INTEG_OPEN@@ For an integration these points are open as well:
 
-- Functional setup misses by 2.497 ns at the slow corner, recovery misses in both modes, and slew and capacitance exceed their limits on some pins (the targets table of the README). The models and SDC files of 4312809 describe that database, and their port arcs will move with the next routed pass.
-- Since 4312809 the RTL has gained clock gating of idle units (a244a1e), and synthesis keeps equal lane registers apart (6,513 flops, run synth_keepdc). Chain lengths, insertion delays and power figures will change with the next layout, and idle power is open at 0.306 of full load against 0.15 on 4312809.
+- The clock report fails its spread target at the slow corner on all three revisions (0.668 ns on the base against 0.346 ns). The insertion delays of section Clocks hold, and the spread is inside the block.
 - The static drop was fed over the block's own TopMetal1 stripes (section Power). A drop with the chip's real feed has not been computed.
 - The DRC of the GDS took the SRAMs as the kit's black boxes and did not check density. The GDS holds no metal fill.
-- In the models of 4312809 the setup and hold checks at the inputs are single values with no input-slew index, so a slow input edge from the chip is not seen by the model. No run has compared the models with the timing of the netlist and SPEF.
+- The models of 4312809 had setup and hold checks at the inputs as single values with no input-slew index, so a slow input edge from the chip was not seen by the model. The models of the release run have not been inspected for this, and no run has compared the models with the timing of the netlist and SPEF.

@@ -183,8 +183,10 @@ eco_layout: eco_a_layout eco_b_layout
 
 eco_views: eco_a_views eco_b_views
 
-eco_checks:
-	@status=0; $(MAKE) eco_a_checks || status=1; $(MAKE) eco_b_checks || status=1; exit $$status
+# Both revisions' checks in the make that runs them, with no make of their own: a make of its own, beside the sign-off
+# runs in make signoff, evaluated the same stamps at the same time, and one removed the other's new stamp (release run).
+# make -k runs the second when the first fails.
+eco_checks: eco_a_checks eco_b_checks
 
 # Sign-off of both revisions, each in its own folder. Both run even when the first fails, and whatever the cell count
 # gave. eco_a's [frozen] table compares with the base's routed database before fill, beside the finished one.
