@@ -53,7 +53,7 @@ The enable follows the path of every configuration bit: ``control_keep_short`` i
 Cost
 ~~~~
 
-The patch step gives 177 cells for ECO A on the closing base (run eco_a_e8f2fb7: 3 flops, and 207 cells of new logic that the area mapping takes to 169), and the layout adds or moves 221 in all (section Layout). The former patch made the tests of points 2 and 3 in every lane, with the two tests, eight length multiplexers and a wider point code per lane, and its patch step gave 336 to 346 cells, so that the layout added or moved 379 to 415 against the limit of 300. The rest of this section records how that patch was costed and what was tried on it.
+The patch step gives 176 cells for ECO A on the base of the release run (run eco_a_5d0e0ea: 3 flops and the new logic after area mapping), and the layout adds or moves 253 in all (section Release run); 177 and 221 on the closing base of 11eb5b1 with the buffer stage's former thresholds (run eco_a_e8f2fb7). The former patch made the tests of points 2 and 3 in every lane, with the two tests, eight length multiplexers and a wider point code per lane, and its patch step gave 336 to 346 cells, so that the layout added or moved 379 to 415 against the limit of 300. The rest of this section records how that patch was costed and what was tried on it.
 
 Former patch in the lanes
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -380,7 +380,7 @@ Every base flop keeps its instance name in both netlists (``eco/flop_names.sh``)
 Not done yet
 ------------
 
-- eco_a adds or moves 399 cells against the limit of 300, and both revisions miss setup and the base's other targets (section Layout).
+- eco_a misses func setup by 0.252 ns and two electrical limits, and eco_b misses setup, slew, routing and LVS (section Release run); both stand in signoff/pending.
 - Not tested at the ports: a LOAD that changes KEEP_SHORT while an update runs, a miss in the same core cycle as a read of 0x34, and a read of 0x34 dropped by a register reset. Their outcomes are stated in the interface note and rest on review of the RTL.
 
 Layout
@@ -687,6 +687,53 @@ Its worst path runs from lane 1's ``read_slopes[33]`` to ``selected_length[82]``
 
 eco_b on that eco_a (run eco_b_11eb5b1) moved 87 base cells aside for its nine flops, as before. The buffer stage buffered 65 long nets with 76 buffers, and sizing took the estimate from -5.387 ns to -3.010 ns. Seven resized cells found no room and went back to their former size. The antenna rounds added 24 diodes, and the count is 276 (189 added, 87 moved), within the limit. Extracted, func setup reads -7.959 ns (TNS -241.6 ns) on ``op_address[0]`` to ``core_read_data[27]``, where the base's ``nor3_1`` ``_72043_`` drives 0.53 pF in 8.2 ns. That net's base loads were routed again round the moved cells, and the stage buffers only the new and moved loads of a base driver. A trial that buffered every load of such a net (87 buffers, run eco_b_trial_all_loads) read -8.385 ns before sizing against -5.387 ns, and it was stopped. Shift reads +0.520 ns and scan shift passes.
 
+Release run
+~~~~~~~~~~~
+
+The release run (run signoff_clean_5d0e0ea) laid out both revisions on the finished base of its own clean rebuild, which repeats the closing base of 11eb5b1 (section Closing base) to the last digit. Since that base, the patch takes the tests of points 2 and 3 into the hull engine (e8f2fb7), new flops that are legal in their chosen gap or window stay locked while the gates are legalized (c5920d8), the buffer stage buffers nets over 0.03 pF of wire under 0.3 ns of slack (68545c8), and a cell that moves in a legalization may go 40 um along its row and 20 um across (93d7b7a). A resized cell that finds no room even at its former size goes back to its former place (5d0e0ea): eco_b's sizing step stopped without it at 2e77c39.
+
+eco_a (run eco_a_5d0e0ea):
+
+.. code-block:: text
+
+   eco_a  Patch: 176 cells added (3 flops), 19 base cells removed, 129 pins moved
+   eco_a  Proofs: 962 claims put to z3, 255 refuted, 0 not settled in 20 s
+   eco_a  Clock: cfg_keep_short 47.8 um, hold_keep_short 36.0 um, control_keep_short 116.7 um from the sinks of their leaves
+   eco_a  Moved base cells: 0
+   eco_a  Long nets: 37 buffered with 39 buffers (9 of them smaller for want of room, 1 taken out)
+   eco_a  Before sizing: func setup worst -0.364 ns, total -2.2 ns
+   eco_a  Estimate: func slow setup worst -0.155 ns (11 new cells and 2 base cells in place resized)
+   eco_a  Antenna diodes added: 6
+   eco_a  func  slow setup worst  -0.252 ns, total -0.983 ns     (extracted, finished database)
+   eco_a  func  fast hold  worst  -0.002 ns
+   eco_a  shift slow setup worst   0.783 ns
+   eco_a  Cells: 238 added, 19 removed, 15 moved, 2 resized: 253 within the limit of 300
+   eco_a  SCAN_SHIFT PASS
+
+The 15 moved cells are 13 base logic cells and 2 base antenna diodes, which the legalization of the buffers and of the resized cells moved by up to 11 um along their rows. The worst path runs from the hull engine's ``length[56]`` through the new test of points 2 and 3 against L0 to the store SRAM's ``A_DIN[29]``. The buffer stage put a ``buf_8`` beside ``length[56]`` on its long net, which found no room there and went down to a ``buf_2``. That ``buf_2`` drives 0.49 pF in 0.92 ns, and the ``or4_1`` after it takes 1.26 ns on the slow edge. Lane 1's ``selected_length[35]`` and ``[32]`` follow at -0.172 and -0.138 ns. The stage places a buffer beside its driver or nowhere, and letting it stand further along its net, where a row has room, was not tried. Its sign-off in the release run ended SIGNOFF FAIL with 28 checks passed: slack open under its row (-0.25182 ns at the slow corner; +1.518 ns typical, +2.125 ns fast; hold +0.0020 ns at the fast corner), and electrical failed on two base pins that the patch loaded, lane 1's slope SRAM ``A_DIN[1]`` (0.856 ns of slew against 0.595 at the slow corner, over at every corner) and the hull engine's ``length[30]`` (311.2 fF against 300), for which no row was listed at the time. Frozen, equiv, routing, antenna, DRC, LVS, clocks, IR (0.0703%) and power (86.36 mW) pass. Idle power is 0.1227 and the clock report fails the spread target at the slow corner as on the base (0.673 ns).
+
+eco_b (run eco_b_5d0e0ea):
+
+.. code-block:: text
+
+   eco_b  Patch: 73 cells added (9 flops), 26 base cells removed, 27 pins moved
+   eco_b  Proofs: 58 claims put to z3, 8 refuted, 0 not settled in 20 s
+   eco_b  Clock: the nine flops on five clk_core leaves, 43 to 197 um from their sinks
+   eco_b  Moved base cells: 0
+   eco_b  Long nets: 63 buffered with 67 buffers
+   eco_b  Before sizing: func setup worst -9.781 ns, total -301.2 ns
+   eco_b  Estimate: func slow setup worst -5.055 ns (67 new cells and 22 base cells in place resized; 37 back to their former size, 2 back to their former place)
+   eco_b  Detailed route: 5 markers, 0 antenna nets; antenna diodes added: 6
+   eco_b  func  slow setup worst  -7.090 ns, total -181.412 ns   (extracted, finished database)
+   eco_b  func  fast hold  worst  -0.003 ns
+   eco_b  shift slow setup worst  -0.408 ns, total -108.299 ns
+   eco_b  Cells: 161 added, 26 removed, 48 moved, 22 resized: 209 within the limit of 300
+   eco_b  SCAN_SHIFT PASS
+
+The 161 added cells are 73 from the patch, 15 repair buffers, 67 buffers on long nets and 6 antenna diodes. The 48 moved base cells moved along their rows, by up to 10 um, in the legalization of the buffers and of the resized cells, since the patch itself moved none: every new flop found a row window. The worst path runs from the register file's ``op_address[1]`` through the read decode to ``core_read_data[14]``. On it ``op_address[1]`` drives 0.47 pF, the base ``inv_2`` ``_71804_`` 0.59 pF and the base ``nor2_2`` ``_72054_`` 0.46 pF, and the long-net buffer ``eco_b_long_4723013`` went back from a ``buf_8`` to a ``buf_1`` for want of room and drives 0.50 pF. The decode's nets gained the patch's new loads for the status address 0x34, which the placement put at the mean of their pins, and in the full rows at the foot of the spine neither the buffers nor the larger sizes found room. About 40 pins exceed the slew limit at the slow corner in the ECO's own report, all on these nets. The detailed route after the antenna rounds left 5 shorts of the buffer net ``eco_b_long_50_net23016`` with the VDD and VSS stripes on Metal5, where the incremental route, with every track and no layer reserve, crossed the grid; the earlier layouts of eco_b had none. Its sign-off in the release run ended SIGNOFF OPEN with 26 checks passed, and slack, electrical, routing and LVS open under their rows: func setup -7.090 ns slow and -0.898 ns typical, shift recovery -0.406 ns slow from ``rst_core_n`` (470 endpoints), hold +0.0013 ns at the fast corner; LVS finds the shorts as one short between VDD, VSS and the buffer net. Frozen, equiv, DRC, clocks, IR (0.0703%) and power (86.49 mW) pass. Idle power is 0.1243 and the clock spread 0.677 ns at the slow corner.
+
+A remedy for both revisions is room: a buffer of the long-net stage that may stand further along its net where a row has space, and spare rows left for the ECO at the foot of the spine and beside the hull engine. Neither was tried.
+
 Where eco_b goes wrong
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -694,6 +741,8 @@ ECO B puts nine flops and about 70 gates at the foot of the spine, beside the re
 
 What failed or was not checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run's misses are listed in section Release run. The items below were found on the earlier layouts, and the figures in them belong to those runs.
 
 - eco_a adds or moves 399 cells against the limit of 300 (patched RTL with the kept point code override, scripts of a17a215 with the two changes of ``eco/patch.tcl`` in section Cost, base of 28f4530, four threads). It adds 366 and moves 33. The patch gives 341 of the added cells (3 flops, 332 gates mapped from 421 copied ones and 6 inverters on Q_N), the repair 8 buffers and the antenna rounds 17 diodes. No hold cell was needed. Of the moved cells, 30 made room for the three enable flops beside their logic and 3 sit beside diodes. The former layout of 407 added 364 from the patch, 2 hold cells, 18 buffers and 23 diodes and moved none. The copies left are row 0 of the lanes (one length bit copied in each lane and ``point_code[0]`` in three, where no combination of new versions passes z3) and the new point 0 term of rows 1 to 5, which takes 2 to 5 cells a row where one gate was planned. Keep attributes on the select-length bits, on the lane tests and on a rescue term per row all gave more cells (section Cost). The option of section Cost (the tests of points 2 and 3 in the hull engine, about 110 cells fewer) changes what a LOAD does and was not taken.
 - eco_a misses func setup by 3.099 ns at the slow corner, 0.38 ns more than its base. The sizing takes only other drive strengths of the new cells, and buffering, moving new cells or sizing base cells was not tried.

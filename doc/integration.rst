@@ -288,7 +288,7 @@ The revisions eco_a and eco_b add ECO A and ECO B to the base (Violin-RC enginee
 Status
 ------
 
-Release 1.0 (git tag ``v1.0``) hands over eco_b as the revision of record. Its figures come from the release run (run signoff_clean_5d0e0ea) unless a section names another. The base is signed off (SIGNOFF PASS). eco_a and eco_b are not: @@INTEG_OPEN@@ For an integration these points are open as well:
+Release 1.0 (git tag ``v1.0``) hands over eco_b as the revision of record. Its figures come from the release run (run signoff_clean_5d0e0ea) unless a section names another. The base is signed off (SIGNOFF PASS). eco_a and eco_b are not: eco_a misses func setup by 0.252 ns at the slow corner and two electrical limits, and eco_b misses func setup by 7.09 ns, shift recovery by 0.406 ns and 40 slew limits, and has 5 router shorts of one buffer net with the Metal5 supply stripes, which LVS reports (README, section Targets; Violin-RC engineering changes, section Release run). eco_b's GDS must not go to a mask before those shorts are removed. For an integration these points are open as well:
 
 - The clock report fails its spread target at the slow corner on all three revisions (0.668 ns on the base against 0.346 ns). The insertion delays of section Clocks hold, and the spread is inside the block.
 - The static drop was fed over the block's own TopMetal1 stripes (section Power). A drop with the chip's real feed has not been computed.

@@ -24,35 +24,35 @@ violin_rc_eco_a,bench_load_from_ns,1.07344e+06
 violin_rc_eco_a,bench_load_to_ns,1.19573e+06
 violin_rc_eco_a,bench_record_rate_kblocks,973
 violin_rc_eco_a,bench_update_cycles,1680
-violin_rc_eco_a,cell_area_um2,888165
+violin_rc_eco_a,cell_area_um2,897018
 violin_rc_eco_a,core_area_um2,2.13277e+06
 violin_rc_eco_a,die_area_um2,2.19843e+06
 violin_rc_eco_a,excepted_endpoints,13360
 violin_rc_eco_a,exceptions,10
-violin_rc_eco_a,hold_slack_ns,0.023899
+violin_rc_eco_a,hold_slack_ns,0.002043
 violin_rc_eco_a,max_delays_ns,7.5
 violin_rc_eco_a,period_ns,7.5
-violin_rc_eco_a,power_mw,86.7502
-violin_rc_eco_a,setup_slack_ns,-3.0988
-violin_rc_eco_a,synth_cells,54824
+violin_rc_eco_a,power_mw,86.3602
+violin_rc_eco_a,setup_slack_ns,-0.251819
+violin_rc_eco_a,synth_cells,54011
 violin_rc_eco_a,timed_endpoints,40241
-violin_rc_eco_a,wire_length_um,4.04285e+06
+violin_rc_eco_a,wire_length_um,4.12997e+06
 violin_rc_eco_b,bench_idle_from_ns,18635
 violin_rc_eco_b,bench_idle_to_ns,142194
 violin_rc_eco_b,bench_load_from_ns,1.07344e+06
 violin_rc_eco_b,bench_load_to_ns,1.19573e+06
 violin_rc_eco_b,bench_record_rate_kblocks,973
 violin_rc_eco_b,bench_update_cycles,1680
-violin_rc_eco_b,cell_area_um2,889522
+violin_rc_eco_b,cell_area_um2,899226
 violin_rc_eco_b,core_area_um2,2.13277e+06
 violin_rc_eco_b,die_area_um2,2.19843e+06
 violin_rc_eco_b,excepted_endpoints,13378
 violin_rc_eco_b,exceptions,10
-violin_rc_eco_b,hold_slack_ns,0.023756
+violin_rc_eco_b,hold_slack_ns,0.001308
 violin_rc_eco_b,max_delays_ns,7.5
 violin_rc_eco_b,period_ns,7.5
-violin_rc_eco_b,power_mw,86.8544
-violin_rc_eco_b,setup_slack_ns,-9.50484
-violin_rc_eco_b,synth_cells,54339
+violin_rc_eco_b,power_mw,86.4878
+violin_rc_eco_b,setup_slack_ns,-7.08997
+violin_rc_eco_b,synth_cells,54573
 violin_rc_eco_b,timed_endpoints,40295
-violin_rc_eco_b,wire_length_um,4.1328e+06
+violin_rc_eco_b,wire_length_um,4.20792e+06

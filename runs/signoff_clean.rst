@@ -369,3 +369,17 @@ Its base sign-off ended **SIGNOFF PASS** for ``violin_rc`` with 29 checks passed
 IR drop is 0.0695% (0.834 mV), power 86.19 mW, die 2,198,429 um2, 0 router and 0 DRC violations. The project's scripts in the same run: the reset check (2,475 samples), the floorplan check and the scan shift of all eight chains pass. The clock report fails at the slow corner: ``clk_core`` arrivals spread 0.668 ns from the 1st to the 99th percentile (insertion 2.414 ns) against 0.346 ns, and 0.279 ns at the fast corner (insertion 1.064 ns); ``clk_reg`` spreads 0.207 ns and 0.081 ns against 1.894 ns. The spine's rows are 79.3% full, the median 40 um bin 79.8%, the largest 92.9% at its foot, 7 of 203 bins at 90% or more, and the core 76.1%.
 
 The same ``make signoff`` then laid out eco_a and eco_b on this base, built the views of all three revisions and signed off both revisions (Violin-RC engineering changes, section Closing base). eco_a's sign-off ran beside the make on the same checkout, and the make's own eco_a sign-off was stopped so that eco_b's could start. eco_a ended SIGNOFF FAIL with 28 checks passed: slack (-1.1594 ns) and clocks (152.72 ps) open, and record failed against its earlier layout's figures. eco_b ended SIGNOFF FAIL with 27 checks passed: slack (-7.9594 ns), electrical and clocks open, and record failed. Both revisions' idle power passes (0.1221 and 0.1231), their scan shift passes, and their clock reports fail at the slow corner (0.673 and 0.676 ns). The make took 318 minutes and ended with status 2, because the base's clock report and the revisions' parts failed.
+
+Seventh rebuild: release run
+----------------------------
+
+The machine was replaced again, and the release run is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a clone with ``build/`` linked to an empty folder (run signoff_clean_5d0e0ea). ``make finish`` first rebuilt the base from empty at 43e3794. Every stage repeated the closing rebuild of 11eb5b1 to the last digit (route_repair -0.329 ns, TNS -2.415 ns; route_split +0.046 ns, hold -0.003 ns in the flow's own timing). The first ``make signoff`` started at 2e77c39 and signed off the base. Its eco_a was laid out, and eco_b's sizing step then stopped on DPL-0036: a resized buffer without room went back to its former size eight times. 5d0e0ea sends such a cell back to its former place as well. ``make signoff`` ran again at 5d0e0ea in the same folder. It signed off the base again with the same figures. eco_a's buffer and sizing steps ran again, since ``eco/reroute.tcl`` is one of their inputs, and wrote the same databases, so the steps after them did not run. eco_b was then laid out. The clone was fast-forwarded to 1f524c0 before the revisions' sign-off runs began; that commit holds the revisions' frozen exceptions from their cell counts and their open items. The two sign-off runs went side by side at ``-j 6`` each. eco_a's idle power and clock report stopped in the make: its checks ran in a make of their own beside the sign-off make, both evaluated the same stamps, and one removed the other's new stamp file. They were run again alone with ``make eco_a_checks`` on the same folder, and 7533b41 runs the checks in the sign-off's own make. Release 1.0 is the tag ``v1.0`` on 1f524c0.
+
+::
+
+   revision  verdict                   func setup slow / typ / fast       shift slow       hold fast   cells (limit 300)
+   base      SIGNOFF PASS, 29 passed   +0.0457 / +1.519 / +2.126 ns       +0.801 ns        +0.0014 ns  -
+   eco_a     SIGNOFF FAIL, 28 passed   -0.2518 / +1.518 / +2.125 ns       +0.786 ns        +0.0020 ns  253 (238 added, 15 moved)
+   eco_b     SIGNOFF OPEN, 26 passed   -7.090  / -0.898 / +2.124 ns       -0.406 ns        +0.0013 ns  209 (161 added, 48 moved)
+
+eco_a failed on electrical, with no row listed at the time: lane 1's slope SRAM ``A_DIN[1]`` reads 0.856 ns of slew against 0.595 at the slow corner, and the hull engine's ``length[30]`` drives 311.2 fF against 300. Its slack miss is open under its row. eco_b's slack, electrical, routing and LVS are open under their rows: its router left 5 shorts of one buffer net with the Metal5 supply stripes. IR drop is 0.0695% on the base and 0.0703% on both revisions, and power 86.19, 86.36 and 86.49 mW. Idle power is 0.1228, 0.1227 and 0.1243 of full load. Scan shift passes on all three. The clock report fails at the slow corner on all three (0.668, 0.673 and 0.677 ns against 0.346). The views of all three revisions were built. The second ``make signoff`` took 96 minutes and ended with status 2.

@@ -4,25 +4,45 @@ Violin-RC is the rate controller and codestream builder of an HTJ2K (JPEG 2000 P
 
 ![finished layout](doc/images/layout.png)
 
-The pictures in doc/images (layout, floorplan, placement, and the congestion after placement and after global routing) are those of the finished database of run route_split_7beb6cb, made with the commands of `make doc_images`. That database equals the closing run's byte for byte (same DEF).
+The pictures in doc/images (layout, floorplan, placement, and the congestion after placement and after global routing) are those of the finished base database of run route_split_7beb6cb, made with the commands of `make doc_images`. That database equals the closing run's of 11eb5b1 byte for byte (same DEF), and the release run's base repeats its timing figures to the last digit; the release run's DEF was not compared with it, and no picture of eco_a or eco_b is committed.
 
-The base design is signed off. `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout (run signoff_clean_11eb5b1; run record Clean rebuild and sign-off, section Sixth rebuild) gave **SIGNOFF PASS** for `violin_rc` in func and shift, with 29 checks passed and lock, DRC, LVS, routing, antenna, electrical, clocks, slack, IR, power, equiv, gatesim, bench, mutants and coverage among them. runs/signoff.csv holds its figures. The project's reset check, floorplan check, scan shift and idle power measurement pass. The clock report fails at the slow corner: `clk_core` arrivals spread 0.668 ns against the 0.346 ns target of the physical design note (pending row clock_spread). The fast corner meets it with 0.279 ns. The make target therefore ends with an error, and so do the revisions' parts (section ECO revisions).
 
-The run started in a clone of 7beb6cb with `build/` linked to an empty folder. The clone was fast-forwarded to 5a8e89e before the split-net stage began, and to 11eb5b1 before the base's sign-off and the revisions began. Every stage up to the second routed ECO round has the same inputs at all three commits. Those stages repeated the earlier clean rebuilds to the last digit at eight threads. The split-net stage puts every register within 0.05 ns of setup behind clock buffers of its own (7beb6cb), since each of its reroutes moves endpoints that met by picoseconds. Hold is thin: +0.0014 ns at the fast corner, on the intake's input registers `port_data`, which lose their margin in the stage's last reroutes.
+## Release 1.0
+
+Release 1.0 is the git tag `v1.0` on commit 1f524c0, and its revision of record is eco_b: the base with ECO A (KEEP_SHORT) and ECO B (the over-budget count at 0x34). The figures of this README come from one `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a clone with `build/` linked to an empty folder (run signoff_clean_5d0e0ea; run record Clean rebuild and sign-off, section Seventh rebuild), unless a row names another run. runs/signoff.csv holds the figures that its `--record` wrote for all three revisions.
+
+| revision | content | sign-off verdict | cells added or moved by the ECO (limit 300) |
+|---|---|---|---|
+| base | the frozen design | **SIGNOFF PASS**, 29 checks passed | none |
+| eco_a | base and ECO A | SIGNOFF FAIL: 28 passed; slack open under its row; electrical failed, with no row listed at the time of the run (row added since) | 253: 238 added (176 from the patch with 3 flops, 18 repair buffers, 38 buffers on long nets, 6 antenna diodes), 15 moved; 19 removed, 2 resized in place |
+| eco_b | eco_a and ECO B | SIGNOFF OPEN: 26 passed; slack, electrical, routing and LVS open under their rows | 209: 161 added (73 from the patch with 9 flops, 15 repair buffers, 67 buffers on long nets, 6 antenna diodes), 48 moved; 26 removed, 22 resized in place |
+
+The base is signed off, and so is nothing else: eco_a misses func setup by 0.252 ns at the slow corner on the hull engine's new test into the store SRAM, and two pins over their slew and capacitance limits; eco_b misses func setup by 7.09 ns and shift recovery by 0.406 ns on the register file's read decode at the foot of the spine, 40 pins over the slew limit there, and its router left 5 shorts of one buffer net with the Metal5 supply stripes, which LVS sees. Each open item stands in signoff/pending with its figures and cause. The project's own checks pass on all three revisions (reset check on the base, floorplan check, scan shift on eight chains, idle power), apart from the clock report, which fails at the slow corner on every revision: `clk_core` arrivals spread 0.668 ns on the base against the 0.346 ns target of the physical design note (pending row clock_spread), and the fast corner meets it. The make target therefore ends with an error.
 
 ## Targets
 
-Figures come from the closing clean rebuild (commit 11eb5b1): sign-off run signoff_clean_11eb5b1 and the project's scripts in the same `make signoff`, unless the run column names another.
+| target | limit | base | eco_a | eco_b | measured by |
+|---|---|---|---|---|---|
+| core clock, setup | 133 MHz (7.5 ns), slow corner, 0.23 ns uncertainty, 5% OCV | func +0.0457 ns slow (TNS 0), +1.519 ns typical, +2.126 ns fast; shift +0.801 / +3.238 / +4.560 ns: met | func -0.2518 ns slow (15 endpoints, TNS -0.984 ns), +1.518 ns typical, +2.125 ns fast; shift +0.786 / +3.224 / +4.551 ns: open | func -7.090 ns slow (52 endpoints, TNS -181.4 ns), -0.898 ns typical, +2.124 ns fast; shift -0.406 ns slow (recovery from `rst_core_n`, 470 endpoints), +2.479 / +4.078 ns: open | sign-off slack |
+| hold | 0.05 ns uncertainty, every corner | +0.0014 ns fast (the intake's `port_data` input registers), +0.0485 ns typical, +0.0933 ns slow, both modes: met, thin at the fast corner | +0.0020 / +0.0471 / +0.0912 ns (fast, typical, slow): met | +0.0013 / +0.0465 / +0.0902 ns: met | sign-off slack |
+| recovery | as setup | met in both modes through the reset tree of flow/reset_tree.tcl | met | func met; shift misses (in the setup row) | sign-off slack |
+| clock pin slew, port skew | 150 ps at the typical corner; port registers within 300 ps of the mean arrival | met | met (the new `control_keep_short` at 60 ps of clock slew at the slow corner) | met | sign-off clocks |
+| electrical | Liberty slew and capacitance, fanout 8 | every pin within its limits: met | lane 1 slope SRAM `A_DIN[1]` 0.856 ns of slew against 0.595 at the slow corner (all corners over), hull engine `length[30]` 311.2 fF against 300: open | 40 pins over the slew limit (worst 4.03 ns against 2.51) and 12 over capacitance (worst 589.5 fF) at the slow corner: open | sign-off electrical |
+| routing, antenna | no marker, no antenna violation | 0 router markers, 0 antenna nets: met | 0, 0: met | 5 shorts of `eco_b_long_50_net23016` with VDD and VSS on Metal5; 0 antenna nets: open | sign-off routing, antenna |
+| DRC, LVS | clean, no waiver | DRC pass (SRAMs as the kit's black boxes, density not checked), LVS clean: met | DRC pass, LVS clean: met | DRC pass; LVS open on the same shorts | sign-off drc, lvs |
+| equivalence | routed netlist equal to the RTL | met | met, against the patched RTL | met, against the patched RTL | sign-off equiv |
+| frozen macros, pins, grid, clock tree, placement | as the base, with the listed exceptions | (the base) | met | met | sign-off frozen |
+| static IR drop | 2.5% per rail | 0.0695% (0.834 mV): met | 0.0703% (0.843 mV): met | 0.0703% (0.843 mV): met | sign-off ir |
+| power at the workload | reported | 86.19 mW, of which SRAMs 30.79 mW | 86.36 mW | 86.49 mW | sign-off power |
+| idle power | at most 15% of full load | 0.1228 (6.699 mW idle, 54.544 mW at load in standard cells, typical corner): met | 0.1227 (6.715 / 54.713 mW): met | 0.1243 (6.815 / 54.839 mW): met | `scripts/idle_power.sh` |
+| scan | every chain shifts | eight chains (886 or 887 flops, 309 on `clk_reg`) pass on the final netlist | eight chains pass, three flops more | eight chains pass, nine flops more | `scripts/scan_shift.sh` |
+| clock spread | 0.346 ns, 1st to 99th percentile of `clk_core` arrivals (physical design note) | 0.668 ns slow (insertion 2.414 ns), 0.279 ns fast (1.064 ns): open at the slow corner | 0.673 ns slow, 0.281 ns fast: open at the slow corner | 0.677 ns slow, 0.282 ns fast: open at the slow corner | `scripts/clock_report.tcl` |
+| bench | every run of the revision passes | 12 runs pass on the RTL and on the routed netlist | 12 runs (4 of ECO A) pass on the RTL and the routed netlist; the other base runs under [[extra_bench]] | 12 runs (6 of the ECOs) pass on the RTL and the routed netlist | sign-off bench, gatesim |
+
+Targets that the revisions take from the base unchanged, since macros, pins, grid and clock tree stay frozen:
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup | 133 MHz (7.5 ns), slow corner, 0.23 ns uncertainty, 5% OCV | func +0.0457 ns at the slow corner (TNS 0), +1.519 ns typical, +2.126 ns fast; shift +0.801 ns slow, +3.238 ns typical, +4.560 ns fast | sign-off slack | met |
-| recovery | same | met in both modes through the reset tree of flow/reset_tree.tcl | sign-off slack | met |
-| hold | 0.05 ns uncertainty, every corner | met in both modes: +0.0014 ns fast (the intake's `port_data` input registers), +0.0485 ns typical, +0.0933 ns slow | sign-off slack | met, thin at the fast corner |
-| clock pin slew | 150 ps at the typical corner | met | sign-off clocks | met |
-| port skew | registers on port paths within 300 ps of the mean arrival | met | sign-off clocks | met |
-| clock spread | 0.346 ns, 1st to 99th percentile of `clk_core` arrivals (physical design note) | 0.668 ns slow, 0.279 ns fast; insertion 2.414 ns slow, 1.064 ns fast; `clk_reg` 0.207 / 0.081 ns against 1.89; one root a gate gave 1.144 / 0.588 ns at route from the same placement (route_607165f) | `scripts/clock_report.tcl` | open at the slow corner |
-| electrical | Liberty slew and capacitance, fanout 8 | every pin within its limits in both modes | sign-off electrical | met |
 | register port and scan shift | 25 MHz, asynchronous to the core clock | constrained and excepted as specified | sign-off sdc, constrained, exceptions | met |
 | port budgets | records 2.8 ns, segments 4.1 in / 3.8 out, codestream 3.0, register port 18 | in the SDC from the mean clock arrival | sign-off sdc | met |
 | update cycles | 1,800 at most | 1,680 (THRESHOLDS 6) | bench `workload` | met |
@@ -31,14 +51,8 @@ Figures come from the closing clean rebuild (commit 11eb5b1): sign-off run signo
 | macros | 794,900 um2 of SRAM | nine SRAMs, 794,932 um2 | sign-off macros | met |
 | utilization, shape | 46% at start, about 3:2 | 46.0%, aspect 1.605; core 1,849.92 x 1,152.90 um, die 1,870.08 x 1,175.58 um (2.198 mm2) | floorplan | met |
 | edges and layers | records west, segments north, codestream east, register port and scan south; signals Metal2 to Metal5, grid on Metal5 and TopMetal1 | all 330 pins on their edges and layers; nothing on TopMetal2; scan ports through their buffers | `make check_floorplan`, sign-off routing | met |
-| routing | no marker, no antenna violation | 0 router markers, 0 antenna nets | sign-off routing, antenna | met |
-| static IR drop | 2.5% per rail | 0.0695% (0.834 mV) at the workload's power, fed over the block's TopMetal1 straps | sign-off ir | met |
 | spine utilization | reported, in 40 um bins | 79.3% over the spine's rows, median bin 79.8%, largest 92.9% (foot of the spine), 7 of 203 bins at 90% or more; core 76.1%, fill left out | `scripts/spine_utilization.tcl` | reported |
-| idle power | at most 15% of full load | 0.1228 (6.699 mW idle, 54.544 mW at load in standard cells, typical corner, extracted) | `scripts/idle_power.sh` | met |
-| scan | every chain shifts | eight chains (886 or 887 flops, 309 on clk_reg) pass on the final netlist | `scripts/scan_shift.sh` | met |
-| reset | no control output unknown after reset | 2,475 samples over 400 core cycles | `scripts/xcheck_reset.sh` | met |
-| DRC, LVS | clean, no waiver | DRC pass (SRAMs as the kit's black boxes, density not checked); LVS clean (SRAMs as the kit's black boxes) | sign-off drc, lvs | met |
-| power at the workload | reported | sign-off's figure 86.19 mW, of which SRAMs 30.79 mW; 54.544 mW in standard cells and 30.558 mW in SRAMs from the idle power measurement (typical corner) | sign-off power, `scripts/idle_power.sh` | reported |
+| reset | no control output unknown after reset | 2,475 samples over 400 core cycles (base) | `scripts/xcheck_reset.sh` | met |
 
 The size is 41,517 logic cells rather than the planned 31,000, because THRESHOLDS 6 is the smallest value that meets the update limits in this architecture. The bench measured 1,680 cycles at 6 and 1,688 at 7, both with six passes. At 4 and 5 a search takes seven passes and at 3 eight, and each pass beyond six adds at least 249 cycles to the measured 1,680, which puts the update over its limit (1,800 cycles, or 2,150 at 3). No update was measured at 3 to 5, which needs a `workload` run on the RTL built at those values (Violin-RC specification, section Size).
 
@@ -46,27 +60,11 @@ RTL freeze is declared at commit 2aff5b9. Since then the RTL has changed twice, 
 
 ## ECO revisions
 
-eco_a adds ECO A (KEEP_SHORT) to the base, and eco_b adds ECO B (the over-budget count at 0x34) to eco_a. Both are scripted changes on the routed database (eco/eco.mk; Violin-RC engineering changes, section Layout). Since 176feca a buffer stage between the patch and the sizing buffers the patch's long nets that it finds on the extraction. Neither revision is signed off, and release 1.0 is not tagged.
+eco_a adds ECO A (KEEP_SHORT) to the base, and eco_b adds ECO B (the over-budget count at 0x34) to eco_a. Each is a unified diff in eco/ applied to a copy of the frozen RTL and testbench, and a scripted change on the routed database of the revision before it (eco/eco.mk; Violin-RC engineering changes, section Layout): the patched synthesis netlist's changed cones placed into the database with every choice that reuses base logic proved by z3, new flops on existing clock leaves and in existing scan chains, buffers on the patch's long nets, sizing on extracted parasitics, incremental routing, antenna repair, fill and GDS. `eco/count_cells.tcl` counts the cells added, removed, moved and resized against the database the revision was made from.
 
-The closing `make signoff` (run signoff_clean_11eb5b1) laid out both revisions on the signed-off base and built the views of all three. The figures below come from its layouts. eco_a's sign-off was run beside the make on the same checkout and files (`-j 4`), and the make's own eco_a sign-off was stopped so that eco_b's could start. Without `--record`, each revision's record check compares with the figures of its earlier layouts.
+The release run ran `make signoff` twice in the same build folder. At 2e77c39 it rebuilt the base from an empty folder to GDS (every stage repeated the closing rebuild of 11eb5b1 to the last digit), signed the base off and laid out eco_a, and eco_b's sizing step then stopped on a legalization failure. 5d0e0ea fixed that step, and `make signoff` ran again at 5d0e0ea: the stages whose inputs were unchanged by content did not run, eco_a's buffer and sizing steps ran again and wrote the same databases, and eco_b was laid out. The clone was fast-forwarded to 1f524c0, which holds the revisions' frozen exceptions and open items, before the revisions' sign-off runs began; no input of a layout step differs between 5d0e0ea and 1f524c0. eco_a's project checks stopped in that run, because two makes evaluated the same stamps at once (fixed in 7533b41), and were run again alone with `make eco_a_checks` on the same folder.
 
-| target | eco_a | eco_b |
-|---|---|---|
-| cells added or moved, at most 300 | 415 (409 added: 346 from the patch with 3 flops, 13 repair buffers, 11 buffers on long nets, 39 antenna diodes; 6 moved): over | 276 (189 added: 77 from the patch with 9 flops, 12 repair buffers, 76 buffers on long nets, 24 antenna diodes; 87 moved): within |
-| equivalence with the patched RTL, frozen macros, pins, grid and tree | pass | pass |
-| func setup, slow corner | -1.1594 ns, 24 endpoints, TNS -7.041 ns (lane 1 `read_slopes[33]` to `selected_length[82]`) | -7.9594 ns, 77 endpoints, TNS -241.6 ns (`op_address[0]` to `core_read_data[27]`); typical -1.2408 ns |
-| shift setup, slow corner | +0.7672 ns | +0.5248 ns |
-| hold, fast corner | +0.0017 ns | +0.0004 ns |
-| electrical | met | open: slew over the limit on 22 pins and capacitance on 8 at the slow corner (worst 10.13 ns, 550.4 fF), at the foot of the spine |
-| clocks | open: the new flop `control_keep_short` at 152.72 ps of clock slew against 150 at typical | open: `control_keep_short`, kept from eco_a, at 154.81 ps |
-| router markers, antenna nets, DRC, LVS | 0, 0, pass, clean | 0, 0, pass, clean |
-| scan shift, eight chains | pass | pass |
-| IR drop, power | 0.0701% (0.841 mV), 86.67 mW | 0.0701% (0.841 mV), 86.77 mW |
-| idle power, at most 15% of full load | 0.1221: met | 0.1231: met |
-| clock spread, 0.346 ns at the slow corner (project target) | 0.673 ns: open | 0.676 ns: open |
-| sign-off verdict | SIGNOFF FAIL: 28 passed; slack and clocks open under their rows; record failed against the figures of the earlier layout | SIGNOFF FAIL: 27 passed; slack, clocks and electrical open under their rows; record failed against the figures of the earlier layout |
-
-eco_a misses setup on the base's most critical lane, where four new gates of the select row follow a base chain of rebuffer cells, and its count is over because the patch copies logic of each lane's select rows. eco_b's misses come from the 87 base cells moved aside for its flops at the crowded foot of the spine, whose rerouted nets take detours. The views of both are built by `make eco_views` (section Hand-off views).
+eco_a misses setup on the hull engine's test of points 2 and 3 against L0, where a buffer of the long-net stage found no room beside its driver and went down to a `buf_2`. eco_b's misses are on the register file's read decode at the foot of the spine, whose nets took the patch's new loads, in rows too full for the buffers and larger sizes; the patch moved no base cell this time. The figures, causes and earlier attempts are in signoff/pending and in Violin-RC engineering changes, section Release run.
 
 ## Hand-off views
 
@@ -81,7 +79,7 @@ eco_a misses setup on the base's most critical lane, where four new gates of the
 | SPEF per corner | `views/violin_rc_{slow,typ,fast}.spef` |
 | SDC per mode, and the functional SDC without `set_driving_cell` that the models are written from | `views/violin_rc_{func,shift}.sdc`, `views/violin_rc_model.sdc` |
 
-The closing `make signoff` built them for the base, eco_a and eco_b. The integration notes (doc/integration.rst) give the pins, the timing views, power, reset and test modes, and what the chip must provide.
+The release run built them for the base, eco_a and eco_b. The integration notes (doc/integration.rst) give the pins, the timing views, power, reset and test modes, and what the chip must provide.
 
 ## Layout of the repository
 
@@ -120,7 +118,7 @@ Other targets:
 | `make synth`, `scan`, `floorplan`, `global_place`, `place`, `cts`, `global_route`, `route`, `route_repair`, `route_eco` (both rounds of the routed ECO), `route_split` (split nets, delay cells and buffers before far loads), `finish` | the flow up to that stage; a stage runs again only when the content of its inputs changes |
 | `make images`, `doc_images` | pictures of the floorplan, placement, congestion and finished layout, and their reduced copies in doc/images |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC for hand-off, for the base, eco_a and eco_b (`base_views`, `eco_views`) |
-| `make signoff` | everything from a clean checkout to GDS, then the full sign-off and the project's own checks, first for the base and then for eco_a and eco_b |
+| `make signoff` | everything from a clean checkout to GDS, then the full sign-off and the project's own checks of the base, beside the layouts, views, sign-off runs and checks of eco_a and eco_b |
 | `make model` | regenerates the test cases from the reference model |
 | `make eco_layout`, `eco_signoff`, `eco_checks` | ECO A and ECO B on the routed base database (eco/eco.mk; Violin-RC engineering changes, section Layout), their sign-off runs, and idle power and the clock report on each |
 
