@@ -274,7 +274,7 @@ The stream to GDS fails if it loses any via of the DEF, or finds a cell without 
 
 Each Liberty model is written in a session of its own, because with several corners loaded the model of one corner takes clock-to-output times from another. The models describe mode func. The model SDC leaves out ``set_driving_cell``, whose cell delay would otherwise be counted into every arc, so the chip times its own drivers into the model's inputs. Timing in shift mode at the chip level uses the netlist, the SPEF and the shift SDC.
 
-The kit's extraction rules hold the nominal model only. We extract once and scale the capacitance of the slow and fast files by the spread of the kit's extraction corners about nominal. Resistance stays nominal in all three files. The routed repair's functional setup figure (-2.497 ns) equals the sign-off command's own, so this extraction and scaling agree with the command's (run record First full sign-off run).
+The kit's extraction rules hold the nominal model only. The flow extracts once and scales the capacitance of the slow and fast files by the spread of the kit's extraction corners about nominal. Resistance stays nominal in all three files. The routed repair's functional setup figure (-2.497 ns) equals the sign-off command's own, so this extraction and scaling agree with the command's (run record First full sign-off run).
 
 The SDC files are written after the clock tree, so their clocks are propagated and every port delay refers to the register nearest the mean arrival (section Port budgets). That register changes with each layout, so an SDC belongs to the database that it was written from.
 

@@ -1,7 +1,7 @@
 Clean rebuild and sign-off
 ==========================
 
-Every earlier sign-off figure came from a build folder that had grown stage by stage over several commits. To show that make rebuilds the block from committed files alone, we cloned commit 162730a into an empty folder, pointed ``build/`` at an empty scratch folder and ran ``make signoff THREADS=8`` (run signoff_clean_162730a). At that commit the target covers the base only: the flow from synthesis to GDS, the views, the sign-off command on every check, and then the four-state reset check, the floorplan check, the clock report, the scan shift simulation and the idle power measurement.
+Every earlier sign-off figure came from a build folder that had grown stage by stage over several commits. To show that make rebuilds the block from committed files alone, commit 162730a was cloned into an empty folder with ``build/`` pointing at an empty scratch folder, and the run was ``make signoff THREADS=8`` (run signoff_clean_162730a). At that commit the target covers the base only: the flow from synthesis to GDS, the views, the sign-off command on every check, and then the four-state reset check, the floorplan check, the clock report, the scan shift simulation and the idle power measurement.
 
 Run
 ---
