@@ -105,7 +105,7 @@ diff -ruN base/rtl/intake.sv eco_a/rtl/intake.sv
  
    // COMMITTER
    input  logic        hold,
-@@ -278,6 +279,7 @@
+@@ -279,6 +280,7 @@
      .record_slot              (record_slot),
      .record_misframed         (record_misframed),
      .record_stream_first      (record_stream_first),

@@ -78,11 +78,23 @@ diff -ruN eco_a/rtl/search_controller.sv eco_b/rtl/search_controller.sv
    output logic [15:0]               last_threshold,
    output logic [26:0]               balance,
    output logic [11:0]               update_cycles_max,
-@@ -629,6 +630,8 @@
-     end
-   end
+@@ -622,6 +623,20 @@
  
-+  assign budget_miss = threshold_load & over_budget;
+   assign last_threshold = commit_base[15:0] + 16'd1;
+ 
++  // BUDGET MISS
++  // One pulse per search, in the cycle after the last pass's select strobe, when OVER_BUDGET holds its result.
++  logic search_done;
++
++  always_ff @(posedge datapath_clk or negedge rst_n) begin
++    if (!rst_n) begin
++      search_done <= 1'b0;
++    end else begin
++      search_done <= select_strobe && frame == 3'(PASSES);
++    end
++  end
++
++  assign budget_miss = search_done & over_budget;
 +
    // BALANCE
    // Adds and subtracts take two cycles, a sum and then its clamp, and never overlap.

@@ -215,7 +215,8 @@ module intake (
   end
 
   // READY
-  // Under hold, ready opens for single beats and only to finish a record already started.
+  // Under hold, ready opens for single beats and only to finish a record already started. This holds with ENABLE
+  // clear too, so a flush completes a record that ENABLE 0 paused.
   logic record_full_next;
   logic skid_valid_next;
   logic ready_next;
@@ -224,12 +225,12 @@ module intake (
   assign skid_valid_next  = source_valid & blocked;
 
   always_comb begin
-    if (!cfg_enable || record_full_next || skid_valid_next) begin
+    if (record_full_next || skid_valid_next) begin
       ready_next = 1'b0;
     end else if (hold) begin
       ready_next = (beat_count_next != 2'd0) & ~rec_ready;
     end else begin
-      ready_next = 1'b1;
+      ready_next = cfg_enable;
     end
   end
 

@@ -608,26 +608,19 @@ module search_controller #(
   end
 
   // SEARCH RESULT
-  // Every change falls inside a frame, where the datapath clock runs
-  logic threshold_load;
-
+  // Every change falls inside a frame, where the datapath clock runs. OVER_BUDGET and THRESHOLD both come from the
+  // registers loaded at the last pass's select strobe, so a status read always takes the two fields of one search.
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
-      over_budget    <= 1'b0;
-      commit_base    <= -18'sd1;
-      threshold_load <= 1'b0;
-      last_threshold <= '0;
-    end else begin
-      if (select_strobe && frame == 3'(PASSES)) begin
-        over_budget <= selected == 18'sd65535;
-        commit_base <= commit_value;
-      end
-      threshold_load <= select_strobe && frame == 3'(PASSES);
-      if (threshold_load) begin
-        last_threshold <= commit_base[15:0] + 16'd1;
-      end
+      over_budget <= 1'b0;
+      commit_base <= -18'sd1;
+    end else if (select_strobe && frame == 3'(PASSES)) begin
+      over_budget <= selected == 18'sd65535;
+      commit_base <= commit_value;
     end
   end
+
+  assign last_threshold = commit_base[15:0] + 16'd1;
 
   // BALANCE
   // Adds and subtracts take two cycles, a sum and then its clamp, and never overlap.
