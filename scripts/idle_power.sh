@@ -5,7 +5,8 @@ cd "$(dirname "$0")/.."
 flow_build=${FLOW_BUILD:-build/flow}
 out=${POWER_DIR:-build/gls/power}
 threads=${THREADS:-4}
-corner=${POWER_CORNER:-typ}
+# The target is set at the slow corner (1.08 V, 125 C)
+corner=${POWER_CORNER:-slow}
 limit=0.15
 min_annotated=${POWER_MIN_ANNOTATED:-0.95}
 time_limit=${POWER_TIMEOUT:-3600}
