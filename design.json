@@ -70,15 +70,15 @@
       "+test=workload",
       "+test=idle",
       "+test=backpressure",
-      "+test=latency",
       "+test=core_reset",
       "+test=reg_reset",
       "+test=misframe",
       "+test=budget_edge",
       "+test=budget_zero",
-      "+test=precincts",
       "+test=short_flush",
-      "+test=budget_probes"
+      "+test=budget_probes",
+      "+test=status_pairs",
+      "+test=flush_paused"
     ]
   },
   "spec": "doc/spec.rst",

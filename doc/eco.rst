@@ -205,8 +205,11 @@ The cases are written by ``model/eco_cases.py``, which runs the model at every T
    * - eco_b_budget_edge
      - eco_b
      - the budget_edge stream with the eco_b value at 0x34 (0x201, two windows over budget). The bench runs budget_edge from this folder on eco_b.
+   * - eco_b_status_pairs
+     - eco_b
+     - the status_pairs stream with the eco_b value at 0x34 (0x6E01, 110 searches over budget). The bench runs status_pairs from this folder on eco_b.
 
-The base cases are unchanged, and ``python3 model/cases.py`` rewrites them byte for byte. The generator also runs every base case at each revision and stops if anything other than 0x34 differs from the base. Only budget_edge differs, and only on eco_b.
+The base cases are unchanged, and ``python3 model/cases.py`` rewrites them byte for byte. The generator also runs every base case at each revision and stops if anything other than 0x34 differs from the base. Only budget_edge and status_pairs differ, and only on eco_b, in the value at 0x34.
 
 The model's selftest checks the ECO A rule on hand-made and random blocks, among them short blocks whose hull starts below L0, against a brute-force L(t) and the search at THRESHOLDS 6, 7 and 14. With point 0 kept only where no point is kept, the selftest reports L(t) rising and a wrong search result at all three THRESHOLDS.
 
@@ -478,7 +481,7 @@ Cell count
 Sign-off configurations
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff/violin_rc_eco_a.toml`` and ``signoff/violin_rc_eco_b.toml`` include the same locked limits and carry the modes, ports, macros, crossings and allows of the base configuration. Their files are the revision's patched synthesis netlist, finished database and GDS. The bench is the revision's own. Make writes ``build/eco/REVISION/design.json`` with the patched sources and a case folder in which a case that the revision changes stands under the base run's name. A bench may have twelve runs, so the design file holds the revision's new runs and the base runs nearest the change (eco_a: workload, idle, core_reset, reg_reset, budget_edge, budget_zero, budget_probes, short_flush; eco_b: workload, idle, core_reset, reg_reset, budget_edge, budget_zero). The other base runs stand under ``[[extra_bench]]``, which sign-off uses for coverage and mutants only, and ``eco/bench.sh`` runs them all. ``hold_keep_short`` is listed with the other holding registers as a qualified crossing to ``cfg_keep_short``.
+``signoff/violin_rc_eco_a.toml`` and ``signoff/violin_rc_eco_b.toml`` include the same locked limits and carry the modes, ports, macros, crossings and allows of the base configuration. Their files are the revision's patched synthesis netlist, finished database and GDS. The bench is the revision's own. Make writes ``build/eco/REVISION/design.json`` with the patched sources and a case folder in which a case that the revision changes stands under the base run's name. A bench may have twelve runs, so the design file holds the revision's new runs and the base runs nearest the change (eco_a: workload, idle, core_reset, reg_reset, budget_edge, budget_zero, budget_probes, short_flush; eco_b: workload, idle, core_reset, reg_reset, budget_edge, status_pairs). The other base runs, with those under the base's own ``[[extra_bench]]``, stand under ``[[extra_bench]]``, which sign-off uses for coverage and mutants only, and ``eco/bench.sh`` runs them all. ``hold_keep_short`` is listed with the other holding registers as a qualified crossing to ``cfg_keep_short``.
 
 The ``[frozen]`` table keeps pins, pin order, outline, clock tree and placement, and the wires on TopMetal1 and TopVia1, which carry only the power grid. Metal5 carries signal wires as well as grid stripes, so it cannot be held this way. eco_a is compared with the base's routed database before fill, which the variable ``base`` names (``build/flow/route_eco_2`` unless ``-D base=`` or make's ``ECO_BASE_ROUTED`` says otherwise), and eco_b with eco_a's. The exceptions are listed by name with their reason: the new flops, which join existing clock leaves, the base cells that the patch removed, and the base cells moved aside for a new flop or beside new antenna diodes. The removed and moved cells depend on the base database, so the lists hold for the runs below and must be written again from ``cells.txt`` after the base changes.
 

@@ -127,6 +127,7 @@ Resets
 ``rst_core_n`` and ``rst_reg_n`` are active low. Each goes through a two-flop reset synchronizer on its own clock (``u_core_reset_sync`` on ``clk_core`` and ``u_reg_reset_sync`` on ``clk_reg``), which asserts the reset at once and releases it on the second clock edge after the pin rises. In functional mode the chip can therefore drive either pin at any time with no relation to a clock, and either can be applied alone. The clock must run for a release to take effect.
 
 - ``clk_core`` must keep running through a register reset, because the register file relies on it to finish a load that is in flight.
+- ``clk_core`` may stop while ``rst_core_n`` is low, because the core's registers are reset asynchronously.
 - The core reset seen from ``clk_reg`` passes a further two-stage synchronizer (``sync_bit``), like the handshake bits of the register channel.
 - The SDC gives both pins an input delay of 0 ns at the mean clock arrival of their own domain, bounds their delay from the pin to every register to 7.5 ns, and removes the hold check from them.
 
@@ -136,7 +137,7 @@ Segment buffer
 --------------
 
 - Returns must come back in request order, one word per ``seg_ret_valid``, with no back-pressure. The block never has more than eight requests outstanding.
-- The full encoder rate needs a mean return latency under 24 core cycles, counted from the request transfer to the returned word at the pin.
+- How fast the buffer must return words depends on the segment bytes per committed block and on the return latency, counted from the request transfer to the returned word at the pin. The bench run ``workload`` (run signoff_clean_5d0e0ea) took records at 0.973 M blocks per second, and its longest update was 1,680 cycles. Its nine updates commit 144 blocks before the flush, with 303 segment bytes per block on average (39.5 word requests with the descriptor). Each word comes back 8 to 20 cycles after its request (drawn uniformly, mean 14), or later where request order requires it. A slower buffer, or a stream with more segment bytes per block, needs a run of its own.
 - After a core reset the block discards every return for DRAIN_CYCLES core cycles, 512 by default. The chip must set DRAIN_CYCLES to at least the buffer's longest return latency if that is longer.
 - Slots must not overlap: SLOT_STRIDE must hold a descriptor and the four segments of the largest block that the coders write.
 
@@ -149,7 +150,7 @@ A typical start:
 2. Write CONTROL.ENABLE = 1, then COMMAND.LOAD.
 3. Poll COMMAND bit 0 until the load is no longer pending.
 
-At the end of a stream, write COMMAND.FLUSH and poll CORE_STATUS.FLUSH_BUSY. ALLOWANCE is the number of bytes per block net of packet headers, since the budget counts segment bytes only. BALANCE_CAP limits how much unused budget the block can save up, and so how far a later burst can run over the channel rate. One window of allowance (1,024 times ALLOWANCE) is a reasonable cap for a decoder buffer of that size.
+At the end of a stream, write COMMAND.FLUSH and poll CORE_STATUS.FLUSH_BUSY. The packet output may still be draining when FLUSH_BUSY falls, which limits when the slot layout can change (Violin-RC interface, section Registers). ALLOWANCE is the number of bytes per block net of packet headers, since the budget counts segment bytes only. BALANCE_CAP limits how much unused budget the block can save up, and so how far a later burst can run over the channel rate. One window of allowance (1,024 times ALLOWANCE) is a reasonable cap for a decoder buffer of that size.
 
 Power
 -----

@@ -179,7 +179,7 @@ A record is three beats, and ``rec_last`` is high on the third. Lengths are in b
 
 A record is misframed when ``rec_last`` comes on its first or second beat, or does not come on its third. In the second case the beats after the third are dropped up to and including the next beat with ``rec_last``. A record whose cc_length plus cr_length, or fc_length plus fr_length, exceeds 65,535 is malformed. A misframed or malformed record still takes its place in the window as an empty block, whose four truncation points have zero length and are never kept, so block numbering, slots and precinct positions stay aligned. Each one adds 1 to MISFRAMED.COUNT.
 
-The slot number and the first-block flag are read only while the block waits for a tile-part to start, which it does after a core reset and after a flush. In that state every record without the flag is discarded and adds 1 to MISFRAMED.DISCARDED, and a misframed record is discarded too. The first record with the flag starts the stream, even if it is malformed, in which case the stream starts with an empty block. Its slot number is the slot of that block, and each later block takes the next slot, modulo SLOT_COUNT.
+The slot number and the first-block flag are read only while the block waits for a tile-part to start, which it does after a core reset and after a flush. In that state every record without the flag is discarded and adds 1 to MISFRAMED.DISCARDED, and a misframed record is discarded too, counted in DISCARDED only. The first record with the flag starts the stream, even if it is malformed, in which case the stream starts with an empty block. Its slot number, which must be below SLOT_COUNT, is the slot of that block, and each later block takes the next slot, modulo SLOT_COUNT.
 
 Segment buffer
 --------------
@@ -222,7 +222,7 @@ The block coders write each block into its slot. Slot s starts at word address `
 
 Blocks arrive grouped by precinct in codestream order, bands in order within a precinct and blocks in raster order within a band. A precinct holds at most 48 blocks.
 
-The block reads one descriptor per committed block, then the segments of the included blocks, each as a run of word requests. Returns come back in request order, one word per ``seg_ret_valid``, with no back-pressure. The block never has more requests outstanding than its return buffer (8 words) can hold, so the buffer's latency does not affect correctness. At 133 MHz the full encoder rate needs a mean return latency under 24 cycles. Descriptor requests go ahead of segment requests when both are waiting.
+The block reads one descriptor per committed block, then the segments of the included blocks, each as a run of word requests. Returns come back in request order, one word per ``seg_ret_valid``, with no back-pressure. The block never has more requests outstanding than its return buffer (8 words) can hold, so the buffer's latency does not affect correctness. The segment bytes per block and the return latency at which the block keeps the full encoder rate are in the integration notes (Violin-RC integration notes, section Segment buffer). Descriptor requests go ahead of segment requests when both are waiting.
 
 Codestream
 ----------
@@ -232,7 +232,7 @@ The output carries the packets of each tile-part, one packet per precinct in arr
 Registers
 ---------
 
-Registers are 32 bits wide at word-aligned byte addresses. Unlisted addresses read 0 and ignore writes, and so do the bits marked reserved. The configuration registers are copied into the core by a LOAD command, and the core runs on its copy until the next load. Status registers are read from the core at the time of the read.
+Registers are 32 bits wide at word-aligned byte addresses. Unlisted addresses read 0 and ignore writes, and so do reserved bits and bits outside the listed fields. The configuration registers are copied into the core by a LOAD command, and the core runs on its copy until the next load. A LOAD of SEG_BASE or SLOT_STRIDE applies at once to the segment reads that follow it, also for packets of a flushed stream that are still draining, and a LOAD of SLOT_COUNT takes effect at the next commit. These three must therefore be changed only after the flushed tile-part's last word (``cs_last``) has left the output. Status registers are read from the core at the time of the read.
 
 .. list-table::
    :header-rows: 1
@@ -248,7 +248,7 @@ Registers are 32 bits wide at word-aligned byte addresses. Unlisted addresses re
      - RW
      - 0: ENABLE
      - 0
-     - accept records
+     - accept records. Clearing it pauses a record in progress, which continues when the bit is set again.
    * - 0x00
      - CONTROL
      - RW
@@ -340,7 +340,7 @@ Registers are 32 bits wide at word-aligned byte addresses. Unlisted addresses re
      - 0
      - longest update since the core reset, in core cycles, saturating at 4,095, from the core
 
-A write to COMMAND with both bits set performs the load first. A FLUSH written while a flush runs is ignored. THRESHOLD and OVER_BUDGET are those of the last search. WINDOW_FULL is high while the window holds 1,024 blocks.
+A write to COMMAND with both bits set performs the load first. A FLUSH written while a flush runs is ignored. THRESHOLD and OVER_BUDGET are those of the last search. WINDOW_FULL is high while the window holds 64 groups, until the update that commits the oldest one ends. The partial group that a flush moves in counts as a group.
 
 Register port
 -------------
@@ -352,9 +352,11 @@ Resets
 
 Each reset is asserted asynchronously and released on its own clock, two edges after the pin rises. Both resets may be applied together or alone, at any time.
 
-A core reset alone empties the window, the staging area, the commit store, the packet builder and the return buffer, and clears the core's copy of the configuration to the reset values above. ``rec_ready``, ``seg_req_valid`` and ``cs_valid`` are low during the reset and for at least one cycle after it. A word that was on the codestream output and not taken is lost, and so is the rest of its tile-part. The register port keeps working. Once the core reset has ended, the register side loads the configuration into the core again on its own, with no command. Until that load arrives, about 25 core cycles after the reset, the core runs with ENABLE at 0 and DRAIN_CYCLES at 512. For DRAIN_CYCLES core cycles after the reset ends, the block makes no segment request and discards every returned word, because the segment buffer may still return words requested before the reset. The default of 512 cycles suits a buffer whose longest return latency is under 512 core cycles. Afterwards the block waits for a record that starts a tile-part.
+A core reset alone empties the window, the staging area, the commit store, the packet builder and the return buffer, and clears the core's copy of the configuration to the reset values above. ``rec_ready``, ``seg_req_valid`` and ``cs_valid`` are low during the reset and for at least one cycle after it. A word that was on the codestream output and not taken is lost, and so is the rest of its tile-part. The register port keeps working. Once the core reset has ended, the register side loads the configuration into the core again on its own, with no command. Until that load arrives, the core runs with ENABLE at 0 and DRAIN_CYCLES at 512. With no core access in flight, the load takes effect at the 23rd to 35th ``clk_core`` edge after ``rst_core_n`` rises. The range covers the phase between the two clocks and one extra edge at each of the three synchronizers on the way. For DRAIN_CYCLES core cycles after the reset ends, the block makes no segment request and discards every returned word, because the segment buffer may still return words requested before the reset. The default of 512 cycles suits a buffer whose longest return latency is under 512 core cycles. Records are taken from the automatic load on (with ENABLE set, the first beat at the 25th to 37th edge), and only segment requests wait for the drain.
 
 A register reset alone returns the configuration registers to their reset values and holds ``reg_ack`` low. The core keeps running on its own copy of the configuration until the next LOAD.
+
+A status read from the core, a LOAD and a FLUSH are core accesses. In the table, edge 1 is the first rising edge of ``clk_reg`` that samples ``reg_req`` high, and the edges after it are numbered on from there. The register side passes a core access to the core at edge 4, unless an automatic load goes first. A core reset is in effect at an edge while ``rst_core_n`` is low and until the second ``clk_core`` edge after it rises. Where a core reset begins or ends close to one of these edges, either of the outcomes on the two sides of that edge can occur.
 
 Where an access meets a reset, the outcome is one of these.
 
@@ -365,8 +367,14 @@ Where an access meets a reset, the outcome is one of these.
      - meets
      - outcome
    * - status read, LOAD or FLUSH
-     - core reset before the core answered
-     - completes at once, also while the core is held in reset, with ``reg_rdata`` 0, and sets PORT_STATUS.ABORTED; a lost FLUSH goes with the contents that the reset clears
+     - core reset in effect at edge 1, 0 to 1 ``clk_reg`` cycle after ``reg_req`` rises
+     - waits until the core has left reset and taken the automatic load, and is then served
+   * - status read, LOAD or FLUSH
+     - core reset that begins after edge 1 and ends before the access reaches the core at edge 4 (3 to 4 cycles after ``reg_req`` rises), that is, one no longer in effect at edge 3 (2 to 3 cycles after), or one in effect at no ``clk_reg`` edge that ends at least one ``clk_core`` cycle before edge 4
+     - does not meet the access, which is served as usual after the reset and ahead of the automatic load. A read returns the value after the reset, a LOAD is applied, and a FLUSH runs on the emptied block.
+   * - status read, LOAD or FLUSH
+     - any other core reset that begins after edge 1 and before the core answered
+     - completes at once, also while the core is held in reset, with ``reg_rdata`` 0, and sets PORT_STATUS.ABORTED. A lost FLUSH goes with the contents that the reset clears.
    * - status read from the core
      - core reset after the core answered
      - completes with the value read
@@ -379,9 +387,6 @@ Where an access meets a reset, the outcome is one of these.
    * - LOAD
      - register reset
      - the core either takes the complete configuration as it stood before the reset, or keeps its old copy; never a mixture
-   * - core access started while the core is in reset
-     -
-     - waits until the core has left reset and taken the automatic load
    * - host holding ``reg_req`` high through a register reset
      -
      - taken as a new access once the reset ends
@@ -392,7 +397,7 @@ Where an access meets a reset, the outcome is one of these.
 Flush
 -----
 
-A FLUSH command commits every block left in the window and in the staging area, 16 at a time, at the threshold of the last search, or at threshold 0 (every hull point kept) if no search has run since the reset. Every beat taken before the flush starts belongs to the stream, so a record in progress is completed and staged first. A complete group of 16 blocks that is in the staging area when the flush starts, or that the completed record fills, moves in and takes its own update first, as it would without the flush. Only then do the commits without a search begin, so the result does not depend on when the command reaches the core. ``rec_ready`` stays low while the flush runs and CORE_STATUS.FLUSH_BUSY is high. The last block committed by the flush ends its band, precinct and tile-part, so its packet ends with ``cs_last``. When the flush ends, the block is empty and waits for a record that starts a tile-part, as after a core reset. FLUSH_BUSY falls when the last commit record is written, and the packet output may still be draining.
+A FLUSH command commits every block left in the window and in the staging area, 16 at a time, at the threshold of the last search, or at threshold 0 (every hull point kept) if no search has run since the reset. Every beat taken before the flush starts belongs to the stream, so a record in progress is completed and staged first. ``rec_ready`` opens for the remaining beats of that record alone, also when ENABLE 0 has paused it, and the flush waits for them. A complete group of 16 blocks that is in the staging area when the flush starts, or that the completed record fills, moves in and takes its own update first, as it would without the flush. Only then do the commits without a search begin, so the result does not depend on when the command reaches the core. Apart from those beats, ``rec_ready`` stays low while the flush runs and CORE_STATUS.FLUSH_BUSY is high. The last block committed by the flush ends its band, precinct and tile-part, so its packet ends with ``cs_last``. When the flush ends, the block is empty and waits for a record that starts a tile-part, as after a core reset. FLUSH_BUSY falls when the last commit record is written, whatever ENABLE is, and the packet output may still be draining.
 
 Shared resources
 ----------------
@@ -462,7 +467,7 @@ BUDGET_MISSES clears on read, because a host that polls it wants the count since
      - a search that ends over budget in the core cycle in which the read is served
      - the read returns the value before that search, and the new miss is counted after the clear
    * - read of BUDGET_MISSES
-     - core reset before the core answered
+     - core reset that sets PORT_STATUS.ABORTED (section Resets)
      - completes with ``reg_rdata`` 0 and PORT_STATUS.ABORTED set, and the reset clears the count
    * - read of BUDGET_MISSES
      - register reset after the core answered

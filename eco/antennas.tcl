@@ -6,6 +6,10 @@ read_constraints func
 
 set_dont_use $synth_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+file delete -force $out/drc.rpt
 
 # BASE DIODES
 # The repair names its diodes ANTENNA_0, ANTENNA_1 and on in every session, and crashes when a name is taken

@@ -11,10 +11,13 @@ shift
 eco_a_runs=(eco_a_short_off eco_a_short_on eco_a_off_hull eco_a_zero_on)
 eco_b_runs=(eco_b_count eco_b_saturate)
 
-# Base runs as design.json lists them
+# Base runs as design.json and the base's [[extra_bench]] list them
 base_runs=($(python3 -c '
-import json
-for argument in json.load(open("design.json"))["bench"]["plusargs"]:
+import json, tomllib
+arguments = json.load(open("design.json"))["bench"]["plusargs"]
+for bench in tomllib.load(open("signoff/violin_rc.toml", "rb")).get("extra_bench", []):
+    arguments += bench["plusargs"]
+for argument in arguments:
     print(argument.split("=", 1)[1])
 '))
 

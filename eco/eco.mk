@@ -29,7 +29,7 @@ eco_runs_eco_b := $(eco_runs_eco_a) eco_b_count eco_b_saturate
 # A bench may have twelve runs, so sign-off's bench takes the revision's own runs and the base runs nearest the
 # change. The other base runs stand under [[extra_bench]] in the revision's configuration, and eco/bench.sh runs all.
 eco_bench_eco_a := $(eco_runs_eco_a) workload idle core_reset reg_reset budget_edge budget_zero budget_probes short_flush
-eco_bench_eco_b := $(eco_runs_eco_b) workload idle core_reset reg_reset budget_edge budget_zero
+eco_bench_eco_b := $(eco_runs_eco_b) workload idle core_reset reg_reset budget_edge status_pairs
 
 .PHONY: eco_layout eco_a_layout eco_b_layout eco_views eco_a_views eco_b_views eco_checks eco_a_checks eco_b_checks \
   eco_signoff FORCE
@@ -86,12 +86,15 @@ $(ECO_BUILD)/$(1)/flow/size/violin_rc.odb: $(ECO_BUILD)/$(1)/flow/size/inputs.sh
 	@grep -h "^New\|^Hold\|^Before\|^Sizing\|^Resized\|^Estimate\|^Legalization\|^Reroute" $$(@D)/size.txt
 
 $(ECO_BUILD)/$(1)/flow/route_repair/inputs.sha: $(ECO_BUILD)/$(1)/flow/size/violin_rc.odb FORCE
-	$$(call eco_stamp,$(ECO_BUILD)/$(1)/flow/size/violin_rc.odb eco/antennas.tcl $(eco_flow))
+	$$(call eco_stamp,$(ECO_BUILD)/$(1)/flow/size/violin_rc.odb eco/antennas.tcl eco/markers.tcl $(eco_flow))
 
 $(ECO_BUILD)/$(1)/flow/route_repair/violin_rc.odb: $(ECO_BUILD)/$(1)/flow/route_repair/inputs.sha
 	ECO_NAME=$(1) FLOW_BUILD=$(ECO_BUILD)/$(1)/flow THREADS=$(ECO_THREADS) $(ECO_OPENROAD) eco/antennas.tcl > $$(@D)/antennas.log 2>&1 \
 	  || { tail -40 $$(@D)/antennas.log; exit 1; }
+	ECO_NAME=$(1) FLOW_BUILD=$(ECO_BUILD)/$(1)/flow THREADS=$(ECO_THREADS) $(ECO_OPENROAD) eco/markers.tcl > $$(@D)/markers.log 2>&1 \
+	  || { tail -40 $$(@D)/markers.log; exit 1; }
 	@grep -h "^Detailed route\|^Antenna diodes" $$(@D)/antennas.log
+	@grep -h "^Markers" $$(@D)/markers.log
 
 $(ECO_BUILD)/$(1)/flow/finish/inputs.sha: $(ECO_BUILD)/$(1)/flow/route_repair/violin_rc.odb FORCE
 	$$(call eco_stamp,$(ECO_BUILD)/$(1)/flow/route_repair/violin_rc.odb flow/finish.tcl $(eco_flow))
@@ -128,12 +131,15 @@ $(ECO_BUILD)/$(1)/scan/result.txt: $(ECO_BUILD)/$(1)/scan/inputs.sha
 # The revision's bench: the patched sources and the runs above, each with the revision's case folder, where a case
 # that the revision changes stands under the base run's name.
 $(ECO_BUILD)/$(1)/design.sha: $(ECO_BUILD)/$(1)/flow/synth/violin_rc.v FORCE
-	$$(call eco_stamp,design.json eco/eco.mk $(ECO_BUILD)/$(1)/flow/synth/violin_rc.v,$$(wildcard tests/cases/$(1)_*))
+	$$(call eco_stamp,design.json signoff/violin_rc.toml eco/eco.mk $(ECO_BUILD)/$(1)/flow/synth/violin_rc.v,$$(wildcard tests/cases/$(1)_*))
 
 $(ECO_BUILD)/$(1)/design.json: $(ECO_BUILD)/$(1)/design.sha
 	@rm -rf $(ECO_BUILD)/$(1)/cases
 	@mkdir -p $(ECO_BUILD)/$(1)/cases
-	@for run in $$$$(python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))') \
+	@for run in $$$$(python3 -c 'import json, tomllib; \
+	  arguments = json.load(open("design.json"))["bench"]["plusargs"]; \
+	  arguments += [a for b in tomllib.load(open("signoff/violin_rc.toml", "rb")).get("extra_bench", []) for a in b["plusargs"]]; \
+	  print(" ".join(a.split("=", 1)[1] for a in arguments))') \
 	  $(eco_runs_$(1)); do \
 	  folder=tests/cases/$$$$run; \
 	  if [ -d tests/cases/$(1)_$$$$run ]; then folder=tests/cases/$(1)_$$$$run; fi; \

@@ -342,7 +342,7 @@ diff -ruN base/rtl/window.sv eco_a/rtl/window.sv
 diff -ruN base/tb/violin_rc_tb.sv eco_a/tb/violin_rc_tb.sv
 --- base/tb/violin_rc_tb.sv
 +++ eco_a/tb/violin_rc_tb.sv
-@@ -54,7 +54,7 @@
+@@ -56,7 +56,7 @@
                                                              SLOT_STRIDE, SEG_BASE, DRAIN_CYCLES};
    localparam logic [31:0] CONFIG_RESET   [CONFIG_COUNT] = '{32'h0, 32'h0, 32'h03FF_FFFF, 32'h0,
                                                              32'd256, 32'h0, 32'd512};
@@ -351,7 +351,7 @@ diff -ruN base/tb/violin_rc_tb.sv eco_a/tb/violin_rc_tb.sv
                                                              32'h3FFF, 32'hFF_FFFF, 32'hFFFF};
  
    // Read-only registers, all 0 before the first record
-@@ -564,10 +564,16 @@
+@@ -601,10 +601,16 @@
      end while (command[0]);
    endtask
  

@@ -148,23 +148,23 @@ diff -ruN eco_a/rtl/window.sv eco_b/rtl/window.sv
 diff -ruN eco_a/tb/violin_rc_tb.sv eco_b/tb/violin_rc_tb.sv
 --- eco_a/tb/violin_rc_tb.sv
 +++ eco_b/tb/violin_rc_tb.sv
-@@ -161,6 +161,7 @@
-   logic [39:0] status_lines  [MAX_LINES];
+@@ -164,6 +164,7 @@
    logic [31:0] case_values   [16];
    logic [56:0] update_lines  [MAX_LINES];
+   logic [32:0] search_lines  [MAX_SEARCHES];
 +  logic [64:0] read_lines    [MAX_LINES];
  
    string  test_name;
    string  case_root;
-@@ -172,6 +173,7 @@
-   int     config_count;
-   int     status_count;
+@@ -177,6 +178,7 @@
    int     update_count;
+   int     search_count;
+   int     pause_beat;
 +  int     read_count;
    int     block_count;
    int     record_spacing;
    bit     ends_with_flush;
-@@ -215,6 +217,7 @@
+@@ -220,6 +222,7 @@
    bit     reset_done = 1'b0;
    bit     reg_reset_done = 1'b0;
    bit     updates_done = 1'b0;
@@ -172,7 +172,7 @@ diff -ruN eco_a/tb/violin_rc_tb.sv eco_b/tb/violin_rc_tb.sv
    bit     reg_port_busy = 1'b0;
    bit     poll_on = 1'b0;
    logic [31:0] last_committed;
-@@ -420,6 +423,29 @@
+@@ -428,6 +431,29 @@
        end
      end
  
@@ -199,10 +199,10 @@ diff -ruN eco_a/tb/violin_rc_tb.sv eco_b/tb/violin_rc_tb.sv
 +      end
 +    end
 +
-     // Drain lasts at least the shorter of the default and the configured value
-     drain_check = 512;
-     for (int i = 0; i < config_count; i++)
-@@ -933,6 +959,32 @@
+     // Search results in order, where the case reads CORE_STATUS back to back
+     search_count = 0;
+     if (file_exists({case_dir, "/searches.hex"})) begin
+@@ -979,6 +1005,32 @@
      updates_done = 1'b1;
    end
  
@@ -235,7 +235,7 @@ diff -ruN eco_a/tb/violin_rc_tb.sv eco_b/tb/violin_rc_tb.sv
    // SEQUENCES
    task automatic register_reset_sequence();
      logic [31:0] ignored;
-@@ -1310,7 +1362,7 @@
+@@ -1466,7 +1518,7 @@
  
      records_started = 1'b1;
      send_records(1'b0);
@@ -244,7 +244,7 @@ diff -ruN eco_a/tb/violin_rc_tb.sv eco_b/tb/violin_rc_tb.sv
  
      if (test_name == "core_reset") begin
        core_reset_sequence();
-@@ -1339,6 +1391,8 @@
+@@ -1498,6 +1550,8 @@
      poll_on = 1'b0;
      check_status();
      check_update_cycles();

@@ -186,6 +186,19 @@ class Stream:
         self.beats.append((beats[0], 0))
 
 
+class WrappingStream(Stream):
+    # A slot may be taken again once the stream wraps, with the same descriptor
+    def _take(self, value):
+        if self.slot in self.used and self.descriptors[self.slot] != value:
+            raise ValueError("slot %d taken again with another descriptor" % self.slot)
+        self.used.add(self.slot)
+        self.descriptors[self.slot] = value
+        slot = self.slot
+        self.slot = (self.slot + 1) % self.slots
+        self.blocks += 1
+        return slot
+
+
 # CASE FILES
 
 def write_lines(path, lines):
@@ -195,8 +208,9 @@ def write_lines(path, lines):
             f.write(line + "\n")
 
 
-def beat_lines(beats):
-    lines = ["%020x" % (last << 64 | data) for data, last in beats]
+def beat_lines(beats, pause=None):
+    lines = ["%020x" % (int(i == pause) << 68 | last << 64 | data)
+             for i, (data, last) in enumerate(beats)]
     return lines + ["%020x" % (1 << 76)]
 
 
@@ -214,6 +228,8 @@ class Case:
         self.core_reset = False
         self.registers_after = None
         self.status_reads = False
+        self.search_reads = False
+        self.pause = None          # beat held back until the FLUSH
 
     def set(self, name, value):
         self.config.append((name, value))
@@ -283,7 +299,7 @@ class Case:
             write_lines(os.path.join(directory, "records.hex"), beat_lines(before.beats))
             write_lines(os.path.join(directory, "records2.hex"), beat_lines(stream.beats))
         else:
-            write_lines(os.path.join(directory, "records.hex"), beat_lines(stream.beats))
+            write_lines(os.path.join(directory, "records.hex"), beat_lines(stream.beats, self.pause))
             if after is not None:
                 write_lines(os.path.join(directory, "records2.hex"), beat_lines(after.beats))
         write_lines(os.path.join(directory, "descriptors.hex"), ["%016x" % d for d in descriptors])
@@ -304,6 +320,10 @@ class Case:
 
         if self.status_reads:
             write_lines(os.path.join(directory, "updates.hex"), self.status_read_lines(stream, result))
+        if self.search_reads:
+            lines = ["%09x" % (threshold << 16 | over_budget << 2)
+                     for threshold, over_budget in result.updates]
+            write_lines(os.path.join(directory, "searches.hex"), lines + ["1" + "0" * 8])
 
         blocks = sum(s.blocks for s in (before, stream, after) if s)
         parameters = [blocks, self.spacing, int(self.flush), count, config["SLOT_STRIDE"],
@@ -716,6 +736,69 @@ def case_budget_zero():
     return case.write(stream)
 
 
+def case_status_pairs():
+    # Every search has a budget of 511 bytes. A block is empty or holds one byte at slope
+    # 65,535, eight of them in each of the first 64 groups. Each later group has one byte
+    # fewer or one more than the group it replaces, in turn, so the windows hold 512 and
+    # 511 bytes and the searches alternate between over budget at 0xFFFF and threshold 0.
+    # The stream wraps around 4,032 slots whose descriptors repeat.
+    rng = random.Random(14)
+    case = Case("status_pairs")
+    case.search_reads = True
+    searches = 220
+    budget = 511
+    counts = [8] * model.WINDOW_GROUPS
+    for g in range(model.WINDOW_GROUPS, model.WINDOW_GROUPS - 1 + searches):
+        counts.append(counts[g - model.WINDOW_GROUPS] + (1 if g % 2 else -1))
+
+    slots = 84 * 48
+    period = mark_tile_part_starts(positions(SUBBANDS, 4, 84))
+    zero_planes = [rng.randint(4, 12) for _ in range(slots)]
+    stream = WrappingStream(slots, 0, rng)
+    steep = Content(1, 0, 0, 0, DISTORTION_MAX, 0, 0, 0)
+    empty = Content(0, 0, 0, 0, 0, 0, 0, 0)
+    for g, count in enumerate(counts):
+        steep_entries = set(rng.sample(range(16), count))
+        for entry in range(16):
+            i = 16 * g + entry
+            place = period[i % slots]
+            value = descriptor(zero_planes[i % slots], 5, place["precinct"], place["x"],
+                               place["y"], place["band_end"], place["precinct_end"],
+                               place["tile_part_end"])
+            stream.block(steep if entry in steep_entries else empty, value, i == 0)
+    case.set("ALLOWANCE", 2)
+    case.set("BALANCE_CAP", budget)
+    case.set("SLOT_COUNT", slots)
+    case.set("SLOT_STRIDE", stride_for(stream))
+    case.set("SEG_BASE", 0x0C0000)
+    result = case.write(stream)
+
+    plan = [(model.THRESHOLD_MAX, 1) if k % 2 == 0 else (0, 0) for k in range(searches)]
+    if result.updates != plan or any(b != budget for b, _, _ in result.searches):
+        raise AssertionError("status_pairs: searches %s" % sorted(set(result.searches)))
+    return result
+
+
+def case_flush_paused():
+    # The coders stop after the first beat of the last record, which completes a group.
+    # ENABLE goes low with a LOAD before the FLUSH, so only the flush can take the rest of
+    # the record. The window never fills, so the flush keeps every hull point.
+    rng = random.Random(15)
+    case = Case("flush_paused")
+    blocks = 13 * 16
+    places = mark_tile_part_starts(positions(SUBBANDS, 3, 5))[:blocks]
+    stream = Stream(256, 30, rng)
+    standard_stream(stream, rng, places,
+                    lambda p: scene(p["precinct"], p["band"], p["x"], p["y"], 11.0), 0.1)
+    case.pause = len(stream.beats) - 2
+    case.set("ALLOWANCE", 40)
+    case.set("SLOT_COUNT", 256)
+    case.set("SLOT_STRIDE", stride_for(stream))
+    case.set("SEG_BASE", 0x5A0000)
+    case.registers_after = dict(case.core_config(), CONTROL=0)
+    return case.write(stream)
+
+
 PRECINCT_SHAPES = [
     SUBBANDS,
     [(2, 2), (2, 2), (2, 2)],
@@ -815,6 +898,8 @@ CASE_LIST = [
     ("budget_edge", case_budget_edge),
     ("budget_zero", case_budget_zero),
     ("budget_probes", case_budget_probes),
+    ("status_pairs", case_status_pairs),
+    ("flush_paused", case_flush_paused),
     ("precincts", case_precincts),
     ("core_reset", case_core_reset),
     ("reg_reset", case_reg_reset),

@@ -113,19 +113,6 @@ class EcoCase(base.Case):
         return result
 
 
-class WrappingStream(base.Stream):
-    # A slot may be taken again once the stream wraps, with the same descriptor
-    def _take(self, value):
-        if self.slot in self.used and self.descriptors[self.slot] != value:
-            raise ValueError("slot %d taken again with another descriptor" % self.slot)
-        self.used.add(self.slot)
-        self.descriptors[self.slot] = value
-        slot = self.slot
-        self.slot = (self.slot + 1) % self.slots
-        self.blocks += 1
-        return slot
-
-
 def place_descriptor(rng, place, activity):
     return base.descriptor(base.zero_planes_for(rng, activity), rng.randint(2, 12),
                            place["precinct"], place["x"], place["y"], place["band_end"],
@@ -383,7 +370,7 @@ def case_eco_b_saturate():
     count = 1024 + (windows - 1) * 16 + 5
     period = base.mark_tile_part_starts(base.positions(base.SUBBANDS, 4, 84))
     zero_planes = [rng.randint(4, 12) for _ in range(slots)]
-    stream = WrappingStream(slots, 0, rng)
+    stream = base.WrappingStream(slots, 0, rng)
     steep_entry = {}
     for i in range(count):
         place = period[i % slots]

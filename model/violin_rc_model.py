@@ -805,6 +805,16 @@ def read_case(directory, revision="base"):
             reads.append((line >> 32 & 0xFFFFFF, line & 0xFFFFFFFF))
         case["status_reads"] = reads
 
+    case["searches"] = None
+    path = os.path.join(directory, "searches.hex")
+    if os.path.exists(path):
+        searches = []
+        for line in read_hex(path):
+            if line >> 32 & 1:
+                break
+            searches.append((line >> 16 & 0xFFFF, line >> 2 & 1))
+        case["searches"] = searches
+
     # Register reads during the stream, and after a closing core reset
     case["register_reads"] = []
     path = os.path.join(directory, "reads.hex")
@@ -855,6 +865,8 @@ def check_case(directory, thresholds, revision="base"):
                  for k, (threshold, over_budget) in enumerate(result.updates[:-1])]
         if case["status_reads"] != reads:
             errors.append("updates.hex differs from the updates")
+    if case["searches"] is not None and case["searches"] != result.updates:
+        errors.append("searches.hex differs from the updates")
     # A read of BUDGET_MISSES clears it, so a second read in the list expects 0.
     cleared = set()
     for address, value in case["expected_status"]:

@@ -93,6 +93,14 @@ scheme = "qualified"
 from = ["u_register_file.hold_*", "u_register_file.core_read_data"]
 reason = "holding registers that change only while both answers are low, so they are stable whenever the other side samples them"
 
+# RUNS BEYOND THE BENCH
+# A bench may have twelve runs. These two test the segment fetch and the packet builder, which the bench's own runs
+# also reach, and count for coverage and mutants here. scripts/bench.sh runs them with the rest.
+[[extra_bench]]
+top = "violin_rc_tb"
+files = ["tb/segment_buffer_emulator.sv", "tb/violin_rc_tb.sv"]
+plusargs = ["+test=latency", "+test=precincts"]
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"

@@ -6,6 +6,7 @@ module violin_rc_tb;
   localparam int MAX_BEATS        = 65536;
   localparam int MAX_WORDS        = 262144;
   localparam int MAX_LINES        = 256;
+  localparam int MAX_SEARCHES     = 1024;
   localparam int MAX_SLOTS        = 4096;
   localparam int MAX_ERRORS       = 10;
   localparam int REG_TIMEOUT      = 400;    // clk_reg cycles for one handshake phase
@@ -15,6 +16,7 @@ module violin_rc_tb;
   localparam int IDLE_CYCLES      = 16000;
   localparam int SETTLE_CYCLES    = 2000;
   localparam int FLUSH_DELAY      = 256;    // last record into the staging area
+  localparam int FLUSH_BUSY_LIMIT = 16000;  // core cycles from a FLUSH to FLUSH_BUSY low in flush_paused
   localparam int RESET_ACCESS_LIMIT = 40;   // clk_reg cycles for an access that meets a core reset
   localparam int REQUEST_HOLD     = 32;     // core cycles of seg_req_ready low before the core reset
   localparam real ANSWER_RESET_NS = 235.0;  // reg_req rise to a core reset between the core's answer and its capture
@@ -161,6 +163,7 @@ module violin_rc_tb;
   logic [39:0] status_lines  [MAX_LINES];
   logic [31:0] case_values   [16];
   logic [56:0] update_lines  [MAX_LINES];
+  logic [32:0] search_lines  [MAX_SEARCHES];
 
   string  test_name;
   string  case_root;
@@ -172,6 +175,8 @@ module violin_rc_tb;
   int     config_count;
   int     status_count;
   int     update_count;
+  int     search_count;
+  int     pause_beat;
   int     block_count;
   int     record_spacing;
   bit     ends_with_flush;
@@ -223,6 +228,9 @@ module violin_rc_tb;
   int     access_count;
   bit     update_limit_on = 1'b1;
   bit     second_stream = 1'b0;
+  bit     records_paused = 1'b0;
+  bit     pause_released = 1'b0;
+  bit     flush_polled = 1'b0;
 
   // REPORTING
   task automatic fail(input string message);
@@ -419,6 +427,35 @@ module violin_rc_tb;
         finish_run();
       end
     end
+
+    // Search results in order, where the case reads CORE_STATUS back to back
+    search_count = 0;
+    if (file_exists({case_dir, "/searches.hex"})) begin
+      for (int i = 0; i < MAX_SEARCHES; i++)
+        search_lines[i] = 33'h0_DEAD_BEEF;
+      $readmemh({case_dir, "/searches.hex"}, search_lines);
+      search_count = -1;
+      for (int i = 0; i < MAX_SEARCHES; i++) begin
+        if (search_lines[i][32]) begin
+          search_count = i;
+          break;
+        end
+        if (search_lines[i] == 33'h0_DEAD_BEEF) begin
+          fail("searches.hex has no end line");
+          finish_run();
+        end
+      end
+      if (search_count < 0) begin
+        fail($sformatf("searches.hex holds more than %0d lines", MAX_SEARCHES));
+        finish_run();
+      end
+    end
+
+    // Beat that the coders hold back until the FLUSH, if any
+    pause_beat = -1;
+    for (int i = 0; i < beat_count; i++)
+      if (beats[i][68])
+        pause_beat = i;
 
     // Drain lasts at least the shorter of the default and the configured value
     drain_check = 512;
@@ -661,7 +698,14 @@ module violin_rc_tb;
       records_offered++;
       schedule = schedule + longint'(record_spacing);
       forever begin
-        line      = second ? beats_after[beat] : beats[beat];
+        line = second ? beats_after[beat] : beats[beat];
+        if (line[68] && !pause_released) begin
+          rec_valid      = 1'b0;
+          records_paused = 1'b1;
+          wait (pause_released);
+          @(posedge clk_core);
+          #(DRIVE_NS);
+        end
         rec_valid = 1'b1;
         rec_data  = line[63:0];
         rec_last  = line[64];
@@ -924,6 +968,8 @@ module violin_rc_tb;
         fail($sformatf("update %0d, CORE_STATUS read at record %0d: expected THRESHOLD %04h OVER_BUDGET %0b, seen THRESHOLD %04h OVER_BUDGET %0b",
                        i, update_lines[i][55:32], update_lines[i][31:16], update_lines[i][2], value[31:16], value[2]));
     end
+    if (search_count > 0)
+      read_search_results();
     updates_done = 1'b1;
   end
 
@@ -1122,6 +1168,116 @@ module violin_rc_tb;
     write_register(COMMAND, FLUSH);
   endtask
 
+  // CORE_STATUS back to back, holding the port, until the last search of searches.hex has
+  // been read. A read gives the search last seen or the next one with other fields, so a
+  // read that mixes two searches fails. Reads before the first search give the reset value 0.
+  function automatic logic [16:0] search_pair(input int index);
+    if (index < 0)
+      return 17'd0;
+    return {search_lines[index][31:16], search_lines[index][2]};
+  endfunction
+
+  task automatic read_search_results();
+    logic [31:0] value;
+    logic [16:0] pair;
+    bit          pair_read [MAX_SEARCHES];
+    int          current;
+    int          next;
+    int          final_change;
+    int          reads;
+    int          changes;
+    bit          found;
+
+    // The reads end at the first search of the last run of equal results
+    final_change = search_count - 1;
+    while (final_change > 0 && search_pair(final_change - 1) == search_pair(search_count - 1))
+      final_change--;
+
+    for (int i = 0; i < search_count; i++)
+      pair_read[i] = 1'b0;
+    current = -1;
+    reads   = 0;
+    changes = 0;
+    acquire_port();
+    while (current < final_change && !finished) begin
+      read_register_raw(CORE_STATUS, value);
+      reads++;
+      pair = {value[31:16], value[2]};
+      if (value[15:3] != 13'd0)
+        fail($sformatf("CORE_STATUS read %0d: %08h has reserved bits set", reads, value));
+      if (pair != search_pair(current)) begin
+        next = current + 1;
+        while (next < search_count - 1 && search_pair(next) == search_pair(current))
+          next++;
+        if (next < search_count && pair == search_pair(next)) begin
+          current = next;
+          changes++;
+        end else begin
+          fail($sformatf("CORE_STATUS read %0d: %08h gives THRESHOLD %04h OVER_BUDGET %0b, neither search %0d (%04h %0b) nor search %0d (%04h %0b)",
+                         reads, value, value[31:16], value[2], current, search_pair(current) >> 1,
+                         search_pair(current) & 17'd1, next, search_pair(next) >> 1, search_pair(next) & 17'd1));
+        end
+      end
+      if (current >= 0 && pair == search_pair(current))
+        pair_read[current] = 1'b1;
+    end
+    release_port();
+    $display("SEARCH READS: %0d CORE_STATUS reads over %0d searches, %0d changes of result seen",
+             reads, search_count, changes);
+
+    // Every result of the list was read at least once
+    for (int i = 0; i < search_count; i++) begin
+      found = 1'b0;
+      for (int j = 0; j < search_count; j++)
+        if (pair_read[j] && search_pair(j) == search_pair(i))
+          found = 1'b1;
+      if (!found) begin
+        fail($sformatf("no CORE_STATUS read gave THRESHOLD %04h OVER_BUDGET %0b of search %0d",
+                       search_pair(i) >> 1, search_pair(i) & 17'd1, i));
+        break;
+      end
+    end
+  endtask
+
+  // The coders hold a beat back inside a record. ENABLE goes low with a LOAD, and then a
+  // FLUSH must take the rest of the record and end on its own.
+  task automatic flush_paused_record();
+    logic [31:0] status;
+    longint written;
+    int polls;
+    wait (records_paused);
+    write_register(CONTROL, 32'd0);
+    write_register(COMMAND, LOAD);
+    wait_load_done();
+    write_register(COMMAND, FLUSH);
+    written = core_cycle;
+
+    polls = 0;
+    do begin
+      read_register(CORE_STATUS, status);
+      polls++;
+    end while (!status[0] && polls < 8);
+    if (!status[0])
+      fail($sformatf("CORE_STATUS %08h after the FLUSH: FLUSH_BUSY low with a record open", status));
+    $display("FLUSH with beat %0d held back, ENABLE 0, CORE_STATUS %08h", pause_beat, status);
+    pause_released = 1'b1;
+
+    while (status[0] && core_cycle - written <= FLUSH_BUSY_LIMIT)
+      read_register(CORE_STATUS, status);
+    if (status[0])
+      fail($sformatf("FLUSH_BUSY still high %0d core cycles after the FLUSH, limit %0d",
+                     core_cycle - written, FLUSH_BUSY_LIMIT));
+    else
+      $display("FLUSH_BUSY fell %0d core cycles after the FLUSH", core_cycle - written);
+    flush_polled = 1'b1;
+  endtask
+
+  initial begin
+    wait (records_started);
+    if (pause_beat >= 0)
+      flush_paused_record();
+  end
+
   // Longest update against the update limit, in runs where the output and the segment
   // buffer keep up. Elsewhere a commit may wait for ring entries for longer than the
   // 12-bit field holds, so the value is only printed. Runs without an update compare
@@ -1311,7 +1467,10 @@ module violin_rc_tb;
       send_records(1'b1);
     end
 
-    if (ends_with_flush) begin
+    // A held-back beat means that the FLUSH has been written already
+    if (pause_beat >= 0) begin
+      wait (flush_polled);
+    end else if (ends_with_flush) begin
       repeat (FLUSH_DELAY) @(posedge clk_core);
 
       // Both bits: a load of the unchanged configuration goes first, then the flush

@@ -86,7 +86,7 @@ The release run built them for the base, eco_a and eco_b. The integration notes 
 | folder | content |
 |---|---|
 | rtl/ | SystemVerilog, one module per file, top `violin_rc` |
-| tb/ | self-checking top-level testbench, twelve runs |
+| tb/ | self-checking top-level testbench, fourteen runs (twelve in the sign-off bench, latency and precincts under [[extra_bench]]) |
 | model/ | reference model and the generator of the test cases |
 | tests/cases/ | test cases written by the generator |
 | constraints/ | SDC for the modes `func` and `shift` |
