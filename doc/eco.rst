@@ -162,7 +162,7 @@ The flow's synthesis (as ``eco/synth.sh`` runs it, THRESHOLDS 6, flow scripts an
 ECO B
 -----
 
-The search controller already loads OVER_BUDGET once per search. It now also drives ``budget_miss``, the AND of its ``threshold_load`` strobe and ``over_budget``, for one cycle. The flag ``miss_seen`` and the count ``miss_count[7:0]`` sit in ``core_access`` beside the status read, which makes the clear on read a local decode of the read strobe. The patch touches ``search_controller``, ``window``, ``violin_rc``, ``register_file`` and ``core_access``.
+The search controller already loads OVER_BUDGET once per search, at the last pass's select strobe. It now also drives ``budget_miss`` for one cycle, the AND of ``over_budget`` and ``search_done``, a new flop set in the cycle after that strobe. The flag ``miss_seen`` and the count ``miss_count[7:0]`` sit in ``core_access`` beside the status read, which makes the clear on read a local decode of the read strobe. The patch touches ``search_controller``, ``window``, ``violin_rc``, ``register_file`` and ``core_access``.
 
 A read of 0x34 clears both at the edge that captures them, and a miss at that edge counts after the clear. A core reset clears both. The clear decode checks that the access is a read and not a LOAD or FLUSH, because the automatic load after a core reset latches whatever address the host is showing, which may be 0x34.
 
@@ -433,7 +433,7 @@ The buffered patch is then sized for setup on extracted parasitics (``eco/size.t
 
 Extraction leaves the wires in a form that the detailed router rejects (DRT-1010, non-orthogonal wire), so the sizing session writes its changes to ``flow/size/changes.txt`` and ``eco/reroute.tcl`` applies them to the routed database in a session of its own. Only the changed cells are legalized, with every other cell locked. A resized cell that finds no room nearby goes back to its former size, because freeing the other new cells moved one of them 261 um in a trial. The nets of the changed cells are routed again incrementally.
 
-Up to three rounds of antenna repair and detailed route follow in a session of their own (``eco/antennas.tcl``), because a second repair round after the incremental route crashed in the diode placement. ``flow/finish.tcl`` then adds fill, connects the supplies and writes the DEF, netlist and GDS as for the base. ``eco/timing.tcl`` extracts parasitics and reports both modes at both corners.
+Up to three rounds of antenna repair and detailed route follow in a session of their own (``eco/antennas.tcl``), because a second repair round after the incremental route crashed in the diode placement. They keep the flow's layer reserve. Another session (``eco/markers.tcl``) then reads the last router report: every signal net that a marker names loses its wires and is routed again, with the layer reserve, for up to three rounds or until no marker is left. ``flow/finish.tcl`` then adds fill, connects the supplies and writes the DEF, netlist and GDS as for the base. ``eco/timing.tcl`` extracts parasitics and reports both modes at both corners.
 
 Running it
 ~~~~~~~~~~
