@@ -122,11 +122,13 @@ except = [
   # new flops, each on an existing clock leaf
   "cfg_keep_short$_DFFE_PN0P_", "u_register_file.hold_keep_short$_DFF_P_",
   "u_register_file.u_register_port.control_keep_short$_DFFE_PN0P_",
-  # gates that the patch left without loads, removed (eco_a on the finished base of the clean rebuild of 2e77c39)
-  "_60039_", "_60041_", "_60074_", "_60075_", "_60112_", "_60252_", "_60297_", "_64678_", "_64683_", "_64688_",
-  "_65891_", "_65896_", "_65903_", "_65906_", "_67780_", "_71083_", "_71085_", "place15999", "place16001",
+  # gates that the patch left without loads, removed (run eco_a_9f881fa)
+  "_59920_", "_59921_", "_59922_", "_59984_", "_59985_", "_60003_", "_60004_", "_60153_", "_60154_", "_63721_",
+  "_63731_", "_66806_", "_66821_", "_67853_", "_67858_", "_68225_", "_68227_", "_68228_", "_68229_", "place14391",
+  "place16016", "place16017", "place16018", "rebuffer22453",
   # base cells moved along their rows to make room for new flops, buffers, resized cells or antenna diodes
-  "_75220_", "_75227_", "_75255_", "_75256_", "_75588_", "_75660_", "_84718_", "_84730_", "_84779_", "_84815_",
-  "_84837_", "_86455_", "_86510_"
+  "_53286_", "_53291_", "_54133_", "_54248_", "_74844_", "_74846_", "_74848_", "_74849_", "_75033_", "_75049_",
+  "_75054_", "_75056_", "_75058_", "_75060_", "_75067_", "_75072_", "_75600_", "_75602_", "_75606_", "hold21153",
+  "place16091", "place18407"
 ]
 reason = "ECO A adds three flops to existing clock leaves and removes the gates that its patch leaves without loads. Base cells beside a new flop, buffer, resized cell or antenna diode moved along their rows, within 40 um, where the row had no room for it."
