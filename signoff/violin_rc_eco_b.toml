@@ -128,15 +128,17 @@ except = [
   "u_register_file.u_core_access.miss_count[5]$_DFFE_PN0P_",
   "u_register_file.u_core_access.miss_count[6]$_DFFE_PN0P_",
   "u_register_file.u_core_access.miss_count[7]$_DFFE_PN0P_", "u_register_file.u_core_access.miss_seen$_DFFE_PN0P_",
-  # gates that the patch left without loads, removed (eco_b on eco_a of the clean rebuild of 5d0e0ea)
-  "_72178_", "_72180_", "_72181_", "_72184_", "_72186_", "_72188_", "_72191_", "_72193_", "_72194_", "_72197_",
-  "_72199_", "_72200_", "_72203_", "_72211_", "_72212_", "_72215_", "_72218_", "_72219_", "_72222_", "_72226_",
-  "_72229_", "_72232_", "_72233_", "_72294_", "_72295_", "_72299_",
+  "u_window.u_search_controller.search_done$_DFF_PN0_",
+  # gates that the patch left without loads, removed (run eco_b_9f881fa)
+  "_71399_", "_71402_", "_71403_", "_71406_", "_71408_", "_71410_", "_71413_", "_71415_", "_71416_", "_71419_",
+  "_71421_", "_71422_", "_71426_", "_71434_", "_71435_", "_71438_", "_71441_", "_71442_", "_71445_", "_71448_",
+  "_71449_", "_71452_", "_71455_", "_71456_", "_71514_", "_71515_", "_71519_",
   # base cells moved along their rows to make room for new flops, buffers, resized cells or antenna diodes
-  "_72250_", "_72270_", "_72276_", "_72277_", "_72285_", "_73213_", "_74837_", "_74838_", "_74839_", "_74916_",
-  "_74919_", "_75012_", "_75013_", "_75029_", "_75033_", "_75034_", "_75038_", "_75039_", "_75045_", "_75046_",
-  "_75167_", "_75169_", "_75170_", "_75189_", "_75272_", "_75273_", "_75349_", "_75364_", "_75458_", "_84739_",
-  "_84767_", "_84807_", "_84810_", "_85054_", "_85083_", "_85090_", "_85101_", "_85102_", "_91021_", "_91046_",
-  "_91065_", "_91101_", "place14490", "place14935", "place17692", "place18557", "place19289", "wire21871"
+  "_70980_", "_71305_", "_71459_", "_71463_", "_71471_", "_71506_", "_71510_", "_73131_", "_73161_", "_74766_",
+  "_74771_", "_74831_", "_74858_", "_74865_", "_74874_", "_74881_", "_74889_", "_75063_", "_75073_", "_75119_",
+  "_75124_", "_75128_", "_75140_", "_75142_", "_75144_", "_75151_", "_75156_", "_75386_", "_75390_", "_75438_",
+  "_75440_", "_75447_", "_75488_", "_75489_", "_75515_", "_75521_", "_75529_", "_75539_", "_75543_", "_75551_",
+  "_75629_", "_85627_", "_85628_", "_85656_", "_85666_", "_85668_", "hold21225", "place15483", "place17608",
+  "place19194"
 ]
-reason = "ECO B adds nine flops to existing clock leaves and removes the gates that its patch leaves without loads. Base cells beside a new flop, buffer, resized cell or antenna diode moved along their rows, within 40 um, where the row had no room for it."
+reason = "ECO B adds ten flops to existing clock leaves and removes the gates that its patch leaves without loads. Base cells beside a new flop, buffer, resized cell or antenna diode moved along their rows, within 40 um, where the row had no room for it."
