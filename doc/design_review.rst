@@ -1,7 +1,7 @@
 Design review
 =============
 
-The findings R1 to R13 come from the review of the plan before design work, made against the requirements and the plan alone, and each is a fault shown on a concrete case. A second reading of the plan against the requirements added the cases S1 to S5, and the synthesis and layout runs added L1 to L12, findings that change the design. Each finding below has its failing case, its severity, the fix that the specification now carries (or the reason for none), and the test or run that covers it. Bench runs are named as in the testbench (``+test=NAME``).
+The findings R1 to R13 come from the review of the plan before design work, made against the requirements and the plan alone, and each is a fault shown on a concrete case. A second reading of the plan against the requirements added the cases S1 to S5, and the synthesis and layout runs added L1 to L12, findings that change the design. F1 and F2 are defects of the RTL found after its freeze. Each finding below has its failing case, its severity, the fix that the specification now carries (or the reason for none), and the test or run that covers it. Bench runs are named as in the testbench (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +121,7 @@ The findings R1 to R13 come from the review of the plan before design work, made
      - Idle standard-cell power is 0.306 of full load against at most 0.15 (17.56 mW idle, 57.31 mW at load, finished database of 4312809, extracted), The clock-tree database showed 1,792 flops clocked in idle, all 663 of the ungated segment fetch among them.
      - high
      - Clock gates for the segment fetch and the splicer's output, and the idle registers of the intake and search controller on their units' gates (RTL of a244a1e). The clock-tree database with placement parasitics gives 0.117 (estimate).
-     - ``scripts/idle_power.sh`` on the finished database of 28f4530, 0.1214 (run idle_power_28f4530)
+     - ``scripts/idle_power.sh`` at the slow corner on the finished base of the RTL repair's rebuild, 0.1233 (run signoff_clean_9f881fa); 0.1214 at the typical corner on the finished database of 28f4530 (run idle_power_28f4530)
    * - L5
      - THRESHOLDS at the allowed value nearest 31,000 cells (R8) is 6, and the design is still 41,049 logic cells (41,517 once equal lane registers are kept apart). The planned size cannot be reached, because THRESHOLDS 3 to 5 need seven or eight passes and miss the update limits.
      - medium
@@ -166,4 +166,14 @@ The findings R1 to R13 come from the review of the plan before design work, made
      - (ECO A, reviewed like the plan) The former patch kept point 0 only on the hull, so a short point 0 off the hull was still cut to zero length wherever the threshold kept no point. In bench ``eco_a_off_hull``, whose 299 short blocks all have point 0 off the hull, update 0 then ends at THRESHOLD 0xEF22 in place of 0xEF2C. Keeping point 0 wherever no point is kept is not enough either. When both coarse points remove no distortion, the hull can start at a fine point shorter than point 0 (L0 = 12, L2 = 5). That block takes 5 bytes at thresholds up to the slope of point 2 and 12 bytes above it. L(t) then rises with t, the over flags of a pass no longer run 1 to 0, and the next interval (R13) is wrong. With point 0 kept only where nothing is kept, update 1 of ``eco_a_off_hull`` ends at 0xEF2D in place of 0xEF2E.
      - high
      - A block is short when L0 is 1 to 15 bytes, tested on the length alone. It selects point 0 when no point is kept or the kept point is shorter than L0, and its selected length is then at least L0 and never rises with t. The hull engine stages points 2 and 3 that are shorter than L0 with slope 0 when KEEP_SHORT is set, so that no threshold keeps them, and in each lane the point 0 term of every row becomes ``kept[0] | rescued``, with row 0's point code taking bit 2 cleared for a rescued block (Violin-RC specification, section Engineering changes; Violin-RC engineering changes, section ECO A). On the lane's compare path the only new gate is the OR into ``chosen[0]``; the tests against L0 sit on the staging path into the store, which has no compare in front of it. A block staged before a LOAD that changes KEEP_SHORT keeps the former setting for points 2 and 3 (Violin-RC interface, section Engineering changes).
-     - bench ``eco_a_off_hull`` (fails on the former patch, on the patch without the hull engine's test, and on the patch with the base point code), ``eco_a_short_on``, ``eco_a_zero_on`` and the model's self-test. Layout: eco_a of the closing rebuild misses func setup by 0.252 ns at the slow corner in the ECO's own extracted timing, on the hull engine's new test into the store SRAM (run eco_a_5d0e0ea; pending row violin_rc_eco_a:slack)
+     - bench ``eco_a_off_hull`` (fails on the former patch, on the patch without the hull engine's test, and on the patch with the base point code), ``eco_a_short_on``, ``eco_a_zero_on`` and the model's self-test. Layout: eco_a of the RTL repair's rebuild misses func setup by 0.2305 ns at the slow corner, on the hull engine's new test into the store SRAM (run eco_a_9f881fa; pending row violin_rc_eco_a:slack)
+   * - F1
+     - (found after RTL freeze) The coders stop after the first beat of a record and the host clears ENABLE with a LOAD, then writes FLUSH. The intake held ``rec_ready`` low for want of ENABLE before it looked at the flush hold, while the flush waited for the intake to settle, so FLUSH_BUSY stayed high for 50,000 cycles and more.
+     - high
+     - Under the flush hold ``rec_ready`` opens for the rest of a record in progress whatever ENABLE is, so the flush completes and stages it and ends on its own (7104e47). The interface note says so at ENABLE and in section Flush.
+     - bench ``flush_paused`` (fails on the RTL before 7104e47 with FLUSH_BUSY high 16,000 cycles after the FLUSH)
+   * - F2
+     - (found after RTL freeze) Searches alternate between THRESHOLD 0 within budget and THRESHOLD 65,535 over budget, and CORE_STATUS is read back to back. OVER_BUDGET was loaded at the last select strobe and THRESHOLD one cycle later, so about one read in 1,500 paired the fields of two searches.
+     - high
+     - THRESHOLD is ``commit_base`` plus one, and ``commit_base`` and OVER_BUDGET load at the same edge (7104e47). No other status register takes fields of one event at different edges. eco_b's ``budget_miss`` keeps a flop of its own for its pulse.
+     - bench ``status_pairs`` (6,307 reads over 220 searches; 4 mixed reads on the RTL before 7104e47, 3 to 9 with eight other seeds), and ``eco_b_status_pairs`` on eco_b

@@ -383,7 +383,7 @@ Every base flop keeps its instance name in both netlists (``eco/flop_names.sh``)
 Not done yet
 ------------
 
-- eco_a misses func setup by 0.252 ns and two electrical limits, and eco_b misses setup, slew, routing and LVS (section Release run); both stand in signoff/pending.
+- eco_a misses func setup by 0.2305 ns and two electrical limits, and eco_b carries them and misses shift recovery by 1.0595 ns (section RTL repair run); both stand in signoff/pending.
 - Not tested at the ports: a LOAD that changes KEEP_SHORT while an update runs, a miss in the same core cycle as a read of 0x34, and a read of 0x34 dropped by a register reset. Their outcomes are stated in the interface note and rest on review of the RTL.
 
 Layout
@@ -737,6 +737,53 @@ The 161 added cells are 73 from the patch, 15 repair buffers, 67 buffers on long
 
 A remedy for both revisions is room: a buffer of the long-net stage that may stand further along its net where a row has space, and spare rows left for the ECO at the foot of the spine and beside the hull engine. Neither was tried.
 
+RTL repair run
+~~~~~~~~~~~~~~
+
+The flush and CORE_STATUS repairs (7104e47) changed the frozen RTL, so both revisions were laid out again on the new base of run chain_7104e47 (run signoff_clean_9f881fa). Both patches were written again on the repaired RTL. eco_b's ``budget_miss`` now takes a flop of its own one cycle after the last select strobe, because THRESHOLD no longer has a load strobe (section ECO B). After the antenna rounds the layout now reroutes any net that a router marker names, with the flow's layer reserve (section How it works).
+
+eco_a (run eco_a_9f881fa):
+
+.. code-block:: text
+
+   eco_a  Patch: 194 cells added (3 flops), 24 base cells removed, 129 pins moved
+   eco_a  Proofs: 1032 claims put to z3, 280 refuted, 0 not settled in 20 s
+   eco_a  Clock: cfg_keep_short 30.0 um, hold_keep_short 56.8 um, control_keep_short 57.0 um from the sinks of their leaves
+   eco_a  Moved base cells: 0
+   eco_a  Long nets: 40 buffered with 42 buffers
+   eco_a  Before sizing: func setup worst -0.899 ns, total -33.3 ns
+   eco_a  Sizing pass 4: func setup worst -0.045 ns (20 new cells and 7 base cells in place resized; 12 back to their former size)
+   eco_a  Detailed route: 0 markers, 0 antenna nets; antenna diodes added: 3; markers: 0
+   eco_a  func  slow setup worst  -0.231 ns, total -0.738 ns     (extracted, finished database)
+   eco_a  func  fast hold  worst   0.012 ns
+   eco_a  shift slow setup worst   0.427 ns
+   eco_a  Cells: 255 added, 24 removed, 23 moved, 7 resized: 278 within the limit of 300
+   eco_a  SCAN_SHIFT PASS
+
+The 255 added cells are 194 from the patch, 16 repair buffers, 42 buffers on long nets and 3 antenna diodes. The worst path runs from the hull engine's ``length[54]`` through the new test of points 2 and 3 against L0 (``nor4_1``, ``nand4_1``, ``or4_1``, ``and2_2``) and three buffers to the store SRAM's ``A_DIN[16]``. The flop ``length[54]`` drives 290.6 fF at 1.50 ns of slew once the patch's load is on its net, and the sizing, which takes only new cells and base logic cells on failing paths, does not size a flop. Sign-off ended SIGNOFF OPEN with 28 checks passed, and slack and electrical open under their rows: func setup -0.2305 ns slow, +1.715 ns typical and +2.234 ns fast, hold +0.0120 ns fast. The base buffer ``place17845`` (``buf_1``) took the patch's load ``eco_a_cell_701`` and drives 423.6 fF against 300 at the slow corner, so its 8 loads see 2.719 ns of slew against 2.507. Lane 2's length SRAM ``A_DOUT[12]`` reads 67.03 fF against 64. IR drop is 0.0942% and power 85.82 mW.
+
+eco_b (run eco_b_9f881fa):
+
+.. code-block:: text
+
+   eco_b  Patch: 79 cells added (10 flops), 27 base cells removed, 29 pins moved
+   eco_b  Proofs: 54 claims put to z3, 2 refuted, 0 not settled in 20 s
+   eco_b  Clock: the ten flops on existing clk_core leaves, 31 to 185 um from their sinks
+   eco_b  Moved base cells: 0
+   eco_b  Long nets: 13 buffered with 13 buffers
+   eco_b  Before sizing: func setup worst -0.235 ns, total -1.1 ns
+   eco_b  Sizing pass 2: func setup worst -0.233 ns (9 base cells in place resized)
+   eco_b  Detailed route: 0 markers, 0 antenna nets; antenna diodes added: 0; markers: 0
+   eco_b  func  slow setup worst  -0.206 ns, total -0.406 ns     (extracted, finished database)
+   eco_b  func  fast hold  worst   0.013 ns
+   eco_b  shift slow setup worst  -1.060 ns, total -15.215 ns
+   eco_b  Cells: 109 added, 27 removed, 51 moved, 9 resized: 160 within the limit of 300
+   eco_b  SCAN_SHIFT PASS
+
+The 109 added cells are 79 from the patch, 17 repair buffers and 13 buffers on long nets. The 51 moved base cells moved along their rows in the legalization of the buffers and resized cells. This time the patch's gates found room near the register file's read decode, and func setup misses only on eco_a's path. Shift mode misses recovery at the 16 reset pins of the new flops (``miss_count[0]`` the worst, -1.0595 ns): the patch's repair put two ``buf_1`` fanout buffers (``fanout25442`` on 116.7 fF and ``fanout25440`` on 96.2 fF, 0.74 and 0.73 ns) between the reset tree's leaf ``reset_tree_47482_0_636`` and those pins, and in mode shift ``rst_core_n`` has a 7.5 ns bound to every reset pin. The sizing times func only, so it did not see this path. Sign-off ended SIGNOFF OPEN with 28 checks passed, and slack and electrical open under their rows: func setup -0.2063 ns slow, +1.715 ns typical and +2.234 ns fast, shift -1.0595 ns slow, hold +0.0126 ns fast. The electrical misses are eco_a's. Routing, LVS, DRC, frozen and equiv pass, IR drop is 0.0942% and power 85.94 mW.
+
+The remedies not tried are the same for both: a larger flop or a buffer at ``length[54]`` and at ``place17845``, and for eco_b the new flops' reset pins taken straight from reset tree leaves with room, timed in mode shift.
+
 Where eco_b goes wrong
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -745,7 +792,7 @@ ECO B puts nine flops and about 70 gates at the foot of the spine, beside the re
 What failed or was not checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The release run's misses are listed in section Release run. The items below were found on the earlier layouts, and the figures in them belong to those runs.
+The misses of the RTL repair's run are listed in section RTL repair run, and those of release 1.0 in section Release run. The items below were found on the earlier layouts, and the figures in them belong to those runs.
 
 - eco_a adds or moves 399 cells against the limit of 300 (patched RTL with the kept point code override, scripts of a17a215 with the two changes of ``eco/patch.tcl`` in section Cost, base of 28f4530, four threads). It adds 366 and moves 33. The patch gives 341 of the added cells (3 flops, 332 gates mapped from 421 copied ones and 6 inverters on Q_N), the repair 8 buffers and the antenna rounds 17 diodes. No hold cell was needed. Of the moved cells, 30 made room for the three enable flops beside their logic and 3 sit beside diodes. The former layout of 407 added 364 from the patch, 2 hold cells, 18 buffers and 23 diodes and moved none. The copies left are row 0 of the lanes (one length bit copied in each lane and ``point_code[0]`` in three, where no combination of new versions passes z3) and the new point 0 term of rows 1 to 5, which takes 2 to 5 cells a row where one gate was planned. Keep attributes on the select-length bits, on the lane tests and on a rescue term per row all gave more cells (section Cost). The option of section Cost (the tests of points 2 and 3 in the hull engine, about 110 cells fewer) changes what a LOAD does and was not taken.
 - eco_a misses func setup by 3.099 ns at the slow corner, 0.38 ns more than its base. The sizing takes only other drive strengths of the new cells, and buffering, moving new cells or sizing base cells was not tried.

@@ -73,7 +73,7 @@ Clocks
 - Both modes derate cell and net delays by 0.95 early and 1.05 late.
 - Each clock has its own tree from its pin. The chip delivers the clock to the pin and nothing below it.
 
-On the finished database of the closing clean rebuild (run signoff_clean_11eb5b1, commit 11eb5b1) the mean insertion delay of ``clk_core`` is 2.414 ns at the slow corner and 1.064 ns at the fast corner, and that of ``clk_reg`` 1.305 ns and 0.550 ns (``scripts/clock_report.tcl``; Violin-RC physical design, section Clock tree).
+On the finished base database of the RTL repair's rebuild (run signoff_clean_9f881fa) the mean insertion delay of ``clk_core`` is 2.424 ns at the slow corner and 1.068 ns at the fast corner, and that of ``clk_reg`` 1.283 ns and 0.542 ns (``scripts/clock_report.tcl``; Violin-RC physical design, section Clock tree).
 
 Port budgets
 ------------
@@ -137,7 +137,7 @@ Segment buffer
 --------------
 
 - Returns must come back in request order, one word per ``seg_ret_valid``, with no back-pressure. The block never has more than eight requests outstanding.
-- How fast the buffer must return words depends on the segment bytes per committed block and on the return latency, counted from the request transfer to the returned word at the pin. The bench run ``workload`` (run signoff_clean_5d0e0ea) took records at 0.973 M blocks per second, and its longest update was 1,680 cycles. Its nine updates commit 144 blocks before the flush, with 303 segment bytes per block on average (39.5 word requests with the descriptor). Each word comes back 8 to 20 cycles after its request (drawn uniformly, mean 14), or later where request order requires it. A slower buffer, or a stream with more segment bytes per block, needs a run of its own.
+- How fast the buffer must return words depends on the segment bytes per committed block and on the return latency, counted from the request transfer to the returned word at the pin. The bench run ``workload`` (run signoff_clean_9f881fa) took records at 0.973 M blocks per second, and its longest update was 1,680 cycles. Its nine updates commit 144 blocks before the flush, with 303 segment bytes per block on average (39.5 word requests with the descriptor). Each word comes back 8 to 20 cycles after its request (drawn uniformly, mean 14), or later where request order requires it. A slower buffer, or a stream with more segment bytes per block, needs a run of its own.
 - After a core reset the block discards every return for DRAIN_CYCLES core cycles, 512 by default. The chip must set DRAIN_CYCLES to at least the buffer's longest return latency if that is longer.
 - Slots must not overlap: SLOT_STRIDE must hold a descriptor and the four segments of the largest block that the coders write.
 
@@ -161,19 +161,19 @@ The block has one supply pair, VDD and VSS. The SRAMs' own supply pins (``VDD!``
 - The block has no shape on TopMetal2. That layer is left to the chip's grid and its signals over the block.
 - The chip must feed both nets from its TopMetal2 grid, with vias down onto the TopMetal1 stripes across the whole block, so that every stripe of both nets is fed.
 
-.. list-table:: Power at the workload, finished base database of the release run (run signoff_clean_5d0e0ea)
+.. list-table:: Power at the workload, finished base database of the RTL repair's rebuild (run signoff_clean_9f881fa)
    :header-rows: 1
 
    * - figure
      - value
    * - total power at the sustained workload, sign-off's figure
-     - 86.19 mW
+     - 85.65 mW
    * - of which SRAMs
-     - 30.79 mW
-   * - standard cells at the workload and idle, typical corner (``scripts/idle_power.sh``)
-     - 54.544 mW and 6.699 mW (ratio 0.1228)
+     - 30.78 mW
+   * - standard cells at the workload and idle, slow corner (``scripts/idle_power.sh``)
+     - 43.625 mW and 5.379 mW (ratio 0.1233)
    * - worst static drop
-     - 0.0695% (0.834 mV)
+     - 0.0942% (1.131 mV)
 
 The specification's limit is 2.5% static drop per rail. In the sign-off run every TopMetal1 stripe was fed as an ideal source over its whole length, because no bump or pad plan was given. A real feed reaches the stripes only where the chip's TopMetal2 straps cross them, so it may read higher. The drops of the chip's grid and of the block add, so the chip shares the 2.5% between the two levels.
 
@@ -196,9 +196,9 @@ Two static pins select the mode. In functional mode ``test_mode`` and ``scan_en`
 
 Each ``scan_in`` and ``scan_out`` port passes an AND gate with ``scan_en``, so ``scan_out`` reads 0 whenever ``scan_en`` is low.
 
-Under ``test_mode`` each reset pin reaches its registers directly, so the tester controls every reset and must hold both high while shifting. The sign-off configuration lists the reset pins as released through their synchronizers in mode func, and as driven directly by the tester in mode shift. In shift mode both reset pins meet their 7.5 ns bound through the reset tree (run signoff_clean_5d0e0ea). The scan simulation pulses both resets with both clocks held low.
+Under ``test_mode`` each reset pin reaches its registers directly, so the tester controls every reset and must hold both high while shifting. The sign-off configuration lists the reset pins as released through their synchronizers in mode func, and as driven directly by the tester in mode shift. In shift mode both reset pins meet their 7.5 ns bound through the reset tree (run signoff_clean_9f881fa). The scan simulation pulses both resets with both clocks held low.
 
-.. list-table:: Chains on the finished base netlist of the release run (run signoff_clean_5d0e0ea)
+.. list-table:: Chains on the finished base netlist of the RTL repair's rebuild (run signoff_clean_9f881fa)
    :header-rows: 1
 
    * - chain
@@ -208,7 +208,7 @@ Under ``test_mode`` each reset pin reaches its registers directly, so the tester
    * - 0 to 6
      - ``clk_core``
      - ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to ``scan_out[6]``
-     - 886, 886, 886, 887, 886, 886, 887
+     - 883, 884, 884, 884, 884, 884, 884
    * - 7
      - ``clk_reg``
      - ``scan_in[7]``, ``scan_out[7]``
@@ -216,7 +216,7 @@ Under ``test_mode`` each reset pin reaches its registers directly, so the tester
 
 Every flop is an ``sg13g2_sdfrbp_1``. The chains are stitched after global placement in a serpentine order along bands ten rows high, so their lengths follow each placement. Chains 0 to 6 split the ``clk_core`` flops into seven equal stretches, and chain 7 takes every ``clk_reg`` flop. No chain crosses a clock domain, and none ends on a synchronizer's first stage. The SRAMs are in no chain.
 
-``scripts/scan_shift.sh`` traces every chain in the netlist, checks the clock of each flop, and shifts a pseudo-random sequence through every chain in simulation, one clock at a time with the other held low. It passed on the final netlists of the base, eco_a and eco_b in the release run. Capture and a shift with both clocks running together are not simulated, and the repository generates no test patterns.
+``scripts/scan_shift.sh`` traces every chain in the netlist, checks the clock of each flop, and shifts a pseudo-random sequence through every chain in simulation, one clock at a time with the other held low. It passed on the final netlists of the base, eco_a and eco_b in the RTL repair's run (run signoff_clean_9f881fa). Capture and a shift with both clocks running together are not simulated, and the repository generates no test patterns.
 
 Hand-off views
 --------------
@@ -289,9 +289,9 @@ The revisions eco_a and eco_b add ECO A and ECO B to the base (Violin-RC enginee
 Status
 ------
 
-Release 1.0 (git tag ``v1.0``) hands over eco_b as the revision of record. Its figures come from the release run (run signoff_clean_5d0e0ea) unless a section names another. The base is signed off (SIGNOFF PASS). eco_a and eco_b are not: eco_a misses func setup by 0.252 ns at the slow corner and two electrical limits, and eco_b misses func setup by 7.09 ns, shift recovery by 0.406 ns and 40 slew limits, and has 5 router shorts of one buffer net with the Metal5 supply stripes, which LVS reports (README, section Targets; Violin-RC engineering changes, section Release run). eco_b's GDS must not go to a mask before those shorts are removed. For an integration these points are open as well:
+Release 1.1 (git tag ``v1.1``) hands over eco_b as the revision of record. Its figures come from the RTL repair's run (run signoff_clean_9f881fa) unless a section names another. The base is signed off (SIGNOFF PASS). eco_a and eco_b are not: eco_a misses func setup by 0.2305 ns at the slow corner and two electrical limits on base nets that its patch loaded, and eco_b carries those misses and misses shift recovery by 1.0595 ns at the reset pins of its new flops (README, section Targets; Violin-RC engineering changes, section RTL repair run). eco_b's router left no marker and its LVS is clean. For an integration these points are open as well:
 
-- The clock report fails its spread target at the slow corner on all three revisions (0.668 ns on the base against 0.346 ns). The insertion delays of section Clocks hold, and the spread is inside the block.
+- The clock report fails its spread target at the slow corner on all three revisions (0.618 ns on the base against 0.346 ns). The insertion delays of section Clocks hold, and the spread is inside the block.
 - The static drop was fed over the block's own TopMetal1 stripes (section Power). A drop with the chip's real feed has not been computed.
 - The DRC of the GDS took the SRAMs as the kit's black boxes and did not check density. The GDS holds no metal fill.
-- The models of 4312809 had setup and hold checks at the inputs as single values with no input-slew index, so a slow input edge from the chip was not seen by the model. The models of the release run have not been inspected for this, and no run has compared the models with the timing of the netlist and SPEF.
+- The models of 4312809 had setup and hold checks at the inputs as single values with no input-slew index, so a slow input edge from the chip was not seen by the model. The models of the RTL repair's run have not been inspected for this, and no run has compared the models with the timing of the netlist and SPEF.

@@ -1,7 +1,7 @@
 Idle power against full load
 ============================
 
-The specification allows idle standard-cell power (no records, both clocks running) of at most 15% of the power at full load. ``scripts/idle_power.sh`` measures it on a netlist written from the database. The bench runs ``idle`` and ``workload`` on that netlist in Verilator, with cell models written from the typical Liberty. A second run of each dumps a VCD of its window, the bench's own idle window (``idle_from_ns`` to ``idle_to_ns``) and the sustained load (``load_from_ns`` to ``load_to_ns``), in which the window is full and every group of 16 records starts an update. OpenROAD then reads the typical corner, the parasitics and the dump, and splits power into standard cells and the nine SRAMs. The run fails below 95% annotated pins.
+The specification allows idle standard-cell power (no records, both clocks running) of at most 15% of the power at full load. ``scripts/idle_power.sh`` measures it on a netlist written from the database. The bench runs ``idle`` and ``workload`` on that netlist in Verilator, with cell models written from the typical Liberty. A second run of each dumps a VCD of its window, the bench's own idle window (``idle_from_ns`` to ``idle_to_ns``) and the sustained load (``load_from_ns`` to ``load_to_ns``), in which the window is full and every group of 16 records starts an update. OpenROAD then reads the corner's Liberty (slow by default), the parasitics and the dump, and splits power into standard cells and the nine SRAMs. The run fails below 95% annotated pins.
 
 No routed database existed yet, so every figure here uses placement parasitics and is an estimate. The record run needs the views stage's SPEF.
 
@@ -131,6 +131,21 @@ Self-test
 ---------
 
 ``scripts/idle_power.sh --selftest`` takes the dumps of a finished run. It failed, as it must, on a missing SPEF and on a copy of the idle dump in which the scopes of the cells that Yosys named were renamed (36.7% of pins annotated, 95% needed).
+
+Slow corner
+-----------
+
+The requirements set their targets at the slow corner (1.08 V, 125 C), and the script measured at the typical corner until d035a06, so the target was checked at a weaker condition than the one required. It now reads the slow corner's Liberty and SPEF unless ``POWER_CORNER`` names another. On the finished databases of the RTL repair's rebuild, with the views' extracted parasitics (run signoff_clean_9f881fa):
+
+::
+
+   revision  corner  idle (mW)  full load (mW)  ratio
+   base      slow    5.379      43.625          0.1233
+   eco_a     slow    5.389      43.771          0.1231
+   eco_b     slow    5.461      43.869          0.1245
+   base      typical 6.699      54.544          0.1228   (release 1.0, run signoff_clean_5d0e0ea)
+
+Power falls at the slow corner because the supply is lower, and the ratio moves by less than 0.002. All three are within 0.15. No typical-corner figure was made on the new databases.
 
 Not checked
 -----------

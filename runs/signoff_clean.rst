@@ -383,3 +383,50 @@ The machine was replaced again, and the release run is ``make signoff THREADS=8 
    eco_b     SIGNOFF OPEN, 26 passed   -7.090  / -0.898 / +2.124 ns       -0.406 ns        +0.0013 ns  209 (161 added, 48 moved)
 
 eco_a failed on electrical, with no row listed at the time: lane 1's slope SRAM ``A_DIN[1]`` reads 0.856 ns of slew against 0.595 at the slow corner, and the hull engine's ``length[30]`` drives 311.2 fF against 300. Its slack miss is open under its row. eco_b's slack, electrical, routing and LVS are open under their rows: its router left 5 shorts of one buffer net with the Metal5 supply stripes. IR drop is 0.0695% on the base and 0.0703% on both revisions, and power 86.19, 86.36 and 86.49 mW. Idle power is 0.1228, 0.1227 and 0.1243 of full load. Scan shift passes on all three. The clock report fails at the slow corner on all three (0.668, 0.673 and 0.677 ns against 0.346). The views of all three revisions were built. The second ``make signoff`` took 96 minutes and ended with status 2.
+
+Eighth rebuild: repaired RTL
+----------------------------
+
+The flush repair and the CORE_STATUS repair (7104e47) change the frozen RTL, so the base and both revisions were laid out again from an empty build folder on a replaced machine, at eight threads (run chain_7104e47). The repair removes the 16 THRESHOLD flops, and synthesis gives 41,337 logic cells and 6,496 flops against 41,517 and 6,513.
+
+The new netlist took another draw of the clock tree's legalization. It moved two of the intake's gates between ``record_fine_distortion`` and the hull engine's ``distortion`` across the store SRAM's row, and the global route's repair rounds then ended worse than they began:
+
+::
+
+   stage          func setup   TNS         hold fast
+   clock tree     -0.519 ns    -4.60 ns    +0.040 ns   (placement estimate)
+   global route   -2.276 ns    -51.56 ns   +0.031 ns   (rounds -6.601, -1.965, -1.041, -2.276 ns)
+   route          -2.592 ns    -38.43 ns   +0.003 ns   (extracted)
+   route_repair   -2.593 ns    -38.46 ns
+   route_eco      +0.088 ns    0           +0.029 ns
+   route_eco_2    +0.088 ns    0           +0.029 ns
+   route_split    +0.088 ns    0           +0.010 ns
+
+At the route stage all 18 failing endpoints were on that path. Its ``nor2_1`` ``_86594_`` drove 0.42 pF at 5.3 ns of slew. The routed repair keeps the 643 nets that cross an SRAM row as routed, so it left the path alone. The first routed ECO round put a buffer on the net as one of 18 on drivers over their limits, and setup went to +0.088 ns.
+
+A trial limited every legalization of the clock tree and the global route to 20 rows up and down, less than an SRAM with its halos (run cts_trial_legalize_rows). Six of the tree's legalizations found no site within the limit and fell back to the default search, the tree read -1.744 ns, and the global route overflowed by 45. It was not taken.
+
+The clone, fast-forwarded to 9f881fa, which changes no input of the flow, then ran ``make base_signoff THREADS=8 SIGNOFF_ARGS=--record`` beside ``make eco_layout`` (run signoff_clean_9f881fa). Sign-off ended SIGNOFF PASS with 29 checks passed:
+
+::
+
+   mode   corner   setup         hold
+   func   slow     +0.087967 ns  +0.141166 ns
+   func   typical  +1.716845 ns  +0.068236 ns
+   func   fast     +2.235060 ns  +0.010005 ns
+   shift  slow     +0.384770 ns  +0.141166 ns
+   shift  typical  +2.990574 ns  +0.072599 ns
+   shift  fast     +4.450609 ns  +0.030056 ns
+
+IR drop is 0.0942% (1.131 mV) and power 85.65 mW, of which the SRAMs take 30.78 mW. The reset check (2,475 samples), the floorplan check and the scan shift of all eight chains pass. Idle power is now measured at the slow corner: 5.379 mW idle against 43.625 mW at load in standard cells, a ratio of 0.1233. The clock report fails at the slow corner only, with ``clk_core`` arrivals spread 0.618 ns (insertion 2.424 ns) against 0.346 ns, and 0.259 ns at the fast corner. The spine's rows are 79.2% full, the median 40 um bin 79.5%, the largest 92.8% at its foot, and 10 of 203 bins are at 90% or more.
+
+``make eco_layout`` laid out both revisions beside the base's sign-off. Their frozen exceptions and open items were written from their cell counts and committed (aba7b09 for eco_a, 5609a89 for eco_b), and the clone was fast-forwarded to each before that revision's sign-off run, with the command line of ``make eco_signoff`` at ``-j 6`` and ``--record``. No input of a layout step differs between 9f881fa and 5609a89. ``make eco_checks`` stopped after eco_a's clock report failed, because it ran without ``-k``, and ``make eco_b_checks`` was run after it on the same folder.
+
+::
+
+   revision  verdict                   func setup slow / typ / fast       shift slow       hold fast   cells (limit 300)
+   base      SIGNOFF PASS, 29 passed   +0.0880 / +1.717 / +2.235 ns       +0.385 ns        +0.0100 ns  -
+   eco_a     SIGNOFF OPEN, 28 passed   -0.2305 / +1.715 / +2.234 ns       +0.428 ns        +0.0120 ns  278 (255 added, 23 moved)
+   eco_b     SIGNOFF OPEN, 28 passed   -0.2063 / +1.715 / +2.234 ns       -1.0595 ns       +0.0126 ns  160 (109 added, 51 moved)
+
+eco_a misses func setup on the hull engine's ``length[54]``, whose flop drives 290.6 fF once the patch's load is on its net, and two electrical limits: the base ``buf_1`` ``place17845`` took a patch load and drives 423.6 fF, and lane 2's length SRAM ``A_DOUT[12]`` reads 67.03 fF against 64. eco_b carries both and misses shift recovery at its new flops' reset pins, behind two ``buf_1`` of the patch's repair. Against release 1.0, eco_b's func setup went from -7.090 to -0.206 ns, and its router left no marker, where release 1.0 had 5 shorts with the Metal5 supply stripes; LVS is clean. The session after the antenna rounds that reroutes nets named by router markers (``eco/markers.tcl``) found no marker to act on in either revision: the sizing's reroute already ended clean, and eco_b needed no antenna round. The shorts are therefore gone with the new layout's routes, and the markers session has worked only on a report written by hand (a net of the base's route database, rerouted in one round). IR drop is 0.0942% on the base and eco_a and 0.0942% on eco_b, power 85.65, 85.82 and 85.94 mW. Idle power at the slow corner is 0.1233, 0.1231 and 0.1245 of full load. Scan shift passes on all three. The clock report fails at the slow corner on all three (0.618, 0.622 and 0.624 ns against 0.346). The views of all three revisions were built.

@@ -1,43 +1,43 @@
 # Violin-RC
 
-Violin-RC is the rate controller and codestream builder of an HTJ2K (JPEG 2000 Part 15) constant-bit-rate broadcast encoder. It takes one record per 32x32 code-block from the HT block coders, keeps the newest 1,024 blocks in a sliding window of eight SRAMs, and every 16 blocks searches the distortion-per-byte threshold at which the window fits a running byte budget. The 16 oldest blocks are then truncated at that threshold, and each complete precinct is coded as a packet (tag trees, pass counts, length codes, bit stuffing) and spliced with the segments read back from the chip's segment buffer into a 64-bit codestream. The block is flat, in IHP SG13G2, with 41,517 logic cells and nine single-port SRAMs, at 133 MHz.
+Violin-RC is the rate controller and codestream builder of an HTJ2K (JPEG 2000 Part 15) constant-bit-rate broadcast encoder. It takes one record per 32x32 code-block from the HT block coders, keeps the newest 1,024 blocks in a sliding window of eight SRAMs, and every 16 blocks searches the distortion-per-byte threshold at which the window fits a running byte budget. The 16 oldest blocks are then truncated at that threshold, and each complete precinct is coded as a packet (tag trees, pass counts, length codes, bit stuffing) and spliced with the segments read back from the chip's segment buffer into a 64-bit codestream. The block is flat, in IHP SG13G2, with 41,337 logic cells and nine single-port SRAMs, at 133 MHz.
 
 ![finished layout](doc/images/layout.png)
 
-The pictures in doc/images (layout, floorplan, placement, and the congestion after placement and after global routing) are those of the finished base database of run route_split_7beb6cb, made with the commands of `make doc_images`. That database equals the closing run's of 11eb5b1 byte for byte (same DEF), and the release run's base repeats its timing figures to the last digit; the release run's DEF was not compared with it, and no picture of eco_a or eco_b is committed.
+The pictures in doc/images (layout, floorplan, placement, and the congestion after placement and after global routing) are those of the finished base database of run chain_7104e47, made with the commands of `make doc_images` in the same build folder. No picture of eco_a or eco_b is committed.
 
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the git tag `v1.0` on commit 1f524c0, and its revision of record is eco_b: the base with ECO A (KEEP_SHORT) and ECO B (the over-budget count at 0x34). The figures of this README come from one `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a clone with `build/` linked to an empty folder (run signoff_clean_5d0e0ea; run record Clean rebuild and sign-off, section Seventh rebuild), unless a row names another run. runs/signoff.csv holds the figures that its `--record` wrote for all three revisions.
+Release 1.1 is the git tag `v1.1`, and its revision of record is eco_b: the base with ECO A (KEEP_SHORT) and ECO B (the over-budget count at 0x34). It carries two repairs of the RTL (7104e47): a FLUSH now completes a record that clearing ENABLE had paused, where it used to wait for ever, and a CORE_STATUS read now always returns THRESHOLD and OVER_BUDGET of the same search. Both repairs reach the base and both revisions, so all three were laid out again from an empty build folder with `make finish THREADS=8` (run chain_7104e47) and signed off with the same command lines as `make signoff THREADS=8 SIGNOFF_ARGS=--record` (run signoff_clean_9f881fa; run record Clean rebuild and sign-off, section Eighth rebuild). The revisions' sign-off runs ran at 5609a89, and the commits between it and the tag change documents and run records only. The figures of this README come from that run unless a row names another. runs/signoff.csv holds the figures that its `--record` wrote for all three revisions. Release 1.0 (tag `v1.0`) predates the repairs.
 
 | revision | content | sign-off verdict | cells added or moved by the ECO (limit 300) |
 |---|---|---|---|
-| base | the frozen design | **SIGNOFF PASS**, 29 checks passed | none |
-| eco_a | base and ECO A | SIGNOFF FAIL: 28 passed; slack open under its row; electrical failed, with no row listed at the time of the run (row added since) | 253: 238 added (176 from the patch with 3 flops, 18 repair buffers, 38 buffers on long nets, 6 antenna diodes), 15 moved; 19 removed, 2 resized in place |
-| eco_b | eco_a and ECO B | SIGNOFF OPEN: 26 passed; slack, electrical, routing and LVS open under their rows | 209: 161 added (73 from the patch with 9 flops, 15 repair buffers, 67 buffers on long nets, 6 antenna diodes), 48 moved; 26 removed, 22 resized in place |
+| base | the frozen design with the RTL repairs | **SIGNOFF PASS**, 29 checks passed | none |
+| eco_a | base and ECO A | SIGNOFF OPEN: 28 passed; slack and electrical open under their rows | 278: 255 added (194 from the patch with 3 flops, 16 repair buffers, 42 buffers on long nets, 3 antenna diodes), 23 moved; 24 removed, 7 resized in place |
+| eco_b | eco_a and ECO B | SIGNOFF OPEN: 28 passed; slack and electrical open under their rows | 160: 109 added (79 from the patch with 10 flops, 17 repair buffers, 13 buffers on long nets), 51 moved; 27 removed, 9 resized in place |
 
-The base is signed off, and so is nothing else: eco_a misses func setup by 0.252 ns at the slow corner on the hull engine's new test into the store SRAM, and two pins over their slew and capacitance limits; eco_b misses func setup by 7.09 ns and shift recovery by 0.406 ns on the register file's read decode at the foot of the spine, 40 pins over the slew limit there, and its router left 5 shorts of one buffer net with the Metal5 supply stripes, which LVS sees. Each open item stands in signoff/pending with its figures and cause. The project's own checks pass on all three revisions (reset check on the base, floorplan check, scan shift on eight chains, idle power), apart from the clock report, which fails at the slow corner on every revision: `clk_core` arrivals spread 0.668 ns on the base against the 0.346 ns target of the physical design note (pending row clock_spread), and the fast corner meets it. The make target therefore ends with an error.
+The base is signed off, and so is nothing else. eco_a misses func setup by 0.2305 ns at the slow corner on the hull engine's new test into the store SRAM, and two electrical limits on base nets that its patch loaded. eco_b carries those misses and misses shift recovery by 1.0595 ns at the reset pins of its new flops. eco_b's router left no marker and its LVS is clean, so the 5 supply shorts of release 1.0 are gone. Each open item stands in signoff/pending with its figures and cause. The project's own checks pass on all three revisions (reset check on the base, floorplan check, scan shift on eight chains, idle power at the slow corner), apart from the clock report, which fails at the slow corner on every revision: `clk_core` arrivals spread 0.618 ns on the base against the 0.346 ns target of the physical design note (pending row clock_spread), and the fast corner meets it. The make targets therefore end with an error.
 
 ## Targets
 
 | target | limit | base | eco_a | eco_b | measured by |
 |---|---|---|---|---|---|
-| core clock, setup | 133 MHz (7.5 ns), slow corner, 0.23 ns uncertainty, 5% OCV | func +0.0457 ns slow (TNS 0), +1.519 ns typical, +2.126 ns fast; shift +0.801 / +3.238 / +4.560 ns: met | func -0.2518 ns slow (15 endpoints, TNS -0.984 ns), +1.518 ns typical, +2.125 ns fast; shift +0.786 / +3.224 / +4.551 ns: open | func -7.090 ns slow (52 endpoints, TNS -181.4 ns), -0.898 ns typical, +2.124 ns fast; shift -0.406 ns slow (recovery from `rst_core_n`, 470 endpoints), +2.479 / +4.078 ns: open | sign-off slack |
-| hold | 0.05 ns uncertainty, every corner | +0.0014 ns fast (the intake's `port_data` input registers), +0.0485 ns typical, +0.0933 ns slow, both modes: met, thin at the fast corner | +0.0020 / +0.0471 / +0.0912 ns (fast, typical, slow): met | +0.0013 / +0.0465 / +0.0902 ns: met | sign-off slack |
+| core clock, setup | 133 MHz (7.5 ns), slow corner, 0.23 ns uncertainty, 5% OCV | func +0.0880 ns slow (TNS 0), +1.717 ns typical, +2.235 ns fast; shift +0.385 / +2.991 / +4.451 ns: met | func -0.2305 ns slow (7 endpoints, TNS -0.738 ns), +1.715 ns typical, +2.234 ns fast; shift +0.428 / +3.012 / +4.460 ns: open | func -0.2063 ns slow (3 endpoints, TNS -0.406 ns, eco_a's path), +1.715 ns typical, +2.234 ns fast; shift -1.0595 ns slow (recovery from `rst_core_n` at the new flops, 16 endpoints, TNS -15.2 ns), +2.192 / +4.018 ns: open | sign-off slack |
+| hold | 0.05 ns uncertainty, every corner | +0.0100 ns fast, +0.0682 ns typical, +0.1412 ns slow, both modes: met, thin at the fast corner | +0.0120 / +0.0706 / +0.1412 ns (fast, typical, slow): met | +0.0126 / +0.0717 / +0.1412 ns: met | sign-off slack |
 | recovery | as setup | met in both modes through the reset tree of flow/reset_tree.tcl | met | func met; shift misses (in the setup row) | sign-off slack |
-| clock pin slew, port skew | 150 ps at the typical corner; port registers within 300 ps of the mean arrival | met | met (the new `control_keep_short` at 60 ps of clock slew at the slow corner) | met | sign-off clocks |
-| electrical | Liberty slew and capacitance, fanout 8 | every pin within its limits: met | lane 1 slope SRAM `A_DIN[1]` 0.856 ns of slew against 0.595 at the slow corner (all corners over), hull engine `length[30]` 311.2 fF against 300: open | 40 pins over the slew limit (worst 4.03 ns against 2.51) and 12 over capacitance (worst 589.5 fF) at the slow corner: open | sign-off electrical |
-| routing, antenna | no marker, no antenna violation | 0 router markers, 0 antenna nets: met | 0, 0: met | 5 shorts of `eco_b_long_50_net23016` with VDD and VSS on Metal5; 0 antenna nets: open | sign-off routing, antenna |
-| DRC, LVS | clean, no waiver | DRC pass (SRAMs as the kit's black boxes, density not checked), LVS clean: met | DRC pass, LVS clean: met | DRC pass; LVS open on the same shorts | sign-off drc, lvs |
+| clock pin slew, port skew | 150 ps at the typical corner; port registers within 300 ps of the mean arrival | met | met | met | sign-off clocks |
+| electrical | Liberty slew and capacitance, fanout 8 | every pin within its limits: met | the base buffer `place17845` (`buf_1`) with the patch's new load drives 423.6 fF against 300 at the slow corner, so its 8 loads see 2.719 ns of slew against 2.507; lane 2's length SRAM `A_DOUT[12]` 67.03 fF against 64: open | eco_a's misses, unchanged (`place17845` 423.8 fF, its 8 loads at 2.72 ns; `A_DOUT[12]` 67.03 fF): open | sign-off electrical |
+| routing, antenna | no marker, no antenna violation | 0 router markers, 0 antenna nets: met | 0, 0: met | 0, 0: met | sign-off routing, antenna |
+| DRC, LVS | clean, no waiver | DRC pass (SRAMs as the kit's black boxes, density not checked), LVS clean: met | DRC pass, LVS clean: met | DRC pass, LVS clean: met | sign-off drc, lvs |
 | equivalence | routed netlist equal to the RTL | met | met, against the patched RTL | met, against the patched RTL | sign-off equiv |
 | frozen macros, pins, grid, clock tree, placement | as the base, with the listed exceptions | (the base) | met | met | sign-off frozen |
-| static IR drop | 2.5% per rail | 0.0695% (0.834 mV): met | 0.0703% (0.843 mV): met | 0.0703% (0.843 mV): met | sign-off ir |
-| power at the workload | reported | 86.19 mW, of which SRAMs 30.79 mW | 86.36 mW | 86.49 mW | sign-off power |
-| idle power | at most 15% of full load | 0.1228 (6.699 mW idle, 54.544 mW at load in standard cells, typical corner): met | 0.1227 (6.715 / 54.713 mW): met | 0.1243 (6.815 / 54.839 mW): met | `scripts/idle_power.sh` |
-| scan | every chain shifts | eight chains (886 or 887 flops, 309 on `clk_reg`) pass on the final netlist | eight chains pass, three flops more | eight chains pass, nine flops more | `scripts/scan_shift.sh` |
-| clock spread | 0.346 ns, 1st to 99th percentile of `clk_core` arrivals (physical design note) | 0.668 ns slow (insertion 2.414 ns), 0.279 ns fast (1.064 ns): open at the slow corner | 0.673 ns slow, 0.281 ns fast: open at the slow corner | 0.677 ns slow, 0.282 ns fast: open at the slow corner | `scripts/clock_report.tcl` |
-| bench | every run of the revision passes | 12 runs pass on the RTL and on the routed netlist | 12 runs (4 of ECO A) pass on the RTL and the routed netlist; the other base runs under [[extra_bench]] | 12 runs (6 of the ECOs) pass on the RTL and the routed netlist | sign-off bench, gatesim |
+| static IR drop | 2.5% per rail | 0.0942% (1.131 mV): met | 0.0942% (1.130 mV): met | 0.0942% (1.130 mV): met | sign-off ir |
+| power at the workload | reported | 85.65 mW, of which SRAMs 30.78 mW | 85.82 mW | 85.94 mW | sign-off power |
+| idle power | at most 15% of full load in standard cells, slow corner (1.08 V, 125 C) | 0.1233 (5.379 mW idle, 43.625 mW at load): met | 0.1231 (5.389 / 43.771 mW): met | 0.1245 (5.461 / 43.869 mW): met | `scripts/idle_power.sh` |
+| scan | every chain shifts | eight chains (883 or 884 flops, 309 on `clk_reg`) pass on the final netlist | eight chains pass, three flops more | eight chains pass, ten flops more | `scripts/scan_shift.sh` |
+| clock spread | 0.346 ns, 1st to 99th percentile of `clk_core` arrivals (physical design note) | 0.618 ns slow (insertion 2.424 ns), 0.259 ns fast (1.068 ns): open at the slow corner | 0.622 ns slow, 0.260 ns fast: open at the slow corner | 0.624 ns slow, 0.261 ns fast: open at the slow corner | `scripts/clock_report.tcl` |
+| bench | every run of the revision passes | 12 runs pass on the RTL and on the routed netlist; latency and precincts under [[extra_bench]] | 12 runs (4 of ECO A) pass on the RTL and the routed netlist; the other base runs under [[extra_bench]] | 12 runs (6 of the ECOs, `status_pairs` with the eco_b case) pass on the RTL and the routed netlist; the other base runs under [[extra_bench]] | sign-off bench, gatesim |
 
 Targets that the revisions take from the base unchanged, since macros, pins, grid and clock tree stay frozen:
 
@@ -47,24 +47,24 @@ Targets that the revisions take from the base unchanged, since macros, pins, gri
 | port budgets | records 2.8 ns, segments 4.1 in / 3.8 out, codestream 3.0, register port 18 | in the SDC from the mean clock arrival | sign-off sdc | met |
 | update cycles | 1,800 at most | 1,680 (THRESHOLDS 6) | bench `workload` | met |
 | block rate | 0.97 M blocks/s | 0.973 M blocks/s, no stall of `rec_ready` | bench `workload` | met |
-| size | 41,517 logic cells at THRESHOLDS 6 (planned about 31,000, ceiling 62,000) | 41,517 logic cells at THRESHOLDS 6 with lane registers kept apart, 41,049 before, 44,195 at 7 | synth_keepdc, synth_t6, synth_t7 | under the ceiling |
+| size | 41,337 logic cells at THRESHOLDS 6 (planned about 31,000, ceiling 62,000) | 41,337 logic cells at THRESHOLDS 6 with the RTL repairs, 41,517 before them; 41,049 before lane registers were kept apart, 44,195 at 7 | chain_7104e47, synth_keepdc, synth_t6, synth_t7 | under the ceiling |
 | macros | 794,900 um2 of SRAM | nine SRAMs, 794,932 um2 | sign-off macros | met |
 | utilization, shape | 46% at start, about 3:2 | 46.0%, aspect 1.605; core 1,849.92 x 1,152.90 um, die 1,870.08 x 1,175.58 um (2.198 mm2) | floorplan | met |
 | edges and layers | records west, segments north, codestream east, register port and scan south; signals Metal2 to Metal5, grid on Metal5 and TopMetal1 | all 330 pins on their edges and layers; nothing on TopMetal2; scan ports through their buffers | `make check_floorplan`, sign-off routing | met |
-| spine utilization | reported, in 40 um bins | 79.3% over the spine's rows, median bin 79.8%, largest 92.9% (foot of the spine), 7 of 203 bins at 90% or more; core 76.1%, fill left out | `scripts/spine_utilization.tcl` | reported |
+| spine utilization | reported, in 40 um bins | 79.2% over the spine's rows, median bin 79.5%, largest 92.8% (foot of the spine), 10 of 203 bins at 90% or more; core 75.8%, fill left out | `scripts/spine_utilization.tcl` | reported |
 | reset | no control output unknown after reset | 2,475 samples over 400 core cycles (base) | `scripts/xcheck_reset.sh` | met |
 
-The size is 41,517 logic cells rather than the planned 31,000, because THRESHOLDS 6 is the smallest value that meets the update limits in this architecture. The bench measured 1,680 cycles at 6 and 1,688 at 7, both with six passes. At 4 and 5 a search takes seven passes and at 3 eight, and each pass beyond six adds at least 249 cycles to the measured 1,680, which puts the update over its limit (1,800 cycles, or 2,150 at 3). No update was measured at 3 to 5, which needs a `workload` run on the RTL built at those values (Violin-RC specification, section Size).
+The size is 41,337 logic cells rather than the planned 31,000, because THRESHOLDS 6 is the smallest value that meets the update limits in this architecture. The bench measured 1,680 cycles at 6 and 1,688 at 7, both with six passes. At 4 and 5 a search takes seven passes and at 3 eight, and each pass beyond six adds at least 249 cycles to the measured 1,680, which puts the update over its limit (1,800 cycles, or 2,150 at 3). No update was measured at 3 to 5, which needs a `workload` run on the RTL built at those values (Violin-RC specification, section Size).
 
-RTL freeze is declared at commit 2aff5b9. Since then the RTL has changed twice, each for a reason from a report: the THRESHOLDS default set to 6 (8c6a71d, synthesis size) and clock gating of the idle units (a244a1e, idle power 0.306 against 0.15 on the finished database). The routed figures above carry both changes.
+RTL freeze is declared at commit 2aff5b9. Since then the RTL has changed three times, each for a reason from a report: the THRESHOLDS default set to 6 (8c6a71d, synthesis size), clock gating of the idle units (a244a1e, idle power 0.306 against 0.15 on the finished database), and the flush and CORE_STATUS repairs (7104e47, bench runs `flush_paused` and `status_pairs`). The routed figures above carry all three.
 
 ## ECO revisions
 
-eco_a adds ECO A (KEEP_SHORT) to the base, and eco_b adds ECO B (the over-budget count at 0x34) to eco_a. Each is a unified diff in eco/ applied to a copy of the frozen RTL and testbench, and a scripted change on the routed database of the revision before it (eco/eco.mk; Violin-RC engineering changes, section Layout): the patched synthesis netlist's changed cones placed into the database with every choice that reuses base logic proved by z3, new flops on existing clock leaves and in existing scan chains, buffers on the patch's long nets, sizing on extracted parasitics, incremental routing, antenna repair, fill and GDS. `eco/count_cells.tcl` counts the cells added, removed, moved and resized against the database the revision was made from.
+eco_a adds ECO A (KEEP_SHORT) to the base, and eco_b adds ECO B (the over-budget count at 0x34) to eco_a. Each is a unified diff in eco/ applied to a copy of the frozen RTL and testbench, and a scripted change on the routed database of the revision before it (eco/eco.mk; Violin-RC engineering changes, section Layout): the patched synthesis netlist's changed cones placed into the database with every choice that reuses base logic proved by z3, new flops on existing clock leaves and in existing scan chains, buffers on the patch's long nets, sizing on extracted parasitics, incremental routing, antenna repair, a reroute of any net that a router marker names, fill and GDS. `eco/count_cells.tcl` counts the cells added, removed, moved and resized against the database the revision was made from.
 
-The release run ran `make signoff` twice in the same build folder. At 2e77c39 it rebuilt the base from an empty folder to GDS (every stage repeated the closing rebuild of 11eb5b1 to the last digit), signed the base off and laid out eco_a, and eco_b's sizing step then stopped on a legalization failure. 5d0e0ea fixed that step, and `make signoff` ran again at 5d0e0ea: the stages whose inputs were unchanged by content did not run, eco_a's buffer and sizing steps ran again and wrote the same databases, and eco_b was laid out. The clone was fast-forwarded to 1f524c0, which holds the revisions' frozen exceptions and open items, before the revisions' sign-off runs began; no input of a layout step differs between 5d0e0ea and 1f524c0. eco_a's project checks stopped in that run, because two makes evaluated the same stamps at once (fixed in 7533b41), and were run again alone with `make eco_a_checks` on the same folder.
+In the RTL repair's run, `make eco_layout` laid out both revisions beside `make base_signoff` in the same clone. The revisions' frozen exceptions and open items were then written from their cell counts and committed (aba7b09, 5609a89), and each revision's views, sign-off run (the command line of `make eco_signoff`, `-j 6`, with `--record`) and checks (`make eco_checks`) followed as soon as its layout was done. No input of a layout step differs between 9f881fa and 5609a89.
 
-eco_a misses setup on the hull engine's test of points 2 and 3 against L0, where a buffer of the long-net stage found no room beside its driver and went down to a `buf_2`. eco_b's misses are on the register file's read decode at the foot of the spine, whose nets took the patch's new loads, in rows too full for the buffers and larger sizes; the patch moved no base cell this time. The figures, causes and earlier attempts are in signoff/pending and in Violin-RC engineering changes, section Release run.
+eco_a misses setup on the hull engine's test of points 2 and 3 against L0, where the flop `length[54]` drives 290.6 fF once the patch's new load is on its net, and two electrical limits on base nets that the patch loaded. eco_b carries those misses, and misses shift recovery on the reset pins of its new flops, which the patch's repair put behind two `buf_1` fanout buffers. Its router left no marker, and the 5 Metal5 shorts of release 1.0 are gone. The figures, causes and earlier attempts are in signoff/pending and in Violin-RC engineering changes, section RTL repair run.
 
 ## Hand-off views
 
@@ -79,7 +79,7 @@ eco_a misses setup on the hull engine's test of points 2 and 3 against L0, where
 | SPEF per corner | `views/violin_rc_{slow,typ,fast}.spef` |
 | SDC per mode, and the functional SDC without `set_driving_cell` that the models are written from | `views/violin_rc_{func,shift}.sdc`, `views/violin_rc_model.sdc` |
 
-The release run built them for the base, eco_a and eco_b. The integration notes (doc/integration.rst) give the pins, the timing views, power, reset and test modes, and what the chip must provide.
+The RTL repair's run built them for the base, eco_a and eco_b. The integration notes (doc/integration.rst) give the pins, the timing views, power, reset and test modes, and what the chip must provide.
 
 ## Layout of the repository
 
