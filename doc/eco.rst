@@ -19,7 +19,7 @@ The frozen RTL and testbench stay as they are, so that make still rebuilds the b
      - 3
    * - eco_b
      - ``eco/eco_a.patch``, then ``eco/eco_b.patch``
-     - 12
+     - 13
 
 Use
 ---
@@ -354,7 +354,7 @@ Synthesis
      - 6,499 (+9 over eco_a)
      - 620,217
 
-These deltas are mostly ABC mapping the whole netlist again, not the change itself. eco_b comes out smaller in area than eco_a, and on the RTL of f47d643 a rewrite of one select term in the base lane into an equivalent form gave 41,122 logic cells against 41,049 with the same flops. The gates that ECO A needs are counted in section ECO A (about 220 to 245 cells), and a count by hand gives about 60 for ECO B including its nine flops. The layout ECO must therefore insert these gates at the existing select logic and not take the resynthesized lane, whose remapping alone would pass the 300-cell limit.
+These deltas are mostly ABC mapping the whole netlist again, not the change itself. eco_b comes out smaller in area than eco_a, and on the RTL of f47d643 a rewrite of one select term in the base lane into an equivalent form gave 41,122 logic cells against 41,049 with the same flops. The gates that ECO A needs are counted in section ECO A (about 220 to 245 cells), and a count by hand gives about 60 for ECO B including its ten flops. The layout ECO must therefore insert these gates at the existing select logic and not take the resynthesized lane, whose remapping alone would pass the 300-cell limit.
 
 Every base flop keeps its instance name in both netlists (``eco/flop_names.sh``). The new flops are:
 
@@ -379,6 +379,9 @@ Every base flop keeps its instance name in both netlists (``eco/flop_names.sh``)
    * - eco_b
      - ``u_register_file.u_core_access.miss_count[0]$_DFFE_PN0P_`` to ``miss_count[7]``
      - clk_core
+   * - eco_b
+     - ``u_window.u_search_controller.search_done$_DFF_PN0_``
+     - clk_core, behind the search controller's clock gate
 
 Not done yet
 ------------
