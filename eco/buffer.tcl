@@ -18,7 +18,10 @@ proc note {text} {
 # keep their wire. A base cell that the patch moved aside counts as new here, since its nets were routed again: eco_b
 # moved 96 base cells at the foot of the spine, and some of their nets came out at 0.5 to 0.87 pF (run
 # eco_b_trial_room). Where the buffered loads lie in groups far apart, each far group gets a buffer of its own at its
-# centre. eco/reroute.tcl then places the buffers and routes their nets again in a session of its own.
+# centre. A net that the patch loads gets its buffer whatever its slack and wire where its pins would break a slew or
+# capacitance limit with limit_margin more capacitance, base drivers included, since a base driver sized for its
+# base loads can be near its limit before the patch adds to it. eco/reroute.tcl then places the buffers and routes
+# their nets again in a session of its own.
 
 # BUFFER SETTINGS
 # With 0.06 pF and 0.2 ns, the nets of 0.05 to 0.056 pF that lane 1's new select gates (or3_2, a21oi_2) drive over
@@ -28,6 +31,8 @@ set wire_limit 0.03                          ;# pF of extracted wire at the slow
 set slack_limit 0.3                          ;# ns, setup slack at the driver under which a net is buffered
 set strong_wire 0.15                         ;# pF of wire over which the buffer is a buf_8
 set group_reach 150.0                        ;# um, loads within it of a group's first load join that group
+set limit_margin 0.1                         ;# a net that the patch loads is buffered when this much more capacitance
+                                             ;# would break a slew or capacitance limit of its pins
 
 # DATABASES
 open_stage route
@@ -60,28 +65,10 @@ dict for {corner scale} $capacitance_scale {
   read_spef -corner $corner $out/${design}_$corner.spef
 }
 unset nominal scaled
+source eco/limits.tcl
 read_constraints func
+set near_limit [limit_nets $out $limit_margin]
 
-# wire capacitance of a net at the slow corner, from the timer's net report
-proc wire_capacitance {net} {
-  set file $::out/net.txt
-  report_net -scene slow -digits 4 [get_full_name [get_nets -quiet [$net getName]]] > $file
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  if {![regexp {Wire capacitance:\s*([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
-    error "buffer: no wire capacitance in the report of [$net getName]:\n$text"
-  }
-  return [expr {$high ne "" ? $high : $low}]
-}
-proc um {value} { return [expr {$value / double($::dbu)}] }
-proc iterm_xy {iterm} {
-  set box [$iterm getBBox]
-  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-proc iterm_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
 # a new cell, or a base cell that the patch moved aside
 proc is_new {inst} {
   set name [$inst getName]
@@ -108,9 +95,9 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
   set new_loads [lsearch -all -inline -not [lmap iterm $loads {expr {[is_new [$iterm getInst]] ? $iterm : ""}}] {}]
   if {!$driver_new && ![llength $new_loads]} continue
   set slack [get_property [get_pins [iterm_name $driver]] slack_max]
-  if {$slack eq "" || $slack >= $slack_limit} continue
   set wire [wire_capacitance $net]
-  if {$wire <= $wire_limit} continue
+  set limit [expr {[dict exists $near_limit $net] ? [dict get $near_limit $net] : ""}]
+  if {$limit eq "" && ($slack eq "" || $slack >= $slack_limit || $wire <= $wire_limit)} continue
   set taken [expr {$driver_new ? $loads : $new_loads}]
   lassign [iterm_xy $driver] driver_x driver_y
   # loads in groups, the nearest to the driver first
@@ -135,9 +122,10 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
     }
   }
   set cell [expr {$wire > $strong_wire ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
-  note [format "Long net %s: driver %s (%s), %.3f pF of wire, slack %.3f ns, %d of %d loads in %d groups" \
-    [$net getName] [iterm_name $driver] [expr {$driver_new ? "new or moved" : "base"}] $wire $slack [llength $taken] \
-    [llength $loads] [llength $groups]]
+  note [format "Long net %s: driver %s (%s), %.3f pF of wire, slack %s ns, %d of %d loads in %d groups%s" \
+    [$net getName] [iterm_name $driver] [expr {$driver_new ? "new or moved" : "base"}] $wire \
+    [expr {$slack eq "" ? "none" : [format %.3f $slack]}] [llength $taken] [llength $loads] [llength $groups] \
+    [expr {$limit eq "" ? "" : ", near a limit: $limit"}]]
   foreach group $groups {
     set members [lindex $group 1]
     set x 0.0
@@ -161,7 +149,6 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
   incr nets
 }
 note "Long nets: $nets buffered with $serial buffers"
-file delete $out/net.txt
 
 # CHANGES
 # Extraction rewrites the wires of every net in a form that the detailed router refuses (DRT-1010, non-orthogonal

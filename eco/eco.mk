@@ -60,11 +60,11 @@ $(ECO_BUILD)/$(1)/flow/route/violin_rc.odb: $(ECO_BUILD)/$(1)/flow/eco/inputs.sh
 	  FLOW_BUILD=$(ECO_BUILD)/$(1)/flow THREADS=$(ECO_THREADS) \
 	  $(ECO_OPENROAD) eco/patch.tcl > $(ECO_BUILD)/$(1)/flow/eco/patch.log 2>&1 \
 	  || { tail -40 $(ECO_BUILD)/$(1)/flow/eco/patch.log; exit 1; }
-	@grep -h "^Endpoints\|^Changed\|^Built\|^Fanout\|^Patch\|^Proofs\|^Check\|^Clock\|^Scan\|^Repair\|^Moved" \
+	@grep -h "^Endpoints\|^Changed\|^Built\|^Fanout\|^Patch\|^Proofs\|^Check\|^Clock\|^Scan\|^Reset\|^Recovery\|^Hold\|^Repair\|^Moved" \
 	  $(ECO_BUILD)/$(1)/flow/eco/patch.txt
 
 $(ECO_BUILD)/$(1)/flow/buffer/inputs.sha: $(eco_base_db_$(1)) $(ECO_BUILD)/$(1)/flow/route/violin_rc.odb FORCE
-	$$(call eco_stamp,$(eco_base_db_$(1)) $(ECO_BUILD)/$(1)/flow/route/violin_rc.odb eco/buffer.tcl eco/reroute.tcl $(eco_flow),$$(shell openroad -version))
+	$$(call eco_stamp,$(eco_base_db_$(1)) $(ECO_BUILD)/$(1)/flow/route/violin_rc.odb eco/buffer.tcl eco/limits.tcl eco/reroute.tcl $(eco_flow),$$(shell openroad -version))
 
 # Buffers on the long nets of the patch, found on extracted parasitics, then placed and routed on the routed database.
 $(ECO_BUILD)/$(1)/flow/buffer/violin_rc.odb: $(ECO_BUILD)/$(1)/flow/buffer/inputs.sha
@@ -75,7 +75,7 @@ $(ECO_BUILD)/$(1)/flow/buffer/violin_rc.odb: $(ECO_BUILD)/$(1)/flow/buffer/input
 	@grep -h "^Long nets\|^Legalization\|^Reroute" $$(@D)/buffer.txt
 
 $(ECO_BUILD)/$(1)/flow/size/inputs.sha: $(eco_base_db_$(1)) $(ECO_BUILD)/$(1)/flow/buffer/violin_rc.odb FORCE
-	$$(call eco_stamp,$(eco_base_db_$(1)) $(ECO_BUILD)/$(1)/flow/buffer/violin_rc.odb eco/size.tcl eco/reroute.tcl $(eco_flow),$$(shell openroad -version))
+	$$(call eco_stamp,$(eco_base_db_$(1)) $(ECO_BUILD)/$(1)/flow/buffer/violin_rc.odb eco/size.tcl eco/limits.tcl eco/reroute.tcl $(eco_flow),$$(shell openroad -version))
 
 # Sizing and hold on extracted parasitics, then the changes on the routed database and the reroute of their nets.
 $(ECO_BUILD)/$(1)/flow/size/violin_rc.odb: $(ECO_BUILD)/$(1)/flow/size/inputs.sha
@@ -83,7 +83,7 @@ $(ECO_BUILD)/$(1)/flow/size/violin_rc.odb: $(ECO_BUILD)/$(1)/flow/size/inputs.sh
 	  $(ECO_OPENROAD) eco/size.tcl > $$(@D)/size.log 2>&1 || { tail -40 $$(@D)/size.log; exit 1; }
 	ECO_NAME=$(1) ECO_STAGE=size FLOW_BUILD=$(ECO_BUILD)/$(1)/flow THREADS=$(ECO_THREADS) \
 	  $(ECO_OPENROAD) eco/reroute.tcl > $$(@D)/reroute.log 2>&1 || { tail -40 $$(@D)/reroute.log; exit 1; }
-	@grep -h "^New\|^Hold\|^Before\|^Sizing\|^Resized\|^Estimate\|^Legalization\|^Reroute" $$(@D)/size.txt
+	@grep -h "^New\|^Hold\|^Before\|^Sizing\|^Resized\|^Limits: [0-9]\|^Estimate\|^Legalization\|^Reroute" $$(@D)/size.txt
 
 $(ECO_BUILD)/$(1)/flow/route_repair/inputs.sha: $(ECO_BUILD)/$(1)/flow/size/violin_rc.odb FORCE
 	$$(call eco_stamp,$(ECO_BUILD)/$(1)/flow/size/violin_rc.odb eco/antennas.tcl eco/markers.tcl $(eco_flow))

@@ -81,8 +81,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# A buffer on a long net that finds no room takes the next smaller size, and is taken out again, its loads back on the
-# driver's net, where even a buf_1 finds none: the foot of the spine had no room left for the last of eco_b's 67
+# A buffer on a long net, or on a net over a limit, that finds no room takes the next smaller size, and is taken out
+# again, its loads back on the driver's net, where even a buf_1 finds none: the foot of the spine had no room left for the last of eco_b's 67
 # buffers within the legalizer's reach in a trial.
 set smaller {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_1}
 set dropped 0
@@ -105,7 +105,33 @@ proc drop_buffer {inst} {
 set_placement_padding -global -left 0 -right 0
 set reverted 0
 set reach {40 20}
-for {set attempt 0} {$attempt < 8} {incr attempt} {
+# A resized cell without room steps down one size at a time towards its former size, which keeps part of the gain
+# where a middle size fits.
+proc next_smaller {master former} {
+  regexp {^(sg13g2_[a-z0-9]+)_[0-9]+$} $master -> function
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {[regexp "^${function}_\[0-9\]+\$" $name] && [lsearch -exact $::synth_dont_use $name] < 0} {
+        lappend sizes [list $name [$candidate getWidth]]
+      }
+    }
+  }
+  set width [[[ord::get_db] findMaster $master] getWidth]
+  set former_width [[[ord::get_db] findMaster $former] getWidth]
+  set best $former
+  set best_width $former_width
+  foreach entry $sizes {
+    lassign $entry name candidate_width
+    if {$candidate_width < $width && $candidate_width > $best_width} {
+      set best $name
+      set best_width $candidate_width
+    }
+  }
+  return $best
+}
+for {set attempt 0} {$attempt < 16} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_placement -max_displacement $reach} message]
   set log [utl::teeStringEnd]
@@ -115,8 +141,8 @@ for {set attempt 0} {$attempt < 8} {incr attempt} {
     error "reroute: legalization failed without naming a cell: $message"
   }
   foreach {line name} $names {
-    if {$stage eq "buffer" && [string match $::env(ECO_NAME)_long_* $name]} {
-      set inst [$block findInst $name]
+    set inst [$block findInst $name]
+    if {![dict exists $places $inst] && [regexp "^$::env(ECO_NAME)_(long|limit)_" $name]} {
       set master [[$inst getMaster] getName]
       if {[dict exists $smaller $master]} {
         replace_cell $name [dict get $smaller $master]
@@ -136,7 +162,6 @@ for {set attempt 0} {$attempt < 8} {incr attempt} {
       note "Legalization: no room for $name within 40 um, the legalizer's own reach follows"
       continue
     }
-    set inst [$block findInst $name]
     if {[[$inst getMaster] getName] eq [dict get $old_masters $name]} {
       # Back at its former size, it still found no room, since the cells moving beside it took the space
       # (eco_b_long_5423020 in eco_b of 2e77c39). It goes back to its former place, where it fitted, and is locked there.
@@ -148,9 +173,14 @@ for {set attempt 0} {$attempt < 8} {incr attempt} {
       note "Legalization: $name back to its former place, locked"
       continue
     }
-    replace_cell $name [dict get $old_masters $name]
-    note "Legalization: $name back to [dict get $old_masters $name], no room nearby"
-    incr reverted
+    set step [next_smaller [[$inst getMaster] getName] [dict get $old_masters $name]]
+    replace_cell $name $step
+    if {$step eq [dict get $old_masters $name]} {
+      note "Legalization: $name back to $step, no room nearby"
+      incr reverted
+    } else {
+      note "Legalization: $name down to $step, no room nearby"
+    }
   }
 }
 if {$failed} {

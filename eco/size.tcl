@@ -38,7 +38,9 @@ dict for {corner scale} $capacitance_scale {
   read_spef -corner $corner $out/${design}_$corner.spef
 }
 unset nominal scaled
+source eco/limits.tcl
 read_constraints func
+free_test_pins
 
 # SIZES OF THE NEW CELLS
 # A new logic cell may take any drive strength of its own function. Flops, delay cells, diodes, ties and clock gates
@@ -74,7 +76,10 @@ foreach inst $new_cells {
   regexp {^(sg13g2_[a-z0-9]+)_[0-9]+$} [[$inst getMaster] getName] -> function
   dict set choices $inst [dict get $sizes $function]
 }
+set changes {}
 
+# Setup and hold are timed with test_mode and scan_en free, as the flow repairs, so that the reset paths of mode shift,
+# straight from the pins, and its scan paths count beside those of mode func.
 proc setup_slack {} {
   set scene [sta::find_scene slow]
   list [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}]
@@ -94,37 +99,6 @@ proc output_slack {inst} {
   }
   return $worst
 }
-
-# HOLD AFTER NEW FLOPS
-# A scan or data pin whose hold misses at the fast corner, on a net that a new cell drives, gets a delay cell in
-# front of it. The patch guards only the pins of the new flops themselves, so the scan input after a new flop can
-# still miss by a few ps once the wires are extracted.
-set hold_margin 0.02
-set hold_cell sg13g2_dlygate4sd3_1
-set hold_cells 0
-set changes {}
-foreach mode {func shift} {
-  read_constraints $mode
-  foreach pass {1 2} {
-    set pins {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $hold_margin] {
-      set pin [get_property $path endpoint]
-      set net [[sta::sta_to_db_pin $pin] getNet]
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || [dict exists $base_names [[$driver getInst] getName]]} continue
-      lappend pins $pin
-    }
-    if {![llength $pins]} break
-    foreach pin $pins {
-      set name $::env(ECO_NAME)_hold_$hold_cells
-      insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] -buffer_name $name -net_name ${name}_net
-      lappend changes [list hold [get_full_name $pin] $name]
-      note "Hold: $name in front of [get_full_name $pin] ($mode)"
-      incr hold_cells
-    }
-  }
-}
-read_constraints func
 
 # BASE CELLS ON FAILING PATHS
 # A base logic cell on a path that fails setup may take a larger drive strength of its function where the larger cell
@@ -216,12 +190,12 @@ note "Base cells on failing paths that a larger size fits in place: [llength $ba
 
 lassign [setup_slack] worst total
 set hold [hold_slack]
-note [format "Before sizing: func setup worst %.3f ns, total %.1f ns, hold at the fast corner %.3f ns" $worst $total $hold]
+note [format "Before sizing: setup worst %.3f ns, total %.1f ns, hold at the fast corner %.3f ns" $worst $total $hold]
 
 # SIZING
-# Each new cell with negative slack at an output tries every drive strength of its function, worst first. A size is
-# kept when it improves the total negative slack without a worse worst slack, and keeps func hold at the fast corner
-# at or above the margin.
+# Each cell with a choice of sizes and negative slack at an output tries every size it has, worst first. A size is
+# kept when it improves the total negative slack without a worse worst slack, and keeps hold at the fast corner at or
+# above the margin.
 set size_passes 6
 set resized 0
 for {set pass 1} {$pass <= $size_passes} {incr pass} {
@@ -265,7 +239,7 @@ for {set pass 1} {$pass <= $size_passes} {incr pass} {
       incr changed
     }
   }
-  note [format "Sizing pass %d: %d of %d cells changed, func setup worst %.3f ns, total %.1f ns" \
+  note [format "Sizing pass %d: %d of %d cells changed, setup worst %.3f ns, total %.1f ns" \
     $pass $changed [llength $ranked] $worst $total]
   if {!$changed && $pass > 1 && [llength $base_cells] == $known} break
 }
@@ -284,6 +258,82 @@ foreach inst $base_cells {
   }
 }
 note "Resized: $resized new cells, $base_resized base cells in place"
+
+# HOLD AFTER NEW FLOPS
+# A scan or data pin whose hold misses at the fast corner, on a net that a new cell drives, gets a delay cell in
+# front of it. The patch guards only the pins of the new flops themselves, so the scan input after a new flop can
+# still miss by a few ps once the wires are extracted. This comes after the sizing, because each mode's constraints
+# are read here, and the port delays that mode shift puts on the scan pins would stay in the sizing's timing, which
+# leaves scan_en free.
+set hold_margin 0.02
+set hold_cell sg13g2_dlygate4sd3_1
+set hold_cells 0
+foreach mode {func shift} {
+  read_constraints $mode
+  foreach pass {1 2} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $hold_margin] {
+      set pin [get_property $path endpoint]
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [dict exists $base_names [[$driver getInst] getName]]} continue
+      lappend pins $pin
+    }
+    if {![llength $pins]} break
+    foreach pin $pins {
+      set name $::env(ECO_NAME)_hold_$hold_cells
+      insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] -buffer_name $name -net_name ${name}_net
+      lappend changes [list hold [get_full_name $pin] $name]
+      note "Hold: $name in front of [get_full_name $pin] ($mode)"
+      incr hold_cells
+    }
+  }
+}
+read_constraints func
+
+# ELECTRICAL LIMITS
+# Every net over a slew or capacitance limit on this extraction, with the sizes above, gets a buffer beside its driver:
+# before the new loads alone where a base driver has base loads too, so that those keep their wire, and before all its
+# loads otherwise. The buffer stage holds the nets that the patch loads to a margin below their limits, and this pass
+# takes what is left, such as a base net that the buffer stage's reroute lengthened. A clock net or a port's net is
+# named and left to the base's repairs.
+set strong_wire 0.15                         ;# pF of wire over which the buffer is a buf_8
+set limit_buffers 0
+dict for {net reason} [limit_nets $out 0] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]]} {
+    note "Limits: [$net getName] is left, a clock or port net: $reason"
+    continue
+  }
+  set driver ""
+  set loads {}
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+      if {![dict exists $base_names [[$iterm getInst] getName]]} {
+        lappend new_loads $iterm
+      }
+    }
+  }
+  if {$driver eq "" || ![llength $loads]} {
+    error "size: the net [$net getName] over its limit has no driver or no load"
+  }
+  set taken $loads
+  if {[dict exists $base_names [[$driver getInst] getName]] && [llength $new_loads]
+      && [llength $new_loads] < [llength $loads]} {
+    set taken $new_loads
+  }
+  set cell [expr {[wire_capacitance $net] > $strong_wire ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+  lassign [iterm_xy $driver] x y
+  set name $::env(ECO_NAME)_limit_[incr limit_buffers]
+  set pins [lmap iterm $taken {get_full_name [get_pins [iterm_name $iterm]]}]
+  lappend changes [list buffer [get_full_name [get_nets [$net getName]]] $cell [format %.3f $x] [format %.3f $y] $name {*}$pins]
+  note [format "Limits: %s (%s) before %d of %d loads of %s: %s" $name $cell [llength $taken] [llength $loads] \
+    [$net getName] $reason]
+}
+note "Limits: $limit_buffers buffers"
 
 # CHECKS
 report_to $out/worst_paths.txt {
