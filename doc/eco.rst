@@ -424,17 +424,19 @@ The whole patched database is then simulated again, and every endpoint must equa
 
 New flops are sg13g2_sdfrbp_1 cells with their own names, first placed among the base flops of their unit. Each takes a leaf net under its own clock source (the port or the clock gate of the patched netlist) that drives fewer than eight sinks. Among the leaves within 300 um, the flop takes the leaf and the free stretch of 38 sites in one row, within 40 um and then 150 um of the leaf's sinks or of the flop, for which the distance to the sinks plus the distance to the flop's first place is least. The first sets the length of the leaf's wire, the second that of the data wires. A flop on ``clk_reg`` (40 ns) may also take a stretch up to 600 um away, because moving base cells would cost the cell limit and its paths have time. The rows near the register file at the foot of the spine seldom have such a stretch. A ``clk_core`` flop then goes to the leaf nearest its first place, into the nearest row window 33 sites wider than the flop whose gaps add up to its width, and the cells in that window close up against its ends. A window that holds a flop, a fixed cell, or a clock or reset buffer is not used. Where no window is found within 60 um, the base cells within 20 um of the flop may move aside in the legalization, clock and reset buffers excepted. Flops never move aside, so the room grows by 20 um and then 60 um if the legalization fails. A far stretch cost eco_b data wires of about 900 um, and a room of 20 um all round moved 96 base cells by up to 27 um (section Results). A new flop goes into the scan chain right after the nearest base flop on the same leaf, so both shift on one clock, and takes that flop's scan enable net. The chain record is ``flow/eco/chains.txt``.
 
+The patch gives every new flop on one reset the same base net, and nearly every leaf of the base's reset tree already drives eight pins. Each new flop's reset pin therefore goes onto a leaf of its own tree near it: a leaf with a free load whose pins lie within 50 um, or else a new leaf buffer (the tree's ``buf_4``) shared by up to eight new flops within 80 um of each other, placed at their centre on the nearest net with a free load that drives leaves. The new reset pins then sit at the depth of the base's own, with no fanout for the repair to split, and their recovery paths in both modes are like those of the base. ``flow/eco/patch.txt`` gives each choice and the estimated recovery slack at the new reset pins in each mode.
+
 The other new cells are placed at the mean of the pins they connect to. Nets of the new flops, and base nets whose own pins span more than 150 um, are left out of the mean (see the section on the first layouts). The new cells are legalized with every base cell locked, which is lifted afterwards.
 
 The new cells and the nets whose pins changed are then repaired for slew, capacitance and fanout (``repair_design``), with every other net and every base cell without a pin on a changed net set dont_touch, and legalized again. ``repair_timing`` is not run, because its moves stop on pins of dont_touch nets (ODB-0372). A new flop far from its leaf's sinks gets its clock late, so delay cells go in front of its data pin (func) and scan pin (shift) until the estimated hold slack is 0.1 ns.
 
 Every net whose pins changed loses its wires, and an incremental global route and a detailed route follow. The incremental global route has every track, with none of the flow's layer reserve, because the change is routed into a full design. With the reserve it took eco_b's nets round the crowded foot of the spine (section Results).
 
-The routed patch is then extracted, and its long nets get buffers (``eco/buffer.tcl``). A new cell placed at the mean of its pins can stand on the far side of an SRAM row from a load or a driver, and the row blocks Metal2 to Metal4, so the net detours round it. The estimates of the patch's repair see none of this: on eco_a of 6956d00 (run eco_a_6956d00) the new ``nand3b_1`` ``eco_a_cell_1380`` drove 0.37 pF in 4.22 ns, and a base flop of lane 3 drove 0.45 pF once the patch had added a load across the row. A net gets a buffer when it has more than 0.06 pF of extracted wire at the slow corner and less than 0.2 ns of setup slack at its driver, and when its driver is new or moved, or it has a new or moved load. A net of a new or moved driver is buffered with all its loads, a net of a base driver with its new and moved loads only, so that the base loads keep their wire. The loads form groups within 150 um of each group's first load. One group takes its buffer beside the driver, so that the buffer drives the long wire, and among several groups each one beyond 150 um of the driver takes a buffer at its centre. The buffer is a buf_8 over 0.15 pF of wire and a buf_4 under it. ``eco/reroute.tcl`` then places the buffers, with every other cell locked, and routes their nets again in a session of its own (``flow/buffer/changes.txt``, ``flow/buffer/buffer.txt``).
+The routed patch is then extracted, and its long nets get buffers (``eco/buffer.tcl``). A new cell placed at the mean of its pins can stand on the far side of an SRAM row from a load or a driver, and the row blocks Metal2 to Metal4, so the net detours round it. The estimates of the patch's repair see none of this: on eco_a of 6956d00 (run eco_a_6956d00) the new ``nand3b_1`` ``eco_a_cell_1380`` drove 0.37 pF in 4.22 ns, and a base flop of lane 3 drove 0.45 pF once the patch had added a load across the row. A net gets a buffer when its driver is new or moved, or it has a new or moved load, and it has more than 0.03 pF of extracted wire at the slow corner and less than 0.3 ns of setup slack at its driver. Such a net also gets one, whatever its wire and slack, where its pins would break a slew or capacitance limit at the slow or the fast corner with 10% more capacitance (``eco/limits.tcl``). This holds base drivers too, whose nets the patch loads after the base sized them for their own loads. A net of a new or moved driver is buffered with all its loads, a net of a base driver with its new and moved loads only, so that the base loads keep their wire. The loads form groups within 150 um of each group's first load. One group takes its buffer beside the driver, so that the buffer drives the long wire, and among several groups each one beyond 150 um of the driver takes a buffer at its centre. The buffer is a buf_8 over 0.15 pF of wire and a buf_4 under it. ``eco/reroute.tcl`` then places the buffers, with every other cell locked, and routes their nets again in a session of its own (``flow/buffer/changes.txt``, ``flow/buffer/buffer.txt``).
 
-The buffered patch is then sized for setup on extracted parasitics (``eco/size.tcl``). Each new logic cell with negative slack at its output tries every drive strength of its function, worst cells first, in up to three passes. A size is kept when it improves the total negative slack in func at the slow corner, does not worsen the worst slack, and leaves hold at the fast corner at 0.02 ns or more. Flops, delay cells and diodes keep their size, and this step adds no buffer. A base logic cell on a path that fails setup (the 400 worst endpoints, collected again before each pass, since sizing moves the worst paths) may take a larger drive strength of its function where the larger cell fits in its place, up to the next cell or the row's end. It stays locked in the legalization, so that it does not move, and ``cells.txt`` lists it as resized. On the finished base of ff6f1d8, eco_a's worst path after sizing the new cells spent 3.6 ns in the read register ``commit_block[11]`` and two base buffers behind it (a buf_1 and a buf_2 at 0.25 and 0.39 pF), which the patch's new loads had slowed. No other base cell changes. Before sizing, a pin that misses hold by less than 0.02 ns at the fast corner, in either mode, gets a delay cell (sg13g2_dlygate4sd3_1) in front of it when a new cell drives its net. The patch checks hold only at the new flops, and this covers the scan input after one of them.
+The buffered patch is then sized for setup on extracted parasitics (``eco/size.tcl``). Each new logic cell with negative slack at its output tries every drive strength of its function, worst cells first, in up to six passes. The timing leaves test_mode and scan_en free, as the flow's repairs do, so that the reset paths of mode shift, which come straight from ``rst_core_n`` and ``rst_reg_n`` with a bound of 7.5 ns, and its scan paths count beside the paths of mode func. A size is kept when it improves the total negative slack at the slow corner, does not worsen the worst slack, and leaves hold at the fast corner at 0.02 ns or more. Flops, delay cells and diodes keep their size, and this step adds no buffer. A base logic cell on a path that fails setup (the 400 worst endpoints, collected again before each pass, since sizing moves the worst paths) may take a larger drive strength of its function where the larger cell fits in its place, up to the next cell or the row's end. It stays locked in the legalization, so that it does not move, and ``cells.txt`` lists it as resized. On the finished base of ff6f1d8, eco_a's worst path after sizing the new cells spent 3.6 ns in the read register ``commit_block[11]`` and two base buffers behind it (a buf_1 and a buf_2 at 0.25 and 0.39 pF), which the patch's new loads had slowed. No other base cell changes. After sizing, a pin that misses hold by less than 0.02 ns at the fast corner, in either mode, gets a delay cell (sg13g2_dlygate4sd3_1) in front of it when a new cell drives its net. The patch checks hold only at the new flops, and this covers the scan input after one of them. This step reads each mode's constraints, so it comes after the sizing, whose timing would otherwise keep the shift mode's port delays on the scan pins. Last, every net that this extraction shows over a slew or capacitance limit, with the new sizes, gets a buffer beside its driver, before its new loads where a base driver has base loads too and before all its loads otherwise. It takes what the buffer stage leaves, such as a base net that the buffer stage's reroute lengthened.
 
-Extraction leaves the wires in a form that the detailed router rejects (DRT-1010, non-orthogonal wire), so the sizing session writes its changes to ``flow/size/changes.txt`` and ``eco/reroute.tcl`` applies them to the routed database in a session of its own. Only the changed cells are legalized, with every other cell locked. A resized cell that finds no room nearby goes back to its former size, because freeing the other new cells moved one of them 261 um in a trial. The nets of the changed cells are routed again incrementally.
+Extraction leaves the wires in a form that the detailed router rejects (DRT-1010, non-orthogonal wire), so the sizing session writes its changes to ``flow/size/changes.txt`` and ``eco/reroute.tcl`` applies them to the routed database in a session of its own. Only the changed cells are legalized, with every other cell locked. A resized cell that finds no room within 40 um along its row and 20 um across steps down one size at a time towards its former size, because freeing the other new cells moved one of them 261 um in a trial. A new buffer without room takes the next smaller buffer, and is taken out where even a ``buf_1`` finds none. The nets of the changed cells are routed again incrementally.
 
 Up to three rounds of antenna repair and detailed route follow in a session of their own (``eco/antennas.tcl``), because a second repair round after the incremental route crashed in the diode placement. They keep the flow's layer reserve. Another session (``eco/markers.tcl``) then reads the last router report: every signal net that a marker names loses its wires and is routed again, with the layer reserve, for up to three rounds or until no marker is left. ``flow/finish.tcl`` then adds fill, connects the supplies and writes the DEF, netlist and GDS as for the base. ``eco/timing.tcl`` extracts parasitics and reports both modes at both corners.
 

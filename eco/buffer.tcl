@@ -20,8 +20,10 @@ proc note {text} {
 # eco_b_trial_room). Where the buffered loads lie in groups far apart, each far group gets a buffer of its own at its
 # centre. A net that the patch loads gets its buffer whatever its slack and wire where its pins would break a slew or
 # capacitance limit with limit_margin more capacitance, base drivers included, since a base driver sized for its
-# base loads can be near its limit before the patch adds to it. eco/reroute.tcl then places the buffers and routes
-# their nets again in a session of its own.
+# base loads can be near its limit before the patch adds to it. Otherwise a base driver's net needs base_wire_limit of
+# wire, because the buffer's reroute lays the base loads' wires again too, and in crowded rows those can come out
+# several times as long as before. eco/reroute.tcl then places the buffers and routes their nets again in a session
+# of its own.
 
 # BUFFER SETTINGS
 # With 0.06 pF and 0.2 ns, the nets of 0.05 to 0.056 pF that lane 1's new select gates (or3_2, a21oi_2) drive over
@@ -33,6 +35,7 @@ set strong_wire 0.15                         ;# pF of wire over which the buffer
 set group_reach 150.0                        ;# um, loads within it of a group's first load join that group
 set limit_margin 0.1                         ;# a net that the patch loads is buffered when this much more capacitance
                                              ;# would break a slew or capacitance limit of its pins
+set base_wire_limit 0.15                     ;# pF of wire over which a base driver's net is buffered for its slack
 
 # DATABASES
 open_stage route
@@ -97,7 +100,9 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
   set slack [get_property [get_pins [iterm_name $driver]] slack_max]
   set wire [wire_capacitance $net]
   set limit [expr {[dict exists $near_limit $net] ? [dict get $near_limit $net] : ""}]
-  if {$limit eq "" && ($slack eq "" || $slack >= $slack_limit || $wire <= $wire_limit)} continue
+  if {$limit eq "" && ($slack eq "" || $slack >= $slack_limit || $wire <= ($driver_new ? $wire_limit : $base_wire_limit))} {
+    continue
+  }
   set taken [expr {$driver_new ? $loads : $new_loads}]
   lassign [iterm_xy $driver] driver_x driver_y
   # loads in groups, the nearest to the driver first
