@@ -292,13 +292,43 @@ foreach mode {func shift} {
 read_constraints func
 
 # ELECTRICAL LIMITS
-# Every net over a slew or capacitance limit on this extraction, with the sizes above, gets a buffer beside its driver:
-# before the new loads alone where a base driver has base loads too, so that those keep their wire, and before all its
-# loads otherwise. The buffer stage holds the nets that the patch loads to a margin below their limits, and this pass
-# takes what is left, such as a base net that the buffer stage's reroute lengthened. A clock net or a port's net is
-# named and left to the base's repairs.
+# Every net over a slew or capacitance limit on this extraction, with the sizes above, is mended at its driver. A
+# logic cell takes the smallest larger size of its function that clears the net, where that size fits in its place
+# (a new cell may move). Otherwise the net gets a buffer beside its driver, before the new loads alone where a base
+# driver has base loads too and some new load is a logic cell of the patch, so that the base loads keep their wire,
+# and before all its loads where the base loads' own wire is too long. The buffer stage holds the nets that the patch
+# loads to a margin below their limits, and this pass takes what is left, such as a base net that the buffer stage's
+# reroute lengthened. A clock net or a port's net is named and left to the base's repairs.
+proc net_clear {net} {
+  foreach corner {slow fast} {
+    report_to $::out/net_limits.txt {
+      report_check_types -max_slew -max_capacitance -violators -no_line_splits -scenes $corner \
+        -net [get_full_name [get_nets [$net getName]]]
+    }
+    set channel [open $::out/net_limits.txt]
+    set text [read $channel]
+    close $channel
+    file delete $::out/net_limits.txt
+    if {[string match *VIOLATED* $text]} {
+      return 0
+    }
+  }
+  return 1
+}
+proc record_size {inst} {
+  set name [$inst getName]
+  set kept {}
+  foreach change $::changes {
+    if {[lindex $change 0] in {size base_size} && [lindex $change 1] eq $name} continue
+    lappend kept $change
+  }
+  set ::changes $kept
+  set kind [expr {[dict exists $::base_names $name] ? "base_size" : "size"}]
+  lappend ::changes [list $kind $name [[$inst getMaster] getName]]
+}
 set strong_wire 0.15                         ;# pF of wire over which the buffer is a buf_8
 set limit_buffers 0
+set limit_sizes 0
 dict for {net reason} [limit_nets $out 0] {
   if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]]} {
     note "Limits: [$net getName] is left, a clock or port net: $reason"
@@ -307,22 +337,57 @@ dict for {net reason} [limit_nets $out 0] {
   set driver ""
   set loads {}
   set new_loads {}
+  set new_logic 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
     } elseif {[$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
       lappend loads $iterm
-      if {![dict exists $base_names [[$iterm getInst] getName]]} {
+      set load_name [[$iterm getInst] getName]
+      if {![dict exists $base_names $load_name]} {
         lappend new_loads $iterm
+        if {![regexp "^$::env(ECO_NAME)_(long|limit)_" $load_name]} {
+          set new_logic 1
+        }
       }
     }
   }
   if {$driver eq "" || ![llength $loads]} {
     error "size: the net [$net getName] over its limit has no driver or no load"
   }
+
+  # a larger size of the driver
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set base_driver [dict exists $base_names [$inst getName]]
+  if {[regexp {^(sg13g2_[a-z0-9]+)_[0-9]+$} $master -> function]
+      && ![regexp {^sg13g2_(s?df|dly|antenna|tie|.*lgcp|fill|decap)} $master]} {
+    set width [[$inst getMaster] getWidth]
+    set room [expr {$base_driver ? [room_in_place $inst] : Inf}]
+    set larger [lsort -integer -index 1 [lmap candidate [sizes_of $function] {
+      set candidate_width [[$db findMaster $candidate] getWidth]
+      if {$candidate_width <= $width || $candidate_width > $room} continue
+      list $candidate $candidate_width
+    }]]
+    set cleared ""
+    foreach entry $larger {
+      replace_cell [$inst getName] [lindex $entry 0]
+      if {[net_clear $net]} {
+        set cleared [lindex $entry 0]
+        break
+      }
+    }
+    if {$cleared ne ""} {
+      record_size $inst
+      incr limit_sizes
+      note "Limits: [$inst getName] from $master to $cleared for [$net getName]: $reason"
+      continue
+    }
+    replace_cell [$inst getName] $master
+  }
+
   set taken $loads
-  if {[dict exists $base_names [[$driver getInst] getName]] && [llength $new_loads]
-      && [llength $new_loads] < [llength $loads]} {
+  if {$base_driver && $new_logic && [llength $new_loads] < [llength $loads]} {
     set taken $new_loads
   }
   set cell [expr {[wire_capacitance $net] > $strong_wire ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
@@ -333,7 +398,7 @@ dict for {net reason} [limit_nets $out 0] {
   note [format "Limits: %s (%s) before %d of %d loads of %s: %s" $name $cell [llength $taken] [llength $loads] \
     [$net getName] $reason]
 }
-note "Limits: $limit_buffers buffers"
+note "Limits: $limit_sizes drivers resized, $limit_buffers buffers"
 
 # CHECKS
 report_to $out/worst_paths.txt {
