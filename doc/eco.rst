@@ -434,7 +434,7 @@ Every net whose pins changed loses its wires, and an incremental global route an
 
 The routed patch is then extracted, and its long nets get buffers (``eco/buffer.tcl``). A new cell placed at the mean of its pins can stand on the far side of an SRAM row from a load or a driver, and the row blocks Metal2 to Metal4, so the net detours round it. The estimates of the patch's repair see none of this: on eco_a of 6956d00 (run eco_a_6956d00) the new ``nand3b_1`` ``eco_a_cell_1380`` drove 0.37 pF in 4.22 ns, and a base flop of lane 3 drove 0.45 pF once the patch had added a load across the row. A net gets a buffer when its driver is new or moved, or it has a new or moved load, and it has more than 0.03 pF of extracted wire at the slow corner and less than 0.3 ns of setup slack at its driver. Such a net also gets one, whatever its wire and slack, where its pins would break a slew or capacitance limit at the slow or the fast corner with 10% more capacitance (``eco/limits.tcl``). This holds base drivers too, whose nets the patch loads after the base sized them for their own loads. A net of a new or moved driver is buffered with all its loads, a net of a base driver with its new and moved loads only, so that the base loads keep their wire. The loads form groups within 150 um of each group's first load. One group takes its buffer beside the driver, so that the buffer drives the long wire, and among several groups each one beyond 150 um of the driver takes a buffer at its centre. The buffer is a buf_8 over 0.15 pF of wire and a buf_4 under it. ``eco/reroute.tcl`` then places the buffers, with every other cell locked, and routes their nets again in a session of its own (``flow/buffer/changes.txt``, ``flow/buffer/buffer.txt``).
 
-The buffered patch is then sized for setup on extracted parasitics (``eco/size.tcl``). Each new logic cell with negative slack at its output tries every drive strength of its function, worst cells first, in up to six passes. The timing leaves test_mode and scan_en free, as the flow's repairs do, so that the reset paths of mode shift, which come straight from ``rst_core_n`` and ``rst_reg_n`` with a bound of 7.5 ns, and its scan paths count beside the paths of mode func. A size is kept when it improves the total negative slack at the slow corner, does not worsen the worst slack, and leaves hold at the fast corner at 0.02 ns or more. Flops, delay cells and diodes keep their size, and this step adds no buffer. A base logic cell on a path that fails setup (the 400 worst endpoints, collected again before each pass, since sizing moves the worst paths) may take a larger drive strength of its function where the larger cell fits in its place, up to the next cell or the row's end. It stays locked in the legalization, so that it does not move, and ``cells.txt`` lists it as resized. On the finished base of ff6f1d8, eco_a's worst path after sizing the new cells spent 3.6 ns in the read register ``commit_block[11]`` and two base buffers behind it (a buf_1 and a buf_2 at 0.25 and 0.39 pF), which the patch's new loads had slowed. No other base cell changes. After sizing, a pin that misses hold by less than 0.02 ns at the fast corner, in either mode, gets a delay cell (sg13g2_dlygate4sd3_1) in front of it when a new cell drives its net. The patch checks hold only at the new flops, and this covers the scan input after one of them. This step reads each mode's constraints, so it comes after the sizing, whose timing would otherwise keep the shift mode's port delays on the scan pins. Last, every net that this extraction shows over a slew or capacitance limit, with the new sizes, gets a buffer beside its driver, before its new loads where a base driver has base loads too and before all its loads otherwise. It takes what the buffer stage leaves, such as a base net that the buffer stage's reroute lengthened.
+The buffered patch is then sized for setup on extracted parasitics (``eco/size.tcl``). Each new logic cell with negative slack at its output tries every drive strength of its function, worst cells first, in up to six passes. The timing leaves test_mode and scan_en free, as the flow's repairs do, so that the reset paths of mode shift, which come straight from ``rst_core_n`` and ``rst_reg_n`` with a bound of 7.5 ns, and its scan paths count beside the paths of mode func. A size is kept when it improves the total negative slack at the slow corner, does not worsen the worst slack, and leaves hold at the fast corner at 0.02 ns or more. Flops, delay cells and diodes keep their size, and this step adds no buffer. A base logic cell on a path that fails setup (the 400 worst endpoints, collected again before each pass, since sizing moves the worst paths) may take a larger drive strength of its function where the larger cell fits in its place, up to the next cell or the row's end. It stays locked in the legalization, so that it does not move, and ``cells.txt`` lists it as resized. On the finished base of ff6f1d8, eco_a's worst path after sizing the new cells spent 3.6 ns in the read register ``commit_block[11]`` and two base buffers behind it (a buf_1 and a buf_2 at 0.25 and 0.39 pF), which the patch's new loads had slowed. No other base cell changes. After sizing, a pin that misses hold by less than 0.02 ns at the fast corner, in either mode, gets a delay cell (sg13g2_dlygate4sd3_1) in front of it when a new cell drives its net. The patch checks hold only at the new flops, and this covers the scan input after one of them. This step reads each mode's constraints, so it comes after the sizing, whose timing would otherwise keep the shift mode's port delays on the scan pins. Last, every net that this extraction shows over a slew or capacitance limit at the slow or fast corner, with the new sizes, is mended at its driver. A logic cell takes the smallest larger size of its function that clears the net, where it fits in place (a new cell may move). Otherwise the net gets a buffer beside its driver, before its new loads where a base driver has base loads too and a logic cell of the patch is among the new loads, and before all its loads where only the base loads' own wire can be too long. This pass takes what the buffer stage leaves, such as a base net that the buffer stage's reroute lengthened.
 
 Extraction leaves the wires in a form that the detailed router rejects (DRT-1010, non-orthogonal wire), so the sizing session writes its changes to ``flow/size/changes.txt`` and ``eco/reroute.tcl`` applies them to the routed database in a session of its own. Only the changed cells are legalized, with every other cell locked. A resized cell that finds no room within 40 um along its row and 20 um across steps down one size at a time towards its former size, because freeing the other new cells moved one of them 261 um in a trial. A new buffer without room takes the next smaller buffer, and is taken out where even a ``buf_1`` finds none. The nets of the changed cells are routed again incrementally.
 
