@@ -21,9 +21,10 @@ proc note {text} {
 # centre. A net that the patch loads gets its buffer whatever its slack and wire where its pins would break a slew or
 # capacitance limit with limit_margin more capacitance, base drivers included, since a base driver sized for its
 # base loads can be near its limit before the patch adds to it. Otherwise a base driver's net needs base_wire_limit of
-# wire, because the buffer's reroute lays the base loads' wires again too, and in crowded rows those can come out
-# several times as long as before. eco/reroute.tcl then places the buffers and routes their nets again in a session
-# of its own.
+# wire, or new loads that widen its pins' half-perimeter by base_reach, because the buffer's reroute lays the base
+# loads' wires again too, and in crowded rows those can come out several times as long as before, while a new load
+# among the base loads adds little wire for the buffer to take off. eco/reroute.tcl then places the buffers and
+# routes their nets again in a session of its own.
 
 # BUFFER SETTINGS
 # With 0.06 pF and 0.2 ns, the nets of 0.05 to 0.056 pF that lane 1's new select gates (or3_2, a21oi_2) drive over
@@ -36,6 +37,7 @@ set group_reach 150.0                        ;# um, loads within it of a group's
 set limit_margin 0.1                         ;# a net that the patch loads is buffered when this much more capacitance
                                              ;# would break a slew or capacitance limit of its pins
 set base_wire_limit 0.15                     ;# pF of wire over which a base driver's net is buffered for its slack
+set base_reach 20.0                          ;# um by which the new loads must widen a base driver's net otherwise
 
 # DATABASES
 open_stage route
@@ -72,6 +74,23 @@ source eco/limits.tcl
 read_constraints func
 set near_limit [limit_nets $out $limit_margin]
 
+# um by which the new loads widen the half-perimeter of a base driver's pins
+proc added_reach {driver loads new_loads} {
+  set all {}
+  set base {}
+  foreach iterm [concat [list $driver] $loads] {
+    lappend all [iterm_xy $iterm]
+    if {[lsearch -exact $new_loads $iterm] < 0} {
+      lappend base [iterm_xy $iterm]
+    }
+  }
+  return [expr {[half_perimeter $all] - [half_perimeter $base]}]
+}
+proc half_perimeter {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
 # a new cell, or a base cell that the patch moved aside
 proc is_new {inst} {
   set name [$inst getName]
@@ -100,7 +119,9 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
   set slack [get_property [get_pins [iterm_name $driver]] slack_max]
   set wire [wire_capacitance $net]
   set limit [expr {[dict exists $near_limit $net] ? [dict get $near_limit $net] : ""}]
-  if {$limit eq "" && ($slack eq "" || $slack >= $slack_limit || $wire <= ($driver_new ? $wire_limit : $base_wire_limit))} {
+  set far [expr {$driver_new || [added_reach $driver $loads $new_loads] > $base_reach}]
+  if {$limit eq "" && ($slack eq "" || $slack >= $slack_limit || $wire <= $wire_limit
+                       || (!$far && $wire <= $base_wire_limit))} {
     continue
   }
   set taken [expr {$driver_new ? $loads : $new_loads}]
