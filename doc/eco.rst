@@ -53,7 +53,7 @@ The enable follows the path of every configuration bit: ``control_keep_short`` i
 Cost
 ~~~~
 
-The patch step gives 176 cells for ECO A on the base of the release run (run eco_a_5d0e0ea: 3 flops and the new logic after area mapping), and the layout adds or moves 253 in all (section Release run); 177 and 221 on the closing base of 11eb5b1 with the buffer stage's former thresholds (run eco_a_e8f2fb7). The former patch made the tests of points 2 and 3 in every lane, with the two tests, eight length multiplexers and a wider point code per lane, and its patch step gave 336 to 346 cells, so that the layout added or moved 379 to 415 against the limit of 300. The rest of this section records how that patch was costed and what was tried on it.
+The patch step gives 176 cells for ECO A on the base of the release run (run eco_a_5d0e0ea: 3 flops and the new logic after area mapping), and the layout adds or moves 253 in all (run record ECO layout runs, section Release run); 177 and 221 on the closing base of 11eb5b1 with the buffer stage's former thresholds (run eco_a_e8f2fb7). The former patch made the tests of points 2 and 3 in every lane, with the two tests, eight length multiplexers and a wider point code per lane, and its patch step gave 336 to 346 cells, so that the layout added or moved 379 to 415 against the limit of 300. The rest of this section records how that patch was costed and what was tried on it.
 
 Former patch in the lanes
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -386,7 +386,8 @@ Every base flop keeps its instance name in both netlists (``eco/flop_names.sh``)
 Not done yet
 ------------
 
-- eco_a misses func setup by 0.2305 ns and two electrical limits, and eco_b carries them and misses shift recovery by 1.0595 ns (section RTL repair run); both stand in signoff/pending.
+- Both revisions miss func setup at the slow corner on the same path, eco_a by 0.1206 ns and eco_b by 0.1232 ns (section Present layouts). Both stand in signoff/pending.
+- The area mapping of the patch's new logic is not repeatable. The same netlist gave 189 cells in one run and 193 in two others, because the order in which the new logic is written for ABC differs from run to run. A layout therefore repeats only from its patch stage on.
 - Not tested at the ports: a LOAD that changes KEEP_SHORT while an update runs, a miss in the same core cycle as a read of 0x34, and a read of 0x34 dropped by a register reset. Their outcomes are stated in the interface note and rest on review of the RTL.
 
 Layout
@@ -422,15 +423,15 @@ The read registers of the lanes (``commit_block[63:0]``) already drive eight loa
 
 The whole patched database is then simulated again, and every endpoint must equal the patched netlist, or the script stops.
 
-New flops are sg13g2_sdfrbp_1 cells with their own names, first placed among the base flops of their unit. Each takes a leaf net under its own clock source (the port or the clock gate of the patched netlist) that drives fewer than eight sinks. Among the leaves within 300 um, the flop takes the leaf and the free stretch of 38 sites in one row, within 40 um and then 150 um of the leaf's sinks or of the flop, for which the distance to the sinks plus the distance to the flop's first place is least. The first sets the length of the leaf's wire, the second that of the data wires. A flop on ``clk_reg`` (40 ns) may also take a stretch up to 600 um away, because moving base cells would cost the cell limit and its paths have time. The rows near the register file at the foot of the spine seldom have such a stretch. A ``clk_core`` flop then goes to the leaf nearest its first place, into the nearest row window 33 sites wider than the flop whose gaps add up to its width, and the cells in that window close up against its ends. A window that holds a flop, a fixed cell, or a clock or reset buffer is not used. Where no window is found within 60 um, the base cells within 20 um of the flop may move aside in the legalization, clock and reset buffers excepted. Flops never move aside, so the room grows by 20 um and then 60 um if the legalization fails. A far stretch cost eco_b data wires of about 900 um, and a room of 20 um all round moved 96 base cells by up to 27 um (section Results). A new flop goes into the scan chain right after the nearest base flop on the same leaf, so both shift on one clock, and takes that flop's scan enable net. The chain record is ``flow/eco/chains.txt``.
+New flops are sg13g2_sdfrbp_1 cells with their own names, first placed among the base flops of their unit. Each takes a leaf net under its own clock source (the port or the clock gate of the patched netlist) that drives fewer than eight sinks. Among the leaves within 300 um, the flop takes the leaf and the free stretch of 38 sites in one row, within 40 um and then 150 um of the leaf's sinks or of the flop, for which the distance to the sinks plus the distance to the flop's first place is least. The first sets the length of the leaf's wire, the second that of the data wires. A flop on ``clk_reg`` (40 ns) may also take a stretch up to 600 um away, because moving base cells would cost the cell limit and its paths have time. The rows near the register file at the foot of the spine seldom have such a stretch. A ``clk_core`` flop then goes to the leaf nearest its first place, into the nearest row window 33 sites wider than the flop whose gaps add up to its width, and the cells in that window close up against its ends. A window that holds a flop, a fixed cell, or a clock or reset buffer is not used. Where no window is found within 60 um, the base cells within 20 um of the flop may move aside in the legalization, clock and reset buffers excepted. Flops never move aside, so the room grows by 20 um and then 60 um if the legalization fails. A far stretch cost eco_b data wires of about 900 um, and a room of 20 um all round moved 96 base cells by up to 27 um (run record ECO layout runs, section Results). A new flop goes into the scan chain right after the nearest base flop on the same leaf, so both shift on one clock, and takes that flop's scan enable net. The chain record is ``flow/eco/chains.txt``.
 
 The patch gives every new flop on one reset the same base net, and nearly every leaf of the base's reset tree already drives eight pins. Each new flop's reset pin therefore goes onto a leaf of its own tree near it: a leaf with a free load whose pins lie within 50 um, or else a new leaf buffer (the tree's ``buf_4``) shared by up to eight new flops within 80 um of each other, placed at their centre on the nearest net with a free load that drives leaves. The new reset pins then sit at the depth of the base's own, with no fanout for the repair to split, and their recovery paths in both modes are like those of the base. ``flow/eco/patch.txt`` gives each choice and the estimated recovery slack at the new reset pins in each mode.
 
-The other new cells are placed at the mean of the pins they connect to. Nets of the new flops, and base nets whose own pins span more than 150 um, are left out of the mean (see the section on the first layouts). The new cells are legalized with every base cell locked, which is lifted afterwards.
+The other new cells are placed at the mean of the pins they connect to. Nets of the new flops, and base nets whose own pins span more than 150 um, are left out of the mean (run record ECO layout runs, section The first layouts). The new cells are legalized with every base cell locked, which is lifted afterwards.
 
 The new cells and the nets whose pins changed are then repaired for slew, capacitance and fanout (``repair_design``), with every other net and every base cell without a pin on a changed net set dont_touch, and legalized again. ``repair_timing`` is not run, because its moves stop on pins of dont_touch nets (ODB-0372). A new flop far from its leaf's sinks gets its clock late, so delay cells go in front of its data pin (func) and scan pin (shift) until the estimated hold slack is 0.1 ns.
 
-Every net whose pins changed loses its wires, and an incremental global route and a detailed route follow. The incremental global route has every track, with none of the flow's layer reserve, because the change is routed into a full design. With the reserve it took eco_b's nets round the crowded foot of the spine (section Results).
+Every net whose pins changed loses its wires, and an incremental global route and a detailed route follow. The incremental global route has every track, with none of the flow's layer reserve, because the change is routed into a full design. With the reserve it took eco_b's nets round the crowded foot of the spine (run record ECO layout runs, section Results).
 
 The routed patch is then extracted, and its long nets get buffers (``eco/buffer.tcl``). A new cell placed at the mean of its pins can stand on the far side of an SRAM row from a load or a driver, and the row blocks Metal2 to Metal4, so the net detours round it. The estimates of the patch's repair see none of this: on eco_a of 6956d00 (run eco_a_6956d00) the new ``nand3b_1`` ``eco_a_cell_1380`` drove 0.37 pF in 4.22 ns, and a base flop of lane 3 drove 0.45 pF once the patch had added a load across the row. A net gets a buffer when its driver is new or moved, or it has a new or moved load, and it has more than 0.03 pF of extracted wire at the slow corner and less than 0.3 ns of setup slack at its driver. Such a net also gets one, whatever its wire and slack, where its pins would break a slew or capacitance limit at the slow or the fast corner with 10% more capacitance (``eco/limits.tcl``). This holds base drivers too, whose nets the patch loads after the base sized them for their own loads. A net of a new or moved driver is buffered with all its loads, a net of a base driver with its new and moved loads only, so that the base loads keep their wire. The loads form groups within 150 um of each group's first load. One group takes its buffer beside the driver, so that the buffer drives the long wire, and among several groups each one beyond 150 um of the driver takes a buffer at its centre. The buffer is a buf_8 over 0.15 pF of wire and a buf_4 under it. ``eco/reroute.tcl`` then places the buffers, with every other cell locked, and routes their nets again in a session of its own (``flow/buffer/changes.txt``, ``flow/buffer/buffer.txt``).
 
@@ -488,323 +489,36 @@ Sign-off configurations
 
 ``signoff/violin_rc_eco_a.toml`` and ``signoff/violin_rc_eco_b.toml`` include the same locked limits and carry the modes, ports, macros, crossings and allows of the base configuration. Their files are the revision's patched synthesis netlist, finished database and GDS. The bench is the revision's own. Make writes ``build/eco/REVISION/design.json`` with the patched sources and a case folder in which a case that the revision changes stands under the base run's name. A bench may have twelve runs, so the design file holds the revision's new runs and the base runs nearest the change (eco_a: workload, idle, core_reset, reg_reset, budget_edge, budget_zero, budget_probes, short_flush; eco_b: workload, idle, core_reset, reg_reset, budget_edge, status_pairs). The other base runs, with those under the base's own ``[[extra_bench]]``, stand under ``[[extra_bench]]``, which sign-off uses for coverage and mutants only, and ``eco/bench.sh`` runs them all. ``hold_keep_short`` is listed with the other holding registers as a qualified crossing to ``cfg_keep_short``.
 
-The ``[frozen]`` table keeps pins, pin order, outline, clock tree and placement, and the wires on TopMetal1 and TopVia1, which carry only the power grid. Metal5 carries signal wires as well as grid stripes, so it cannot be held this way. eco_a is compared with the base's routed database before fill, which the variable ``base`` names (``build/flow/route_eco_2`` unless ``-D base=`` or make's ``ECO_BASE_ROUTED`` says otherwise), and eco_b with eco_a's. The exceptions are listed by name with their reason: the new flops, which join existing clock leaves, the base cells that the patch removed, and the base cells moved aside for a new flop or beside new antenna diodes. The removed and moved cells depend on the base database, so the lists hold for the runs below and must be written again from ``cells.txt`` after the base changes.
+The ``[frozen]`` table keeps pins, pin order, outline, clock tree and placement, and the wires on TopMetal1 and TopVia1, which carry only the power grid. Metal5 carries signal wires as well as grid stripes, so it cannot be held this way. eco_a is compared with the base's routed database before fill, which the variable ``base`` names (``build/flow/route_eco_2`` unless ``-D base=`` or make's ``ECO_BASE_ROUTED`` says otherwise), and eco_b with eco_a's. The exceptions are listed by name with their reason: the new flops, which join existing clock leaves, the base cells that the patch removed, and the base cells moved aside for a new flop or beside new antenna diodes. The removed and moved cells depend on the base database, so the lists hold for the present layouts and must be written again from ``cells.txt`` after the base changes.
 
-The first layouts
-~~~~~~~~~~~~~~~~~
+Present layouts
+~~~~~~~~~~~~~~~
 
-The first layouts (scripts of aeff754 and 775f24f on the base of cac297e) failed in three ways, and the causes were as follows.
+Both revisions were laid out with the scripts of 23f0849 on the finished base of run chain_7104e47 (runs eco_a_23f0849 and eco_b_23f0849; run record ECO layout runs, section Resets and limits). The figures are sign-off's.
 
-Equivalence failed because some matches rested on the patterns alone. Only 40 of the 397 changed endpoints of eco_a differed from the base in the 2,048 patterns, because the new logic is seldom active. A version was taken as the first new net with the right signature at zero, a base net was reused where its signature matched, and a cone was kept where its trial on the patterns matched, and each of these can be wrong in states that the patterns never reach. The check at the end of the patch passed for the same reason. The proofs of the section above replace these choices.
-
-The count of 568 cells was 354 from the patch, 170 repair buffers and 40 antenna diodes, with 4 base cells moved beside the diodes. The repair buffers came from the read registers, each already at eight loads, where the patch added new loads. Q_N and the mapping of the new logic for cell count now take care of the buffers and part of the patch.
-
-The setup slack of -34.775 ns in func was an artefact of the placement of the new cells. Each new cell went to the mean of all pins on its nets. The enable flop ``cfg_keep_short`` was still at its first place in the register file, and it feeds gates in all four lanes, so the mean pulled those gates, and their neighbours with them, out of the lanes towards the middle of the die. ``u_window.compare_valid``, which reaches all four lanes, did the same. The worst path ran from ``commit_block[7]`` of lane 3 through five new gates, each driving 0.28 to 0.54 pF of wire:
-
-.. code-block:: text
-
-   Fanout     Cap    Slew   Delay    Time   Description
-        3    0.28    1.43    1.33    4.07 v u_window.g_lane[3].u_lane.commit_block[7]$_DFF_PN0_/Q (sg13g2_sdfrbp_1)
-        5    0.50    2.58    2.03    6.10 v place17775/X (sg13g2_buf_1)
-        1    0.09    2.58    3.41    9.51 ^ eco_a_cell_187/Y (sg13g2_nor4_1)
-        2    0.11    2.32    2.76   12.27 v eco_a_cell_186/Y (sg13g2_nand4_1)
-        3    0.54   13.73   11.04   23.31 ^ eco_a_cell_177/Y (sg13g2_nor4_1)
-        1    0.02    2.25    2.97   26.28 v eco_a_cell_413/Y (sg13g2_a221oi_1)
-        2    0.53    6.78    5.73   32.00 ^ eco_a_cell_378/Y (sg13g2_a21oi_1)
-        1    0.43    6.32    8.55   40.55 v eco_a_cell_377/Y (sg13g2_nand3_1)
-                                   -34.77   slack (VIOLATED)
-
-There was no wrong mapping, open or loop on this path, and the timing had extracted parasitics. The nets of new flops and base nets whose own pins span more than 150 um are now left out of the mean. On eco_a placed by the scripts of dc4a432 the estimate of func setup is -1.51 ns, on a base path whose last three gates are new, against -5.16 ns with only the new flops' nets left out. The repair before routing did not fix the long nets of the first layouts, and we did not find out why.
-
-Results
-~~~~~~~
-
-Both revisions were laid out on a fixed copy of the finished base database of 28f4530, at THRESHOLDS 6 with four threads. The base itself stands there at -2.718 ns of setup slack in func at the slow corner (TNS -165.5 ns), +0.031 ns of hold at the fast corner and +0.209 ns of setup in shift, with 0 router markers and one antenna net (run signoff_f1185d2). The clean rebuild of 162730a gives a different base database (run record Clean rebuild and sign-off), on which the revisions have not been laid out.
-
-eco_a is the layout of c516cd8 (run eco_a_c516cd8), made with the scripts of a17a215 and the mapping changes of c516cd8. eco_b was laid out on it with the scripts of 97813e9 (run eco_b_97813e9).
-
-.. code-block:: text
-
-   eco_a  Changed logic: 288 nets proved unchanged, 358 nets changed in place, ..., 15 copied cones
-   eco_a  Mapped for area: 421 cells of new logic, 332 after mapping
-   eco_a  Patch: 341 cells added (3 flops), 32 base cells removed, 287 pins moved
-   eco_a  Check: all 15579 endpoints of the patched netlist agree
-   eco_a  Moved base cells: 30
-   eco_a  Before sizing: func setup worst -3.487 ns, total -428.4 ns, hold at the fast corner 0.024 ns
-   eco_a  Sizing pass 1: 35 of 81 cells changed, func setup worst -3.107 ns, total -403.9 ns
-   eco_a  Detailed route: 0 markers, 0 antenna nets
-   eco_a  Antenna diodes added: 17
-   eco_b  Patch: 77 cells added (9 flops), 27 base cells removed, 27 pins moved
-   eco_b  Legalization: no room for every new cell, base cells within 20 um of a new flop free to move
-   eco_b  Moved base cells: 96
-   eco_b  Before sizing: func setup worst -19.963 ns, total -1152.5 ns, hold at the fast corner 0.024 ns
-   eco_b  Sizing pass 1: 34 of 48 cells changed, func setup worst -19.541 ns, total -1113.6 ns
-   eco_b  Detailed route: 0 markers, 0 antenna nets
-   eco_b  Antenna diodes added: 5
-
-.. list-table:: Cells, from ``cells.txt``
+.. list-table::
    :header-rows: 1
 
-   * - revision
-     - from the patch
-     - repair buffers
-     - antenna diodes
-     - added
-     - removed
-     - moved
-     - added or moved
-   * - eco_a
-     - 341 (3 flops)
-     - 8
-     - 17
-     - 366
-     - 32
-     - 33
-     - 399, over 300
-   * - eco_b
-     - 77 (9 flops)
-     - 13
-     - 5
-     - 95
-     - 27
-     - 96
-     - 191
-
-.. list-table:: Timing from ``eco/timing.tcl``, worst slack and total negative slack (ns)
-   :header-rows: 1
-
-   * - revision
-     - mode
-     - setup, slow
-     - setup, fast
-     - hold, fast
-     - hold, slow
-   * - eco_a
-     - func
-     - -3.099 (-415.2)
-     - 2.118
-     - 0.024
-     - 0.129
-   * - eco_a
-     - shift
-     - 0.207
-     - 4.453
-     - 0.024
-     - 0.076
-   * - eco_b
-     - func
-     - -9.505 (-852.4)
-     - 1.920
-     - 0.024
-     - 0.129
-   * - eco_b
-     - shift
-     - -0.197 (-0.9)
-     - 4.308
-     - 0.024
-     - 0.079
-
-Sign-off ran in full on each revision (runs signoff_eco_a and signoff_eco_b, ``-j 4``), with the results below. Scan shift passed on all eight chains of both final netlists. The frozen check of eco_b failed in its first run on two antenna diodes in its exception list, which the check does not count, and passed in a run of its own once they were left out (``eco/frozen_except.py`` now leaves diodes out).
-
-.. list-table:: Sign-off by check (runs signoff_eco_a and signoff_eco_b)
-   :header-rows: 1
-
-   * - check
+   * - figure
      - eco_a
      - eco_b
-   * - equiv, frozen, bench, coverage, gatesim, mutants
-     - pass
-     - pass, frozen in a second run
-   * - structure, placement, grid, routing, antenna, parasitics, macros, crossings, corners
-     - pass
-     - pass
-   * - drc, lvs
-     - pass, pass
-     - pass, pass
-   * - slack
-     - fails: func setup -3.099 ns at the slow corner
-     - fails: func setup -9.505 ns slow and -2.037 ns typical, shift recovery -0.196 ns
+   * - func setup, slow corner
+     - -0.1206 ns (5 endpoints, TNS -0.230 ns)
+     - -0.1232 ns (2 endpoints, TNS -0.212 ns)
+   * - shift setup and recovery, slow corner
+     - +0.406 ns
+     - +0.344 ns
+   * - hold, fast corner
+     - +0.0130 ns
+     - +0.0185 ns
    * - electrical
-     - fails: slew over on 376, 38 and 13 pins, capacitance on 113, 88 and 49
-     - fails: slew over on 471 pins at the slow corner, capacitance on 130
-   * - clocks
-     - fails: the base's port skew and clock pin slew
-     - fails: the same
-   * - power, ir
-     - configuration error, then pass (86.75 mW, 0.121%)
-     - pass (86.85 mW, 0.121%)
-   * - record
-     - no row yet, then written
-     - pass, on the row that a run with ``--record`` wrote while it ran (run signoff_eco_b_record)
-   * - verdict
-     - SIGNOFF FAIL
-     - SIGNOFF FAIL
+     - every pin within its limits
+     - every pin within its limits
+   * - cells added or moved (limit 300)
+     - 281 (258 added, 23 moved)
+     - 163 (112 added, 51 moved)
 
-eco_a's sign-off run named its power workload by the base's run name, which the revision's plusargs do not give, so power and IR stopped with a configuration error. They were run again with the corrected name and ``--record`` (run signoff_eco_a_record), which also wrote the revision's first row in runs/signoff.csv. There power and IR passed, at 86.75 mW for the workload (SRAMs 30.83 mW, clock network 22.86 mW) and 0.121% (1.45 mV) of static drop. The project's own checks on eco_a's views gave an idle power ratio of 0.1205 (6.645 mW idle, 55.130 mW at load) and a clock report that fails the base's spread target as the base does (1.105 ns at the slow corner, 0.521 ns at fast), with every leaf within the fanout limit of 8. On eco_b the same checks gave 0.1217 (6.723 mW idle, 55.233 mW at load) and a spread of 1.104 and 0.521 ns, and its power and IR passed at 86.85 mW and 0.121%.
+Both misses are the same path. The hull engine's ``length[54]`` drives 280.2 fF of base loads at 1.45 ns of slew, and its new load goes through a ``buf_8`` to the new test and select of points 2 and 3 against L0 (``nor4_1``, ``and4_2``, ``nand4_1``, ``and2_2``). Two select buffers then take it to the store SRAM's ``A_DIN[16]``. The base net of ``length[54]`` was 0.068 pF before the patch. The patch's route of its new load took the base loads' wire round the crowded rows of the hull engine, and the sizing does not size a flop.
 
-On the base of the build folder
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The new flops' reset pins sit on new leaf buffers of the reset tree, one for eco_a's ``cfg_keep_short`` and five for eco_b's ten flops, and recovery in mode shift is met in both.
 
-eco_a was laid out again on the build folder's finished base after the split-net stage of d62b20a (setup +0.020 ns, hold +0.016 ns), with the scripts of d095e61, which also size base cells in place (run eco_a_d095e61):
-
-.. code-block:: text
-
-   eco_a  Patch: 342 cells added (3 flops), 32 base cells removed, 287 pins moved
-   eco_a  Repair: 352 new cells with the repair's buffers, 0 base cells resized
-   eco_a  Moved base cells: 14
-   eco_a  Before sizing: func setup worst -2.778 ns, total -207.1 ns, hold at the fast corner 0.018 ns
-   eco_a  Sizing pass 2: 11 of 78 cells changed, func setup worst -1.126 ns, total -21.0 ns
-   eco_a  Resized: 27 new cells, 16 base cells in place
-   eco_a  Antenna diodes added: 13
-   eco_a  func  slow setup worst  -0.891 ns, total   -13.910 ns     (extracted, finished database)
-   eco_a  func  fast hold  worst   0.013 ns
-   eco_a  shift slow setup worst   0.223 ns
-   eco_a  Cells: 365 added, 32 removed, 14 moved, 16 resized
-   eco_a  count_cells: 379 cells added or moved, over the limit of 300
-   eco_a  SCAN_SHIFT PASS
-
-Its sign-off run (``-j 4``) ended SIGNOFF FAIL with 27 checks passed, equiv and frozen among them. Slack (-0.8906 ns), electrical (30 pins over the slew limit and 8 over capacitance at the slow corner) and clocks (the new ``control_keep_short`` flop at 156 ps of clock slew at typical) stay open. Record failed against the old layout's figures, since the run was not made with ``--record``.
-
-eco_b was laid out on this eco_a with the same scripts. Its patch added 77 cells (9 flops), removed 27 and moved 96 base cells aside for the flops, as on the old base, and its sizing estimate read -12.934 ns (TNS -355.1 ns) after 26 new and 18 base cells were resized. Finished, it reads -7.352 ns of func setup extracted (TNS -201.2 ns), -0.189 ns in shift and +0.014 ns of hold, and counts 187 cells (91 added, 96 moved), within the limit; scan shift passes (run eco_b_d095e61). It was not signed off on this base.
-
-Against the old base (-3.099 ns at sign-off, 399 cells), eco_a's miss is smaller, because this base meets setup and the sizing now takes base cells. It is still the lane path through the new select gates. The count stays over the limit: the patch itself adds 342 cells, 13 antenna diodes come on top, and 14 base cells move aside for the new flops.
-
-On the finished base of 6956d00 (fifth clean rebuild), the same scripts laid out eco_a again (run eco_a_6956d00). The patch added 349 cells (3 flops), removed 32 base cells and moved none; the sizing took 25 new and 19 base cells to other sizes, and the antenna rounds added 29 diodes. Extracted, func setup reads -3.308 ns (TNS -73.2 ns), shift +0.805 ns and hold +0.016 ns, and the count is 395 (389 added, 6 moved, 32 removed, 19 resized). The worst path runs from lane 3's ``commit_block[45]`` to ``commit_block[65]`` through the new ``eco_a_cell_1380`` (``nand3b_1``), which drives 0.37 pF in 4.22 ns: the new cell stands far from its load, and the sizing, which only changes drive strengths, cannot mend that. Placing each new gate at the centre of its pins, or buffering its output net, was not tried. eco_b was not laid out on this base.
-
-Closing base
-~~~~~~~~~~~~
-
-The buffer stage of 176feca (section How it works) was first tried by hand on the patched and routed eco_a of run eco_a_6956d00 (run eco_a_buffer_trial). It buffered 18 long nets with 22 buffers. Before sizing, func setup read -1.701 ns against -5.669 ns without the buffers, and extracted on the finished database it read -1.209 ns (TNS -8.1 ns) against -3.308 ns (TNS -73.2 ns). The same stage on eco_b of that trial buffered 54 nets with 67 buffers, one of them a ``buf_4`` where no ``buf_8`` found room. Finished, eco_b read -6.604 ns (TNS -178.9 ns) against -8.097 ns (TNS -367.3 ns). Its worst paths are base nets at the foot of the spine, which the reroute round the 87 moved base cells took to 0.3 to 0.67 pF, and a buffer beside such a driver still drives the detour. A trial that let eco_b's ``clk_core`` flops take free stretches up to 600 um away moved 83 base cells instead of 87 and put one flop 1,004 um from its logic, and it was stopped.
-
-The closing clean rebuild laid out both revisions on its finished base (run signoff_clean_11eb5b1, eight threads). eco_a (run eco_a_11eb5b1):
-
-.. code-block:: text
-
-   eco_a  Patch: 346 cells added (3 flops), 32 base cells removed, 287 pins moved
-   eco_a  Long nets: 10 buffered with 11 buffers
-   eco_a  Before sizing: func setup worst -2.105 ns, total -15.5 ns
-   eco_a  Estimate: func slow setup worst -1.189 ns
-   eco_a  Antenna diodes added: 39
-   eco_a  func  slow setup worst  -1.159 ns, total    -7.041 ns     (extracted, finished database)
-   eco_a  shift slow setup worst   0.762 ns
-   eco_a  Cells: 409 added, 32 removed, 6 moved, 9 resized
-   eco_a  count_cells: 415 cells added or moved, over the limit of 300
-   eco_a  SCAN_SHIFT PASS
-
-Its worst path runs from lane 1's ``read_slopes[33]`` to ``selected_length[82]``. Lane 1 is the base's most critical lane, whose select registers the base's split-net stage clocks late to meet setup. On that path, four new gates of the select row follow a base chain of four rebuffer cells. The patch maps its copied logic for cell count, not for delay, and the ECO may not move the lane's register clocks. Sign-off of this layout (``-j 4``, beside the make run) passes equiv, electrical, routing, DRC, LVS, power, IR and bench. Slack (-1.1594 ns) and clocks (``control_keep_short`` at 152.72 ps of clock slew against 150) stay open under their rows. Its [frozen] check failed on the exception list, which held the moved cells of an earlier base, so the list was generated again from this run's cell count (ea6c2cc). Its hold reads -0.003 ns in the ECO's own timing, on the base's ``port_data`` registers, which sign-off reads at +0.0014 ns on the base.
-
-eco_b on that eco_a (run eco_b_11eb5b1) moved 87 base cells aside for its nine flops, as before. The buffer stage buffered 65 long nets with 76 buffers, and sizing took the estimate from -5.387 ns to -3.010 ns. Seven resized cells found no room and went back to their former size. The antenna rounds added 24 diodes, and the count is 276 (189 added, 87 moved), within the limit. Extracted, func setup reads -7.959 ns (TNS -241.6 ns) on ``op_address[0]`` to ``core_read_data[27]``, where the base's ``nor3_1`` ``_72043_`` drives 0.53 pF in 8.2 ns. That net's base loads were routed again round the moved cells, and the stage buffers only the new and moved loads of a base driver. A trial that buffered every load of such a net (87 buffers, run eco_b_trial_all_loads) read -8.385 ns before sizing against -5.387 ns, and it was stopped. Shift reads +0.520 ns and scan shift passes.
-
-Release run
-~~~~~~~~~~~
-
-The release run (run signoff_clean_5d0e0ea) laid out both revisions on the finished base of its own clean rebuild, which repeats the closing base of 11eb5b1 (section Closing base) to the last digit. Since that base, the patch takes the tests of points 2 and 3 into the hull engine (e8f2fb7), new flops that are legal in their chosen gap or window stay locked while the gates are legalized (c5920d8), the buffer stage buffers nets over 0.03 pF of wire under 0.3 ns of slack (68545c8), and a cell that moves in a legalization may go 40 um along its row and 20 um across (93d7b7a). A resized cell that finds no room even at its former size goes back to its former place (5d0e0ea): eco_b's sizing step stopped without it at 2e77c39.
-
-eco_a (run eco_a_5d0e0ea):
-
-.. code-block:: text
-
-   eco_a  Patch: 176 cells added (3 flops), 19 base cells removed, 129 pins moved
-   eco_a  Proofs: 962 claims put to z3, 255 refuted, 0 not settled in 20 s
-   eco_a  Clock: cfg_keep_short 47.8 um, hold_keep_short 36.0 um, control_keep_short 116.7 um from the sinks of their leaves
-   eco_a  Moved base cells: 0
-   eco_a  Long nets: 37 buffered with 39 buffers (9 of them smaller for want of room, 1 taken out)
-   eco_a  Before sizing: func setup worst -0.364 ns, total -2.2 ns
-   eco_a  Estimate: func slow setup worst -0.155 ns (11 new cells and 2 base cells in place resized)
-   eco_a  Antenna diodes added: 6
-   eco_a  func  slow setup worst  -0.252 ns, total -0.983 ns     (extracted, finished database)
-   eco_a  func  fast hold  worst  -0.002 ns
-   eco_a  shift slow setup worst   0.783 ns
-   eco_a  Cells: 238 added, 19 removed, 15 moved, 2 resized: 253 within the limit of 300
-   eco_a  SCAN_SHIFT PASS
-
-The 15 moved cells are 13 base logic cells and 2 base antenna diodes, which the legalization of the buffers and of the resized cells moved by up to 11 um along their rows. The worst path runs from the hull engine's ``length[56]`` through the new test of points 2 and 3 against L0 to the store SRAM's ``A_DIN[29]``. The buffer stage put a ``buf_8`` beside ``length[56]`` on its long net, which found no room there and went down to a ``buf_2``. That ``buf_2`` drives 0.49 pF in 0.92 ns, and the ``or4_1`` after it takes 1.26 ns on the slow edge. Lane 1's ``selected_length[35]`` and ``[32]`` follow at -0.172 and -0.138 ns. The stage places a buffer beside its driver or nowhere, and letting it stand further along its net, where a row has room, was not tried. Its sign-off in the release run ended SIGNOFF FAIL with 28 checks passed: slack open under its row (-0.25182 ns at the slow corner; +1.518 ns typical, +2.125 ns fast; hold +0.0020 ns at the fast corner), and electrical failed on two base pins that the patch loaded, lane 1's slope SRAM ``A_DIN[1]`` (0.856 ns of slew against 0.595 at the slow corner, over at every corner) and the hull engine's ``length[30]`` (311.2 fF against 300), for which no row was listed at the time. Frozen, equiv, routing, antenna, DRC, LVS, clocks, IR (0.0703%) and power (86.36 mW) pass. Idle power is 0.1227 and the clock report fails the spread target at the slow corner as on the base (0.673 ns).
-
-eco_b (run eco_b_5d0e0ea):
-
-.. code-block:: text
-
-   eco_b  Patch: 73 cells added (9 flops), 26 base cells removed, 27 pins moved
-   eco_b  Proofs: 58 claims put to z3, 8 refuted, 0 not settled in 20 s
-   eco_b  Clock: the nine flops on five clk_core leaves, 43 to 197 um from their sinks
-   eco_b  Moved base cells: 0
-   eco_b  Long nets: 63 buffered with 67 buffers
-   eco_b  Before sizing: func setup worst -9.781 ns, total -301.2 ns
-   eco_b  Estimate: func slow setup worst -5.055 ns (67 new cells and 22 base cells in place resized; 37 back to their former size, 2 back to their former place)
-   eco_b  Detailed route: 5 markers, 0 antenna nets; antenna diodes added: 6
-   eco_b  func  slow setup worst  -7.090 ns, total -181.412 ns   (extracted, finished database)
-   eco_b  func  fast hold  worst  -0.003 ns
-   eco_b  shift slow setup worst  -0.408 ns, total -108.299 ns
-   eco_b  Cells: 161 added, 26 removed, 48 moved, 22 resized: 209 within the limit of 300
-   eco_b  SCAN_SHIFT PASS
-
-The 161 added cells are 73 from the patch, 15 repair buffers, 67 buffers on long nets and 6 antenna diodes. The 48 moved base cells moved along their rows, by up to 10 um, in the legalization of the buffers and of the resized cells, since the patch itself moved none: every new flop found a row window. The worst path runs from the register file's ``op_address[1]`` through the read decode to ``core_read_data[14]``. On it ``op_address[1]`` drives 0.47 pF, the base ``inv_2`` ``_71804_`` 0.59 pF and the base ``nor2_2`` ``_72054_`` 0.46 pF, and the long-net buffer ``eco_b_long_4723013`` went back from a ``buf_8`` to a ``buf_1`` for want of room and drives 0.50 pF. The decode's nets gained the patch's new loads for the status address 0x34, which the placement put at the mean of their pins, and in the full rows at the foot of the spine neither the buffers nor the larger sizes found room. About 40 pins exceed the slew limit at the slow corner in the ECO's own report, all on these nets. The detailed route after the antenna rounds left 5 shorts of the buffer net ``eco_b_long_50_net23016`` with the VDD and VSS stripes on Metal5, where the incremental route, with every track and no layer reserve, crossed the grid; the earlier layouts of eco_b had none. Its sign-off in the release run ended SIGNOFF OPEN with 26 checks passed, and slack, electrical, routing and LVS open under their rows: func setup -7.090 ns slow and -0.898 ns typical, shift recovery -0.406 ns slow from ``rst_core_n`` (470 endpoints), hold +0.0013 ns at the fast corner; LVS finds the shorts as one short between VDD, VSS and the buffer net. Frozen, equiv, DRC, clocks, IR (0.0703%) and power (86.49 mW) pass. Idle power is 0.1243 and the clock spread 0.677 ns at the slow corner.
-
-A remedy for both revisions is room: a buffer of the long-net stage that may stand further along its net where a row has space, and spare rows left for the ECO at the foot of the spine and beside the hull engine. Neither was tried.
-
-RTL repair run
-~~~~~~~~~~~~~~
-
-The flush and CORE_STATUS repairs (7104e47) changed the frozen RTL, so both revisions were laid out again on the new base of run chain_7104e47 (run signoff_clean_9f881fa). Both patches were written again on the repaired RTL. eco_b's ``budget_miss`` now takes a flop of its own one cycle after the last select strobe, because THRESHOLD no longer has a load strobe (section ECO B). After the antenna rounds the layout now reroutes any net that a router marker names, with the flow's layer reserve (section How it works).
-
-eco_a (run eco_a_9f881fa):
-
-.. code-block:: text
-
-   eco_a  Patch: 194 cells added (3 flops), 24 base cells removed, 129 pins moved
-   eco_a  Proofs: 1032 claims put to z3, 280 refuted, 0 not settled in 20 s
-   eco_a  Clock: cfg_keep_short 30.0 um, hold_keep_short 56.8 um, control_keep_short 57.0 um from the sinks of their leaves
-   eco_a  Moved base cells: 0
-   eco_a  Long nets: 40 buffered with 42 buffers
-   eco_a  Before sizing: func setup worst -0.899 ns, total -33.3 ns
-   eco_a  Sizing pass 4: func setup worst -0.045 ns (20 new cells and 7 base cells in place resized; 12 back to their former size)
-   eco_a  Detailed route: 0 markers, 0 antenna nets; antenna diodes added: 3; markers: 0
-   eco_a  func  slow setup worst  -0.231 ns, total -0.738 ns     (extracted, finished database)
-   eco_a  func  fast hold  worst   0.012 ns
-   eco_a  shift slow setup worst   0.427 ns
-   eco_a  Cells: 255 added, 24 removed, 23 moved, 7 resized: 278 within the limit of 300
-   eco_a  SCAN_SHIFT PASS
-
-The 255 added cells are 194 from the patch, 16 repair buffers, 42 buffers on long nets and 3 antenna diodes. The worst path runs from the hull engine's ``length[54]`` through the new test of points 2 and 3 against L0 (``nor4_1``, ``nand4_1``, ``or4_1``, ``and2_2``) and three buffers to the store SRAM's ``A_DIN[16]``. The flop ``length[54]`` drives 290.6 fF at 1.50 ns of slew once the patch's load is on its net, and the sizing, which takes only new cells and base logic cells on failing paths, does not size a flop. Sign-off ended SIGNOFF OPEN with 28 checks passed, and slack and electrical open under their rows: func setup -0.2305 ns slow, +1.715 ns typical and +2.234 ns fast, hold +0.0120 ns fast. The base buffer ``place17845`` (``buf_1``) took the patch's load ``eco_a_cell_701`` and drives 423.6 fF against 300 at the slow corner, so its 8 loads see 2.719 ns of slew against 2.507. Lane 2's length SRAM ``A_DOUT[12]`` reads 67.03 fF against 64. IR drop is 0.0942% and power 85.82 mW.
-
-eco_b (run eco_b_9f881fa):
-
-.. code-block:: text
-
-   eco_b  Patch: 79 cells added (10 flops), 27 base cells removed, 29 pins moved
-   eco_b  Proofs: 54 claims put to z3, 2 refuted, 0 not settled in 20 s
-   eco_b  Clock: the ten flops on existing clk_core leaves, 31 to 185 um from their sinks
-   eco_b  Moved base cells: 0
-   eco_b  Long nets: 13 buffered with 13 buffers
-   eco_b  Before sizing: func setup worst -0.235 ns, total -1.1 ns
-   eco_b  Sizing pass 2: func setup worst -0.233 ns (9 base cells in place resized)
-   eco_b  Detailed route: 0 markers, 0 antenna nets; antenna diodes added: 0; markers: 0
-   eco_b  func  slow setup worst  -0.206 ns, total -0.406 ns     (extracted, finished database)
-   eco_b  func  fast hold  worst   0.013 ns
-   eco_b  shift slow setup worst  -1.060 ns, total -15.215 ns
-   eco_b  Cells: 109 added, 27 removed, 51 moved, 9 resized: 160 within the limit of 300
-   eco_b  SCAN_SHIFT PASS
-
-The 109 added cells are 79 from the patch, 17 repair buffers and 13 buffers on long nets. The 51 moved base cells moved along their rows in the legalization of the buffers and resized cells. This time the patch's gates found room near the register file's read decode, and func setup misses only on eco_a's path. Shift mode misses recovery at the 16 reset pins of the new flops (``miss_count[0]`` the worst, -1.0595 ns): the patch's repair put two ``buf_1`` fanout buffers (``fanout25442`` on 116.7 fF and ``fanout25440`` on 96.2 fF, 0.74 and 0.73 ns) between the reset tree's leaf ``reset_tree_47482_0_636`` and those pins, and in mode shift ``rst_core_n`` has a 7.5 ns bound to every reset pin. The sizing times func only, so it did not see this path. Sign-off ended SIGNOFF OPEN with 28 checks passed, and slack and electrical open under their rows: func setup -0.2063 ns slow, +1.715 ns typical and +2.234 ns fast, shift -1.0595 ns slow, hold +0.0126 ns fast. The electrical misses are eco_a's. Routing, LVS, DRC, frozen and equiv pass, IR drop is 0.0942% and power 85.94 mW.
-
-The remedies not tried are the same for both: a larger flop or a buffer at ``length[54]`` and at ``place17845``, and for eco_b the new flops' reset pins taken straight from reset tree leaves with room, timed in mode shift.
-
-Where eco_b goes wrong
-~~~~~~~~~~~~~~~~~~~~~~
-
-ECO B puts nine flops and about 70 gates at the foot of the spine, beside the register file, where the rows are full. No stretch of 38 free sites lies within 600 um of the flops' first place, and no row window within 60 um has enough small gaps either, so room was made 20 um round each flop and 96 base cells moved by up to 27 um. Their nets and the patch's nets were then routed again into the most crowded part of the die. On eco_a before sizing (run eco_b_trial_room) the incremental global route of 331 nets overflowed by 198, and base nets of 0.05 to 0.08 pF came out at 0.5 to 0.87 pF, so func setup read -22.5 ns on a base path from ``op_address[1]`` to ``core_read_data``. Removing the wires of 2,047 nets near the change as well did not help, because the incremental global route took only the nets whose pins had changed (run eco_b_trial_near_nets). Giving the incremental global route every track cut its overflow to 18, and the antenna rounds' routes took the worst path down to -9.505 ns. That path still runs through moved base cells of the segment fetch (``place14641`` drives 0.42 pF and ``_81405_`` 0.48 pF). The remedy is fewer moved cells, from spare room left for the ECO at the foot of the spine or from flops that take the nearest whole stretch at the price of longer data wires, and neither was tried.
-
-What failed or was not checked
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The misses of the RTL repair's run are listed in section RTL repair run, and those of release 1.0 in section Release run. The items below were found on the earlier layouts, and the figures in them belong to those runs.
-
-- eco_a adds or moves 399 cells against the limit of 300 (patched RTL with the kept point code override, scripts of a17a215 with the two changes of ``eco/patch.tcl`` in section Cost, base of 28f4530, four threads). It adds 366 and moves 33. The patch gives 341 of the added cells (3 flops, 332 gates mapped from 421 copied ones and 6 inverters on Q_N), the repair 8 buffers and the antenna rounds 17 diodes. No hold cell was needed. Of the moved cells, 30 made room for the three enable flops beside their logic and 3 sit beside diodes. The former layout of 407 added 364 from the patch, 2 hold cells, 18 buffers and 23 diodes and moved none. The copies left are row 0 of the lanes (one length bit copied in each lane and ``point_code[0]`` in three, where no combination of new versions passes z3) and the new point 0 term of rows 1 to 5, which takes 2 to 5 cells a row where one gate was planned. Keep attributes on the select-length bits, on the lane tests and on a rescue term per row all gave more cells (section Cost). The option of section Cost (the tests of points 2 and 3 in the hull engine, about 110 cells fewer) changes what a LOAD does and was not taken.
-- eco_a misses func setup by 3.099 ns at the slow corner, 0.38 ns more than its base. The sizing takes only other drive strengths of the new cells, and buffering, moving new cells or sizing base cells was not tried.
-- eco_b misses func setup by 9.505 ns and shift setup by 0.197 ns at the slow corner, on base nets that detour round the crowded foot of the spine after its 96 moved cells (section Where eco_b goes wrong).
-- The sizing guards hold in func at the fast corner only. Shift and the slow corner were checked afterwards (above).
-- In the layout of c516cd8, made before the rule for the 40 ns register clock (97813e9), room was made beside their logic for the two register-file flops of ECO A, which moved 30 base cells. With the rule they take free stretches 413 and 465 um from the sinks of their leaves and move no base cell (placement trial on the same base), but eco_a has not been laid out again with it.
-- The row windows of the flop placement found no window at the foot of the spine, so eco_b fell back on room of 20 um all round.
-- An endpoint whose patched cone reaches no new flop counts as unchanged on the patterns alone. Sign-off's equiv check covers these.
-- No four-state simulation has been made on an ECO netlist (sign-off's gate-level runs are two-state).
-- Neither revision has been laid out on the clean rebuild of 162730a, and ``make signoff`` with the revisions (a39dd2f and later) has not run from a clean checkout.

@@ -14,29 +14,29 @@ Release 1.1 is the git tag `v1.1`, and its revision of record is eco_b: the base
 | revision | content | sign-off verdict | cells added or moved by the ECO (limit 300) |
 |---|---|---|---|
 | base | the frozen design with the RTL repairs | **SIGNOFF PASS**, 29 checks passed | none |
-| eco_a | base and ECO A | SIGNOFF OPEN: 28 passed; slack and electrical open under their rows | 278: 255 added (194 from the patch with 3 flops, 16 repair buffers, 42 buffers on long nets, 3 antenna diodes), 23 moved; 24 removed, 7 resized in place |
-| eco_b | eco_a and ECO B | SIGNOFF OPEN: 28 passed; slack and electrical open under their rows | 160: 109 added (79 from the patch with 10 flops, 17 repair buffers, 13 buffers on long nets), 51 moved; 27 removed, 9 resized in place |
+| eco_a | base and ECO A | SIGNOFF OPEN: 29 passed; slack open under its row | 281: 258 added, 23 moved; 24 removed, 6 resized in place |
+| eco_b | eco_a and ECO B | SIGNOFF OPEN: 29 passed; slack open under its row | 163: 112 added, 51 moved; 27 removed, 6 resized in place |
 
-The base is signed off, and so is nothing else. eco_a misses func setup by 0.2305 ns at the slow corner on the hull engine's new test into the store SRAM, and two electrical limits on base nets that its patch loaded. eco_b carries those misses and misses shift recovery by 1.0595 ns at the reset pins of its new flops. eco_b's router left no marker and its LVS is clean, so the 5 supply shorts of release 1.0 are gone. Each open item stands in signoff/pending with its figures and cause. The project's own checks pass on all three revisions (reset check on the base, floorplan check, scan shift on eight chains, idle power at the slow corner), apart from the clock report, which fails at the slow corner on every revision: `clk_core` arrivals spread 0.618 ns on the base against the 0.346 ns target of the physical design note (pending row clock_spread), and the fast corner meets it. The make targets therefore end with an error.
+The base is signed off, and so is nothing else. The revisions were laid out again after the tag with the ECO scripts of 23f0849 on the same routed base (runs eco_a_23f0849 and eco_b_23f0849, run record ECO layout runs, section Resets and limits), and the rows of eco_a and eco_b in this README come from those runs. Both miss func setup at the slow corner on the same path, eco_a by 0.1206 ns and eco_b by 0.1232 ns, from the hull engine's `length[54]` through ECO A's new test into the store SRAM. Every pin is within its electrical limits, and eco_b's shift recovery is met (+0.344 ns). Both cell counts are 3 above release 1.1's (278 and 160), within the limit of 300. Each open item stands in signoff/pending with its figures and cause. The project's own checks pass on all three revisions (reset check on the base, floorplan check, scan shift on eight chains, idle power at the slow corner), apart from the clock report, which fails at the slow corner on every revision: `clk_core` arrivals spread 0.618 ns on the base against the 0.346 ns target of the physical design note (pending row clock_spread), and the fast corner meets it. The make targets therefore end with an error.
 
 ## Targets
 
 | target | limit | base | eco_a | eco_b | measured by |
 |---|---|---|---|---|---|
-| core clock, setup | 133 MHz (7.5 ns), slow corner, 0.23 ns uncertainty, 5% OCV | func +0.0880 ns slow (TNS 0), +1.717 ns typical, +2.235 ns fast; shift +0.385 / +2.991 / +4.451 ns: met | func -0.2305 ns slow (7 endpoints, TNS -0.738 ns), +1.715 ns typical, +2.234 ns fast; shift +0.428 / +3.012 / +4.460 ns: open | func -0.2063 ns slow (3 endpoints, TNS -0.406 ns, eco_a's path), +1.715 ns typical, +2.234 ns fast; shift -1.0595 ns slow (recovery from `rst_core_n` at the new flops, 16 endpoints, TNS -15.2 ns), +2.192 / +4.018 ns: open | sign-off slack |
-| hold | 0.05 ns uncertainty, every corner | +0.0100 ns fast, +0.0682 ns typical, +0.1412 ns slow, both modes: met, thin at the fast corner | +0.0120 / +0.0706 / +0.1412 ns (fast, typical, slow): met | +0.0126 / +0.0717 / +0.1412 ns: met | sign-off slack |
-| recovery | as setup | met in both modes through the reset tree of flow/reset_tree.tcl | met | func met; shift misses (in the setup row) | sign-off slack |
+| core clock, setup | 133 MHz (7.5 ns), slow corner, 0.23 ns uncertainty, 5% OCV | func +0.0880 ns slow (TNS 0), +1.717 ns typical, +2.235 ns fast; shift +0.385 / +2.991 / +4.451 ns: met | func -0.1206 ns slow (5 endpoints, TNS -0.230 ns), +1.716 ns typical, +2.234 ns fast; shift +0.406 / +2.970 / +4.393 ns: open | func -0.1232 ns slow (2 endpoints, TNS -0.212 ns, eco_a's path), +1.715 ns typical, +2.234 ns fast; shift +0.344 / +2.930 / +4.368 ns: open | sign-off slack |
+| hold | 0.05 ns uncertainty, every corner | +0.0100 ns fast, +0.0682 ns typical, +0.1412 ns slow, both modes: met, thin at the fast corner | +0.0130 / +0.0724 / +0.1412 ns (fast, typical, slow): met | +0.0185 / +0.0722 / +0.1411 ns: met | sign-off slack |
+| recovery | as setup | met in both modes through the reset tree of flow/reset_tree.tcl | met | met in both modes | sign-off slack |
 | clock pin slew, port skew | 150 ps at the typical corner; port registers within 300 ps of the mean arrival | met | met | met | sign-off clocks |
-| electrical | Liberty slew and capacitance, fanout 8 | every pin within its limits: met | the base buffer `place17845` (`buf_1`) with the patch's new load drives 423.6 fF against 300 at the slow corner, so its 8 loads see 2.719 ns of slew against 2.507; lane 2's length SRAM `A_DOUT[12]` 67.03 fF against 64: open | eco_a's misses, unchanged (`place17845` 423.8 fF, its 8 loads at 2.72 ns; `A_DOUT[12]` 67.03 fF): open | sign-off electrical |
+| electrical | Liberty slew and capacitance, fanout 8 | every pin within its limits: met | every pin within its limits: met | every pin within its limits: met | sign-off electrical |
 | routing, antenna | no marker, no antenna violation | 0 router markers, 0 antenna nets: met | 0, 0: met | 0, 0: met | sign-off routing, antenna |
 | DRC, LVS | clean, no waiver | DRC pass (SRAMs as the kit's black boxes, density not checked), LVS clean: met | DRC pass, LVS clean: met | DRC pass, LVS clean: met | sign-off drc, lvs |
 | equivalence | routed netlist equal to the RTL | met | met, against the patched RTL | met, against the patched RTL | sign-off equiv |
 | frozen macros, pins, grid, clock tree, placement | as the base, with the listed exceptions | (the base) | met | met | sign-off frozen |
-| static IR drop | 2.5% per rail | 0.0942% (1.131 mV): met | 0.0942% (1.130 mV): met | 0.0942% (1.130 mV): met | sign-off ir |
-| power at the workload | reported | 85.65 mW, of which SRAMs 30.78 mW | 85.82 mW | 85.94 mW | sign-off power |
-| idle power | at most 15% of full load in standard cells, slow corner (1.08 V, 125 C) | 0.1233 (5.379 mW idle, 43.625 mW at load): met | 0.1231 (5.389 / 43.771 mW): met | 0.1245 (5.461 / 43.869 mW): met | `scripts/idle_power.sh` |
+| static IR drop | 2.5% per rail | 0.0942% (1.131 mV): met | 0.0942% (1.131 mV): met | 0.0942% (1.131 mV): met | sign-off ir |
+| power at the workload | reported | 85.65 mW, of which SRAMs 30.78 mW | 85.83 mW | 85.94 mW | sign-off power |
+| idle power | at most 15% of full load in standard cells, slow corner (1.08 V, 125 C) | 0.1233 (5.379 mW idle, 43.625 mW at load): met | 0.1231 (5.389 mW idle): met | 0.1245 (5.462 mW idle): met | `scripts/idle_power.sh` |
 | scan | every chain shifts | eight chains (883 or 884 flops, 309 on `clk_reg`) pass on the final netlist | eight chains pass, three flops more | eight chains pass, ten flops more | `scripts/scan_shift.sh` |
-| clock spread | 0.346 ns, 1st to 99th percentile of `clk_core` arrivals (physical design note) | 0.618 ns slow (insertion 2.424 ns), 0.259 ns fast (1.068 ns): open at the slow corner | 0.622 ns slow, 0.260 ns fast: open at the slow corner | 0.624 ns slow, 0.261 ns fast: open at the slow corner | `scripts/clock_report.tcl` |
+| clock spread | 0.346 ns, 1st to 99th percentile of `clk_core` arrivals (physical design note) | 0.618 ns slow (insertion 2.424 ns), 0.259 ns fast (1.068 ns): open at the slow corner | 0.626 ns slow: open at the slow corner | 0.628 ns slow: open at the slow corner | `scripts/clock_report.tcl` |
 | bench | every run of the revision passes | 12 runs pass on the RTL and on the routed netlist; latency and precincts under [[extra_bench]] | 12 runs (4 of ECO A) pass on the RTL and the routed netlist; the other base runs under [[extra_bench]] | 12 runs (6 of the ECOs, `status_pairs` with the eco_b case) pass on the RTL and the routed netlist; the other base runs under [[extra_bench]] | sign-off bench, gatesim |
 
 Targets that the revisions take from the base unchanged, since macros, pins, grid and clock tree stay frozen:
@@ -62,9 +62,9 @@ RTL freeze is declared at commit 2aff5b9. Since then the RTL has changed three t
 
 eco_a adds ECO A (KEEP_SHORT) to the base, and eco_b adds ECO B (the over-budget count at 0x34) to eco_a. Each is a unified diff in eco/ applied to a copy of the frozen RTL and testbench, and a scripted change on the routed database of the revision before it (eco/eco.mk; Violin-RC engineering changes, section Layout): the patched synthesis netlist's changed cones placed into the database with every choice that reuses base logic proved by z3, new flops on existing clock leaves and in existing scan chains, buffers on the patch's long nets, sizing on extracted parasitics, incremental routing, antenna repair, a reroute of any net that a router marker names, fill and GDS. `eco/count_cells.tcl` counts the cells added, removed, moved and resized against the database the revision was made from.
 
-In the RTL repair's run, `make eco_layout` laid out both revisions beside `make base_signoff` in the same clone. The revisions' frozen exceptions and open items were then written from their cell counts and committed (aba7b09, 5609a89), and each revision's views, sign-off run (the command line of `make eco_signoff`, `-j 6`, with `--record`) and checks (`make eco_checks`) followed as soon as its layout was done. No input of a layout step differs between 9f881fa and 5609a89.
+The layouts of record were made with `make eco_layout THREADS=8` at 23f0849 in the build folder of run chain_7104e47, whose base stands. The revisions' frozen exceptions and open items were then written from their cell counts and committed, and each revision's sign-off (the command line of `make eco_signoff`, `-j 6`, with `--record`), views and checks (`make -k eco_checks`) followed.
 
-eco_a misses setup on the hull engine's test of points 2 and 3 against L0, where the flop `length[54]` drives 290.6 fF once the patch's new load is on its net, and two electrical limits on base nets that the patch loaded. eco_b carries those misses, and misses shift recovery on the reset pins of its new flops, which the patch's repair put behind two `buf_1` fanout buffers. Its router left no marker, and the 5 Metal5 shorts of release 1.0 are gone. The figures, causes and earlier attempts are in signoff/pending and in Violin-RC engineering changes, section RTL repair run.
+Each new flop's reset pin sits on a leaf of its own reset tree near it, on a new leaf buffer where no base leaf has a free load, so recovery in both modes is like the base's. The buffer stage also buffers any net that the patch loads whose pins are within 10% of a slew or capacitance limit, and a pass after sizing mends every net left over a limit, base nets included. Both revisions miss func setup on the hull engine's `length[54]`, whose base net the patch's route lengthened. `eco/markers.tcl`, which reroutes nets that a router marker names, found no marker in these runs and stays in the flow, since it acts only on a marker. The figures, causes and earlier attempts are in signoff/pending, in Violin-RC engineering changes, section Present layouts, and in the run record ECO layout runs.
 
 ## Hand-off views
 
