@@ -137,7 +137,7 @@ Segment buffer
 --------------
 
 - Returns must come back in request order, one word per ``seg_ret_valid``, with no back-pressure. The block never has more than eight requests outstanding.
-- How fast the buffer must return words depends on the segment bytes per committed block and on the return latency, counted from the request transfer to the returned word at the pin. At 0.97 M blocks per second, with each word returned 8 to 20 cycles after its request, the update stays within 1,800 cycles while the committed segment bytes average up to about 250 per block. Above that the update grows with the bursts of the picture, and from about 280 bytes per block it can pass 1,800 cycles. At this latency the block keeps about four of its eight requests outstanding, which limits its fetch to about 300 segment bytes per block at this block rate, with no room for a burst. These figures come from sustained streams on the eco_b RTL at THRESHOLDS 6: records every 137 cycles for 1,408 records, both outputs always ready, returns drawn uniformly from 8 to 20 cycles in request order, ALLOWANCE 250 to 298, and committed bytes that vary from group to group. With ALLOWANCE 250 to 253 (234 to 280 bytes per block) all 24 streams kept the update at 1,681 cycles, and with 272 to 275 (253 to 298 bytes) 31 of 32 did. At 281.8 bytes per block on average the longest update was 1,965 cycles, and at 315.0 bytes it was 2,603. A slower buffer needs a run of its own.
+- How fast the buffer must return words depends on the segment bytes committed per block in each update and on the return latency, counted from the request transfer to the returned word at the pin. The update stays within 1,800 cycles only while the segment fetch keeps up with the commits, because the commit store holds 48 blocks. The stream's average does not bound the update; its bursts and the return latency do. One threshold shares a window's budget among its 1,024 blocks, so where a detailed region follows a plain one, the detailed blocks are committed at several times ALLOWANCE, whatever the stream's average. At 0.97 M blocks per second, with ALLOWANCE 236 to 245, BALANCE_CAP of one window and 256 detailed blocks after every 768 plain ones (up to about 1,100 committed bytes per block in an update, under 200 on average), the update stayed within 1,681 cycles with each word returned 1 to 4 cycles after its request. At 5 cycles some of these streams passed 1,800 cycles, at 7 nearly all did, and at 8 to 20 every one did, holding the coders back. A denser burst, beyond the about 1,090 bytes per block that the codestream output carries at this block rate, can pass 1,800 cycles at any latency. At 8 to 20 cycles the block keeps about four of its eight requests outstanding. These figures come from streams of 4,096 records on the eco_b RTL at THRESHOLDS 6, one record every 137 cycles and both outputs always ready, 32 streams at each latency. A buffer with a longer latency needs a run with the chip's own pictures.
 - After a core reset the block discards every return for DRAIN_CYCLES core cycles, 512 by default. The chip must set DRAIN_CYCLES to at least the buffer's longest return latency if that is longer.
 - Slots must not overlap: SLOT_STRIDE must hold a descriptor and the four segments of the largest block that the coders write.
 

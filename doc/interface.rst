@@ -222,7 +222,7 @@ The block coders write each block into its slot. Slot s starts at word address `
 
 Blocks arrive grouped by precinct in codestream order, bands in order within a precinct and blocks in raster order within a band. A precinct holds at most 48 blocks.
 
-The block reads one descriptor per committed block, then the segments of the included blocks, each as a run of word requests. Returns come back in request order, one word per ``seg_ret_valid``, with no back-pressure. The block never has more requests outstanding than its return buffer (8 words) can hold, so the buffer's latency does not affect correctness. The segment bytes per block up to which the block keeps its update within 1,800 cycles at the full block rate, for a given return latency, are in the integration notes (Violin-RC integration notes, section Segment buffer). Descriptor requests go ahead of segment requests when both are waiting.
+The block reads one descriptor per committed block, then the segments of the included blocks, each as a run of word requests. Returns come back in request order, one word per ``seg_ret_valid``, with no back-pressure. The block never has more requests outstanding than its return buffer (8 words) can hold, so the buffer's latency does not affect correctness. What the update needs of the segment buffer's return latency is in the integration notes (Violin-RC integration notes, section Segment buffer). Descriptor requests go ahead of segment requests when both are waiting.
 
 Codestream
 ----------
