@@ -1,6 +1,6 @@
 source flow/common.tcl
 set out [stage_dir route_repair]
-open_stage size
+open_stage close
 set ::clock_tree_built 1
 read_constraints func
 

@@ -34,7 +34,8 @@ eco_bench_eco_b := $(eco_runs_eco_b) workload idle core_reset reg_reset budget_e
 .PHONY: eco_layout eco_a_layout eco_b_layout eco_views eco_a_views eco_b_views eco_checks eco_a_checks eco_b_checks \
   eco_signoff FORCE
 
-# One revision's rules: synthesis of the patched copy, the patch on the routed database, sizing, finish, timing, cell count,
+# One revision's rules: synthesis of the patched copy, the patch on the routed database, sizing, sizing in place,
+# finish, timing, cell count,
 # scan shift and the design file that sign-off reads for the revision's bench.
 define eco_revision
 $(ECO_BUILD)/$(1)/flow/synth/inputs.sha: FORCE
@@ -75,7 +76,7 @@ $(ECO_BUILD)/$(1)/flow/buffer/violin_rc.odb: $(ECO_BUILD)/$(1)/flow/buffer/input
 	@grep -h "^Long nets\|^Legalization\|^Reroute" $$(@D)/buffer.txt
 
 $(ECO_BUILD)/$(1)/flow/size/inputs.sha: $(eco_base_db_$(1)) $(ECO_BUILD)/$(1)/flow/buffer/violin_rc.odb FORCE
-	$$(call eco_stamp,$(eco_base_db_$(1)) $(ECO_BUILD)/$(1)/flow/buffer/violin_rc.odb eco/size.tcl eco/limits.tcl eco/reroute.tcl $(eco_flow),$$(shell openroad -version))
+	$$(call eco_stamp,$(eco_base_db_$(1)) $(ECO_BUILD)/$(1)/flow/buffer/violin_rc.odb eco/size.tcl eco/sizing.tcl eco/limits.tcl eco/reroute.tcl $(eco_flow),$$(shell openroad -version))
 
 # Sizing and hold on extracted parasitics, then the changes on the routed database and the reroute of their nets.
 $(ECO_BUILD)/$(1)/flow/size/violin_rc.odb: $(ECO_BUILD)/$(1)/flow/size/inputs.sha
@@ -85,8 +86,19 @@ $(ECO_BUILD)/$(1)/flow/size/violin_rc.odb: $(ECO_BUILD)/$(1)/flow/size/inputs.sh
 	  $(ECO_OPENROAD) eco/reroute.tcl > $$(@D)/reroute.log 2>&1 || { tail -40 $$(@D)/reroute.log; exit 1; }
 	@grep -h "^New\|^Hold\|^Before\|^Sizing\|^Resized\|^Limits: [0-9]\|^Estimate\|^Legalization\|^Reroute" $$(@D)/size.txt
 
-$(ECO_BUILD)/$(1)/flow/route_repair/inputs.sha: $(ECO_BUILD)/$(1)/flow/size/violin_rc.odb FORCE
-	$$(call eco_stamp,$(ECO_BUILD)/$(1)/flow/size/violin_rc.odb eco/antennas.tcl eco/markers.tcl $(eco_flow))
+$(ECO_BUILD)/$(1)/flow/close/inputs.sha: $(ECO_BUILD)/$(1)/flow/size/violin_rc.odb FORCE
+	$$(call eco_stamp,$(ECO_BUILD)/$(1)/flow/size/violin_rc.odb eco/close.tcl eco/sizing.tcl eco/limits.tcl eco/reroute.tcl $(eco_flow),$$(shell openroad -version))
+
+# The last sizing, in place on the sized and routed database, then the reroute of the resized cells' nets.
+$(ECO_BUILD)/$(1)/flow/close/violin_rc.odb: $(ECO_BUILD)/$(1)/flow/close/inputs.sha
+	ECO_NAME=$(1) FLOW_BUILD=$(ECO_BUILD)/$(1)/flow THREADS=$(ECO_THREADS) \
+	  $(ECO_OPENROAD) eco/close.tcl > $$(@D)/close.log 2>&1 || { tail -40 $$(@D)/close.log; exit 1; }
+	ECO_NAME=$(1) ECO_STAGE=close FLOW_BUILD=$(ECO_BUILD)/$(1)/flow THREADS=$(ECO_THREADS) \
+	  $(ECO_OPENROAD) eco/reroute.tcl > $$(@D)/reroute.log 2>&1 || { tail -40 $$(@D)/reroute.log; exit 1; }
+	@grep -h "^Before\|^Pass\|^Resized\|^Limits\|^Estimate\|^In place\|^Reroute" $$(@D)/close.txt
+
+$(ECO_BUILD)/$(1)/flow/route_repair/inputs.sha: $(ECO_BUILD)/$(1)/flow/close/violin_rc.odb FORCE
+	$$(call eco_stamp,$(ECO_BUILD)/$(1)/flow/close/violin_rc.odb eco/antennas.tcl eco/markers.tcl $(eco_flow))
 
 $(ECO_BUILD)/$(1)/flow/route_repair/violin_rc.odb: $(ECO_BUILD)/$(1)/flow/route_repair/inputs.sha
 	ECO_NAME=$(1) FLOW_BUILD=$(ECO_BUILD)/$(1)/flow THREADS=$(ECO_THREADS) $(ECO_OPENROAD) eco/antennas.tcl > $$(@D)/antennas.log 2>&1 \

@@ -32,10 +32,10 @@ proc read_markers {report} {
 
 set report $out/drc.rpt
 if {![file exists $report]} {
-  set report $build_dir/size/drc.rpt
+  set report $build_dir/close/drc.rpt
 }
 if {![file exists $report]} {
-  error "markers: no router report in $out or $build_dir/size"
+  error "markers: no router report in $out or $build_dir/close"
 }
 lassign [read_markers $report] markers names
 set first $markers

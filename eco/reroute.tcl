@@ -1,10 +1,11 @@
 source flow/common.tcl
 # The changes of one stage on the routed database of the stage before it: the buffers of eco/buffer.tcl on the
-# patched database, or the sizes and hold cells of eco/size.tcl on the buffered one.
+# patched database, the sizes and hold cells of eco/size.tcl on the buffered one, or the sizes in place of
+# eco/close.tcl on the sized one.
 set stage $::env(ECO_STAGE)
-set sources {buffer route size buffer}
+set sources {buffer route size buffer close size}
 if {![dict exists $sources $stage]} {
-  error "reroute: no stage '$stage' (buffer or size)"
+  error "reroute: no stage '$stage' (buffer, size or close)"
 }
 set out [stage_dir $stage]
 set report [open $out/$stage.txt a]
@@ -43,7 +44,7 @@ foreach change $changes {
       dict set old_masters $name [[[$block findInst $name] getMaster] getName]
       replace_cell $name $value
     }
-    base_size {
+    base_size - in_place {
       dict set base_sizes $name [[[$block findInst $name] getMaster] getName]
       replace_cell $name $value
     }
@@ -193,9 +194,9 @@ check_placement -verbose
 dict for {name master} $base_sizes {
   set inst [$block findInst $name]
   if {[lrange [dict get $places $inst] 1 end] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
-    error "reroute: the base cell $name moved"
+    error "reroute: the cell $name, resized in place, moved"
   }
-  note "Base cell $name: $master -> [[$inst getMaster] getName] in place"
+  note "In place: $name from $master to [[$inst getMaster] getName]"
 }
 
 # REROUTE

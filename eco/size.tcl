@@ -21,23 +21,8 @@ foreach inst [[[$base_db getChip] getBlock] getInsts] {
 odb::dbDatabase_destroy $base_db
 
 # EXTRACTION
-set extraction_rules $platform_dir/IHP_rcx_patterns.rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $out/$design.spef
-set channel [open $out/$design.spef]
-set nominal [read $channel]
-close $channel
-dict for {corner scale} $capacitance_scale {
-  if {![regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF" scaled]} {
-    error "size: no capacitance unit in $out/$design.spef"
-  }
-  set channel [open $out/${design}_$corner.spef w]
-  puts -nonewline $channel $scaled
-  close $channel
-  read_spef -corner $corner $out/${design}_$corner.spef
-}
-unset nominal scaled
+source eco/sizing.tcl
+extract_corners $out
 source eco/limits.tcl
 read_constraints func
 free_test_pins
@@ -46,7 +31,6 @@ free_test_pins
 # A new logic cell may take any drive strength of its own function. Flops, delay cells, diodes, ties and clock gates
 # keep theirs.
 set new_cells {}
-set sizes [dict create]
 set places [dict create]
 foreach inst [$block getInsts] {
   if {[dict exists $base_names [$inst getName]]} continue
@@ -54,19 +38,7 @@ foreach inst [$block getInsts] {
   dict set places $inst [list $master {*}[$inst getLocation]]
   if {![regexp {^(sg13g2_[a-z0-9]+)_[0-9]+$} $master -> function]} continue
   if {[regexp {^sg13g2_(s?df|dly|antenna|tie|.*lgcp|fill|decap)} $master]} continue
-  if {![dict exists $sizes $function]} {
-    set choices {}
-    foreach lib [$db getLibs] {
-      foreach candidate [$lib getMasters] {
-        set name [$candidate getName]
-        if {[regexp "^${function}_\[0-9\]+\$" $name] && [lsearch -exact $synth_dont_use $name] < 0} {
-          lappend choices $name
-        }
-      }
-    }
-    dict set sizes $function [lsort -dictionary $choices]
-  }
-  if {[llength [dict get $sizes $function]] > 1} {
+  if {[llength [sizes_of $function]] > 1} {
     lappend new_cells $inst
   }
 }
@@ -74,88 +46,19 @@ note "New cells: [dict size $places], of which [llength $new_cells] can be resiz
 set choices [dict create]
 foreach inst $new_cells {
   regexp {^(sg13g2_[a-z0-9]+)_[0-9]+$} [[$inst getMaster] getName] -> function
-  dict set choices $inst [dict get $sizes $function]
+  dict set choices $inst [sizes_of $function]
 }
 set changes {}
 
 # Setup and hold are timed with test_mode and scan_en free, as the flow repairs, so that the reset paths of mode shift,
 # straight from the pins, and its scan paths count beside those of mode func.
-proc setup_slack {} {
-  set scene [sta::find_scene slow]
-  list [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}]
-}
-proc hold_slack {} {
-  expr {1e9 * [sta::worst_slack_scene [sta::find_scene fast] min]}
-}
-proc output_slack {inst} {
-  set worst 1e9
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
-      if {$slack ne "" && $slack < $worst} {
-        set worst $slack
-      }
-    }
-  }
-  return $worst
-}
-
 # BASE CELLS ON FAILING PATHS
 # A base logic cell on a path that fails setup may take a larger drive strength of its function where the larger cell
 # fits in its place, up to the next cell or the row's end, so that it does not move. The new loads of the patch sit
 # on base cells sized for the base's loads, and a read register's buffers then carried 1.2 to 1.3 ns of a failing
 # path each. Flops, delay cells and diodes keep their size.
 set fail_paths 400
-set row_ends [dict create]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  dict lappend row_ends [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set row_cells [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] in {NONE UNPLACED} || [[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax]]
-}
-# room in database units from a cell's left edge to the next cell or the row's end
-proc room_in_place {inst} {
-  set box [$inst getBBox]
-  set x0 [$box xMin]
-  set y [$box yMin]
-  if {[$box getDY] != round($::row_height * $::dbu) || ![dict exists $::row_ends $y]} {
-    return [$box getDX]
-  }
-  set end -1
-  foreach segment [dict get $::row_ends $y] {
-    lassign $segment a b
-    if {$x0 >= $a && $x0 < $b} { set end $b }
-  }
-  if {$end < 0} {
-    return [$box getDX]
-  }
-  foreach cell [dict get $::row_cells $y] {
-    lassign $cell a b
-    if {$a > $x0 && $a < $end} { set end $a }
-  }
-  return [expr {$end - $x0}]
-}
-set dbu [$block getDefUnits]
-# drive strengths of a function, from the library less the synthesis don't-use list
-proc sizes_of {function} {
-  if {![dict exists $::sizes $function]} {
-    set choices {}
-    foreach lib [$::db getLibs] {
-      foreach candidate [$lib getMasters] {
-        set name [$candidate getName]
-        if {[regexp "^${function}_\[0-9\]+\$" $name] && [lsearch -exact $::synth_dont_use $name] < 0} {
-          lappend choices $name
-        }
-      }
-    }
-    dict set ::sizes $function [lsort -dictionary $choices]
-  }
-  return [dict get $::sizes $function]
-}
+take_rows $block
 set base_cells {}
 # Adds the base cells on the failing paths of the present sizes, since sizing the new cells moves the worst paths.
 proc collect_base_cells {} {
