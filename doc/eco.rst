@@ -44,7 +44,7 @@ A point 0 off the hull brings one more case. When both coarse points remove no d
 
 Row 0 forms the commit point code as the base code of the highest kept point (``hull_code``) with bit 2 cleared for a rescued block. A block with no kept point has code 4 and a rescued one code 0, and the two differ in bit 2 alone.
 
-The lane path from the read registers through the slope compare to the sum registers is the one that ECO A must not lengthen. The change puts two gates on it: the OR on ``kept[0]`` and the gate on bit 2 of the point code. The tests against L0 sit in the hull engine, on the staging path into the store, which has no compare in front of it. The layout nevertheless loses setup in the new logic, because the patch maps the select rows again for cell count (section Layout).
+The lane path from the read registers through the slope compare to the sum registers is the one that ECO A must not lengthen. The change puts two gates on it: the OR on ``kept[0]`` and the gate on bit 2 of the point code. The tests against L0 sit in the hull engine, on the staging path into the store, which has no compare in front of it. The new logic nevertheless costs setup slack in the layout, because the patch maps the select rows again for cell count, and the sizing stages win it back (section Layout).
 
 With ``keep_short`` tied low, ``rescued`` and the hull engine's test are 0 and both units reduce to the base logic. Sign-off's equivalence check compares each revision's routed netlist with its own patched RTL.
 
@@ -386,7 +386,7 @@ Every base flop keeps its instance name in both netlists (``eco/flop_names.sh``)
 Not done yet
 ------------
 
-- Both revisions miss func setup at the slow corner on the same path, eco_a by 0.1206 ns and eco_b by 0.1232 ns (section Present layouts). Both stand in signoff/pending.
+- Where no path is below its margin, the sizing in place writes its worst slack in ``flow/close/close.txt`` as 1000000000 ns (eco_b of 4663818), which stands for no path found.
 - The area mapping of the patch's new logic is not repeatable. The same netlist gave 189 cells in one run and 193 in two others, because the order in which the new logic is written for ABC differs from run to run. A layout therefore repeats only from its patch stage on.
 - Not tested at the ports: a LOAD that changes KEEP_SHORT while an update runs, a miss in the same core cycle as a read of 0x34, and a read of 0x34 dropped by a register reset. Their outcomes are stated in the interface note and rest on review of the RTL.
 
@@ -439,7 +439,9 @@ The buffered patch is then sized for setup on extracted parasitics (``eco/size.t
 
 Extraction leaves the wires in a form that the detailed router rejects (DRT-1010, non-orthogonal wire), so the sizing session writes its changes to ``flow/size/changes.txt`` and ``eco/reroute.tcl`` applies them to the routed database in a session of its own. Only the changed cells are legalized, with every other cell locked. A resized cell that finds no room within 40 um along its row and 20 um across steps down one size at a time towards its former size, because freeing the other new cells moved one of them 261 um in a trial. A new buffer without room takes the next smaller buffer, and is taken out where even a ``buf_1`` finds none. The nets of the changed cells are routed again incrementally.
 
-Up to three rounds of antenna repair and detailed route follow in a session of their own (``eco/antennas.tcl``), because a second repair round after the incremental route crashed in the diode placement. They keep the flow's layer reserve. Another session (``eco/markers.tcl``) then reads the last router report: every signal net that a marker names loses its wires and is routed again, with the layer reserve, for up to three rounds or until no marker is left. ``flow/finish.tcl`` then adds fill, connects the supplies and writes the DEF, netlist and GDS as for the base. ``eco/timing.tcl`` extracts parasitics and reports both modes at both corners.
+The sized database, routed again, is then sized once more in place (``eco/close.tcl``). Its extraction is the one that the revision is timed on, less the nets that this step reroutes, whereas the sizing before it estimates on the buffered database and its larger cells may still step down for want of room. Every cell on one of the 400 worst paths with less than 0.03 ns of setup slack at the slow corner may take a larger drive strength of its function that fits in its place, up to the next cell or the row's end, so nothing moves. This includes the base's scan flops, whose larger size (``sg13g2_sdfrbp_2``) has every pin but Q and Q_N where the smaller one has it, so that the clock wire stays. Delay cells, diodes, ties, clock gates and the cells of clock nets keep their size. A size is kept when it lowers the summed shortfall of the endpoints below 0.03 ns by at least 2 ps, does not worsen the worst slack, and leaves hold at the fast corner at 0.02 ns or more, with test_mode and scan_en free as in the sizing before. A resized cell that drives or loads a net over a slew or capacitance limit on this extraction goes back to its former size. ``eco/reroute.tcl`` applies the sizes and routes the resized cells' nets again (``flow/close/close.txt``, ``flow/close/changes.txt``). A resized base cell counts in ``cells.txt`` as resized.
+
+Up to three rounds of antenna repair and detailed route then follow in a session of their own (``eco/antennas.tcl``), because a second repair round after the incremental route crashed in the diode placement. They keep the flow's layer reserve. Another session (``eco/markers.tcl``) then reads the last router report: every signal net that a marker names loses its wires and is routed again, with the layer reserve, for up to three rounds or until no marker is left. ``flow/finish.tcl`` then adds fill, connects the supplies and writes the DEF, netlist and GDS as for the base. ``eco/timing.tcl`` extracts parasitics and reports both modes at both corners.
 
 Running it
 ~~~~~~~~~~
@@ -448,7 +450,7 @@ Running it
 
 .. code-block:: text
 
-   make -f eco/eco.mk eco_a_layout            # synthesis of the patched copy, patch, buffers, sizing, antennas, finish, timing, count, scan shift
+   make -f eco/eco.mk eco_a_layout            # synthesis of the patched copy, patch, buffers, sizing, sizing in place, antennas, finish, timing, count, scan shift
    make -k -f eco/eco.mk eco_layout           # eco_a, then eco_b on eco_a's database
    make -f eco/eco.mk eco_layout ECO_BASE_DB=/path/to/finish/violin_rc.odb
    make -f eco/eco.mk eco_signoff             # sign-off of both revisions, whatever the cell count gave
@@ -466,8 +468,8 @@ Running it
      - what the patch changed and why, clock leaves and chain insertions
    * - ``flow/eco/region.v``, ``flow/eco/region_mapped.v``
      - the copied logic before and after mapping for cell count
-   * - ``flow/route``, ``flow/buffer``, ``flow/size``, ``flow/route_repair``
-     - routed database after the patch, after the buffers on long nets (with ``buffer.txt`` and ``changes.txt``), after sizing (with ``size.txt`` and ``changes.txt``) and after the antenna rounds
+   * - ``flow/route``, ``flow/buffer``, ``flow/size``, ``flow/close``, ``flow/route_repair``
+     - routed database after the patch, after the buffers on long nets (with ``buffer.txt`` and ``changes.txt``), after sizing (with ``size.txt`` and ``changes.txt``), after sizing in place (with ``close.txt`` and ``changes.txt``) and after the antenna rounds
    * - ``flow/finish/violin_rc.{odb,def,v,gds}``
      - finished database, netlist and GDS
    * - ``flow/timing/timing*.txt``
@@ -494,7 +496,7 @@ The ``[frozen]`` table keeps pins, pin order, outline, clock tree and placement,
 Present layouts
 ~~~~~~~~~~~~~~~
 
-Both revisions were laid out with the scripts of 23f0849 on the finished base of run chain_7104e47 (runs eco_a_23f0849 and eco_b_23f0849; run record ECO layout runs, section Resets and limits). The figures are sign-off's.
+Both revisions were laid out with the scripts of 4663818 on the finished base of run chain_7104e47 (runs eco_a_4663818 and eco_b_4663818; run record ECO layout runs, section Sizing in place). The figures are sign-off's, and both revisions end SIGNOFF PASS with 30 checks passed.
 
 .. list-table::
    :header-rows: 1
@@ -502,23 +504,25 @@ Both revisions were laid out with the scripts of 23f0849 on the finished base of
    * - figure
      - eco_a
      - eco_b
-   * - func setup, slow corner
-     - -0.1206 ns (5 endpoints, TNS -0.230 ns)
-     - -0.1232 ns (2 endpoints, TNS -0.212 ns)
-   * - shift setup and recovery, slow corner
-     - +0.406 ns
-     - +0.344 ns
-   * - hold, fast corner
-     - +0.0130 ns
-     - +0.0185 ns
+   * - func setup, slow / typical / fast corner
+     - +0.0305 / +1.716 / +2.234 ns
+     - +0.0305 / +1.715 / +2.234 ns
+   * - shift setup and recovery, slow / typical / fast corner
+     - +0.406 / +2.970 / +4.393 ns
+     - +0.356 / +2.938 / +4.374 ns
+   * - hold, fast / typical / slow corner
+     - +0.0121 / +0.0712 / +0.1412 ns
+     - +0.0183 / +0.0723 / +0.1411 ns
    * - electrical
      - every pin within its limits
      - every pin within its limits
    * - cells added or moved (limit 300)
-     - 281 (258 added, 23 moved)
-     - 163 (112 added, 51 moved)
+     - 281 (258 added, 23 moved; 24 removed, 12 resized in place)
+     - 161 (110 added, 51 moved; 27 removed, 1 resized in place)
+   * - static IR drop, power at the workload
+     - 0.0942%, 85.83 mW
+     - 0.0942%, 85.94 mW
 
-Both misses are the same path. The hull engine's ``length[54]`` drives 280.2 fF of base loads at 1.45 ns of slew, and its new load goes through a ``buf_8`` to the new test and select of points 2 and 3 against L0 (``nor4_1``, ``and4_2``, ``nand4_1``, ``and2_2``). Two select buffers then take it to the store SRAM's ``A_DIN[16]``. The base net of ``length[54]`` was 0.068 pF before the patch. The patch's route of its new load took the base loads' wire round the crowded rows of the hull engine, and the sizing does not size a flop.
+The worst func path of both starts in lane 1's read register ``read_slopes[18]`` and ends at ``selected_length[43]`` of the same lane. The hull engine's ``length[54]``, whose base net the patch's route had lengthened to 280.2 fF, and ``u_window.compare_valid`` now are ``sg13g2_sdfrbp_2`` flops, sized in place in eco_a (section How it works). Both cell counts are above those of release 1.1 (278 and 160), eco_a's by 3 and eco_b's by 1, within the limit of 300.
 
 The new flops' reset pins sit on new leaf buffers of the reset tree, one for eco_a's ``cfg_keep_short`` and five for eco_b's ten flops, and recovery in mode shift is met in both.
-

@@ -371,3 +371,24 @@ Sign-off of both, each with ``-j 6`` and ``--record``, the two side by side (run
    eco_b     -0.1232 / +1.715 / +2.234 ns     +0.344 / +2.930 / +4.368 ns    +0.0185 ns  0.0942%  85.94 mW
 
 Idle power at the slow corner is 0.1231 of full load on eco_a and 0.1245 on eco_b (``make -k eco_checks``). The clock report fails at the slow corner on both, with ``clk_core`` arrivals spread 0.626 and 0.628 ns against 0.346 ns. Scan shift passes on both, and the views of both were built.
+
+Sizing in place
+---------------
+
+The layouts of 23f0849 missed func setup by 0.12 ns although the sizing stage had estimated +0.003 ns on eco_a (runs eco_a_23f0849 and eco_b_23f0849). Two things made the gap. The legalizer of the sizing stage's reroute found no room for nine of the larger cells that the sizing chose, and stepped them down again, three of them on the worst path. And the worst path started at a base scan flop, the hull engine's ``length[54]`` (``sg13g2_sdfrbp_1``), which drove 280.2 fF at 1.45 ns of slew after the patch's route and which the sizing may not resize. On eco_a's finished database of 23f0849, the two flops at the head of the failing paths (``length[54]`` and ``u_window.compare_valid``) resized to ``sg13g2_sdfrbp_2`` gave +0.0023 ns at once. The larger flop is 0.96 um wider and has every pin but Q and Q_N where the smaller one has it, and both flops had 0.96 um free beside them before fill.
+
+4663818 adds a stage after the sizing stage's reroute (``eco/close.tcl``, Violin-RC engineering changes, section How it works): cells on paths with less than 0.03 ns of slack take a larger size only where it fits in place, scan flops included, on the extraction of the routed database. Both revisions were laid out again with it on the same base (finished database of run chain_7104e47), with eight threads. The stages before it gave eco_a's figures of 23f0849 again, to the last digit of each estimate.
+
+eco_a's new stage started at -0.1204 ns, against -0.1206 ns at sign-off, and sized six cells in one pass: ``length[54]``, ``compare_valid`` and lane 1's ``read_slopes[19]`` to ``sg13g2_sdfrbp_2``, two ``inv_1`` to ``inv_2`` and a ``nor3_1`` to ``nor3_2``. It estimated +0.025 ns, and the reroute of their 24 nets took 5 minutes. The finished database read +0.031 ns. The six are resized base cells, which the cell count lists apart from the cells added or moved, so eco_a's count stayed at 281 (258 added, 23 moved; 12 resized in all). eco_b's sizing stage, on eco_a's new database, already reached +0.031 ns, and its new stage found no path below the margin and changed nothing. eco_b's count fell to 161 (110 added, 51 moved), from a patch of 79 cells.
+
+Sign-off of both with ``-j 6`` and ``--record`` (runs signoff_eco_4663818), beside eco_b's layout and the views: eco_a's first run, at 84e3c0b, failed only on its own pending row for slack, whose check now passed. With the row removed, the same command at a5f4887 gave SIGNOFF PASS with 30 checks passed, and so did eco_b's at 3add5d4, with its row removed too:
+
+::
+
+   revision  func slow / typ / fast           shift slow / typ / fast        hold fast / typ / slow        IR       power
+   eco_a     +0.0305 / +1.716 / +2.234 ns     +0.406 / +2.970 / +4.393 ns    +0.0121 / +0.0712 / +0.1412   0.0942%  85.83 mW
+   eco_b     +0.0305 / +1.715 / +2.234 ns     +0.356 / +2.938 / +4.374 ns    +0.0183 / +0.0723 / +0.1411   0.0942%  85.94 mW
+
+Both worst func paths run from lane 1's ``read_slopes[18]`` to ``selected_length[43]``. Idle power at the slow corner is 0.1231 of full load on eco_a and 0.1245 on eco_b (``make -k eco_checks``, with the views written by ``make eco_views`` at four threads). The clock report fails at the slow corner on both, with ``clk_core`` arrivals spread 0.626 and 0.628 ns against 0.346 ns, as before. Scan shift passes on both.
+
+Not tried: a margin other than 0.03 ns for the new stage.
