@@ -439,7 +439,7 @@ The buffered patch is then sized for setup on extracted parasitics (``eco/size.t
 
 Extraction leaves the wires in a form that the detailed router rejects (DRT-1010, non-orthogonal wire), so the sizing session writes its changes to ``flow/size/changes.txt`` and ``eco/reroute.tcl`` applies them to the routed database in a session of its own. Only the changed cells are legalized, with every other cell locked. A resized cell that finds no room within 40 um along its row and 20 um across steps down one size at a time towards its former size, because freeing the other new cells moved one of them 261 um in a trial. A new buffer without room takes the next smaller buffer, and is taken out where even a ``buf_1`` finds none. The nets of the changed cells are routed again incrementally.
 
-The sized database, routed again, is then sized once more in place (``eco/close.tcl``). Its extraction is the one that the revision is timed on, less the nets that this step reroutes, whereas the sizing before it estimates on the buffered database and its larger cells may still step down for want of room. Every cell on one of the 400 worst paths with less than 0.03 ns of setup slack at the slow corner may take a larger drive strength of its function that fits in its place, up to the next cell or the row's end, so nothing moves. This includes the base's scan flops, whose larger size (``sg13g2_sdfrbp_2``) has every pin but Q and Q_N where the smaller one has it, so that the clock wire stays. Delay cells, diodes, ties, clock gates and the cells of clock nets keep their size. A size is kept when it lowers the summed shortfall of the endpoints below 0.03 ns by at least 2 ps, does not worsen the worst slack, and leaves hold at the fast corner at 0.02 ns or more, with test_mode and scan_en free as in the sizing before. A resized cell that drives or loads a net over a slew or capacitance limit on this extraction goes back to its former size. ``eco/reroute.tcl`` applies the sizes and routes the resized cells' nets again (``flow/close/close.txt``, ``flow/close/changes.txt``). A resized base cell counts in ``cells.txt`` as resized.
+The sized database, routed again, is then sized once more in place (``eco/close.tcl``). Its extraction is the one that the revision is timed on, less the nets that this step reroutes, whereas the sizing before it estimates on the buffered database and its larger cells may still step down for want of room. Every cell on one of the 400 worst paths with less than 0.03 ns of setup slack at the slow corner may take a larger drive strength of its function that fits in its place, up to the next cell or the row's end, so nothing moves. This includes scan flops, whose larger size (``sg13g2_sdfrbp_2``) has every pin but Q and Q_N where the smaller one has it, so that the clock wire stays. Delay cells, diodes, ties, clock gates and the cells of clock nets keep their size. A size is kept when it lowers the summed shortfall of the endpoints below 0.03 ns by at least 2 ps, does not worsen the worst slack, and leaves hold at the fast corner at 0.02 ns or more, or no lower than before, with test_mode and scan_en free as in the sizing before. A resized cell that drives or loads a net over a slew or capacitance limit on this extraction goes back to its former size. ``eco/reroute.tcl`` applies the sizes and routes the resized cells' nets again (``flow/close/close.txt``, ``flow/close/changes.txt``). A resized base cell counts in ``cells.txt`` as resized.
 
 Up to three rounds of antenna repair and detailed route then follow in a session of their own (``eco/antennas.tcl``), because a second repair round after the incremental route crashed in the diode placement. They keep the flow's layer reserve. Another session (``eco/markers.tcl``) then reads the last router report: every signal net that a marker names loses its wires and is routed again, with the layer reserve, for up to three rounds or until no marker is left. ``flow/finish.tcl`` then adds fill, connects the supplies and writes the DEF, netlist and GDS as for the base. ``eco/timing.tcl`` extracts parasitics and reports both modes at both corners.
 
