@@ -542,6 +542,83 @@ def case_misframe():
     return case.write(stream)
 
 
+# Points that do not rise in both length and distortion over the hull top, which the hull engine passes over: a
+# later point no longer than the top, or one that removes no more distortion. Each kind is a block of the standard
+# texture with one segment changed, so that its other points keep slopes near the thresholds in use.
+HULL_KINDS = ["fine_shorter", "fine_same_length", "empty_refinement", "fine_less_distortion",
+              "fine_same_distortion", "flat_coarse_refinement", "flat_fine_refinement", "flat_over_fine"]
+
+
+def odd_hull(rng, content, kind):
+    cc, cr, fc, fr = content.segments
+    ccd, crd, fcd, frd = content.distortions
+    coarse = cc + cr
+    if kind == "fine_shorter":
+        # L2 < L1 and D2 > D1: the fine cleanup is shorter than the coarse points and removes more
+        fc = max(1, int(coarse * rng.uniform(0.5, 0.95)))
+        fcd = min(ccd + crd + max(1, int((ccd + crd) * rng.uniform(0.02, 0.3))), DISTORTION_MAX)
+    elif kind == "fine_same_length":
+        # L2 = L1 and D2 > D1
+        fc = coarse
+        fcd = min(ccd + crd + max(1, int((ccd + crd) * rng.uniform(0.02, 0.3))), DISTORTION_MAX)
+    elif kind == "empty_refinement":
+        # L1 = L0 and D1 > D0: a coarse refinement of no bytes that removes distortion
+        cr = 0
+        crd = max(crd, 1)
+    elif kind == "fine_less_distortion":
+        # L2 > L1 and D2 < D1
+        fcd = max(1, int((ccd + crd) * rng.uniform(0.5, 0.97)))
+    elif kind == "fine_same_distortion":
+        # L2 > L1 and D2 = D1
+        fcd = ccd + crd
+    elif kind == "flat_coarse_refinement":
+        # L1 > L0 and D1 = D0
+        cr = max(cr, 1)
+        crd = 0
+    elif kind == "flat_over_fine":
+        # L1 > L0 and D1 = D0, with L0 < L2 < L1 and D2 > D0: the flat point 1 stands between point 0 and a
+        # steep fine cleanup that is shorter than it, so passing over point 1 is what keeps point 2 on the hull
+        cr = max(cr, 4)
+        crd = 0
+        fc = cc + rng.randint(1, cr - 1)
+        fcd = min(ccd + max(1, int(ccd * rng.uniform(0.2, 0.6))), DISTORTION_MAX)
+    elif kind == "flat_fine_refinement":
+        # L3 > L2 and D3 = D2
+        fr = max(fr, 1)
+        frd = 0
+    else:
+        raise ValueError(kind)
+    if fcd > DISTORTION_MAX or fc + fr > 0xFFFF:
+        raise ValueError("%s: fields out of range" % kind)
+    return Content(cc, cr, fc, fr, ccd, crd, fcd, frd)
+
+
+def case_hull_points():
+    rng = random.Random(12)
+    case = Case("hull_points")
+    places = mark_tile_part_starts(positions(SUBBANDS, 4, 23))[:1100]
+    stream = Stream(1152, 9, rng)
+    counts = dict((kind, 0) for kind in HULL_KINDS)
+    for i, place in enumerate(places):
+        a = scene(place["precinct"], place["band"], place["x"], place["y"], 3.0) * rng.uniform(0.7, 1.3)
+        value = descriptor(zero_planes_for(rng, a), rng.randint(2, 12), place["precinct"],
+                           place["x"], place["y"], place["band_end"], place["precinct_end"],
+                           place["tile_part_end"])
+        content = texture(rng, a, 0.35)
+        if i % 2 == 0:
+            kind = HULL_KINDS[(i // 2) % len(HULL_KINDS)]
+            content = odd_hull(rng, content, kind)
+            counts[kind] += 1
+        stream.block(content, value, place["new_tile_part"])
+    case.set("ALLOWANCE", 70)
+    case.set("SLOT_COUNT", 1152)
+    case.set("SLOT_STRIDE", stride_for(stream))
+    case.set("SEG_BASE", 0x100000)
+    result = case.write(stream)
+    print("%12s %s" % ("", ", ".join("%s %d" % item for item in counts.items())))
+    return result
+
+
 def case_budget_edge():
     # The cap is the budget of every search. Steep blocks have one byte at slope
     # 65,535 and near ones one byte at 65,534, so L(65535) counts the steep blocks in
@@ -895,6 +972,7 @@ CASE_LIST = [
     ("backpressure", case_backpressure),
     ("latency", case_latency),
     ("misframe", case_misframe),
+    ("hull_points", case_hull_points),
     ("budget_edge", case_budget_edge),
     ("budget_zero", case_budget_zero),
     ("budget_probes", case_budget_probes),

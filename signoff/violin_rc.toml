@@ -94,12 +94,13 @@ from = ["u_register_file.hold_*", "u_register_file.core_read_data"]
 reason = "holding registers that change only while both answers are low, so they are stable whenever the other side samples them"
 
 # RUNS BEYOND THE BENCH
-# A bench may have twelve runs. These two test the segment fetch and the packet builder, which the bench's own runs
-# also reach, and count for coverage and mutants here. scripts/bench.sh runs them with the rest.
+# A bench may have twelve runs. latency and precincts test the segment fetch and the packet builder, which the bench's
+# own runs also reach, and hull_points the points that the hull engine passes over, which no other run has. They count
+# for coverage and mutants here. scripts/bench.sh runs them with the rest.
 [[extra_bench]]
 top = "violin_rc_tb"
 files = ["tb/segment_buffer_emulator.sv", "tb/violin_rc_tb.sv"]
-plusargs = ["+test=latency", "+test=precincts"]
+plusargs = ["+test=latency", "+test=precincts", "+test=hull_points"]
 
 # STRUCTURE
 [[allow]]

@@ -108,7 +108,8 @@ top = "violin_rc_tb"
 files = ["build/eco/eco_a/tb/segment_buffer_emulator.sv", "build/eco/eco_a/tb/violin_rc_tb.sv"]
 plusargs = ["+test=backpressure +cases=build/eco/eco_a/cases", "+test=misframe +cases=build/eco/eco_a/cases",
             "+test=status_pairs +cases=build/eco/eco_a/cases", "+test=flush_paused +cases=build/eco/eco_a/cases",
-            "+test=latency +cases=build/eco/eco_a/cases", "+test=precincts +cases=build/eco/eco_a/cases"]
+            "+test=latency +cases=build/eco/eco_a/cases", "+test=precincts +cases=build/eco/eco_a/cases",
+            "+test=hull_points +cases=build/eco/eco_a/cases"]
 
 # FROZEN
 # Macros, pins and outline, the clock tree and the grid on TopMetal1 stay as in the base's routed database before
