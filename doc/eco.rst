@@ -284,7 +284,7 @@ The table gives ``eco/bench.sh`` on each revision at commit 288d69b, whose RTL, 
      -
      - pass
 
-Run ``hull_points`` came later. It passes on all three revisions with the base case, run as ``eco/bench.sh REVISION hull_points`` at the commit that added it (Mutants and the tests they asked for, section Points the hull engine passes over).
+Runs ``hull_points`` and ``hull_kept`` came later. They pass on all three revisions with the base cases, run as ``eco/bench.sh REVISION hull_points hull_kept`` at the commit that added them (Mutants and the tests they asked for, section Points the hull engine passes over).
 
 The runs take 0.1 to 6.6 s each in Verilator. On eco_b the unpatched base testbench fails two runs at 288d69b, both on a register that the revision defines:
 

@@ -593,10 +593,10 @@ def odd_hull(rng, content, kind):
     return Content(cc, cr, fc, fr, ccd, crd, fcd, frd)
 
 
-def case_hull_points():
-    rng = random.Random(12)
-    case = Case("hull_points")
-    places = mark_tile_part_starts(positions(SUBBANDS, 4, 23))[:1100]
+def hull_case(name, seed, blocks):
+    rng = random.Random(seed)
+    case = Case(name)
+    places = mark_tile_part_starts(positions(SUBBANDS, 4, 23))[:blocks]
     stream = Stream(1152, 9, rng)
     counts = dict((kind, 0) for kind in HULL_KINDS)
     for i, place in enumerate(places):
@@ -617,6 +617,16 @@ def case_hull_points():
     result = case.write(stream)
     print("%12s %s" % ("", ", ".join("%s %d" % item for item in counts.items())))
     return result
+
+
+def case_hull_points():
+    # Five searches, which end near 61,460
+    return hull_case("hull_points", 12, 1100)
+
+
+def case_hull_kept():
+    # 200 blocks, so no search runs and the flush keeps every hull point, the last one included
+    return hull_case("hull_kept", 13, 200)
 
 
 def case_budget_edge():
@@ -973,6 +983,7 @@ CASE_LIST = [
     ("latency", case_latency),
     ("misframe", case_misframe),
     ("hull_points", case_hull_points),
+    ("hull_kept", case_hull_kept),
     ("budget_edge", case_budget_edge),
     ("budget_zero", case_budget_zero),
     ("budget_probes", case_budget_probes),

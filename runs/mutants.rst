@@ -74,32 +74,39 @@ One more survivor was found outside the check's draw, in ``hull_engine.sv`` line
 
    assign off_hull = length_step[16] & (length_step[15:0] == 16'd0) | distortion_step[25] | (distortion_step[24:0] == 25'd0);
 
-A point no longer than the hull top is then no longer passed over unless it also removes no more distortion. The streams of the other cases draw each later point longer and with more distortion reduction than the points before it, and all fourteen of their runs pass with the fault. The new case ``hull_points`` (model/cases.py) sends 1,100 blocks as fast as taken with ALLOWANCE 70, so that its five searches end near 61,460, and every second block holds one point that does not rise in both length and distortion over the hull point before it, of eight kinds in turn (Test cases, section Cases). It stands under ``[[extra_bench]]`` beside latency and precincts, since the sign-off bench holds twelve runs, so it counts for the mutant and coverage checks but is not in the release bench or gatesim.
+A point no longer than the hull top is then no longer passed over unless it also removes no more distortion. The streams of the other cases draw each later point longer and with more distortion reduction than the points before it, and all fourteen of their runs pass with the fault. Two new cases (model/cases.py) hold blocks in which every second block has one point that does not rise in both length and distortion over the hull point before it, of eight kinds in turn (Test cases, section Cases). ``hull_points`` sends 1,100 blocks as fast as taken with ALLOWANCE 70, so that its five searches end near 61,460. ``hull_kept`` sends 200, so that no search runs and the flush keeps every hull point. Both stand under ``[[extra_bench]]`` beside latency and precincts, since the sign-off bench holds twelve runs, so they count for the mutant and coverage checks but are not in the release bench or gatesim.
 
-The bench was run with ``scripts/bench.sh`` on copies of the RTL with one change each on line 103, with the case folder of this commit. The first row is the fault above. On the RTL every run passes, hull_points included, and on eco_a and eco_b ``eco/bench.sh REVISION hull_points`` passes with KEEP_SHORT off.
+The bench was run with ``scripts/bench.sh`` on copies of the RTL with one change each on line 103, with the case folders of the commit that added hull_kept. The first row is the fault above. On the RTL every run passes, and on eco_a and eco_b ``eco/bench.sh REVISION hull_points hull_kept`` passes with KEEP_SHORT off.
 
 .. list-table::
    :header-rows: 1
 
    * - line 103 on the copy
-     - runs that fail
+     - hull_points
+     - hull_kept
    * - ``length_step[16] & (length_step[15:0] == 16'd0)``
-     - hull_points alone of the fifteen runs
+     - fails (the fourteen other runs pass)
+     - passes
    * - ``distortion_step[25] & (distortion_step[24:0] == 25'd0)``
-     - hull_points (the other runs were not rerun)
+     - fails
+     - fails
    * - ``(length_step[15:0] == 16'd0) & distortion_step[25]``
-     - hull_points (the other runs were not rerun)
+     - fails
+     - fails
    * - the term ``(length_step[15:0] == 16'd0)`` left out
-     - hull_points (the other runs were not rerun)
+     - fails
+     - passes
    * - the term ``(distortion_step[24:0] == 25'd0)`` left out
-     - hull_points (the other runs were not rerun)
+     - fails
+     - fails
    * - the term ``distortion_step[25]`` left out
-     - hull_points (the other runs were not rerun)
+     - fails
+     - fails
 
-With the first fault the run fails at the first word of the codestream:
+With the first fault, hull_points fails at the first word of the codestream:
 
 .. code-block:: text
 
    ERROR test=hull_points t=228986.2 ns cycle=30518: word 0 (byte 0): expected last=0 keep=ff data=f6d5afafebfac2e8, seen last=0 keep=ff data=9f8ba2dfebfac2e8
 
-A point that removes no distortion gets a slope of at most 59,392 when it is not passed over, because the log of a zero step is 0, and no search in a case ends that low unless it keeps every point. The fault that leaves out the zero test of the distortion step is therefore caught only by the kind in which a flat point 1 stands above a shorter, steeper fine cleanup: taking point 1 onto the hull passes over point 2. A flat point that is the last on the hull is not caught by any run.
+A point that removes no distortion gets a slope of at most 59,392 when it is not passed over, because the log of a zero step is 0, so in hull_points only the kind in which a flat point 1 stands above a shorter, steeper fine cleanup shows it: taking point 1 onto the hull passes over point 2. hull_kept keeps every point, so a flat last point shows there as well. A shorter point that is not passed over shows only where the search ends near its slope, which hull_kept never runs.

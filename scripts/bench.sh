@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 runs=(workload idle backpressure latency core_reset reg_reset misframe budget_edge budget_zero precincts short_flush budget_probes
-      status_pairs flush_paused hull_points)
+      status_pairs flush_paused hull_points hull_kept)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi

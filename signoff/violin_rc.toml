@@ -95,12 +95,12 @@ reason = "holding registers that change only while both answers are low, so they
 
 # RUNS BEYOND THE BENCH
 # A bench may have twelve runs. latency and precincts test the segment fetch and the packet builder, which the bench's
-# own runs also reach, and hull_points the points that the hull engine passes over, which no other run has. They count
-# for coverage and mutants here. scripts/bench.sh runs them with the rest.
+# own runs also reach, and hull_points and hull_kept the points that the hull engine passes over, which no other run
+# has. They count for coverage and mutants here. scripts/bench.sh runs them with the rest.
 [[extra_bench]]
 top = "violin_rc_tb"
 files = ["tb/segment_buffer_emulator.sv", "tb/violin_rc_tb.sv"]
-plusargs = ["+test=latency", "+test=precincts", "+test=hull_points"]
+plusargs = ["+test=latency", "+test=precincts", "+test=hull_points", "+test=hull_kept"]
 
 # STRUCTURE
 [[allow]]

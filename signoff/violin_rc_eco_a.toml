@@ -109,7 +109,8 @@ files = ["build/eco/eco_a/tb/segment_buffer_emulator.sv", "build/eco/eco_a/tb/vi
 plusargs = ["+test=backpressure +cases=build/eco/eco_a/cases", "+test=misframe +cases=build/eco/eco_a/cases",
             "+test=status_pairs +cases=build/eco/eco_a/cases", "+test=flush_paused +cases=build/eco/eco_a/cases",
             "+test=latency +cases=build/eco/eco_a/cases", "+test=precincts +cases=build/eco/eco_a/cases",
-            "+test=hull_points +cases=build/eco/eco_a/cases"]
+            "+test=hull_points +cases=build/eco/eco_a/cases",
+            "+test=hull_kept +cases=build/eco/eco_a/cases"]
 
 # FROZEN
 # Macros, pins and outline, the clock tree and the grid on TopMetal1 stay as in the base's routed database before

@@ -109,7 +109,8 @@ plusargs = ["+test=backpressure +cases=build/eco/eco_b/cases", "+test=misframe +
             "+test=short_flush +cases=build/eco/eco_b/cases", "+test=budget_probes +cases=build/eco/eco_b/cases",
             "+test=budget_zero +cases=build/eco/eco_b/cases", "+test=flush_paused +cases=build/eco/eco_b/cases",
             "+test=latency +cases=build/eco/eco_b/cases", "+test=precincts +cases=build/eco/eco_b/cases",
-            "+test=hull_points +cases=build/eco/eco_b/cases"]
+            "+test=hull_points +cases=build/eco/eco_b/cases",
+            "+test=hull_kept +cases=build/eco/eco_b/cases"]
 
 # FROZEN
 # Macros, pins and outline, the clock tree and the grid on TopMetal1 stay as in eco_a's routed database before fill.

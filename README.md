@@ -37,7 +37,7 @@ In the tag the base is signed off, and so is nothing else. The revisions were la
 | idle power | at most 15% of full load in standard cells, slow corner (1.08 V, 125 C) | 0.1233 (5.379 mW idle, 43.625 mW at load): met | 0.1231 (5.389 mW idle): met | 0.1245 (5.461 mW idle): met | `scripts/idle_power.sh` |
 | scan | every chain shifts | eight chains (883 or 884 flops, 309 on `clk_reg`) pass on the final netlist | eight chains pass, three flops more | eight chains pass, ten flops more | `scripts/scan_shift.sh` |
 | clock spread | 0.346 ns, 1st to 99th percentile of `clk_core` arrivals (physical design note) | 0.618 ns slow (insertion 2.424 ns), 0.259 ns fast (1.068 ns): open at the slow corner | 0.626 ns slow: open at the slow corner | 0.628 ns slow: open at the slow corner | `scripts/clock_report.tcl` |
-| bench | every run of the revision passes | 12 runs pass on the RTL and on the routed netlist; latency, precincts and hull_points under [[extra_bench]] | 12 runs (4 of ECO A) pass on the RTL and the routed netlist; the other base runs under [[extra_bench]] | 12 runs (6 of the ECOs, `status_pairs` with the eco_b case) pass on the RTL and the routed netlist; the other base runs under [[extra_bench]] | sign-off bench, gatesim |
+| bench | every run of the revision passes | 12 runs pass on the RTL and on the routed netlist; latency, precincts, hull_points and hull_kept under [[extra_bench]] | 12 runs (4 of ECO A) pass on the RTL and the routed netlist; the other base runs under [[extra_bench]] | 12 runs (6 of the ECOs, `status_pairs` with the eco_b case) pass on the RTL and the routed netlist; the other base runs under [[extra_bench]] | sign-off bench, gatesim |
 
 Targets that the revisions take from the base unchanged, since macros, pins, grid and clock tree stay frozen:
 
@@ -86,7 +86,7 @@ The RTL repair's run built them for the base, eco_a and eco_b. The integration n
 | folder | content |
 |---|---|
 | rtl/ | SystemVerilog, one module per file, top `violin_rc` |
-| tb/ | self-checking top-level testbench, fifteen runs (twelve in the sign-off bench, latency, precincts and hull_points under [[extra_bench]]) |
+| tb/ | self-checking top-level testbench, sixteen runs (twelve in the sign-off bench, latency, precincts, hull_points and hull_kept under [[extra_bench]]) |
 | model/ | reference model and the generator of the test cases |
 | tests/cases/ | test cases written by the generator |
 | constraints/ | SDC for the modes `func` and `shift` |
