@@ -44,7 +44,7 @@ A point 0 off the hull brings one more case. When both coarse points remove no d
 
 Row 0 forms the commit point code as the base code of the highest kept point (``hull_code``) with bit 2 cleared for a rescued block. A block with no kept point has code 4 and a rescued one code 0, and the two differ in bit 2 alone.
 
-The lane path from the read registers through the slope compare to the sum registers is the one that ECO A must not lengthen. The change puts two gates on it: the OR on ``kept[0]`` and the gate on bit 2 of the point code. The tests against L0 sit in the hull engine, on the staging path into the store, which has no compare in front of it. The new logic nevertheless costs setup slack in the layout, because the patch maps the select rows again for cell count, and the sizing stages win it back (section Layout).
+The lane path from the read registers through the slope compare to the sum registers is the one that ECO A must not lengthen. The change puts two gates on it: the OR on ``kept[0]`` and the gate on bit 2 of the point code. The tests against L0 sit in the hull engine, on the staging path into the store, which has no compare in front of it. The new logic nevertheless costs setup slack in the layout, because the patch maps the select rows again for cell count. In the present layouts the worst path is the hull engine's staging path into the store, which the sizing stages do not win back (section Present layouts).
 
 With ``keep_short`` tied low, ``rescued`` and the hull engine's test are 0 and both units reduce to the base logic. Sign-off's equivalence check compares each revision's routed netlist with its own patched RTL.
 
@@ -389,7 +389,7 @@ Not done yet
 ------------
 
 - Where no path is below its margin, the sizing in place writes its worst slack in ``flow/close/close.txt`` as 1000000000 ns (eco_b of 4663818), which stands for no path found.
-- The area mapping of the patch's new logic is not repeatable. The same netlist gave 189 cells in one run and 193 in two others, because the order in which the new logic is written for ABC differs from run to run. A layout therefore repeats only from its patch stage on.
+- z3 settles each claim within a time-out of 20 s of wall time. A claim that it does not settle is dropped, so a machine slow enough to leave a claim unsettled would lay out differently. ``flow/eco/patch.txt`` gives the count, which has been 0 in every run recorded in the run record ECO layout runs.
 - Not tested at the ports: a LOAD that changes KEEP_SHORT while an update runs, a miss in the same core cycle as a read of 0x34, and a read of 0x34 dropped by a register reset. Their outcomes are stated in the interface note and rest on review of the RTL.
 
 Layout
@@ -418,6 +418,8 @@ An endpoint (the data or reset pin of a flop, a macro input, a clock-gate enable
 - Where no combination gives the target, one input may take a new net, or the nearest nets further down the cone that have new versions take them, provided that no net in between has a load outside.
 - Otherwise the loads move to a new net, built as described in the list above. ``flow/eco/changes.txt`` gives the decision for every net and the reason for each copy.
 - Gates left without loads are removed, with the antenna diodes on their nets.
+
+Every list of database objects that these steps walk, sort or remove is taken in the order of the objects' database ids. A Tcl handle is the object's address written as text, and the addresses differ from run to run, so a list sorted by handle gave the changed nets, their targets and loads, the removal of dead gates and the order in which the new logic is written for ABC a different order in each run. The patch's cells, their names and their count then differed too, and a layout did not repeat from a clean checkout. With the order by id, two clones laid out eco_a to the same DEF, netlist, cell count and timing, and to GDS files that differ only in their dates (run record ECO layout runs, section Repeatable patch order).
 
 The copied logic keeps the structure that ABC gave the whole lane for delay. It is therefore cut out as one netlist, with the base nets it reads as inputs and the nets that leave it as outputs, and mapped again by ABC through Yosys with four area scripts (``flow/eco/region.v``). ABC reads a copy of the slow Liberty in which every cell has area 1, since the limit counts cells. The smallest result replaces the copy if it has fewer cells. Each flop gives one input for both its pins, so an inverter on a flop costs nothing, as the flop's Q_N is free.
 
@@ -498,7 +500,7 @@ The ``[frozen]`` table keeps pins, pin order, outline, clock tree and placement,
 Present layouts
 ~~~~~~~~~~~~~~~
 
-Both revisions were laid out with the scripts of 4663818 on the finished base of run chain_7104e47 (runs eco_a_4663818 and eco_b_4663818; run record ECO layout runs, section Sizing in place). The figures are sign-off's, and both revisions end SIGNOFF PASS with 30 checks passed.
+Both revisions were laid out with the ECO scripts of 80f1ef5, whose patch walks its lists in the order of database ids, on the finished base of run chain_80f1ef5, a rebuild from an empty build folder that repeated chain_7104e47 (runs eco_a_80f1ef5 and eco_b_80f1ef5; run record ECO layout runs, section Repeatable patch order). A second clone laid out eco_a to the same DEF and gave eco_b's patch stage the same reports. The figures are sign-off's. Neither revision is signed off: both miss func setup at the slow corner, and every other check passes.
 
 .. list-table::
    :header-rows: 1
@@ -506,25 +508,30 @@ Both revisions were laid out with the scripts of 4663818 on the finished base of
    * - figure
      - eco_a
      - eco_b
+   * - sign-off
+     - SIGNOFF OPEN, 29 passed, slack open
+     - SIGNOFF OPEN, 29 passed, slack open
    * - func setup, slow / typical / fast corner
-     - +0.0305 / +1.716 / +2.234 ns
-     - +0.0305 / +1.715 / +2.234 ns
+     - -0.3839 / +1.715 / +2.234 ns (5 endpoints, TNS -0.819 ns)
+     - -0.3908 / +1.715 / +2.234 ns (6 endpoints, TNS -1.073 ns)
    * - shift setup and recovery, slow / typical / fast corner
-     - +0.406 / +2.970 / +4.393 ns
-     - +0.356 / +2.938 / +4.374 ns
+     - +0.419 / +2.984 / +4.406 ns
+     - +0.361 / +2.947 / +4.382 ns
    * - hold, fast / typical / slow corner
-     - +0.0121 / +0.0712 / +0.1412 ns
-     - +0.0183 / +0.0723 / +0.1411 ns
+     - +0.0244 / +0.0725 / +0.1412 ns
+     - +0.0301 / +0.0723 / +0.1412 ns
    * - electrical
      - every pin within its limits
      - every pin within its limits
    * - cells added or moved (limit 300)
-     - 281 (258 added, 23 moved; 24 removed, 12 resized in place)
-     - 161 (110 added, 51 moved; 27 removed, 1 resized in place)
+     - 287 (264 added, 23 moved; 24 removed, 13 resized in place)
+     - 165 (114 added, 51 moved; 27 removed, 3 resized in place)
    * - static IR drop, power at the workload
-     - 0.0942%, 85.83 mW
-     - 0.0942%, 85.94 mW
+     - 0.094%, 85.83 mW
+     - 0.094%, 85.94 mW
 
-The worst func path of both starts in lane 1's read register ``read_slopes[18]`` and ends at ``selected_length[43]`` of the same lane. The hull engine's ``length[54]``, whose base net the patch's route had lengthened to 280.2 fF, and ``u_window.compare_valid`` now are ``sg13g2_sdfrbp_2`` flops, sized in place in eco_a (section How it works). Both cell counts are above those of release 1.1 (278 and 160), eco_a's by 3 and eco_b's by 1, within the limit of 300.
+The worst func path of both starts at the hull engine's ``length[63]``. The sizing stage's limit pass put a ``buf_8`` before its five loads, which the reroute stepped down to a ``buf_2`` for want of room (``eco_a_limit_425439``, 0.50 pF at 1.58 ns of slew). The path then runs through the new test of points 2 and 3 against L0 and the select buffers to the store SRAM's ``A_DIN[16]``. The sizing in place resized ``compare_valid`` and one ``nor3`` and found no room for the buffer. The frozen lists of both revisions are those of the earlier layouts, but the cells that the patch makes are not, and both cell counts are above those of release 1.1 (278 and 160), eco_a's by 9 and eco_b's by 5, within the limit of 300.
+
+The earlier layouts of 4663818 met func setup by +0.0305 ns and ended SIGNOFF PASS (runs eco_a_4663818 and eco_b_4663818), but their patch order came from the handles' addresses. They do not repeat, and other machines' runs of the same commit failed their frozen lists.
 
 The new flops' reset pins sit on new leaf buffers of the reset tree, one for eco_a's ``cfg_keep_short`` and five for eco_b's ten flops, and recovery in mode shift is met in both.

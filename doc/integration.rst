@@ -289,7 +289,7 @@ The revisions eco_a and eco_b add ECO A and ECO B to the base (Violin-RC enginee
 Status
 ------
 
-Release 1.1 (git tag ``v1.1``) hands over eco_b as the revision of record. The base's figures come from the RTL repair's run (run signoff_clean_9f881fa), and the revisions' from their later layouts on the same base with the ECO scripts of 4663818 (runs eco_a_4663818 and eco_b_4663818), unless a section names another. All three revisions are signed off (SIGNOFF PASS): the base in release 1.1, eco_a and eco_b in their later layouts, which meet func setup at the slow corner by +0.0305 ns (README, section Targets; Violin-RC engineering changes, section Present layouts). The layouts of eco_a and eco_b in the tag ``v1.1`` itself miss it. For an integration these points are open:
+Release 1.1 (git tag ``v1.1``) hands over eco_b as the revision of record. The base's figures come from the RTL repair's run (run signoff_clean_9f881fa, repeated from an empty build folder as run signoff_clean_80f1ef5), and the revisions' from their later layouts on the same base with the ECO scripts of 80f1ef5 (runs eco_a_80f1ef5 and eco_b_80f1ef5), unless a section names another. The base is signed off (SIGNOFF PASS). eco_a and eco_b are not: their layouts, which now repeat from a clean checkout, miss func setup at the slow corner by 0.384 ns and 0.391 ns on the hull engine's staging path into the store SRAM, and every other check passes (README, section Targets; Violin-RC engineering changes, section Present layouts). The layouts of 4663818, which met it, did not repeat, and those in the tag ``v1.1`` miss it too. For an integration these points are open:
 
 - The clock report fails its spread target at the slow corner on all three revisions (0.618 ns on the base against 0.346 ns). The insertion delays of section Clocks hold, and the spread is inside the block.
 - The static drop was fed over the block's own TopMetal1 stripes (section Power). A drop with the chip's real feed has not been computed.

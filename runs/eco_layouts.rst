@@ -392,3 +392,51 @@ Sign-off of both with ``-j 6`` and ``--record`` (runs signoff_eco_4663818), besi
 Both worst func paths run from lane 1's ``read_slopes[18]`` to ``selected_length[43]``. Idle power at the slow corner is 0.1231 of full load on eco_a and 0.1245 on eco_b (``make -k eco_checks``, with the views written by ``make eco_views`` at four threads). The clock report fails at the slow corner on both, with ``clk_core`` arrivals spread 0.626 and 0.628 ns against 0.346 ns, as before. Scan shift passes on both.
 
 Not tried: a margin other than 0.03 ns for the new stage.
+
+Repeatable patch order
+----------------------
+
+Both revisions' committed frozen lists failed sign-off when ``make signoff`` ran from a clean checkout on other machines: eco_a removed ``place16019``, which its list did not name, and eco_b placed six cells of one row elsewhere and no longer changed seven listed cells. The patch walked lists of database handles sorted as text. A handle is the object's address, which differs from run to run, so the order of the changed nets, their targets and loads, the removal of dead gates and the logic written for ABC changed with it, and so did the cells that the patch made. The area mapping's 189 and 193 cells from one netlist (section Resets and limits) had the same cause. d194284 walks these lists in the order of database ids instead (Violin-RC engineering changes, section How it works).
+
+The machine had been replaced, so the base was built again from an empty build folder with ``make finish THREADS=8`` at 80f1ef5 (run chain_80f1ef5). Its figures equal those of chain_7104e47 at every stage: global route -2.276 ns, func setup +0.088 ns and hold +0.010 ns on the finished database. ``make base_signoff THREADS=8 SIGNOFF_ARGS=--record`` gave SIGNOFF PASS with 29 checks passed, and its record left runs/signoff.csv unchanged (run signoff_clean_80f1ef5). The clock report failed at the slow corner as before (0.618 ns).
+
+Both revisions were then laid out with ``make eco_layout THREADS=8 ECO_THREADS=8`` in this build folder (runs eco_a_80f1ef5 and eco_b_80f1ef5), and at the same time in a second clone of 80f1ef5 with its own build folder on the same base database (``ECO_BASE_DB``, run eco_repeat_80f1ef5). The two eco_a layouts were the same: patch report, decisions, region netlists before and after mapping, buffer, sizing and sizing-in-place reports, ``cells.txt``, finished DEF and netlist, timing reports and scan result compare equal byte for byte, and the GDS files differ only in the dates of their library and structure records. eco_b's patch stage in the second clone gave the same patch report, decisions, chains and region netlists. The second clone was then stopped, so eco_b's later stages were not compared.
+
+eco_a's frozen lists came out as those of the earlier layout (the same 3 flops, 24 removed and 22 moved cells), which the other machines' runs did not give. The layout no longer meets func setup:
+
+::
+
+   stage (eco_a_80f1ef5)      report
+   patch                      199 cells (3 flops), 248 cells of new logic mapped to 191, 24 removed, 0 base cells moved
+   buffers                    37 long nets with 39 buffers
+   sizing                     from -0.998 ns; 21 new cells and 11 base cells in place; 4 limit buffers (buf_8); -0.054 ns estimated
+   sizing reroute             8 cells back to their former size for want of room
+   sizing in place            from -0.3851 ns: compare_valid to sdfrbp_2 and a nor3_1 to nor3_2; -0.385 ns estimated
+   finished                   func -0.384 ns slow; count 264 added, 23 moved: 287 within 300, 13 resized
+
+The worst path runs from the hull engine's ``length[63]`` through the limit pass's buffer before its five loads, which had no room for a ``buf_8`` and stepped down to a ``buf_2`` (``eco_a_limit_425439``, 0.50 pF at 1.58 ns of slew, 0.95 ns), then through the new test of points 2 and 3 against L0 and the select buffers to the store SRAM's ``A_DIN[16]``. The sizing in place may resize a buffer only where the larger cell fits, so it left this one.
+
+eco_b, on this eco_a, was sized with the same scripts:
+
+::
+
+   stage (eco_b_80f1ef5)      report
+   patch                      78 cells (10 flops) on 5 new reset leaf buffers, 80 cells of new logic mapped to 68, 27 removed
+   buffers                    16 long nets with 16 buffers
+   sizing                     from -0.391 ns; 2 base cells in place, 1 driver resized for a limit; -0.391 ns estimated
+   sizing in place            from -0.3908 ns: nothing fits in place
+   finished                   func -0.391 ns slow; count 114 added, 51 moved: 165 within 300, 3 resized
+
+Its worst path is eco_a's, and its frozen lists also came out as those of the earlier layout (10 flops, 27 removed, 50 moved).
+
+Sign-off with ``-j 6`` and ``--record``, eco_a at eaae488 and eco_b at aef05cb, each at the commit that wrote its frozen list and pending row (runs signoff_eco_80f1ef5). Both end SIGNOFF OPEN with 29 checks passed and slack open under its pending row. Frozen passes on both:
+
+::
+
+   revision  func slow / typ / fast           shift slow / typ / fast        hold fast / typ / slow        IR       power
+   eco_a     -0.3839 / +1.715 / +2.234 ns     +0.419 / +2.984 / +4.406 ns    +0.0244 / +0.0725 / +0.1412   0.094%   85.83 mW
+   eco_b     -0.3908 / +1.715 / +2.234 ns     +0.361 / +2.947 / +4.382 ns    +0.0301 / +0.0723 / +0.1412   0.094%   85.94 mW
+
+Views were written with ``make eco_a_views`` and ``make eco_b_views``, and ``make eco_a_checks`` and ``make eco_b_checks`` followed. Idle power at the slow corner is 0.1231 of full load on eco_a and 0.1245 on eco_b. The clock report fails at the slow corner on both, with ``clk_core`` arrivals spread 0.628 and 0.630 ns against 0.346 ns. Scan shift passes on both.
+
+Not tried: a layout that closes the path, for example a limit buffer placed where a ``buf_8`` has room, or room kept free beside the hull engine's length registers.

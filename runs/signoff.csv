@@ -24,35 +24,35 @@ violin_rc_eco_a,bench_load_from_ns,1.07344e+06
 violin_rc_eco_a,bench_load_to_ns,1.19573e+06
 violin_rc_eco_a,bench_record_rate_kblocks,973
 violin_rc_eco_a,bench_update_cycles,1680
-violin_rc_eco_a,cell_area_um2,893512
+violin_rc_eco_a,cell_area_um2,893626
 violin_rc_eco_a,core_area_um2,2.13277e+06
 violin_rc_eco_a,die_area_um2,2.19843e+06
 violin_rc_eco_a,excepted_endpoints,13328
 violin_rc_eco_a,exceptions,10
-violin_rc_eco_a,hold_slack_ns,0.012133
+violin_rc_eco_a,hold_slack_ns,0.024407
 violin_rc_eco_a,max_delays_ns,7.5
 violin_rc_eco_a,period_ns,7.5
-violin_rc_eco_a,power_mw,85.827
-violin_rc_eco_a,setup_slack_ns,0.030512
+violin_rc_eco_a,power_mw,85.8258
+violin_rc_eco_a,setup_slack_ns,-0.38391
 violin_rc_eco_a,synth_cells,54399
 violin_rc_eco_a,timed_endpoints,40140
-violin_rc_eco_a,wire_length_um,3.96727e+06
+violin_rc_eco_a,wire_length_um,3.97412e+06
 violin_rc_eco_b,bench_idle_from_ns,18635
 violin_rc_eco_b,bench_idle_to_ns,142194
 violin_rc_eco_b,bench_load_from_ns,1.07344e+06
 violin_rc_eco_b,bench_load_to_ns,1.19573e+06
 violin_rc_eco_b,bench_record_rate_kblocks,973
 violin_rc_eco_b,bench_update_cycles,1680
-violin_rc_eco_b,cell_area_um2,895000
+violin_rc_eco_b,cell_area_um2,895145
 violin_rc_eco_b,core_area_um2,2.13277e+06
 violin_rc_eco_b,die_area_um2,2.19843e+06
 violin_rc_eco_b,excepted_endpoints,13348
 violin_rc_eco_b,exceptions,10
-violin_rc_eco_b,hold_slack_ns,0.01833
+violin_rc_eco_b,hold_slack_ns,0.030052
 violin_rc_eco_b,max_delays_ns,7.5
 violin_rc_eco_b,period_ns,7.5
-violin_rc_eco_b,power_mw,85.9392
-violin_rc_eco_b,setup_slack_ns,0.030541
+violin_rc_eco_b,power_mw,85.9355
+violin_rc_eco_b,setup_slack_ns,-0.390813
 violin_rc_eco_b,synth_cells,53817
 violin_rc_eco_b,timed_endpoints,40200
-violin_rc_eco_b,wire_length_um,3.99987e+06
+violin_rc_eco_b,wire_length_um,4.00609e+06

@@ -14,17 +14,17 @@ Release 1.1 is the git tag `v1.1`, and its revision of record is eco_b: the base
 | revision | content | sign-off verdict | cells added or moved by the ECO (limit 300) |
 |---|---|---|---|
 | base | the frozen design with the RTL repairs | **SIGNOFF PASS**, 29 checks passed | none |
-| eco_a | base and ECO A | **SIGNOFF PASS**, 30 checks passed (run eco_a_4663818, after the tag) | 281: 258 added, 23 moved; 24 removed, 12 resized in place |
-| eco_b | eco_a and ECO B | **SIGNOFF PASS**, 30 checks passed (run eco_b_4663818, after the tag) | 161: 110 added, 51 moved; 27 removed, 1 resized in place |
+| eco_a | base and ECO A | SIGNOFF OPEN, 29 checks passed, slack open: func setup -0.3839 ns at the slow corner (run eco_a_80f1ef5, after the tag) | 287: 264 added, 23 moved; 24 removed, 13 resized in place |
+| eco_b | eco_a and ECO B | SIGNOFF OPEN, 29 checks passed, slack open: func setup -0.3908 ns at the slow corner (run eco_b_80f1ef5, after the tag) | 165: 114 added, 51 moved; 27 removed, 3 resized in place |
 
-In the tag the base is signed off, and so is nothing else. The revisions were laid out again after the tag with the ECO scripts of 4663818 on the same routed base (runs eco_a_4663818 and eco_b_4663818, run record ECO layout runs, section Sizing in place), and the rows of eco_a and eco_b in this README come from those runs. Both now end SIGNOFF PASS: a last sizing stage in place on the routed database took the hull engine's `length[54]` and two other base flops to the larger scan flop, and func setup at the slow corner reads +0.0305 ns on both. The cell counts are above release 1.1's (278 and 160), eco_a's by 3 and eco_b's by 1, within the limit of 300. The project's own checks pass on all three revisions (reset check on the base, floorplan check, scan shift on eight chains, idle power at the slow corner), apart from the clock report, which fails at the slow corner on every revision: `clk_core` arrivals spread 0.618 ns on the base against the 0.346 ns target of the physical design note (pending row clock_spread), and the fast corner meets it. The make targets therefore end with an error.
+In the tag the base is signed off, and so is nothing else. The revisions were laid out again after the tag with the ECO scripts of 80f1ef5 on a rebuild of the same base from an empty build folder, which repeated it (runs chain_80f1ef5 and signoff_clean_80f1ef5, SIGNOFF PASS with 29 checks passed), and the rows of eco_a and eco_b in this README come from those runs (eco_a_80f1ef5 and eco_b_80f1ef5; run record ECO layout runs, section Repeatable patch order). The patch now walks its lists in the order of database ids rather than of handles, which are addresses, so a revision lays out the same from a clean checkout: a second clone gave eco_a the same DEF, and the frozen lists match. The earlier layouts of 4663818 met func setup by +0.0305 ns and ended SIGNOFF PASS, but they did not repeat, and runs of the same scripts on other machines failed their frozen lists. The repeatable layouts miss func setup at the slow corner by 0.384 ns (eco_a) and 0.391 ns (eco_b), on the hull engine's `length[63]` behind a limit buffer that found room only as a `buf_2` (pending rows violin_rc_eco_a:slack and violin_rc_eco_b:slack). The cell counts are above release 1.1's (278 and 160), eco_a's by 9 and eco_b's by 5, within the limit of 300. The project's own checks pass on all three revisions (reset check on the base, floorplan check, scan shift on eight chains, idle power at the slow corner), apart from the clock report, which fails at the slow corner on every revision: `clk_core` arrivals spread 0.618 ns on the base against the 0.346 ns target of the physical design note (pending row clock_spread), and the fast corner meets it. The make targets therefore end with an error.
 
 ## Targets
 
 | target | limit | base | eco_a | eco_b | measured by |
 |---|---|---|---|---|---|
-| core clock, setup | 133 MHz (7.5 ns), slow corner, 0.23 ns uncertainty, 5% OCV | func +0.0880 ns slow (TNS 0), +1.717 ns typical, +2.235 ns fast; shift +0.385 / +2.991 / +4.451 ns: met | func +0.0305 ns slow (TNS 0), +1.716 ns typical, +2.234 ns fast; shift +0.406 / +2.970 / +4.393 ns: met | func +0.0305 ns slow (TNS 0), +1.715 ns typical, +2.234 ns fast; shift +0.356 / +2.938 / +4.374 ns: met | sign-off slack |
-| hold | 0.05 ns uncertainty, every corner | +0.0100 ns fast, +0.0682 ns typical, +0.1412 ns slow, both modes: met, thin at the fast corner | +0.0121 / +0.0712 / +0.1412 ns (fast, typical, slow): met | +0.0183 / +0.0723 / +0.1411 ns: met | sign-off slack |
+| core clock, setup | 133 MHz (7.5 ns), slow corner, 0.23 ns uncertainty, 5% OCV | func +0.0880 ns slow (TNS 0), +1.717 ns typical, +2.235 ns fast; shift +0.385 / +2.991 / +4.451 ns: met | func -0.3839 ns slow (5 endpoints, TNS -0.819 ns), +1.715 ns typical, +2.234 ns fast; shift +0.419 / +2.984 / +4.406 ns: func missed at the slow corner | func -0.3908 ns slow (6 endpoints, TNS -1.073 ns), +1.715 ns typical, +2.234 ns fast; shift +0.361 / +2.947 / +4.382 ns: func missed at the slow corner | sign-off slack |
+| hold | 0.05 ns uncertainty, every corner | +0.0100 ns fast, +0.0682 ns typical, +0.1412 ns slow, both modes: met, thin at the fast corner | +0.0244 / +0.0725 / +0.1412 ns (fast, typical, slow): met | +0.0301 / +0.0723 / +0.1412 ns_CELL | sign-off slack |
 | recovery | as setup | met in both modes through the reset tree of flow/reset_tree.tcl | met | met in both modes | sign-off slack |
 | clock pin slew, port skew | 150 ps at the typical corner; port registers within 300 ps of the mean arrival | met | met | met | sign-off clocks |
 | electrical | Liberty slew and capacitance, fanout 8 | every pin within its limits: met | every pin within its limits: met | every pin within its limits: met | sign-off electrical |
@@ -32,11 +32,11 @@ In the tag the base is signed off, and so is nothing else. The revisions were la
 | DRC, LVS | clean, no waiver | DRC pass (SRAMs as the kit's black boxes, density not checked), LVS clean: met | DRC pass, LVS clean: met | DRC pass, LVS clean: met | sign-off drc, lvs |
 | equivalence | routed netlist equal to the RTL | met | met, against the patched RTL | met, against the patched RTL | sign-off equiv |
 | frozen macros, pins, grid, clock tree, placement | as the base, with the listed exceptions | (the base) | met | met | sign-off frozen |
-| static IR drop | 2.5% per rail | 0.0942% (1.131 mV): met | 0.0942% (1.131 mV): met | 0.0942% (1.131 mV): met | sign-off ir |
+| static IR drop | 2.5% per rail | 0.0942% (1.131 mV): met | 0.094% (1.13 mV): met | 0.094% (1.13 mV): met | sign-off ir |
 | power at the workload | reported | 85.65 mW, of which SRAMs 30.78 mW | 85.83 mW | 85.94 mW | sign-off power |
-| idle power | at most 15% of full load in standard cells, slow corner (1.08 V, 125 C) | 0.1233 (5.379 mW idle, 43.625 mW at load): met | 0.1231 (5.389 mW idle): met | 0.1245 (5.461 mW idle): met | `scripts/idle_power.sh` |
+| idle power | at most 15% of full load in standard cells, slow corner (1.08 V, 125 C) | 0.1233 (5.379 mW idle, 43.625 mW at load): met | 0.1231: met | 0.1245: met | `scripts/idle_power.sh` |
 | scan | every chain shifts | eight chains (883 or 884 flops, 309 on `clk_reg`) pass on the final netlist | eight chains pass, three flops more | eight chains pass, ten flops more | `scripts/scan_shift.sh` |
-| clock spread | 0.346 ns, 1st to 99th percentile of `clk_core` arrivals (physical design note) | 0.618 ns slow (insertion 2.424 ns), 0.259 ns fast (1.068 ns): open at the slow corner | 0.626 ns slow: open at the slow corner | 0.628 ns slow: open at the slow corner | `scripts/clock_report.tcl` |
+| clock spread | 0.346 ns, 1st to 99th percentile of `clk_core` arrivals (physical design note) | 0.618 ns slow (insertion 2.424 ns), 0.259 ns fast (1.068 ns): open at the slow corner | 0.628 ns slow: open at the slow corner | 0.630 ns slow: open at the slow corner | `scripts/clock_report.tcl` |
 | bench | every run of the revision passes | 12 runs pass on the RTL and on the routed netlist; latency, precincts, hull_points and hull_kept under [[extra_bench]] | 12 runs (4 of ECO A) pass on the RTL and the routed netlist; the other base runs under [[extra_bench]] | 12 runs (6 of the ECOs, `status_pairs` with the eco_b case) pass on the RTL and the routed netlist; the other base runs under [[extra_bench]] | sign-off bench, gatesim |
 
 Targets that the revisions take from the base unchanged, since macros, pins, grid and clock tree stay frozen:
@@ -62,9 +62,9 @@ RTL freeze is declared at commit 2aff5b9. Since then the RTL has changed three t
 
 eco_a adds ECO A (KEEP_SHORT) to the base, and eco_b adds ECO B (the over-budget count at 0x34) to eco_a. Each is a unified diff in eco/ applied to a copy of the frozen RTL and testbench, and a scripted change on the routed database of the revision before it (eco/eco.mk; Violin-RC engineering changes, section Layout): the patched synthesis netlist's changed cones placed into the database with every choice that reuses base logic proved by z3, new flops on existing clock leaves and in existing scan chains, buffers on the patch's long nets, sizing on extracted parasitics, incremental routing, a last sizing in place on the routed database, antenna repair, a reroute of any net that a router marker names, fill and GDS. `eco/count_cells.tcl` counts the cells added, removed, moved and resized against the database the revision was made from.
 
-The layouts of record were made with `make eco_layout THREADS=8` at 4663818 in the build folder of run chain_7104e47, whose base stands. The revisions' frozen exceptions and open items were then written from their cell counts and committed, and each revision's sign-off (the command line of `make eco_signoff`, `-j 6`, with `--record`), views and checks (`make -k eco_checks`) followed.
+The layouts of record were made with `make eco_layout THREADS=8 ECO_THREADS=8` at 80f1ef5 in the build folder of run chain_80f1ef5, a rebuild of the base from an empty build folder. The revisions' frozen exceptions and open items were then written from their cell counts and committed, and each revision's sign-off (the command line of `make eco_signoff`, `-j 6`, with `--record`), views and checks (`make eco_a_checks` and `make eco_b_checks`) followed. The patch walks its lists of database objects in the order of their ids, so the layouts repeat from a clean checkout; a second clone gave eco_a the same DEF, netlist and timing.
 
-Each new flop's reset pin sits on a leaf of its own reset tree near it, on a new leaf buffer where no base leaf has a free load, so recovery in both modes is like the base's. The buffer stage also buffers any net that the patch loads whose pins are within 10% of a slew or capacitance limit, and a pass after sizing mends every net left over a limit, base nets included. The last sizing works on the routed database's own extraction and moves nothing, so its estimate is the one that sign-off reads: on eco_a it sized six cells in place, among them the hull engine's `length[54]`, whose base net the patch's route lengthened to 280.2 fF. `eco/markers.tcl`, which reroutes nets that a router marker names, found no marker in these runs and stays in the flow, since it acts only on a marker. The figures and earlier attempts are in Violin-RC engineering changes, section Present layouts, and in the run record ECO layout runs.
+Each new flop's reset pin sits on a leaf of its own reset tree near it, on a new leaf buffer where no base leaf has a free load, so recovery in both modes is like the base's. The buffer stage also buffers any net that the patch loads whose pins are within 10% of a slew or capacitance limit, and a pass after sizing mends every net left over a limit, base nets included. The last sizing works on the routed database's own extraction and moves nothing, so its estimate is the one that sign-off reads: on eco_a it sized two cells in place and estimated -0.385 ns, against -0.3839 ns at sign-off, because the buffer that the limit pass put on the hull engine's `length[63]` had found room only as a `buf_2` and had no room to grow. `eco/markers.tcl`, which reroutes nets that a router marker names, found no marker in these runs and stays in the flow, since it acts only on a marker. The figures and earlier attempts are in Violin-RC engineering changes, section Present layouts, and in the run record ECO layout runs.
 
 ## Hand-off views
 
