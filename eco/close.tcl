@@ -1,9 +1,11 @@
 source flow/common.tcl
-# Last sizing of a revision, in place on its routed database after eco/size.tcl: every cell on a path whose setup
-# slack at the slow corner is below a margin may take a larger drive strength of its function where the larger cell fits
-# in its place, up to the next cell or the row's end. Nothing moves, so the estimate here is the extraction that the
-# revision is timed on, less the rerouted nets of the resized cells. eco/reroute.tcl then applies the sizes and routes
-# their nets again.
+# Last sizing of a revision, on its routed database after eco/size.tcl: every cell on a path whose setup slack at the
+# slow corner is below a margin may take a larger drive strength of its function where the larger cell fits in its
+# place, up to the next cell or the row's end. A cell of the patch may also take a larger size that does not fit in its
+# place, in the nearest gap that fits it within close_gap_reach (eco/gaps.tcl), since the rows near the patch hold
+# gaps of a few sites only. A base cell does not move. The estimate here is the extraction that the revision is timed
+# on, less the rerouted nets of the changed cells. eco/reroute.tcl then applies the sizes and places and routes their
+# nets again.
 set out [stage_dir close]
 set report [open $out/close.txt w]
 proc note {text} {
@@ -17,7 +19,15 @@ open_stage size
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 set db [ord::get_db]
+set base_db [odb::dbDatabase_create]
+odb::read_db $base_db $::env(ECO_BASE)
+set base_names [dict create]
+foreach inst [[[$base_db getChip] getBlock] getInsts] {
+  dict set base_names [$inst getName] 1
+}
+odb::dbDatabase_destroy $base_db
 source eco/sizing.tcl
+source eco/gaps.tcl
 extract_corners $out
 source eco/limits.tcl
 read_constraints func
@@ -34,6 +44,7 @@ set close_margin 0.03                 ;# ns
 set fail_paths 400
 set min_gain 0.002                    ;# ns
 set close_passes 4
+set close_gap_reach {40 20}            ;# um along and across the rows
 set hold_margin 0.02                  ;# ns
 set scan_flops {^sg13g2_sdfrbp_[0-9]+$}
 set fixed_cells {^sg13g2_(s?df|dly|antenna|tie|.*lgcp|fill|decap)}
@@ -51,7 +62,9 @@ proc shortfall {} {
   return [list $sum $worst]
 }
 
-# Sizes of a cell that fit in its place and are larger than its own, with its own first, or an empty list
+# Sizes of a cell that fit in its place and are larger than its own, with its own first, or an empty list. A logic
+# cell of the patch has every larger size of its function, and one that does not fit in place needs a gap; a flop
+# stays in place, on its clock wire.
 proc larger_sizes {inst} {
   set master [[$inst getMaster] getName]
   if {![regexp {^(sg13g2_[a-z0-9]+)_[0-9]+$} $master -> function]} {
@@ -72,6 +85,9 @@ proc larger_sizes {inst} {
     set choices [sizes_of $function]
   }
   set room [room_in_place $inst]
+  if {![dict exists $::base_names [$inst getName]] && ![regexp $::scan_flops $master]} {
+    set room Inf
+  }
   set width [[$inst getMaster] getWidth]
   set fitting [list $master]
   foreach candidate [lsort -dictionary $choices] {
@@ -81,6 +97,12 @@ proc larger_sizes {inst} {
     }
   }
   return $fitting
+}
+
+# Whether a cell at its present size fits where it stands, up to the next cell or the row's end
+proc fits_in_place {inst} {
+  take_rows $::block
+  expr {[[$inst getMaster] getWidth] <= [room_in_place $inst]}
 }
 
 # The cells that drive a point of a path below the margin and have a larger size in place, with their output slack.
@@ -113,7 +135,9 @@ note [format "Before: setup worst %.4f ns, shortfall below %.3f ns %.4f ns, hold
 
 # SIZING
 set former [dict create]
+set former_places [dict create]
 for {set pass 1} {$pass <= $close_passes} {incr pass} {
+  take_room $block {}
   set found [candidates]
   set ranked [lsort -real -index 1 [lmap inst [dict keys $found] {list $inst [lindex [dict get $found $inst] 0]}]]
   set changed 0
@@ -135,14 +159,31 @@ for {set pass 1} {$pass <= $close_passes} {incr pass} {
     if {$kept ne [[$inst getMaster] getName]} {
       replace_cell $name $kept
     }
+    set where ""
+    if {$kept ne $master && ![fits_in_place $inst]} {
+      lassign [$inst getLocation] x y
+      set place [nearest_gap [[$inst getMaster] getWidth] $x $y {*}$close_gap_reach]
+      if {![llength $place]} {
+        replace_cell $name $master
+        note "Sized: $name keeps $master, since $kept finds no gap within $close_gap_reach um"
+        continue
+      }
+      if {![dict exists $former_places $name]} {
+        dict set former_places $name [list {*}[$inst getLocation] [$inst getOrient]]
+      }
+      take_gap $inst $place
+      set where [format ", in a gap %.1f um away" [lindex $place 3]]
+    } elseif {$kept ne $master} {
+      hold_room [$inst getBBox]
+    }
     if {$kept ne $master} {
       if {![dict exists $former $name]} {
         dict set former $name $master
       }
       lassign $best sum worst
       incr changed
-      note [format "Sized: %s from %s to %s, output slack %.4f ns; worst %.4f ns, shortfall %.4f ns" \
-        $name $master $kept [lindex $entry 1] $worst $sum]
+      note [format "Sized: %s from %s to %s%s, output slack %.4f ns; worst %.4f ns, shortfall %.4f ns" \
+        $name $master $kept $where [lindex $entry 1] $worst $sum]
     }
   }
   note [format "Pass %d: %d of %d cells sized, setup worst %.4f ns, shortfall %.4f ns" \
@@ -160,6 +201,13 @@ dict for {net reason} [limit_nets $out 0] {
     set name [[$iterm getInst] getName]
     if {[dict exists $former $name]} {
       replace_cell $name [dict get $former $name]
+      if {[dict exists $former_places $name]} {
+        set inst [$block findInst $name]
+        lassign [dict get $former_places $name] x y orient
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        dict unset former_places $name
+      }
       note "Limits: $name back to [dict get $former $name], since [$net getName] is over a limit: $reason"
       dict unset former $name
       incr reverted
@@ -168,9 +216,14 @@ dict for {net reason} [limit_nets $out 0] {
 }
 set changes {}
 dict for {name master} $former {
-  lappend changes [list in_place $name [[[$block findInst $name] getMaster] getName]]
+  set inst [$block findInst $name]
+  if {[dict exists $former_places $name]} {
+    lappend changes [list place $name [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  } else {
+    lappend changes [list in_place $name [[$inst getMaster] getName]]
+  }
 }
-note "Resized in place: [llength $changes] cells, $reverted back to their former size over a limit"
+note "Resized: [llength $changes] cells, [dict size $former_places] of them in a gap, $reverted back to their former size over a limit"
 
 # CHECKS
 foreach mode {func shift} {

@@ -65,7 +65,7 @@ $(ECO_BUILD)/$(1)/flow/route/violin_rc.odb: $(ECO_BUILD)/$(1)/flow/eco/inputs.sh
 	  $(ECO_BUILD)/$(1)/flow/eco/patch.txt
 
 $(ECO_BUILD)/$(1)/flow/buffer/inputs.sha: $(eco_base_db_$(1)) $(ECO_BUILD)/$(1)/flow/route/violin_rc.odb FORCE
-	$$(call eco_stamp,$(eco_base_db_$(1)) $(ECO_BUILD)/$(1)/flow/route/violin_rc.odb eco/buffer.tcl eco/limits.tcl eco/reroute.tcl $(eco_flow),$$(shell openroad -version))
+	$$(call eco_stamp,$(eco_base_db_$(1)) $(ECO_BUILD)/$(1)/flow/route/violin_rc.odb eco/buffer.tcl eco/limits.tcl eco/reroute.tcl eco/gaps.tcl $(eco_flow),$$(shell openroad -version))
 
 # Buffers on the long nets of the patch, found on extracted parasitics, then placed and routed on the routed database.
 $(ECO_BUILD)/$(1)/flow/buffer/violin_rc.odb: $(ECO_BUILD)/$(1)/flow/buffer/inputs.sha
@@ -76,7 +76,7 @@ $(ECO_BUILD)/$(1)/flow/buffer/violin_rc.odb: $(ECO_BUILD)/$(1)/flow/buffer/input
 	@grep -h "^Long nets\|^Legalization\|^Reroute" $$(@D)/buffer.txt
 
 $(ECO_BUILD)/$(1)/flow/size/inputs.sha: $(eco_base_db_$(1)) $(ECO_BUILD)/$(1)/flow/buffer/violin_rc.odb FORCE
-	$$(call eco_stamp,$(eco_base_db_$(1)) $(ECO_BUILD)/$(1)/flow/buffer/violin_rc.odb eco/size.tcl eco/sizing.tcl eco/limits.tcl eco/reroute.tcl $(eco_flow),$$(shell openroad -version))
+	$$(call eco_stamp,$(eco_base_db_$(1)) $(ECO_BUILD)/$(1)/flow/buffer/violin_rc.odb eco/size.tcl eco/sizing.tcl eco/limits.tcl eco/reroute.tcl eco/gaps.tcl $(eco_flow),$$(shell openroad -version))
 
 # Sizing and hold on extracted parasitics, then the changes on the routed database and the reroute of their nets.
 $(ECO_BUILD)/$(1)/flow/size/violin_rc.odb: $(ECO_BUILD)/$(1)/flow/size/inputs.sha
@@ -86,16 +86,17 @@ $(ECO_BUILD)/$(1)/flow/size/violin_rc.odb: $(ECO_BUILD)/$(1)/flow/size/inputs.sh
 	  $(ECO_OPENROAD) eco/reroute.tcl > $$(@D)/reroute.log 2>&1 || { tail -40 $$(@D)/reroute.log; exit 1; }
 	@grep -h "^New\|^Hold\|^Before\|^Sizing\|^Resized\|^Limits: [0-9]\|^Estimate\|^Legalization\|^Reroute" $$(@D)/size.txt
 
-$(ECO_BUILD)/$(1)/flow/close/inputs.sha: $(ECO_BUILD)/$(1)/flow/size/violin_rc.odb FORCE
-	$$(call eco_stamp,$(ECO_BUILD)/$(1)/flow/size/violin_rc.odb eco/close.tcl eco/sizing.tcl eco/limits.tcl eco/reroute.tcl $(eco_flow),$$(shell openroad -version))
+$(ECO_BUILD)/$(1)/flow/close/inputs.sha: $(eco_base_db_$(1)) $(ECO_BUILD)/$(1)/flow/size/violin_rc.odb FORCE
+	$$(call eco_stamp,$(eco_base_db_$(1)) $(ECO_BUILD)/$(1)/flow/size/violin_rc.odb eco/close.tcl eco/sizing.tcl eco/limits.tcl eco/reroute.tcl eco/gaps.tcl $(eco_flow),$$(shell openroad -version))
 
-# The last sizing, in place on the sized and routed database, then the reroute of the resized cells' nets.
+# The last sizing on the sized and routed database, in place or for a cell of the patch in a gap nearby, then the
+# reroute of the changed cells' nets.
 $(ECO_BUILD)/$(1)/flow/close/violin_rc.odb: $(ECO_BUILD)/$(1)/flow/close/inputs.sha
-	ECO_NAME=$(1) FLOW_BUILD=$(ECO_BUILD)/$(1)/flow THREADS=$(ECO_THREADS) \
+	ECO_NAME=$(1) ECO_BASE=$(eco_base_db_$(1)) FLOW_BUILD=$(ECO_BUILD)/$(1)/flow THREADS=$(ECO_THREADS) \
 	  $(ECO_OPENROAD) eco/close.tcl > $$(@D)/close.log 2>&1 || { tail -40 $$(@D)/close.log; exit 1; }
 	ECO_NAME=$(1) ECO_STAGE=close FLOW_BUILD=$(ECO_BUILD)/$(1)/flow THREADS=$(ECO_THREADS) \
 	  $(ECO_OPENROAD) eco/reroute.tcl > $$(@D)/reroute.log 2>&1 || { tail -40 $$(@D)/reroute.log; exit 1; }
-	@grep -h "^Before\|^Pass\|^Resized\|^Limits\|^Estimate\|^In place\|^Reroute" $$(@D)/close.txt
+	@grep -h "^Before\|^Pass\|^Resized\|^Limits\|^Estimate\|^In place\|^Placed\|^Reroute" $$(@D)/close.txt
 
 $(ECO_BUILD)/$(1)/flow/route_repair/inputs.sha: $(ECO_BUILD)/$(1)/flow/close/violin_rc.odb FORCE
 	$$(call eco_stamp,$(ECO_BUILD)/$(1)/flow/close/violin_rc.odb eco/antennas.tcl eco/markers.tcl $(eco_flow))

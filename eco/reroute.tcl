@@ -48,6 +48,16 @@ foreach change $changes {
       dict set base_sizes $name [[[$block findInst $name] getMaster] getName]
       replace_cell $name $value
     }
+    place {
+      # a cell of the patch resized into a gap of eco/close.tcl, which stays there, locked like the cells around it
+      lassign $change kind name master x y orient
+      replace_cell $name $master
+      set inst [$block findInst $name]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      note [format "Placed: %s as %s in a gap at %.2f %.2f" $name $master [expr {$x / double([$block getDefUnits])}] \
+        [expr {$y / double([$block getDefUnits])}]]
+    }
     buffer {
       set pins [lmap pin [lrange $change 6 end] {sta::find_pin $pin}]
       if {"" in $pins || "NULL" in $pins} {
@@ -82,9 +92,34 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# A buffer on a long net, or on a net over a limit, that finds no room takes the next smaller size, and is taken out
-# again, its loads back on the driver's net, where even a buf_1 finds none: the foot of the spine had no room left for the last of eco_b's 67
-# buffers within the legalizer's reach in a trial.
+# A new buffer on a long net or on a net over a limit, or a new cell resized above its former size, that finds no room
+# within the legalizer's reach keeps its size and takes the nearest gap that fits it within gap_reach (eco/gaps.tcl),
+# where it is locked for the legalizer's next attempts. Stepping such cells down to the room at hand left eco_a's
+# buffers of the hull engine's length registers as buf_2 on nets of 0.5 pF, and func setup 0.33 ns below the sizing's
+# estimate (run eco_a_80f1ef5). Only a cell with no such gap takes the steps below: a buffer the next smaller size, and
+# out again, its loads back on the driver's net, where even a buf_1 finds none (the foot of the spine had no room left
+# for the last of eco_b's 67 buffers within the legalizer's reach in a trial).
+source eco/gaps.tcl
+set gap_reach {100 40}
+set intended [dict create]
+dict for {inst flag} $moving {
+  dict set intended $inst [$inst getLocation]
+}
+take_room $block $moving
+set gap_placed [dict create]
+proc place_in_gap {inst} {
+  lassign [dict get $::intended $inst] x y
+  set place [nearest_gap [[$inst getMaster] getWidth] $x $y {*}$::gap_reach]
+  if {![llength $place]} {
+    return 0
+  }
+  take_gap $inst $place
+  $inst setPlacementStatus LOCKED
+  dict set ::gap_placed $inst 1
+  note [format "Legalization: %s (%s) placed in a gap %.1f um from its place, no room within the legalizer's reach" \
+    [$inst getName] [[$inst getMaster] getName] [lindex $place 3]]
+  return 1
+}
 set smaller {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_1}
 set dropped 0
 proc drop_buffer {inst} {
@@ -141,8 +176,15 @@ for {set attempt 0} {$attempt < 16} {incr attempt} {
   if {![llength $names]} {
     error "reroute: legalization failed without naming a cell: $message"
   }
-  foreach {line name} $names {
+  set failed_names [lsort -unique [lmap {line name} $names {set name}]]
+  foreach name $failed_names {
     set inst [$block findInst $name]
+    if {[dict exists $intended $inst] && ![dict exists $gap_placed $inst]
+        && ((![dict exists $places $inst] && [regexp "^$::env(ECO_NAME)_(long|limit)_" $name])
+            || ([dict exists $old_masters $name]
+                && [[$inst getMaster] getWidth] > [[[ord::get_db] findMaster [dict get $old_masters $name]] getWidth]))} {
+      if {[place_in_gap $inst]} continue
+    }
     if {![dict exists $places $inst] && [regexp "^$::env(ECO_NAME)_(long|limit)_" $name]} {
       set master [[$inst getMaster] getName]
       if {[dict exists $smaller $master]} {
@@ -189,6 +231,9 @@ if {$failed} {
 }
 dict for {inst placement} $status {
   $inst setPlacementStatus $placement
+}
+dict for {inst flag} $gap_placed {
+  $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 dict for {name master} $base_sizes {
