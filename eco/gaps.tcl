@@ -27,6 +27,12 @@ proc take_room {block skip} {
   }
 }
 
+# Marks the room of a cell of the given master at x y (database units) as held, as for a placed cell
+proc hold_place {master x y} {
+  set master [[ord::get_db] findMaster $master]
+  dict lappend ::room_held $y [list $x [expr {$x + [$master getWidth]}]]
+}
+
 # Marks a box as held in every row that it overlaps
 proc hold_room {box} {
   if {[$box getDY] == round($::row_height * $::room_dbu) && [dict exists $::room_rows [$box yMin]]} {

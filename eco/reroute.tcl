@@ -106,6 +106,11 @@ dict for {inst flag} $moving {
   dict set intended $inst [$inst getLocation]
 }
 take_room $block $moving
+# A resized cell that finds no room at any size goes back to its former place, which no gap may therefore take.
+dict for {name master} $old_masters {
+  lassign [dict get $places [$block findInst $name]] current x y
+  hold_place $master $x $y
+}
 set gap_placed [dict create]
 proc place_in_gap {inst} {
   lassign [dict get $::intended $inst] x y
