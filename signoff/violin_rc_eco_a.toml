@@ -124,7 +124,7 @@ except = [
   # new flops, each on an existing clock leaf
   "cfg_keep_short$_DFFE_PN0P_", "u_register_file.hold_keep_short$_DFF_P_",
   "u_register_file.u_register_port.control_keep_short$_DFFE_PN0P_",
-  # gates that the patch left without loads, removed (run eco_a_80f1ef5)
+  # gates that the patch left without loads, removed (run eco_a_d0bf8da)
   "_59920_", "_59921_", "_59922_", "_59984_", "_59985_", "_60003_", "_60004_", "_60153_", "_60154_", "_63721_",
   "_63731_", "_66806_", "_66821_", "_67853_", "_67858_", "_68225_", "_68227_", "_68228_", "_68229_", "place14391",
   "place16016", "place16017", "place16018", "rebuffer22453",
