@@ -24,19 +24,19 @@ violin_rc_eco_a,bench_load_from_ns,1.07344e+06
 violin_rc_eco_a,bench_load_to_ns,1.19573e+06
 violin_rc_eco_a,bench_record_rate_kblocks,973
 violin_rc_eco_a,bench_update_cycles,1680
-violin_rc_eco_a,cell_area_um2,893626
+violin_rc_eco_a,cell_area_um2,893784
 violin_rc_eco_a,core_area_um2,2.13277e+06
 violin_rc_eco_a,die_area_um2,2.19843e+06
 violin_rc_eco_a,excepted_endpoints,13328
 violin_rc_eco_a,exceptions,10
-violin_rc_eco_a,hold_slack_ns,0.024407
+violin_rc_eco_a,hold_slack_ns,0.027831
 violin_rc_eco_a,max_delays_ns,7.5
 violin_rc_eco_a,period_ns,7.5
-violin_rc_eco_a,power_mw,85.8258
-violin_rc_eco_a,setup_slack_ns,-0.38391
+violin_rc_eco_a,power_mw,85.8274
+violin_rc_eco_a,setup_slack_ns,0.063174
 violin_rc_eco_a,synth_cells,54399
 violin_rc_eco_a,timed_endpoints,40140
-violin_rc_eco_a,wire_length_um,3.97412e+06
+violin_rc_eco_a,wire_length_um,3.97516e+06
 violin_rc_eco_b,bench_idle_from_ns,18635
 violin_rc_eco_b,bench_idle_to_ns,142194
 violin_rc_eco_b,bench_load_from_ns,1.07344e+06
