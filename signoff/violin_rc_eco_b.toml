@@ -131,7 +131,7 @@ except = [
   "u_register_file.u_core_access.miss_count[6]$_DFFE_PN0P_",
   "u_register_file.u_core_access.miss_count[7]$_DFFE_PN0P_", "u_register_file.u_core_access.miss_seen$_DFFE_PN0P_",
   "u_window.u_search_controller.search_done$_DFF_PN0_",
-  # gates that the patch left without loads, removed (run eco_b_80f1ef5)
+  # gates that the patch left without loads, removed (run eco_b_d0bf8da)
   "_71399_", "_71402_", "_71403_", "_71406_", "_71408_", "_71410_", "_71413_", "_71415_", "_71416_", "_71419_",
   "_71421_", "_71422_", "_71426_", "_71434_", "_71435_", "_71438_", "_71441_", "_71442_", "_71445_", "_71448_",
   "_71449_", "_71452_", "_71455_", "_71456_", "_71514_", "_71515_", "_71519_",
