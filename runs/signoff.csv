@@ -43,16 +43,16 @@ violin_rc_eco_b,bench_load_from_ns,1.07344e+06
 violin_rc_eco_b,bench_load_to_ns,1.19573e+06
 violin_rc_eco_b,bench_record_rate_kblocks,973
 violin_rc_eco_b,bench_update_cycles,1680
-violin_rc_eco_b,cell_area_um2,895145
+violin_rc_eco_b,cell_area_um2,895317
 violin_rc_eco_b,core_area_um2,2.13277e+06
 violin_rc_eco_b,die_area_um2,2.19843e+06
 violin_rc_eco_b,excepted_endpoints,13348
 violin_rc_eco_b,exceptions,10
-violin_rc_eco_b,hold_slack_ns,0.030052
+violin_rc_eco_b,hold_slack_ns,0.030054
 violin_rc_eco_b,max_delays_ns,7.5
 violin_rc_eco_b,period_ns,7.5
-violin_rc_eco_b,power_mw,85.9355
-violin_rc_eco_b,setup_slack_ns,-0.390813
+violin_rc_eco_b,power_mw,85.9428
+violin_rc_eco_b,setup_slack_ns,0.059639
 violin_rc_eco_b,synth_cells,53817
 violin_rc_eco_b,timed_endpoints,40200
-violin_rc_eco_b,wire_length_um,4.00609e+06
+violin_rc_eco_b,wire_length_um,4.01115e+06
