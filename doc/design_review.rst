@@ -166,7 +166,7 @@ The findings R1 to R13 come from the review of the plan before design work, made
      - (ECO A, reviewed like the plan) The former patch kept point 0 only on the hull, so a short point 0 off the hull was still cut to zero length wherever the threshold kept no point. In bench ``eco_a_off_hull``, whose 299 short blocks all have point 0 off the hull, update 0 then ends at THRESHOLD 0xEF22 in place of 0xEF2C. Keeping point 0 wherever no point is kept is not enough either. When both coarse points remove no distortion, the hull can start at a fine point shorter than point 0 (L0 = 12, L2 = 5). That block takes 5 bytes at thresholds up to the slope of point 2 and 12 bytes above it. L(t) then rises with t, the over flags of a pass no longer run 1 to 0, and the next interval (R13) is wrong. With point 0 kept only where nothing is kept, update 1 of ``eco_a_off_hull`` ends at 0xEF2D in place of 0xEF2E.
      - high
      - A block is short when L0 is 1 to 15 bytes, tested on the length alone. It selects point 0 when no point is kept or the kept point is shorter than L0, and its selected length is then at least L0 and never rises with t. The hull engine stages points 2 and 3 that are shorter than L0 with slope 0 when KEEP_SHORT is set, so that no threshold keeps them, and in each lane the point 0 term of every row becomes ``kept[0] | rescued``, with row 0's point code taking bit 2 cleared for a rescued block (Violin-RC specification, section Engineering changes; Violin-RC engineering changes, section ECO A). On the lane's compare path the only new gate is the OR into ``chosen[0]``; the tests against L0 sit on the staging path into the store, which has no compare in front of it. A block staged before a LOAD that changes KEEP_SHORT keeps the former setting for points 2 and 3 (Violin-RC interface, section Engineering changes).
-     - bench ``eco_a_off_hull`` (fails on the former patch, on the patch without the hull engine's test, and on the patch with the base point code), ``eco_a_short_on``, ``eco_a_zero_on`` and the model's self-test. Layout: eco_a on the RTL repair's base misses func setup at the slow corner by 0.3839 ns on the hull engine's new test into the store SRAM, behind a limit buffer on ``length[63]`` that found room only as a ``buf_2`` (run eco_a_80f1ef5, whose layout repeats from a clean checkout); the layout of 4663818 met it by +0.0305 ns but did not repeat (run eco_a_4663818), and release 1.1's missed by 0.2305 ns (run eco_a_9f881fa)
+     - bench ``eco_a_off_hull`` (fails on the former patch, on the patch without the hull engine's test, and on the patch with the base point code), ``eco_a_short_on``, ``eco_a_zero_on`` and the model's self-test. Layout: eco_a on the RTL repair's base meets func setup at the slow corner by +0.0632 ns and ends SIGNOFF PASS (run eco_a_d0bf8da, repeated in a second clone); the hull engine's new test into the store SRAM is not among its five worst ``clk_core`` paths, which have +0.118 ns or less
    * - F1
      - (found after RTL freeze) The coders stop after the first beat of a record and the host clears ENABLE with a LOAD, then writes FLUSH. The intake held ``rec_ready`` low for want of ENABLE before it looked at the flush hold, while the flush waited for the intake to settle, so FLUSH_BUSY stayed high for 50,000 cycles and more.
      - high

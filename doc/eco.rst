@@ -44,7 +44,7 @@ A point 0 off the hull brings one more case. When both coarse points remove no d
 
 Row 0 forms the commit point code as the base code of the highest kept point (``hull_code``) with bit 2 cleared for a rescued block. A block with no kept point has code 4 and a rescued one code 0, and the two differ in bit 2 alone.
 
-The lane path from the read registers through the slope compare to the sum registers is the one that ECO A must not lengthen. The change puts two gates on it: the OR on ``kept[0]`` and the gate on bit 2 of the point code. The tests against L0 sit in the hull engine, on the staging path into the store, which has no compare in front of it. The new logic nevertheless costs setup slack in the layout, because the patch maps the select rows again for cell count. In the present layouts the worst path is the hull engine's staging path into the store, which the sizing stages do not win back (section Present layouts).
+The lane path from the read registers through the slope compare to the sum registers is the one that ECO A must not lengthen. The change puts two gates on it: the OR on ``kept[0]`` and the gate on bit 2 of the point code. The tests against L0 sit in the hull engine, on the staging path into the store, which has no compare in front of it. The new logic nevertheless costs setup slack in the layout, because the patch maps the select rows again for cell count, and the hull engine's length registers, whose nets the tests load, stand in full rows. The buffers on those nets and the sizing win it back, and the present layouts meet func setup (section Present layouts).
 
 With ``keep_short`` tied low, ``rescued`` and the hull engine's test are 0 and both units reduce to the base logic. Sign-off's equivalence check compares each revision's routed netlist with its own patched RTL.
 
@@ -388,7 +388,8 @@ Every base flop keeps its instance name in both netlists (``eco/flop_names.sh``)
 Not done yet
 ------------
 
-- Where no path is below its margin, the sizing in place writes its worst slack in ``flow/close/close.txt`` as 1000000000 ns (eco_b of 4663818), which stands for no path found.
+- Where no path is below its margin, the sizing in place writes its worst slack in ``flow/close/close.txt`` as 1000000000 ns (eco_b of d0bf8da), which stands for no path found.
+- Where the rows hold no gap for a cell's size within 100 um, the reroute still steps the cell down, as at the foot of the spine in both present layouts. Only the sizing in place then sees a path that misses, on the routed extraction, and it may move a cell of the patch no further than 40 um; no stage stops the layout on a miss that remains, which sign-off's slack check finds. Room kept free for the ECO at the foot of the spine and beside the hull engine's length registers was not tried.
 - z3 settles each claim within a time-out of 20 s of wall time. A claim that it does not settle is dropped, so a machine slow enough to leave a claim unsettled would lay out differently. ``flow/eco/patch.txt`` gives the count, which has been 0 in every run recorded in the run record ECO layout runs.
 - Not tested at the ports: a LOAD that changes KEEP_SHORT while an update runs, a miss in the same core cycle as a read of 0x34, and a read of 0x34 dropped by a register reset. Their outcomes are stated in the interface note and rest on review of the RTL.
 
@@ -441,9 +442,9 @@ The routed patch is then extracted, and its long nets get buffers (``eco/buffer.
 
 The buffered patch is then sized for setup on extracted parasitics (``eco/size.tcl``). Each new logic cell with negative slack at its output tries every drive strength of its function, worst cells first, in up to six passes. The timing leaves test_mode and scan_en free, as the flow's repairs do, so that the reset paths of mode shift, which come straight from ``rst_core_n`` and ``rst_reg_n`` with a bound of 7.5 ns, and its scan paths count beside the paths of mode func. A size is kept when it improves the total negative slack at the slow corner, does not worsen the worst slack, and leaves hold at the fast corner at 0.02 ns or more. Flops, delay cells and diodes keep their size, and this step adds no buffer. A base logic cell on a path that fails setup (the 400 worst endpoints, collected again before each pass, since sizing moves the worst paths) may take a larger drive strength of its function where the larger cell fits in its place, up to the next cell or the row's end. It stays locked in the legalization, so that it does not move, and ``cells.txt`` lists it as resized. On the finished base of ff6f1d8, eco_a's worst path after sizing the new cells spent 3.6 ns in the read register ``commit_block[11]`` and two base buffers behind it (a buf_1 and a buf_2 at 0.25 and 0.39 pF), which the patch's new loads had slowed. No other base cell changes. After sizing, a pin that misses hold by less than 0.02 ns at the fast corner, in either mode, gets a delay cell (sg13g2_dlygate4sd3_1) in front of it when a new cell drives its net. The patch checks hold only at the new flops, and this covers the scan input after one of them. This step reads each mode's constraints, so it comes after the sizing, whose timing would otherwise keep the shift mode's port delays on the scan pins. Last, every net that this extraction shows over a slew or capacitance limit at the slow or fast corner, with the new sizes, is mended at its driver. A logic cell takes the smallest larger size of its function that clears the net, where it fits in place (a new cell may move). Otherwise the net gets a buffer beside its driver, before its new loads where a base driver has base loads too and a logic cell of the patch is among the new loads, and before all its loads where only the base loads' own wire can be too long. This pass takes what the buffer stage leaves, such as a base net that the buffer stage's reroute lengthened.
 
-Extraction leaves the wires in a form that the detailed router rejects (DRT-1010, non-orthogonal wire), so the sizing session writes its changes to ``flow/size/changes.txt`` and ``eco/reroute.tcl`` applies them to the routed database in a session of its own. Only the changed cells are legalized, with every other cell locked. A resized cell that finds no room within 40 um along its row and 20 um across steps down one size at a time towards its former size, because freeing the other new cells moved one of them 261 um in a trial. A new buffer without room takes the next smaller buffer, and is taken out where even a ``buf_1`` finds none. The nets of the changed cells are routed again incrementally.
+Extraction leaves the wires in a form that the detailed router rejects (DRT-1010, non-orthogonal wire), so the sizing session writes its changes to ``flow/size/changes.txt`` and ``eco/reroute.tcl`` applies them to the routed database in a session of its own. Only the changed cells are legalized, with every other cell locked, and the legalizer may move a cell 40 um along its row and 20 um across, because its own reach moved one new cell 261 um in a trial. Near the patch the base's rows are full but for gaps of a few sites (a ``buf_8`` needs thirteen), so a new buffer, or a new cell resized above its former size, often finds no room within that reach. It then keeps its size and takes the nearest gap that fits it within 100 um along the rows and 40 um across (``eco/gaps.tcl``), where it stays locked while the legalizer places the rest. The former places of the resized cells stay out of this search, since a cell may have to go back to its own. Only a cell with no such gap steps down: a buffer to the next smaller buffer, taken out where even a ``buf_1`` finds none, and a resized cell one size at a time towards its former size, back in its former place if even that finds no room. ``flow/buffer/buffer.txt`` and ``flow/size/size.txt`` name each cell that took a gap or stepped down. The buffer stage's reroute follows the same rules. The nets of the changed cells are routed again incrementally.
 
-The sized database, routed again, is then sized once more in place (``eco/close.tcl``). Its extraction is the one that the revision is timed on, less the nets that this step reroutes, whereas the sizing before it estimates on the buffered database and its larger cells may still step down for want of room. Every cell on one of the 400 worst paths with less than 0.03 ns of setup slack at the slow corner may take a larger drive strength of its function that fits in its place, up to the next cell or the row's end, so nothing moves. This includes scan flops, whose larger size (``sg13g2_sdfrbp_2``) has every pin but Q and Q_N where the smaller one has it, so that the clock wire stays. Delay cells, diodes, ties, clock gates and the cells of clock nets keep their size. A size is kept when it lowers the summed shortfall of the endpoints below 0.03 ns by at least 2 ps, does not worsen the worst slack, and leaves hold at the fast corner at 0.02 ns or more, or no lower than before, with test_mode and scan_en free as in the sizing before. A resized cell that drives or loads a net over a slew or capacitance limit on this extraction goes back to its former size. ``eco/reroute.tcl`` applies the sizes and routes the resized cells' nets again (``flow/close/close.txt``, ``flow/close/changes.txt``). A resized base cell counts in ``cells.txt`` as resized.
+The sized database, routed again, is then sized once more (``eco/close.tcl``). Its extraction is the one that the revision is timed on, less the nets that this step reroutes, whereas the sizing before it estimates on the buffered database, where its cells still stood at their old places and sizes. Every cell on one of the 400 worst paths with less than 0.03 ns of setup slack at the slow corner may take a larger drive strength of its function that fits in its place, up to the next cell or the row's end. A logic cell of the patch may also take a larger size that does not fit in its place, in the nearest gap within 40 um along the rows and 20 um across, so that a cell that the reroute stepped down, or moved away from its loads, is seen again on the routed database; the new place is timed with the cell's old wires, which the short reach keeps close. A base cell never moves, and neither does a flop, which stays on its clock wire. The in-place sizes include scan flops, whose larger size (``sg13g2_sdfrbp_2``) has every pin but Q and Q_N where the smaller one has it, so that the clock wire stays. Delay cells, diodes, ties, clock gates and the cells of clock nets keep their size. A size is kept when it lowers the summed shortfall of the endpoints below 0.03 ns by at least 2 ps, does not worsen the worst slack, and leaves hold at the fast corner at 0.02 ns or more, or no lower than before, with test_mode and scan_en free as in the sizing before. A resized cell that drives or loads a net over a slew or capacitance limit on this extraction goes back to its former size. ``eco/reroute.tcl`` applies the sizes and places and routes the changed cells' nets again (``flow/close/close.txt``, ``flow/close/changes.txt``). A resized base cell counts in ``cells.txt`` as resized.
 
 Up to three rounds of antenna repair and detailed route then follow in a session of their own (``eco/antennas.tcl``), because a second repair round after the incremental route crashed in the diode placement. They keep the flow's layer reserve. Another session (``eco/markers.tcl``) then reads the last router report: every signal net that a marker names loses its wires and is routed again, with the layer reserve, for up to three rounds or until no marker is left. ``flow/finish.tcl`` then adds fill, connects the supplies and writes the DEF, netlist and GDS as for the base. ``eco/timing.tcl`` extracts parasitics and reports both modes at both corners.
 
@@ -500,7 +501,7 @@ The ``[frozen]`` table keeps pins, pin order, outline, clock tree and placement,
 Present layouts
 ~~~~~~~~~~~~~~~
 
-Both revisions were laid out with the ECO scripts of 80f1ef5, whose patch walks its lists in the order of database ids, on the finished base of run chain_80f1ef5, a rebuild from an empty build folder that repeated chain_7104e47 (runs eco_a_80f1ef5 and eco_b_80f1ef5; run record ECO layout runs, section Repeatable patch order). A second clone laid out eco_a to the same DEF and gave eco_b's patch stage the same reports. The figures are sign-off's. Neither revision is signed off: both miss func setup at the slow corner, and every other check passes.
+Both revisions were laid out with the ECO scripts of d0bf8da on the finished base of run chain_80f1ef5 (runs eco_a_d0bf8da and eco_b_d0bf8da). A second clone with its own build folder laid them out again to the same databases (run eco_repeat_d0bf8da). The figures are sign-off's, and both revisions are signed off.
 
 .. list-table::
    :header-rows: 1
@@ -509,29 +510,54 @@ Both revisions were laid out with the ECO scripts of 80f1ef5, whose patch walks 
      - eco_a
      - eco_b
    * - sign-off
-     - SIGNOFF OPEN, 29 passed, slack open
-     - SIGNOFF OPEN, 29 passed, slack open
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 30 passed
    * - func setup, slow / typical / fast corner
-     - -0.3839 / +1.715 / +2.234 ns (5 endpoints, TNS -0.819 ns)
-     - -0.3908 / +1.715 / +2.234 ns (6 endpoints, TNS -1.073 ns)
+     - +0.0632 / +1.715 / +2.234 ns
+     - +0.0596 / +1.714 / +2.233 ns
    * - shift setup and recovery, slow / typical / fast corner
-     - +0.419 / +2.984 / +4.406 ns
-     - +0.361 / +2.947 / +4.382 ns
+     - +0.434 / +2.995 / +4.413 ns
+     - +0.408 / +2.971 / +4.396 ns
    * - hold, fast / typical / slow corner
-     - +0.0244 / +0.0725 / +0.1412 ns
-     - +0.0301 / +0.0723 / +0.1412 ns
+     - +0.0278 / +0.0725 / +0.1412 ns
+     - +0.0301 / +0.0724 / +0.1412 ns
    * - electrical
      - every pin within its limits
      - every pin within its limits
    * - cells added or moved (limit 300)
-     - 287 (264 added, 23 moved; 24 removed, 13 resized in place)
-     - 165 (114 added, 51 moved; 27 removed, 3 resized in place)
+     - 288 (265 added, 23 moved; 24 removed, 10 resized in place)
+     - 163 (112 added, 51 moved; 27 removed, 6 resized in place)
    * - static IR drop, power at the workload
-     - 0.094%, 85.83 mW
-     - 0.094%, 85.94 mW
+     - 0.0942%, 85.83 mW
+     - 0.0942%, 85.94 mW
 
-The worst func path of both starts at the hull engine's ``length[63]``. The sizing stage's limit pass put a ``buf_8`` before its five loads, which the reroute stepped down to a ``buf_2`` for want of room (``eco_a_limit_425439``, 0.50 pF at 1.58 ns of slew). The path then runs through the new test of points 2 and 3 against L0 and the select buffers to the store SRAM's ``A_DIN[16]``. The sizing in place resized ``compare_valid`` and one ``nor3`` and found no room for the buffer. The frozen lists of both revisions are those of the earlier layouts, but the cells that the patch makes are not, and both cell counts are above those of release 1.1 (278 and 160), eco_a's by 9 and eco_b's by 5, within the limit of 300.
+The stage reports (``flow/*/*.txt`` of each revision):
 
-The earlier layouts of 4663818 met func setup by +0.0305 ns and ended SIGNOFF PASS (runs eco_a_4663818 and eco_b_4663818), but their patch order came from the handles' addresses. They do not repeat, and other machines' runs of the same commit failed their frozen lists.
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - eco_a
+     - eco_b
+   * - patch
+     - 199 cells (3 flops), 248 cells of new logic mapped to 191, 24 base cells removed
+     - 78 cells (10 flops) on 5 new reset leaf buffers, 80 cells of new logic mapped to 68, 27 base cells removed
+   * - buffers on long nets
+     - 37 nets, 39 buffers; 20 took gaps 26 to 119 um from their places, 6 stepped down
+     - 13 nets, 13 buffers; 4 took gaps, 7 stepped down at the foot of the spine
+   * - sizing
+     - from -0.790 ns to +0.005 ns estimated, 17 new and 9 base cells resized, 5 limit buffers
+     - from -0.696 ns to -0.337 ns estimated, 6 base cells resized, 1 limit buffer
+   * - sizing reroute
+     - 8 cells in gaps, 5 back to their former size; the limit buffer of ``net17845`` a ``buf_2``
+     - the limit buffer a ``buf_2``, with no gap within reach
+   * - sizing in place
+     - from -0.0703 ns: ``compare_valid`` to ``sdfrbp_2``; +0.056 ns estimated
+     - no path below 0.03 ns; +0.060 ns estimated
+   * - finished
+     - func +0.063 ns at the slow corner
+     - func +0.060 ns at the slow corner
+
+In eco_a the limit buffer on the hull engine's ``length[63]``, whose five loads span 310 um, is a ``buf_8`` in a gap 97 um from the register. eco_a's worst func path runs from the intake's ``record_coarse_distortion[5]`` to the hull engine's ``distortion[74]``. eco_b's worst func path is the same, at +0.0596 ns.
 
 The new flops' reset pins sit on new leaf buffers of the reset tree, one for eco_a's ``cfg_keep_short`` and five for eco_b's ten flops, and recovery in mode shift is met in both.

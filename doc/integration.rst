@@ -289,7 +289,7 @@ The revisions eco_a and eco_b add ECO A and ECO B to the base (Violin-RC enginee
 Status
 ------
 
-Release 1.1 (git tag ``v1.1``) hands over eco_b as the revision of record. The base's figures come from the RTL repair's run (run signoff_clean_9f881fa, repeated from an empty build folder as run signoff_clean_80f1ef5), and the revisions' from their later layouts on the same base with the ECO scripts of 80f1ef5 (runs eco_a_80f1ef5 and eco_b_80f1ef5), unless a section names another. The base is signed off (SIGNOFF PASS). eco_a and eco_b are not: their layouts, which now repeat from a clean checkout, miss func setup at the slow corner by 0.384 ns and 0.391 ns on the hull engine's staging path into the store SRAM, and every other check passes (README, section Targets; Violin-RC engineering changes, section Present layouts). The layouts of 4663818, which met it, did not repeat, and those in the tag ``v1.1`` miss it too. For an integration these points are open:
+The revision of record is eco_b. The base's figures come from the RTL repair's run (run signoff_clean_9f881fa, repeated from an empty build folder as run signoff_clean_80f1ef5), and the revisions' from their layouts with the ECO scripts of d0bf8da on that base (runs eco_a_d0bf8da and eco_b_d0bf8da), unless a section names another. All three are signed off, with SIGNOFF PASS (README, section Targets; Violin-RC engineering changes, section Present layouts). The git tag ``v1.1`` holds earlier layouts of the revisions, which are not signed off. For an integration these points are open:
 
 - The clock report fails its spread target at the slow corner on all three revisions (0.618 ns on the base against 0.346 ns). The insertion delays of section Clocks hold, and the spread is inside the block.
 - The static drop was fed over the block's own TopMetal1 stripes (section Power). A drop with the chip's real feed has not been computed.

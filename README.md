@@ -7,36 +7,40 @@ Violin-RC is the rate controller and codestream builder of an HTJ2K (JPEG 2000 P
 The pictures in doc/images (layout, floorplan, placement, and the congestion after placement and after global routing) are those of the finished base database of run chain_7104e47, made with the commands of `make doc_images` in the same build folder. No picture of eco_a or eco_b is committed.
 
 
-## Release 1.1
+## Revisions
 
-Release 1.1 is the git tag `v1.1`, and its revision of record is eco_b: the base with ECO A (KEEP_SHORT) and ECO B (the over-budget count at 0x34). It carries two repairs of the RTL (7104e47): a FLUSH now completes a record that clearing ENABLE had paused, where it used to wait for ever, and a CORE_STATUS read now always returns THRESHOLD and OVER_BUDGET of the same search. Both repairs reach the base and both revisions, so all three were laid out again from an empty build folder with `make finish THREADS=8` (run chain_7104e47) and signed off with the same command lines as `make signoff THREADS=8 SIGNOFF_ARGS=--record` (run signoff_clean_9f881fa; run record Clean rebuild and sign-off, section Eighth rebuild). The revisions' sign-off runs ran at 5609a89, and the commits between it and the tag change documents and run records only. The figures of this README come from that run unless a row names another. runs/signoff.csv holds the figures that its `--record` wrote for all three revisions. Release 1.0 (tag `v1.0`) predates the repairs.
+The revision of record is eco_b: the base with ECO A (KEEP_SHORT) and ECO B (the over-budget count at 0x34). The base carries the two repairs of the RTL of 7104e47: a FLUSH completes a record that clearing ENABLE had paused, and a CORE_STATUS read always returns THRESHOLD and OVER_BUDGET of the same search.
 
-| revision | content | sign-off verdict | cells added or moved by the ECO (limit 300) |
-|---|---|---|---|
-| base | the frozen design with the RTL repairs | **SIGNOFF PASS**, 29 checks passed | none |
-| eco_a | base and ECO A | SIGNOFF OPEN, 29 checks passed, slack open: func setup -0.3839 ns at the slow corner (run eco_a_80f1ef5, after the tag) | 287: 264 added, 23 moved; 24 removed, 13 resized in place |
-| eco_b | eco_a and ECO B | SIGNOFF OPEN, 29 checks passed, slack open: func setup -0.3908 ns at the slow corner (run eco_b_80f1ef5, after the tag) | 165: 114 added, 51 moved; 27 removed, 3 resized in place |
+| revision | content | sign-off verdict | run | cells added or moved by the ECO (limit 300) |
+|---|---|---|---|---|
+| base | the frozen design with the RTL repairs | **SIGNOFF PASS**, 29 checks passed | signoff_clean_80f1ef5 | none |
+| eco_a | base and ECO A | **SIGNOFF PASS**, 30 checks passed | eco_a_d0bf8da | 288: 265 added, 23 moved; 24 removed, 10 resized in place |
+| eco_b | eco_a and ECO B | **SIGNOFF PASS**, 30 checks passed | eco_b_d0bf8da | 163: 112 added, 51 moved; 27 removed, 6 resized in place |
 
-In the tag the base is signed off, and so is nothing else. The revisions were laid out again after the tag with the ECO scripts of 80f1ef5 on a rebuild of the same base from an empty build folder, which repeated it (runs chain_80f1ef5 and signoff_clean_80f1ef5, SIGNOFF PASS with 29 checks passed), and the rows of eco_a and eco_b in this README come from those runs (eco_a_80f1ef5 and eco_b_80f1ef5; run record ECO layout runs, section Repeatable patch order). The patch now walks its lists in the order of database ids rather than of handles, which are addresses, so a revision lays out the same from a clean checkout: a second clone gave eco_a the same DEF, and the frozen lists match. The earlier layouts of 4663818 met func setup by +0.0305 ns and ended SIGNOFF PASS, but they did not repeat, and runs of the same scripts on other machines failed their frozen lists. The repeatable layouts miss func setup at the slow corner by 0.384 ns (eco_a) and 0.391 ns (eco_b), on the hull engine's `length[63]` behind a limit buffer that found room only as a `buf_2` (pending rows violin_rc_eco_a:slack and violin_rc_eco_b:slack). The cell counts are above release 1.1's (278 and 160), eco_a's by 9 and eco_b's by 5, within the limit of 300. The project's own checks pass on all three revisions (reset check on the base, floorplan check, scan shift on eight chains, idle power at the slow corner), apart from the clock report, which fails at the slow corner on every revision: `clk_core` arrivals spread 0.618 ns on the base against the 0.346 ns target of the physical design note (pending row clock_spread), and the fast corner meets it. The make targets therefore end with an error.
+The base was built with `make finish THREADS=8` from an empty build folder at 80f1ef5 (run chain_80f1ef5) and signed off with `make base_signoff THREADS=8 SIGNOFF_ARGS=--record`. Both revisions were laid out on its finished database with `make eco_layout THREADS=8 ECO_THREADS=8` at d0bf8da, and each was signed off with the command line of `make eco_signoff` (`-j 6`, `--record`) at the commit that wrote its frozen list (1a40861 and a8d46dd). A second clone of 1a40861 with an empty build folder laid out both revisions on the same base database to the same databases (run eco_repeat_d0bf8da). runs/signoff.csv holds the figures that `--record` wrote for the three revisions, and the figures of this README come from these runs unless a row names another.
+
+The git tag `v1.1` (release 1.1) holds the same base and RTL repairs with earlier layouts of the revisions, which miss func setup at the slow corner; in the tag only the base is signed off. No later tag has been made.
+
+The project's own checks pass on all three revisions (reset check on the base, floorplan check, scan shift on eight chains, idle power at the slow corner), apart from the clock report, which fails at the slow corner on every revision: `clk_core` arrivals spread 0.618 ns on the base against the 0.346 ns target of the physical design note (pending row clock_spread), and the fast corner meets it. The make targets that run it therefore end with an error.
 
 ## Targets
 
 | target | limit | base | eco_a | eco_b | measured by |
 |---|---|---|---|---|---|
-| core clock, setup | 133 MHz (7.5 ns), slow corner, 0.23 ns uncertainty, 5% OCV | func +0.0880 ns slow (TNS 0), +1.717 ns typical, +2.235 ns fast; shift +0.385 / +2.991 / +4.451 ns: met | func -0.3839 ns slow (5 endpoints, TNS -0.819 ns), +1.715 ns typical, +2.234 ns fast; shift +0.419 / +2.984 / +4.406 ns: func missed at the slow corner | func -0.3908 ns slow (6 endpoints, TNS -1.073 ns), +1.715 ns typical, +2.234 ns fast; shift +0.361 / +2.947 / +4.382 ns: func missed at the slow corner | sign-off slack |
-| hold | 0.05 ns uncertainty, every corner | +0.0100 ns fast, +0.0682 ns typical, +0.1412 ns slow, both modes: met, thin at the fast corner | +0.0244 / +0.0725 / +0.1412 ns (fast, typical, slow): met | +0.0301 / +0.0723 / +0.1412 ns_CELL | sign-off slack |
-| recovery | as setup | met in both modes through the reset tree of flow/reset_tree.tcl | met | met in both modes | sign-off slack |
+| core clock, setup | 133 MHz (7.5 ns), slow corner, 0.23 ns uncertainty, 5% OCV | func +0.0880 ns slow (TNS 0), +1.717 ns typical, +2.235 ns fast; shift +0.385 / +2.991 / +4.451 ns: met | func +0.0632 ns slow (TNS 0), +1.715 ns typical, +2.234 ns fast; shift +0.434 / +2.995 / +4.413 ns: met | func +0.0596 ns slow (TNS 0), +1.714 ns typical, +2.233 ns fast; shift +0.408 / +2.971 / +4.396 ns: met | sign-off slack |
+| hold | 0.05 ns uncertainty, every corner | +0.0100 ns fast, +0.0682 ns typical, +0.1412 ns slow, both modes: met, thin at the fast corner | +0.0278 ns fast, +0.0725 ns typical, +0.1412 ns slow, both modes: met | +0.0301 ns fast, +0.0724 ns typical, +0.1412 ns slow, both modes: met | sign-off slack |
+| recovery | as setup | met in both modes through the reset tree of flow/reset_tree.tcl | met in both modes | met in both modes | sign-off slack |
 | clock pin slew, port skew | 150 ps at the typical corner; port registers within 300 ps of the mean arrival | met | met | met | sign-off clocks |
 | electrical | Liberty slew and capacitance, fanout 8 | every pin within its limits: met | every pin within its limits: met | every pin within its limits: met | sign-off electrical |
 | routing, antenna | no marker, no antenna violation | 0 router markers, 0 antenna nets: met | 0, 0: met | 0, 0: met | sign-off routing, antenna |
 | DRC, LVS | clean, no waiver | DRC pass (SRAMs as the kit's black boxes, density not checked), LVS clean: met | DRC pass, LVS clean: met | DRC pass, LVS clean: met | sign-off drc, lvs |
 | equivalence | routed netlist equal to the RTL | met | met, against the patched RTL | met, against the patched RTL | sign-off equiv |
 | frozen macros, pins, grid, clock tree, placement | as the base, with the listed exceptions | (the base) | met | met | sign-off frozen |
-| static IR drop | 2.5% per rail | 0.0942% (1.131 mV): met | 0.094% (1.13 mV): met | 0.094% (1.13 mV): met | sign-off ir |
+| static IR drop | 2.5% per rail | 0.0942% (1.131 mV): met | 0.0942% (1.131 mV): met | 0.0942% (1.131 mV): met | sign-off ir |
 | power at the workload | reported | 85.65 mW, of which SRAMs 30.78 mW | 85.83 mW | 85.94 mW | sign-off power |
 | idle power | at most 15% of full load in standard cells, slow corner (1.08 V, 125 C) | 0.1233 (5.379 mW idle, 43.625 mW at load): met | 0.1231: met | 0.1245: met | `scripts/idle_power.sh` |
 | scan | every chain shifts | eight chains (883 or 884 flops, 309 on `clk_reg`) pass on the final netlist | eight chains pass, three flops more | eight chains pass, ten flops more | `scripts/scan_shift.sh` |
-| clock spread | 0.346 ns, 1st to 99th percentile of `clk_core` arrivals (physical design note) | 0.618 ns slow (insertion 2.424 ns), 0.259 ns fast (1.068 ns): open at the slow corner | 0.628 ns slow: open at the slow corner | 0.630 ns slow: open at the slow corner | `scripts/clock_report.tcl` |
+| clock spread | 0.346 ns, 1st to 99th percentile of `clk_core` arrivals (physical design note) | 0.618 ns slow (insertion 2.424 ns), 0.259 ns fast (1.068 ns): open at the slow corner | 0.630 ns slow: open at the slow corner | 0.631 ns slow: open at the slow corner | `scripts/clock_report.tcl` |
 | bench | every run of the revision passes | 12 runs pass on the RTL and on the routed netlist; latency, precincts, hull_points and hull_kept under [[extra_bench]] | 12 runs (4 of ECO A) pass on the RTL and the routed netlist; the other base runs under [[extra_bench]] | 12 runs (6 of the ECOs, `status_pairs` with the eco_b case) pass on the RTL and the routed netlist; the other base runs under [[extra_bench]] | sign-off bench, gatesim |
 
 Targets that the revisions take from the base unchanged, since macros, pins, grid and clock tree stay frozen:
@@ -60,11 +64,11 @@ RTL freeze is declared at commit 2aff5b9. Since then the RTL has changed three t
 
 ## ECO revisions
 
-eco_a adds ECO A (KEEP_SHORT) to the base, and eco_b adds ECO B (the over-budget count at 0x34) to eco_a. Each is a unified diff in eco/ applied to a copy of the frozen RTL and testbench, and a scripted change on the routed database of the revision before it (eco/eco.mk; Violin-RC engineering changes, section Layout): the patched synthesis netlist's changed cones placed into the database with every choice that reuses base logic proved by z3, new flops on existing clock leaves and in existing scan chains, buffers on the patch's long nets, sizing on extracted parasitics, incremental routing, a last sizing in place on the routed database, antenna repair, a reroute of any net that a router marker names, fill and GDS. `eco/count_cells.tcl` counts the cells added, removed, moved and resized against the database the revision was made from.
+eco_a adds ECO A (KEEP_SHORT) to the base, and eco_b adds ECO B (the over-budget count at 0x34) to eco_a. Each is a unified diff in eco/ applied to a copy of the frozen RTL and testbench, and a scripted change on the routed database of the revision before it (eco/eco.mk; Violin-RC engineering changes, section Layout): the patched synthesis netlist's changed cones placed into the database with every choice that reuses base logic proved by z3, new flops on existing clock leaves and in existing scan chains, buffers on the patch's long nets, sizing on extracted parasitics, incremental routing, a last sizing on the routed database, antenna repair, a reroute of any net that a router marker names, fill and GDS. `eco/count_cells.tcl` counts the cells added, removed, moved and resized against the database the revision was made from.
 
-The layouts of record were made with `make eco_layout THREADS=8 ECO_THREADS=8` at 80f1ef5 in the build folder of run chain_80f1ef5, a rebuild of the base from an empty build folder. The revisions' frozen exceptions and open items were then written from their cell counts and committed, and each revision's sign-off (the command line of `make eco_signoff`, `-j 6`, with `--record`), views and checks (`make eco_a_checks` and `make eco_b_checks`) followed. The patch walks its lists of database objects in the order of their ids, so the layouts repeat from a clean checkout; a second clone gave eco_a the same DEF, netlist and timing.
+A revision's layout is repeatable: the patch walks its lists of database objects in the order of their ids, and every stage runs at the pinned thread count, so a clean checkout lays it out again to the same database. The revisions' layouts of record were made with `make eco_layout THREADS=8 ECO_THREADS=8`, and their frozen exceptions were then written from their cell counts with `eco/frozen_except.py`.
 
-Each new flop's reset pin sits on a leaf of its own reset tree near it, on a new leaf buffer where no base leaf has a free load, so recovery in both modes is like the base's. The buffer stage also buffers any net that the patch loads whose pins are within 10% of a slew or capacitance limit, and a pass after sizing mends every net left over a limit, base nets included. The last sizing works on the routed database's own extraction and moves nothing, so its estimate is the one that sign-off reads: on eco_a it sized two cells in place and estimated -0.385 ns, against -0.3839 ns at sign-off, because the buffer that the limit pass put on the hull engine's `length[63]` had found room only as a `buf_2` and had no room to grow. `eco/markers.tcl`, which reroutes nets that a router marker names, found no marker in these runs and stays in the flow, since it acts only on a marker. The figures and earlier attempts are in Violin-RC engineering changes, section Present layouts, and in the run record ECO layout runs.
+Each new flop's reset pin sits on a leaf of its own reset tree near it, on a new leaf buffer where no base leaf has a free load, so recovery in both modes is like the base's. The buffer stage also buffers any net that the patch loads whose pins are within 10% of a slew or capacitance limit, and a pass after sizing mends every net left over a limit, base nets included. The rows near the patch are full but for gaps of a few sites, so a new buffer or a new cell resized above its former size that finds no room within the legalizer's reach keeps its size in the nearest gap that fits it (`eco/gaps.tcl`), and steps down only where no gap lies within 100 um. The last sizing works on the routed database's own extraction: a cell on a path below 0.03 ns of slack may take a larger size in place, and a logic cell of the patch also in a gap nearby. On eco_a it sized one flop in place and estimated +0.056 ns, against +0.0632 ns at sign-off (run eco_a_d0bf8da); on eco_b it found no path below the margin (run eco_b_d0bf8da). `eco/markers.tcl`, which reroutes nets that a router marker names, found no marker in these runs and stays in the flow, since it acts only on a marker. The stage reports are in Violin-RC engineering changes, section Present layouts, and the runs in the run record ECO layout runs.
 
 ## Hand-off views
 
@@ -79,7 +83,7 @@ Each new flop's reset pin sits on a leaf of its own reset tree near it, on a new
 | SPEF per corner | `views/violin_rc_{slow,typ,fast}.spef` |
 | SDC per mode, and the functional SDC without `set_driving_cell` that the models are written from | `views/violin_rc_{func,shift}.sdc`, `views/violin_rc_model.sdc` |
 
-The RTL repair's run built them for the base, eco_a and eco_b. The integration notes (doc/integration.rst) give the pins, the timing views, power, reset and test modes, and what the chip must provide.
+The base's views were written in the build folder of run chain_80f1ef5, and each revision's from its layout of runs eco_a_d0bf8da and eco_b_d0bf8da. The integration notes (doc/integration.rst) give the pins, the timing views, power, reset and test modes, and what the chip must provide.
 
 ## Layout of the repository
 
