@@ -282,7 +282,7 @@ The SDC files are written after the clock tree, so their clocks are propagated a
 Engineering changes
 -------------------
 
-The revisions eco_a and eco_b add ECO A and ECO B to the base (Violin-RC engineering changes). Each is a script on the routed base database that leaves macros, pins, the grid and the clock tree as they are, so everything above holds for them too, apart from figures measured on a layout. Their new flops take existing clock leaves and join existing scan chains, so a revision's chains are longer than the base's by its new flops (three in eco_a, nine more in eco_b).
+The revisions eco_a and eco_b add ECO A and ECO B to the base (Violin-RC engineering changes). Each is a script on the routed base database that leaves macros, pins, the grid and the clock tree as they are, so everything above holds for them too, apart from figures measured on a layout. Their new flops take existing clock leaves and join existing scan chains, so a revision's chains are longer than the base's by its new flops (three in eco_a, ten more in eco_b).
 
 ``make views`` writes the same set of views for each revision from its own finished database, with the same script and file names. The GDS and netlist are in ``build/eco/REVISION/flow/finish`` and the other views in ``build/eco/REVISION/flow/views``. ``make eco_views`` builds only these, and ``make base_views`` only the base's. The register map of a revision has the bits that its change adds (Violin-RC interface, section Engineering changes).
 
